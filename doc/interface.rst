@@ -1,0 +1,154 @@
+Kebnekaise-MRC interface
+========================
+
+This page lists every port and register of both levels and says what you
+see at them, cycle by cycle where it matters. The function behind them is in
+the specification (doc/specification.rst).
+
+Top ports
+---------
+
+======  ======================================================  ===  ====  ============  ==============
+Edge    Port                                                    Dir  Bits  Clock         Budget
+======  ======================================================  ===  ====  ============  ==============
+North   ``clk_core``                                            in   1     137 MHz
+North   ``clk_dec``                                             in   1     100 MHz
+North   ``clk_reg``                                             in   1     25 MHz
+North   ``rst_core_n``, ``rst_dec_n``, ``rst_reg_n``            in   1     asynchronous  max delay 7.30 ns
+West    ``adcK_i``, ``adcK_q`` (K = 0 to 3)                     in   8     ``clk_core``  input 3.3 ns
+West    ``adcK_valid``                                          in   1     ``clk_core``  input 3.3 ns
+West    ``scan_in``                                             in   20    shift         20 ns
+West    ``scan_out``                                            out  20    shift         20 ns
+West    ``scan_en``, ``test_mode``                              in   1     shift         20 ns
+East    ``dec_data``                                            out  32    ``clk_dec``   output 4.5 ns
+East    ``dec_valid``                                           out  1     ``clk_dec``   output 4.5 ns
+East    ``dec_ready``                                           in   1     ``clk_dec``   input 4.5 ns
+North   ``reg_req``, ``reg_write``                              in   1     ``clk_reg``   input 20 ns
+North   ``reg_addr``                                            in   8     ``clk_reg``   input 20 ns
+North   ``reg_wdata``                                           in   16    ``clk_reg``   input 20 ns
+North   ``reg_ack``                                             out  1     ``clk_reg``   output 20 ns
+North   ``reg_rdata``                                           out  16    ``clk_reg``   output 20 ns
+======  ======================================================  ===  ====  ============  ==============
+
+Chains ``scan_in[4K+3:4K]`` to ``scan_out[4K+3:4K]`` run through
+``u_channelK``, and bits 19:16 are the top's own four chains.
+
+Partition ports
+---------------
+
+Every port is on ``clk_core``. Every output is driven straight from a
+register and every input is registered first, so the boundary is budgeted
+register to register: 4.4 ns outside the partition each way.
+
+======================  ===  ====  ===========================================================
+Port                    Dir  Bits  Use
+======================  ===  ====  ===========================================================
+``clk_core``            in   1     core clock
+``rst_n``               in   1     synchronized core reset from the top, active low
+``scan_en``             in   1     scan shift enable
+``test_mode``           in   1     test mode
+``scan_in``             in   4     four chains
+``scan_out``            out  4     four chains
+``adc_i``, ``adc_q``    in   8     ADC sample, Q1.7
+``adc_valid``           in   1     sample valid
+``wsample``             out  24    weighted sample, I in 23:12, Q in 11:0, Q2.10
+``wsample_valid``       out  1     weighted sample valid
+``stat``                out  32    snapshot window sum chosen by ``stat_sel``, Q16.16
+``weight``              in   24    combining weight, I in 23:12, Q in 11:0, Q2.10
+``decision``            in   2     bit 1: combined I negative, bit 0: combined Q negative
+``decision_valid``      in   1     symbol strobe
+``delay_offset``        in   10    alignment delay in samples
+``stat_sel``            in   2     0 power, 1 error I, 2 error Q, 3 zero (snapshot free to update)
+``loop_kp``             in   16    proportional gain, UQ0.16
+``loop_ki``             in   16    integral gain, UQ0.16
+``loop_enable``         in   1     0 holds the NCO frequency
+======================  ===  ====  ===========================================================
+
+Decoder port
+------------
+
+A word moves on a ``clk_dec`` edge at which ``dec_valid`` and ``dec_ready``
+are both high. While ``dec_valid`` is high and ``dec_ready`` low, ``dec_data``
+holds. With ``dec_ready`` held high the port delivers one word per cycle while
+the buffer holds words. Words leave in the order in which the symbols were
+written. ``dec_valid`` is low while either ``rst_core_n`` or ``rst_dec_n`` is
+asserted and until the buffer has received a new symbol after both are
+released.
+
+Register port
+-------------
+
+A transfer is four-phase on ``clk_reg``:
+
+1. You raise ``reg_req`` with ``reg_write``, ``reg_addr`` and, for a write,
+   ``reg_wdata``, and hold them until ``reg_ack`` rises.
+2. The block performs the access in the core domain and raises ``reg_ack``.
+   For a read, ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. You lower ``reg_req``.
+4. The block lowers ``reg_ack``. You may then start the next transfer.
+
+A transfer takes about five ``clk_reg`` cycles. A request raised while the
+block is in reset, or in the first cycles after a reset ends, waits until the
+block is ready and then completes normally. A reset of either side during a
+transfer ends it: ``reg_ack`` falls or stays low, and you must lower
+``reg_req`` and start again. A write that the core had already performed
+stays performed.
+
+Registers
+---------
+
+Every register is 16 bits wide and lives in the core domain. Unused bits
+read 0, and addresses not listed read 0 and ignore writes.
+
+=======  ================  ===  =========  ===================================================================
+Address  Name              Acc  Reset      Content
+=======  ================  ===  =========  ===================================================================
+0x00     ``ID``            R    0x4B4D     block identifier
+0x01     ``CONTROL``       RW   0x0000     bit 0 ``acq_enable``, bit 1 ``weight_auto``
+0x02     ``STATUS``        R    0x0000     bits 3:0 state, 7:4 found channels, 11:8 combine mask,
+                                           bit 12 symbol phase, bit 13 fade
+0x03     ``MANUAL``        RW   0x0000     bits 3:0 combine mask, 7:4 loop enables, bit 8 symbol phase
+0x04     ``LOOP_KP``       RW   0x0800     proportional gain to every channel
+0x05     ``LOOP_KI``       RW   0x0040     integral gain to every channel
+0x06     ``SETTLE``        RW   0x0080     loop settle time in units of 16 cycles
+0x07     ``POWER_FLOOR``   RW   0x0400     power floor in units of 4,096 window codes
+0x08     ``CORR_THRESHOLD``RW   0x0064     correlator detection threshold
+0x09     ``DROP_COUNT``    RW   0x0000     symbols dropped, saturating at 0xFFFF; a write clears it
+0x0A     ``LAGS``          R    L          correlator lag count
+0x10+K   ``OFFSET_K``      RW   0x0000     bits 9:0 delay offset of channel K
+0x14+K   ``WEIGHT_I_K``    RW   0x0400     bits 11:0 weight I of channel K
+0x18+K   ``WEIGHT_Q_K``    RW   0x0000     bits 11:0 weight Q of channel K
+=======  ================  ===  =========  ===================================================================
+
+State codes in ``STATUS``: 0 idle, 1 search, 2 rebase, 3 phase, 4 close,
+5 track, 6 fade, 7 move.
+
+The registers ``OFFSET_K``, ``WEIGHT_I_K`` and ``WEIGHT_Q_K`` read back the
+values on the partition ports, whoever drives them.
+
+Where requests meet
+-------------------
+
+================================================  ===================================================================
+Case                                              Outcome
+================================================  ===================================================================
+Write to ``OFFSET_K`` or ``MANUAL`` while         Ignored; the acquisition controller owns them. A read returns the live
+``acq_enable`` is 1                               value.
+Write to ``WEIGHT_*`` while ``weight_auto`` or    Ignored; the engine or the controller owns the weights.
+``acq_enable`` is 1
+Engine load in the cycle in which a write to      The write takes effect in the next cycle, so the load is made under
+``CONTROL`` changes ``weight_auto``               the old setting.
+Read of ``DROP_COUNT`` or ``STATUS`` while they   The value of the cycle in which the core performs the read; all 16
+change                                            bits come from that cycle.
+Write to ``DROP_COUNT`` in the cycle of a drop    The count becomes 1: the clear comes first, the drop is counted.
+Symbol into a full output buffer                  Dropped and counted; the buffer's content is unchanged.
+Symbol while the read side is in reset            Dropped and counted.
+Register transfer during a reset                  Not acknowledged; see the register port above.
+Write of ``acq_enable`` 0 to 1 during acquisition  Not possible; writing 1 while it is 1 changes nothing.
+Write of ``acq_enable`` 1 to 0                    The controller stops in the next cycle; offsets, loop enables, mask,
+                                                  phase and weights keep their values and become the registers'.
+================================================  ===================================================================
+
+When ``acq_enable`` goes from 1 to 0, ``OFFSET_K``, ``MANUAL`` and the
+``WEIGHT`` registers take the values that were on the ports, so the channels
+do not move.

@@ -1,0 +1,457 @@
+Kebnekaise-MRC specification
+============================
+
+Kebnekaise-MRC is the combiner of a satellite laser-link ground station that
+receives one optical signal through four telescopes. It takes one 8-bit I/Q
+sample per aperture per core cycle, aligns the four channels in time, removes
+each channel's carrier phase, weights the channels for maximal-ratio combining
+and adds them. The sum is sliced once per symbol (one symbol every two
+cycles), the 2-bit decision is fed back to every channel's carrier loop, and
+the soft symbol goes to the decoder through a dual-clock buffer.
+
+The block is built in IHP SG13G2 as two levels. The channel partition
+``mrc_channel`` is hardened once and placed four times (``u_channel0`` to
+``u_channel3``). The top ``mrc_top`` holds the shared logic in a central spine.
+Channel 0 is the delay and phase reference. Ports and registers are listed in
+the interface description (doc/interface.rst); this document gives the
+function, the number formats and the timing that verification needs.
+
+Sizes
+-----
+
+======================  ===========  ====================  =============================
+Level                   Instances    Own cells (estimate)  SRAMs
+======================  ===========  ====================  =============================
+``mrc_channel``         4            17,000                2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+``mrc_top``             1            13,000                2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+======================  ===========  ====================  =============================
+
+The correlator lag count ``CORRELATOR_LAGS`` (written L below) is the sizing
+parameter of the top. The plan is 24 lags and 16 to 48 are accepted. It
+changes the acquisition time and not the throughput.
+
+Clocks, resets and modes
+------------------------
+
+=============  ==========  ======================================================
+Clock          Period      Logic
+=============  ==========  ======================================================
+``clk_core``   7.30 ns     every datapath at both levels, weight engine, register file
+``clk_dec``    10.0 ns     read side of the output buffer, decoder port
+``clk_reg``    40.0 ns     register port protocol
+=============  ==========  ======================================================
+
+The three clocks are asynchronous to each other. Each has an active-low reset
+port (``rst_core_n``, ``rst_dec_n``, ``rst_reg_n``) that is asserted
+asynchronously and released through a two-stage reset synchronizer in its own
+domain. The partitions receive the top's synchronized core reset on ``rst_n``,
+so all five core-domain blocks leave reset in the same cycle. Every flip-flop
+has an asynchronous reset.
+
+Each reset must be held low for at least 200 ns (five ``clk_reg`` cycles). That
+is long enough for the slowest clock to see it through its synchronizer and
+for the other domains to see it through theirs.
+
+In the rest of this document cycle 0 is the first ``clk_core`` cycle in which
+the core logic is out of reset, and a value "at cycle n" is the content of a
+register during cycle n.
+
+Two modes are signed off. In ``func`` the inputs ``test_mode`` and ``scan_en``
+are 0. In ``shift`` every clock runs at 40 ns, ``test_mode`` is 1 and
+``scan_en`` is free. With ``test_mode`` at 1 each reset synchronizer passes its
+reset port straight through. Scan is full: every flip-flop is a mux-D scan flop
+except the first stage of each synchronizer. The partition has four chains and
+the top twenty (the partitions' sixteen and four of its own). Clock gates take
+their test enable from ``scan_en``.
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned. Qm.f is a number with
+m integer bits (sign included) and f fractional bits.
+
+=======================  ======  =======  ==========================================
+Quantity                 Bits    Format   Value
+=======================  ======  =======  ==========================================
+ADC sample I, Q          8       Q1.7     code / 128
+Rotated sample y         12      Q2.10    code / 1,024
+``weight`` I, Q          12      Q2.10    code / 1,024 (1.0 is 1,024)
+``wsample`` I, Q         12      Q2.10    code / 1,024
+Sine, cosine             11      Q1.10    code / 1,024
+Phase error e            13      Q3.10    code / 1,024
+``loop_kp``, ``loop_ki`` 16      UQ0.16   code / 65,536 (unsigned)
+Loop filter, integrator  32      Q16.16   code / 65,536
+Window sums, ``stat``    32      Q16.16   code / 65,536
+NCO phase                32      unsigned turns x 2^32
+NCO frequency word       32      Q0.32    turns per cycle x 2^32
+Combined sum             14      Q4.10    code / 1,024
+Soft symbol I, Q         16      Q6.10    code / 1,024 (the combined sum, sign-extended)
+=======================  ======  =======  ==========================================
+
+In ``weight``, ``wsample`` and the soft symbol, I is the upper half: I in bits
+23:12 and Q in 11:0, and I in bits 31:16 and Q in 15:0 of ``dec_data``. The
+loop filter and the window sums use the 32-bit format with 16 fractional bits
+of the reference thesis (*Design of a coarse-grained reconfigurable array for
+control engineering*, section 3.2.4). A decision d has ``decision[1]`` set
+when the combined I is negative and ``decision[0]`` set when the combined Q
+is negative, and stands for d = dI + j dQ with dI, dQ in {+1, -1}. A sum of
+exactly 0 gives +1.
+
+Operators below: ``>>>`` is an arithmetic shift right (rounds toward minus
+infinity), ``sat_n(x)`` clamps x to the n-bit signed range, and
+``round_k(x)`` is ``(x + 2^(k-1)) >>> k``.
+
+Channel partition
+-----------------
+
+Input register
+~~~~~~~~~~~~~~
+
+The partition registers ``adc_i``, ``adc_q`` and ``adc_valid`` every cycle.
+The valid flag travels in band. An invalid sample is stored as I = -128,
+Q = 0, and a valid sample with I = -128 is stored with I = -127. Write x[n]
+for the stored sample at cycle n. Before cycle 1 the input register holds the
+invalid sample.
+
+Delay-alignment buffer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer holds the last 1,024 samples in two banks of 256 x 32 two-port
+SRAM, two samples a word (the older sample in bits 31:16). Sample index k is
+kept in word (k >> 1) mod 512, whose bit 8 selects the bank. Port A writes one
+word every two cycles, and port B reads one word a cycle. The read data is
+registered at the macro pins.
+
+The delay offset ``delay_offset`` is registered at the partition's input. With
+off[n] that register at cycle n, the buffer output at cycle n + 3 is
+
+    a[n + 3] = x[n - off[n]]
+
+so the delay from the input register to the buffer output is off + 3 cycles
+and every offset from 0 to 1,023 gives its own delay. Samples too young to
+have been written to the SRAM (offsets 0 to 3) are taken from staging
+registers, so that the two ports never address the same word in one cycle. A
+change of offset moves the read at once. A fill counter counts the samples
+written since reset. A read of a sample older than the first sample after
+reset returns the invalid sample, so that no unknown or stale value reaches
+the rest of the channel. From the buffer output on, the valid flag is a
+separate bit and an invalid sample is carried as I = Q = 0.
+
+Carrier rotator
+~~~~~~~~~~~~~~~
+
+The numerically controlled oscillator (NCO) keeps a 32-bit phase p, which is
+advanced every cycle by the frequency word f:
+
+    p[n + 1] = (p[n] + f[n]) mod 2^32,   f[n] = sat_32(u[n] << 8)
+
+where u is the loop-filter output. The shift by 8 lets the Q16.16 filter
+output reach about 0.54 MHz per unit and 1.5 MHz through the proportional
+path at the largest error.
+
+The sine table stores 256 unsigned 10-bit values
+
+    T[i] = round(1023 x sin(2 pi (i + 0.5) / 1024)),   i = 0 .. 255
+
+and gives 1,024 points of a full wave. With q = p[31:22] and s = q[7:0]:
+
+=========  ===================
+q[9:8]     sin(q)
+=========  ===================
+0          +T[s]
+1          +T[255 - s]
+2          -T[s]
+3          -T[255 - s]
+=========  ===================
+
+and cos(q) = sin((q + 256) mod 1024). The table output is registered.
+
+The rotator removes the carrier phase from the buffer output a = (aI, aQ):
+
+    pI = aI c + aQ s,   pQ = aQ c - aI s,   yI = round_7(pI),   yQ = round_7(pQ)
+
+with c = cos, s = sin of the phase. The four products are registered, then
+summed and rounded into y. The pipeline pairs the sample and the phase of one
+cycle:
+
+    y[n + 3] = rotate(a[n], p[n]),   yvalid[n + 3] = avalid[n]
+
+Phase detector
+~~~~~~~~~~~~~~
+
+The decision input register holds ``decision`` and ``decision_valid``, and a
+six-deep line keeps the rotated samples. At cycle n the register holds the
+decision d of the symbol whose rotated sample was y[n - 6]. The phase error is
+
+    e[n + 1] = Im(y[n - 6] conj(d)) = yQ dI - yI dQ
+
+when ``decision_valid``, yvalid[n - 6] and ``loop_enable`` (registered) are
+all high at cycle n, and e[n + 1] = 0 otherwise.
+
+Loop filter
+~~~~~~~~~~~
+
+The proportional-integral filter of the reference thesis (section 3.2.4),
+u = Kp e + Ki sum(e), in 32-bit fixed point with 16 fractional bits:
+
+    P[n + 1] = (kp x e[n]) >>> 10,   I[n + 1] = (ki x e[n]) >>> 10
+    acc[n + 1] = sat_32(acc[n] + I[n])
+    u[n + 1]   = sat_32(acc[n + 1] + P[n])
+
+with ``loop_kp`` and ``loop_ki`` registered at the input. Because e is 0
+while ``loop_enable`` is low, the integrator and the NCO frequency hold. The
+integrator is cleared only by reset.
+
+Carrier loop latency
+~~~~~~~~~~~~~~~~~~~~
+
+A rotated sample at cycle k reaches its own rotated sample again at cycle
+k + 13, through 13 registers:
+
+==  ==========================================  =========
+#   Register                                    Level
+==  ==========================================  =========
+1   decision port register                      partition
+2   phase error e                               partition
+3   loop-filter products P, I                   partition
+4   loop-filter sum u (integrator beside it)    partition
+5   NCO phase p                                 partition
+6   sine and cosine                             partition
+7   rotator products                            partition
+8   rotated sample y                            partition
+9   weight products                             partition
+10  ``wsample`` port register                   partition
+11  ``wsample`` input register                  top
+12  combined sum                                top
+13  decision port register                      top
+==  ==========================================  =========
+
+The limit is 14 cycles, so one cycle is in reserve.
+
+Weight multiply
+~~~~~~~~~~~~~~~
+
+The rotated sample is multiplied by the registered ``weight`` w = (wI, wQ):
+
+    zI = yI wI - yQ wQ,   zQ = yI wQ + yQ wI
+    wsample[n + 2] = (sat_12(round_10(zI)), sat_12(round_10(zQ))),   wsample_valid[n + 2] = yvalid[n]
+
+with y and w of cycle n. The products are registered, then summed into the
+``wsample`` port register.
+
+Accumulators
+~~~~~~~~~~~~
+
+On every symbol (a cycle n with ``decision_valid`` registered and yvalid[n-6]
+high) the partition adds three terms of the paired sample y = y[n - 6] and
+its decision d:
+
+    power   = (yI^2 + yQ^2) >>> 4
+    error I = (yI dI + yQ dQ) << 6
+    error Q = (yQ dI - yI dQ) << 6
+
+so that each is in Q16.16. The sums use the moving-window structure of the
+reference thesis (section 3.2.2, formula 3-2). A block is 2,048 cycles:
+block b holds the symbols whose decision register is loaded in cycles
+2048 b to 2048 b + 2047. At the end of each block its sums enter a ten-deep
+history, and each window sum becomes the sum of the last ten blocks, formed
+as the old window plus the new block minus the block that leaves:
+
+    W_b = W_(b-1) + B_b - B_(b-10),   with B = 0 before block 0
+
+W_b is formed in cycle 2048 (b + 1) + 3. In that cycle the three window sums
+are copied to the snapshot when ``stat_sel`` (registered) is 3. While the
+weight engine reads the snapshot, ``stat_sel`` is 0 to 2 and the snapshot
+holds, so the three values always come from one window. A ten-block window of
+powers is below 2 x 10,240 = 20,480, inside the format.
+
+``stat`` is registered and shows the snapshot chosen by ``stat_sel`` one cycle
+earlier: stat[n + 1] = snapshot(sel[n]), with 0 power, 1 error I, 2 error Q
+and 3 zero.
+
+Top
+---
+
+Input port registers and combiner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top registers each partition's ``wsample``, ``wsample_valid`` and ``stat``
+(register 11). The combined sum (register 12) adds the registered samples of
+the channels in the combine mask that are valid:
+
+    S[n + 1] = sum over k in mask[n] with valid_k[n] of wsample_k[n]
+
+and is valid when at least one channel contributes. A parity bit toggles every
+cycle from 0 at cycle 0. The slicer (register 13) loads the signs of S on the
+cycles whose parity equals the symbol phase, and then raises
+``decision_valid`` for one cycle. It does so whether S is valid or not (a sum
+with no contributor is 0 and gives d = 1 + j), so every channel sees a symbol
+strobe every two cycles. The same strobe writes the soft symbol S into the
+output buffer when S is valid and writes are not suppressed.
+
+Sign correlator
+~~~~~~~~~~~~~~~
+
+The correlator finds each channel's delay against channel 0. It is one bank
+of L complex sign correlators, used by one channel at a time. For a sample v
+let sgn(v) be +1 when v >= 0 and -1 otherwise. At each cycle n, with channel
+0's registered sample u[n] and channel k's sample v[n], lag j (0 to L-1) forms
+
+    tI = (sgn(vI) sgn(uI[n-j]) + sgn(vQ) sgn(uQ[n-j])) / 2
+    tQ = (sgn(vQ) sgn(uI[n-j]) - sgn(vI) sgn(uQ[n-j])) / 2
+
+which is the sign product v conj(u) halved, each part in {-1, 0, +1}. The term
+is 0 when either sample is invalid. A step lasts 320 cycles: 64 cycles for
+the buffers and the channel 0 line to settle after an offset change, then
+four segments of 64 cycles. In each segment the terms of each lag are summed,
+and the step's metric of lag j is the sum over its four segments of
+abs(sum tI) + abs(sum tQ). Summing magnitudes of 64-sample coherent segments
+keeps the peak when the channels differ in carrier frequency.
+
+A sweep of channel k sets its offset to o_m = min(1023, m L + L - 1) in step m
+(m = 0 to ceil(1024 / L) - 1) and keeps channel 0 at a fixed offset o_0. A
+peak at lag j in step m means that channel k is aligned at offset o_m - j.
+The sweep keeps the largest metric and its offset; lags are compared from 0
+upward and steps in order, and only a strictly larger metric replaces the one
+kept. The channel is found when the largest metric is at least the threshold
+register ``CORR_THRESHOLD``. Its relative offset is then r_k = o - o_0.
+
+Weight engine
+~~~~~~~~~~~~~
+
+Every 13,700 cycles (100 us), starting at cycle 13,700, the engine reads all
+four channels' snapshots and computes the combining weights with one shared
+pipelined 32 x 32 multiplier and one shared divider. Call the start cycle c.
+It drives ``stat_sel`` to 0, 1 and 2 in cycles c, c + 1 and c + 2 and back
+to 3 from c + 3, and takes P, CI and CQ from the input registers in cycles
+c + 3, c + 4 and c + 5. The weights are loaded into all four ``weight``
+port registers in cycle c + 1,024.
+
+For each channel k (integers, window codes):
+
+1. sq = CI^2 + CQ^2 and t = sq >> 32.
+2. The noise is n = P - ((t x 13107) >> 12), which is P - abs(C)^2 / (2W)
+   with W = 10,240 symbols, since abs(d)^2 = 2. It is floored: N = max(n, 64).
+3. A channel is active when it is in the combine mask and P >= 4,096 x
+   ``POWER_FLOOR``.
+4. The magnitude estimate is mag(C) = max(abs(CI), abs(CQ)) +
+   (min(abs(CI), abs(CQ)) >> 1).
+5. g_k = min(2^32 - 1, (mag(C) << 8) / N) for an active channel, else 0.
+
+G is the largest g_k. When G is 0 no channel is above the power floor and no
+weight is loaded. Otherwise each active channel gets
+
+    wI = sign(CI) min(2047, (abs(CI) << 18) / (N G))
+    wQ = -sign(CQ) min(2047, (abs(CQ) << 18) / (N G))
+
+which is conj(C) / N scaled by one common factor, so that the strongest
+channel has magnitude 1.0 (mag(w) = 1,024). Divisions truncate. An inactive
+channel in the mask gets weight 0, and a channel outside the mask gets the
+unity weight (1,024, 0), so that its sample still carries its own signal to
+the correlator. For a channel with gain h and noise power s^2 the weight is
+proportional to conj(h) / s^2.
+
+Acquisition control
+~~~~~~~~~~~~~~~~~~~
+
+With ``CONTROL.acq_enable`` at 1 the acquisition controller drives the
+offsets, loop enables, combine mask and symbol phase. Writing it from 0 to 1
+starts a new acquisition. It runs through these states:
+
+=========  ====================================================================
+State      Action
+=========  ====================================================================
+SEARCH     All loops open, mask empty, unity weights. Pass 0 sweeps channels 1, 2
+           and 3 in turn with channel 0 at offset 512. Pass 1 sweeps the channels
+           not yet found with channel 0 at 1,023, and pass 2 with channel 0 at 0.
+           Pass 0 covers a channel up to 511 samples earlier and 512 later than
+           channel 0, and the three passes together every arrangement whose
+           spread is at most 1,023.
+REBASE     A found channel is kept only if the spread of the kept relative offsets
+           (channel 0's is 0) stays within 1,023, in channel order. All four
+           offsets are then loaded in one cycle as o_k = r_k - min(r), so that
+           the latest channel sits at offset 0 (a channel not found gets 0).
+PHASE      After 64 cycles, for 2,048 cycles, sums abs(I) + abs(Q) of channel 0's
+           registered valid samples separately for the two cycle parities, and
+           selects the parity with the larger sum (0 on a tie) as the symbol phase.
+CLOSE      Closes the lead channel's loop and puts it in the mask, waits
+           ``SETTLE`` x 16 cycles, then for each other kept channel in order closes
+           its loop, waits the settle time, and adds it to the mask.
+TRACK      Loads the engine's weights. Searches again for each channel not found.
+FADE       Entered from TRACK when the engine finds no channel above the power
+           floor: all loops held, unity weights, mask empty. At the first update
+           that finds a kept channel above the floor the controller returns to
+           CLOSE with the strongest such channel (largest P) as the lead.
+=========  ====================================================================
+
+The lead is channel 0 on the first CLOSE. In SEARCH and PHASE the loops are
+open and the NCOs keep their frequency.
+
+In TRACK the correlator sweeps each missing channel in turn with the others
+in place. A channel found at offset o (spread within 1,023) gets that offset,
+then its loop is closed, and after the settle time it joins the mask. When a
+round of sweeps finds nothing, the running channels move between two
+positions: raised, with the earliest running channel at offset 1,023, and
+based, with the latest at offset 0. A move holds every loop, changes every
+running offset by the same amount in one cycle, suppresses output-buffer
+writes for 32 cycles while the pipeline refills, and repeats CLOSE with the
+strongest channel as the lead. Meanwhile the decoder port keeps streaming
+what the buffer holds, and symbols resume after the 32 cycles.
+
+With ``acq_enable`` at 0 the registers ``OFFSET_k``, ``MANUAL`` (mask, loop
+enables, symbol phase) and, with ``CONTROL.weight_auto`` at 0, ``WEIGHT_k``
+drive the channels directly. With ``weight_auto`` at 1 the engine loads the
+weights in either mode; during acquisition outside TRACK the weights are
+unity.
+
+Register port
+~~~~~~~~~~~~~
+
+The host uses a four-phase request/acknowledge handshake on ``clk_reg``, one
+transfer at a time. The registers live in the core domain behind a level
+handshake: the port raises a request level to the core, the core performs
+the access in one cycle and raises an acknowledge level, and the port then
+raises ``reg_ack`` with ``reg_rdata``. ``reg_req`` is taken only while a
+synchronized core-ready flag is high, so no transfer is accepted while the
+core or the port is in reset. Either reset clears both sides of the
+handshake.
+
+Output buffer
+~~~~~~~~~~~~~
+
+The output buffer is a dual-clock FIFO of 512 x 32 in two 256 x 32 two-port
+SRAMs (address bit 8 selects the macro), written on ``clk_core`` once per
+symbol and read on ``clk_dec``. Its pointers cross in Gray code through
+two-stage synchronizers. The read side prefetches into a registered
+``dec_valid``/``dec_ready`` output that streams one word per ``clk_dec`` cycle,
+which is needed because 68.5 Msymbol/s into 100 MHz uses more than two thirds
+of the read cycles. A symbol that finds the buffer full is dropped and
+counted in ``DROP_COUNT``.
+
+Each side's reset is synchronized into the other, so either reset empties the
+whole buffer. ``dec_valid`` stays low, and symbols are dropped and counted,
+until both sides are out of reset.
+
+Resets of one domain
+--------------------
+
+=================  ==========================================================================
+Reset alone        Effect
+=================  ==========================================================================
+``rst_core_n``     Resets both levels' core logic, the register file to its defaults and the
+                   buffer's write side. The read side sees it through a synchronizer, drops
+                   ``dec_valid`` and empties. The register port sees it, clears its handshake,
+                   drops ``reg_ack`` and takes no request until the core is ready again.
+``rst_dec_n``      Resets the buffer's read side. The write side sees it, empties the buffer and
+                   drops (and counts) symbols until the read side is out of reset.
+``rst_reg_n``      Resets the register port. The core side of the handshake sees it and clears
+                   its acknowledge. A write already performed stays performed. The register
+                   contents are kept.
+=================  ==========================================================================
+
+Verification and sign-off
+-------------------------
+
+The Python reference model (model/) is bit-exact at the top's ports and
+generates the testbench's expected values. The testbench and its runs are
+described in doc/verification.rst.
