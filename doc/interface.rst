@@ -100,25 +100,25 @@ Registers
 Every register is 16 bits wide and lives in the core domain. Unused bits
 read 0, and addresses not listed read 0 and ignore writes.
 
-=======  ================  ===  =========  ===================================================================
-Address  Name              Acc  Reset      Content
-=======  ================  ===  =========  ===================================================================
-0x00     ``ID``            R    0x4B4D     block identifier
-0x01     ``CONTROL``       RW   0x0000     bit 0 ``acq_enable``, bit 1 ``weight_auto``
-0x02     ``STATUS``        R    0x0000     bits 3:0 state, 7:4 found channels, 11:8 combine mask,
-                                           bit 12 symbol phase, bit 13 fade
-0x03     ``MANUAL``        RW   0x0000     bits 3:0 combine mask, 7:4 loop enables, bit 8 symbol phase
-0x04     ``LOOP_KP``       RW   0x0800     proportional gain to every channel
-0x05     ``LOOP_KI``       RW   0x0040     integral gain to every channel
-0x06     ``SETTLE``        RW   0x0080     loop settle time in units of 16 cycles
-0x07     ``POWER_FLOOR``   RW   0x0400     power floor in units of 4,096 window codes
-0x08     ``CORR_THRESHOLD``RW   0x0064     correlator detection threshold
-0x09     ``DROP_COUNT``    RW   0x0000     symbols dropped, saturating at 0xFFFF; a write clears it
-0x0A     ``LAGS``          R    L          correlator lag count
-0x10+K   ``OFFSET_K``      RW   0x0000     bits 9:0 delay offset of channel K
-0x14+K   ``WEIGHT_I_K``    RW   0x0400     bits 11:0 weight I of channel K
-0x18+K   ``WEIGHT_Q_K``    RW   0x0000     bits 11:0 weight Q of channel K
-=======  ================  ===  =========  ===================================================================
+=======  ====================  ===  =========  ===================================================================
+Address  Name                  Acc  Reset      Content
+=======  ====================  ===  =========  ===================================================================
+0x00     ``ID``                R    0x4B4D     block identifier
+0x01     ``CONTROL``           RW   0x0000     bit 0 ``acq_enable``, bit 1 ``weight_auto``
+0x02     ``STATUS``            R    0x0000     bits 3:0 state, 7:4 found channels, 11:8 combine mask,
+                                                 bit 12 symbol phase, bit 13 fade
+0x03     ``MANUAL``            RW   0x0000     bits 3:0 combine mask, 7:4 loop enables, bit 8 symbol phase
+0x04     ``LOOP_KP``           RW   0x0800     proportional gain to every channel
+0x05     ``LOOP_KI``           RW   0x0040     integral gain to every channel
+0x06     ``SETTLE``            RW   0x0080     loop settle time in units of 16 cycles
+0x07     ``POWER_FLOOR``       RW   0x0400     power floor in units of 4,096 window codes
+0x08     ``CORR_THRESHOLD``    RW   0x0064     correlator detection threshold
+0x09     ``DROP_COUNT``        RW   0x0000     symbols dropped, saturating at 0xFFFF; a write clears it
+0x0A     ``LAGS``              R    L          correlator lag count
+0x10+K   ``OFFSET_K``          RW   0x0000     bits 9:0 delay offset of channel K
+0x14+K   ``WEIGHT_I_K``        RW   0x0400     bits 11:0 weight I of channel K
+0x18+K   ``WEIGHT_Q_K``        RW   0x0000     bits 11:0 weight Q of channel K
+=======  ====================  ===  =========  ===================================================================
 
 State codes in ``STATUS``: 0 idle, 1 search, 2 rebase, 3 phase, 4 close,
 5 track, 6 fade, 7 move.
@@ -144,9 +144,9 @@ Write to ``DROP_COUNT`` in the cycle of a drop    The count becomes 1: the clear
 Symbol into a full output buffer                  Dropped and counted; the buffer's content is unchanged.
 Symbol while the read side is in reset            Dropped and counted.
 Register transfer during a reset                  Not acknowledged; see the register port above.
-Write of ``acq_enable`` 0 to 1 during acquisition  Not possible; writing 1 while it is 1 changes nothing.
+Write of 1 to ``acq_enable`` while it is 1        Changes nothing; the acquisition goes on.
 Write of ``acq_enable`` 1 to 0                    The controller stops in the next cycle; offsets, loop enables, mask,
-                                                  phase and weights keep their values and become the registers'.
+                                                        phase and weights keep their values and become the registers'.
 ================================================  ===================================================================
 
 When ``acq_enable`` goes from 1 to 0, ``OFFSET_K``, ``MANUAL`` and the

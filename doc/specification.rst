@@ -70,23 +70,23 @@ Number formats
 All values are two's complement unless marked unsigned. Qm.f is a number with
 m integer bits (sign included) and f fractional bits.
 
-=======================  ======  =======  ==========================================
-Quantity                 Bits    Format   Value
-=======================  ======  =======  ==========================================
-ADC sample I, Q          8       Q1.7     code / 128
-Rotated sample y         12      Q2.10    code / 1,024
-``weight`` I, Q          12      Q2.10    code / 1,024 (1.0 is 1,024)
-``wsample`` I, Q         12      Q2.10    code / 1,024
-Sine, cosine             11      Q1.10    code / 1,024
-Phase error e            13      Q3.10    code / 1,024
-``loop_kp``, ``loop_ki`` 16      UQ0.16   code / 65,536 (unsigned)
-Loop filter, integrator  32      Q16.16   code / 65,536
-Window sums, ``stat``    32      Q16.16   code / 65,536
-NCO phase                32      unsigned turns x 2^32
-NCO frequency word       32      Q0.32    turns per cycle x 2^32
-Combined sum             14      Q4.10    code / 1,024
-Soft symbol I, Q         16      Q6.10    code / 1,024 (the combined sum, sign-extended)
-=======================  ======  =======  ==========================================
+==========================  ======  ========  ==========================================
+Quantity                    Bits    Format    Value
+==========================  ======  ========  ==========================================
+ADC sample I, Q             8       Q1.7      code / 128
+Rotated sample y            12      Q2.10     code / 1,024
+``weight`` I, Q             12      Q2.10     code / 1,024 (1.0 is 1,024)
+``wsample`` I, Q            12      Q2.10     code / 1,024
+Sine, cosine                11      Q1.10     code / 1,024
+Phase error e               13      Q3.10     code / 1,024
+``loop_kp``, ``loop_ki``    16      UQ0.16    code / 65,536 (unsigned)
+Loop filter, integrator     32      Q16.16    code / 65,536
+Window sums, ``stat``       32      Q16.16    code / 65,536
+NCO phase                   32      UQ0.32    turns x 2^32
+NCO frequency word          32      Q0.32     turns per cycle x 2^32
+Combined sum                14      Q4.10     code / 1,024
+Soft symbol I, Q            16      Q6.10     code / 1,024 (the combined sum, sign-extended)
+==========================  ======  ========  ==========================================
 
 In ``weight``, ``wsample`` and the soft symbol, I is the upper half: I in bits
 23:12 and Q in 11:0, and I in bits 31:16 and Q in 15:0 of ``dec_data``. The
@@ -286,8 +286,9 @@ cycle from 0 at cycle 0. The slicer (register 13) loads the signs of S on the
 cycles whose parity equals the symbol phase, and then raises
 ``decision_valid`` for one cycle. It does so whether S is valid or not (a sum
 with no contributor is 0 and gives d = 1 + j), so every channel sees a symbol
-strobe every two cycles. The same strobe writes the soft symbol S into the
-output buffer when S is valid and writes are not suppressed.
+strobe every two cycles. In the cycle n in which the slicer takes S[n], the
+soft symbol S[n] is written into the output buffer when it is valid and
+writes are not suppressed.
 
 Sign correlator
 ~~~~~~~~~~~~~~~
@@ -319,13 +320,16 @@ register ``CORR_THRESHOLD``. Its relative offset is then r_k = o - o_0.
 Weight engine
 ~~~~~~~~~~~~~
 
-Every 13,700 cycles (100 us), starting at cycle 13,700, the engine reads all
+Every 13,700 cycles (100 us), starting at cycle 12,290, the engine reads all
 four channels' snapshots and computes the combining weights with one shared
 pipelined 32 x 32 multiplier and one shared divider. Call the start cycle c.
 It drives ``stat_sel`` to 0, 1 and 2 in cycles c, c + 1 and c + 2 and back
 to 3 from c + 3, and takes P, CI and CQ from the input registers in cycles
-c + 3, c + 4 and c + 5. The weights are loaded into all four ``weight``
-port registers in cycle c + 1,024.
+c + 3, c + 4 and c + 5, together with the combine mask and ``POWER_FLOOR``
+of cycle c + 3. The weights are loaded into all four ``weight`` port
+registers in cycle c + 1,024. The first update starts at 12,290, so that its
+reads meet the end of block 5 (formed in cycle 12,291) and the snapshot rule
+is exercised from the first update on.
 
 For each channel k (integers, window codes):
 
@@ -372,8 +376,9 @@ REBASE     A found channel is kept only if the spread of the kept relative offse
            offsets are then loaded in one cycle as o_k = r_k - min(r), so that
            the latest channel sits at offset 0 (a channel not found gets 0).
 PHASE      After 64 cycles, for 2,048 cycles, sums abs(I) + abs(Q) of channel 0's
-           registered valid samples separately for the two cycle parities, and
-           selects the parity with the larger sum (0 on a tie) as the symbol phase.
+           registered valid samples separately for the parity of the cycle in
+           which each sample is in the combined sum, and selects the parity with
+           the larger sum (0 on a tie) as the symbol phase.
 CLOSE      Closes the lead channel's loop and puts it in the mask, waits
            ``SETTLE`` x 16 cycles, then for each other kept channel in order closes
            its loop, waits the settle time, and adds it to the mask.
@@ -403,6 +408,35 @@ enables, symbol phase) and, with ``CONTROL.weight_auto`` at 0, ``WEIGHT_k``
 drive the channels directly. With ``weight_auto`` at 1 the engine loads the
 weights in either mode; during acquisition outside TRACK the weights are
 unity.
+
+Acquisition timing
+~~~~~~~~~~~~~~~~~~
+
+The controller moves on fixed cycles, so that the reference model can follow it exactly.
+
+All cycle numbers below are register contents ("at cycle n" as in the specification). A is the cycle in which the register file's acq_start pulse is high. The state register holds SEARCH from cycle A + 1. Whenever acq_enable is 0 in a cycle n, the state is IDLE at n + 1 and any sweep is abandoned. At acq_start the controller clears its mask and loop enables, sets found (STATUS bits 7:4) to 0001 and sets the position to based. Offsets of channels that the controller is not moving keep their values. The controller's symbol phase is 0 from reset and changes only at the end of PHASE.
+
+Offsets. The controller writes the delay_offset port registers directly, so a load decided in cycle n is on the port at n + 1. The loop_enable port register follows the controller's loop register one cycle later, and the combine mask and symbol phase reach the combiner in the cycle they are held (mask[n] of the specification is the controller's mask register at n).
+
+Sweep. A sweep of channel k started in cycle S (start strobe held in S) runs for cycles S + 1 + x, x = 0 .. 320 M + 63, with M = ceil(1024 / L). For x < 320 M, step m = floor(x / 320) and step cycle s = x mod 320. The correlator's sweep offset is o_m in step m and stays at o_(M-1) = 1023 in the tail (x >= 320 M). Channel k's port is loaded with the sweep offset in every cycle S + 1 .. D, so the port holds the offset of x at cycle S + 2 + x. Terms are taken from the input registers at s = 64 .. 319, segment i being s = 64 + 64 i .. 127 + 64 i. The metrics of step m are compared in lag order during cycles s = 1 .. L of step m + 1 (or of the tail). The very first comparison of a sweep always replaces, and later ones only when strictly greater. The sweep ends in D = S + 320 M + 64, in which found (best metric >= CORR_THRESHOLD of cycle D) and the best offset are taken. In SEARCH, channel 0's port is loaded in cycle S with the pass offset (512, 1023, 0), so it holds it from S + 1.
+
+SEARCH. The first sweep starts in A + 1. Each further sweep starts in D + 1 of the one before. Channels are taken in the order of the specification (pass 0: 1, 2, 3; passes 1 and 2: those not yet found, in index order), and a found channel k records r_k = best offset - pass offset. When every channel is found or pass 2 has ended, REBASE starts in D + 1.
+
+REBASE lasts 4 cycles, R to R + 3. Cycles R, R + 1, R + 2 test channels 1, 2, 3 in turn (keep a found channel only if the spread of kept r, channel 0 at 0, stays within 1023). In cycle R + 3 all four ports are loaded (on the ports from R + 4: o_k = r_k - min r for kept channels, 0 for the others), found becomes the kept set, and PHASE starts at R + 4.
+
+PHASE starts at P0 and lasts 2,113 cycles. In cycles P0 + 64 .. P0 + 2111 a valid sample in channel 0's input register at cycle n adds abs(I) + abs(Q) to the sum of parity (n + 1) mod 2, which is the parity of the cycle in which that sample is in the combined sum. In cycle P0 + 2112 the symbol phase becomes 1 if the sum of parity 1 is strictly larger, else 0 (on the combiner from P0 + 2113), and CLOSE starts at P0 + 2113.
+
+CLOSE. With T = 16 x SETTLE, or 1 when SETTLE is 0 (SETTLE read in the cycle before each wait starts), and C0 the first CLOSE cycle: the lead's loop and mask bits are set from C0. The other kept channels a, b, ... (index order, lead skipped) get their loop bit from C0 + T, C0 + 2T, ... and their mask bit one wait later, from C0 + 2T, C0 + 3T, ... TRACK starts in the cycle in which the last channel joins the mask (C0 + T when the lead is the only kept channel). The first CLOSE has lead 0. A CLOSE after MOVE or FADE takes as lead the candidate with the largest P (lowest index on a tie), using the engine's P registers as held two cycles before C0.
+
+TRACK. Engine weights are loaded only at engine updates (port registers from c + 1,024, decided in c + 1,023) in a cycle c + 1,023 whose state is TRACK, whatever weight_auto is; the weights stay unity from entry until the first such load. If that update has G = 0, nothing is loaded and FADE starts at c + 1,024, abandoning any sweep. If channels are missing at entry, a round of sweeps starts in the first TRACK cycle, taking the missing channels in index order. Channel 0's port is not touched. A sweep that finds channel k at offset o loads o into its port in D (on the port from D + 1) and sets its loop and found bits from D + 1; the channel joins the mask at D + 1 + T, and the next sweep starts in that same cycle. After a fruitless sweep the next one starts in D + 1, and the channel keeps the port value the sweep left (1023). A round ends after the sweep of the highest missing channel. If it found something and channels are still missing, the next round starts as above; if it found nothing, MOVE starts in D + 1. With no channel missing, TRACK runs no sweeps.
+
+MOVE starts at V0 and lasts 32 cycles (state code 7). From V0 the loops and the mask are 0 and output-buffer writes are suppressed for cycles V0 .. V0 + 31. In cycle V0 the controller registers the largest (towards raised) or smallest (towards based) offset of the kept channels, and in V0 + 1 it loads every kept channel's port with o_k + (1023 - max) or o_k - min, on the ports from V0 + 2. The position toggles (the first move after REBASE goes to raised). CLOSE starts at V0 + 32 with the kept channels as lead candidates.
+
+FADE starts with the loops and the mask at 0 and unity weights. In an engine update cycle c + 1,023 in FADE in which at least one kept channel has P >= 4,096 x POWER_FLOOR, CLOSE starts at c + 1,024 with those channels as lead candidates; otherwise FADE goes on.
+
+STATUS bit 13 (fade) is set by an engine update with G = 0 and cleared by one with G > 0, in either mode, from c + 1,024. STATUS bits 7:4 (found channels) are 0 until the first acquisition, 0001 from acq_start, gain a bit as a sweep finds a channel, become the kept set at the end of REBASE, and hold while ``acq_enable`` is 0. In TRACK the engine's weights are loaded whatever ``weight_auto`` is, because acquisition owns the weights.
+
+The port registers of shared values (``decision``, ``decision_valid``, ``stat_sel``, ``loop_kp``, ``loop_ki``) are one register each that fans out to all four partitions. After reset the weights are (1,024, 0), offsets and loop enables 0, ``stat_sel`` 3, and the gains follow the register file from cycle 1.
 
 Register port
 ~~~~~~~~~~~~~

@@ -83,8 +83,19 @@ after its time, once the previous transfer has ended. The host raises
 ``reg_req`` with its fields on a falling edge, looks at ``reg_ack`` on each
 falling edge, takes ``reg_rdata`` and lowers ``reg_req`` on the falling edge
 where it sees ``reg_ack`` high, and ends the transfer on the falling edge
-where it sees ``reg_ack`` low. A transfer interrupted by a reset is started
-again once the reset is over.
+where it sees ``reg_ack`` low, and may start the next transfer on that same
+edge. A reset of ``rst_core_n`` or ``rst_reg_n`` seen low at a falling edge
+before ``reg_ack`` was seen high interrupts the transfer: the host lowers
+``reg_req`` and raises it again with the same fields at the first falling
+edge where both resets are high. A reset after ``reg_ack`` was seen high
+changes nothing, and a read is counted once. No reset event falls on a
+``clk_reg`` falling edge.
+
+A run of N cycles ends at rising edge N (3.65 + 7.30 N ns). Decoder words are
+counted at ``clk_dec`` rising edges before that time, and every register read
+must have completed by then. Before the first falling edge the ADC inputs are
+0 with ``adc_valid`` at 0, and ``dec_ready`` is 1 in mode 0 and 0 in mode 1.
+Cycle t uses the noise states after steps 2t + 1 and 2t + 2.
 
 Expected file
 -------------

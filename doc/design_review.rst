@@ -1,0 +1,59 @@
+Kebnekaise-MRC design review
+============================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan, and each fault below was shown with a failing
+case. A second round on the plan added cases 15 to 19. The specification
+(doc/specification.rst) carries every fix. The last column names the
+testbench run (doc/verification.rst) or the layout step that covers the
+case.
+
+Checked and found sound: the 13-register carrier loop and the phase
+detector's six-cycle pairing, the accumulator range (20,480 against 32,768),
+the weight engine's cycle budget, the SRAM read path, the 4.4 ns boundary
+budgets, the 1.7 + 2.8 ns insertion split, SRAM input hold, the IR split, the
+north-edge channel and the shift-mode case analysis.
+
+===  ===========================================================  ========  ==============================================================  ==========================
+#    Failing case                                                 Severity  Fix                                                             Covered by
+===  ===========================================================  ========  ==============================================================  ==========================
+1    With abs(d)^2 = 2 the noise estimate P - abs(C)^2 / W is     serious   N = P - abs(C)^2 / (2W), floored at 64 codes; zero weight       ``weights``, ``workload``
+     negative above 0 dB, so strong channels get negative                   below the power floor
+     weights
+2    A 28 dB channel needs a weight of 2,524, which wraps 12      serious   one common scale so that the largest weight has magnitude       ``weights``
+     bits                                                                   1.0, saturation at 2,047, binary points fixed (Q2.10)
+3    With channel 0 fixed at 512 a channel 548 samples later      serious   search with channel 0 at 512, then 1,023, then 0; re-base all   ``search``
+     needs offset -36                                                       offsets in one cycle with the latest channel at 0
+4    A carrier offset between channels turns the lag product     serious   search with every loop open and sum magnitudes of 64-sample     ``carrier``
+     and cancels a long coherent sum                                        coherent segments
+5    Two samples and two flags need 34 bits in a 32-bit word      serious   in-band flag: I = -128 marks an invalid sample, a valid -128    ``bursts``
+                                                                            is stored as -127
+6    Reads of words not written since reset give X or stale       serious   fill counter marks such reads invalid                           ``bursts``, four-state run
+     samples that reach the loop and the decisions
+7    P, CI and CQ read in turn can straddle a block end, so N     minor     snapshot at each block end, held while ``stat_sel`` is not 3    ``weights``
+     can go negative
+8    A lone decoder or core reset leaves the buffer's pointers    serious   each reset synchronized into the other side, either empties     ``stalls``, ``reset_core``
+     out of step                                                            the buffer, symbols dropped and counted until both are out
+9    A toggle handshake cleared on one side repeats or skips      serious   four-phase level handshake, both sides cleared by either        ``reset_reg``, ``reset_core``
+     transfers after a lone reset                                           reset, requests taken only while the core is ready
+10   With offset + 3 and a smallest offset of 1 only 1,019        minor     youngest samples from staging registers, so offsets 0 to        ``offsets``
+     delays exist                                                           1,023 each give their own delay
+11   The spine counted its SRAMs at full density and faced an     serious   spine sized for 48 lags at 52% with its SRAM row centred        top floorplan and global
+     east partition's pins with the macros' pinless back                                                                                    route, floorplan check
+12   At the estimate the side-by-side SRAM banks do not fit a     serious   side by side only above 1,430 um of long edge, else stacked     partition floorplan,
+     1,408 um partition                                                     at the west end with the lower bank in MX                       floorplan check
+13   The top's grid had no layer that crosses the spine SRAMs'    minor     Metal5 macro grid over the spine SRAMs                          sign-off grid and macros
+     Metal4 supply pins
+14   A read side that needs two cycles a word overflows at        minor     prefetching output that streams a word per ``clk_dec`` cycle    ``workload``, ``stalls``
+     68.5 Msymbol/s into 100 MHz
+15   Nothing chooses which of the two samples of a symbol the     serious   PHASE state: compare channel 0's magnitude on the two parities  ``workload`` (even),
+     slicer takes, so half of all delays slice transitions                  over 2,048 cycles and take the stronger                         ``carrier`` (odd)
+16   A 16-fractional-bit frequency word limits the loop to        serious   frequency word is the filter output shifted left by 8, with    ``carrier``
+     about 4 kHz                                                            saturation
+17   After a fade of all four channels the weights can lock at    serious   FADE state: hold loops, unity weights, empty mask; on power's   ``carrier``
+     a 90 degree error for ever                                             return repeat CLOSE with the strongest channel alone
+18   The snapshot can change between the engine's reads           serious   snapshot taken only while ``stat_sel`` is 3; the engine         ``weights`` (the first update
+                                                                            leaves 3 only for its three reads                               meets a block end)
+19   A channel faded during the search can never join             serious   TRACK sweeps each missing channel again, and the running        ``search``
+                                                                            channels move between based and raised positions
+===  ===========================================================  ========  ==============================================================  ==========================
