@@ -24,7 +24,7 @@ north-edge channel and the shift-mode case analysis.
      bits                                                                   1.0, saturation at 2,047, binary points fixed (Q2.10)
 3    With channel 0 fixed at 512 a channel 548 samples later      serious   search with channel 0 at 512, then 1,023, then 0; re-base all   ``search``
      needs offset -36                                                       offsets in one cycle with the latest channel at 0
-4    A carrier offset between channels turns the lag product     serious   search with every loop open and sum magnitudes of 64-sample     ``carrier``
+4    A carrier offset between channels turns the lag product      serious   search with every loop open and sum magnitudes of 64-sample     ``carrier``
      and cancels a long coherent sum                                        coherent segments
 5    Two samples and two flags need 34 bits in a 32-bit word      serious   in-band flag: I = -128 marks an invalid sample, a valid -128    ``bursts``
                                                                             is stored as -127
@@ -48,7 +48,7 @@ north-edge channel and the shift-mode case analysis.
      68.5 Msymbol/s into 100 MHz
 15   Nothing chooses which of the two samples of a symbol the     serious   PHASE state: compare channel 0's magnitude on the two parities  ``workload`` (even),
      slicer takes, so half of all delays slice transitions                  over 2,048 cycles and take the stronger                         ``carrier`` (odd)
-16   A 16-fractional-bit frequency word limits the loop to        serious   frequency word is the filter output shifted left by 8, with    ``carrier``
+16   A 16-fractional-bit frequency word limits the loop to        serious   frequency word is the filter output shifted left by 8, with     ``carrier``
      about 4 kHz                                                            saturation
 17   After a fade of all four channels the weights can lock at    serious   FADE state: hold loops, unity weights, empty mask; on power's   ``carrier``
      a 90 degree error for ever                                             return repeat CLOSE with the strongest channel alone
