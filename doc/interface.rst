@@ -71,9 +71,11 @@ A word moves on a ``clk_dec`` edge at which ``dec_valid`` and ``dec_ready``
 are both high. While ``dec_valid`` is high and ``dec_ready`` low, ``dec_data``
 holds. With ``dec_ready`` held high the port delivers one word per cycle while
 the buffer holds words. Words leave in the order in which the symbols were
-written. ``dec_valid`` is low while either ``rst_core_n`` or ``rst_dec_n`` is
-asserted and until the buffer has received a new symbol after both are
-released.
+written. ``dec_valid`` falls at once with ``rst_dec_n`` and within three
+``clk_dec`` cycles of ``rst_core_n``, and stays low until the buffer has
+received a new symbol after both are released. A symbol that reaches the
+buffer in the two core cycles after ``rst_dec_n`` is asserted, before the
+write side sees the reset, can be lost without being counted.
 
 Register port
 -------------
@@ -87,12 +89,15 @@ A transfer is four-phase on ``clk_reg``:
 3. You lower ``reg_req``.
 4. The block lowers ``reg_ack``. You may then start the next transfer.
 
-A transfer takes about five ``clk_reg`` cycles. A request raised while the
+A transfer takes about seven ``clk_reg`` cycles, and the next request is
+taken about two cycles after ``reg_ack`` falls. A request raised while the
 block is in reset, or in the first cycles after a reset ends, waits until the
 block is ready and then completes normally. A reset of either side during a
-transfer ends it: ``reg_ack`` falls or stays low, and you must lower
-``reg_req`` and start again. A write that the core had already performed
-stays performed.
+transfer ends it: ``reg_ack`` stays low, or falls within three ``clk_reg``
+cycles, and if it is high in that time ``reg_rdata`` is the value read before
+the reset. You must then lower ``reg_req`` and start again. An interrupted
+write is performed once or not at all, and no transfer is repeated or made up
+after a lone reset of either side.
 
 Registers
 ---------

@@ -53,6 +53,8 @@ burst_period_k > 0, t >= burst_start_k and
 Decoder ready. In mode 0 ``dec_ready`` is always 1. In mode 1 it is bit 0 of
 a xorshift32 state (seed ``ready_seed``) stepped once at every falling edge
 of ``clk_dec``, OR-ed with bit 1 so that it is high three quarters of the time.
+Mode 2 takes the AND of the two bits instead, so that ``dec_ready`` is high a
+quarter of the time and the buffer fills.
 
 Parameter file
 --------------
@@ -88,8 +90,10 @@ edge. A reset of ``rst_core_n`` or ``rst_reg_n`` seen low at a falling edge
 before ``reg_ack`` was seen high interrupts the transfer: the host lowers
 ``reg_req`` and raises it again with the same fields at the first falling
 edge where both resets are high. A reset after ``reg_ack`` was seen high
-changes nothing, and a read is counted once. No reset event falls on a
-``clk_reg`` falling edge.
+changes nothing, and a read is counted once. The host looks at the resets
+from the falling edge after the one on which it raised ``reg_req``, so a
+transfer may be raised inside a reset. No reset edge falls on an edge of
+``clk_dec`` or ``clk_reg`` ((t + 1) mod 50 is never 0).
 
 A run of N cycles ends at rising edge N (3.65 + 7.30 N ns). Decoder words are
 counted at ``clk_dec`` rising edges before that time, and every register read
@@ -106,3 +110,154 @@ first), the number of register reads R, the R read values in order, the
 number of checked words K, then K pairs of word index and word. The
 testbench compares all of it and prints ``BENCH PASS`` as its last line when
 everything matches.
+
+Case table
+----------
+
+The runs are listed in ``tests/cases/cases.py`` as the list ``CASES``, one
+entry per run, whose fields follow the parameter file: the run length, the
+seeds, the shape, the ``dec_ready`` mode, the four channels, the events and
+the indices of the checked words. ``tests/cases/generate.py`` turns each
+entry into its ``.par`` and ``.exp`` files. Run ``python3
+tests/cases/cases.py`` to list the runs and check the table after you edit
+it.
+
+A case must keep to these rules, which the check enforces:
+
+* Every reset is held low for at least 28 cycles (204 ns).
+* No reset event falls on a cycle t with (t + 1) mod 50 = 0, because the
+  reset edge at 7.30 (t + 1) ns would then meet an edge of ``clk_dec`` or
+  ``clk_reg`` and race a synchronizer. The helper ``pulse`` moves such an
+  edge one cycle later.
+* The seeds are not 0 and the amplitudes are even.
+
+The standard start releases all three resets at cycle 30, so the core
+logic's cycle 0 is bench cycle 32. Events that must meet a cycle of the
+design, such as a block end or a weight load, are placed from that point.
+Register events are only approximate in time, because a transfer waits for
+``clk_reg`` and crosses two synchronizers before the core performs it.
+
+Runs
+----
+
+Acquisition runs write ``SETTLE`` = 16 (256 cycles) to keep the close-in
+short. Datapath runs use manual mode (``CONTROL.acq_enable`` at 0) with the
+rectangular shape, close all four loops with channel 0 alone in the mask
+first, and then combine all four. The signal-to-noise ratio of a channel is
+3 A^2 / noise^2, the symbol power over the power of the uniform noise.
+
+==============  =======  ==========  ===================================================================
+Run             Cycles   Review      Purpose and checks
+==============  =======  ==========  ===================================================================
+``workload``    76,000   1, 14, 15   Four shaped channels spread over 510 samples with unequal gains,
+                                     phases, small carrier offsets and noise. Automatic acquisition
+                                     with engine weights, then tracking with ``dec_ready`` high.
+                                     Channel 0's symbol centres fall on even cycles. Reads STATUS,
+                                     the offsets, the weights of the first update in tracking and
+                                     of the next one, whose window holds tracking alone, and
+                                     expects ``DROP_COUNT`` 0. Prints the throughput and gives the
+                                     activity for power.
+``carrier``     222,000  4, 15-17    A common 500 kHz carrier offset with up to 3 kHz between
+                                     channels, channel 0's centres on odd cycles and raised loop
+                                     gains (``LOOP_KP`` 0x2000, ``LOOP_KI`` 0x0200). All four
+                                     channels then fade for 137,000 cycles (1 ms). STATUS is read in
+                                     tracking, in the fade and after the relock.
+``search``      124,546  3, 19       Channel 1 is 548 samples later and channel 2 411 samples
+                                     earlier than channel 0, so the search needs its second pass.
+                                     Channel 3 is faded through the search and the first round of
+                                     tracking sweeps, so the running channels move to the raised
+                                     position, and it joins in the second round.
+``weights``     28,046   1, 2, 7,    Manual mode with engine weights and channels at 20, 10, 0 and
+                         18          28 dB, the 0 dB channel also weak in amplitude. The weights of
+                                     the first two updates are read back. The first update's reads
+                                     meet the end of block 5. A manual weight pair is written
+                                     across an earlier block end.
+``offsets``     9,500    10          Manual mode with offsets 1,023, 1,022, 2 and 1, then all four
+                                     one lower, each set aligned to the channel delays.
+``bursts``      14,000   5, 6        Manual mode with invalid bursts on channel 1 seen through
+                                     offsets 400 and 800. The core is then reset in traffic while
+                                     channel 0 reads 1,000 samples back and restarted at the same
+                                     offsets. This is also the four-state run.
+``stalls``      16,000   8, 14       Manual mode with ``dec_ready`` in mode 1. A lone
+                                     ``rst_dec_n`` and then a lone ``rst_core_n`` in traffic at the
+                                     minimum length, each followed by a read in the first cycle
+                                     after it ends. ``DROP_COUNT`` is read, cleared and read again.
+``reset_reg``   16,800   9           Manual traffic while ``rst_reg_n`` is pulsed at 40 positions,
+                                     one core cycle apart, over a write or a read transfer, each
+                                     followed by a read-back.
+``reset_core``  13,100   8, 9        The same with ``rst_core_n`` at 24 positions two cycles apart,
+                                     each followed by a read-back and a restart of the traffic. Then
+                                     all three resets together, released at once and in turn.
+==============  =======  ==========  ===================================================================
+
+The sweep steps of ``reset_reg`` and ``reset_core`` are 400 cycles apart,
+which is exactly 73 ``clk_reg`` cycles, so each step meets ``clk_reg`` in the
+same phase and only the reset moves against the transfer.
+
+Checks
+------
+
+Besides the expected file, the testbench checks these properties, which need
+no model. It judges the ports from 100 ns on, after the initial resets have
+acted, so that a random start state cannot count as a decoder word or an
+acknowledge. Any failure prints ``BENCH FAIL`` with the reason and ends the
+run.
+
+==================  ========================================================================
+Check               Rule
+==================  ========================================================================
+Register reads      Each read is compared with the next expected value as it completes.
+Checked words       Each checked word is compared as it leaves the decoder port.
+Hold                At a ``clk_dec`` edge after one with ``dec_valid`` high and
+                    ``dec_ready`` low, with no reset low, ``dec_valid`` is high and
+                    ``dec_data`` unchanged.
+Reset               ``dec_valid`` is low at a ``clk_dec`` edge when ``rst_dec_n`` was low at
+                    this and the previous edge, or ``rst_core_n`` at the last five.
+Unknowns            ``dec_valid`` and ``reg_ack`` are never unknown, ``dec_data`` is known
+                    while ``dec_valid`` is high and ``reg_rdata`` when it is taken. This
+                    matters in the four-state simulator.
+Acknowledge         ``reg_ack`` is low at every ``clk_reg`` falling edge outside a transfer,
+                    and low again when the host restarts a transfer after a reset.
+Watchdog            A transfer fails after 100 ``clk_reg`` cycles without ``reg_ack`` rising,
+                    or without it falling after ``reg_req`` fell.
+Completion          Every register event has been carried out by the end of the run.
+Throughput          In ``workload``, the last 16,384 cycles divided by the decoder words
+                    moved in them gives ``FIGURE cycles_per_symbol``, which must be at most
+                    2.01.
+==================  ========================================================================
+
+The testbench also prints ``FIGURE cycles`` (the run length) in every run,
+and ``FIGURE window_from_ns`` and ``FIGURE window_to_ns`` in ``workload`` to
+bound the activity window for power.
+
+Running the testbench
+---------------------
+
+Generate the files with ``python3 tests/cases/generate.py`` and run the
+testbench from the project root with ``+test=NAME``. It reads
+``tests/cases/NAME.par`` and ``NAME.exp`` (``+cases=DIR`` reads another
+folder) and takes the ``clk_core`` period from ``+period_ns``, 7.3 by
+default. It instantiates ``mrc_top`` once as ``dut`` with its default
+parameters and uses no DPI and no file output. The simulator commands for
+one run and for the four-state run are in tools/.
+
+Run times
+---------
+
+All nine runs take about 2.5 s in Verilator after a build of about 10 s, and
+about 10 s in the four-state simulator, each run on one core. The model
+writes the case files in about 26 s.
+
+==============  =========  ============  ==============
+Run             Cycles     Verilator     Four-state
+==============  =========  ============  ==============
+``workload``    76,000     0.39 s        1.5 s
+``carrier``     222,000    0.93 s        3.1 s
+``search``      124,546    0.60 s        2.1 s
+``weights``     28,046     0.16 s        0.6 s
+``offsets``     9,500      0.05 s        0.2 s
+``bursts``      14,000     0.07 s        0.4 s
+``stalls``      16,000     0.07 s        0.6 s
+``reset_reg``   16,800     0.08 s        0.6 s
+``reset_core``  13,100     0.06 s        0.4 s
+==============  =========  ============  ==============

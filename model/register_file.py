@@ -1,0 +1,138 @@
+# Register file model
+
+IDENTIFIER = 0x4B4D
+
+ADDRESS_ID = 0x00
+ADDRESS_CONTROL = 0x01
+ADDRESS_STATUS = 0x02
+ADDRESS_MANUAL = 0x03
+ADDRESS_LOOP_KP = 0x04
+ADDRESS_LOOP_KI = 0x05
+ADDRESS_SETTLE = 0x06
+ADDRESS_POWER_FLOOR = 0x07
+ADDRESS_CORR_THRESHOLD = 0x08
+ADDRESS_DROP_COUNT = 0x09
+ADDRESS_LAGS = 0x0A
+ADDRESS_OFFSET = 0x10
+ADDRESS_WEIGHT_I = 0x14
+ADDRESS_WEIGHT_Q = 0x18
+
+CONFIG_RESET = {
+    ADDRESS_LOOP_KP: 0x0800,
+    ADDRESS_LOOP_KI: 0x0040,
+    ADDRESS_SETTLE: 0x0080,
+    ADDRESS_POWER_FLOOR: 0x0400,
+    ADDRESS_CORR_THRESHOLD: 0x0064,
+}
+
+
+class RegisterFile:
+    """mrc_register_file on clk_core."""
+
+    def __init__(self, lags):
+        self.lags = lags
+        self.reset()
+
+    def reset(self):
+        self.acq_enable = 0
+        self.weight_auto = 0
+        self.acq_start = 0
+        self.manual_mask = 0
+        self.manual_loop_enable = 0
+        self.manual_phase = 0
+        self.config = dict(CONFIG_RESET)
+        self.drop_count = 0
+        self.offset = [0, 0, 0, 0]
+        self.weight_i = [0x400] * 4
+        self.weight_q = [0, 0, 0, 0]
+        self.access_rdata = 0
+
+    @property
+    def loop_kp(self):
+        return self.config[ADDRESS_LOOP_KP]
+
+    @property
+    def loop_ki(self):
+        return self.config[ADDRESS_LOOP_KI]
+
+    @property
+    def settle(self):
+        return self.config[ADDRESS_SETTLE]
+
+    @property
+    def power_floor(self):
+        return self.config[ADDRESS_POWER_FLOOR]
+
+    @property
+    def corr_threshold(self):
+        return self.config[ADDRESS_CORR_THRESHOLD]
+
+    def reg_weight(self, channel):
+        return (self.weight_i[channel] << 12) | self.weight_q[channel]
+
+    def read_value(self, address, status, live):
+        if address == ADDRESS_ID:
+            return IDENTIFIER
+        if address == ADDRESS_CONTROL:
+            return (self.weight_auto << 1) | self.acq_enable
+        if address == ADDRESS_STATUS:
+            return status
+        if address == ADDRESS_MANUAL:
+            return (live.phase << 8) | (live.loop_enable << 4) | live.mask
+        if address in self.config:
+            return self.config[address]
+        if address == ADDRESS_DROP_COUNT:
+            return self.drop_count
+        if address == ADDRESS_LAGS:
+            return self.lags
+        if ADDRESS_OFFSET <= address < ADDRESS_OFFSET + 4:
+            return live.offset[address - ADDRESS_OFFSET]
+        if ADDRESS_WEIGHT_I <= address < ADDRESS_WEIGHT_I + 4:
+            return (live.weight[address - ADDRESS_WEIGHT_I] >> 12) & 0xFFF
+        if ADDRESS_WEIGHT_Q <= address < ADDRESS_WEIGHT_Q + 4:
+            return live.weight[address - ADDRESS_WEIGHT_Q] & 0xFFF
+        return 0
+
+    def clock(self, access_valid, access_write, address, wdata, status, live, drop_pulse):
+        write = access_valid and access_write
+        acq_enable = self.acq_enable
+
+        # Control and the stop copy
+        self.acq_start = int(write and address == ADDRESS_CONTROL
+                             and not acq_enable and (wdata & 1) == 1)
+        stop = write and address == ADDRESS_CONTROL and acq_enable and not wdata & 1
+        if access_valid:
+            self.access_rdata = self.read_value(address, status, live)
+        if stop:
+            self.manual_mask = live.mask
+            self.manual_loop_enable = live.loop_enable
+            self.manual_phase = live.phase
+            self.offset = list(live.offset)
+            self.weight_i = [(weight >> 12) & 0xFFF for weight in live.weight]
+            self.weight_q = [weight & 0xFFF for weight in live.weight]
+
+        # Drop counter, cleared before the count
+        clear = write and address == ADDRESS_DROP_COUNT
+        if clear:
+            self.drop_count = 1 if drop_pulse else 0
+        elif drop_pulse and self.drop_count != 0xFFFF:
+            self.drop_count += 1
+
+        if not write:
+            return
+        if address == ADDRESS_CONTROL:
+            self.acq_enable = wdata & 1
+            self.weight_auto = (wdata >> 1) & 1
+        elif address in self.config:
+            self.config[address] = wdata
+        elif address == ADDRESS_MANUAL and not acq_enable:
+            self.manual_mask = wdata & 0xF
+            self.manual_loop_enable = (wdata >> 4) & 0xF
+            self.manual_phase = (wdata >> 8) & 1
+        elif ADDRESS_OFFSET <= address < ADDRESS_OFFSET + 4 and not acq_enable:
+            self.offset[address - ADDRESS_OFFSET] = wdata & 0x3FF
+        elif not acq_enable and not self.weight_auto:
+            if ADDRESS_WEIGHT_I <= address < ADDRESS_WEIGHT_I + 4:
+                self.weight_i[address - ADDRESS_WEIGHT_I] = wdata & 0xFFF
+            elif ADDRESS_WEIGHT_Q <= address < ADDRESS_WEIGHT_Q + 4:
+                self.weight_q[address - ADDRESS_WEIGHT_Q] = wdata & 0xFFF

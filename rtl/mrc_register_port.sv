@@ -1,0 +1,172 @@
+// Register port handshake
+
+module mrc_register_port (
+  input  logic        clk_reg,
+  input  logic        rst_reg_n,
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [7:0]  reg_addr,
+  input  logic [15:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [15:0] reg_rdata,
+
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [7:0]  access_address,
+  output logic [15:0] access_wdata,
+  input  logic [15:0] access_rdata
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    REQUEST,
+    CHECK_FIRST,
+    CHECK_SECOND,
+    ACKNOWLEDGE,
+    ABORT
+  } port_state_t;
+
+  port_state_t state;
+  logic        request_level;
+  logic        request_write;
+  logic [7:0]  request_address;
+  logic [15:0] request_wdata;
+  logic        core_alive;
+  logic        core_ready;
+  logic        acknowledge_seen;
+  logic        request_seen;
+  logic        acknowledge_level;
+
+  // Flag the core out of reset
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_alive <= 1'b0;
+    end else begin
+      core_alive <= 1'b1;
+    end
+  end
+
+  // Cross the core flag and the acknowledge into clk_reg
+  mrc_sync #(.WIDTH(1)) u_core_ready_sync (
+    .clk   (clk_reg),
+    .rst_n (rst_reg_n),
+    .d     (core_alive),
+    .q     (core_ready)
+  );
+
+  mrc_sync #(.WIDTH(1)) u_acknowledge_sync (
+    .clk   (clk_reg),
+    .rst_n (rst_reg_n),
+    .d     (acknowledge_level),
+    .q     (acknowledge_seen)
+  );
+
+  // Run the host handshake
+  // The read data is taken as soon as the acknowledge is seen, but reg_ack
+  // rises two cycles later and only if the core is still out of reset. A core
+  // reset clears the data at once and reaches core_ready two cycles late, so
+  // the wait keeps cleared data from being acknowledged.
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
+      state           <= IDLE;
+      request_level   <= 1'b0;
+      request_write   <= 1'b0;
+      request_address <= 8'd0;
+      request_wdata   <= 16'd0;
+      reg_ack         <= 1'b0;
+      reg_rdata       <= 16'd0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (reg_req && core_ready && !acknowledge_seen) begin
+            request_level   <= 1'b1;
+            request_write   <= reg_write;
+            request_address <= reg_addr;
+            request_wdata   <= reg_wdata;
+            state           <= REQUEST;
+          end
+        end
+
+        REQUEST: begin
+          if (!core_ready) begin
+            request_level <= 1'b0;
+            state         <= ABORT;
+          end else if (acknowledge_seen) begin
+            reg_rdata <= access_rdata;
+            state     <= CHECK_FIRST;
+          end
+        end
+
+        CHECK_FIRST: begin
+          if (!core_ready) begin
+            request_level <= 1'b0;
+            state         <= ABORT;
+          end else begin
+            state <= CHECK_SECOND;
+          end
+        end
+
+        CHECK_SECOND: begin
+          if (!core_ready) begin
+            request_level <= 1'b0;
+            state         <= ABORT;
+          end else begin
+            reg_ack <= 1'b1;
+            state   <= ACKNOWLEDGE;
+          end
+        end
+
+        ACKNOWLEDGE: begin
+          if (!core_ready) begin
+            request_level <= 1'b0;
+            reg_ack       <= 1'b0;
+            state         <= ABORT;
+          end else if (!reg_req) begin
+            request_level <= 1'b0;
+            reg_ack       <= 1'b0;
+            state         <= IDLE;
+          end
+        end
+
+        default: begin
+          if (!reg_req) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Cross the request into clk_core
+  mrc_sync #(.WIDTH(1)) u_request_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (request_level),
+    .q     (request_seen)
+  );
+
+  // Strobe the access and hold the acknowledge
+  // The fields are held in clk_reg registers from the request until the
+  // acknowledge is seen low again. Their reset value is a read of ID, so a
+  // port reset during the strobe turns the access into a harmless read.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      access_valid      <= 1'b0;
+      acknowledge_level <= 1'b0;
+    end else begin
+      access_valid      <= request_seen && !access_valid && !acknowledge_level;
+      acknowledge_level <= request_seen && (access_valid || acknowledge_level);
+    end
+  end
+
+  assign access_write   = request_write;
+  assign access_address = request_address;
+  assign access_wdata   = request_wdata;
+
+  // Check one strobe per request
+  assert property (@(posedge clk_core) access_valid |=> !access_valid);
+
+endmodule

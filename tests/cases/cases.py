@@ -1,0 +1,447 @@
+# Testbench case table
+
+import math
+
+CORE_PERIOD_NS = 7.3
+CORE_HZ = 1e9 / CORE_PERIOD_NS
+RESET_CYCLES = 28
+
+# Register addresses
+ID = 0x00
+CONTROL = 0x01
+STATUS = 0x02
+MANUAL = 0x03
+LOOP_KP = 0x04
+LOOP_KI = 0x05
+SETTLE = 0x06
+POWER_FLOOR = 0x07
+CORR_THRESHOLD = 0x08
+DROP_COUNT = 0x09
+LAGS = 0x0A
+OFFSET = [0x10, 0x11, 0x12, 0x13]
+WEIGHT_I = [0x14, 0x15, 0x16, 0x17]
+WEIGHT_Q = [0x18, 0x19, 0x1A, 0x1B]
+
+# Event kinds
+WRITE = 1
+READ = 2
+CORE_ASSERT = 3
+CORE_RELEASE = 4
+DEC_ASSERT = 5
+DEC_RELEASE = 6
+REG_ASSERT = 7
+REG_RELEASE = 8
+
+RESET_PORTS = {"core": (CORE_ASSERT, CORE_RELEASE),
+               "dec": (DEC_ASSERT, DEC_RELEASE),
+               "reg": (REG_ASSERT, REG_RELEASE)}
+
+# Cycle of the standard first release, and the core logic's cycle 0 after it
+START = 30
+CYCLE0 = START + 2
+
+# Weight engine schedule, in core cycles after CYCLE0
+FIRST_UPDATE = 12290
+UPDATE_PERIOD = 13700
+LOAD_DELAY = 1024
+
+
+def update(number):
+    return CYCLE0 + FIRST_UPDATE + number * UPDATE_PERIOD
+
+
+# Steps 400 cycles apart meet clk_reg in the same phase, because 400 core
+# cycles are exactly 73 clk_reg cycles.
+SPACING = 400
+
+
+def hertz(frequency):
+    return round(frequency / CORE_HZ * 2**32) % 2**32
+
+
+def degrees(angle):
+    return round(angle / 360 * 2**32) % 2**32
+
+
+def noise_for(amplitude, snr_db):
+    # Uniform noise of peak p has power p^2 / 3 per component.
+    return max(1, round(amplitude * math.sqrt(3 / 10 ** (snr_db / 10))))
+
+
+def channel(delay=0, amplitude=64, phase0=0, freq=0, noise=0, noise_seed=1,
+            burst_start=0, burst_length=0, burst_period=0,
+            fade_start=0, fade_end=0):
+    return {"delay": delay, "amplitude": amplitude, "phase0": phase0,
+            "freq": freq, "noise": noise, "noise_seed": noise_seed,
+            "burst_start": burst_start, "burst_length": burst_length,
+            "burst_period": burst_period,
+            "fade_start": fade_start, "fade_end": fade_end}
+
+
+def manual(mask, loops, phase=0):
+    return mask | loops << 4 | phase << 8
+
+
+def write(cycle, address, data):
+    return (cycle, WRITE, address, data)
+
+
+def read(cycle, address):
+    return (cycle, READ, address, 0)
+
+
+def safe(cycle):
+    # A reset edge lands on a clk_dec or clk_reg edge when 7.30 (cycle + 1) ns
+    # is a multiple of 5 ns, and would then race the synchronizers.
+    while (cycle + 1) % 50 == 0:
+        cycle += 1
+    return cycle
+
+
+def pulse(cycle, *ports, length=RESET_CYCLES):
+    low = safe(cycle)
+    high = safe(low + length)
+    events = [(low, RESET_PORTS[port][0], 0, 0) for port in ports]
+    events += [(high, RESET_PORTS[port][1], 0, 0) for port in ports]
+    return events, high
+
+
+def start():
+    return [(START, CORE_RELEASE, 0, 0), (START, DEC_RELEASE, 0, 0),
+            (START, REG_RELEASE, 0, 0)]
+
+
+def read_offsets(cycle):
+    return [read(cycle, address) for address in OFFSET]
+
+
+def read_weights(cycle):
+    return [read(cycle, address) for address in WEIGHT_I + WEIGHT_Q]
+
+
+def checked(cycles):
+    return list(range(16)) + list(range(1024, cycles // 2, 1024))
+
+
+def case(name, purpose, cycles, channels, events, symbol_seed=0x2545F491,
+         shape=1, ready_mode=0, ready_seed=0x9E3779B9):
+    return {"name": name, "purpose": purpose, "cycles": cycles,
+            "symbol_seed": symbol_seed, "shape": shape,
+            "ready_mode": ready_mode, "ready_seed": ready_seed,
+            "channels": channels, "events": sorted(events, key=lambda e: e[0]),
+            "checked_words": checked(cycles)}
+
+
+# Sustained workload
+def workload():
+    channels = [
+        channel(200, 64, degrees(0), hertz(0), 8, 0x1234567),
+        channel(50, 48, degrees(70), hertz(1500), 6, 0x2345671),
+        channel(560, 80, degrees(-120), hertz(-2000), 10, 0x3456712),
+        channel(420, 56, degrees(200), hertz(800), 9, 0x4567123),
+    ]
+    events = start()
+    events += [write(100, SETTLE, 0x0010), write(100, CONTROL, 0x0003)]
+    events += [read(47000, STATUS)] + read_offsets(47000)
+    events += [read(58000, STATUS)] + read_weights(58000)
+    events += read_weights(update(4) + LOAD_DELAY + 600)
+    events += [read(75000, DROP_COUNT), read(75000, STATUS)]
+    return case("workload",
+                "Four shaped channels spread over 510 samples, automatic "
+                "acquisition with engine weights, then tracking with the "
+                "decoder always ready. Measures cycles per symbol, expects no "
+                "drop, and channel 0's symbol centres fall on even cycles.",
+                76000, channels, events)
+
+
+# Common carrier offset, drift and a long fade
+def carrier():
+    common = 500e3
+    fade_start, fade_end = 62000, 62000 + 137000
+    channels = [
+        channel(301, 64, degrees(30), hertz(common), 8, 0x5A5A5A5,
+                fade_start=fade_start, fade_end=fade_end),
+        channel(120, 64, degrees(-50), hertz(common + 3000), 8, 0x6B6B6B6,
+                fade_start=fade_start, fade_end=fade_end),
+        channel(650, 72, degrees(140), hertz(common - 2000), 9, 0x7C7C7C7,
+                fade_start=fade_start, fade_end=fade_end),
+        channel(777, 56, degrees(95), hertz(common + 1500), 7, 0x0D0D0D0,
+                fade_start=fade_start, fade_end=fade_end),
+    ]
+    events = start()
+    events += [write(100, SETTLE, 0x0010), write(100, LOOP_KP, 0x2000),
+               write(100, LOOP_KI, 0x0200), write(100, CONTROL, 0x0003)]
+    events += [read(47000, STATUS)] + read_offsets(47000)
+    events += [read(58000, STATUS)] + read_weights(58000)
+    events += [read(150000, STATUS), read(210000, STATUS)]
+    final = update(15) + LOAD_DELAY + 600
+    events += [read(final, STATUS)] + read_offsets(final)
+    events += read_weights(final) + [read(final, DROP_COUNT)]
+    return case("carrier",
+                "A common 500 kHz carrier offset with a few kHz of drift "
+                "between channels and channel 0's symbol centres on odd "
+                "cycles. Every delay must be found and the loops must track. "
+                "All four channels then fade for 1 ms, the block enters fade "
+                "and relocks after it.",
+                222000, channels, events, symbol_seed=0x1F2E3D4C)
+
+
+# Wide arrangement and a late channel
+def search():
+    channels = [
+        channel(600, 64, degrees(10), hertz(0), 8, 0x1111111),
+        channel(600 + 548, 64, degrees(80), hertz(700), 8, 0x2222222),
+        channel(600 - 411, 64, degrees(-30), hertz(-900), 8, 0x3333333),
+        channel(800, 64, degrees(170), hertz(400), 8, 0x4444444,
+                fade_start=0, fade_end=95000),
+    ]
+    events = start()
+    events += [write(100, SETTLE, 0x0010), write(100, CONTROL, 0x0003)]
+    events += [read(60000, STATUS)]
+    events += [read(87000, STATUS)] + read_offsets(87000)
+    events += [read(102000, STATUS)] + read_offsets(102000)
+    final = update(8) + LOAD_DELAY + 600
+    events += [read(final, STATUS)] + read_offsets(final)
+    events += read_weights(final)
+    return case("search",
+                "Channel 1 is 548 samples later and channel 2 is 411 samples "
+                "earlier than channel 0, so the search needs its second pass "
+                "and all three must be aligned. Channel 3 is faded through "
+                "the whole search and the first round of tracking sweeps, so "
+                "the channels move to the raised position before it is found "
+                "and joins.",
+                final + 1000, channels, events, symbol_seed=0x0BADCAFE)
+
+
+# Engine weights at unequal signal-to-noise ratios
+def weights():
+    channels = [
+        channel(0, 64, degrees(0), 0, noise_for(64, 20), 0x1357913),
+        channel(0, 64, degrees(20), 0, noise_for(64, 10), 0x2468024),
+        channel(0, 24, degrees(-25), 0, noise_for(24, 0), 0x3579135),
+        channel(0, 72, degrees(40), 0, noise_for(72, 28), 0x4680246),
+    ]
+    events = start()
+    events += [write(100, MANUAL, manual(0x1, 0xF))]
+    events += [write(2500, MANUAL, manual(0xF, 0xF))]
+
+    # Manual weights written either side of a block end
+    block_end = CYCLE0 + 2 * 2048 + 3
+    events += [write(block_end - 30, WEIGHT_I[1], 0x0300),
+               write(block_end - 30, WEIGHT_Q[1], 0x0FC0)]
+    events += [read(block_end + 200, WEIGHT_I[1]),
+               read(block_end + 200, WEIGHT_Q[1])]
+    events += [write(6000, CONTROL, 0x0002)]
+    events += read_weights(update(0) + LOAD_DELAY + 200)
+    events += read_weights(update(1) + LOAD_DELAY + 200)
+    events += [read(update(1) + LOAD_DELAY + 200, STATUS)]
+    return case("weights",
+                "Manual mode with channels at 20, 10, 0 and 28 dB and engine "
+                "weights. The weights of both updates are read back, the weak "
+                "channel next to the 28 dB one must not wrap, and the first "
+                "update's reads meet a block end. A manual weight pair is "
+                "written across an earlier block end.",
+                update(1) + LOAD_DELAY + 1000, channels, events, shape=0,
+                symbol_seed=0x600DF00D)
+
+
+# Offsets at both ends of the buffer
+def offsets():
+    first = (1023, 1022, 2, 1)
+    delays = [1030 - offset for offset in first]
+    channels = [channel(delay, 64, degrees(15 * k), 0, 8, 0x7000001 + k)
+                for k, delay in enumerate(delays)]
+    events = start()
+    events += [write(100, OFFSET[k], first[k]) for k in range(4)]
+    events += [write(100, MANUAL, manual(0x1, 0xF))]
+    events += [write(2000, MANUAL, manual(0xF, 0xF))]
+    events += read_offsets(4500)
+    events += [write(5000, OFFSET[k], first[k] - 1) for k in range(4)]
+    events += read_offsets(8500)
+    return case("offsets",
+                "Manual mode with offsets 1,023, 1,022, 2 and 1 and then all "
+                "four one lower (1,022, 1,021, 1 and 0), each set aligned.",
+                9500, channels, events, shape=0, symbol_seed=0x13579BDF)
+
+
+# Invalid bursts and a reset at a long offset
+def bursts():
+    delays = (100, 300, 500, 700)
+    low = [700 - delay for delay in delays]
+    high = [offset + 400 for offset in low]
+    channels = [channel(delay, 64, degrees(-20 * k), 0, 8, 0x0E00001 + k)
+                for k, delay in enumerate(delays)]
+    channels[1].update(burst_start=3000, burst_length=150, burst_period=1700)
+    events = start()
+    events += [write(100, OFFSET[k], low[k]) for k in range(4)]
+    events += [write(100, MANUAL, manual(0x1, 0xF))]
+    events += [write(1800, MANUAL, manual(0xF, 0xF))]
+    events += [write(6000, OFFSET[k], high[k]) for k in range(4)]
+    events += read_offsets(9500)
+
+    # Reset the core while channel 0 reads 1,000 samples back
+    resets, end = pulse(10000, "core")
+    events += resets
+    events += [write(end, OFFSET[k], high[k]) for k in range(4)]
+    events += [write(end, MANUAL, manual(0xF, 0xF))]
+    events += read_offsets(12500)
+    return case("bursts",
+                "Manual mode with invalid bursts on channel 1, seen through "
+                "offsets 400 and then 800. The core is then reset in traffic "
+                "while channel 0 is at offset 1,000 and restarted at the same "
+                "offsets, so that no stale sample may reach the output.",
+                14000, channels, events, shape=0, symbol_seed=0x2468ACE1)
+
+
+# Decoder stalls and lone resets
+def stalls():
+    channels = [channel(0, 64, degrees(25 * k), 0, 8, 0x0A00001 + k)
+                for k in range(4)]
+    events = start()
+    events += [write(100, MANUAL, manual(0xF, 0xF)), read(100, ID),
+               read(100, LAGS)]
+    events += [read(4000, DROP_COUNT)]
+
+    # Reset the read side alone
+    resets, end = pulse(5000, "dec")
+    events += resets + [read(end, DROP_COUNT)]
+    events += [read(6000, DROP_COUNT), write(6200, DROP_COUNT, 0),
+               read(6400, DROP_COUNT)]
+
+    # Reset the core alone
+    resets, end = pulse(9000, "core")
+    events += resets + [read(end, MANUAL)]
+    events += [write(9100, MANUAL, manual(0xF, 0xF)),
+               read(9100, DROP_COUNT)]
+    events += [read(15000, DROP_COUNT)]
+    return case("stalls",
+                "Manual mode with the decoder ready a quarter of the time, so "
+                "that the buffer fills and drops are counted. The read side and then the core are reset alone for "
+                "the minimum time in traffic, each followed by a read in the "
+                "first cycle after it ends, and the drop count is read, "
+                "cleared and read again.",
+                16000, channels, events, ready_mode=2, shape=0,
+                symbol_seed=0x5EED1234)
+
+
+# Register port resets over the cycles of a transfer
+def reset_register():
+    channels = [channel(0, 64, degrees(-10 * k), 0, 8, 0x0B00001 + k)
+                for k in range(4)]
+    events = start()
+    events += [write(100, MANUAL, manual(0xF, 0xF))]
+    cycle = 400
+    for step in range(40):
+        address = (SETTLE, POWER_FLOOR, CORR_THRESHOLD)[step % 3]
+        if step % 2 == 0:
+            events += [write(cycle, address, 0x0100 + step)]
+        else:
+            events += [read(cycle, address)]
+        resets, end = pulse(cycle + step, "reg")
+        events += resets + [read(end, address)]
+        cycle += SPACING
+    events += [read(cycle, address) for address in (SETTLE, POWER_FLOOR,
+                                                     CORR_THRESHOLD, MANUAL)]
+    return case("reset_reg",
+                "Traffic in manual mode while rst_reg_n is pulsed for the "
+                "minimum time at 40 successive core cycles over a write or a "
+                "read transfer, each followed by a read-back in the first "
+                "transfer after it.",
+                cycle + 400, channels, events, shape=0,
+                symbol_seed=0x7777AAAA)
+
+
+# Core resets over the cycles of a transfer, and all resets together
+def reset_core():
+    channels = [channel(0, 64, degrees(12 * k), 0, 8, 0x0C00001 + k)
+                for k in range(4)]
+    events = start()
+    events += [write(100, MANUAL, manual(0xF, 0xF))]
+    cycle = 400
+    for step in range(24):
+        if step % 2 == 0:
+            events += [write(cycle, SETTLE, 0x0200 + step)]
+        else:
+            events += [read(cycle, MANUAL)]
+        resets, end = pulse(cycle + 2 * step, "core")
+        events += resets + [read(end, SETTLE),
+                            write(end, MANUAL, manual(0xF, 0xF))]
+        cycle += SPACING
+
+    # Reset every domain at once, then release them in turn
+    resets, end = pulse(cycle, "core", "dec", "reg")
+    events += resets + [read(end, ID), write(end, MANUAL, manual(0xF, 0xF))]
+    cycle += 1200
+    low = safe(cycle)
+    reg_end = safe(low + RESET_CYCLES)
+    core_end = safe(reg_end + 32)
+    dec_end = safe(core_end + 32)
+    events += [(low, CORE_ASSERT, 0, 0), (low, DEC_ASSERT, 0, 0),
+               (low, REG_ASSERT, 0, 0), (reg_end, REG_RELEASE, 0, 0),
+               (core_end, CORE_RELEASE, 0, 0), (dec_end, DEC_RELEASE, 0, 0)]
+    events += [read(reg_end, MANUAL),
+               write(cycle + 200, MANUAL, manual(0xF, 0xF))]
+    cycle += 1500
+    events += [read(cycle, DROP_COUNT), read(cycle, SETTLE)]
+    return case("reset_core",
+                "Traffic in manual mode while rst_core_n is pulsed for the "
+                "minimum time at 24 positions over a write or a read "
+                "transfer, each followed by a read-back and a restart of the "
+                "traffic. Then all three resets together, released at once "
+                "and released in turn.",
+                cycle + 400, channels, events, shape=0,
+                symbol_seed=0x3C3C5A5A)
+
+
+CASES = [workload(), carrier(), search(), weights(), offsets(), bursts(),
+         stalls(), reset_register(), reset_core()]
+
+
+def check(cases=CASES):
+    problems = []
+    if len(cases) > 12:
+        problems.append(f"{len(cases)} runs, at most 12 allowed")
+    names = [item["name"] for item in cases]
+    if len(set(names)) != len(names):
+        problems.append("names repeat")
+    for item in cases:
+        name = item["name"]
+        if len(item["channels"]) != 4:
+            problems.append(f"{name}: four channels needed")
+        for k, settings in enumerate(item["channels"]):
+            if settings["amplitude"] % 2:
+                problems.append(f"{name}: channel {k} amplitude is odd")
+            if settings["noise_seed"] == 0:
+                problems.append(f"{name}: channel {k} noise seed is 0")
+        if item["symbol_seed"] == 0 or item["ready_seed"] == 0:
+            problems.append(f"{name}: seed is 0")
+        low_since = {}
+        previous = 0
+        for cycle, kind, address, data in item["events"]:
+            if cycle < previous or cycle >= item["cycles"]:
+                problems.append(f"{name}: event at {cycle} out of order or range")
+            previous = cycle
+            if kind >= CORE_ASSERT:
+                if safe(cycle) != cycle:
+                    problems.append(f"{name}: reset event at {cycle} meets a clock edge")
+                port = (kind - CORE_ASSERT) // 2
+                if kind % 2 == 1:
+                    low_since[port] = cycle
+                elif port in low_since and cycle - low_since.pop(port) < RESET_CYCLES:
+                    problems.append(f"{name}: reset at {cycle} shorter than 200 ns")
+            elif not 0 <= address < 256 or not 0 <= data < 65536:
+                problems.append(f"{name}: register event at {cycle} out of range")
+    return problems
+
+
+if __name__ == "__main__":
+    total = 0
+    for item in CASES:
+        total += item["cycles"]
+        print(f"{item['name']:12s} {item['cycles']:7d} cycles "
+              f"{len(item['events']):4d} events")
+    print(f"{len(CASES)} runs, {total} cycles in all")
+    problems = check()
+    for problem in problems:
+        print("error:", problem)
+    raise SystemExit(1 if problems else 0)

@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+# Case file generator
+
+import argparse
+import os
+import re
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, ROOT)
+sys.path.insert(0, HERE)
+
+from model.files import expected_words, parameter_words, write_hex  # noqa: E402
+from model.harness import run  # noqa: E402
+
+
+def lags_of_design():
+    """CORRELATOR_LAGS as the top's RTL sets it."""
+    text = open(os.path.join(ROOT, "rtl", "mrc_top.sv")).read()
+    return int(re.search(r"parameter int CORRELATOR_LAGS = (\d+)", text).group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write NAME.par and NAME.exp for each case.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--table", default=os.path.join(HERE, "cases.py"),
+                        help="case table (a Python file with CASES)")
+    parser.add_argument("--output", default=HERE, help="folder for the files")
+    parser.add_argument("--lags", type=int, default=lags_of_design(), help="CORRELATOR_LAGS of the design")
+    arguments = parser.parse_args()
+
+    # Load the case table
+    namespace = {"__name__": "cases", "__file__": arguments.table}
+    with open(arguments.table) as handle:
+        exec(compile(handle.read(), arguments.table, "exec"), namespace)
+    cases = namespace["CASES"]
+    if arguments.names:
+        unknown = set(arguments.names) - {case["name"] for case in cases}
+        if unknown:
+            parser.error("unknown cases: " + ", ".join(sorted(unknown)))
+        cases = [case for case in cases if case["name"] in arguments.names]
+
+    os.makedirs(arguments.output, exist_ok=True)
+    started = time.monotonic()
+    for number, case in enumerate(cases, 1):
+        name = case["name"]
+        print(f"[{number}/{len(cases)}] {name}: {case['cycles']} cycles,"
+              f" {len(case['events'])} events", flush=True)
+        result = run(case, lags=arguments.lags)
+        rate = case["cycles"] / result["seconds"]
+        print(f"[{number}/{len(cases)}] {name}: {len(result['words'])} words,"
+              f" {len(result['reads'])} reads, drop count {result['drop_count']},"
+              f" {result['seconds']:.1f} s ({rate:,.0f} cycles/s)", flush=True)
+        write_hex(os.path.join(arguments.output, name + ".par"), parameter_words(case))
+        write_hex(os.path.join(arguments.output, name + ".exp"),
+                  expected_words(result, case.get("checked_words", [])))
+    print(f"wrote {2 * len(cases)} files in {time.monotonic() - started:.1f} s")
+
+
+if __name__ == "__main__":
+    main()
