@@ -36,6 +36,15 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
+# Functional ports keep their budgets at the tester's clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

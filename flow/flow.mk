@@ -1,0 +1,129 @@
+# Synthesis and layout targets
+
+include tools/tools.mk
+
+THREADS ?= 4
+LEVELS = mrc_channel mrc_top
+
+# Kit views
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
+TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEF = $(SRAM_DIR)/lef/$(SRAM).lef
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+
+# Cells that neither synthesis nor repair may use. Registers map to the one
+# flop that the scan swap knows, and the clock gate comes only from its
+# wrapper. Latches and hold cells have no place in the core.
+DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
+                 sg13g2_dfrbp_* sg13g2_dfrbpq_2 sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
+
+# Sources: the design description's list, else every file in rtl/
+RTL_FILES ?= $(or $(shell test -f design.json && python3 -c \
+    'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+
+SYNTH_BLACKBOXES_mrc_channel =
+SYNTH_BLACKBOXES_mrc_top = mrc_channel
+
+FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
+flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) MRC_MODE=flow \
+           TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \
+           SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR="$(PLATFORM_DIR)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# $(call run_synth,LEVEL,FOLDER,PARAMETERS)
+define run_synth
+	@mkdir -p $(2)/logs
+	set -o pipefail; SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/$(1).sdc \
+	    SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" SYNTH_PARAMETERS="$(3)" SYNTH_LIBS="$(SLOW_LIBS)" \
+	    SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" SYNTH_THREADS=$(THREADS) \
+	    DONT_USE_CELLS="$(DONT_USE_CELLS)" MRC_MODE=func \
+	    $(SYNTH_CMD) 2>&1 | tee $(2)/logs/synth.log
+endef
+
+# A stage's key holds the sums of all that it reads, and changes only when
+# their content does, so make redoes a stage on a real change alone.
+# $(call content_key,KEY,FILES,SETTINGS)
+define content_key
+	@mkdir -p $(dir $(1))
+	@{ echo '$(strip $(3))'; sha256sum $(2); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: inputs of $(1) changed"; fi
+endef
+
+.PHONY: FORCE
+
+define level_rules
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1)
+synth-$(1): build/$(1)/synth.v
+floorplan-$(1): build/$(1)/1_floorplan.odb
+pdn-$(1): build/$(1)/2_pdn.odb
+place-$(1): build/$(1)/3_place.odb
+
+build/$(1)/synth.key: FORCE
+	$$(call content_key,$$@,$$(RTL_FILES) constraints/$(1).sdc tools/synth.tcl $$(SLOW_LIBS) $$(TECH_LEF) $$(CELL_LEF) $$(SRAM_LEF),\
+	    $$(SYNTH_BLACKBOXES_$(1)) $$(DONT_USE_CELLS))
+
+build/$(1)/synth.v: build/$(1)/synth.key
+	$$(call run_synth,$(1),build/$(1))
+
+build/$(1)/floorplan.key: build/$(1)/synth.v FORCE
+	$$(call content_key,$$@,build/$(1)/synth.v $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+	    constraints/$(1).sdc $$(FLOORPLAN_INPUTS_$(1)),$$(DONT_USE_CELLS))
+
+build/$(1)/1_floorplan.odb: build/$(1)/floorplan.key
+	@mkdir -p build/$(1)/logs
+	$$(call flow_env,$(1)) $$(call pnr,flow/$(1)/floorplan.tcl,build/$(1)/logs/1_floorplan.log)
+
+build/$(1)/pdn.key: build/$(1)/1_floorplan.odb FORCE
+	$$(call content_key,$$@,build/$(1)/1_floorplan.odb $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl)
+
+build/$(1)/2_pdn.odb: build/$(1)/pdn.key
+	$$(call flow_env,$(1)) $$(call pnr,flow/$(1)/pdn.tcl,build/$(1)/logs/2_pdn.log)
+
+build/$(1)/place.key: build/$(1)/2_pdn.odb FORCE
+	$$(call content_key,$$@,build/$(1)/2_pdn.odb $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl \
+	    constraints/$(1).sdc,$$(DONT_USE_CELLS))
+
+build/$(1)/3_place.odb: build/$(1)/place.key
+	$$(call flow_env,$(1)) $$(call pnr,flow/$(1)/place.tcl,build/$(1)/logs/3_place.log)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The top places the partition from its abstract, and sizes its spine for
+# the largest correlator that the specification accepts
+SIZING_PARAMETERS = CORRELATOR_LAGS=48
+FLOORPLAN_INPUTS_mrc_top = build/mrc_channel/mrc_channel.lef build/mrc_top/sizing/area.txt
+build/mrc_channel/mrc_channel.lef: build/mrc_channel/3_place.odb
+build/mrc_top/floorplan.key: build/mrc_channel/mrc_channel.lef build/mrc_top/sizing/area.txt
+
+build/mrc_top/sizing/synth.key: FORCE
+	$(call content_key,$@,$(RTL_FILES) constraints/mrc_top.sdc tools/synth.tcl $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF),\
+	    $(SYNTH_BLACKBOXES_mrc_top) $(DONT_USE_CELLS) $(SIZING_PARAMETERS))
+
+build/mrc_top/sizing/synth.v: build/mrc_top/sizing/synth.key
+	$(call run_synth,mrc_top,build/mrc_top/sizing,$(SIZING_PARAMETERS))
+
+build/mrc_top/sizing/area.txt: build/mrc_top/sizing/synth.v build/mrc_channel/mrc_channel.lef $(FLOW_LIB) \
+    flow/mrc_top/setup.tcl flow/mrc_top/sizing.tcl
+	$(call flow_env,mrc_top) FLOW_BUILD=build/mrc_top/sizing $(call pnr,flow/mrc_top/sizing.tcl,build/mrc_top/sizing/logs/sizing.log)
+
+.PHONY: check-floorplan
+check-floorplan:
+	python3 scripts/check_floorplan.py build/mrc_channel build/mrc_top
+
+# Pictures of the placed levels
+IMAGE_WIDTH_mrc_channel = 720
+IMAGE_WIDTH_mrc_top = 1000
+IMAGE_LEFS_mrc_channel =
+IMAGE_LEFS_mrc_top = build/mrc_channel/mrc_channel.lef
+.PHONY: images
+images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png)
+
+doc/images/%_placed.png: build/%/3_place.odb flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \
+	    IMAGE_LEFS="$(IMAGE_LEFS_$*)" IMAGE_DEF=build/$*/3_place.def IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
+	    openroad -no_init -no_splash -exit flow/image.tcl

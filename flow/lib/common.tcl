@@ -1,0 +1,118 @@
+# Shared layout steps
+
+set level $::env(FLOW_LEVEL)
+set build $::env(FLOW_BUILD)
+file mkdir $build/reports
+set site_width 0.48
+set row_height 3.78
+
+proc stage_log {text} { puts "flow $::level: $text" }
+
+proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
+proc snap_grid {value} { expr {round($value / 0.005) * 0.005} }
+
+proc read_views {{extra_lefs {}}} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    read_lef $::env(SRAM_LEF)
+    foreach lef $extra_lefs { read_lef $lef }
+    read_liberties
+}
+
+proc read_liberties {} {
+    foreach lib $::env(SLOW_LIBS) { read_liberty $lib }
+}
+
+proc load_netlist {} {
+    read_verilog $::build/synth.v
+    link_design $::level
+}
+
+proc load_stage {name} {
+    read_liberties
+    read_db $::build/$name.odb
+}
+
+proc read_constraints {} {
+    read_sdc constraints/$::level.sdc
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc save_stage {name} {
+    write_db $::build/$name.odb
+    write_def $::build/$name.def
+    stage_log "saved $name"
+}
+
+# Tracks on the cells' grid, 0.48 um across and 0.42 um up
+proc make_routing_tracks {} {
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+    }
+    make_tracks TopMetal1 -x_offset 1.14 -x_pitch 2.28 -y_offset 1.14 -y_pitch 2.28
+    make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+proc top_block {} { [[ord::get_db] getChip] getBlock }
+proc dbu {} { [top_block] getDbUnitsPerMicron }
+proc to_um {value} { expr {double($value) / [dbu]} }
+
+# Area of the standard cells, and of the macros by master, in um2
+proc instance_areas {} {
+    set cells 0.0
+    set macros {}
+    foreach inst [[top_block] getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set name [$master getName]
+            dict set macros $name [expr {([dict exists $macros $name] ? [dict get $macros $name] : 0.0) + $area}]
+        } else {
+            set cells [expr {$cells + $area}]
+        }
+    }
+    list $cells $macros
+}
+
+proc sum_values {dictionary} { tcl::mathop::+ 0.0 {*}[dict values $dictionary] }
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [[top_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} { lappend found $inst }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# Ports whose names match any of the patterns
+proc ports_matching {patterns} {
+    set found {}
+    foreach bterm [[top_block] getBTerms] {
+        set name [$bterm getName]
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} { lappend found $name; break }
+        }
+    }
+    return $found
+}
+
+proc report_stage_timing {name} {
+    set file $::build/reports/$name.timing.txt
+    file mkdir [file dirname $file]
+    report_checks -path_delay max -sort_by_slack -group_path_count 1 -format full_clock_expanded > $file
+    report_checks -path_delay max -group_path_count 3 >> $file
+    report_checks -path_delay min -group_path_count 5 >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    set wns [sta::worst_slack_cmd max]
+    set tns [sta::total_negative_slack_cmd max]
+    set area [lindex [instance_areas] 0]
+    set summary [format "worst_slack_ns %.3f\ntns_ns %.3f\ncell_area_um2 %.1f\n" \
+        [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] $area]
+    set out [open $::build/reports/$name.summary.txt w]
+    puts -nonewline $out $summary
+    close $out
+    stage_log "$name: [string map {\n {, }} [string trim $summary]]"
+}

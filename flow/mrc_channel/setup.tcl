@@ -1,0 +1,40 @@
+# mrc_channel layout settings
+
+# Outline
+set utilization 0.52
+set aspect 2.0
+set margin_x 10.08
+set margin_y 11.34
+
+# SRAM banks
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_end 5.0
+set sram_gap 14.0
+set sram_channel 40.0
+set sram_halo 4.0
+
+# Pins on the south edge
+set pin_layer_h Metal3
+set pin_layer_v Metal4
+set west_pins {adc_* scan_* test_mode}
+set middle_pins {clk_core rst_n wsample* stat* weight* decision* delay_offset* stat_sel* loop_*}
+set middle_reach 300.0
+
+# Power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 40.0
+set strap_offset 10.0
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+
+# Routing
+set signal_layers Metal2-Metal5
+
+# Scan: four chains on clk_core, none through a synchronizer's first stage
+set scan_skip {{(^|\.)stage1(\[[0-9]+\])?\$}}
+set scan_chains {0 clk_core 1 clk_core 2 clk_core 3 clk_core}
+set scan_band 15.12
+
+# Placement
+set place_density 0.65

@@ -1,0 +1,98 @@
+# mrc_top floorplan
+
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+source flow/mrc_top/setup.tcl
+
+read_views [list $partition_lef]
+load_netlist
+read_constraints
+
+# Partition outline from its abstract
+set partition [[ord::get_db] findMaster $partition_master]
+set partition_width [to_um [$partition getWidth]]
+set partition_height [to_um [$partition getHeight]]
+
+# Size the spine for the top's cells and SRAMs at the largest correlator,
+# with room for the SRAM row and its rows of cells above and below
+set sizing [open build/mrc_top/sizing/area.txt]
+set sizing_area [dict create {*}[read $sizing]]
+close $sizing
+set sram [[ord::get_db] findMaster $sram_master]
+set sram_width [to_um [$sram getWidth]]
+set sram_height [to_um [$sram getHeight]]
+set spine_width [snap_up [expr {2 * $partition_width + $centre_channel}] $site_width]
+set spine_area [expr {([dict get $sizing_area cell_area_um2] + [dict get $sizing_area sram_area_um2]) / $utilization}]
+set spine_height [expr {max($spine_area / $spine_width, $sram_height + 2 * $sram_rows)}]
+set spine_height [expr {[snap_up [expr {2 * $partition_height + $spine_height}] $row_height] - 2 * $partition_height}]
+set channel [expr {$spine_width - 2 * $partition_width}]
+set keepout_x [snap_up $edge_keepout $site_width]
+set keepout_y [snap_up $edge_keepout $row_height]
+set die_width [expr {$spine_width + 2 * $keepout_x}]
+set die_height [expr {2 * $partition_height + $spine_height + 2 * $keepout_y}]
+stage_log [format "partition %.2f x %.2f um, spine %.2f x %.2f um, die %.2f x %.2f um" \
+    $partition_width $partition_height $spine_width $spine_height $die_width $die_height]
+
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $keepout_x $keepout_y [expr {$die_width - $keepout_x}] [expr {$die_height - $keepout_y}]]
+make_routing_tracks
+
+# Place the partitions, pins towards the spine
+set spine_south [expr {$keepout_y + $partition_height}]
+set spine_north [expr {$spine_south + $spine_height}]
+set column_x [dict create west $keepout_x east [expr {$keepout_x + $partition_width + $channel}]]
+set row_y [dict create south $keepout_y north $spine_north]
+foreach {name row column orient} $partitions {
+    place_macro -macro_name $name -location [list [dict get $column_x $column] [dict get $row_y $row]] -orientation $orient -exact
+    [[top_block] findInst $name] setPlacementStatus FIRM
+}
+
+# Keep the centre channels free of cells
+set channel_west [expr {$keepout_x + $partition_width}]
+set channel_east [expr {$channel_west + $channel}]
+create_blockage -region [list $channel_west $keepout_y $channel_east $spine_south]
+create_blockage -region [list $channel_west $spine_north $channel_east [expr {$die_height - $keepout_y}]]
+
+# Place the output buffer's SRAMs in a row in the east half, centred in the spine's height
+set srams [instances_of $sram_master]
+set east_start [expr {$die_width / 2}]
+set east_width [expr {$die_width - $keepout_x - $east_start}]
+set row_width [expr {2 * $sram_width + $sram_gap}]
+set sram_x [expr {$east_start + ($east_width - $row_width) / 2}]
+if {$east_width < $row_width + 2 * $sram_east_margin} {
+    # The row is wider than the east half: keep the decoder port's margin
+    # at the east end and let the row reach past the middle.
+    set sram_x [expr {$die_width - $keepout_x - $sram_east_margin - $row_width}]
+    stage_log [format "SRAM row of %.2f um is wider than the east half (%.2f um)" $row_width $east_width]
+}
+set sram_x [snap_grid $sram_x]
+set sram_y [snap_grid [expr {$spine_south + ($spine_height - $sram_height) / 2}]]
+foreach inst $srams {
+    place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    set sram_x [snap_grid [expr {$sram_x + $sram_width + $sram_gap}]]
+}
+cut_rows -halo_width_x [expr {max($partition_halo, $sram_halo)}] -halo_width_y [expr {max($partition_halo, $sram_halo)}] -row_min_width 10
+
+# Pins: clocks, resets and register port at the north centre, ADC and scan
+# on the west of the spine, decoder port on its east
+set middle [expr {$die_width / 2}]
+set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [ports_matching $north_pins] clk_core] \
+    -region top:[format %.2f [expr {$middle - $north_reach}]]-[format %.2f [expr {$middle + $north_reach}]]
+set_io_pin_constraint -pin_names [ports_matching $west_pins] \
+    -region left:[format %.2f $spine_south]-[format %.2f $spine_north]
+set_io_pin_constraint -pin_names [ports_matching $east_pins] \
+    -region right:[format %.2f $spine_south]-[format %.2f $spine_north]
+place_pin -pin_name clk_core -layer [lindex $pin_layers_v end] -location [list [snap_down $middle $site_width] $die_height] -force_to_die_boundary
+place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
+
+# Swap in the scan flops
+scan_swap $scan_skip
+
+set out [open $build/reports/floorplan.txt w]
+puts $out [format "partition_um %.2f %.2f" $partition_width $partition_height]
+puts $out [format "spine_um %.2f %.2f %.2f %.2f" $keepout_x $spine_south [expr {$die_width - $keepout_x}] $spine_north]
+puts $out [format "channel_um %.2f %.2f" $channel_west $channel_east]
+puts $out [format "sizing_area_um2 %.1f" [dict get $sizing_area cell_area_um2]]
+close $out
+save_stage 1_floorplan

@@ -1,0 +1,29 @@
+# mrc_top placement
+
+source flow/lib/common.tcl
+source flow/lib/scan.tcl
+source flow/mrc_top/setup.tcl
+
+load_stage 2_pdn
+read_constraints
+set_routing_layers -signal $signal_layers
+
+# Place once to find the chain order, then stitch by location
+global_placement -density $place_density
+scan_stitch $scan_chains $scan_band $build/reports/scan_chains.tsv
+repair_tie_fanout
+
+# Place again with the chains, buffer the ports and the wide nets (scan_en among them)
+global_placement -incremental -timing_driven -density $place_density
+buffer_ports
+estimate_parasitics -placement
+repair_design
+
+# Repair setup at the slow corner; hold waits for the clock tree
+repair_timing -setup
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage_timing 3_place
+save_stage 3_place

@@ -1,0 +1,52 @@
+# mrc_top layout settings
+
+# Partitions: 2 x 2 around a horizontal spine, all pins facing it
+set partition_master mrc_channel
+set partition_lef build/mrc_channel/mrc_channel.lef
+set partitions {
+    u_channel0 north west R0
+    u_channel1 north east R0
+    u_channel2 south west MX
+    u_channel3 south east MX
+}
+set edge_keepout 20.0
+set centre_channel 25.0
+set partition_halo 2.0
+
+# Spine
+set utilization 0.52
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set sram_rows 95.0
+set sram_gap 14.0
+set sram_east_margin 30.0
+set sram_halo 4.0
+
+# Pins
+set pin_layers_h {Metal3 Metal5}
+set pin_layers_v {Metal2 Metal4}
+set north_pins {clk_* rst_* reg_*}
+set north_reach 100.0
+set west_pins {adc* scan_*}
+set east_pins {dec_*}
+
+# Power grid
+set rail_width 0.44
+set spine_strap_width 2.2
+set spine_strap_pitch 40.0
+set spine_strap_offset 10.0
+set die_strap_width 4.0
+set die_strap_pitch 60.0
+set die_strap_offset 15.0
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+
+# Routing: signals up to TopMetal1, TopMetal2 kept for power
+set signal_layers Metal2-TopMetal1
+
+# Scan: the top's own chains 16 to 19, each on one clock
+set scan_skip {{(^|\.)stage1(\[[0-9]+\])?\$}}
+set scan_chains {16 clk_core 17 clk_core 18 clk_dec 19 clk_reg}
+set scan_band 15.12
+
+# Placement
+set place_density 0.65
