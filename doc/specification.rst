@@ -19,16 +19,23 @@ function, the number formats and the timing that verification needs.
 Sizes
 -----
 
-======================  ===========  ====================  =============================
-Level                   Instances    Own cells (estimate)  SRAMs
-======================  ===========  ====================  =============================
-``mrc_channel``         4            17,000                2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-``mrc_top``             1            13,000                2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-======================  ===========  ====================  =============================
+======================  ===========  =================  ===================  ==================================
+Level                   Instances    Planned own cells  First synthesis      SRAMs
+======================  ===========  =================  ===================  ==================================
+``mrc_channel``         4            13,000             12,943               2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+``mrc_top``             1            20,000             20,130 (16 lags)     2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+======================  ===========  =================  ===================  ==================================
 
-The correlator lag count ``CORRELATOR_LAGS`` (written L below) is the sizing
-parameter of the top. The plan is 24 lags and 16 to 48 are accepted. It
-changes the acquisition time and not the throughput.
+The first estimates were 17,000 cells for the partition and 13,000 for the
+top, 81,000 in all. The first synthesis of the full-size RTL (slow corner,
+every register kept) gave the counts above, 71,902 in all, and the planned
+sizes follow it. The correlator lag count ``CORRELATOR_LAGS`` (written L
+below) is the sizing parameter of the top. It is accepted from 16 to 48 and
+changes the acquisition time and not the throughput. Each lag costs about
+240 cells, and the top's other logic about 16,200 (the weight engine's
+32 x 32 multiplier alone about 5,400), so even 16 lags leave the top above its
+first estimate. The design uses 16 lags, the count nearest that estimate.
+The top's floorplan is sized for 48 lags.
 
 Clocks, resets and modes
 ------------------------
