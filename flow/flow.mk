@@ -28,7 +28,7 @@ RTL_FILES ?= $(or $(shell test -f design.json && python3 -c \
 SYNTH_BLACKBOXES_mrc_channel =
 SYNTH_BLACKBOXES_mrc_top = mrc_channel
 
-FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
+FLOW_LIB = flow/lib/common.tcl flow/lib/scan.tcl flow/lib/checks.tcl
 flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) MRC_MODE=flow \
            TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \
            SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR="$(PLATFORM_DIR)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
@@ -53,6 +53,9 @@ define content_key
 endef
 
 .PHONY: FORCE
+
+# A stage that fails its checks leaves no database behind
+.DELETE_ON_ERROR:
 
 define level_rules
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1)

@@ -14,6 +14,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 name = "mrc_channel"
 lef = "build/mrc_channel/mrc_channel.lef"
 gds = "build/mrc_channel/final.gds"
+lib = { slow = "build/mrc_channel/mrc_channel_slow.lib", typical = "build/mrc_channel/mrc_channel_typ.lib", fast = "build/mrc_channel/mrc_channel_fast.lib" }
 
 [[mode]]
 name = "func"

@@ -34,8 +34,45 @@ proc load_stage {name} {
     read_db $::build/$name.odb
 }
 
+# Read the constraints with queries that stop at a pattern matching
+# nothing, which would otherwise leave a budget or exception unapplied
+# with only a warning. FLOW_SDC reads another copy of the file.
+set strict_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+
+proc strict_query {query args} {
+    set flags {}
+    set patterns {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        switch -- $word {
+            -quiet - -of_objects { return [$query {*}$args] }
+            -filter - -hsc { lappend flags $word [lindex $args [incr index]] }
+            default {
+                if {[string match -* $word]} { lappend flags $word } else { lappend patterns {*}$word }
+            }
+        }
+    }
+    foreach pattern $patterns {
+        if {[llength [$query {*}$flags [list $pattern]]] == 0} {
+            error "constraints: [string range $query 7 end] '$pattern' matches nothing"
+        }
+    }
+    $query {*}$args
+}
+
 proc read_constraints {} {
-    read_sdc constraints/$::level.sdc
+    set sdc constraints/$::level.sdc
+    if {[info exists ::env(FLOW_SDC)]} { set sdc $::env(FLOW_SDC) }
+    foreach query $::strict_queries {
+        rename ::$query ::strict_$query
+        proc ::$query {args} "strict_query strict_$query {*}\$args"
+    }
+    set failed [catch {read_sdc $sdc} message options]
+    foreach query $::strict_queries {
+        rename ::$query {}
+        rename ::strict_$query ::$query
+    }
+    if {$failed} { return -options $options $message }
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $::env(DONT_USE_CELLS)
 }

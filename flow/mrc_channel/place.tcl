@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
+source flow/lib/checks.tcl
 source flow/mrc_channel/setup.tcl
 
 load_stage 2_pdn
@@ -23,9 +24,16 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement
+check_macros
+check_supplies {VDD VSS}
 
 estimate_parasitics -placement
 report_stage_timing 3_place
+
+# Check the constraints in every mode, the flow's own first
+check_constraints {flow shift func}
+
 save_stage 3_place
+write_verilog $build/3_place.v
 write_abstract_lef -bloat_occupied_layers $build/$level.lef
 stage_log "wrote $build/$level.lef"

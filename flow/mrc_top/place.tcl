@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
+source flow/lib/checks.tcl
 source flow/mrc_top/setup.tcl
 
 load_stage 2_pdn
@@ -23,7 +24,15 @@ repair_design
 repair_timing -setup
 detailed_placement
 check_placement
+check_macros
+check_supplies {VDD VSS}
 
 estimate_parasitics -placement
 report_stage_timing 3_place
+
+# Check the constraints in every mode, the flow's own first. The reset
+# ports are excused from input delays because set_max_delay bounds them.
+check_constraints {flow shift func} {rst_core_n rst_dec_n rst_reg_n}
+
 save_stage 3_place
+write_verilog $build/3_place.v

@@ -1,0 +1,85 @@
+# kebnekaise-mrc
+
+.DEFAULT_GOAL := ci
+
+include flow/flow.mk
+-include flow/backend.mk
+
+CI = build/ci
+
+.PHONY: ci cases bench function channel-design equivalence-mrc_channel early-channel early-top \
+        check-flow-faults
+
+# Test cases and testbench
+cases:
+	python3 tests/cases/generate.py
+
+bench:
+	signoff run signoff/mrc_top.toml --only lock,design,bench
+
+function:
+	signoff run signoff/mrc_top.toml --only lock,design,bench,mutants --out $(CI)/function
+
+channel-design:
+	signoff run signoff/mrc_channel.toml --only lock,design --out $(CI)/channel-design
+
+# Placed partition against the RTL, with scan shifting held off
+equivalence-mrc_channel: build/mrc_channel/3_place.odb
+	$(call equivalence,mrc_channel,build/mrc_channel/3_place.v,$(CI)/equivalence-mrc_channel,clk_core,scan_en=0,scan_out)
+
+# Constraints of the placed levels
+early-channel: build/mrc_channel/3_place.odb
+	signoff run signoff/mrc_channel.toml --early build/mrc_channel/3_place.def --out $(CI)/early-channel
+
+early-top: build/mrc_top/3_place.odb
+	signoff run signoff/mrc_top.toml --early build/mrc_top/3_place.def --out $(CI)/early-top
+
+# Faulty copies that the placement stage and the equivalence check must refuse
+FAULTS = $(CI)/faults
+FLOW_FAULTS = unmatched unconstrained macro supply
+fault_sdc_unmatched = sed 's/loop_enable}/loop_enabel}/'
+fault_sdc_unconstrained = sed '/\$$data_outputs$$/d'
+fault_message_unmatched = constraints: get_ports 'loop_enabel' matches nothing
+fault_message_unconstrained = constraints (flow mode) check failed
+fault_message_macro = macros check failed
+fault_message_supply = supplies check failed
+
+.PHONY: $(FLOW_FAULTS:%=fault-%) fault-netlist
+check-flow-faults: $(FLOW_FAULTS:%=fault-%) fault-netlist
+
+$(FLOW_FAULTS:%=fault-%): fault-%: build/mrc_channel/2_pdn.odb
+	@rm -rf $(FAULTS)/$* && mkdir -p $(FAULTS)/$*
+	@cp build/mrc_channel/2_pdn.odb $(FAULTS)/$*/
+	@$(or $(fault_sdc_$*),cat) constraints/mrc_channel.sdc > $(FAULTS)/$*/mrc_channel.sdc
+	@$(if $(filter macro supply,$*),FAULT=$* FAULT_DB=$(FAULTS)/$*/2_pdn.odb \
+	    $(call pnr,scripts/flow_faults.tcl,$(FAULTS)/$*/fault.log) > /dev/null && grep '^fault:' $(FAULTS)/$*/fault.log)
+	@echo "faults: placing the partition with the $* fault"
+	@if $(call flow_env,mrc_channel) FLOW_BUILD=$(FAULTS)/$* FLOW_SDC=$(FAULTS)/$*/mrc_channel.sdc \
+	    $(call pnr,flow/mrc_channel/place.tcl,$(FAULTS)/$*/place.log) > /dev/null 2>&1; then \
+	    echo "faults: the placement stage passed with the $* fault"; exit 1; fi
+	@grep -F "$(fault_message_$*)" $(FAULTS)/$*/place.log
+	@echo "faults: $* stops the placement stage"
+
+fault-netlist: build/mrc_channel/3_place.odb
+	@mkdir -p $(FAULTS)/netlist
+	@sed '0,/sg13g2_and2_1 /s//sg13g2_or2_1 /' build/mrc_channel/3_place.v > $(FAULTS)/netlist/3_place.v
+	@echo "faults: proving a netlist with an AND turned into an OR"
+	@if $(call equivalence,mrc_channel,$(FAULTS)/netlist/3_place.v,$(FAULTS)/netlist/check,clk_core,scan_en=0,scan_out) \
+	    > $(FAULTS)/netlist/check.log 2>&1; then \
+	    echo "faults: the equivalence check passed a changed netlist"; exit 1; fi
+	@grep -F "not proven (exit 1)" $(FAULTS)/netlist/check.log
+	@echo "faults: the changed netlist is refused"
+
+# Every step runs even when one before it fails, and the summary gives each one's time
+CI_STEPS = channel-design function place-mrc_channel check-flow-faults equivalence-mrc_channel \
+           early-channel place-mrc_top early-top check-floorplan
+
+ci:
+	@mkdir -p $(CI) && rm -f $(CI)/summary.txt
+	@failed=""; for step in $(CI_STEPS); do \
+	    start=$$(date +%s); echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
+	    printf 'ci: %-24s %-6s %4d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(CI)/summary.txt; \
+	done; \
+	cat $(CI)/summary.txt; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; echo "ci: all steps passed"

@@ -1,0 +1,34 @@
+# mrc_channel clock tree
+
+source flow/lib/common.tcl
+source flow/lib/backend_common.tcl
+source flow/mrc_channel/setup.tcl
+
+load_corners 3_place
+read_constraints
+set_routing_layers -signal $signal_layers
+
+# Build the tree from the clock pin in the middle of the south edge. Leaves
+# keep to the fanout limit of 8, which binds clock nets on this kit too.
+set clock_max_skew 0.25
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
+    -sink_clustering_size 8 -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+# Time the ports against the tree
+read_constraints_on_tree
+estimate_parasitics -placement
+report_clock_skew
+
+# Repair slew and setup, then hold at both corners with extra margin for
+# the SRAMs, whose hold windows at the slow corner are wide
+set hold_margin 0.1
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_backend_stage 4_cts
+save_stage 4_cts

@@ -1,0 +1,41 @@
+# mrc_top clock tree
+
+source flow/lib/common.tcl
+source flow/lib/backend_common.tcl
+source flow/mrc_top/setup.tcl
+
+load_corners 3_place
+read_constraints
+set_routing_layers -signal $signal_layers
+
+# Buffer the ports that reach a partition directly
+buffer_partition_ports $partition_master
+detailed_placement
+
+# Build the tree from the clock port in the middle of the north edge. Leaves
+# keep to the fanout limit of 8, which binds clock nets on this kit too.
+set clock_max_skew 0.25
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
+    -sink_clustering_size 8 -max_skew $clock_max_skew
+set_propagated_clock [all_clocks]
+
+# Time the ports against the tree
+read_constraints_on_tree
+estimate_parasitics -placement
+report_clock_skew
+
+# Repair slew and setup, then hold at both corners with extra margin for
+# the SRAMs, whose hold windows at the slow corner are wide. Sign-off
+# extracts with maximum RC at the slow corner, which took 0.24 ns of setup
+# and some slew from the flow's figures, so both get a margin here.
+set hold_margin 0.1
+set setup_margin 0.3
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_backend_stage 4_cts
+save_stage 4_cts
