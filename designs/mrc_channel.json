@@ -59,6 +59,7 @@
       "+test=weights",
       "+test=offsets",
       "+test=bursts",
+      "+test=loops",
       "+test=stalls",
       "+test=reset_reg",
       "+test=reset_core"

@@ -98,7 +98,7 @@ transfer may be raised inside a reset. No reset edge falls on an edge of
 A run of N cycles ends at rising edge N (3.65 + 7.30 N ns). Decoder words are
 counted at ``clk_dec`` rising edges before that time, and every register read
 must have completed by then. Before the first falling edge the ADC inputs are
-0 with ``adc_valid`` at 0, and ``dec_ready`` is 1 in mode 0 and 0 in mode 1.
+0 with ``adc_valid`` at 0, and ``dec_ready`` is 1 in mode 0 and 0 in modes 1 and 2.
 Cycle t uses the noise states after steps 2t + 1 and 2t + 2.
 
 Expected file
@@ -146,45 +146,74 @@ rectangular shape, close all four loops with channel 0 alone in the mask
 first, and then combine all four. The signal-to-noise ratio of a channel is
 3 A^2 / noise^2, the symbol power over the power of the uniform noise.
 
+The acquisition runs are timed for the design's 16 correlator lags. A sweep
+then has 64 steps and lasts 20,545 cycles from one start to the next. With
+the standard start and ``CONTROL`` written at cycle 100, SEARCH begins at
+about cycle 160, so a search that finds every channel in pass 0 reaches
+TRACK at about cycle 65,000, and the first weight load in tracking is that of
+update 4 (cycle 68,146). Update k starts at bench cycle 12,322 + 13,700 k
+and loads its weights 1,024 cycles later. You must move the read times and
+fades when the lag count changes.
+
 ==============  =======  ==========  ===================================================================
 Run             Cycles   Review      Purpose and checks
 ==============  =======  ==========  ===================================================================
-``workload``    76,000   1, 14, 15   Four shaped channels spread over 510 samples with unequal gains,
+``workload``    98,000   1, 14, 15   Four shaped channels spread over 510 samples with unequal gains,
                                      phases, small carrier offsets and noise. Automatic acquisition
                                      with engine weights, then tracking with ``dec_ready`` high.
-                                     Channel 0's symbol centres fall on even cycles. Reads STATUS,
-                                     the offsets, the weights of the first update in tracking and
-                                     of the next one, whose window holds tracking alone, and
-                                     expects ``DROP_COUNT`` 0. Prints the throughput and gives the
-                                     activity for power.
-``carrier``     222,000  4, 15-17    A common 500 kHz carrier offset with up to 3 kHz between
+                                     Channel 0's symbol centres fall on even cycles. Reads STATUS
+                                     and the offsets in tracking, the weights of the first update in
+                                     tracking (update 4) and of update 6, the first whose window
+                                     holds tracking alone, and expects ``DROP_COUNT`` 0. Prints the
+                                     throughput and gives the activity for power.
+``carrier``     233,846  4, 15-17    A common 500 kHz carrier offset with up to 3 kHz between
                                      channels, channel 0's centres on odd cycles and raised loop
-                                     gains (``LOOP_KP`` 0x2000, ``LOOP_KI`` 0x0200). All four
-                                     channels then fade for 137,000 cycles (1 ms). STATUS is read in
-                                     tracking, in the fade and after the relock.
-``search``      124,546  3, 19       Channel 1 is 548 samples later and channel 2 411 samples
+                                     gains (``LOOP_KP`` 0x2000, ``LOOP_KI`` 0x0200). After the first
+                                     weight load in tracking all four channels fade for 137,000
+                                     cycles (1 ms) from cycle 70,000. The block enters FADE at
+                                     update 6 and relocks at update 15. STATUS is read in tracking,
+                                     in the fade and after the relock, with the weights of update 16.
+``search``      171,000  3, 19       Channel 1 is 548 samples later and channel 2 411 samples
                                      earlier than channel 0, so the search needs its second pass.
-                                     Channel 3 is faded through the search and the first round of
-                                     tracking sweeps, so the running channels move to the raised
-                                     position, and it joins in the second round.
+                                     Channel 3 is faded until cycle 146,000, through all three
+                                     passes and the first round of tracking sweeps, so the running
+                                     channels move to the raised position, and it joins in the
+                                     second round. A write to ``OFFSET_3`` is then ignored, and
+                                     acquisition is stopped in tracking. The offsets, mask, loops
+                                     and weights must carry over into the registers.
 ``weights``     28,046   1, 2, 7,    Manual mode with engine weights and channels at 20, 10, 0 and
-                         18          28 dB, the 0 dB channel also weak in amplitude. The weights of
-                                     the first two updates are read back. The first update's reads
-                                     meet the end of block 5. A manual weight pair is written
-                                     across an earlier block end.
+                         18          28 dB, the 0 dB channel also weak in amplitude. At the first
+                                     update channel 0 is out of the mask (unity weight) and the 0 dB
+                                     channel is under a raised power floor (weight 0). Its reads
+                                     meet the end of block 5. The weights of the second update are
+                                     the reference for all four channels. A manual weight pair is
+                                     written across an earlier block end, a weight write while the
+                                     engine owns the weights is ignored, and clearing
+                                     ``weight_auto`` hands the weights back to the registers.
 ``offsets``     9,500    10          Manual mode with offsets 1,023, 1,022, 2 and 1, then all four
                                      one lower, each set aligned to the channel delays.
-``bursts``      14,000   5, 6        Manual mode with invalid bursts on channel 1 seen through
-                                     offsets 400 and 800. The core is then reset in traffic while
-                                     channel 0 reads 1,000 samples back and restarted at the same
-                                     offsets. This is also the four-state run.
-``stalls``      16,000   8, 14       Manual mode with ``dec_ready`` in mode 1. A lone
-                                     ``rst_dec_n`` and then a lone ``rst_core_n`` in traffic at the
-                                     minimum length, each followed by a read in the first cycle
-                                     after it ends. ``DROP_COUNT`` is read, cleared and read again.
+``bursts``      14,000   5, 6        Manual mode with invalid bursts on channels 1 and 2, seen
+                                     through offsets 400 and 800. The core is then reset in traffic
+                                     while channel 0 reads 1,000 samples back and restarted at the
+                                     same offsets. This is also the four-state run.
+``loops``       16,000   none        Manual mode with the largest loop gains (``LOOP_KP`` and
+                                     ``LOOP_KI`` 0xFFFF) on channels 1 to 3, whose samples do not
+                                     match the decisions. Their integrators wander until the NCO
+                                     frequency word saturates at both ends. Channel 2 saturates
+                                     low for about 6,000 cycles and is in the mask at a quarter
+                                     weight, so that an error of one bit in its frequency word
+                                     reaches the decoder words.
+``stalls``      16,000   8, 14       Manual mode with ``dec_ready`` in mode 2, so that the buffer
+                                     fills and symbols are dropped. A lone ``rst_dec_n`` and then a
+                                     lone ``rst_core_n`` in traffic at the minimum length, each
+                                     followed by a read in the first cycle after it ends.
+                                     ``DROP_COUNT`` is read, cleared and read again. An unused
+                                     address reads 0.
 ``reset_reg``   16,800   9           Manual traffic while ``rst_reg_n`` is pulsed at 40 positions,
                                      one core cycle apart, over a write or a read transfer, each
-                                     followed by a read-back.
+                                     followed by a read-back. The power floor is written above
+                                     every channel, so the first update sets the fade bit, which is
+                                     read before and after its load.
 ``reset_core``  13,100   8, 9        The same with ``rst_core_n`` at 24 positions two cycles apart,
                                      each followed by a read-back and a restart of the traffic. Then
                                      all three resets together, released at once and in turn.
@@ -244,20 +273,22 @@ one run and for the four-state run are in tools/.
 Run times
 ---------
 
-All nine runs take about 2.5 s in Verilator after a build of about 10 s, and
-about 10 s in the four-state simulator, each run on one core. The model
-writes the case files in about 26 s.
+All ten runs take about 4 s in Verilator on a quiet machine after a build of
+about 10 s, and 5 to 6 s when four run side by side. They take about 17 s in
+the four-state simulator. Each run uses one core. The model writes the case
+files in about 26 s.
 
 ==============  =========  ============  ==============
 Run             Cycles     Verilator     Four-state
 ==============  =========  ============  ==============
-``workload``    76,000     0.39 s        1.5 s
-``carrier``     222,000    0.93 s        3.1 s
-``search``      124,546    0.60 s        2.1 s
-``weights``     28,046     0.16 s        0.6 s
-``offsets``     9,500      0.05 s        0.2 s
-``bursts``      14,000     0.07 s        0.4 s
-``stalls``      16,000     0.07 s        0.6 s
-``reset_reg``   16,800     0.08 s        0.6 s
-``reset_core``  13,100     0.06 s        0.4 s
+``workload``    98,000     0.5 s         2.7 s
+``carrier``     233,846    1.3 s         4.9 s
+``search``      171,000    1.5 s         4.1 s
+``weights``     28,046     0.16 s        1.2 s
+``offsets``     9,500      0.08 s        0.5 s
+``bursts``      14,000     0.13 s        0.7 s
+``loops``       16,000     0.10 s        0.7 s
+``stalls``      16,000     0.13 s        0.7 s
+``reset_reg``   16,800     0.15 s        1.1 s
+``reset_core``  13,100     0.09 s        0.8 s
 ==============  =========  ============  ==============

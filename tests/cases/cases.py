@@ -142,22 +142,23 @@ def workload():
     ]
     events = start()
     events += [write(100, SETTLE, 0x0010), write(100, CONTROL, 0x0003)]
-    events += [read(47000, STATUS)] + read_offsets(47000)
-    events += [read(58000, STATUS)] + read_weights(58000)
-    events += read_weights(update(4) + LOAD_DELAY + 600)
-    events += [read(75000, DROP_COUNT), read(75000, STATUS)]
+    events += [read(66000, STATUS)] + read_offsets(66000)
+    events += [read(update(4) + LOAD_DELAY + 300, STATUS)]
+    events += read_weights(update(4) + LOAD_DELAY + 300)
+    events += read_weights(update(6) + LOAD_DELAY + 300)
+    events += [read(97000, DROP_COUNT), read(97000, STATUS)]
     return case("workload",
                 "Four shaped channels spread over 510 samples, automatic "
                 "acquisition with engine weights, then tracking with the "
                 "decoder always ready. Measures cycles per symbol, expects no "
                 "drop, and channel 0's symbol centres fall on even cycles.",
-                76000, channels, events)
+                98000, channels, events)
 
 
 # Common carrier offset, drift and a long fade
 def carrier():
     common = 500e3
-    fade_start, fade_end = 62000, 62000 + 137000
+    fade_start, fade_end = 70000, 70000 + 137000
     channels = [
         channel(301, 64, degrees(30), hertz(common), 8, 0x5A5A5A5,
                 fade_start=fade_start, fade_end=fade_end),
@@ -171,10 +172,11 @@ def carrier():
     events = start()
     events += [write(100, SETTLE, 0x0010), write(100, LOOP_KP, 0x2000),
                write(100, LOOP_KI, 0x0200), write(100, CONTROL, 0x0003)]
-    events += [read(47000, STATUS)] + read_offsets(47000)
-    events += [read(58000, STATUS)] + read_weights(58000)
-    events += [read(150000, STATUS), read(210000, STATUS)]
-    final = update(15) + LOAD_DELAY + 600
+    events += [read(66000, STATUS)] + read_offsets(66000)
+    events += [read(update(4) + LOAD_DELAY + 300, STATUS)]
+    events += read_weights(update(4) + LOAD_DELAY + 300)
+    events += [read(150000, STATUS), read(221000, STATUS)]
+    final = update(16) + LOAD_DELAY + 300
     events += [read(final, STATUS)] + read_offsets(final)
     events += read_weights(final) + [read(final, DROP_COUNT)]
     return case("carrier",
@@ -183,7 +185,7 @@ def carrier():
                 "cycles. Every delay must be found and the loops must track. "
                 "All four channels then fade for 1 ms, the block enters fade "
                 "and relocks after it.",
-                222000, channels, events, symbol_seed=0x1F2E3D4C)
+                final + 1000, channels, events, symbol_seed=0x1F2E3D4C)
 
 
 # Wide arrangement and a late channel
@@ -193,24 +195,30 @@ def search():
         channel(600 + 548, 64, degrees(80), hertz(700), 8, 0x2222222),
         channel(600 - 411, 64, degrees(-30), hertz(-900), 8, 0x3333333),
         channel(800, 64, degrees(170), hertz(400), 8, 0x4444444,
-                fade_start=0, fade_end=95000),
+                fade_start=0, fade_end=146000),
     ]
     events = start()
     events += [write(100, SETTLE, 0x0010), write(100, CONTROL, 0x0003)]
-    events += [read(60000, STATUS)]
-    events += [read(87000, STATUS)] + read_offsets(87000)
-    events += [read(102000, STATUS)] + read_offsets(102000)
-    final = update(8) + LOAD_DELAY + 600
+    events += [read(100000, STATUS)]
+    events += [read(135000, STATUS)] + read_offsets(135000)
+    events += [read(158000, STATUS)] + read_offsets(158000)
+    final = 169000
     events += [read(final, STATUS)] + read_offsets(final)
     events += read_weights(final)
+
+    # Stop the acquisition in tracking; the channels must stay where they are
+    events += [write(final, OFFSET[3], 0x0005), write(final, CONTROL, 0x0002)]
+    events += [read(final, MANUAL)] + read_offsets(final)
+    events += [read(final, address) for address in WEIGHT_I]
     return case("search",
                 "Channel 1 is 548 samples later and channel 2 is 411 samples "
                 "earlier than channel 0, so the search needs its second pass "
                 "and all three must be aligned. Channel 3 is faded through "
                 "the whole search and the first round of tracking sweeps, so "
                 "the channels move to the raised position before it is found "
-                "and joins.",
-                final + 1000, channels, events, symbol_seed=0x0BADCAFE)
+                "and joins. Acquisition is then stopped in tracking, and the "
+                "offsets, mask, loops and weights must carry over.",
+                final + 2000, channels, events, symbol_seed=0x0BADCAFE)
 
 
 # Engine weights at unequal signal-to-noise ratios
@@ -232,15 +240,32 @@ def weights():
     events += [read(block_end + 200, WEIGHT_I[1]),
                read(block_end + 200, WEIGHT_Q[1])]
     events += [write(6000, CONTROL, 0x0002)]
+
+    # Take channel 0 out of the mask and raise the floor over the weak
+    # channel for the first update only
+    events += [write(11000, POWER_FLOOR, 0x6000),
+               write(11000, MANUAL, manual(0xE, 0xF)),
+               write(update(0) + 200, POWER_FLOOR, 0x0400),
+               write(update(0) + 200, MANUAL, manual(0xF, 0xF))]
     events += read_weights(update(0) + LOAD_DELAY + 200)
+    events += [write(update(0) + LOAD_DELAY + 600, WEIGHT_I[0], 0x0123),
+               read(update(0) + LOAD_DELAY + 600, WEIGHT_I[0])]
     events += read_weights(update(1) + LOAD_DELAY + 200)
     events += [read(update(1) + LOAD_DELAY + 200, STATUS)]
+
+    # Hand the weights back to the registers
+    events += [write(update(1) + LOAD_DELAY + 200, CONTROL, 0x0000),
+               read(update(1) + LOAD_DELAY + 200, WEIGHT_I[0]),
+               read(update(1) + LOAD_DELAY + 200, WEIGHT_I[1])]
     return case("weights",
                 "Manual mode with channels at 20, 10, 0 and 28 dB and engine "
                 "weights. The weights of both updates are read back, the weak "
                 "channel next to the 28 dB one must not wrap, and the first "
-                "update's reads meet a block end. A manual weight pair is "
-                "written across an earlier block end.",
+                "update's reads meet a block end, with channel 0 out of the "
+                "mask and the 0 dB channel below a raised power floor. A "
+                "manual weight pair is written across an earlier block end, a "
+                "weight write while the engine owns the weights is ignored, "
+                "and the registers take the weights back at the end.",
                 update(1) + LOAD_DELAY + 1000, channels, events, shape=0,
                 symbol_seed=0x600DF00D)
 
@@ -272,6 +297,7 @@ def bursts():
     channels = [channel(delay, 64, degrees(-20 * k), 0, 8, 0x0E00001 + k)
                 for k, delay in enumerate(delays)]
     channels[1].update(burst_start=3000, burst_length=150, burst_period=1700)
+    channels[2].update(burst_start=3400, burst_length=60, burst_period=2300)
     events = start()
     events += [write(100, OFFSET[k], low[k]) for k in range(4)]
     events += [write(100, MANUAL, manual(0x1, 0xF))]
@@ -286,11 +312,37 @@ def bursts():
     events += [write(end, MANUAL, manual(0xF, 0xF))]
     events += read_offsets(12500)
     return case("bursts",
-                "Manual mode with invalid bursts on channel 1, seen through "
-                "offsets 400 and then 800. The core is then reset in traffic "
-                "while channel 0 is at offset 1,000 and restarted at the same "
-                "offsets, so that no stale sample may reach the output.",
+                "Manual mode with invalid bursts on channels 1 and 2, seen "
+                "through offsets 400 and then 800. The core is then reset in "
+                "traffic while channel 0 is at offset 1,000 and restarted at "
+                "the same offsets, so that no stale sample may reach the "
+                "output.",
                 14000, channels, events, shape=0, symbol_seed=0x2468ACE1)
+
+
+# Loop filter and NCO at their limits
+def loops():
+    # Channels 1 to 3 are hundreds of samples off the decisions, so their
+    # phase errors are random walks. With these seeds and event times the
+    # integrator of channel 2 passes the NCO's negative limit from about
+    # cycle 7,600 and stays there for about 6,000 cycles, and those of
+    # channels 1 and 3 pass the positive limit.
+    channels = [channel(0, 64, 0, 0, 6, 0x0D00001),
+                channel(250, 126, degrees(30), 0, 6, 0x0D00002),
+                channel(301, 126, degrees(-60), 0, 4, 0x0D00003),
+                channel(450, 126, degrees(100), 0, 6, 0x0D00004)]
+    events = start()
+    events += [write(100, WEIGHT_I[2], 0x0100), write(100, MANUAL, manual(0x5, 0xE))]
+    events += [write(200, LOOP_KI, 0xFFFF), write(200, LOOP_KP, 0xFFFF)]
+    events += [read(15000, LOOP_KI), read(15000, LOOP_KP), read(15000, STATUS)]
+    return case("loops",
+                "Manual mode with the largest loop gains on channels 1 to 3, "
+                "whose samples do not match the decisions, so that their loop "
+                "filters leave the NCO's range and the frequency words "
+                "saturate at both ends for thousands of cycles. Channel 2 is "
+                "in the mask at a quarter weight, so that its phase reaches "
+                "the output.",
+                16000, channels, events, shape=0, symbol_seed=0x31415927)
 
 
 # Decoder stalls and lone resets
@@ -299,7 +351,7 @@ def stalls():
                 for k in range(4)]
     events = start()
     events += [write(100, MANUAL, manual(0xF, 0xF)), read(100, ID),
-               read(100, LAGS)]
+               read(100, LAGS), read(100, 0x1C)]
     events += [read(4000, DROP_COUNT)]
 
     # Reset the read side alone
@@ -319,7 +371,7 @@ def stalls():
                 "that the buffer fills and drops are counted. The read side and then the core are reset alone for "
                 "the minimum time in traffic, each followed by a read in the "
                 "first cycle after it ends, and the drop count is read, "
-                "cleared and read again.",
+                "cleared and read again. An unused address reads 0.",
                 16000, channels, events, ready_mode=2, shape=0,
                 symbol_seed=0x5EED1234)
 
@@ -334,19 +386,26 @@ def reset_register():
     for step in range(40):
         address = (SETTLE, POWER_FLOOR, CORR_THRESHOLD)[step % 3]
         if step % 2 == 0:
-            events += [write(cycle, address, 0x0100 + step)]
+            # Floors above every channel's power make the first update find none
+            base = 0xF000 if address == POWER_FLOOR else 0x0100
+            events += [write(cycle, address, base + step)]
         else:
             events += [read(cycle, address)]
         resets, end = pulse(cycle + step, "reg")
         events += resets + [read(end, address)]
+        if step == 30:
+            # Read the fade bit between the first update's start and its load
+            events += [read(cycle + 250, STATUS)]
         cycle += SPACING
     events += [read(cycle, address) for address in (SETTLE, POWER_FLOOR,
-                                                     CORR_THRESHOLD, MANUAL)]
+                                                     CORR_THRESHOLD, MANUAL,
+                                                     STATUS)]
     return case("reset_reg",
                 "Traffic in manual mode while rst_reg_n is pulsed for the "
                 "minimum time at 40 successive core cycles over a write or a "
                 "read transfer, each followed by a read-back in the first "
-                "transfer after it.",
+                "transfer after it. The power floor is set above every "
+                "channel, so that the update sets the fade bit.",
                 cycle + 400, channels, events, shape=0,
                 symbol_seed=0x7777AAAA)
 
@@ -394,7 +453,7 @@ def reset_core():
 
 
 CASES = [workload(), carrier(), search(), weights(), offsets(), bursts(),
-         stalls(), reset_register(), reset_core()]
+         loops(), stalls(), reset_register(), reset_core()]
 
 
 def check(cases=CASES):
