@@ -8,3 +8,12 @@ pnr = laypnr -no_init -no_splash -threads $(THREADS) -log $(2) -exit $(1)
 # $(call equivalence,LEVEL,NETLIST,FOLDER,CLOCKS,HELD,REMOVED)
 equivalence = python3 tools/equivalence.py --top $(1) --netlist $(2) --out $(3) --clocks "$(4)" \
     --hold "$(5)" --remove "$(6)" --rtl "$(RTL_FILES)" --libs "$(SLOW_LIBS)" --threads $(THREADS)
+
+# $(call four_state,RUN,FOLDER): one testbench run in the four-state simulator,
+# from X, with the kit's cell and SRAM models
+KIT_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+             $(SRAM_DIR)/verilog/$(SRAM).v \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+four_state = poppy sim --timescale 1ns/1ps --top mrc_tb --seed 1 --threads 2 --cache $(2)/cache \
+    +define+FUNCTIONAL $(KIT_MODELS) $(RTL_FILES) tb/mrc_tb.sv +test=$(1) +period_ns=7.3
