@@ -7,7 +7,9 @@ include flow/flow.mk
 
 CI = build/ci
 
-.PHONY: ci cases bench function channel-design equivalence-mrc_channel early-channel early-top \
+FOUR_STATE_RUN = bursts
+
+.PHONY: four-state ci cases bench function channel-design equivalence-mrc_channel early-channel early-top \
         check-flow-faults
 
 # Test cases and testbench
@@ -19,6 +21,15 @@ bench:
 
 function:
 	signoff run signoff/mrc_top.toml --only lock,design,bench,mutants --out $(CI)/function
+
+# Four-state run: no control output may be unknown after reset, and the
+# testbench flags an unknown dec_valid or reg_ack
+four-state:
+	@mkdir -p $(CI)/four-state
+	@echo "four-state: run $(FOUR_STATE_RUN) from X"
+	$(call four_state,$(FOUR_STATE_RUN),$(CI)/four-state) > $(CI)/four-state/run.log 2>&1 || true
+	@tail -1 $(CI)/four-state/run.log | grep -qx "BENCH PASS" || { tail -5 $(CI)/four-state/run.log; echo "four-state: failed"; exit 1; }
+	@echo "four-state: BENCH PASS"
 
 channel-design:
 	signoff run signoff/mrc_channel.toml --only lock,design --out $(CI)/channel-design
@@ -71,7 +82,7 @@ fault-netlist: build/mrc_channel/3_place.odb
 	@echo "faults: the changed netlist is refused"
 
 # Every step runs even when one before it fails, and the summary gives each one's time
-CI_STEPS = channel-design function place-mrc_channel check-flow-faults equivalence-mrc_channel \
+CI_STEPS = channel-design function four-state place-mrc_channel check-flow-faults equivalence-mrc_channel \
            early-channel place-mrc_top early-top check-floorplan
 
 ci:

@@ -209,6 +209,23 @@ with ``loop_kp`` and ``loop_ki`` registered at the input. Because e is 0
 while ``loop_enable`` is low, the integrator and the NCO frequency hold. The
 integrator is cleared only by reset.
 
+Loop gains
+~~~~~~~~~~
+
+The proportional path turns the phase once per symbol by 2 pi kp e / 256
+rad, and the integral path changes the frequency by 2 pi ki e / 256 rad per
+cycle. With a rotated sample of magnitude 0.8 the detector gives about
+1.13 per radian of phase error, so per symbol the loop has a proportional
+gain of 0.028 kp and an integral gain of 0.055 ki. Its natural frequency is
+the square root of the integral gain and its damping the proportional gain
+over twice that. The reset values (kp = 1/32, ki = 1/1024) give a natural
+frequency of 0.007 rad per symbol and a damping of only 0.06, so the loop
+rings and its phase jitter, not the channel noise, sets the noise estimate
+of a channel above about 17 dB. Set ``LOOP_KP`` to 0xFFFF and ``LOOP_KI`` to
+0x01D1 for a damping of 0.7 at a natural frequency of 0.02 rad per symbol
+(about 220 kHz at 68.5 Msymbol/s). The gain scales with the signal level,
+because the block has no gain control ahead of the phase detector.
+
 Carrier loop latency
 ~~~~~~~~~~~~~~~~~~~~
 
