@@ -202,7 +202,9 @@ Run             Cycles   Review      Purpose and checks
                                      frequency word saturates at both ends. Channel 2 saturates
                                      low for about 6,000 cycles and is in the mask at a quarter
                                      weight, so that an error of one bit in its frequency word
-                                     reaches the decoder words.
+                                     reaches the decoder words. Channel 3 reaches the positive
+                                     limit from about cycle 6,500 and joins the mask at a quarter
+                                     weight at cycle 13,000, after channel 2 has been seen.
 ``stalls``      16,000   8, 14       Manual mode with ``dec_ready`` in mode 2, so that the buffer
                                      fills and symbols are dropped. A lone ``rst_dec_n`` and then a
                                      lone ``rst_core_n`` in traffic at the minimum length, each
@@ -258,6 +260,66 @@ Throughput          In ``workload``, the last 16,384 cycles divided by the decod
 The testbench also prints ``FIGURE cycles`` (the run length) in every run,
 and ``FIGURE window_from_ns`` and ``FIGURE window_to_ns`` in ``workload`` to
 bound the activity window for power.
+
+Mutants
+-------
+
+Sign-off inserts one fault at a time into the RTL and runs the ten runs
+against each. The channel partition is tested in place through ``mrc_top``,
+so a fault in ``mrc_channel`` is present in all four channels at once. With
+the current case table the partition's draw gives these results.
+
+============  ========  ====================  ======
+Draw          Drawn     Caught                Bar
+============  ========  ====================  ======
+All modules   30        26 (4 equivalent)     26
+Control       20        16                    14
+============  ========  ====================  ======
+
+A stuck bit in the low part of the NCO phase (mutant 8, ``u_nco.phase[2]``
+stuck at 0) can only act at the positive limit, because 0x7FFFFFFF is the
+only frequency word whose low bits are set. There it lags the phase by about
+one count in 2^32 per cycle, and the sine table sees the fault only when the
+phase passes a boundary of its ten-bit index. Channel 3 of ``loops`` spends
+several hundred cycles at the limit before its index departs near cycle
+8,800, and the fault reaches the decoder words after the channel joins the
+mask at cycle 13,000. Note that a change to the seeds or event times of
+``loops`` can lose this mutant or mutant 21 of the top's draw, so you must
+run both draws again after such a change.
+
+The four survivors of the overall draw each remove the asynchronous reset of
+one register. No port of ``mrc_top`` can show them in functional mode,
+because ``clk_core`` runs through every reset and the core reset
+synchronizer holds the partitions in reset for at least two ``clk_core``
+edges after ``rst_core_n`` rises. Each of these registers takes its reset
+value at the first of those edges, so no run is added for them. In test mode
+``rst_core_n`` reaches the partitions directly and a reset can fall between
+two edges, and the second reason given for each register covers that case.
+
+``u_weight_multiply.product_valid`` (14)
+    Its input is ``rotated_valid``, which is held at 0 in reset. A stale 1
+    would raise ``wsample_valid`` for one cycle with a sample of 0, formed
+    from the reset products. The combiner adds nothing because the combine
+    mask is empty after a core reset until a register write, and the
+    correlator, which reads the same registers, stays stopped until
+    acquisition is started.
+
+``u_accumulators.valid1`` (20)
+    Its input is ``symbol``, the AND of two phase detector flags that are
+    reset. A stale 1 would open the block sums for one cycle, but the power
+    and error terms are then formed from the reset square and error
+    registers and are 0, so every window sum is unchanged.
+
+``u_weight_multiply.wsample`` (23)
+    Its input is the rounded sum of the four products, which is 0 while they
+    are reset. A stale value lasts one cycle after the release with
+    ``wsample_valid`` low, and the combiner adds a sample only when its
+    registered valid flag and its mask bit are both set.
+
+``u_accumulators.error_i_term`` (27)
+    Its input is 0 while the reset ``valid1`` is low. A stale value is
+    replaced at the first edge after the release, while ``valid2`` is still
+    low and the block gate closed, so it never enters a block sum.
 
 Running the testbench
 ---------------------

@@ -326,14 +326,19 @@ def loops():
     # phase errors are random walks. With these seeds and event times the
     # integrator of channel 2 passes the NCO's negative limit from about
     # cycle 7,600 and stays there for about 6,000 cycles, and those of
-    # channels 1 and 3 pass the positive limit.
+    # channels 1 and 3 pass the positive limit. The positive limit
+    # 0x7FFFFFFF is the only frequency word with its low bits set, so channel 3
+    # must reach it before its phase joins the output. It joins the mask at
+    # cycle 13,000, after channel 2's limit has shown in the decoder words,
+    # because an earlier change of mask would move channel 2's walk.
     channels = [channel(0, 64, 0, 0, 6, 0x0D00001),
                 channel(250, 126, degrees(30), 0, 6, 0x0D00002),
                 channel(301, 126, degrees(-60), 0, 4, 0x0D00003),
-                channel(450, 126, degrees(100), 0, 6, 0x0D00004)]
+                channel(450, 126, degrees(100), 0, 6, 0x0D00023)]
     events = start()
     events += [write(100, WEIGHT_I[2], 0x0100), write(100, MANUAL, manual(0x5, 0xE))]
     events += [write(200, LOOP_KI, 0xFFFF), write(200, LOOP_KP, 0xFFFF)]
+    events += [write(13000, WEIGHT_I[3], 0x0100), write(13000, MANUAL, manual(0xD, 0xE))]
     events += [read(15000, LOOP_KI), read(15000, LOOP_KP), read(15000, STATUS)]
     return case("loops",
                 "Manual mode with the largest loop gains on channels 1 to 3, "
@@ -341,7 +346,8 @@ def loops():
                 "filters leave the NCO's range and the frequency words "
                 "saturate at both ends for thousands of cycles. Channel 2 is "
                 "in the mask at a quarter weight, so that its phase reaches "
-                "the output.",
+                "the output, and channel 3 joins it late in the run after "
+                "its frequency word has sat at the positive limit.",
                 16000, channels, events, shape=0, symbol_seed=0x31415927)
 
 
