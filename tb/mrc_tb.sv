@@ -125,6 +125,11 @@ module mrc_tb;
   // Decoder monitor state
   int          words = 0;
   int          window_words = 0;
+  real         window_at;
+  real         window_sum_index = 0.0;
+  real         window_sum_at = 0.0;
+  real         window_sum_square = 0.0;
+  real         window_sum_product = 0.0;
   logic [31:0] crc = 32'hFFFF_FFFF;
   int          checks_expected = 0;
   int          check_next = 0;
@@ -572,6 +577,11 @@ module mrc_tb;
     crc = crc_word(crc, word);
     words++;
     if (longint'($time) >= window_from) begin
+      window_at = real'(longint'($time) - window_from) / real'(core_period);
+      window_sum_index += real'(window_words);
+      window_sum_at += window_at;
+      window_sum_square += real'(window_words) * real'(window_words);
+      window_sum_product += real'(window_words) * window_at;
       window_words++;
     end
   endtask
@@ -584,16 +594,20 @@ module mrc_tb;
              run_cycles, words, final_crc, reads_done, checks_done);
     $display("FIGURE cycles %0d", run_cycles);
     if (test_name == "workload") begin
-      if (window_words == 0) begin
-        fail($sformatf("no decoder word in the last %0d cycles", window_cycles));
+      if (window_words < 2) begin
+        fail($sformatf("fewer than two decoder words in the last %0d cycles", window_cycles));
         return;
       end
-      cycles_per_symbol = real'(window_cycles) / real'(window_words);
+      // Fit a line through the arrival cycles of the window's words: its
+      // slope is the sustained rate, free of the one-word jitter that the
+      // decoder clock puts on a plain count.
+      cycles_per_symbol = (real'(window_words) * window_sum_product - window_sum_index * window_sum_at)
+                        / (real'(window_words) * window_sum_square - window_sum_index * window_sum_index);
       $display("FIGURE cycles_per_symbol %0.4f", cycles_per_symbol);
       $display("FIGURE window_from_ns %0d", window_from / 1000);
       $display("FIGURE window_to_ns %0d", end_time / 1000);
-      if (cycles_per_symbol > 2.01) begin
-        fail($sformatf("%0.4f core cycles per decoder word, at most 2.01 allowed",
+      if (cycles_per_symbol > 2.001) begin
+        fail($sformatf("%0.4f core cycles per decoder word, at most 2.001 allowed",
                        cycles_per_symbol));
       end
     end
