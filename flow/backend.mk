@@ -15,10 +15,12 @@ LIBS_fast_mrc_channel = $(FAST_LIBS)
 LIBS_slow_mrc_top = $(SLOW_LIBS) $(PARTITION)/mrc_channel_slow.lib
 LIBS_fast_mrc_top = $(FAST_LIBS) $(PARTITION)/mrc_channel_fast.lib
 BACKEND_INPUTS_mrc_channel =
-BACKEND_INPUTS_mrc_top = $(PARTITION)/mrc_channel_slow.lib $(PARTITION)/mrc_channel_fast.lib $(PARTITION)/mrc_channel.lef
+BACKEND_INPUTS_mrc_top = $(PARTITION)/mrc_channel_slow.lib $(PARTITION)/mrc_channel_fast.lib $(PARTITION)/mrc_channel.lef \
+    $(PARTITION)/reports/clock_latency_slow.txt
 
-BACKEND_LIB = flow/lib/common.tcl flow/lib/backend_common.tcl
-backend_env = $(call flow_env,$(1)) SLOW_LIBS="$(LIBS_slow_$(1))" FAST_LIBS="$(LIBS_fast_$(1))"
+PNR_HOOKS = tools/hooks
+BACKEND_LIB = flow/lib/common.tcl flow/lib/backend_common.tcl $(wildcard $(PNR_HOOKS)/*.tcl)
+backend_env = $(call flow_env,$(1)) SLOW_LIBS="$(LIBS_slow_$(1))" FAST_LIBS="$(LIBS_fast_$(1))" PNR_HOOKS=$(PNR_HOOKS)
 
 # GDS merge
 GDS_SCRIPT = flow/lib/backend_gds.py
@@ -59,10 +61,12 @@ build/$(1)/gds.key: build/$(1)/6_final.odb FORCE
 	$$(call content_key,$$@,build/$(1)/final.def $$(GDS_SCRIPT) $$(GDS_LEFS_$(1)) $$(GDS_VIEWS_$(1)))
 
 build/$(1)/final.gds: build/$(1)/gds.key
+	@rm -f $$@
 	klayout -zz -rd lyt=$$(PLATFORM_DIR)/sg13g2.lyt -rd def_in=build/$(1)/final.def \
 	    -rd lefs="$$(GDS_LEFS_$(1))" -rd gds_in="$$(GDS_VIEWS_$(1))" -rd top=$(1) \
-	    -rd 'allow_empty_cells=$$(GDS_EMPTY_CELLS)' -rd out=$$@ -r $$(GDS_SCRIPT) 2>&1 | tee build/$(1)/logs/gds.log
-	@test -s $$@
+	    -rd 'allow_empty_cells=$$(GDS_EMPTY_CELLS)' -rd out=$$@ -r $$(GDS_SCRIPT) \
+	    > build/$(1)/logs/gds.log 2>&1 || { cat build/$(1)/logs/gds.log; exit 1; }
+	@grep '^gds:' build/$(1)/logs/gds.log
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
@@ -80,6 +84,8 @@ $(PARTITION)/views.key: $(PARTITION)/6_final.odb FORCE
 	$(call content_key,$@,$(PARTITION)/6_final.odb $(PARTITION)/final.spef $(BACKEND_LIB) flow/lib/backend_views.tcl \
 	    constraints/mrc_channel.sdc $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS))
 
+$(PARTITION)/reports/clock_latency_slow.txt: $(PARTITION)/mrc_channel_slow.lib
+
 $(PARTITION)/mrc_channel_%.lib: $(PARTITION)/views.key
 	$(call flow_env,mrc_channel) MRC_MODE=func VIEW_CORNER=$* VIEW_LIBS="$(VIEW_LIBS_$*)" \
 	    $(call pnr,flow/lib/backend_views.tcl,$(PARTITION)/logs/views_$*.log)
@@ -87,3 +93,137 @@ $(PARTITION)/mrc_channel_%.lib: $(PARTITION)/views.key
 # The top is placed from the routed partition's abstract
 build/mrc_top/floorplan.key: $(PARTITION)/mrc_channel.lef
 build/mrc_top/cts.key: $(PARTITION_VIEWS)
+
+# Sign-off of both levels and the project's own checks across them
+BACKEND = build/backend
+FLAT = $(BACKEND)/flat
+FLAT_MODES = func shift
+FLAT_CORNERS = slow fast
+FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/$(SRAM).v
+SCAN_CHAINS = build/mrc_top/reports/scan_chains.tsv $(PARTITION)/reports/scan_chains.tsv
+SIGNOFF_STEPS = signoff-mrc_channel signoff-mrc_top flat-timing clock-report ir-sum \
+                scan-shift check-faults-backend handoff
+
+.PHONY: signoff $(SIGNOFF_STEPS) layouts scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault
+layouts: gds-mrc_channel views-mrc_channel gds-mrc_top
+
+# Every step runs even when one before it fails
+signoff: layouts
+	@mkdir -p $(BACKEND) && rm -f $(BACKEND)/signoff_summary.txt
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
+	    printf 'signoff: %-20s %s\n' $$step $$result | tee -a $(BACKEND)/signoff_summary.txt; \
+	done; \
+	cat $(BACKEND)/signoff_summary.txt; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all steps passed"
+
+# The top's run reads the partition's verdict, so the partition goes first
+signoff-mrc_channel: layouts
+	signoff run signoff/mrc_channel.toml -j $(THREADS) --out build/signoff/mrc_channel
+
+signoff-mrc_top: layouts
+	signoff run signoff/mrc_top.toml -j $(THREADS) --out build/signoff/mrc_top
+
+# Flat timing: both final netlists, the partition linked four times
+flat-timing: layouts
+	@$(MAKE) --no-print-directory -j2 $(FLAT_RUNS:%=$(FLAT)/%.summary)
+	@cat $(FLAT_RUNS:%=$(FLAT)/%.summary)
+	@awk '$$4 < 0 || $$7 < 0 { bad = 1; print "flat timing: " $$1 " " $$2 " misses" } END { exit bad }' \
+	    $(FLAT_RUNS:%=$(FLAT)/%.summary)
+	@echo "flat timing: every mode and corner meets"
+
+$(FLAT)/%.summary: FORCE
+	@mkdir -p $(FLAT) && rm -f $@
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_OUT=$(FLAT)/$* \
+	    FLAT_LIBS="$(if $(filter %_fast,$*),$(FAST_LIBS),$(SLOW_LIBS))" \
+	    $(if $(filter func_%,$*),FLAT_CLOCKS=$(FLAT)/clocks_$(word 2,$(subst _, ,$*)).tsv) \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1 || { tail -5 $(FLAT)/$*.log; exit 1; }
+	@tail -1 $(FLAT)/$*.log
+
+clock-report: flat-timing
+	python3 scripts/clock_report.py $(foreach corner,$(FLAT_CORNERS),--arrivals $(corner)=$(FLAT)/clocks_$(corner).tsv) \
+	    $(foreach level,$(LEVELS),--summary $(level)=build/$(level)/reports/6_final.summary.txt) --out $(BACKEND)/clock_report.txt
+
+ir-sum:
+	python3 scripts/ir_sum.py --limit 3.0 $(foreach level,$(LEVELS),--run $(level)=build/signoff/$(level)) --out $(BACKEND)/ir_sum.txt
+
+# Scan shift through every chain of both routed netlists
+scan-shift: layouts
+	@test -n "$(SIM_CMD)" || { echo "scan shift: no simulator, SIM_CMD is not set"; exit 1; }
+	python3 scripts/scan_shift.py --level mrc_channel --netlist $(PARTITION)/final.v \
+	    --chains $(PARTITION)/reports/scan_chains.tsv --models "$(SIM_MODELS)" \
+	    --simulator "$(SIM_CMD)" --out $(BACKEND)/scan/mrc_channel
+	python3 scripts/scan_shift.py --level mrc_top --netlist build/mrc_top/final.v --netlist $(PARTITION)/final.v \
+	    $(SCAN_CHAINS:%=--chains %) --models "$(SIM_MODELS)" --simulator "$(SIM_CMD)" --out $(BACKEND)/scan/mrc_top
+
+# A partition netlist with one scan input tied low must fail the shift
+scan-shift-fault: layouts
+	@test -n "$(SIM_CMD)" || { echo "scan shift: no simulator, SIM_CMD is not set"; exit 1; }
+	@mkdir -p $(BACKEND)/scan/fault
+	@sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(PARTITION)/final.v > $(BACKEND)/scan/fault/final.v
+	@echo "scan shift: a partition netlist with one SCD tied low"
+	@if python3 scripts/scan_shift.py --level mrc_channel --netlist $(BACKEND)/scan/fault/final.v \
+	    --chains $(PARTITION)/reports/scan_chains.tsv --models "$(SIM_MODELS)" \
+	    --simulator "$(SIM_CMD)" --out $(BACKEND)/scan/fault; then \
+	    echo "scan shift: the broken chain passed"; exit 1; fi
+	@grep -q BROKEN $(BACKEND)/scan/fault/scan_shift.log
+	@echo "scan shift: the broken chain is found"
+
+# Each of the project's own checks must refuse a bad input
+FAULTS_BACKEND = $(BACKEND)/faults
+check-faults-backend: scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault
+
+# One sink of the core clock 1 ns late must fail the skew limit
+clock-report-fault:
+	@mkdir -p $(FAULTS_BACKEND)
+	@test -s $(FLAT)/clocks_slow.tsv || { echo "clock report: run make clock-report first"; exit 1; }
+	@awk -F '\t' -v OFS='\t' 'NR == 1 { $$3 += 1.0; $$4 += 1.0 } { print }' $(FLAT)/clocks_slow.tsv > $(FAULTS_BACKEND)/clocks_slow.tsv
+	@echo "clock report: one sink 1 ns late"
+	@if python3 scripts/clock_report.py --arrivals slow=$(FAULTS_BACKEND)/clocks_slow.tsv \
+	    $(foreach level,$(LEVELS),--summary $(level)=build/$(level)/reports/6_final.summary.txt) --out $(FAULTS_BACKEND)/clock_report.txt \
+	    > $(FAULTS_BACKEND)/clock_report.log; then echo "clock report: the late sink passed"; exit 1; fi
+	@grep "FAIL  slow clk_core skew" $(FAULTS_BACKEND)/clock_report.txt
+
+# A drop of 2% at each level must fail the sum
+ir-sum-fault:
+	@mkdir -p $(FAULTS_BACKEND)/ir
+	@for level in $(LEVELS); do mkdir -p $(FAULTS_BACKEND)/ir/$$level/ir; \
+	    printf 'Supply voltage   : 1.20e+00 V\nWorstcase IR drop: 2.40e-02 V\n' > $(FAULTS_BACKEND)/ir/$$level/ir/VDD.log; done
+	@echo "ir sum: 2% at each level"
+	@if python3 scripts/ir_sum.py --limit 3.0 $(foreach level,$(LEVELS),--run $(level)=$(FAULTS_BACKEND)/ir/$(level)) \
+	    --out $(FAULTS_BACKEND)/ir/sum.txt > $(FAULTS_BACKEND)/ir/sum.log; then echo "ir sum: the drop passed"; exit 1; fi
+	@grep FAIL $(FAULTS_BACKEND)/ir/sum.txt
+
+# The core clock at 6 ns must fail flat timing
+flat-timing-fault: layouts
+	@mkdir -p $(FAULTS_BACKEND)/flat
+	@sed 's/clk_core 7.30 clk_dec/clk_core 6.0 clk_dec/' constraints/mrc_top.sdc > $(FAULTS_BACKEND)/flat/mrc_top.sdc
+	@grep -q 'clk_core 6.0' $(FAULTS_BACKEND)/flat/mrc_top.sdc
+	@echo "flat timing: the core clock at 6 ns"
+	FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(FAULTS_BACKEND)/flat/func_slow FLAT_LIBS="$(SLOW_LIBS)" \
+	    FLAT_SDC=$(FAULTS_BACKEND)/flat/mrc_top.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    > $(FAULTS_BACKEND)/flat/func_slow.log 2>&1
+	@if awk '$$4 < 0 || $$7 < 0 { bad = 1 } END { exit !bad }' $(FAULTS_BACKEND)/flat/func_slow.summary; then \
+	    cat $(FAULTS_BACKEND)/flat/func_slow.summary; else echo "flat timing: 6 ns passed"; exit 1; fi
+
+# Hand-off views of both levels
+HANDOFF = build/handoff
+handoff: layouts
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/mrc_channel $(HANDOFF)/mrc_top
+	cp $(PARTITION)/final.gds $(HANDOFF)/mrc_channel/mrc_channel.gds
+	cp $(PARTITION)/mrc_channel.lef $(PARTITION)/mrc_channel_slow.lib $(PARTITION)/mrc_channel_typ.lib \
+	    $(PARTITION)/mrc_channel_fast.lib $(HANDOFF)/mrc_channel/
+	cp $(PARTITION)/final.v $(HANDOFF)/mrc_channel/mrc_channel.v
+	cp $(PARTITION)/final.spef $(HANDOFF)/mrc_channel/mrc_channel.spef
+	cp constraints/mrc_channel.sdc $(HANDOFF)/mrc_channel/
+	cp build/mrc_top/final.gds $(HANDOFF)/mrc_top/mrc_top.gds
+	cp build/mrc_top/final.v $(HANDOFF)/mrc_top/mrc_top.v
+	cp build/mrc_top/final.spef $(HANDOFF)/mrc_top/mrc_top.spef
+	cp constraints/mrc_top.sdc $(HANDOFF)/mrc_top/
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
+build/mrc_top/gds.key: $(PARTITION)/final.gds

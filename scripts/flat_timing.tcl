@@ -23,13 +23,16 @@ puts "flat: linked mrc_top with [llength $partitions] partitions"
 # Read the top's constraints with the tree built
 set ::env(MRC_MODE) $mode
 set ::clock_tree_built 1
-read_sdc constraints/mrc_top.sdc
+set sdc constraints/mrc_top.sdc
+if {[info exists ::env(FLAT_SDC)]} { set sdc $::env(FLAT_SDC) }
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Report the worst paths, then one summary line for the caller
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $out.txt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $out.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out.txt
+report_parasitic_annotation >> $out.txt
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -39,19 +42,55 @@ set summary [open $out.summary w]
 puts $summary [format "%s %s setup %.3f %.3f hold %.3f %.3f" $mode $corner $setup $setup_tns $hold $hold_tns]
 close $summary
 
-# Clock arrival at every register and macro clock pin, for the clock report
+# The port behind a clock pin, through buffers and clock gates
+proc clock_source {pin} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [get_nets -of_objects $pin]
+        set port [get_ports -quiet -of_objects $net]
+        if {$port ne ""} { return [get_full_name $port] }
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} { return "" }
+        set cell [get_cells -of_objects $driver]
+        set pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$pin eq ""} { set pin [get_pins -quiet [get_full_name $cell]/A] }
+        if {$pin eq ""} { return "" }
+    }
+    return ""
+}
+
+# Clock arrival at every register and macro clock pin, for the clock report.
+# A macro lists each clock pin under every clock of the macro, so a pin under
+# several clocks is given the clock port that drives it.
 if {[info exists ::env(FLAT_CLOCKS)]} {
-    set arrivals [open $::env(FLAT_CLOCKS) w]
+    set clocks_of {}
     foreach clock [all_clocks] {
         foreach pin [all_registers -rise_clock $clock -clock_pins] {
-            puts $arrivals [format "%s\t%s\t%.4f\t%.4f" [get_full_name $pin] [get_name $clock] \
+            dict lappend clocks_of [get_full_name $pin] [get_name $clock]
+        }
+    }
+    set arrivals [open $::env(FLAT_CLOCKS) w]
+    dict for {name clocks} $clocks_of {
+        set pin [get_pins $name]
+        if {[llength $clocks] > 1} {
+            set source [clock_source $pin]
+            set clocks [lmap clock $clocks { expr {$clock eq $source ? $clock : [continue]} }]
+        }
+        foreach clock $clocks {
+            puts $arrivals [format "%s\t%s\t%.4f\t%.4f" $name $clock \
                 [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
         }
     }
+    # The partition's clock pin is timed at the cells that its port net feeds
     foreach instance $partitions {
-        set pin [get_pins $instance/clk_core]
-        puts $arrivals [format "%s\t%s\t%.4f\t%.4f" [get_full_name $pin] clk_core \
-            [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+        set late 0.0
+        set early 1e9
+        set loads [get_pins -quiet -of_objects [get_nets $instance/clk_core] -filter "direction == input"]
+        if {$loads eq ""} { error "flat: no cell behind $instance/clk_core" }
+        foreach pin $loads {
+            set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+            set early [expr {min($early, [get_property $pin arrival_min_rise])}]
+        }
+        puts $arrivals [format "%s\t%s\t%.4f\t%.4f" $instance/clk_core clk_core $late $early]
     }
     close $arrivals
 }

@@ -3,7 +3,7 @@
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set antenna_cell sg13g2_antennanp
-set rc_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set rc_rules $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
 # Slow corner for setup, fast corner for hold
 proc load_corners {name} {
@@ -11,6 +11,20 @@ proc load_corners {name} {
     foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
     foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
     read_db $::build/$name.odb
+}
+
+# Source a hook of the router's own settings for a step, where there is one
+proc router_hook {step} {
+    if {![info exists ::env(PNR_HOOKS)]} return
+    set hook $::env(PNR_HOOKS)/$step.tcl
+    if {[file exists $hook]} { uplevel #0 [list source $hook] }
+}
+
+# Extract the routed wires and hand them to the timer
+proc extract_wires {spef} {
+    extract_parasitics -ext_model_file $::rc_rules
+    write_spef $spef
+    read_spef $spef
 }
 
 # Read the constraints again once the tree stands, so that the port budgets
@@ -110,4 +124,28 @@ proc buffer_partition_ports {master_name} {
         incr count
     }
     stage_log "buffered $count ports that reach $master_name directly"
+}
+
+# Delay the clock pins of every partition by whole buffers until their
+# sinks arrive with the top's own, given the partition's mean latency
+# behind its pin
+proc align_partition_clocks {master_name inside corner} {
+    set pins [lmap inst [instances_of $master_name] { get_pins [$inst getName]/clk_core }]
+    set added 0
+    set step 0.0
+    while {1} {
+        set pin_mean [expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}]
+        set offset [expr {[mean_clock_arrival clk_core $corner] - $pin_mean - $inside}]
+        stage_log [format "partition sinks %+.3f ns from the top's own after %d buffers" [expr {-$offset}] $added]
+        if {$offset < max($step, 0.05) / 2 || $added >= 4} break
+        foreach pin $pins {
+            insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_8 -buffer_name clock_delay -net_name clock_delay_net
+        }
+        incr added
+        detailed_placement
+        estimate_parasitics -placement
+        set before $pin_mean
+        set pin_mean [expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}]
+        set step [expr {$pin_mean - $before}]
+    }
 }

@@ -1,5 +1,6 @@
 # GDS of a routed level
 
+import os
 import re
 import sys
 
@@ -8,7 +9,8 @@ import pya
 # Settings come from klayout's -rd options
 technology_file = lyt
 def_file = def_in
-lef_files = lefs.split()
+# The reader takes relative LEF paths from the DEF's folder
+lef_files = [os.path.abspath(lef) for lef in lefs.split()]
 gds_files = gds_in.split()
 top_name = top
 allow_empty = allow_empty_cells
@@ -53,5 +55,8 @@ for index in list(layout.top_cells()):
     if index.cell_index() != top_cell.cell_index():
         index.prune_cell()
 
-layout.write(out)
+# Leave the time stamps out, so that the same layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"gds: wrote {out}")

@@ -26,5 +26,10 @@ set_propagated_clock [all_clocks]
 read_spef $build/final.spef
 
 report_checks -path_delay min_max -group_path_count 2 > $build/reports/view_$corner.txt
+
+# Record the mean latency from the clock pin, which the top aligns its own sinks with
+set out [open $build/reports/clock_latency_$corner.txt w]
+puts $out [format %.4f [mean_clock_arrival clk_core]]
+close $out
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
 stage_log "wrote $build/${level}_$corner.lib"

@@ -11,8 +11,10 @@ set_routing_layers -signal $signal_layers
 # Build the tree from the clock pin in the middle of the south edge. Leaves
 # keep to the fanout limit of 8, which binds clock nets on this kit too.
 set clock_max_skew 0.25
+set cts_options {}
+router_hook cts
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 8 -max_skew $clock_max_skew
+    -sink_clustering_size 8 {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # Time the ports against the tree

@@ -9,7 +9,7 @@ read_constraints_on_tree
 set_routing_layers -signal $signal_layers -clock Metal3-Metal5
 
 # Time the extracted wires
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_wires $build/5_2_route.spef
 report_backend_stage 5_3_eco_before
 
 # Repair what is left and route the touched nets again
@@ -27,7 +27,7 @@ if {$setup_wns < 0 || $hold_wns < $eco_hold_margin} {
     global_route -end_incremental
     detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -bottom_routing_layer Metal1 \
         -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-    extract_parasitics -for_timing -ext_model_file $rc_rules
+    extract_wires $build/5_3_eco.spef
 } else {
     stage_log "eco: setup $setup_wns ns, hold $hold_wns ns, nothing to repair"
 }

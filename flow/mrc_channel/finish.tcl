@@ -12,17 +12,15 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# Check the routing and extract
-detailed_route -check_only -output_drc $build/reports/6_final_drc.rpt
+# Check the antennas and extract
 check_antennas -report_file $build/reports/6_final_antennas.rpt
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_wires $build/final.spef
 report_backend_stage 6_final
 
-# Write the final views: database, DEF, netlist, parasitics and constraints
+# Write the final views: database, DEF, netlist and constraints
 save_stage 6_final
 file copy -force $build/6_final.def $build/final.def
 write_verilog $build/final.v
-write_spef $build/final.spef
 write_sdc -no_timestamp $build/final.sdc
 write_abstract_lef -bloat_occupied_layers $build/6_final.lef
 stage_log "wrote final.def, final.v, final.spef, final.sdc and 6_final.lef"

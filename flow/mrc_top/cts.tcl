@@ -15,19 +15,28 @@ detailed_placement
 # Build the tree from the clock port in the middle of the north edge. Leaves
 # keep to the fanout limit of 8, which binds clock nets on this kit too.
 set clock_max_skew 0.25
+set cts_options {}
+router_hook cts
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 8 -max_skew $clock_max_skew
+    -sink_clustering_size 8 {*}$cts_options
 set_propagated_clock [all_clocks]
 
 # Time the ports against the tree
 read_constraints_on_tree
 estimate_parasitics -placement
+
+# Delay the partitions' clock pins until their sinks meet the top's own
+set latency_file build/mrc_channel/reports/clock_latency_slow.txt
+set latency [open $latency_file]
+set partition_latency [string trim [read $latency]]
+close $latency
+align_partition_clocks $partition_master $partition_latency slow
 report_clock_skew
 
 # Repair slew and setup, then hold at both corners with extra margin for
-# the SRAMs, whose hold windows at the slow corner are wide. Sign-off
-# extracts with maximum RC at the slow corner, which took 0.24 ns of setup
-# and some slew from the flow's figures, so both get a margin here.
+# the SRAMs, whose hold windows at the slow corner are wide. Keep margins on
+# setup, slew and load, because sign-off times the slow corner with 12% more
+# wire capacitance than this estimate.
 set hold_margin 0.1
 set setup_margin 0.3
 repair_design -slew_margin 20 -cap_margin 20

@@ -9,12 +9,14 @@ read_constraints_on_tree
 set_routing_layers -signal $signal_layers -clock Metal3-TopMetal1
 
 # Time the extracted wires
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_wires $build/5_2_route.spef
 report_backend_stage 5_3_eco_before
 
-# Repair what is left and route the touched nets again
+# Repair what is left and route the touched nets again. The setup margin
+# is wider than before routing, because sign-off read the multiplier paths
+# of the weight engine 0.34 ns worse than these extracted wires.
 set eco_hold_margin 0.03
-set setup_margin 0.3
+set setup_margin 0.45
 set setup_wns [worst_slack -corner slow -max]
 set hold_wns [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
 if {$setup_wns < $setup_margin || $hold_wns < $eco_hold_margin} {
@@ -28,7 +30,7 @@ if {$setup_wns < $setup_margin || $hold_wns < $eco_hold_margin} {
     global_route -end_incremental
     detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -bottom_routing_layer Metal1 \
         -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-    extract_parasitics -for_timing -ext_model_file $rc_rules
+    extract_wires $build/5_3_eco.spef
 } else {
     stage_log "eco: setup $setup_wns ns, hold $hold_wns ns, nothing to repair"
 }
