@@ -17,3 +17,6 @@ KIT_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 four_state = poppy sim --timescale 1ns/1ps --top mrc_tb --seed 1 --threads 2 --cache $(2)/cache \
     +define+FUNCTIONAL $(KIT_MODELS) $(RTL_FILES) tb/mrc_tb.sv +test=$(1) +period_ns=7.3
+
+# Simulator for the scan shift through the routed netlists
+SIM_CMD = poppy sim -nospecify --threads 2
