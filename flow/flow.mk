@@ -125,6 +125,15 @@ IMAGE_LEFS_mrc_top = build/mrc_channel/mrc_channel.lef
 .PHONY: images
 images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png)
 
+.PHONY: images-routed
+images-routed: $(foreach level,$(LEVELS),doc/images/$(level)_routed.png)
+
+doc/images/%_routed.png: build/%/final.def flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \
+	    IMAGE_LEFS="$(IMAGE_LEFS_$*)" IMAGE_DEF=build/$*/final.def IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
+	    openroad -no_init -no_splash -exit flow/image.tcl
+
 doc/images/%_placed.png: build/%/3_place.odb flow/image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \
