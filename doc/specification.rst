@@ -403,17 +403,17 @@ PHASE      After 64 cycles, for 2,048 cycles, sums abs(I) + abs(Q) of channel 0'
            registered valid samples separately for the parity of the cycle in
            which each sample is in the combined sum, and selects the parity with
            the larger sum (0 on a tie) as the symbol phase.
-CLOSE      Closes the lead channel's loop and puts it in the mask, waits
+CLOSE      Closes the leading channel's loop and puts it in the mask, waits
            ``SETTLE`` x 16 cycles, then for each other kept channel in order closes
            its loop, waits the settle time, and adds it to the mask.
 TRACK      Loads the engine's weights. Searches again for each channel not found.
 FADE       Entered from TRACK when the engine finds no channel above the power
            floor: all loops held, unity weights, mask empty. At the first update
            that finds a kept channel above the floor the controller returns to
-           CLOSE with the strongest such channel (largest P) as the lead.
+           CLOSE with the strongest such channel (largest P) as the leading channel.
 =========  ====================================================================
 
-The lead is channel 0 on the first CLOSE. In SEARCH and PHASE the loops are
+The leading channel is channel 0 on the first CLOSE. In SEARCH and PHASE the loops are
 open and the NCOs keep their frequency.
 
 In TRACK the correlator sweeps each missing channel in turn with the others
@@ -424,7 +424,7 @@ positions: raised, with the earliest running channel at offset 1,023, and
 based, with the latest at offset 0. A move holds every loop, changes every
 running offset by the same amount in one cycle, suppresses output-buffer
 writes for 32 cycles while the pipeline refills, and repeats CLOSE with the
-strongest channel as the lead. Meanwhile the decoder port keeps streaming
+strongest channel as the leading channel. Meanwhile the decoder port keeps streaming
 what the buffer holds, and symbols resume after the 32 cycles.
 
 With ``acq_enable`` at 0 the registers ``OFFSET_k``, ``MANUAL`` (mask, loop
@@ -450,13 +450,13 @@ REBASE lasts 4 cycles, R to R + 3. Cycles R, R + 1, R + 2 test channels 1, 2, 3 
 
 PHASE starts at P0 and lasts 2,113 cycles. In cycles P0 + 64 .. P0 + 2111 a valid sample in channel 0's input register at cycle n adds abs(I) + abs(Q) to the sum of parity (n + 1) mod 2, which is the parity of the cycle in which that sample is in the combined sum. In cycle P0 + 2112 the symbol phase becomes 1 if the sum of parity 1 is strictly larger, else 0 (on the combiner from P0 + 2113), and CLOSE starts at P0 + 2113.
 
-CLOSE. With T = 16 x SETTLE, or 1 when SETTLE is 0 (SETTLE read in the cycle before each wait starts), and C0 the first CLOSE cycle: the lead's loop and mask bits are set from C0. The other kept channels a, b, ... (index order, lead skipped) get their loop bit from C0 + T, C0 + 2T, ... and their mask bit one wait later, from C0 + 2T, C0 + 3T, ... TRACK starts in the cycle in which the last channel joins the mask (C0 + T when the lead is the only kept channel). The first CLOSE has lead 0. A CLOSE after MOVE or FADE takes as lead the candidate with the largest P (lowest index on a tie), using the engine's P registers as held two cycles before C0.
+CLOSE. With T = 16 x SETTLE, or 1 when SETTLE is 0 (SETTLE read in the cycle before each wait starts), and C0 the first CLOSE cycle: the leading channel's loop and mask bits are set from C0. The other kept channels a, b, ... (index order, leading channel skipped) get their loop bit from C0 + T, C0 + 2T, ... and their mask bit one wait later, from C0 + 2T, C0 + 3T, ... TRACK starts in the cycle in which the last channel joins the mask (C0 + T when the leading channel is the only kept channel). The first CLOSE has channel 0 as its leading channel. A CLOSE after MOVE or FADE takes as leading channel the candidate with the largest P (lowest index on a tie), using the engine's P registers as held two cycles before C0.
 
 TRACK. Engine weights are loaded only at engine updates (port registers from c + 1,024, decided in c + 1,023) in a cycle c + 1,023 whose state is TRACK, whatever weight_auto is; the weights stay unity from entry until the first such load. If that update has G = 0, nothing is loaded and FADE starts at c + 1,024, abandoning any sweep. If channels are missing at entry, a round of sweeps starts in the first TRACK cycle, taking the missing channels in index order. Channel 0's port is not touched. A sweep that finds channel k at offset o loads o into its port in D (on the port from D + 1) and sets its loop and found bits from D + 1; the channel joins the mask at D + 1 + T, and the next sweep starts in that same cycle. After a fruitless sweep the next one starts in D + 1, and the channel keeps the port value the sweep left (1023). A round ends after the sweep of the highest missing channel. If it found something and channels are still missing, the next round starts as above; if it found nothing, MOVE starts in D + 1. With no channel missing, TRACK runs no sweeps.
 
-MOVE starts at V0 and lasts 32 cycles (state code 7). From V0 the loops and the mask are 0 and output-buffer writes are suppressed for cycles V0 .. V0 + 31. In cycle V0 the controller registers the largest (towards raised) or smallest (towards based) offset of the kept channels, and in V0 + 1 it loads every kept channel's port with o_k + (1023 - max) or o_k - min, on the ports from V0 + 2. The position toggles (the first move after REBASE goes to raised). CLOSE starts at V0 + 32 with the kept channels as lead candidates.
+MOVE starts at V0 and lasts 32 cycles (state code 7). From V0 the loops and the mask are 0 and output-buffer writes are suppressed for cycles V0 .. V0 + 31. In cycle V0 the controller registers the largest (towards raised) or smallest (towards based) offset of the kept channels, and in V0 + 1 it loads every kept channel's port with o_k + (1023 - max) or o_k - min, on the ports from V0 + 2. The position toggles (the first move after REBASE goes to raised). CLOSE starts at V0 + 32 with the kept channels as candidates for the leading channel.
 
-FADE starts with the loops and the mask at 0 and unity weights. In an engine update cycle c + 1,023 in FADE in which at least one kept channel has P >= 4,096 x POWER_FLOOR, CLOSE starts at c + 1,024 with those channels as lead candidates; otherwise FADE goes on.
+FADE starts with the loops and the mask at 0 and unity weights. In an engine update cycle c + 1,023 in FADE in which at least one kept channel has P >= 4,096 x POWER_FLOOR, CLOSE starts at c + 1,024 with those channels as candidates for the leading channel; otherwise FADE goes on.
 
 STATUS bit 13 (fade) is set by an engine update with G = 0 and cleared by one with G > 0, in either mode, from c + 1,024. STATUS bits 7:4 (found channels) are 0 until the first acquisition, 0001 from acq_start, gain a bit as a sweep finds a channel, become the kept set at the end of REBASE, and hold while ``acq_enable`` is 0. In TRACK the engine's weights are loaded whatever ``weight_auto`` is, because acquisition owns the weights.
 

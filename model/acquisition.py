@@ -16,7 +16,7 @@ PHASE_CYCLES = 2113
 PHASE_SETTLE = 64
 MOVE_CYCLES = 32
 
-# The lead is ranked in two register stages, so the decision in cycle n
+# The leading channel is ranked in two register stages, so the decision in cycle n
 # uses the candidates and powers of cycle n - 2.
 RANK_DELAY = 2
 
@@ -103,7 +103,7 @@ class Acquisition:
         if self.process is not None:
             next(self.process)
 
-        # Rank the lead candidates
+        # Rank the candidates for the leading channel
         candidates = found & inputs.above_floor if state == FADE else found
         self.rank_history = self.rank_history[1:] + [(candidates, inputs.engine_powers)]
 

@@ -186,7 +186,7 @@ module mrc_acquisition (
   // Stop the correlator when acquisition stops or fades
   assign sweep_cancel = !acq_enable || ((state == TRACK) && engine_update && engine_no_channel);
 
-  // Rank the lead candidates by power in two registered stages
+  // Rank the leading-channel candidates by power in two registered stages
   assign candidates = (state == FADE) ? (found & above_floor) : found;
 
   always_ff @(posedge clk or negedge rst_n) begin
