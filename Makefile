@@ -20,7 +20,7 @@ bench:
 	signoff run signoff/mrc_top.toml --only lock,design,bench
 
 function:
-	signoff run signoff/mrc_top.toml --only lock,design,bench,mutants --out $(CI)/function
+	signoff run signoff/mrc_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function
 
 # Four-state run: no control output may be unknown after reset, and the
 # testbench flags an unknown dec_valid or reg_ack

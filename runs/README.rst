@@ -11,6 +11,9 @@ and S4 ran on a working tree whose back-end scripts were committed unchanged
 as 43b330d. The release run from a clean checkout repeats them from the
 commit named in the README.
 
+The RTL is frozen at commit 04b7d5b, after the runs above. It changed after
+S4 only in one comment.
+
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 Run     Date        Commit   Level        Stage reached       WNS     TNS    Hold    Overflow  DRC    Area     Record
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================

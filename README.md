@@ -36,6 +36,10 @@ at commit 787524f (`runs/signoff.csv`, and `runs/README.rst` for each run).
 | Testbench coverage, lines / branches | 90% | 98.7% / 97.3% | 98.0% / 96.8% | sign-off |
 | Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 86.7% / 95% | sign-off |
 
+The RTL is frozen at commit 04b7d5b: every later change to `rtl/` needs a
+reason from a report, a review or a failing test, and CI checks coverage
+from this point on.
+
 Open points, none of which fails a target:
 
 - The IR drop is computed with each level fed over all its top straps, since
@@ -75,7 +79,7 @@ sign-off command `signoff`, which judges every level. Only its verdict
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks with mutants, the partition's flow through placement with its own failure checks, equivalence of the placed netlist with the RTL, early constraint checks of both levels, and the floorplan check |
+| `make ci` | the test command: lock, design and testbench checks with coverage and mutants, a four-state run, the partition's flow through placement with its own failure checks, equivalence of the placed netlist with the RTL, early constraint checks of both levels, and the floorplan check |
 | `make cases` | runs the reference model and writes the testbench's case files |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make place-mrc_channel`, `make place-mrc_top` | synthesis and layout through placement |
