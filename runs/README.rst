@@ -25,5 +25,6 @@ P4      2026-12-24  43b330d  mrc_top      routed, GDS         +0.454  0      +0.
 S2      2026-12-24  43b330d  mrc_top      sign-off: FAIL      +0.398  0      +0.100            0      408,799  2026-12-24-top-route.rst
 S3      2026-12-24  43b330d  mrc_channel  sign-off: PASS      +0.194  0      +0.086            0      277,336  2026-12-23-channel-route.rst
 S4      2026-12-24  787524f  mrc_top      sign-off: PASS      +0.398  0      +0.100            0      408,799  2026-12-24-top-route.rst
+R1      2026-12-24  04b7d5b  both         release: PASS       +0.194  0      +0.086            0               2026-12-24-release.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 

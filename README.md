@@ -17,8 +17,10 @@ central spine. Together they hold about 72,000 cells and 10 SRAMs.
 Both levels are laid out at full size, routed to GDS and signed off:
 `signoff` gives **SIGNOFF PASS** for `mrc_channel` and for `mrc_top`, and the
 project's own checks (flat timing, clock report, IR sum, scan shift,
-four-state run) pass. The figures below come from the sign-off runs recorded
-at commit 787524f (`runs/signoff.csv`, and `runs/README.rst` for each run).
+four-state run) pass. The figures below come from the release run R1, a
+clean checkout of commit 04b7d5b built and signed off by `make signoff`,
+whose figures equal the recorded ones in `runs/signoff.csv` (see
+`runs/README.rst` for every run, and `runs/excerpts/` for the reports).
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
