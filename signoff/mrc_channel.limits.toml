@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline at RTL freeze: 2:1 core at 52% starting utilization of cells and SRAMs, with the margins
+[[goal]]
+figure = "die_area_um2"
+max = 820000

@@ -70,3 +70,8 @@ load_ff = 15
 [[goal]]
 figure = "bench_cycles_per_symbol"
 max = 2.0
+
+# Outline at RTL freeze: four partitions 2 x 2, 25 um channels, spine at 52% for the largest correlator
+[[goal]]
+figure = "die_area_um2"
+max = 4690000
