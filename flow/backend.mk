@@ -55,7 +55,7 @@ $(call backend_stage,$(1),route,route,4_cts,5_2_route)
 $(call backend_stage,$(1),eco,eco,5_2_route,5_3_eco)
 $(call backend_stage,$(1),finish,finish,5_3_eco,6_final)
 
-build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.sdc: build/$(1)/6_final.odb
+build/$(1)/final.def build/$(1)/final.v build/$(1)/final.sdc $(foreach corner,slow typ fast,build/$(1)/final_$(corner).spef): build/$(1)/6_final.odb
 
 build/$(1)/gds.key: build/$(1)/6_final.odb FORCE
 	$$(call content_key,$$@,build/$(1)/final.def $$(GDS_SCRIPT) $$(GDS_LEFS_$(1)) $$(GDS_VIEWS_$(1)))
@@ -81,7 +81,7 @@ $(PARTITION)/mrc_channel.lef: $(PARTITION)/6_final.odb FORCE
 	@cmp -s $(PARTITION)/6_final.lef $@ || { cp $(PARTITION)/6_final.lef $@; echo "flow: $@ is the routed abstract"; }
 
 $(PARTITION)/views.key: $(PARTITION)/6_final.odb FORCE
-	$(call content_key,$@,$(PARTITION)/6_final.odb $(PARTITION)/final.spef $(BACKEND_LIB) flow/lib/backend_views.tcl \
+	$(call content_key,$@,$(PARTITION)/6_final.odb $(foreach corner,slow typ fast,$(PARTITION)/final_$(corner).spef) $(BACKEND_LIB) flow/lib/backend_views.tcl \
 	    constraints/mrc_channel.sdc $(SLOW_LIBS) $(TYP_LIBS) $(FAST_LIBS))
 
 $(PARTITION)/reports/clock_latency_slow.txt: $(PARTITION)/mrc_channel_slow.lib
@@ -218,11 +218,11 @@ handoff: layouts
 	cp $(PARTITION)/mrc_channel.lef $(PARTITION)/mrc_channel_slow.lib $(PARTITION)/mrc_channel_typ.lib \
 	    $(PARTITION)/mrc_channel_fast.lib $(HANDOFF)/mrc_channel/
 	cp $(PARTITION)/final.v $(HANDOFF)/mrc_channel/mrc_channel.v
-	cp $(PARTITION)/final.spef $(HANDOFF)/mrc_channel/mrc_channel.spef
+	for corner in slow typ fast; do cp $(PARTITION)/final_$$corner.spef $(HANDOFF)/mrc_channel/mrc_channel_$$corner.spef; done
 	cp constraints/mrc_channel.sdc $(HANDOFF)/mrc_channel/
 	cp build/mrc_top/final.gds $(HANDOFF)/mrc_top/mrc_top.gds
 	cp build/mrc_top/final.v $(HANDOFF)/mrc_top/mrc_top.v
-	cp build/mrc_top/final.spef $(HANDOFF)/mrc_top/mrc_top.spef
+	for corner in slow typ fast; do cp build/mrc_top/final_$$corner.spef $(HANDOFF)/mrc_top/mrc_top_$$corner.spef; done
 	cp constraints/mrc_top.sdc $(HANDOFF)/mrc_top/
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"

@@ -14,9 +14,9 @@ foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
 read_verilog $partition/final.v
 read_verilog $top/final.v
 link_design mrc_top
-read_spef $top/final.spef
+read_spef $top/final_$corner.spef
 foreach instance $partitions {
-    read_spef -path $instance $partition/final.spef
+    read_spef -path $instance $partition/final_$corner.spef
 }
 puts "flat: linked mrc_top with [llength $partitions] partitions"
 

@@ -20,11 +20,23 @@ proc router_hook {step} {
     if {[file exists $hook]} { uplevel #0 [list source $hook] }
 }
 
-# Extract the routed wires and hand them to the timer
-proc extract_wires {spef} {
+# Extract the routed wires at nominal, write one SPEF per corner with the
+# capacitance unit scaled as for the estimates, and hand each to its corner
+proc extract_wires {name} {
     extract_parasitics -ext_model_file $::rc_rules
-    write_spef $spef
-    read_spef $spef
+    set nominal $::build/${name}_typ.spef
+    write_spef $nominal
+    set file [open $nominal]
+    set text [read $file]
+    close $file
+    if {[string first "*C_UNIT 1 PF" $text] < 0} { error "extract: no capacitance unit in $nominal" }
+    foreach corner {slow fast} {
+        set spef $::build/${name}_$corner.spef
+        set out [open $spef w]
+        puts -nonewline $out [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get $::capacitance_scale $corner] PF"] $text]
+        close $out
+        read_spef -corner $corner $spef
+    }
 }
 
 # Read the constraints again once the tree stands, so that the port budgets

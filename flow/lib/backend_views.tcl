@@ -23,7 +23,7 @@ close $out
 set ::clock_tree_built 1
 read_sdc $views/$level.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/final.spef
+read_spef $build/final_$corner.spef
 
 report_checks -path_delay min_max -group_path_count 2 > $build/reports/view_$corner.txt
 

@@ -73,8 +73,59 @@ proc read_constraints {} {
         rename ::strict_$query ::$query
     }
     if {$failed} { return -options $options $message }
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_parasitics
     set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# Sign-off extracts with the kit's pattern rules at nominal and scales the
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one, with the
+# technology LEF's resistance per via cut. The estimates take the same
+# scale and vias. A session with one corner stands for the slow one.
+set capacitance_scale {slow 1.12 typ 1.0 fast 0.88 default 1.12}
+
+proc lef_cut_resistances {} {
+    set file [open $::env(TECH_LEF)]
+    set text [read $file]
+    close $file
+    set ohms {}
+    foreach {- name body} [regexp -all -inline {LAYER\s+(\S+)\s(.*?)END\s+\1\s} $text] {
+        if {[regexp {TYPE\s+CUT} $body] && [regexp {RESISTANCE\s+([0-9.eE+-]+)\s*;} $body - value]} {
+            dict set ohms $name $value
+        }
+    }
+    if {![dict size $ohms]} { error "no via resistance in $::env(TECH_LEF)" }
+    return $ohms
+}
+
+# Set the layer and via parasitics of each corner from the platform's
+# nominal layer values. Its via values are left out, since they are a tenth
+# of the technology LEF's and would also be written into the database.
+proc set_wire_parasitics {} {
+    set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set lines [split [read $file] \n]
+    close $file
+    set cuts [lef_cut_resistances]
+    set tech [ord::get_db_tech]
+    dict for {name value} $cuts { [$tech findLayer $name] setResistance $value }
+    set count 0
+    foreach corner [lmap corner [sta::corners] { $corner name }] {
+        set scale [dict get $::capacitance_scale $corner]
+        foreach line $lines {
+            if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line - layer ohms farads]} {
+                set_layer_rc -corner $corner -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}]
+                incr count
+            } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line - kind ohms farads]} {
+                set_wire_rc -corner $corner $kind -resistance $ohms -capacitance [expr {$farads * $scale}]
+                incr count
+            }
+        }
+        dict for {name value} $cuts {
+            if {[$tech findLayer $name] ne "NULL"} {
+                set_layer_rc -corner $corner -via $name -resistance [expr {$value / 1000.0}]
+            }
+        }
+    }
+    if {$count == 0} { error "no layer parasitics read from the platform" }
 }
 
 proc save_stage {name} {

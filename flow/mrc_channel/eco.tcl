@@ -9,25 +9,28 @@ read_constraints_on_tree
 set_routing_layers -signal $signal_layers -clock Metal3-Metal5
 
 # Time the extracted wires
-extract_wires $build/5_2_route.spef
+extract_wires 5_2_route
 report_backend_stage 5_3_eco_before
 
-# Repair what is left and route the touched nets again
-set eco_hold_margin 0.03
+# Repair what is left and route the touched nets again. Sign-off read
+# setup 0.04 ns and hold 0.03 ns worse than these wires, at the SRAMs'
+# read data and input pins, so the margins cover that.
+set eco_hold_margin 0.06
+set setup_margin 0.05
 set setup_wns [worst_slack -corner slow -max]
 set hold_wns [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
-if {$setup_wns < 0 || $hold_wns < $eco_hold_margin} {
+if {$setup_wns < $setup_margin || $hold_wns < $eco_hold_margin} {
     stage_log "eco: setup $setup_wns ns, hold $hold_wns ns, repairing"
     global_route -start_incremental
     repair_design
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
     check_placement
     global_route -end_incremental
     detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -bottom_routing_layer Metal1 \
         -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
-    extract_wires $build/5_3_eco.spef
+    extract_wires 5_3_eco
 } else {
     stage_log "eco: setup $setup_wns ns, hold $hold_wns ns, nothing to repair"
 }

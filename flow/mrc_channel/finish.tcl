@@ -14,7 +14,7 @@ check_placement
 
 # Check the antennas and extract
 check_antennas -report_file $build/reports/6_final_antennas.rpt
-extract_wires $build/final.spef
+extract_wires final
 report_backend_stage 6_final
 
 # Write the final views: database, DEF, netlist and constraints
@@ -23,4 +23,4 @@ file copy -force $build/6_final.def $build/final.def
 write_verilog $build/final.v
 write_sdc -no_timestamp $build/final.sdc
 write_abstract_lef -bloat_occupied_layers $build/6_final.lef
-stage_log "wrote final.def, final.v, final.spef, final.sdc and 6_final.lef"
+stage_log "wrote final.def, final.v, one final SPEF per corner, final.sdc and 6_final.lef"

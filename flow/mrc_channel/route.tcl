@@ -13,7 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_route_adjustments
 global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
-report_backend_stage 5_1_grt
+report_backend_stage 5_1_grt_before
 
 # Repair what the routed wires show, then the antennas
 set hold_margin 0.1

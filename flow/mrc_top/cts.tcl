@@ -34,12 +34,10 @@ align_partition_clocks $partition_master $partition_latency slow
 report_clock_skew
 
 # Repair slew and setup, then hold at both corners with extra margin for
-# the SRAMs, whose hold windows at the slow corner are wide. Keep margins on
-# setup, slew and load, because sign-off times the slow corner with 12% more
-# wire capacitance than this estimate.
+# the SRAMs, whose hold windows at the slow corner are wide
 set hold_margin 0.1
-set setup_margin 0.3
-repair_design -slew_margin 20 -cap_margin 20
+set setup_margin 0.0
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -19,12 +19,12 @@ check_placement
 set_route_adjustments
 global_route -congestion_report_file $build/reports/congestion.rpt
 estimate_parasitics -global_routing
-report_backend_stage 5_1_grt
+report_backend_stage 5_1_grt_before
 
 # Repair what the routed wires show, then the antennas
 set hold_margin 0.1
-set setup_margin 0.3
-repair_design -slew_margin 20 -cap_margin 20
+set setup_margin 0.0
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
