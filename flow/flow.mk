@@ -95,23 +95,10 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# The top places the partition from its abstract, and sizes its spine for
-# the largest correlator that the specification accepts
-SIZING_PARAMETERS = CORRELATOR_LAGS=48
-FLOORPLAN_INPUTS_mrc_top = build/mrc_channel/mrc_channel.lef build/mrc_top/sizing/area.txt
+# The top places the partition from its abstract
+FLOORPLAN_INPUTS_mrc_top = build/mrc_channel/mrc_channel.lef
 build/mrc_channel/mrc_channel.lef: build/mrc_channel/3_place.odb
-build/mrc_top/floorplan.key: build/mrc_channel/mrc_channel.lef build/mrc_top/sizing/area.txt
-
-build/mrc_top/sizing/synth.key: FORCE
-	$(call content_key,$@,$(RTL_FILES) constraints/mrc_top.sdc tools/synth.tcl $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF),\
-	    $(SYNTH_BLACKBOXES_mrc_top) $(DONT_USE_CELLS) $(SIZING_PARAMETERS))
-
-build/mrc_top/sizing/synth.v: build/mrc_top/sizing/synth.key
-	$(call run_synth,mrc_top,build/mrc_top/sizing,$(SIZING_PARAMETERS))
-
-build/mrc_top/sizing/area.txt: build/mrc_top/sizing/synth.v build/mrc_channel/mrc_channel.lef $(FLOW_LIB) \
-    flow/mrc_top/setup.tcl flow/mrc_top/sizing.tcl
-	$(call flow_env,mrc_top) FLOW_BUILD=build/mrc_top/sizing $(call pnr,flow/mrc_top/sizing.tcl,build/mrc_top/sizing/logs/sizing.log)
+build/mrc_top/floorplan.key: build/mrc_channel/mrc_channel.lef
 
 .PHONY: check-floorplan
 check-floorplan:

@@ -387,18 +387,26 @@ def check_top(check, design, masters, settings):
           f"spine {spine[2] - spine[0]:.2f} x {spine[3] - spine[1]:.2f} um")
 
     srams = [name for name, item in design["components"].items() if item[0] == settings["sram_master"]]
-    height = masters[settings["sram_master"]]["size"][1]
+    width, height = masters[settings["sram_master"]]["size"]
+    channel = float(settings["sram_channel"])
     problems = [] if len(srams) == 2 else [f"{len(srams)} SRAMs, not 2"]
-    if spine[3] - spine[1] < height + 2 * float(settings["sram_rows"]) - TOLERANCE:
-        problems.append("the spine is too low for the SRAM row and its rows")
-    for name in srams:
-        b = box(design, masters, name)
-        if design["components"][name][3] != "N":
-            problems.append(f"{unescape(name)} is turned {design['components'][name][3]}, its pins not facing south")
-        if abs((b[1] + b[3]) / 2 - (spine[1] + spine[3]) / 2) > 2:
-            problems.append(f"{unescape(name)} is not centred in the spine's height")
-        if b[2] <= (x0 + x1) / 2 or b[0] < spine[0] or b[2] > spine[2]:
-            problems.append(f"{unescape(name)} is not in the east of the spine")
+    if spine[3] - spine[1] < 2 * height + channel + 2 * float(settings["sram_rows"]) - TOLERANCE:
+        problems.append("the spine is too low for the SRAM stack and its rows")
+    if len(srams) == 2:
+        upper, lower = sorted(srams, key=lambda name: -box(design, masters, name)[1])
+        for name, orient in ((upper, "N"), (lower, "FS")):
+            if design["components"][name][3] != orient:
+                problems.append(f"{unescape(name)} is turned {design['components'][name][3]}, its pins not facing the channel")
+        upper_box, lower_box = box(design, masters, upper), box(design, masters, lower)
+        if abs(upper_box[1] - lower_box[3] - channel) > 0.01:
+            problems.append(f"the channel between the SRAMs is {upper_box[1] - lower_box[3]:.2f} um, not {channel}")
+        if abs((upper_box[1] + lower_box[3]) / 2 - (spine[1] + spine[3]) / 2) > 2:
+            problems.append("the SRAM stack is not centred in the spine's height")
+        east_gap = spine[2] - upper_box[2]
+        if abs(east_gap - float(settings["sram_east_margin"])) > 0.01 or abs(upper_box[0] - lower_box[0]) > 0.01:
+            problems.append(f"the SRAM stack is {east_gap:.2f} um from the spine's east end, not {settings['sram_east_margin']}")
+        if upper_box[0] < (x0 + x1) / 2:
+            problems.append("the SRAM stack reaches into the west half of the spine")
     check.judge("macros", problems)
 
     cells = [name for name, item in design["components"].items() if masters[item[0]]["class"] == "CORE"]

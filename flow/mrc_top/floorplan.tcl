@@ -13,17 +13,16 @@ set partition [[ord::get_db] findMaster $partition_master]
 set partition_width [to_um [$partition getWidth]]
 set partition_height [to_um [$partition getHeight]]
 
-# Size the spine for the top's cells and SRAMs at the largest correlator,
-# with room for the SRAM row and its rows of cells above and below
-set sizing [open build/mrc_top/sizing/area.txt]
-set sizing_area [dict create {*}[read $sizing]]
-close $sizing
+# Size the spine for the top's cells and SRAMs, with room for the stacked
+# SRAMs and rows of cells above and below them
+lassign [instance_areas] cell_area macro_areas
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [to_um [$sram getWidth]]
 set sram_height [to_um [$sram getHeight]]
+set stack_height [expr {2 * $sram_height + $sram_channel}]
 set spine_width [snap_up [expr {2 * $partition_width + $centre_channel}] $site_width]
-set spine_area [expr {([dict get $sizing_area cell_area_um2] + [dict get $sizing_area sram_area_um2]) / $utilization}]
-set spine_height [expr {max($spine_area / $spine_width, $sram_height + 2 * $sram_rows)}]
+set spine_area [expr {($cell_area + [dict get $macro_areas $sram_master]) / $utilization}]
+set spine_height [expr {max($spine_area / $spine_width, $stack_height + 2 * $sram_rows)}]
 set spine_height [expr {[snap_up [expr {2 * $partition_height + $spine_height}] $row_height] - 2 * $partition_height}]
 set channel [expr {$spine_width - 2 * $partition_width}]
 set keepout_x [snap_up $edge_keepout $site_width]
@@ -53,25 +52,20 @@ set channel_east [expr {$channel_west + $channel}]
 create_blockage -region [list $channel_west $keepout_y $channel_east $spine_south]
 create_blockage -region [list $channel_west $spine_north $channel_east [expr {$die_height - $keepout_y}]]
 
-# Place the output buffer's SRAMs in a row in the east half, centred in the spine's height
+# Stack the output buffer's SRAMs at the east end of the spine, next to the
+# decoder port, with their pin edges facing across a channel for the
+# buffer's registers. The middle of the spine stays free for the logic that
+# the four partitions share.
 set srams [instances_of $sram_master]
-set east_start [expr {$die_width / 2}]
-set east_width [expr {$die_width - $keepout_x - $east_start}]
-set row_width [expr {2 * $sram_width + $sram_gap}]
-set sram_x [expr {$east_start + ($east_width - $row_width) / 2}]
-if {$east_width < $row_width + 2 * $sram_east_margin} {
-    # The row is wider than the east half: keep the decoder port's margin
-    # at the east end and let the row reach past the middle.
-    set sram_x [expr {$die_width - $keepout_x - $sram_east_margin - $row_width}]
-    stage_log [format "SRAM row of %.2f um is wider than the east half (%.2f um)" $row_width $east_width]
-}
-set sram_x [snap_grid $sram_x]
-set sram_y [snap_grid [expr {$spine_south + ($spine_height - $sram_height) / 2}]]
-foreach inst $srams {
-    place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation R0 -exact
-    $inst setPlacementStatus FIRM
-    set sram_x [snap_grid [expr {$sram_x + $sram_width + $sram_gap}]]
-}
+set sram_x [snap_grid [expr {$die_width - $keepout_x - $sram_east_margin - $sram_width}]]
+set spine_middle [expr {$spine_south + $spine_height / 2}]
+set upper_y [snap_grid [expr {$spine_middle + $sram_channel / 2}]]
+set lower_y [snap_grid [expr {$spine_middle - $sram_channel / 2 - $sram_height}]]
+place_macro -macro_name [[lindex $srams 0] getName] -location [list $sram_x $upper_y] -orientation R0 -exact
+place_macro -macro_name [[lindex $srams 1] getName] -location [list $sram_x $lower_y] -orientation MX -exact
+foreach inst $srams { $inst setPlacementStatus FIRM }
+stage_log [format "SRAMs stacked at x %.2f um, %.2f um of rows above and below" $sram_x \
+    [expr {($spine_height - $stack_height) / 2}]]
 cut_rows -halo_width_x [expr {max($partition_halo, $sram_halo)}] -halo_width_y [expr {max($partition_halo, $sram_halo)}] -row_min_width 10
 
 # Pins: clocks, resets and register port at the north centre, ADC and scan
@@ -93,6 +87,6 @@ set out [open $build/reports/floorplan.txt w]
 puts $out [format "partition_um %.2f %.2f" $partition_width $partition_height]
 puts $out [format "spine_um %.2f %.2f %.2f %.2f" $keepout_x $spine_south [expr {$die_width - $keepout_x}] $spine_north]
 puts $out [format "channel_um %.2f %.2f" $channel_west $channel_east]
-puts $out [format "sizing_area_um2 %.1f" [dict get $sizing_area cell_area_um2]]
+puts $out [format "cell_area_um2 %.1f" $cell_area]
 close $out
 save_stage 1_floorplan

@@ -16,9 +16,9 @@ set partition_halo 2.0
 # Spine
 set utilization 0.52
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
-set sram_rows 95.0
-set sram_gap 14.0
-set sram_east_margin 30.0
+set sram_rows 73.0
+set sram_channel 40.0
+set sram_east_margin 20.0
 set sram_halo 4.0
 
 # Pins
