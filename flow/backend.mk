@@ -108,7 +108,16 @@ SIGNOFF_STEPS = signoff-mrc_channel signoff-mrc_top flat-timing clock-report ir-
                 scan-shift check-faults-backend handoff
 
 .PHONY: signoff $(SIGNOFF_STEPS) layouts scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault
-layouts: gds-mrc_channel views-mrc_channel gds-mrc_top
+layouts: gds-mrc_channel views-mrc_channel gds-mrc_top build/mrc_top/reports/power_sources.toml
+
+# The top's supply feed points for sign-off, from its routed grid. Sign-off
+# compares them with the committed copy, which `make power-sources` renews.
+build/mrc_top/reports/power_sources.toml: build/mrc_top/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py --def build/mrc_top/final.def --out $@
+
+.PHONY: power-sources
+power-sources: build/mrc_top/reports/power_sources.toml
+	cp $< signoff/mrc_top.power.toml
 
 # Every step runs even when one before it fails
 signoff: layouts

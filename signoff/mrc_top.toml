@@ -1,4 +1,4 @@
-include = "signoff/mrc_top.limits.toml"
+include = ["signoff/mrc_top.limits.toml", "signoff/mrc_top.power.toml"]
 design = "design.json"
 patience = 3
 
@@ -115,3 +115,9 @@ scheme = "other"
 from = ["rst_core_n", "rst_dec_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "in test mode the synchronizers pass their reset ports straight through, so the tester drives every reset directly while the clocks are stopped"
+
+# The supply feed points are generated from the routed top, and must be the
+# ones of this layout
+[[rebuilt]]
+committed = "signoff/mrc_top.power.toml"
+built = "build/mrc_top/reports/power_sources.toml"
