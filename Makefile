@@ -4,6 +4,7 @@
 
 include flow/flow.mk
 -include flow/backend.mk
+include flow/exceptions.mk
 
 CI = build/ci
 

@@ -23,7 +23,8 @@ set_timing_derate -late -net_delay 1.05
 
 # Test controls
 if {$mode eq "func"} {
-    # Mission mode holds scan off, so only the functional paths are timed.
+    # Mission mode holds scan off, so only the functional paths are timed
+    # and the scan enables of flops and clock gates are not.
     set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -32,12 +32,15 @@ foreach from [dict keys $periods] {
     foreach to [dict keys $periods] {
         if {$from eq $to} continue
         if {$mode ne "shift"} {
-            # Every crossing passes a synchronizer or a Gray-coded pointer, so
-            # only its wire delay is bounded, not its phase.
+            # Bound only the wire delay of each crossing, not its phase. It ends
+            # at the first stages of the synchronizers and at the registers that
+            # take the request fields and read data of the register port, which
+            # its synchronized handshake holds steady while they are sampled.
             set_max_delay 7.30 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
         }
         # Cut hold between the clocks. They are unrelated in mission mode,
-        # and in shift mode the tester captures one domain at a time.
+        # and in shift mode the tester captures one domain at a time, so the
+        # cut also covers scan_en as timed from the edges of the other clocks.
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
 }
@@ -45,12 +48,14 @@ foreach from [dict keys $periods] {
 # Test controls
 if {$mode eq "func"} {
     # Mission mode holds scan and the reset bypasses off, so only the
-    # functional paths are timed.
+    # functional paths are timed. The reset tree is then timed from the
+    # synchronizers, and the scan enables of flops and clock gates are not.
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-    # Shift mode turns the reset bypasses on. scan_en stays free, so
-    # both shift and capture paths are timed.
+    # Shift mode turns the reset bypasses on, so the reset ports drive the
+    # tree directly. scan_en stays free, so both shift and capture paths
+    # are timed.
     set_case_analysis 1 [get_ports test_mode]
 } else {
     # test_mode is static. The flow times the mission resets, whose tree
@@ -61,7 +66,9 @@ if {$mode eq "func"} {
 # Resets
 set resets [get_ports {rst_core_n rst_dec_n rst_reg_n}]
 # The reset ports are asynchronous and released through synchronizers,
-# so they get a delay bound in place of a clocked budget.
+# so they get a delay bound in place of a clocked budget, and no hold
+# check. In mission mode the bound ends at the synchronizers and the
+# bypass multiplexers, and in shift mode it reaches every reset pin.
 set_max_delay 7.30 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 

@@ -59,6 +59,115 @@ The partition's own boundary is budgeted register to register, 4.4 ns outside
 the partition each way. Inside the top these budgets are checked by flat
 timing across both levels.
 
+Timing exceptions
+-----------------
+
+The top's constraints hold four path exceptions and three case analyses in
+the ``func`` and ``shift`` modes, and the partition's hold one case analysis.
+The table gives the endpoints that each one covers in the routed netlists of
+the release run R1 (commit 04b7d5b) at the slow corner. The ``flow`` mode,
+which only the layout flow reads, sets ``test_mode`` to 0 as ``func`` does
+and leaves ``scan_en`` free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 42 26
+
+   * - Exception
+     - Mode
+     - Endpoints covered
+     - Reason
+   * - ``set_max_delay 7.30 -ignore_clock_latency`` from each clock to each
+       other clock
+     - ``func``, ``flow``
+     - 320 in ``func``. From ``clk_core`` to ``clk_dec``, the first stages of
+       the output buffer's write Gray pointer and ``core_alive``
+       synchronizers (11). From ``clk_dec`` to ``clk_core``, those of the read
+       Gray pointer and ``dec_alive`` (11). From ``clk_core`` to ``clk_reg``,
+       the ``core_ready`` and acknowledge synchronizers (2) and the read data
+       register ``reg_rdata`` (16). From ``clk_reg`` to ``clk_core``, the
+       request synchronizer (1) and the registers (260) and clock-gate
+       enables (19) of the register file that take the held request fields.
+       ``flow`` adds 162 scan enables of ``clk_dec`` and ``clk_reg`` flops,
+       because ``scan_en`` is timed from ``clk_core`` there.
+     - The clocks are asynchronous. Each crossing passes a synchronizer or is
+       held steady by the register port's handshake, so only its wire delay
+       is bounded.
+   * - ``set_false_path -hold`` from each clock to each other clock
+     - all three
+     - The same 320 in ``func`` and 482 in ``flow``. In ``shift`` 6,272, which
+       are the 320 crossing endpoints and 5,952 scan enables that ``scan_en``
+       reaches as timed from the edges of the other two clocks.
+     - Unrelated clocks have no hold relation, and in ``shift`` the tester
+       captures one domain at a time.
+   * - ``set_max_delay 7.30 -ignore_clock_latency`` from ``rst_core_n``,
+       ``rst_dec_n`` and ``rst_reg_n``
+     - all three
+     - 9 in ``func`` and ``flow``, which are the reset pins of the six
+       synchronizer flops and the bypass inputs of the three test-mode
+       multiplexers. 3,012 in ``shift``, which are the reset pins of all 2,969
+       flops, the enables of the 35 clock gates, the ``rst_n`` pins of the
+       four partitions and four antenna diodes on their nets.
+     - The resets are asynchronous, so they get a bound in place of a clocked
+       budget.
+   * - ``set_false_path -hold`` from the three reset ports
+     - all three
+     - None, because no hold path starts at a port without an input delay.
+     - Reset assertion needs no hold check.
+   * - ``set_case_analysis 0`` on ``test_mode``
+     - ``func``, ``flow``
+     - Holds the reset bypass off, so the 3,002 endpoints that ``test_mode``
+       would reach (2,963 flop reset pins, 35 clock-gate enables and the four
+       partition resets) are timed from the synchronizers instead.
+     - The synchronizers drive the reset tree in mission mode.
+   * - ``set_case_analysis 0`` on ``scan_en``
+     - ``func``
+     - Leaves the 2,976 scan enables of the top's flops and clock gates
+       untimed.
+     - Scan is off in mission mode.
+   * - ``set_case_analysis 1`` on ``test_mode``
+     - ``shift``
+     - Turns the bypass on, so the reset ports reach the 3,012 endpoints of
+       their bound, and the 5,934 recovery and removal checks from the
+       synchronizers are not timed.
+     - Scan controls every reset.
+   * - ``set_case_analysis 0`` on ``scan_en`` of ``mrc_channel``
+     - ``func``
+     - Leaves the 2,243 scan enables of the partition's flops and clock gates
+       untimed.
+     - Scan is off in mission mode.
+
+The output buffer's SRAMs are timed on the clock of each port and need no
+exception. Sign-off reports 7 exceptions for the top, which are the seven
+lines of the SDC that ``func`` and ``shift`` read, and 1 for the partition.
+Its figure of 12,954 excepted endpoints is the sum of the counts above over
+``func`` (658) and ``shift`` (12,296). An endpoint counts once for each
+exception and mode that covers it, and the hold cut of the resets is counted
+with the endpoints of their bound.
+
+No register-to-register path inside one clock is excepted in ``func``. You
+can check this with ``make exception-report``, which runs
+``scripts/exception_report.tcl`` on the routed netlist, slow Liberty views
+and parasitics of each level in each mode and writes its reports to
+``build/backend/exceptions/``. The script reads the SDC with the path
+exceptions held back and times every check of each clock against the paths
+from registers of the same clock (setup, hold, recovery, removal and output
+checks). It then applies the exceptions and times the same checks again. It
+fails if a check is lost, changes its slack or comes under a delay bound, or
+if an exception matches a path from a register of the capturing clock. In
+R1 the top's report for ``func`` ends with these lines::
+
+      18514 checks, 0 changed by the exceptions, 0 paths under an exception
+
+    PASS mrc_top func: 4 path exceptions in 14 calls over 649 endpoints, 18514 same-clock register checks, 0 excepted, 0 changed
+
+These checks include the recovery and removal checks of the 2,963 reset pins
+behind the synchronizers, so the reset tree is timed against the period.
+Freeing either case analysis of ``func`` adds no same-clock check, and the
+partition gives 9,108 checks with none changed. ``make
+exception-report-fault`` adds a false path between two ``clk_core``
+registers of the output buffer, and the report then fails.
+
 Power
 -----
 
