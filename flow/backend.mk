@@ -105,7 +105,7 @@ SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/$(SRAM).v
 SCAN_CHAINS = build/mrc_top/reports/scan_chains.tsv $(PARTITION)/reports/scan_chains.tsv
 SIGNOFF_STEPS = signoff-mrc_channel signoff-mrc_top flat-timing clock-report ir-sum \
-                scan-shift check-faults-backend handoff
+                scan-shift exception-report handoff check-views check-faults-backend
 
 .PHONY: signoff $(SIGNOFF_STEPS) layouts scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault
 layouts: gds-mrc_channel views-mrc_channel gds-mrc_top build/mrc_top/reports/power_sources.toml
@@ -130,12 +130,14 @@ signoff: layouts
 	cat $(BACKEND)/signoff_summary.txt; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all steps passed"
 
-# The top's run reads the partition's verdict, so the partition goes first
+# The top's run reads the partition's verdict, so the partition goes first.
+# Both run under the release bars, where nothing may be open.
+SIGNOFF_FLAGS ?= --release
 signoff-mrc_channel: layouts
-	signoff run signoff/mrc_channel.toml -j $(THREADS) --out build/signoff/mrc_channel
+	signoff run signoff/mrc_channel.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/mrc_channel
 
 signoff-mrc_top: layouts
-	signoff run signoff/mrc_top.toml -j $(THREADS) --out build/signoff/mrc_top
+	signoff run signoff/mrc_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/mrc_top
 
 # Flat timing: both final netlists, the partition linked four times
 flat-timing: layouts
@@ -184,7 +186,8 @@ scan-shift-fault: layouts
 
 # Each of the project's own checks must refuse a bad input
 FAULTS_BACKEND = $(BACKEND)/faults
-check-faults-backend: scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault
+check-faults-backend: scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault exception-report-fault \
+    check-views-fault
 
 # One sink of the core clock 1 ns late must fail the skew limit
 clock-report-fault:
@@ -220,19 +223,5 @@ flat-timing-fault: layouts
 	    cat $(FAULTS_BACKEND)/flat/func_slow.summary; else echo "flat timing: 6 ns passed"; exit 1; fi
 
 # Hand-off views of both levels
-HANDOFF = build/handoff
-handoff: layouts
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/mrc_channel $(HANDOFF)/mrc_top
-	cp $(PARTITION)/final.gds $(HANDOFF)/mrc_channel/mrc_channel.gds
-	cp $(PARTITION)/mrc_channel.lef $(PARTITION)/mrc_channel_slow.lib $(PARTITION)/mrc_channel_typ.lib \
-	    $(PARTITION)/mrc_channel_fast.lib $(HANDOFF)/mrc_channel/
-	cp $(PARTITION)/final.v $(HANDOFF)/mrc_channel/mrc_channel.v
-	for corner in slow typ fast; do cp $(PARTITION)/final_$$corner.spef $(HANDOFF)/mrc_channel/mrc_channel_$$corner.spef; done
-	cp constraints/mrc_channel.sdc $(HANDOFF)/mrc_channel/
-	cp build/mrc_top/final.gds $(HANDOFF)/mrc_top/mrc_top.gds
-	cp build/mrc_top/final.v $(HANDOFF)/mrc_top/mrc_top.v
-	for corner in slow typ fast; do cp build/mrc_top/final_$$corner.spef $(HANDOFF)/mrc_top/mrc_top_$$corner.spef; done
-	cp constraints/mrc_top.sdc $(HANDOFF)/mrc_top/
-	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: $$(wc -l < $(HANDOFF)/SHA256SUMS) files in $(HANDOFF)"
+include flow/handoff.mk
 build/mrc_top/gds.key: $(PARTITION)/final.gds
