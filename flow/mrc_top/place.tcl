@@ -17,6 +17,19 @@ repair_tie_fanout
 # Place again with the chains, buffer the ports and the wide nets (scan_en among them)
 global_placement -incremental -timing_driven -density $place_density
 buffer_ports
+
+# Keep each port on its own buffer. Setup repair would otherwise remove a
+# port buffer and hang its load straight on the port, as it did on rst_reg_n.
+# The buffers themselves may still be sized.
+set held 0
+foreach bterm [[top_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    if {[[[[lindex [$net getITerms] 0] getInst] getMaster] isBlock]} continue
+    $net setDoNotTouch 1
+    incr held
+}
+stage_log "held $held port nets on their buffers"
 estimate_parasitics -placement
 repair_design
 
