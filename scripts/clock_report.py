@@ -65,7 +65,7 @@ def main():
         for partition in PARTITIONS:
             if partition not in ports:
                 sys.exit(f"clock report: {path} has no arrival at {partition}/clk_core")
-            lines.append(f"info  {corner} insertion to {partition}/clk_core {ports[partition]:8.3f} ns")
+            check(f"{corner} insertion to {partition}/clk_core", ports[partition], INSERTION_LIMIT_NS, "ns")
         sinks = [row for row in rows if not row[0].endswith("/clk_core")]
         core = [row for row in sinks if row[1] == "clk_core"]
         inside = {}
@@ -80,8 +80,10 @@ def main():
         lines.append(f"info  {corner} top sinks arrive {statistics.mean(top_sinks) - statistics.mean(inside.values()):+.3f} ns "
                      f"from the partitions' mean")
         macros = [row for row in sinks if "u_macro/" in row[0]]
+        if len(macros) != 2 * 10:
+            sys.exit(f"clock report: {path} has {len(macros)} SRAM clock pins, not the 20 of the 10 SRAMs")
         for pin, clock, late, early in sorted(macros):
-            lines.append(f"info  {corner} insertion to {pin} ({clock}) {late:.3f} ns")
+            check(f"{corner} insertion to {pin} ({clock})", late, INSERTION_LIMIT_NS, "ns")
         for clock in sorted({row[1] for row in sinks}):
             own = [row for row in sinks if row[1] == clock]
             middles = [(late + early) / 2 for pin, _, late, early in own]
