@@ -64,6 +64,22 @@ set lower_y [snap_grid [expr {$spine_middle - $sram_channel / 2 - $sram_height}]
 place_macro -macro_name [[lindex $srams 0] getName] -location [list $sram_x $upper_y] -orientation R0 -exact
 place_macro -macro_name [[lindex $srams 1] getName] -location [list $sram_x $lower_y] -orientation MX -exact
 foreach inst $srams { $inst setPlacementStatus FIRM }
+
+# Keep Metal1 wires half a micron off the SRAMs' edges. Their wide Metal1 at
+# the boundary needs 0.22 um of space (rule M1.e), more than the router
+# keeps from their abstract, and a first routing broke it three times.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set band [expr {round(0.5 * [dbu])}]
+foreach inst $srams {
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    foreach {a b c d} [list [expr {$x0 - $band}] [expr {$y0 - $band}] [expr {$x1 + $band}] $y0 \
+                            [expr {$x0 - $band}] $y1 [expr {$x1 + $band}] [expr {$y1 + $band}] \
+                            [expr {$x0 - $band}] $y0 $x0 $y1 \
+                            $x1 $y0 [expr {$x1 + $band}] $y1] {
+        odb::dbObstruction_create [top_block] $metal1 $a $b $c $d
+    }
+}
 stage_log [format "SRAMs stacked at x %.2f um, %.2f um of rows above and below" $sram_x \
     [expr {($spine_height - $stack_height) / 2}]]
 cut_rows -halo_width_x [expr {max($partition_halo, $sram_halo)}] -halo_width_y [expr {max($partition_halo, $sram_halo)}] -row_min_width 10
