@@ -5,6 +5,7 @@
 include flow/flow.mk
 -include flow/backend.mk
 include flow/exceptions.mk
+include flow/pin_map.mk
 
 CI = build/ci
 

@@ -1,59 +1,275 @@
 Kebnekaise-MRC integration notes
 ================================
 
-The combiner is delivered as one hard block, ``mrc_top``, that holds four
-instances of the hardened partition ``mrc_channel``. You place it as a macro
-in the receiver chip and connect its pins as listed in the interface
-description (doc/interface.rst). This page collects what you need beyond the
-port list.
+The combiner is delivered as one hard block, ``mrc_top``, which holds four
+instances of the hardened partition ``mrc_channel`` around a central spine.
+You place it as a macro in the receiver chip, join its TopMetal2 supply
+straps to your ring at both ends, bring the three clocks and resets in on the
+north edge with the register port, and connect the ADCs on the west edge and
+the decoder on the east edge. The interface description lists every port and
+register, and this page gives what you need beyond it. Each figure names the
+sign-off run that made it, as the runs page lists them. S6 is the partition's
+run and S7 the top's.
 
-Hand-off views
---------------
+What you receive
+----------------
 
-``make handoff`` writes the views into ``build/handoff/``:
+``make handoff`` writes the views of both levels into
+``build/handoff/LEVEL/``, with the checksum of every file in
+``build/handoff/SHA256SUMS``. The corners are the kit's slow (1.08 V,
+125 °C), typical (1.2 V, 25 °C) and fast (1.32 V, -40 °C) corners, and the
+modes are ``func`` and ``shift`` (section Test mode and scan). The fast
+corner times the SRAMs with the kit's -55 °C model, the only fast one that it
+has.
 
-=====================  ===========================================================
-View                   Content
-=====================  ===========================================================
-GDS                    ``mrc_top.gds`` with the four partition instances merged in
-LEF                    ``mrc_top.lef`` and the partition's ``mrc_channel.lef``
-Liberty                slow, typical and fast timing views of both levels
-Netlist                final Verilog netlists of both levels
-SPEF                   extracted parasitics of both levels at each corner
-SDC                    the constraints of both levels in ``func`` and ``shift``
-=====================  ===========================================================
+=============================================  ==================================================================
+File                                           Content
+=============================================  ==================================================================
+``LEVEL.gds``                                  layout, for the top with the four partitions and all ten SRAMs merged in
+``LEVEL.lef``                                  abstract with the outline, every pin with its antenna figures, the
+                                               supply pins and the obstructions
+``LEVEL.v``                                    routed netlist, for the top with four instances of ``mrc_channel``
+``LEVEL_slow.spef``, ``_typ``, ``_fast``       extracted parasitics of each corner
+``LEVEL_func_slow.lib`` and the other five     timing model of each mode and corner
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``        constraints of each mode as written from the routed level
+``LEVEL_scan.rst``, ``LEVEL_scan.tsv``         scan chains, test controls and the shift order of every chain
+=============================================  ==================================================================
 
-The partition's views are written one corner per session from its routed
-database, and the top is timed with them.
+The top's LEF, GDS and timing models cover the whole block. The top's
+netlist and parasitics stop at the partition instances, so you need the
+partition's views as well when you time the top from its netlist.
 
-Clocks and resets
+``make check-views`` holds each view against the layout that it was written
+from. It compares the LEF's size, pins and pin shapes with the routed DEF,
+the pins and directions of each timing model with the routed netlist, and
+the GDS's top cell and bounding box with the LEF (this needs KLayout's
+Python module). ``make handoff`` itself refuses a written SDC that names a
+path on this machine. ``make check-views-fault`` shows each check refusing a
+bad copy.
+
+Outline and pins
+----------------
+
+The die is 2,601.12 x 1,799.28 um, as the ``DIEAREA`` of the routed top
+gives it. The partitions, 1,267.68 x 646.38 um each, stand 2 x 2 with 25.44 um
+between the columns. ``u_channel0`` and ``u_channel1`` form the north half in
+orientation N, and ``u_channel2`` and ``u_channel3`` the south half in FS. The
+spine runs between them from 669.06 to 1,130.22 um above the south edge, with
+the output buffer's two SRAMs stacked at its east end.
+
+.. figure:: images/mrc_top_pins.svg
+   :width: 100%
+
+   Pins of the routed top by group, with the middle of the north edge
+   enlarged. ``make pin-map`` draws it from the routed DEF.
+
+Every signal pin is 0.2 um wide and reaches 0.72 um into the die from its
+edge. Positions are along the edge, from the west edge for the north pins and
+from the south edge for the others. The LEF holds the exact place of each
+pin.
+
+=====  ===================================================  =========================  ==============
+Edge   Pins                                                 Position                   Layers
+=====  ===================================================  =========================  ==============
+North  ``clk_core``                                         1,300.32 um, the middle    Metal4
+North  ``reg_*`` (43), ``clk_reg``, ``rst_core_n``,         1,227.36 to 1,310.88 um    Metal2, Metal4
+       ``rst_reg_n``
+North  ``clk_dec``, ``rst_dec_n``                           1,400.16 um                Metal4, Metal2
+West   ``adc0_*``, ``adc1_*`` (34)                          1,116.78 to 1,130.22 um    Metal3, Metal5
+West   ``scan_in``, ``scan_out`` (40)                       684.18 to 1,115.94 um      Metal3, Metal5
+West   ``scan_en``, ``test_mode``                           976.50 and 996.66 um       Metal3
+West   ``adc2_*``, ``adc3_*`` (34)                          669.90 to 683.34 um        Metal3, Metal5
+East   ``dec_data``, ``dec_valid``, ``dec_ready`` (34)      874.02 to 937.02 um        Metal3, Metal5
+=====  ===================================================  =========================  ==============
+
+Every north pin lies within 100 um of the middle of the edge, and the west
+and east pins lie beside the spine. The LEF blocks Metal1 to TopMetal1 over
+the whole outline. On TopMetal2 it holds only the supply straps.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.2 V, and the SRAMs'
+array supply is on the same ``VDD``. The top's supply pins are its TopMetal2
+straps, 29 for each net, 4 um wide and horizontal, at a pitch of 60 um for each
+net. They run across the core from 20.16 to 2,580.96 um, with ``VSS`` at
+37.68 + 60 k um and ``VDD`` at 67.68 + 60 k um above the south edge
+(k = 0 to 28). Under them lie TopMetal1 straps in the spine, a Metal5 grid
+over the spine's SRAMs and the Metal1 rails. Each partition is fed at its own
+TopMetal1 straps (2.2 um wide, 40 um apart), which the top's straps cross and
+join by vias.
+
+The drop below assumes that the chip feeds each strap at both its ends and
+nowhere else, at the west and east edges of the core (x = 22.16 and
+2,578.96 um, 116 points in all). This is a requirement on the chip. Your
+supply ring must join every TopMetal2 strap of ``VDD`` and ``VSS`` at both
+ends, and its resistance must be small against the straps', because the
+analysis holds the ends at the ideal supply. One strap is 640 squares of
+TopMetal2 from end to end, about 9.3 ohm at the kit's 0.0145 ohm per square.
+
+The current per rail is the power at the workload (section Power) divided by
+1.2 V. The partition's row is for one instance. The top's figure holds the
+four partitions, so it is the block's whole current. The static drop of each rail is summed over the two levels against
+3% (``make ir-sum``), of which 2.0% is the partition's and 1.0% the top's.
+
+===============  ===  ================  ================  ================  ======
+Level            Run  Current per rail  Drop of VDD       Drop of VSS       Limit
+===============  ===  ================  ================  ================  ======
+``mrc_channel``  S6   14.1 mA           0.601 mV, 0.050%  0.605 mV, 0.050%  2.0%
+``mrc_top``      S7   67.6 mA           2.54 mV, 0.212%   1.89 mV, 0.158%   1.0%
+Sum                                     0.262%            0.208%            3%
+===============  ===  ================  ================  ================  ======
+
+Clocks
+------
+
+=============  ==========  ======================================  ================================
+Clock          Period      Pin                                     Drives
+=============  ==========  ======================================  ================================
+``clk_core``   7.30 ns     north, at the middle of the edge        both levels' datapaths, the weight
+                                                                   engine and the register file
+``clk_dec``    10.0 ns     north, 99.60 um east of the middle      read side of the output buffer
+                                                                   and the decoder port
+``clk_reg``    40.0 ns     north, 31.92 um west of the middle      register port
+=============  ==========  ======================================  ================================
+
+The three clocks are asynchronous to each other, and every crossing inside
+the block passes a synchronizer or a Gray-coded pointer. ``clk_core`` comes
+from the optical front end. Its tree runs from the pin down the centre
+channel to the middle of the spine, where an H splits to the four
+partitions' clock pins and the top's own sinks. Each partition's clock pin is
+delayed by whole buffers, so that the partitions' mean sink arrival meets
+that of the top's own sinks.
+
+Your tree must deliver each clock to its pin early by the block's insertion
+delay, so that the block's registers see the edge together with the front
+end's and the decoder's. The block keeps its insertion at most 5.1 ns from
+the ``clk_core`` pin to every flop and SRAM clock pin of both levels, with
+at most 0.7 ns of skew over all of them. The port budgets count from the mean
+arrival at the block's registers, which is the figure that you balance
+against.
+
+=============  ================================  ====================  ====================
+Clock          Mean arrival at the registers,    Latest insertion,     Skew, slow / fast
+               slow / typical / fast (S7)        slow / fast
+=============  ================================  ====================  ====================
+``clk_core``   1.977 / 1.239 / 0.821 ns          2.187 / 0.898 ns      0.273 / 0.122 ns
+``clk_dec``    1.135 / 0.724 / 0.486 ns          1.229 / 0.521 ns      0.204 / 0.095 ns
+``clk_reg``    0.500 / 0.311 / 0.205 ns          0.530 / 0.211 ns      0.008 / 0.004 ns
+=============  ================================  ====================  ====================
+
+The latest insertion and the skew of each clock are in the clock report of
+the sign-off build (``make clock-report``), of which the runs records keep
+an excerpt.
+
+Resets
+------
+
+Each reset port (``rst_core_n``, ``rst_dec_n``, ``rst_reg_n``) is active
+low. It resets its domain at once and is released through a two-stage
+synchronizer in that domain. The partitions receive the top's synchronized
+core reset, so all five core-domain blocks leave reset in the same cycle.
+
+Hold each reset low for at least 200 ns, which is five ``clk_reg`` cycles,
+with all three clocks running. That is long enough for the slowest clock to
+see the reset through its synchronizer and for the other domains to see it
+through theirs. You can release the three resets in any order. The decoder
+port shows no word until both the core and the decoder side are out of
+reset, and the register port takes no request until the core is ready.
+
+A reset of one domain alone acts as follows.
+
+=================  ==========================================================================
+Reset alone        Effect
+=================  ==========================================================================
+``rst_core_n``     Resets both levels' core logic, the register file to its defaults and the
+                   buffer's write side. The read side drops ``dec_valid`` and empties. The
+                   register port clears its handshake, drops ``reg_ack`` and takes no request
+                   until the core is ready again.
+``rst_dec_n``      Resets the buffer's read side. The write side empties the buffer and drops
+                   and counts symbols until the read side is out of reset.
+``rst_reg_n``      Resets the register port. The core side clears its acknowledge. A write
+                   already performed stays performed, and the registers keep their contents.
+=================  ==========================================================================
+
+Note that a symbol that reaches the buffer in the two core cycles after
+``rst_dec_n`` is asserted can be lost without being counted (interface
+description, section Decoder port).
+
+Start-up sequence
 -----------------
 
-The three clocks enter on the north edge. ``clk_core`` comes from the
-optical front end, and the block's tree is built so that its insertion delay
-matches the front end's and the decoder's trees: at most 5.1 ns from the
-``clk_core`` pin to every flop and SRAM clock pin at both levels, with at
-most 0.7 ns of skew. ``clk_dec`` and ``clk_reg`` are asynchronous to
-``clk_core`` and to each other, and every crossing inside the block passes a
-synchronizer or a Gray-coded pointer.
+After reset the block is in manual mode with every loop open, the offsets at
+0 and unity weights, and it writes no symbols because the combine mask is
+empty. To start the automatic acquisition, write ``CONTROL`` = 0x0003
+(``acq_enable`` and ``weight_auto``). You can follow it in ``STATUS``. The
+search takes about three sweeps of 20,544 cycles at 16 lags, and symbols
+reach the decoder port once the first channel's loop is closed.
 
-Each reset is asynchronous, active low and released through a two-stage
-synchronizer in its own domain. Hold each one low for at least 200 ns. You
-may release them in any order. In ``test_mode`` the synchronizers pass their
-reset pins straight through.
+Test mode and scan
+------------------
+
+Scan is full. Every flip-flop is a mux-D scan flop except the first stage of
+each synchronizer (28 flops at the top), and every clock gate takes its test
+enable from ``scan_en``. For the whole test you set ``test_mode`` to 1, so
+that the reset synchronizers pass their ports straight through, and you hold
+the three resets high. Run every clock at a period of 40 ns, set ``scan_en``
+to 1 to shift and to 0 to capture, and capture one clock domain at a time,
+because hold between the clocks is not checked in the ``shift`` mode.
+
+The top has 20 chains with 11,965 scan flops in all. Chain K runs from
+``scan_in[K]`` to ``scan_out[K]``, both on the west edge.
+
+=========  ============  =====  ================================================
+Chains     Clock         Flops  Through
+=========  ============  =====  ================================================
+0 to 15    ``clk_core``  560    ``u_channelJ``, whose chains 0 to 3 are the top's
+                                chains 4J to 4J + 3
+16         ``clk_core``  1,422  the top's own flops
+17         ``clk_core``  1,423  the top's own flops
+18         ``clk_dec``   111    the top's own flops
+19         ``clk_reg``   49     the top's own flops
+=========  ============  =====  ================================================
+
+No chain mixes clocks or passes an inverter, so none needs a lockup latch.
+``mrc_top_scan.tsv`` lists every chain's flops in shift order, starting next
+to the scan-in pin. Each rising edge of a chain's clock with ``scan_en`` at 1
+moves every bit one position on. A chain of N flops therefore shows the first
+bit shifted in at its scan-out pin after N edges, and you load a pattern
+starting with the bit for position N. ``make scan-shift`` shifts a pattern
+through every chain of the routed netlists in the simulator.
 
 Timing budgets
 --------------
 
-=====================  ==========================  ===========================
-Interface              Clock                       Delay outside the block
-=====================  ==========================  ===========================
-ADC inputs (west)      ``clk_core``                input 3.3 ns
-Decoder port (east)    ``clk_dec``                 4.5 ns both ways
-Register port (north)  ``clk_reg``                 20 ns both ways
-Scan (west)            every clock at 40 ns        20 ns both ways
-Resets                 asynchronous                maximum delay 7.30 ns
-=====================  ==========================  ===========================
+The table gives the delay outside the block that the constraints of the top
+allow at each interface. Every clocked budget counts from the mean arrival
+of its clock at the block's registers, and the minimum delay outside is 0 ns
+throughout. An input budget is the latest arrival at the pin after the clock
+edge, and an output budget is the time that your logic needs between the pin
+and the next edge. Every input is driven by ``sg13g2_buf_4`` and every output drives
+15 fF. The clocks carry 0.22 ns of setup and 0.05 ns of hold uncertainty, and
+cells and wires are derated by 5% either way.
+
+=====================  ===============================  ================  ==========================  ====================
+Interface              Ports                            Clock             ``func``                    ``shift``
+=====================  ===============================  ================  ==========================  ====================
+ADC inputs (west)      ``adc*``                         ``clk_core``      input 3.30 ns               input 3.30 ns
+Decoder port (east)    ``dec_ready`` in, ``dec_data``   ``clk_dec``       4.50 ns both ways           4.50 ns both ways
+                       and ``dec_valid`` out
+Register port (north)  ``reg_*``                        ``clk_reg``       20.0 ns both ways           20.0 ns both ways
+Scan data (west)       ``scan_in``, ``scan_out``        the chain's       half its period, 3.65 ns    20 ns both ways
+                                                                          for chains 0 to 17, 5.0 ns
+                                                                          for 18, 20 ns for 19
+Test controls (west)   ``scan_en``, ``test_mode``       ``clk_core``,     held at 0                   input 20 ns
+                                                        every clock in
+                                                        ``shift``
+Resets (north)         ``rst_*``                        asynchronous      at most 7.30 ns to the      at most 7.30 ns to
+                                                                          synchronizers, no hold      every reset pin
+=====================  ===============================  ================  ==========================  ====================
+
+In mission mode you must hold ``test_mode`` and ``scan_en`` at 0, as the
+``func`` constraints assume.
 
 The partition's own boundary is budgeted register to register, 4.4 ns outside
 the partition each way. Inside the top these budgets are checked by flat
@@ -171,29 +387,50 @@ registers of the output buffer, and the report then fails.
 Power
 -----
 
-The top's grid is TopMetal2 straps over the whole die, which you join from
-your chip grid, with TopMetal1 straps in the spine, a Metal5 grid over the
-spine's SRAMs, and the partitions' TopMetal1 pins joined from TopMetal2. The
-static IR drop budget of 3% per rail is shared as 2.0% inside each partition
-and 1.0% in the top. The block uses one supply pair (``VDD``, ``VSS``) and the
-SRAMs' ``VDDARRAY!`` on the same ``VDD``.
+Power is computed at the typical corner in the ``func`` mode with the
+switching activity of the testbench's ``workload`` run (verification page,
+section Runs). In that run four shaped channels with unequal gains,
+phases, small carrier offsets and noise are acquired automatically with the
+engine's weights and then tracked with ``dec_ready`` high. The activity
+window is its last 16,384 cycles, from 595,800 to 715,403 ns, which fall in
+tracking. The clocks run at their mission periods.
 
-Scan
-----
+=========================  =====================  =====================
+Figure                     ``mrc_channel`` (S6)   ``mrc_top`` (S7)
+=========================  =====================  =====================
+Total                      16.95 mW               81.09 mW
+Internal                   12.76 mW               10.04 mW
+Switching                  4.18 mW                3.27 mW
+Leakage                    0.004 mW               0.005 mW
+Clock network              2.52 mW                4.13 mW
+Macros                     2.75 mW                68.05 mW
+=========================  =====================  =====================
 
-Every flip-flop is a scan flop except the first stage of each synchronizer.
-``scan_in[4K+3:4K]`` and ``scan_out[4K+3:4K]`` are the four chains of
-``u_channelK``, and bits 19:16 are the top's own chains. Chains 16 and 17
-run on ``clk_core``, chain 18 on ``clk_dec`` and chain 19 on ``clk_reg``.
-In the ``shift`` mode every clock runs at 40 ns with ``test_mode`` at 1, and
-``scan_en`` selects shift.
+Internal, switching and leakage power are those of the level's own cells and
+SRAMs, and for the partition they add up to its total. The clock network and
+the macros are parts of the total. At the top the macros are the output
+buffer's two SRAMs and the four partitions, each taken at the partition's
+total, so the top's total is the power of the whole block.
 
-Start-up sequence
------------------
+Limitations and open items
+--------------------------
 
-After reset the block is in manual mode with every loop open, the offsets at
-0 and unity weights, and it writes no symbols because the combine mask is
-empty. To start the automatic acquisition, write ``CONTROL`` = 0x0003
-(``acq_enable`` and ``weight_auto``). You can follow it in ``STATUS``: the
-search takes about three sweeps of 20,544 cycles at 16 lags, and symbols
-reach the decoder port once the first channel's loop is closed.
+* The reset values of ``LOOP_KP`` and ``LOOP_KI`` give a carrier loop
+  damping of only about 0.06, so the loop rings and its phase jitter sets the
+  noise estimate of a channel above about 17 dB. Write ``LOOP_KP`` = 0xFFFF
+  and ``LOOP_KI`` = 0x01D1 for a damping of 0.7 (specification, section Loop
+  gains).
+* Four mutants of the draw survive at each level. The partition's four each
+  remove the asynchronous reset of one register, which no port can show in
+  functional mode (verification page, section Mutants).
+* The timing models of ``mrc_top`` leave out the path exceptions that are
+  given with ``-to``, which are the bound and the hold cut between the clocks.
+  The model writer warns of this. The models can therefore be tighter than
+  the block at the clock crossings.
+* The written SDCs refer their port budgets to the clock pin of an internal
+  register with ``-reference_pin``, because the budgets count from the mean
+  arrival at the registers. Time the block with its netlist, parasitics and
+  the partition's views, or with its timing model, together with the SDC's
+  budgets. The SDC alone does not constrain the block as a macro.
+* The IR drop is static, with ideal supplies at the strap ends. Your ring,
+  bumps and package add to it, and no dynamic drop was analysed.
