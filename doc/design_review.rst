@@ -6,7 +6,9 @@ requirements and the plan, and each fault below was shown with a failing
 case. A second round on the plan added cases 15 to 19. The specification
 (doc/specification.rst) carries every fix. The last column names the
 testbench run (doc/verification.rst) or the layout step that covers the
-case.
+case. Cases 20 to 24 came from reading the signed-off layouts of the RTL
+freeze against what a receiving physical-design team expects; the run
+records in ``runs/`` give their figures.
 
 Checked and found sound: the 13-register carrier loop and the phase
 detector's six-cycle pairing, the accumulator range (20,480 against 32,768),
@@ -56,4 +58,19 @@ north-edge channel and the shift-mode case analysis.
                                                                             leaves 3 only for its three reads                               meets a block end)
 19   A channel faded during the search can never join             serious   TRACK sweeps each missing channel again, and the running        ``search``
                                                                             channels move between based and raised positions
+20   The requirements' size is about 81,000 placed cells, and no  minor     count the placed cells of each routed level (sign-off's         sign-off ``placement``,
+     placed count was reported; 16 lags were chosen from the                ``placed_cells``); 4 x 15,592 + 24,870 = 87,238, so 16 lags     closure record
+     synthesized count                                                      stay, the count nearest 81,000
+21   The spine's SRAM row reached past the middle and split the   serious   SRAMs stacked at the east end, pins facing across a 40 um       top floorplan check,
+     weight engine around it; global route read -3.97 ns before             channel; multiplier first stage in 8 x 8 byte products; the      spine-stack record
+     repair                                                                 functional paths read -0.02 ns at global route before repair
+22   The flow repaired on nominal wires, with via resistances a   serious   per-corner capacitance and the LEF's vias in estimates and      per-corner-wires record,
+     tenth of the LEF's, behind blanket margins, and the flat               extraction; one SPEF per corner for views, flat timing and      ``flat-timing``
+     timing read one SPEF at both corners                                   clock report; margins cut to the measured difference
+23   Each level was fed over all its top straps, so the top's     serious   top fed only at the ends of its TopMetal2 straps at the core's  sign-off ``ir``,
+     drop could not fail                                                    west and east edges; the feed points are sign-off's power       ``ir-sum``
+                                                                            sources, generated from the layout
+24   The top's 7 exceptions covered 12,954 of 21,895 endpoints    minor     each exception's endpoints and reason in the constraints and    ``exception-report``
+     with no account of which                                               the integration notes, and a report that fails on a same-clock
+                                                                            functional path under an exception
 ===  ===========================================================  ========  ==============================================================  ==========================

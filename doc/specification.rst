@@ -19,23 +19,34 @@ function, the number formats and the timing that verification needs.
 Sizes
 -----
 
-======================  ===========  =================  ===================  ==================================
-Level                   Instances    Planned own cells  First synthesis      SRAMs
-======================  ===========  =================  ===================  ==================================
-``mrc_channel``         4            13,000             12,943               2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-``mrc_top``             1            20,000             20,130 (16 lags)     2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-======================  ===========  =================  ===================  ==================================
+======================  ===========  =================  ================  ==============  ==================================
+Level                   Instances    Planned own cells  Synthesized       Placed, routed  SRAMs
+======================  ===========  =================  ================  ==============  ==================================
+``mrc_channel``         4            13,000             12,943            15,592          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+``mrc_top``             1            20,000             20,727 (16 lags)  24,870          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+All                                  72,000             72,499            87,238          10
+======================  ===========  =================  ================  ==============  ==================================
 
 The first estimates were 17,000 cells for the partition and 13,000 for the
 top, 81,000 in all. The first synthesis of the full-size RTL (slow corner,
-every register kept) gave the counts above, 71,902 in all, and the planned
-sizes follow it. The correlator lag count ``CORRELATOR_LAGS`` (written L
-below) is the sizing parameter of the top. It is accepted from 16 to 48 and
-changes the acquisition time and not the throughput. Each lag costs about
-240 cells, and the top's other logic about 16,200 (the weight engine's
-32 x 32 multiplier alone about 5,400), so even 16 lags leave the top above its
-first estimate. The design uses 16 lags, the count nearest that estimate.
-The top's floorplan is sized for 48 lags.
+every register kept) gave 12,943 and 20,130, and the planned sizes follow
+it. The top has 597 cells more since its multiplier forms byte by byte
+products (see the weight engine).
+
+The placed count is every standard-cell instance of the routed level except
+fill, decap and tap cells: logic, flops, clock and repair buffers, tie cells
+and the top's 388 antenna diodes, which is sign-off's ``placed_cells``. The
+routed design holds 4 x 15,592 + 24,870 = 87,238 placed cells, above the
+requirements' 81,000.
+
+The correlator lag count ``CORRELATOR_LAGS`` (written L below) is the sizing
+parameter of the top. It is accepted from 16 to 48 and changes the
+acquisition time and not the throughput. Each lag costs about 220 cells at
+synthesis, and the top's other logic about 17,200 (the weight engine's
+32 x 32 multiplier alone about 6,000). Since 16 lags already place more than
+81,000 cells, and every further lag adds to that, the design uses 16 lags,
+the accepted count nearest the requirements' size. The top's synthesized
+count stays 20% under its ceiling of 26,000.
 
 Clocks, resets and modes
 ------------------------
@@ -346,7 +357,9 @@ Weight engine
 
 Every 13,700 cycles (100 us), starting at cycle 12,290, the engine reads all
 four channels' snapshots and computes the combining weights with one shared
-pipelined 32 x 32 multiplier and one shared divider. Call the start cycle c.
+pipelined 32 x 32 multiplier and one shared divider. The multiplier takes
+three cycles: sixteen 8 x 8 byte products, then four 16 x 16 products, then
+the 64-bit sum. Call the start cycle c.
 It drives ``stat_sel`` to 0, 1 and 2 in cycles c, c + 1 and c + 2 and back
 to 3 from c + 3, and takes P, CI and CQ from the input registers in cycles
 c + 3, c + 4 and c + 5, together with the combine mask and ``POWER_FLOOR``

@@ -321,6 +321,35 @@ two edges, and the second reason given for each register covers that case.
     replaced at the first edge after the release, while ``valid2`` is still
     low and the block gate closed, so it never enters a block sum.
 
+The top's draw catches 26 of its 30 overall mutants and 19 of its 20
+control mutants (sign-off of the top, run S7). Its survivors have no
+better test yet and stay open:
+
+``u_weight_engine.operand_b`` and ``u_weight_engine.power`` never reset (2, 27)
+    Both are loaded before every use in an update, and the first update
+    starts 12,290 cycles after reset, so no port can show their reset
+    value in functional mode. A run that reads the engine's registers
+    through test mode right after a reset would be needed.
+
+``u_channel3.u_weight_multiply.sum_q[9]`` inverted in the saturation test (20)
+    No run drives channel 3's weighted sample to its saturation limit of
+    2,047, so the inverted bit is never seen. A run with a strong channel
+    3 and a weight near 2,047 would catch it.
+
+``u_weight_engine.no_channel`` inverted at the end of weighting (29)
+    The branch is taken when channel 3 is inactive (out of the mask or
+    below the power floor) as a weighting pass ends. The inverted flag would
+    report that no channel is usable and send the acquisition into FADE.
+    In every run channel 3 is active whenever the engine weights, so a run
+    that drops channel 3 from the mask during tracking would catch it.
+
+``gain != 0`` stuck at 1 in the weight writes (control draw, 109)
+    The gain is 0 only when no channel of the mask is active, and the
+    engine then stops with ``no_channel``; the mutant adds a write of the
+    current channel's quadrature weight in that cycle. No run has the
+    whole mask below ``POWER_FLOOR`` while the engine weights, and one
+    that has would catch it if the written value differs.
+
 Running the testbench
 ---------------------
 

@@ -26,5 +26,27 @@ S2      2026-12-24  43b330d  mrc_top      sign-off: FAIL      +0.398  0      +0.
 S3      2026-12-24  43b330d  mrc_channel  sign-off: PASS      +0.194  0      +0.086            0      277,336  2026-12-23-channel-route.rst
 S4      2026-12-24  787524f  mrc_top      sign-off: PASS      +0.398  0      +0.100            0      408,799  2026-12-24-top-route.rst
 R1      2026-12-24  04b7d5b  both         release: PASS       +0.194  0      +0.086            0               2026-12-24-release.rst
+P5      2026-12-24  cb2237b  mrc_channel  routed, GDS         +0.336  0      +0.042  0         0      272,089  2026-12-24-per-corner-wires.rst
+P6      2026-12-24  cb2237b  mrc_top      routed, GDS         +0.020  0      +0.100  0         0      404,061  2026-12-24-per-corner-wires.rst
+S5      2026-12-24  cb2237b  both         sign-off timing     +0.300  0      +0.014            0               2026-12-24-per-corner-wires.rst
+P7      2026-12-24  cc9b27c  mrc_top      routed, GDS         +0.098  0      +0.088  0         0      396,562  2026-12-24-spine-stack.rst
+P8      2026-12-24  trial    mrc_top      routed, GDS         +0.445  0      +0.074  0         0      401,672  2026-12-24-spine-stack.rst
+P9      2026-12-24  trial    mrc_top      routed, GDS         +0.363  0      +0.039  0         0      396,595  2026-12-24-spine-stack.rst
+P10     2026-12-24  425e72a  mrc_top      routed, GDS         +0.371  0      +0.083  0         0      401,391  2026-12-24-spine-stack.rst
+P11     2026-12-24  cb2237b  mrc_channel  routed, GDS         +0.336  0      +0.098  0         0      272,165  2026-12-24-per-corner-wires.rst
+S6      2026-12-24  8e33ede  mrc_channel  release: PASS       +0.300  0      +0.098            0      272,165  2026-12-24-closure-signoff.rst
+S7a     2026-12-24  643ff51  mrc_top      sign-off: FAIL      +1.139  0      +0.078            3      401,391  2026-12-24-spine-stack.rst
+P13     2026-12-24  8e33ede  mrc_top      routed, GDS         +0.302  0      +0.078  0         0      401,817  2026-12-24-spine-stack.rst
+S7      2026-12-24  8e33ede  mrc_top      sign-off: PASS      +1.222  0      +0.048            0      401,817  2026-12-24-closure-signoff.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
+
+From P5 on, the flow's slack comes from per-corner wires, and the top's flow
+figure is that of the ``flow`` mode, whose worst paths are ``scan_en``
+loads; sign-off's figures are those of ``func`` and ``shift``. S5 gives the
+partition's figures (the top's were +0.116 and +0.104 ns). P8 and P9 were
+trials of the spine's height that were not committed; P12, the held port
+nets alone, gave the same layout as P13 but for the Metal1 ring. S6 ran
+before the constraints' comments of 643ff51; the partition rebuilt at
+8e33ede has the same DEF and GDS checksums. S7 ran on a working tree whose
+layout scripts equal commit 8e33ede.
 

@@ -3,32 +3,32 @@ mrc_channel,bench_cycles,98000
 mrc_channel,bench_cycles_per_symbol,2
 mrc_channel,bench_window_from_ns,595800
 mrc_channel,bench_window_to_ns,715403
-mrc_channel,cell_area_um2,277336
+mrc_channel,cell_area_um2,272165
 mrc_channel,core_area_um2,778078
 mrc_channel,die_area_um2,819403
 mrc_channel,excepted_endpoints,0
 mrc_channel,exceptions,1
-mrc_channel,hold_slack_ns,0.086281
+mrc_channel,hold_slack_ns,0.097581
 mrc_channel,period_ns,7.3
-mrc_channel,power_mw,17.8723
-mrc_channel,setup_slack_ns,0.194158
+mrc_channel,power_mw,16.9457
+mrc_channel,setup_slack_ns,0.299588
 mrc_channel,synth_cells,12941
 mrc_channel,timed_endpoints,16015
-mrc_channel,wire_length_um,666088
+mrc_channel,wire_length_um,687539
 mrc_top,bench_cycles,98000
 mrc_top,bench_cycles_per_symbol,2
 mrc_top,bench_window_from_ns,595800
 mrc_top,bench_window_to_ns,715403
-mrc_top,cell_area_um2,408799
+mrc_top,cell_area_um2,401817
 mrc_top,core_area_um2,4.49144e+06
 mrc_top,die_area_um2,4.68014e+06
-mrc_top,excepted_endpoints,12954
+mrc_top,excepted_endpoints,13210
 mrc_top,exceptions,7
-mrc_top,hold_slack_ns,0.100186
+mrc_top,hold_slack_ns,0.048192
 mrc_top,max_delays_ns,7.3
 mrc_top,period_ns,7.3
-mrc_top,power_mw,84.4882
-mrc_top,setup_slack_ns,0.397828
-mrc_top,synth_cells,20124
-mrc_top,timed_endpoints,21895
-mrc_top,wire_length_um,1.97213e+06
+mrc_top,power_mw,81.095
+mrc_top,setup_slack_ns,1.22161
+mrc_top,synth_cells,20721
+mrc_top,timed_endpoints,22343
+mrc_top,wire_length_um,1.48877e+06
