@@ -322,8 +322,10 @@ two edges, and the second reason given for each register covers that case.
     low and the block gate closed, so it never enters a block sum.
 
 The top's draw catches 26 of its 30 overall mutants and 19 of its 20
-control mutants (sign-off of the top, run S7). Its survivors have no
-better test yet and stay open:
+control mutants (sign-off of the top, run S7). No further functional run
+can catch its five survivors. Two of them need a test-mode run, and the
+other three change no port in functional mode. Sign-off lists these three
+as survivors only because its proof does not finish on the whole top.
 
 ``u_weight_engine.operand_b`` and ``u_weight_engine.power`` never reset (2, 27)
     Both are loaded before every use in an update, and the first update
@@ -332,23 +334,25 @@ better test yet and stay open:
     through test mode right after a reset would be needed.
 
 ``u_channel3.u_weight_multiply.sum_q[9]`` inverted in the saturation test (20)
-    No run drives channel 3's weighted sample to its saturation limit of
-    2,047, so the inverted bit is never seen. A run with a strong channel
-    3 and a weight near 2,047 would catch it.
+    The test ``value > 2047`` on the 15-bit rounded sum depends only on
+    bits 14 to 11, so inverting bit 9 never changes its result. All 32,768
+    sums give the same outcome with and without the fault.
 
 ``u_weight_engine.no_channel`` inverted at the end of weighting (29)
-    The branch is taken when channel 3 is inactive (out of the mask or
-    below the power floor) as a weighting pass ends. The inverted flag would
-    report that no channel is usable and send the acquisition into FADE.
-    In every run channel 3 is active whenever the engine weights, so a run
-    that drops channel 3 from the mask during tracking would catch it.
+    The fault inverts the held value of ``no_channel`` in every SELECT cycle
+    that skips an inactive channel without ending the pass, so the flag
+    toggles while the engine works (three or four times in the first update
+    of ``loops``, ``weights`` and ``reset_reg``). Every pass then ends with
+    ``no_channel`` written outright, 1 when G is 0 and 0 otherwise, long
+    before the update cycle. The acquisition, the weight load and the fade
+    bit read the flag only in that cycle.
 
 ``gain != 0`` stuck at 1 in the weight writes (control draw, 109)
-    The gain is 0 only when no channel of the mask is active, and the
-    engine then stops with ``no_channel``; the mutant adds a write of the
-    current channel's quadrature weight in that cycle. No run has the
-    whole mask below ``POWER_FLOOR`` while the engine weights, and one
-    that has would catch it if the written value differs.
+    With G at 0 the mutant writes 0 into the engine's own quadrature weight
+    of channel 0 as the engine stops. No weight is loaded at that update
+    (``reset_reg`` has one), and an update that loads weights first rewrites
+    the weights of all four channels, so the written value never reaches a
+    port.
 
 Running the testbench
 ---------------------

@@ -38,6 +38,7 @@ S6      2026-12-24  8e33ede  mrc_channel  release: PASS       +0.300  0      +0.
 S7a     2026-12-24  643ff51  mrc_top      sign-off: FAIL      +1.139  0      +0.078            3      401,391  2026-12-24-spine-stack.rst
 P13     2026-12-24  8e33ede  mrc_top      routed, GDS         +0.302  0      +0.078  0         0      401,817  2026-12-24-spine-stack.rst
 S7      2026-12-24  8e33ede  mrc_top      sign-off: PASS      +1.222  0      +0.048            0      401,817  2026-12-24-closure-signoff.rst
+R2      2026-12-24  eefdd87  both         release: PASS       +0.300  0      +0.098            0               2026-12-24-release-1.0.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -48,5 +49,6 @@ trials of the spine's height that were not committed; P12, the held port
 nets alone, gave the same layout as P13 but for the Metal1 ring. S6 ran
 before the constraints' comments of 643ff51; the partition rebuilt at
 8e33ede has the same DEF and GDS checksums. S7 ran on a working tree whose
-layout scripts equal commit 8e33ede.
+layout scripts equal commit 8e33ede. R2 is the release run of release 1.0;
+its setup and hold are the partition's (the top's: +1.222 and +0.048 ns).
 

@@ -1,0 +1,97 @@
+Kebnekaise-MRC release 1.0
+==========================
+
+Release 1.0 is the four-aperture maximal-ratio combiner as one hard block
+for the receiver chip: ``mrc_top`` in IHP SG13G2, 2,601.12 x 1,799.28 um,
+with four instances of the channel partition ``mrc_channel`` and ten SRAMs,
+at 137 MHz. It is built by ``make signoff`` and ``make handoff`` from a
+clean checkout of the release commit, which the README names, and both
+levels give ``SIGNOFF PASS`` under the release bars of ``signoff``, where
+nothing may be open. The release run is R2 (``runs/``); every figure below
+comes from it.
+
+Contents
+--------
+
+* RTL of both levels (``rtl/``), the reference model (``model/``), the
+  self-checking testbench with its ten runs (``tb/``, ``tests/cases/``).
+* Constraints of both levels in ``func``, ``shift`` and the flow's own mode.
+* Synthesis, scan, floorplan, power grid, placement, clock tree, routing,
+  ECO and view scripts (``flow/``, ``tools/``), and the sign-off
+  configurations with their locked limits (``signoff/``).
+* Hand-off views from ``make handoff``: GDS of the top with the partitions
+  merged and of the partition, LEF abstracts, Liberty models of ``func``
+  and ``shift`` at the slow, typical and fast corners, netlists, SPEF per
+  corner, the SDC of each mode, and the scan description.
+* Documents: specification, interface, verification, design review,
+  integration notes and these notes.
+
+Figures against the targets
+---------------------------
+
+===========================================  ===================  ===============================  ==========
+Target                                       Limit                Release 1.0                      Source
+===========================================  ===================  ===============================  ==========
+Sign-off, both levels                        SIGNOFF PASS         PASS, PASS (``--release``)       R2
+Setup slack, slow corner, 5% OCV             >= 0                 +0.300 ns / +1.222 ns            R2
+Hold slack, slow and fast corners            >= 0                 +0.098 ns / +0.048 ns            R2
+Flat timing, ``func`` and ``shift``          >= 0                 setup +0.337 ns, hold +0.078 ns  R2
+Insertion delay to every sink, slow          <= 5.1 ns            2.187 ns                         R2
+Insertion to the partition clock pins, slow  <= 5.1 ns            1.052 to 1.102 ns                R2
+Insertion to the 20 SRAM clock pins, slow    <= 5.1 ns            1.014 to 1.969 ns                R2
+Skew over all sinks, slow / fast             <= 0.7 ns            0.273 / 0.122 ns                 R2
+Hold buffers, share of cell area             < 8%                 0.27% / 0.62%                    R2
+Static IR drop per rail                      3% (2.0 + 1.0)       0.262% VDD, 0.208% VSS           R2
+Carrier loop latency                         <= 14 cycles         13 cycles                        model, RTL
+Throughput                                   2 cycles per symbol  2.000                            R2 bench
+Die area                                     820,000 / 4,690,000  819,403 / 4,680,143 um2          R2
+Cells, synthesized                           34,000 / 26,000      12,941 / 20,721                  R2
+Placed cells, 4 x partition + top            about 81,000         87,238                           R2
+DRC and LVS                                  clean                clean                            R2
+Coverage, lines and branches                 90%                  98.7 / 97.3%, 98.1 / 96.8%       R2
+Mutants caught, all / control                85% / 70%            86.7 / 80%, 86.7 / 95%           R2
+===========================================  ===================  ===============================  ==========
+
+Where a cell holds two figures they are the partition's and the top's. The
+flat timing holds both levels, the partition linked four times, each at
+the SPEF of its corner.
+
+What was run
+------------
+
+The release run R2 built both levels from an empty build folder, ran
+``signoff run --release`` on each, then the flat timing, the clock report,
+the IR sum, the scan shift through all 20 chains, the exception report,
+the hand-off views with their own check, and each own check on a bad input.
+``.ci/run`` ran separately from another clean clone with an empty HOME.
+
+Not run: a dynamic IR analysis, electromigration checks, a timing run of
+the Liberty models against the flat netlists, and an ATPG pattern count.
+The decks' extra rules of the kit are not run at a release of this size,
+as sign-off notes.
+
+Known limitations
+-----------------
+
+* The reset values of ``LOOP_KP`` and ``LOOP_KI`` give a carrier loop
+  damping of about 0.06. The loop rings, and its phase jitter sets the noise
+  estimate of channels above about 17 dB. The specification gives a pair
+  for a damping of 0.7, which software should write before acquisition.
+* Four mutants of the overall draw survive at each level, and one of the
+  top's control draw. The partition's remove the reset of registers that no
+  port can show. Of the top's, three change no port in functional mode
+  (sign-off's proof does not finish on the whole top, so it lists them), and
+  two, the removed resets of ``operand_b`` and ``power`` in the weight
+  engine, would need a test-mode run (verification page, Mutants).
+* The IR figure is static, with ideal supplies at both ends of every
+  TopMetal2 strap of the top; the chip's ring must meet that model
+  (integration notes, Supply).
+* The top's Liberty models drop the timing exceptions that end at a clock
+  (the crossing bounds), so they time those crossings tighter than the
+  block's own constraints do.
+* The written SDCs take their port budgets from the mean clock arrival at
+  internal registers (``-reference_pin``), so they are meant for timing
+  with the block's netlist or its models, as the integration notes say.
+* The SRAM-facing registers are not placed next to the SRAM pins; both
+  levels meet timing without it.
+* The top's clock H is the tree builder's, not a hand-placed trunk.

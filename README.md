@@ -8,56 +8,74 @@ channels for maximal-ratio combining, adds them, slices one symbol every two
 cycles and hands the soft symbols to the decoder through a dual-clock buffer.
 It is built as two levels: the channel partition `mrc_channel`, hardened once
 and placed four times, and the top `mrc_top` with the shared logic in a
-central spine. Together they hold about 72,000 cells and 10 SRAMs.
+central spine. Together they hold 87,238 placed cells and 10 SRAMs.
 
-![Top level, routed: four partitions around the spine, with the output buffer's SRAM row](doc/images/mrc_top_routed.png)
+![Top level, routed: four partitions around the spine, with the output buffer's two SRAMs stacked at its east end](doc/images/mrc_top_routed.png)
 
 ## Status
 
-Both levels are laid out at full size, routed to GDS and signed off:
-`signoff` gives **SIGNOFF PASS** for `mrc_channel` and for `mrc_top`, and the
-project's own checks (flat timing, clock report, IR sum, scan shift,
-four-state run) pass. The figures below come from the release run R1, a
-clean checkout of commit 04b7d5b built and signed off by `make signoff`,
-whose figures equal the recorded ones in `runs/signoff.csv` (see
-`runs/README.rst` for every run, and `runs/excerpts/` for the reports).
+This is release 1.0 (doc/release-notes.rst). The release run R2 built commit
+eefdd87 from a clean checkout with an empty build folder: `make signoff`
+gave **SIGNOFF PASS** for `mrc_channel` and for `mrc_top` under the release
+bars of `signoff`, where nothing may be open, and every own check of the
+project passed (flat timing, clock report, IR sum, scan shift through all 20
+chains, exception report, hand-off views and their check, and each check on a
+bad input). The figures below come from R2; `runs/README.rst` lists every
+run and `runs/excerpts/` holds the reports' lines. The tools of each step are
+in `tools/README.rst`.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Core clock, setup slack at the slow corner | 7.30 ns, slack >= 0 | +0.194 ns | +0.398 ns | sign-off, extracted, 5% OCV |
-| Hold slack, slow and fast corners | >= 0 | +0.086 ns | +0.100 ns | sign-off |
-| Flat timing, both levels, `func` and `shift`, slow and fast | >= 0 | setup +0.404 ns, hold +0.097 ns | | `make flat-timing` |
-| Insertion delay, clock port to every flop and SRAM | <= 5.1 ns | 1.10 ns from its pin | 2.13 ns (slow) | `make clock-report` |
-| Skew over all sinks of both levels | <= 0.7 ns | | 0.335 ns (slow) | `make clock-report` |
-| Hold buffers, share of cell area | < 8% | 0.53% | 1.76% | `make clock-report` |
-| Static IR drop per rail | 3% (2.0 + 1.0) | 0.055% | 0.048% | sign-off, summed by `make ir-sum` |
+| Core clock, setup slack at the slow corner | 7.30 ns, slack >= 0 | +0.300 ns | +1.222 ns | sign-off, extracted, 5% OCV |
+| Hold slack, slow and fast corners | >= 0 | +0.098 ns | +0.048 ns | sign-off |
+| Flat timing, both levels, `func` and `shift`, slow and fast | >= 0 | setup +0.337 ns, hold +0.078 ns | | `make flat-timing`, SPEF per corner |
+| Static IR drop per rail, VDD / VSS | 2.0% + 1.0% = 3% | 0.050% / 0.050% | 0.212% / 0.158% (fed at the strap ends) | sign-off, summed by `make ir-sum` |
 | Carrier loop latency | <= 14 cycles | 13 cycles | | reference model, RTL assertions |
 | Throughput | 2.0 cycles per symbol | | 2.000 | testbench workload |
-| Cells at first synthesis | 17,000 / 13,000 estimated | 12,943 | 20,130 | synthesis, 16 lags |
+| Die area | 820,000 / 4,690,000 um2 | 819,403 um2 | 4,680,143 um2 | sign-off |
+| Cells, synthesized | 34,000 / 26,000 | 12,941 | 20,721 (16 lags) | sign-off |
+| Placed cells, 4 x partition + top | about 81,000 | 15,592 | 24,870 | sign-off, 87,238 in all |
 | DRC and LVS | clean | clean | clean | sign-off |
-| Testbench coverage, lines / branches | 90% | 98.7% / 97.3% | 98.0% / 96.8% | sign-off |
+| Testbench coverage, lines / branches | 90% | 98.7% / 97.3% | 98.1% / 96.8% | sign-off |
 | Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 86.7% / 95% | sign-off |
 
-The RTL is frozen at commit 04b7d5b: every later change to `rtl/` needs a
-reason from a report, a review or a failing test, and CI checks coverage
-from this point on.
+Clock report (R2, `make clock-report`, the same per-corner parasitics as
+sign-off), against the requirements' limits of 5.1 ns, 0.7 ns and 8%:
+
+| Figure | Slow | Fast |
+|---|---|---|
+| Insertion to the four partition clock pins | 1.052 to 1.102 ns | 0.425 to 0.444 ns |
+| Insertion to the 20 SRAM clock pins of both levels | 1.014 to 1.969 ns | 0.421 to 0.826 ns |
+| Latest insertion, `clk_core`, every flop and SRAM of both levels | 2.187 ns | 0.898 ns |
+| Skew over all `clk_core` sinks of both levels | 0.273 ns | 0.122 ns |
+| Hold buffers, share of cell area, partition / top | 0.27% / 0.62% | |
+
+Closed in this release: the placed size is counted (16 lags stay, the
+accepted count nearest 81,000), the spine's SRAMs are stacked at its east
+end, the flow repairs against sign-off's per-corner wires and the flat
+timing reads each corner's SPEF, the top's IR drop is computed with the
+chip's ring at the ends of its straps, and every timing exception is
+accounted for.
+
+The RTL was frozen at commit 04b7d5b. Its one change since, the weight
+engine's multiplier in byte-by-byte products (425e72a), was made for the
+timing report in `runs/2026-12-24-spine-stack.rst`, and CI checks coverage
+from the freeze on.
 
 Open points, none of which fails a target:
 
-- The IR drop is computed with each level fed over all its top straps, since
-  the chip's bumps are not known yet; the real figure will be higher.
 - The reset values of `LOOP_KP` and `LOOP_KI` give a carrier loop with a
-  damping of only 0.06, so its phase jitter sets the noise estimate of
-  channels above about 17 dB. The specification gives a pair for a damping
-  of 0.7; the reset values are unchanged.
-- The top's clock H is the tree builder's, not a hand-placed trunk, and the
-  partition's SRAM clocks arrive 0.09 ns after its mean rather than early.
-- The weight engine is placed east of the spine's middle, not in the west
-  half as planned, because a placement region there cost 3.4 ns.
-- The top's own logic (20,130 cells at 16 lags) is larger than its first
-  estimate of 13,000, mainly for the weight engine's 32 x 32 multiplier.
-- Four mutants survive at each level; `doc/verification.rst` gives the reason
-  for each.
+  damping of only 0.06; the specification gives a pair for 0.7.
+- Four mutants survive at each level (and one of the top's control draw);
+  `doc/verification.rst` gives the reason for each. Two of the top's, removed
+  resets in the weight engine, would need a test-mode run.
+- The locked cell limits (34,000 and 26,000) are twice the requirements'
+  estimates of 17,000 and 13,000 cells.
+- The IR figure is static, with ideal supplies at the strap ends.
+- The top's Liberty models drop the crossing bounds, and the written SDCs
+  take their budgets from internal registers (integration notes).
+- The SRAM-facing registers do not sit next to the SRAM pins, and the top's
+  clock H is the tree builder's.
 
 ## Documents
 
@@ -67,7 +85,8 @@ Open points, none of which fails a target:
 | [doc/interface.rst](doc/interface.rst) | ports, registers and what happens where requests meet |
 | [doc/verification.rst](doc/verification.rst) | signal generator, case files, testbench runs |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the runs that cover them |
-| [doc/integration.rst](doc/integration.rst) | hand-off views, clocks, budgets, grid, scan |
+| [doc/integration.rst](doc/integration.rst) | the integrator's guide: views, pins, supply, clocks, resets, scan, budgets, exceptions, power |
+| [doc/release-notes.rst](doc/release-notes.rst) | release 1.0: contents, figures against every target, limitations |
 | [flow/README.rst](flow/README.rst) | layout flow, floorplans and their derivation |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools and the step each runs |
 | [runs/README.rst](runs/README.rst) | table of layout and sign-off runs, with a record of each run that decided something |
@@ -87,8 +106,10 @@ sign-off command `signoff`, which judges every level. Only its verdict
 | `make place-mrc_channel`, `make place-mrc_top` | synthesis and layout through placement |
 | `make four-state` | one testbench run in the four-state simulator, from X |
 | `make images-routed` | layout pictures of both routed levels in `doc/images/` |
-| `make signoff` | every level from a clean checkout to GDS, `signoff` at both levels and the project's own checks |
-| `make handoff` | the hand-off views in `build/handoff/` |
+| `make signoff` | every level from a clean checkout to GDS, `signoff --release` at both levels and the project's own checks |
+| `make handoff` | the hand-off views in `build/handoff/`, then `make check-views` checks each against its source |
+| `make exception-report` | every timing exception of both levels, failing on a same-clock register path under one |
+| `make pin-map`, `make power-sources` | the pin-side picture and the top's supply feed points, from the routed top |
 
 Make `build/` a link to a folder outside the checkout if you want results to
 outlive it. Each stage runs again only when the content of its inputs
