@@ -214,7 +214,7 @@ u = Kp e + Ki sum(e), in 32-bit fixed point with 16 fractional bits:
 
     P[n + 1] = (kp x e[n]) >>> 10,   I[n + 1] = (ki x e[n]) >>> 10
     acc[n + 1] = sat_32(acc[n] + I[n])
-    u[n + 1]   = sat_32(acc[n + 1] + P[n])
+    u[n + 1]   = sat_32(acc[n + 1] + 4 P[n])
 
 with ``loop_kp`` and ``loop_ki`` registered at the input. Because e is 0
 while ``loop_enable`` is low, the integrator and the NCO frequency hold. The
@@ -223,19 +223,37 @@ integrator is cleared only by reset.
 Loop gains
 ~~~~~~~~~~
 
-The proportional path turns the phase once per symbol by 2 pi kp e / 256
+The proportional path turns the phase once per symbol by 2 pi kp e / 64
 rad, and the integral path changes the frequency by 2 pi ki e / 256 rad per
-cycle. With a rotated sample of magnitude 0.8 the detector gives about
+cycle, with kp and ki the register codes over 65,536 and e in units of
+1,024. With a rotated sample of magnitude 0.8 the detector gives about
 1.13 per radian of phase error, so per symbol the loop has a proportional
-gain of 0.028 kp and an integral gain of 0.055 ki. Its natural frequency is
-the square root of the integral gain and its damping the proportional gain
-over twice that. The reset values (kp = 1/32, ki = 1/1024) give a natural
-frequency of 0.007 rad per symbol and a damping of only 0.06, so the loop
-rings and its phase jitter, not the channel noise, sets the noise estimate
-of a channel above about 17 dB. Set ``LOOP_KP`` to 0xFFFF and ``LOOP_KI`` to
-0x01D1 for a damping of 0.7 at a natural frequency of 0.02 rad per symbol
-(about 220 kHz at 68.5 Msymbol/s). The gain scales with the signal level,
-because the block has no gain control ahead of the phase detector.
+gain Kp = 0.111 kp and an integral gain Ki = 0.055 ki. Its natural
+frequency is the square root of Ki and its damping Kp over twice that. The
+gain scales with the signal level, because the block has no gain control
+ahead of the phase detector.
+
+The loop latency of 13 cycles (6.5 symbols) limits the loop's width. With
+a phase margin of at least 45 degrees as the criterion, the widest loop at
+a damping of 0.7 has a natural frequency of 0.0356 rad per symbol (388 kHz
+at 68.5 Msymbol/s), with its crossover at 0.055 rad per symbol and a gain
+margin of 12.9 dB. The proportional path is scaled by 4 in the sum, so that
+``LOOP_KP`` reaches that loop at 45% of its range. ``LOOP_KI`` reaches it at
+2% of its range and keeps the scale of release 1.0. The figures come from a
+linear model of the loop's registers, cycle by cycle, which
+``model/loop_design.py`` prints.
+
+==============================  ===========  ===========  =============  ============
+Gain pair                       ``LOOP_KP``  ``LOOP_KI``  Natural freq.  Phase margin
+==============================  ===========  ===========  =============  ============
+Reset values, damping 0.70      0x4000       0x01D1       216 kHz        54 degrees
+Widest loop, damping 0.70       0x72D5       0x05D6       388 kHz        45 degrees
+==============================  ===========  ===========  =============  ============
+
+The reset pair gives a damping of 0.70 at a natural frequency of 0.0199 rad
+per symbol, so the loop settles after a reset without ringing and without
+software. Set a wider pair for lasers with a larger linewidth, and a
+narrower one when the channel noise dominates the phase noise.
 
 Carrier loop latency
 ~~~~~~~~~~~~~~~~~~~~

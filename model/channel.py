@@ -140,7 +140,7 @@ class Channel:
 
         # Filter the error and advance the NCO
         integrator = _sat32(self.integrator + self.integral_step)
-        self.filter_out, filter_out = _sat32(integrator + self.proportional), self.filter_out
+        self.filter_out, filter_out = _sat32(integrator + (self.proportional << 2)), self.filter_out
         self.integrator = integrator
         self.proportional = (self.loop_kp * self.error) >> 10
         self.integral_step = (self.loop_ki * self.error) >> 10

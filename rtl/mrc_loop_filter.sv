@@ -18,6 +18,7 @@ module mrc_loop_filter (
   logic signed [18:0] integral_product;
   logic signed [18:0] proportional;
   logic signed [18:0] integral;
+  logic signed [20:0] proportional_step;
   logic signed [31:0] accumulator;
   logic signed [32:0] integrated;
   logic               integrated_high;
@@ -60,6 +61,10 @@ module mrc_loop_filter (
     end
   end
 
+  // Scale the proportional path by 4, so that its gain field reaches the
+  // widest loop that the loop latency holds
+  assign proportional_step = 21'(proportional) <<< 2;
+
   // Integrate and add the proportional path
   assign integrated = 33'(accumulator) + 33'(integral);
   assign integrated_high = (integrated > 33'(MAXIMUM));
@@ -70,11 +75,11 @@ module mrc_loop_filter (
   // additions are not chained in one cycle.
   always_comb begin
     if (integrated_high) begin
-      control_next = saturate(34'(MAXIMUM) + 34'(proportional));
+      control_next = saturate(34'(MAXIMUM) + 34'(proportional_step));
     end else if (integrated_low) begin
-      control_next = saturate(34'(MINIMUM) + 34'(proportional));
+      control_next = saturate(34'(MINIMUM) + 34'(proportional_step));
     end else begin
-      control_next = saturate(34'(accumulator) + 34'(integral) + 34'(proportional));
+      control_next = saturate(34'(accumulator) + 34'(integral) + 34'(proportional_step));
     end
   end
 

@@ -170,7 +170,7 @@ def carrier():
                 fade_start=fade_start, fade_end=fade_end),
     ]
     events = start()
-    events += [write(100, SETTLE, 0x0010), write(100, LOOP_KP, 0x2000),
+    events += [write(100, SETTLE, 0x0010), write(100, LOOP_KP, 0x0800),
                write(100, LOOP_KI, 0x0200), write(100, CONTROL, 0x0003)]
     events += [read(66000, STATUS)] + read_offsets(66000)
     events += [read(update(4) + LOAD_DELAY + 300, STATUS)]
