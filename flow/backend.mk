@@ -1,5 +1,9 @@
 # Clock tree, routing, finishing, views and sign-off targets
 
+# Release 1.1 is a functional ECO on release 1.0's routed layouts;
+# LAYOUT_FROM=scratch lays the levels out from their netlists instead
+LAYOUT_FROM ?= eco
+
 CORNER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(SRAM_DIR)/lib/$(SRAM)_$(2).lib
 FAST_LIBS = $(call CORNER_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)
 TYP_LIBS = $(call CORNER_LIBS,typ_1p20V_25C,typ_1p20V_25C)
@@ -53,7 +57,9 @@ gds-$(1): build/$(1)/final.gds
 $(call backend_stage,$(1),cts,cts,3_place,4_cts)
 $(call backend_stage,$(1),route,route,4_cts,5_2_route)
 $(call backend_stage,$(1),eco,eco,5_2_route,5_3_eco)
+ifeq ($(LAYOUT_FROM),scratch)
 $(call backend_stage,$(1),finish,finish,5_3_eco,6_final)
+endif
 
 build/$(1)/final.def build/$(1)/final.v build/$(1)/final.sdc $(foreach corner,slow typ fast,build/$(1)/final_$(corner).spef): build/$(1)/6_final.odb
 
@@ -76,8 +82,12 @@ $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 views-mrc_channel: $(PARTITION_VIEWS) $(PARTITION)/mrc_channel.lef
 
 # The placement stage writes an abstract of the same name, so the routed one
-# is copied over it whenever their content differs
+# is copied over it whenever their content differs. After a functional ECO
+# it must equal the start layout's, so that the top's placement and routing
+# to it stand.
 $(PARTITION)/mrc_channel.lef: $(PARTITION)/6_final.odb FORCE
+	@$(if $(filter eco,$(LAYOUT_FROM)),cmp -s $(PARTITION)/6_final.lef $(START_BUILD)/mrc_channel/6_final.lef \
+	    || { echo "eco: the partition's abstract differs from release $(START_RELEASE)'s"; exit 1; })
 	@cmp -s $(PARTITION)/6_final.lef $@ || { cp $(PARTITION)/6_final.lef $@; echo "flow: $@ is the routed abstract"; }
 
 $(PARTITION)/views.key: $(PARTITION)/6_final.odb FORCE
@@ -224,4 +234,8 @@ flat-timing-fault: layouts
 
 # Hand-off views of both levels
 include flow/handoff.mk
+-include flow/reset_unload.mk
+ifeq ($(LAYOUT_FROM),eco)
+include flow/eco.mk
+endif
 build/mrc_top/gds.key: $(PARTITION)/final.gds
