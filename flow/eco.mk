@@ -34,12 +34,12 @@ eco-patch-$(1): build/$(1)/eco/patch.tcl
 # committed copy must be the one that the flow makes.
 build/$(1)/eco/patch.key: build/$(1)/synth.v $(START)/layouts.key FORCE
 	$$(call content_key,$$@,build/$(1)/synth.v build/$(1)/synth_registers.tsv scripts/eco_patch.py $$(ECO_LIBS) \
-	    $$(START_BUILD)/$(1)/synth.v $$(START_BUILD)/$(1)/final.v,$$(ECO_PREFIX))
+	    $$(START_BUILD)/$(1)/synth_registers.tsv $$(START_BUILD)/$(1)/final.v,$$(ECO_PREFIX))
 
 build/$(1)/eco/patch.tcl: build/$(1)/eco/patch.key
 	python3 scripts/eco_patch.py --level $(1) --new build/$(1)/synth.v --new-record build/$(1)/synth_registers.tsv \
-	    --old $$(START_BUILD)/$(1)/synth.v --old-record $$(START_BUILD)/$(1)/synth_registers.tsv \
-	    --start $$(START_BUILD)/$(1)/final.v $$(ECO_LIBS:%=--liberty %) --prefix $$(ECO_PREFIX) \
+	    --old-record $$(START_BUILD)/$(1)/synth_registers.tsv \
+	    --start $$(START_BUILD)/$(1)/final.v $$(ECO_LIBS:%=--liberty %) --prefix $$(ECO_PREFIX) --ignore "port scan_out*" \
 	    --out $$@ --summary build/$(1)/eco/summary.txt > build/$(1)/eco/patch.log
 	@grep -v "^eco patch: changed" build/$(1)/eco/patch.log
 
@@ -54,7 +54,25 @@ build/$(1)/feco.key: build/$(1)/eco/patch.checked FORCE
 build/$(1)/6_final.odb: build/$(1)/feco.key
 	ECO_START=$$(START_BUILD)/$(1)/6_final.odb ECO_PATCH=build/$(1)/eco/patch.tcl ECO_START_DEF=$$(START_BUILD)/$(1)/final.def \
 	    $$(call backend_env,$(1)) $$(call pnr,flow/$(1)/feco.tcl,build/$(1)/logs/6_final.log)
+	$$(call eco_verify,$(1),build/$(1)/final.v) > build/$(1)/eco/verify.log || { tail -5 build/$(1)/eco/verify.log; exit 1; }
+	@tail -1 build/$(1)/eco/verify.log
 endef
+
+# $(call eco_verify,LEVEL,NETLIST): the patched netlist against the new one,
+# on other random vectors than the patch's; sign-off's equivalence check
+# is the proof
+eco_verify = python3 scripts/eco_verify.py --level $(1) --new build/$(1)/synth.v --new-record build/$(1)/synth_registers.tsv \
+    --layout $(2) --layout-record $(START_BUILD)/$(1)/synth_registers.tsv $(ECO_LIBS:%=--liberty %) --ignore "port scan_out*"
+
+# The start layout's own netlist must fail that comparison
+.PHONY: eco-verify-fault
+eco-verify-fault: $(START)/layouts.key
+	@mkdir -p build/faults
+	@echo "eco verify: release $(START_RELEASE)'s partition netlist against the new netlist"
+	@if $(call eco_verify,mrc_channel,$(START_BUILD)/mrc_channel/final.v) > build/faults/eco_verify.log; then \
+	    echo "eco verify: the unpatched netlist passed"; exit 1; fi
+	@grep -m1 "differs" build/faults/eco_verify.log
+	@echo "eco verify: the unpatched netlist fails"
 
 $(foreach level,$(LEVELS),$(eval $(call eco_rules,$(level))))
 

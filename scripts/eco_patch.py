@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import fnmatch
 import os
 import random
 import re
@@ -12,9 +13,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from scan_description import Module, Reader, TraceError  # noqa: E402
 
-WIDTH = 512
+WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 CONSTANTS = {"1'b0": 0, "1'b1": MASK}
+BUFFERS = re.compile(r"sg13g2_(buf|dlygate\w+)_\d+$")
 STATE_NAMES = re.compile(r"\b(IQ|IQN|int_\w+)\b")
 
 
@@ -213,21 +215,24 @@ def read_record(path):
 
 
 def biased_random():
-    """Random vectors in four lanes: ones at a half, a sixteenth, fifteen sixteenths and a half again,
-    so that long carry and borrow chains occur too."""
-    quarter = WIDTH // 4
-    lane = (1 << quarter) - 1
+    """Random vectors in eight lanes whose bits are ones at 1/2, 1/16, 15/16,
+    1/256, 255/256, 1/4, 3/4 and 1/2, so that long carry, borrow and
+    saturation cases occur too."""
+    lane_width = WIDTH // 8
 
     def draws(count, combine):
-        value = random.getrandbits(quarter)
+        value = random.getrandbits(lane_width)
         for _ in range(count - 1):
-            value = combine(value, random.getrandbits(quarter))
+            value = combine(value, random.getrandbits(lane_width))
         return value
 
-    sparse = draws(4, lambda left, right: left & right)
-    dense = draws(4, lambda left, right: left | right)
-    return (random.getrandbits(quarter) | (sparse << quarter) | (dense << 2 * quarter)
-            | (random.getrandbits(quarter) << 3 * quarter)) & MASK & ~(~lane << 4 * quarter)
+    both = (lambda left, right: left & right, lambda left, right: left | right)
+    lanes = [draws(1, both[0]), draws(4, both[0]), draws(4, both[1]), draws(8, both[0]),
+             draws(8, both[1]), draws(2, both[0]), draws(2, both[1]), draws(1, both[0])]
+    value = 0
+    for index, lane in enumerate(lanes):
+        value |= lane << (index * lane_width)
+    return value
 
 
 class Evaluator:
@@ -310,7 +315,8 @@ class Depth:
             if missing:
                 stack.extend(missing)
                 continue
-            self.depths[current] = 1 + max((self.depths[net_in] for net_in in inputs), default=0)
+            step = 0 if BUFFERS.match(master) else 1
+            self.depths[current] = step + max((self.depths[net_in] for net_in in inputs), default=0)
             stack.pop()
         return self.depths[net]
 
@@ -390,10 +396,10 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--new", required=True, help="netlist of the new RTL")
     parser.add_argument("--new-record", required=True)
-    parser.add_argument("--old", required=True, help="netlist that the start layout was built from")
-    parser.add_argument("--old-record", required=True)
+    parser.add_argument("--old-record", required=True, help="register record of the start layout's synthesis")
     parser.add_argument("--start", required=True, help="netlist of the start layout")
     parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--ignore", action="append", default=[], help="endpoints not compared (pattern)")
     parser.add_argument("--prefix", default="eco11_")
     parser.add_argument("--seed", type=int, default=11)
     parser.add_argument("--out", required=True, help="patch script to write")
@@ -405,21 +411,21 @@ def main():
     cells = liberty_cells(arguments.liberty)
     old_record = read_record(arguments.old_record)
     new_record = read_record(arguments.new_record)
-    old = Design(arguments.old, arguments.level, cells, old_record)
+    old = Design(arguments.start, arguments.level, cells, old_record)
     new = Design(arguments.new, arguments.level, cells, new_record)
-    start = NetlistReader(arguments.start).modules()[arguments.level]
+    start = old.module
 
-    # Compare every endpoint from the same random boundary values
+    # Compare every endpoint of the new netlist with the start layout's, from
+    # the same random values at flops, ports and macros. The layout has more
+    # (scan inputs, antenna diodes), which the new netlist lacks.
     old_endpoints = endpoints(old)
-    new_endpoints = endpoints(new)
-    only_old = sorted(set(old_endpoints) - set(new_endpoints))
+    new_endpoints = {name: net for name, net in endpoints(new).items()
+                     if not any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.ignore)}
     only_new = sorted(set(new_endpoints) - set(old_endpoints))
-    if only_old or only_new:
-        for name in only_old[:20]:
-            print(f"eco patch: endpoint only in the start netlist: {name}")
+    if only_new:
         for name in only_new[:20]:
             print(f"eco patch: endpoint only in the new netlist: {name}")
-        sys.exit("eco patch: FAIL, the netlists have different registers, macros or ports")
+        sys.exit("eco patch: FAIL, the new netlist has registers, macros or ports that the layout lacks")
     boundary_values = {}
     old_values = Evaluator(old, boundary_values)
     new_values = Evaluator(new, boundary_values)
@@ -444,27 +450,34 @@ def main():
             sys.exit(f"eco patch: FAIL, {name} is not in the start layout")
         return name
 
-    # Nets of the new cones that an unchanged net of the start layout already
-    # carries are reused, so that the patch holds only the logic that changed
+    # Nets of the new cones that a net of the start layout already carries
+    # are reused, so that the patch holds only the logic that changed. A
+    # start net is reused only where its logic is no deeper than the new
+    # netlist's, so that reuse never lengthens a path in gates.
     endpoint_nets = {name: new_endpoints[name] for name in changed}
-    start_design = Design(arguments.start, arguments.level, cells, {})
     signatures = {}
     for net, (instance, _) in old.driver.items():
-        if instance == "port" or not old.combinational(instance):
-            continue
-        located = start_design.driver.get(net)
-        if located is None or located[0] != instance:
-            continue
-        signatures.setdefault(old_values.value(net), net)
-    # A start net is reused only where its logic is no deeper than the new
-    # netlist's, so that reuse never lengthens a path in gates
+        if instance != "port" and old.combinational(instance):
+            signatures.setdefault(old_values.value(net), net)
+    # Nets that are nearly constant on the vectors (flags of rare cases)
+    # match by chance, so a match needs activity and a second set of vectors.
     old_depth = Depth(old)
     new_depth = Depth(new)
+    second_values = {}
+    old_second = Evaluator(old, second_values)
+    new_second = Evaluator(new, second_values)
     reused = {}
     for net in cone_nets(new, endpoint_nets.values()):
-        match = signatures.get(new_values.value(net))
-        if match is not None and old_depth.of(match) <= new_depth.of(net):
-            reused[net] = match
+        signature = new_values.value(net)
+        match = signatures.get(signature)
+        if match is None or old_depth.of(match) > new_depth.of(net):
+            continue
+        ones = bin(signature).count("1")
+        if min(ones, WIDTH - ones) < WIDTH // 64:
+            continue
+        if old_second.value(match) != new_second.value(net):
+            continue
+        reused[net] = match
     patch_cells = cone(new, endpoint_nets.values(), reused)
     cell_names = {instance: f"{arguments.prefix}{index}" for index, instance in enumerate(patch_cells)}
     internal_nets = {}
@@ -486,12 +499,12 @@ def main():
         return f"pin {{{database_name(start_instance(instance))}}} {pin}"
 
     lines = [f"# Functional ECO patch of {arguments.level}, generated by scripts/eco_patch.py",
-             f"# from {arguments.new} against {arguments.old}; regenerate, don't edit",
+             f"# from {arguments.new} against {arguments.start}; regenerate, don't edit",
              ""]
     ties = []
     for instance in patch_cells:
         master, pins = new.module.instances[instance]
-        lines.append(f"eco_cell {cell_names[instance]} {master}")
+        lines.append(f"eco_cell {cell_names[instance]} {master} ;# {instance}")
     for instance in patch_cells:
         master, pins = new.module.instances[instance]
         for pin, nets in sorted(pins.items()):
