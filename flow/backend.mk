@@ -115,7 +115,7 @@ SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/$(SRAM).v
 SCAN_CHAINS = build/mrc_top/reports/scan_chains.tsv $(PARTITION)/reports/scan_chains.tsv
 SIGNOFF_STEPS = signoff-mrc_channel signoff-mrc_top flat-timing clock-report ir-sum \
-                scan-shift exception-report handoff check-views check-faults-backend
+                scan-shift reset-unload exception-report handoff check-views check-faults-backend
 
 .PHONY: signoff $(SIGNOFF_STEPS) layouts scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault
 layouts: gds-mrc_channel views-mrc_channel gds-mrc_top build/mrc_top/reports/power_sources.toml
@@ -197,7 +197,7 @@ scan-shift-fault: layouts
 # Each of the project's own checks must refuse a bad input
 FAULTS_BACKEND = $(BACKEND)/faults
 check-faults-backend: scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault exception-report-fault \
-    check-views-fault
+    check-views-fault reset-unload-fault $(if $(filter eco,$(LAYOUT_FROM)),eco-verify-fault)
 
 # One sink of the core clock 1 ns late must fail the skew limit
 clock-report-fault:

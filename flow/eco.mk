@@ -40,7 +40,8 @@ build/$(1)/eco/patch.tcl: build/$(1)/eco/patch.key
 	python3 scripts/eco_patch.py --level $(1) --new build/$(1)/synth.v --new-record build/$(1)/synth_registers.tsv \
 	    --old-record $$(START_BUILD)/$(1)/synth_registers.tsv \
 	    --start $$(START_BUILD)/$(1)/final.v $$(ECO_LIBS:%=--liberty %) --prefix $$(ECO_PREFIX) --ignore "port scan_out*" \
-	    --out $$@ --summary build/$(1)/eco/summary.txt > build/$(1)/eco/patch.log
+	    --out $$@ --summary build/$(1)/eco/summary.txt --layout-record build/$(1)/eco/layout_registers.tsv \
+	    > build/$(1)/eco/patch.log
 	@grep -v "^eco patch: changed" build/$(1)/eco/patch.log
 
 build/$(1)/eco/patch.checked: build/$(1)/eco/patch.tcl eco/$(1).patch.tcl
@@ -56,6 +57,8 @@ build/$(1)/6_final.odb: build/$(1)/feco.key
 	    $$(call backend_env,$(1)) $$(call pnr,flow/$(1)/feco.tcl,build/$(1)/logs/6_final.log)
 	$$(call eco_verify,$(1),build/$(1)/final.v) > build/$(1)/eco/verify.log || { tail -5 build/$(1)/eco/verify.log; exit 1; }
 	@tail -1 build/$(1)/eco/verify.log
+	@cp $$(START_BUILD)/$(1)/reports/scan_chains.tsv build/$(1)/reports/scan_chains.tsv
+	@echo "eco: the scan chains are release $$(START_RELEASE)'s, since the patch changes no flop"
 endef
 
 # $(call eco_verify,LEVEL,NETLIST): the patched netlist against the new one,

@@ -168,7 +168,33 @@ proc eco_sweep {} {
     stage_log "eco: swept [llength $removed] cells that drive nothing"
 }
 
+# Places of the start layout's cells, and those that moved since
+proc eco_record_places {} {
+    set ::eco_places [dict create]
+    foreach inst [[top_block] getInsts] {
+        dict set ::eco_places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+    }
+}
+
+proc eco_moved_start_cells {} {
+    set moved {}
+    foreach inst [[top_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::eco_places $name]} continue
+        if {[[$inst getMaster] getName] in $::fill_cells} continue
+        if {[concat [$inst getLocation] [$inst getOrient]] ne [dict get $::eco_places $name]} { lappend moved $name }
+    }
+    return $moved
+}
+
+proc eco_check_places {step} {
+    set moved [eco_moved_start_cells]
+    if {[llength $moved] > 0} { stage_log "eco: $step moved [llength $moved] start cells: [lrange $moved 0 9]" }
+    return $moved
+}
+
 proc eco_apply {patch} {
+    eco_record_places
     set ::eco_unloaded_at_start [dict create]
     foreach inst [eco_dead_cells] { dict set ::eco_unloaded_at_start [$inst getName] 1 }
     set start_insts [llength [[top_block] getInsts]]
@@ -339,11 +365,24 @@ proc eco_route_touched {name top_layer} {
 }
 
 # Legalize the cells that are not from the start layout, the others locked
+# Repair's own legalization can shift a start cell next to a new buffer:
+# put each back, so that the detailed placer moves the new cells instead
+proc eco_restore_places {} {
+    foreach name [eco_check_places "repair"] {
+        lassign [dict get $::eco_places $name] x y orient
+        set inst [eco_inst $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+    }
+}
+
 proc eco_legalize {} {
+    eco_restore_places
     eco_lock_start
     detailed_placement
     eco_unlock_start
     check_placement
+    eco_check_places "legalization"
 }
 
 # Keep repair off the start layout: its cells, and every net that the

@@ -53,6 +53,7 @@ while {($setup_wns < $setup_margin || $hold_wns < $eco_hold_margin) && $rounds <
 }
 stage_log "eco: $rounds repair rounds, setup $setup_wns ns, hold $hold_wns ns"
 eco_hold_start 0
+if {[llength [eco_check_places "the ECO"]] > 0} { error "eco: start cells moved" }
 
 # Fill the gaps again and check the antennas
 filler_placement $fill_cells
