@@ -1,4 +1,4 @@
-include = "signoff/mrc_channel.limits.toml"
+include = ["signoff/mrc_channel.limits.toml", "signoff/mrc_channel.frozen.toml"]
 design = "designs/mrc_channel.json"
 
 [files]
@@ -55,3 +55,9 @@ reason = "scan flops are swapped in and chained after the floorplan"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no synchronizer or reset bypass; the port is kept so that all levels share the test interface"
+
+# Release 1.1 is a functional ECO on release 1.0's layout: the frozen
+# check's list of removed cells must be the one that the ECO stage wrote
+[[rebuilt]]
+committed = "signoff/mrc_channel.frozen.toml"
+built = "build/mrc_channel/eco/frozen.toml"

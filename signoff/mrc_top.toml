@@ -1,4 +1,4 @@
-include = ["signoff/mrc_top.limits.toml", "signoff/mrc_top.power.toml"]
+include = ["signoff/mrc_top.limits.toml", "signoff/mrc_top.power.toml", "signoff/mrc_top.frozen.toml"]
 design = "design.json"
 patience = 3
 
@@ -121,3 +121,9 @@ reason = "in test mode the synchronizers pass their reset ports straight through
 [[rebuilt]]
 committed = "signoff/mrc_top.power.toml"
 built = "build/mrc_top/reports/power_sources.toml"
+
+# Release 1.1 is a functional ECO on release 1.0's layout: the frozen
+# check's list of removed cells must be the one that the ECO stage wrote
+[[rebuilt]]
+committed = "signoff/mrc_top.frozen.toml"
+built = "build/mrc_top/eco/frozen.toml"
