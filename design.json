@@ -82,6 +82,7 @@
       "+test=offsets",
       "+test=bursts",
       "+test=loops",
+      "+test=steps",
       "+test=stalls",
       "+test=reset_reg",
       "+test=reset_core"

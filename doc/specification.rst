@@ -28,7 +28,9 @@ All                                  72,000             72,499            87,238
 ======================  ===========  =================  ================  ==============  ==================================
 
 The first estimates were 17,000 cells for the partition and 13,000 for the
-top, 81,000 in all. The first synthesis of the full-size RTL (slow corner,
+top, 81,000 in all. The synthesized counts are held to ceilings of twice
+these estimates, 34,000 and 26,000 cells, because synthesis settings alone
+move a count by half. The first synthesis of the full-size RTL (slow corner,
 every register kept) gave 12,943 and 20,130, and the planned sizes follow
 it. The top has 597 cells more since its multiplier forms byte by byte
 products (see the weight engine).
@@ -254,6 +256,42 @@ The reset pair gives a damping of 0.70 at a natural frequency of 0.0199 rad
 per symbol, so the loop settles after a reset without ringing and without
 software. Set a wider pair for lasers with a larger linewidth, and a
 narrower one when the channel noise dominates the phase noise.
+
+The testbench run ``steps`` checks the loop's response from the reset
+gains, and never writes ``LOOP_KP`` or ``LOOP_KI``. It closes the loop of a
+channel whose carrier is 30 degrees off (a phase step), and then that of a
+channel with a carrier offset of 150 kHz (a frequency step of 13.8 mrad per
+symbol), each alone in the combine mask at unity weight. Both channels have
+an amplitude of 72 codes, which gives the rotated sample magnitude of 0.8
+that the gains assume, and a signal-to-noise ratio of 30 dB. The testbench
+takes the phase error of each soft symbol from the nearest QPSK point,
+averages it over 32 symbols and counts the settling time from the cycle of
+the write that closes the loop. The table gives the loop response from the
+reset gains and the bounds that ``steps`` enforces.
+
+==================================================  ============  ===========  ============
+Figure                                              Linear model  ``steps``    Bound
+==================================================  ============  ===========  ============
+Phase step, overshoot                               26.1%         25.6%        32%
+Phase step, settling within 5% of the step          204 symbols   220 symbols  260 symbols
+Frequency step, peak error per mrad/symbol of step  25.7 mrad     26.2 mrad    30 mrad
+Frequency step, settling within 5% of the peak      183 symbols   283 symbols  360 symbols
+==================================================  ============  ===========  ============
+
+The soft symbol of a sample leaves the decoder port about 19 cycles (10
+symbols) after the sample, and this delay is part of the testbench's
+settling times. The detector's output follows the sine of the phase error,
+so its gain is about 5% lower at the start of the phase step. Without noise
+the run gives 25.4%, 216 symbols, 25.6 mrad and 196 symbols.
+The noise moves the figures from one seed to the next. Over twelve other
+pairs of seeds the overshoot ranged from 24.6% to 27.2%, the phase settling
+time from 208 to 226 symbols and the peak from 25.1 to 26.0 mrad. The
+response to the frequency step undershoots by 4.7% of its peak, just inside
+the band, so the noise decides whether it settles before that lobe (about
+195 symbols) or after it (up to 318 symbols over those seeds). The bounds
+leave 4.8 points, 34 symbols, 4 mrad and 42 symbols above the worst of these
+seeds. A gain pair with either gain halved or doubled exceeds at least one
+of them.
 
 Carrier loop latency
 ~~~~~~~~~~~~~~~~~~~~

@@ -143,7 +143,9 @@ Runs
 Acquisition runs write ``SETTLE`` = 16 (256 cycles) to keep the close-in
 short. Datapath runs use manual mode (``CONTROL.acq_enable`` at 0) with the
 rectangular shape, close all four loops with channel 0 alone in the mask
-first, and then combine all four. The signal-to-noise ratio of a channel is
+first, and then combine all four. ``steps`` keeps one channel in the mask at
+a time and closes its loop at a chosen cycle, so that the soft symbols show
+the loop's response. The signal-to-noise ratio of a channel is
 3 A^2 / noise^2, the symbol power over the power of the uniform noise.
 
 The acquisition runs are timed for the design's 16 correlator lags. A sweep
@@ -167,8 +169,8 @@ Run             Cycles   Review      Purpose and checks
                                      holds tracking alone, and expects ``DROP_COUNT`` 0. Prints the
                                      throughput and gives the activity for power.
 ``carrier``     233,846  4, 15-17    A common 500 kHz carrier offset with up to 3 kHz between
-                                     channels, channel 0's centres on odd cycles and raised loop
-                                     gains (``LOOP_KP`` 0x2000, ``LOOP_KI`` 0x0200). After the first
+                                     channels, channel 0's centres on odd cycles and loop gains of
+                                     its own (``LOOP_KP`` 0x0800, ``LOOP_KI`` 0x0200). After the first
                                      weight load in tracking all four channels fade for 137,000
                                      cycles (1 ms) from cycle 70,000. The block enters FADE at
                                      update 6 and relocks at update 15. STATUS is read in tracking,
@@ -199,12 +201,20 @@ Run             Cycles   Review      Purpose and checks
 ``loops``       16,000   none        Manual mode with the largest loop gains (``LOOP_KP`` and
                                      ``LOOP_KI`` 0xFFFF) on channels 1 to 3, whose samples do not
                                      match the decisions. Their integrators wander until the NCO
-                                     frequency word saturates at both ends. Channel 2 saturates
-                                     low for about 6,000 cycles and is in the mask at a quarter
-                                     weight, so that an error of one bit in its frequency word
-                                     reaches the decoder words. Channel 3 reaches the positive
-                                     limit from about cycle 6,500 and joins the mask at a quarter
-                                     weight at cycle 13,000, after channel 2 has been seen.
+                                     frequency word saturates at both ends. Channel 2 sits at the
+                                     negative limit from about cycle 3,800 to 11,900 and is in the
+                                     mask at a quarter weight, so that an error of one bit in its
+                                     frequency word reaches the decoder words. Channel 3 reaches
+                                     the positive limit at about cycle 6,500, stays there for most
+                                     of the run and joins the mask at a quarter weight at cycle
+                                     13,000, after channel 2 has left its limit.
+``steps``       7,000    none        Manual mode from the reset loop gains, which are read first
+                                     and never written. Channel 0 alone in the mask, 30 degrees off
+                                     in carrier phase at 30 dB, has its loop closed at cycle 1,200
+                                     (a phase step). At cycle 4,000 the mask moves to channel 1
+                                     alone, with a 150 kHz carrier offset, and its loop closes as
+                                     its carrier passes phase 0 (a frequency step). The testbench
+                                     measures both responses from the soft symbols.
 ``stalls``      16,000   8, 14       Manual mode with ``dec_ready`` in mode 2, so that the buffer
                                      fills and symbols are dropped. A lone ``rst_dec_n`` and then a
                                      lone ``rst_core_n`` in traffic at the minimum length, each
@@ -254,41 +264,75 @@ Watchdog            A transfer fails after 100 ``clk_reg`` cycles without ``reg_
 Completion          Every register event has been carried out by the end of the run.
 Throughput          In ``workload``, the last 16,384 cycles divided by the decoder words
                     moved in them gives ``FIGURE cycles_per_symbol``, which must be at most
-                    2.01.
+                    2.001.
+Loop response       In ``steps``, the angle of each soft symbol from the nearest QPSK point,
+                    averaged over 32 symbols, gives the overshoot and settling time of the
+                    phase step and the peak and settling time of the frequency step. Each
+                    must be within its bound in the specification ("Loop gains").
 ==================  ========================================================================
 
 The testbench also prints ``FIGURE cycles`` (the run length) in every run,
 and ``FIGURE window_from_ns`` and ``FIGURE window_to_ns`` in ``workload`` to
-bound the activity window for power.
+bound the activity window for power. ``steps`` prints the measured phase
+step, the frequency step and its four figures as ``FIGURE steps_...``
+lines.
+
+The loop response check was seen to fail on a case written for release
+1.0's reset gains. A copy of the case table whose ``steps`` writes
+``LOOP_KP`` = 0x0200 and ``LOOP_KI`` = 0x0040 at cycle 90 (release 1.0's
+pair in today's scale, a damping of 0.06) was written with
+``generate.py steps --table COPY --output DIR`` and run with ``+cases=DIR``.
+Its words and reads match the model, and the run ends with these lines::
+
+    FIGURE steps_phase_overshoot_pct 87.4
+    FIGURE steps_phase_settling_symbols 1400.0
+    FIGURE steps_frequency_peak_ratio 43.12
+    FIGURE steps_frequency_settling_symbols 1500.0
+    BENCH FAIL: phase step overshoot 87.4%, at most 32.0% allowed (steps, cycle 6999)
+
+Neither response settles, so both settling times are the lengths of their
+windows. The copy is not kept in the project.
 
 Mutants
 -------
 
-Sign-off inserts one fault at a time into the RTL and runs the ten runs
-against each. The channel partition is tested in place through ``mrc_top``,
-so a fault in ``mrc_channel`` is present in all four channels at once. With
-the current case table the partition's draw gives these results.
+Sign-off inserts one fault at a time into the RTL and runs every run of the
+level's design file against each. The top runs all eleven. The partition's
+file (``designs/mrc_channel.json``) lists the ten runs other than ``steps``.
+The channel partition is tested in place through ``mrc_top``, so a fault in
+``mrc_channel`` is present in all four channels at once. With the current
+case table the partition's draw gives these results (sign-off of the
+partition with ``--only coverage,mutants``, 2026-12-24).
 
 ============  ========  ====================  ======
 Draw          Drawn     Caught                Bar
 ============  ========  ====================  ======
-All modules   30        26 (4 equivalent)     26
+All modules   30        25 (3 equivalent)     26
 Control       20        16                    14
 ============  ========  ====================  ======
+
+The overall draw is one short of its bar. Its fifth survivor (mutant 32) is
+equivalent, and sign-off lists it only because its proof no longer finishes
+(see below). The same sign-off gives 98.7% of the partition's lines and
+97.3% of its branches.
 
 A stuck bit in the low part of the NCO phase (mutant 8, ``u_nco.phase[2]``
 stuck at 0) can only act at the positive limit, because 0x7FFFFFFF is the
 only frequency word whose low bits are set. There it lags the phase by about
 one count in 2^32 per cycle, and the sine table sees the fault only when the
-phase passes a boundary of its ten-bit index. Channel 3 of ``loops`` spends
-several hundred cycles at the limit before its index departs near cycle
-8,800, and the fault reaches the decoder words after the channel joins the
-mask at cycle 13,000. Note that a change to the seeds or event times of
-``loops`` can lose this mutant or mutant 21 of the top's draw, so you must
-run both draws again after such a change.
+phase passes a boundary of its ten-bit index. Channel 3 of ``loops`` reaches
+the limit at about cycle 6,500, and its index passes a boundary at cycle
+7,071, 500 cycles into a stay at the limit. The fault reaches the decoder
+words after the channel joins the mask at cycle 13,000. Note that a change
+to the seeds or event times of ``loops`` can lose this mutant or mutant 21
+of the top's draw, so you must run both draws again after such a change.
+Until cycle 13,000 channel 0 alone decides the symbols, because channel 2 at
+a quarter weight never outweighs it. Each walking channel then depends only
+on its own settings, so you can retune one channel by replaying it alone in
+the model with the port values of a full run.
 
-The four survivors of the overall draw each remove the asynchronous reset of
-one register. No port of ``mrc_top`` can show them in functional mode,
+Four of the survivors of the overall draw each remove the asynchronous reset
+of one register. No port of ``mrc_top`` can show them in functional mode,
 because ``clk_core`` runs through every reset and the core reset
 synchronizer holds the partitions in reset for at least two ``clk_core``
 edges after ``rst_core_n`` rises. Each of these registers takes its reset
@@ -321,11 +365,34 @@ two edges, and the second reason given for each register covers that case.
     replaced at the first edge after the release, while ``valid2`` is still
     low and the block gate closed, so it never enters a block sum.
 
-The top's draw catches 26 of its 30 overall mutants and 19 of its 20
-control mutants (sign-off of the top, run S7). No further functional run
-can catch its five survivors. Two of them need a test-mode run, and the
-other three change no port in functional mode. Sign-off lists these three
-as survivors only because its proof does not finish on the whole top.
+The fifth survivor changes no port at all.
+
+``u_weight_multiply.sum_q[7]`` stuck at 0 in the saturation test (32)
+    The test ``value < -2048`` on the 15-bit rounded sum depends only on
+    bits 14 to 11, so bit 7 never changes its result. All 32,768 sums give
+    the same outcome with and without the fault. The proof of release 1.0's
+    draw found the two equal, but on the current RTL it ends at its limit of
+    eight time frames without an answer.
+
+The top's draw catches 25 of its 30 overall mutants (4 equivalent) and 19
+of its 20 control mutants (2 equivalent), in the sign-off of the top with
+``--only coverage,mutants`` of 2026-12-24, which also gives 98.1% of the
+lines and 96.8% of the branches. The overall draw is one short of its bar
+of 26. With release 1.0's loop gains ``search`` also caught mutant 32,
+which no run catches since the gains changed. Of the other five survivors,
+two need a test-mode run and three change no port in functional mode.
+Sign-off lists these three as survivors only because its proof does not
+finish on the whole top.
+
+``u_correlator.g_lag[8].u_lag.sum_q[1]`` inverted in the segment sum (32)
+    The fault flips bit 1 of lag 8's quadrature sum in every cycle, so the
+    sum wanders about ten counts from its value over a 64-cycle segment. It
+    changes an outcome only when lag 8 comes close to deciding a step of a
+    sweep. Release 1.0's ``search`` met such a step in the sweep that finds
+    channel 3, and the first wrong word was word 11,264 at cycle 148,085.
+    With the new gains the samples of that sweep differ and every word
+    matches. Eight variants of ``search`` with another noise seed on channel
+    2 did not catch it either. This survivor is open.
 
 ``u_weight_engine.operand_b`` and ``u_weight_engine.power`` never reset (2, 27)
     Both are loaded before every use in an update, and the first update
@@ -354,6 +421,144 @@ as survivors only because its proof does not finish on the whole top.
     the weights of all four channels, so the written value never reaches a
     port.
 
+Reset state in test mode
+------------------------
+
+In test mode the reset synchronizers pass ``rst_core_n``, ``rst_dec_n`` and
+``rst_reg_n`` straight to the flops, those of the partitions included. A
+register that does not reset then keeps whatever was shifted into it, and an
+unload shows it. ``make reset-unload`` runs this test in the simulator on the
+routed netlists of both levels, with the kit's cell and SRAM models and no
+timing. The partition runs alone, and the top runs with the partition netlist
+in its four instances.
+
+Each run holds ``test_mode`` and ``scan_en`` at 1, drives every clock port
+from one 40 ns clock and goes through three phases:
+
+1. Every chain is loaded so that each flop holds the complement of its
+   reset value.
+2. The clocks are stopped low, and every reset port (``rst_n`` at the
+   partition, all three at the top) is held low for 200 ns and released.
+3. Every chain is unloaded while the load pattern is shifted in behind the
+   reset state.
+
+Each unloaded flop is compared, in chain order, with the reset value of its
+register bit in the RTL. The script reads these values from the files in
+``RTL_FILES`` with Yosys (``read_slang``, ``proc`` and ``flatten``), never
+from the netlist or the synthesis reports. It finds each flop's register bit
+by name, so ``u_loop_filter.ki[9]$_DFF_PN0_`` holds ``u_loop_filter.ki[9]``
+and ``u_channel2/`` in a top chain stands for the instance ``u_channel2``.
+This works because synthesis keeps every register under its own name (see
+tools/). Synthesis stores a few registers inverted, which the ``polarity``
+column of ``build/LEVEL/synth_registers.tsv`` records, and the comparison
+allows for it. The chains are traced through the netlists as for the scan
+description and must agree with ``reports/scan_chains.tsv``. The load
+pattern must also come out of every chain behind the reset state, so a chain
+that does not shift fails even where its flops happen to read their reset
+values.
+
+A flop that can't be mapped to a register bit, a chain that can't be traced,
+a simulator error or a missing file fails the run. A flop whose register has
+no asynchronous reset in the RTL is listed and not compared. The current RTL
+resets every register asynchronously.
+
+Running the unload
+~~~~~~~~~~~~~~~~~~
+
+Run it after ``make layouts``::
+
+    make reset-unload
+
+For each level it prints one line per chain with the number of flops
+compared and mismatching, then every mismatching flop with its expected and
+read value, and ends with ``reset unload: PASS`` or ``reset unload: FAIL``.
+Both levels run even when the partition fails, and the target fails if
+either level does. The results are written to
+``build/backend/reset_unload/LEVEL/``, where ``flops.tsv`` lists every flop
+with its register bit, polarity, reset value and read value. To run it on
+other layouts, set ``UNLOAD_CHANNEL`` and ``UNLOAD_TOP`` to their folders,
+``RTL_FILES`` to the RTL they were built from and ``RESET_UNLOAD`` to an
+output folder.
+
+On the release 1.0 layouts the partition took 2 s and the top 7 s, of which
+the simulation itself took 1 s and 2 s. Most of the rest is spent reading the
+netlists and the RTL. ``make reset-unload-mutants`` took 27 s and ``make
+reset-unload-fault`` 2 s.
+
+With the release 1.0 layouts and the release 1.0 RTL both levels pass, with
+2,240 flops compared in the partition and 11,965 at the top. The same
+layouts against the current RTL fail on exactly the six flops whose reset
+values changed with ``LOOP_KP`` (0x0800 to 0x4000) and ``LOOP_KI`` (0x0040
+to 0x01D1)::
+
+    reset unload: MISMATCH chain 16 position 791 u_register_file.g_config[1].value[8]$_DFF_PP0_: expected 1, read 0
+    reset unload: MISMATCH chain 16 position 792 u_register_file.g_config[1].value[7]$_DFF_PP0_: expected 1, read 0
+    reset unload: MISMATCH chain 16 position 823 u_register_file.g_config[0].value[14]$_DFF_PP0_: expected 1, read 0
+    reset unload: MISMATCH chain 16 position 873 u_register_file.g_config[0].value[11]$_DFF_PP1_: expected 0, read 1
+    reset unload: MISMATCH chain 16 position 897 u_register_file.g_config[1].value[4]$_DFF_PP0_: expected 1, read 0
+    reset unload: MISMATCH chain 16 position 899 u_register_file.g_config[1].value[0]$_DFF_PP0_: expected 1, read 0
+
+Because the reset values come from the RTL that you give, a layout that is
+older than a change of a reset value fails in this way.
+
+Mutant survivors
+~~~~~~~~~~~~~~~~
+
+``make reset-unload-mutants`` repeats the unload once for each survivor of
+the mutant draws that removes a reset. It copies the netlist of the level
+that holds the register, ties ``RESET_B`` of each of the register's flops to
+1 and writes the table below to ``build/backend/reset_unload/mutants.txt``.
+A survivor is caught when the unload reads a wrong value from at least one
+of its flops. The target fails only when a run can't be completed. On the
+release 1.0 layouts every tied flop read the complement of its reset value,
+so the unload catches all nine survivors.
+
+===================================  ==================  ======  ===========  ==========  ======
+Register                             Draw                Mutant  Level        Flops tied  Unload
+===================================  ==================  ======  ===========  ==========  ======
+``u_weight_multiply.product_valid``  partition, all      14      mrc_channel  1           caught
+``u_accumulators.valid1``            partition, all      20      mrc_channel  1           caught
+``u_weight_multiply.wsample``        partition, all      23      mrc_channel  24          caught
+``u_accumulators.error_i_term``      partition, all      27      mrc_channel  13          caught
+``u_rotator.rotated_valid``          partition, control  92      mrc_channel  1           caught
+``u_align_buffer.in_range2``         partition, control  95      mrc_channel  1           caught
+``u_rotator.product_valid``          partition, control  103     mrc_channel  1           caught
+``u_weight_engine.operand_b``        top, all            2       mrc_top      32          caught
+``u_weight_engine.power``            top, all            27      mrc_top      128         caught
+===================================  ==================  ======  ===========  ==========  ======
+
+The mutants that sign-off counts as equivalent because a register never
+resets are caught in the same way. ``u_accumulators.error_i1``,
+``u_phase_detector.line_i``, ``u_weight_engine.u_multiplier.half_product``
+and ``u_combiner.decision_valid`` were tried by setting
+``UNLOAD_MUTANTS_mrc_channel`` and ``UNLOAD_MUTANTS_mrc_top`` on the command
+line.
+
+Fault check
+~~~~~~~~~~~
+
+``make reset-unload-fault`` ties ``RESET_B`` of one flop of the partition
+(``UNLOAD_FAULT_FLOP``, ``u_nco.phase[5]`` by default) high in a copy of the
+netlist. The run must fail, and its failure must name that flop::
+
+    reset unload: MISMATCH chain 1 position 74 u_nco.phase[5]$_DFF_PN0_: expected 0, read 1
+
+What the unload does not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The 28 first-stage flops of the synchronizers at the top are on no chain
+  and are not checked. The run lists them.
+* Only the test-mode path of each reset is used. The synchronizers'
+  functional path, a reset released against a running clock and the
+  recovery and removal times are not exercised, and the simulation has no
+  timing.
+* The SRAM contents and the clock gate latches have no reset and are not
+  observed.
+* The unload shows whether the netlist resets as the RTL says, not whether
+  the RTL reset values are right. The functional testbench covers those.
+* A mutant is modelled by tying the reset pins in the netlist, not by
+  synthesizing the mutant RTL.
+
 Running the testbench
 ---------------------
 
@@ -368,10 +573,11 @@ one run and for the four-state run are in tools/.
 Run times
 ---------
 
-All ten runs take about 4 s in Verilator on a quiet machine after a build of
-about 10 s, and 5 to 6 s when four run side by side. They take about 17 s in
-the four-state simulator. Each run uses one core. The model writes the case
-files in about 26 s.
+All eleven runs take about 4 s in Verilator on a quiet machine after a build
+of about 10 s, and 5.5 s when four run side by side (bench sign-off of
+2026-12-24). They take about 18 s in the four-state simulator. Each run uses
+one core. The model writes the case files in about 30 s. The ``steps`` row
+was measured on a loaded machine, on which ``workload`` took 0.93 s.
 
 ==============  =========  ============  ==============
 Run             Cycles     Verilator     Four-state
@@ -383,6 +589,7 @@ Run             Cycles     Verilator     Four-state
 ``offsets``     9,500      0.08 s        0.5 s
 ``bursts``      14,000     0.13 s        0.7 s
 ``loops``       16,000     0.10 s        0.7 s
+``steps``       7,000      0.07 s        0.7 s
 ``stalls``      16,000     0.13 s        0.7 s
 ``reset_reg``   16,800     0.15 s        1.1 s
 ``reset_core``  13,100     0.09 s        0.8 s

@@ -12,6 +12,17 @@ module mrc_tb;
   localparam longint CHECK_FROM = 100_000;
   localparam longint DEC_HALF = 5_000;
   localparam longint REG_HALF = 20_000;
+  localparam real    PI = 3.14159265358979323846;
+  localparam int     MANUAL = 8'h03;
+
+  // Loop response bounds of the steps run
+  localparam real PHASE_OVERSHOOT_PCT = 32.0;
+  localparam real PHASE_SETTLING_SYMBOLS = 260.0;
+  localparam real FREQUENCY_PEAK_RATIO = 30.0;
+  localparam real FREQUENCY_SETTLING_SYMBOLS = 360.0;
+  localparam int  RESPONSE_AVERAGE = 32;
+  localparam real RESPONSE_BAND = 0.05;
+  localparam int  PLATEAU_CYCLES = 512;
 
   // Event kinds
   localparam int WRITE = 1;
@@ -106,6 +117,8 @@ module mrc_tb;
   int          reset_count = 0;
   int          reset_cycle [MAX_EVENTS];
   int          reset_kind [MAX_EVENTS];
+  int          closing_cycle [$];
+  logic [15:0] closing_data [$];
 
   // Generator state
   int          sine_table [256];
@@ -139,6 +152,10 @@ module mrc_tb;
   int          dec_reset_edges = 0;
   int          core_reset_edges = 0;
 
+  // Loop response state
+  real         residuals [$];
+  int          residual_cycles [$];
+
   function automatic logic [31:0] xorshift(logic [31:0] x);
     x = x ^ (x << 13);
     x = x ^ (x >> 17);
@@ -162,6 +179,12 @@ module mrc_tb;
       2'd2:    return -sine_table[s];
       default: return -sine_table[255 - s];
     endcase
+  endfunction
+
+  // Angle of a soft symbol from the nearest QPSK point, in rad
+  function automatic real residual(logic [31:0] word);
+    real angle = $atan2(real'($signed(word[15:0])), real'($signed(word[31:16]))) - PI / 4.0;
+    return angle - PI / 2.0 * $floor(angle / (PI / 2.0) + 0.5);
   endfunction
 
   function automatic int round_10(int x);
@@ -268,6 +291,11 @@ module mrc_tb;
         if (kind == READ) begin
           read_count++;
         end
+        if (kind == WRITE && reg_address[reg_count - 1] == MANUAL
+            && reg_data[reg_count - 1][7:4] != 4'h0) begin
+          closing_cycle.push_back(at);
+          closing_data.push_back(reg_data[reg_count - 1]);
+        end
       end else if (kind >= CORE_ASSERT && kind <= REG_RELEASE) begin
         reset_cycle[reset_count] = at;
         reset_kind[reset_count] = kind;
@@ -299,8 +327,7 @@ module mrc_tb;
   task automatic prepare();
     logic [31:0] state;
     for (int index = 0; index < 256; index++) begin
-      sine_table[index] = $rtoi(1023.0 * $sin(2.0 * 3.14159265358979323846
-                                * (index + 0.5) / 1024.0) + 0.5);
+      sine_table[index] = $rtoi(1023.0 * $sin(2.0 * PI * (index + 0.5) / 1024.0) + 0.5);
     end
     symbols = new[run_cycles / 2 + 2];
     state = par[1];
@@ -576,6 +603,10 @@ module mrc_tb;
     end
     crc = crc_word(crc, word);
     words++;
+    if (test_name == "steps") begin
+      residuals.push_back(residual(word));
+      residual_cycles.push_back(cycle);
+    end
     if (longint'($time) >= window_from) begin
       window_at = real'(longint'($time) - window_from) / real'(core_period);
       window_sum_index += real'(window_words);
@@ -627,7 +658,129 @@ module mrc_tb;
     if (checks_done != checks_expected) begin
       fail($sformatf("%0d of %0d checked words seen", checks_done, checks_expected));
     end
+    if (test_name == "steps") begin
+      measure_steps();
+    end
     finish_run(1'b0, "");
+  endtask
+
+  // Measure the loop's phase and frequency step responses
+  task automatic measure_steps();
+    int count = residuals.size();
+    int half = RESPONSE_AVERAGE / 2;
+    int phase_at;
+    int frequency_at;
+    int channel;
+    int plateau_words = 0;
+    int last_out = -1;
+    real smoothed [];
+    real step = 0.0;
+    real overshoot = 0.0;
+    real phase_settling;
+    real rate;
+    real direction;
+    real peak = 0.0;
+    real frequency_settling;
+
+    if (closing_cycle.size() != 2) begin
+      fail($sformatf("%0d writes close a loop, the steps run needs two", closing_cycle.size()));
+      return;
+    end
+    phase_at = closing_cycle[0];
+    frequency_at = closing_cycle[1];
+
+    // Average the residual over the symbols around each word
+    smoothed = new[count];
+    for (int index = 0; index < count; index++) begin
+      int first = index < half ? 0 : index - half;
+      int last = index + half > count ? count : index + half;
+      real sum = 0.0;
+      for (int k = first; k < last; k++) begin
+        sum += residuals[k];
+      end
+      smoothed[index] = sum / real'(last - first);
+    end
+
+    // Phase step: the offset before the loop closes, then the response
+    for (int index = 0; index < count; index++) begin
+      if (residual_cycles[index] >= phase_at - PLATEAU_CYCLES && residual_cycles[index] < phase_at) begin
+        step += residuals[index];
+        plateau_words++;
+      end
+    end
+    if (plateau_words < PLATEAU_CYCLES / 4) begin
+      fail($sformatf("%0d words before the phase step", plateau_words));
+      return;
+    end
+    step /= real'(plateau_words);
+    $display("phase step of %0.2f degrees, closed by the write at cycle %0d", step * 180.0 / PI,
+             phase_at);
+    if (step * 180.0 / PI < 10.0 && step * 180.0 / PI > -10.0) begin
+      fail("no phase offset before the loop closes");
+      return;
+    end
+    for (int index = 0; index < count; index++) begin
+      if (residual_cycles[index] >= phase_at && residual_cycles[index] < frequency_at) begin
+        real error = smoothed[index] / step;
+        if (-error * 100.0 > overshoot) begin
+          overshoot = -error * 100.0;
+        end
+        if (error > RESPONSE_BAND || error < -RESPONSE_BAND) begin
+          last_out = residual_cycles[index];
+        end
+      end
+    end
+    phase_settling = last_out < 0 ? 0.0 : real'(last_out + 2 - phase_at) / 2.0;
+
+    // Frequency step: the carrier offset of the channel that the mask moves to
+    channel = 0;
+    while (channel < 3 && !closing_data[1][channel]) begin
+      channel++;
+    end
+    rate = real'($signed(par[11 + 16 * channel])) / 4294967296.0 * 4.0 * PI;
+    direction = rate < 0.0 ? -1.0 : 1.0;
+    $display("frequency step of %0.2f mrad per symbol on channel %0d, closed by the write at cycle %0d",
+             rate * 1000.0, channel, frequency_at);
+    if (rate == 0.0) begin
+      fail("no carrier offset on the channel of the frequency step");
+      return;
+    end
+    for (int index = 0; index < count; index++) begin
+      if (residual_cycles[index] >= frequency_at && smoothed[index] * direction > peak) begin
+        peak = smoothed[index] * direction;
+      end
+    end
+    last_out = -1;
+    for (int index = 0; index < count; index++) begin
+      if (residual_cycles[index] >= frequency_at
+          && (smoothed[index] > RESPONSE_BAND * peak || smoothed[index] < -RESPONSE_BAND * peak)) begin
+        last_out = residual_cycles[index];
+      end
+    end
+    frequency_settling = last_out < 0 ? 0.0 : real'(last_out + 2 - frequency_at) / 2.0;
+
+    $display("FIGURE steps_phase_step_deg %0.2f", step * 180.0 / PI);
+    $display("FIGURE steps_phase_overshoot_pct %0.1f", overshoot);
+    $display("FIGURE steps_phase_settling_symbols %0.1f", phase_settling);
+    $display("FIGURE steps_frequency_step_mrad %0.2f", rate * 1000.0);
+    $display("FIGURE steps_frequency_peak_mrad %0.1f", peak * 1000.0);
+    $display("FIGURE steps_frequency_peak_ratio %0.2f", peak / (rate * direction));
+    $display("FIGURE steps_frequency_settling_symbols %0.1f", frequency_settling);
+
+    // Judge against the bounds
+    if (overshoot > PHASE_OVERSHOOT_PCT) begin
+      fail($sformatf("phase step overshoot %0.1f%%, at most %0.1f%% allowed", overshoot,
+                     PHASE_OVERSHOOT_PCT));
+    end else if (phase_settling > PHASE_SETTLING_SYMBOLS) begin
+      fail($sformatf("phase step settles in %0.1f symbols, at most %0.1f allowed", phase_settling,
+                     PHASE_SETTLING_SYMBOLS));
+    end else if (peak / (rate * direction) > FREQUENCY_PEAK_RATIO) begin
+      fail($sformatf("frequency step peak %0.2f times the step per symbol, at most %0.2f allowed",
+                     peak / (rate * direction), FREQUENCY_PEAK_RATIO));
+    end else if (frequency_settling > FREQUENCY_SETTLING_SYMBOLS) begin
+      fail($sformatf("frequency step settles in %0.1f symbols, at most %0.1f allowed",
+                     frequency_settling, FREQUENCY_SETTLING_SYMBOLS));
+    end
   endtask
 
 endmodule

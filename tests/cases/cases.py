@@ -324,17 +324,19 @@ def bursts():
 def loops():
     # Channels 1 to 3 are hundreds of samples off the decisions, so their
     # phase errors are random walks. With these seeds and event times the
-    # integrator of channel 2 passes the NCO's negative limit from about
-    # cycle 7,600 and stays there for about 6,000 cycles, and those of
-    # channels 1 and 3 pass the positive limit. The positive limit
-    # 0x7FFFFFFF is the only frequency word with its low bits set, so channel 3
-    # must reach it before its phase joins the output. It joins the mask at
-    # cycle 13,000, after channel 2's limit has shown in the decoder words,
-    # because an earlier change of mask would move channel 2's walk.
+    # frequency word of channel 2 sits at the NCO's negative limit from
+    # about cycle 3,800 to 11,900, and that of channel 3 reaches the
+    # positive limit at about cycle 6,500 and stays there for most of the
+    # run. The positive limit 0x7FFFFFFF is the only frequency word with its
+    # low bits set, and a fault in them shows only when the phase index
+    # passes a boundary at the limit. Channel 3's index does so at cycle
+    # 7,071, 500 cycles into a stay at the limit. Channel 3 joins the mask
+    # at cycle 13,000, after channel 2 has left its limit, because an
+    # earlier change of mask would move channel 2's walk.
     channels = [channel(0, 64, 0, 0, 6, 0x0D00001),
                 channel(250, 126, degrees(30), 0, 6, 0x0D00002),
-                channel(301, 126, degrees(-60), 0, 4, 0x0D00003),
-                channel(450, 126, degrees(100), 0, 6, 0x0D00023)]
+                channel(301, 126, degrees(-60), 0, 4, 0x0D0005E),
+                channel(450, 126, degrees(100), 0, 6, 0x0D021FB)]
     events = start()
     events += [write(100, WEIGHT_I[2], 0x0100), write(100, MANUAL, manual(0x5, 0xE))]
     events += [write(200, LOOP_KI, 0xFFFF), write(200, LOOP_KP, 0xFFFF)]
@@ -349,6 +351,38 @@ def loops():
                 "the output, and channel 3 joins it late in the run after "
                 "its frequency word has sat at the positive limit.",
                 16000, channels, events, shape=0, symbol_seed=0x31415927)
+
+
+# Loop response from the reset gains
+def steps():
+    phase_step = 1200
+    frequency_step = 4000
+    offset = hertz(150e3)
+    noise = noise_for(72, 30)
+
+    # The first sample that a loop sees after the write that closes it is
+    # the one of the write's cycle, so channel 1's carrier starts at the
+    # phase that reaches 0 in that cycle.
+    channels = [channel(0, 72, degrees(30), 0, noise, 0x0F00001),
+                channel(0, 72, -frequency_step * offset % 2**32, offset, noise, 0x0F00002),
+                channel(0, 64, degrees(-40), 0, 8, 0x0F00003),
+                channel(0, 64, degrees(75), 0, 8, 0x0F00004)]
+    events = start()
+    events += [write(100, MANUAL, manual(0x1, 0x0)), read(100, LOOP_KP),
+               read(100, LOOP_KI)]
+    events += [write(phase_step, MANUAL, manual(0x1, 0x1))]
+    events += [write(frequency_step, MANUAL, manual(0x2, 0x2))]
+    events += [read(frequency_step + 2800, MANUAL)]
+    return case("steps",
+                "Manual mode from the reset loop gains, which are read first. "
+                "Channel 0 alone in the mask at a carrier phase of 30 "
+                "degrees has its loop closed, which is a phase step. The "
+                "mask then moves to channel 1 alone, with a 150 kHz carrier "
+                "offset, and its loop is closed as its carrier passes phase "
+                "0, which is a frequency step. The testbench measures both "
+                "responses from the soft symbols.",
+                frequency_step + 3000, channels, events, shape=0,
+                symbol_seed=0x27182818)
 
 
 # Decoder stalls and lone resets
@@ -459,7 +493,7 @@ def reset_core():
 
 
 CASES = [workload(), carrier(), search(), weights(), offsets(), bursts(),
-         loops(), stalls(), reset_register(), reset_core()]
+         loops(), steps(), stalls(), reset_register(), reset_core()]
 
 
 def check(cases=CASES):
