@@ -78,6 +78,7 @@
       "+test=workload",
       "+test=carrier",
       "+test=search",
+      "+test=threshold",
       "+test=weights",
       "+test=offsets",
       "+test=bursts",

@@ -56,6 +56,7 @@
       "+test=workload",
       "+test=carrier",
       "+test=search",
+      "+test=threshold",
       "+test=weights",
       "+test=offsets",
       "+test=bursts",

@@ -140,10 +140,10 @@ Register events are only approximate in time, because a transfer waits for
 Runs
 ----
 
-Acquisition runs write ``SETTLE`` = 16 (256 cycles) to keep the close-in
-short. Datapath runs use manual mode (``CONTROL.acq_enable`` at 0) with the
-rectangular shape, close all four loops with channel 0 alone in the mask
-first, and then combine all four. ``steps`` keeps one channel in the mask at
+Acquisition runs that reach tracking write ``SETTLE`` = 16 (256 cycles) to
+keep the close-in short. Datapath runs use manual mode
+(``CONTROL.acq_enable`` at 0) with the rectangular shape, close all four
+loops with channel 0 alone in the mask first, and then combine all four. ``steps`` keeps one channel in the mask at
 a time and closes its loop at a chosen cycle, so that the soft symbols show
 the loop's response. The signal-to-noise ratio of a channel is
 3 A^2 / noise^2, the symbol power over the power of the uniform noise.
@@ -183,6 +183,17 @@ Run             Cycles   Review      Purpose and checks
                                      second round. A write to ``OFFSET_3`` is then ignored, and
                                      acquisition is stopped in tracking. The offsets, mask, loops
                                      and weights must carry over into the registers.
+``threshold``   42,000   none        Automatic acquisition, stopped in SEARCH, with the rectangular
+                                     shape and noise well below the signal, so that every sign
+                                     agrees at the aligned offset and the peak metric is exactly
+                                     256 (4 x 64). In pass 0 channel 1 (9 samples later than channel
+                                     0) aligns at offset 503 and channel 2 (185 later) at 327, both
+                                     at lag 8 of their steps. Channel 1 is 90 degrees behind channel
+                                     0, so its quadrature sums are -64, and it must be found with
+                                     ``CORR_THRESHOLD`` at 256. Channel 2 is in phase, its
+                                     quadrature sums are 0, and it must not be found at 257. STATUS
+                                     is read after each sweep (they end at about cycles 20,700 and
+                                     41,250), and acquisition is stopped in the third.
 ``weights``     28,046   1, 2, 7,    Manual mode with engine weights and channels at 20, 10, 0 and
                          18          28 dB, the 0 dB channel also weak in amplitude. At the first
                                      update channel 0 is out of the mask (unity weight) and the 0 dB
@@ -297,12 +308,13 @@ Mutants
 -------
 
 Sign-off inserts one fault at a time into the RTL and runs every run of the
-level's design file against each. The top runs all eleven. The partition's
-file (``designs/mrc_channel.json``) lists the ten runs other than ``steps``.
+level's design file against each. Both design files (``design.json`` and
+``designs/mrc_channel.json``) list all twelve runs.
 The channel partition is tested in place through ``mrc_top``, so a fault in
 ``mrc_channel`` is present in all four channels at once. With the current
 case table the partition's draw gives these results (sign-off of the
-partition with ``--only coverage,mutants``, 2026-12-24).
+partition with ``--only coverage,mutants`` of 2026-12-24, output in
+``build/h_m32/ch_mut``). The ``threshold`` run left them unchanged.
 
 ============  ========  ====================  ======
 Draw          Drawn     Caught                Bar
@@ -374,25 +386,35 @@ The fifth survivor changes no port at all.
     draw found the two equal, but on the current RTL it ends at its limit of
     eight time frames without an answer.
 
-The top's draw catches 25 of its 30 overall mutants (4 equivalent) and 19
-of its 20 control mutants (2 equivalent), in the sign-off of the top with
-``--only coverage,mutants`` of 2026-12-24, which also gives 98.1% of the
-lines and 96.8% of the branches. The overall draw is one short of its bar
-of 26. With release 1.0's loop gains ``search`` also caught mutant 32,
-which no run catches since the gains changed. Of the other five survivors,
-two need a test-mode run and three change no port in functional mode.
-Sign-off lists these three as survivors only because its proof does not
-finish on the whole top.
+The top's draw catches 26 of its 30 overall mutants (4 equivalent) and 19
+of its 20 control mutants (2 equivalent), so both bars are met. These
+figures come from the sign-off of the top with ``--only coverage,mutants``
+of 2026-12-24 (output in ``build/h_m32/top_mut``), which also gives 98.1% of
+the lines and 96.8% of the branches. Of the five survivors, two need a
+test-mode run and three change no port in functional mode. Sign-off lists
+these three as survivors only because its proof does not finish on the
+whole top.
 
-``u_correlator.g_lag[8].u_lag.sum_q[1]`` inverted in the segment sum (32)
-    The fault flips bit 1 of lag 8's quadrature sum in every cycle, so the
-    sum wanders about ten counts from its value over a 64-cycle segment. It
-    changes an outcome only when lag 8 comes close to deciding a step of a
-    sweep. Release 1.0's ``search`` met such a step in the sweep that finds
-    channel 3, and the first wrong word was word 11,264 at cycle 148,085.
-    With the new gains the samples of that sweep differ and every word
-    matches. Eight variants of ``search`` with another noise seed on channel
-    2 did not catch it either. This survivor is open.
+Mutant 32 inverts bit 1 of lag 8's quadrature sum where the sum is fed back
+(``u_correlator.g_lag[8].u_lag.sum_q[1]`` in ``restart ? 8'd0 : sum_q``), so
+each segment sum of lag 8 ends a few counts from its true value. It changes
+an outcome only where lag 8 decides a sweep. Release 1.0's ``search`` met
+such a step in the sweep that finds channel 3, but the loop gains of release
+1.1 change the samples of that sweep and every run passed with the fault.
+The ``threshold`` run catches it. At the aligned offset every term of lag 8
+is -1 in channel 1's sweep and 0 in channel 2's. With the fault a segment
+of -1 terms ends at -62 instead of -64 and a segment of 0 terms at 2 instead
+of 0, so the peak metric is 248 in the first sweep and 264 in the second.
+Either sweep alone catches the mutant, and the first read of ``STATUS``
+already fails::
+
+    BENCH FAIL: read 0 of 02 returned 2011, expected 2031 (threshold, cycle 21035)
+
+With the fault the model gives 0x2051 for the second read, with channel 2
+found and channel 1 not. The peak stays at 256 for any noise seed, because
+noise below the signal never flips a sign of the rectangular waveform. The
+offsets 503 and 327 fall on lag 8 only with 16 lags, so you must move the
+delays of channels 1 and 2 when the lag count changes.
 
 ``u_weight_engine.operand_b`` and ``u_weight_engine.power`` never reset (2, 27)
     Both are loaded before every use in an update, and the first update
@@ -573,11 +595,13 @@ one run and for the four-state run are in tools/.
 Run times
 ---------
 
-All eleven runs take about 4 s in Verilator on a quiet machine after a build
-of about 10 s, and 5.5 s when four run side by side (bench sign-off of
-2026-12-24). They take about 18 s in the four-state simulator. Each run uses
-one core. The model writes the case files in about 30 s. The ``steps`` row
-was measured on a loaded machine, on which ``workload`` took 0.93 s.
+All twelve runs take about 4.5 s in Verilator on a quiet machine after a
+build of about 10 s, and 5.8 s when four run side by side (bench sign-off
+of 2026-12-24, output in ``build/h_m32/bench``). They take about 19 s in the
+four-state simulator. Each run uses one core. The model writes the case
+files in about 32 s. The ``steps`` row was measured on a loaded machine, on
+which ``workload`` took 0.93 s. The ``threshold`` row was measured in one
+pass over all runs on a quiet machine, in which ``workload`` took 0.85 s.
 
 ==============  =========  ============  ==============
 Run             Cycles     Verilator     Four-state
@@ -585,6 +609,7 @@ Run             Cycles     Verilator     Four-state
 ``workload``    98,000     0.5 s         2.7 s
 ``carrier``     233,846    1.3 s         4.9 s
 ``search``      171,000    1.5 s         4.1 s
+``threshold``   42,000     0.32 s        1.2 s
 ``weights``     28,046     0.16 s        1.2 s
 ``offsets``     9,500      0.08 s        0.5 s
 ``bursts``      14,000     0.13 s        0.7 s

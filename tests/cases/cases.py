@@ -221,6 +221,36 @@ def search():
                 final + 2000, channels, events, symbol_seed=0x0BADCAFE)
 
 
+# Correlator peaks at one lag, on either side of the threshold
+def threshold():
+    # With the rectangular shape and noise well below the signal every sign
+    # agrees at the aligned offset, so the peak metric is exactly 4 x 64 =
+    # 256. In pass 0 channel 1 aligns at offset 503 and channel 2 at 327,
+    # both lag 8 of their steps. Channel 1 is 90 degrees behind channel 0,
+    # so its quadrature sums are -64 and it is found only at the full
+    # metric. Channel 2 is in phase, its quadrature sums are 0, and a
+    # threshold one above the full metric must not find it.
+    channels = [channel(300, 64, degrees(30), 0, 8, 0x1010101),
+                channel(309, 64, degrees(-60), 0, 8, 0x2020202),
+                channel(485, 64, degrees(30), 0, 8, 0x3030303),
+                channel(700, 64, degrees(-100), 0, 8, 0x4040404)]
+    events = start()
+    events += [write(100, CORR_THRESHOLD, 256), write(100, CONTROL, 0x0001)]
+    events += [read(21000, STATUS), write(21000, CORR_THRESHOLD, 257)]
+
+    # Stop in the third sweep
+    events += [read(41600, STATUS), write(41600, CONTROL, 0x0000),
+               read(41600, STATUS)]
+    return case("threshold",
+                "Automatic acquisition with two channels whose correlation "
+                "peaks fall on lag 8 at the full metric of 256. Channel 1, "
+                "90 degrees behind channel 0, must be found with the "
+                "threshold at 256, and channel 2, in phase, must not be "
+                "found with the threshold at 257. STATUS is read after each "
+                "sweep, and acquisition is stopped in the third.",
+                42000, channels, events, shape=0, symbol_seed=0x0C0FFEE1)
+
+
 # Engine weights at unequal signal-to-noise ratios
 def weights():
     channels = [
@@ -492,8 +522,8 @@ def reset_core():
                 symbol_seed=0x3C3C5A5A)
 
 
-CASES = [workload(), carrier(), search(), weights(), offsets(), bursts(),
-         loops(), steps(), stalls(), reset_register(), reset_core()]
+CASES = [workload(), carrier(), search(), threshold(), weights(), offsets(),
+         bursts(), loops(), steps(), stalls(), reset_register(), reset_core()]
 
 
 def check(cases=CASES):
