@@ -84,8 +84,19 @@ fault-netlist: build/mrc_channel/3_place.odb
 	@echo "faults: the changed netlist is refused"
 
 # Every step runs even when one before it fails, and the summary gives each one's time
-CI_STEPS = channel-design function four-state place-mrc_channel check-flow-faults equivalence-mrc_channel \
-           early-channel place-mrc_top early-top check-floorplan
+CI_STEPS = channel-design function mutant-equivalence four-state place-mrc_channel check-flow-faults \
+           equivalence-mrc_channel early-channel place-mrc_top early-top check-floorplan
+
+# Mutant 32 of the partition's overall draw changes no output, but sign-off's
+# proof of it stops at its frame limit: this exhaustive check stands in, and
+# must fail for a stuck bit that matters
+.PHONY: mutant-equivalence
+mutant-equivalence:
+	@mkdir -p $(CI)
+	python3 scripts/saturation_equivalence.py
+	@if python3 scripts/saturation_equivalence.py --bit 11 > $(CI)/saturation_fault.log; then \
+	    echo "saturation: bit 11 stuck passed"; exit 1; fi
+	@grep FAIL $(CI)/saturation_fault.log
 
 ci:
 	@mkdir -p $(CI) && rm -f $(CI)/summary.txt
