@@ -121,6 +121,16 @@ doc/images/%_routed.png: build/%/final.def flow/image.tcl
 	    IMAGE_LEFS="$(IMAGE_LEFS_$*)" IMAGE_DEF=build/$*/final.def IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
 	    openroad -no_init -no_splash -exit flow/image.tcl
 
+# The cells that the release 1.1 ECO added, highlighted on the routed level
+.PHONY: images-eco
+images-eco: $(foreach level,$(LEVELS),doc/images/$(level)_eco.png)
+
+doc/images/%_eco.png: build/%/final.def flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \
+	    IMAGE_LEFS="$(IMAGE_LEFS_$*)" IMAGE_DEF=build/$*/final.def IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
+	    IMAGE_HIGHLIGHT='eco11_*' openroad -no_init -no_splash -exit flow/image.tcl
+
 doc/images/%_placed.png: build/%/3_place.odb flow/image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \

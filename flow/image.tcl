@@ -11,6 +11,10 @@ proc draw {} {
     gui::set_display_controls "Shape Types/Pins" visible true
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
+    if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+        gui::set_display_controls "Layers/*" visible false
+        select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0
+    }
     save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
 }
 gui::show draw false
