@@ -8,8 +8,8 @@ straps to your ring at both ends, bring the three clocks and resets in on the
 north edge with the register port, and connect the ADCs on the west edge and
 the decoder on the east edge. The interface description lists every port and
 register, and this page gives what you need beyond it. Each figure names the
-sign-off run that made it, as the runs page lists them. S6 is the partition's
-run and S7 the top's.
+sign-off run that made it, as the runs page lists them. S8 is the partition's
+run and S9 the top's, both on the release 1.1 layouts.
 
 What you receive
 ----------------
@@ -46,6 +46,40 @@ the GDS's top cell and bounding box with the LEF (this needs KLayout's
 Python module). ``make handoff`` itself refuses a written SDC that names a
 path on this machine. ``make check-views-fault`` shows each check refusing a
 bad copy.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes the carrier loop's gains and is otherwise release 1.0.
+It was made as a functional ECO on release 1.0's routed layouts, so the
+outlines, pins, pin order, supply pins, obstructions and the placement of
+every cell that the change did not need are those of release 1.0, and you
+keep your placement and routing to the block.
+
+* ``LOOP_KP`` and ``LOOP_KI`` reset to 0x4000 and 0x01D1, a loop damping of
+  0.70 at a natural frequency of 216 kHz (release 1.0: 0x0800 and 0x0040,
+  a damping of 0.06). The block now settles after a reset without a
+  register write.
+* The loop filter adds its proportional product times 4, so a ``LOOP_KP``
+  code gives 4 times the proportional gain of release 1.0. Software that
+  wrote ``LOOP_KP`` for release 1.0 must write a quarter of the code for the
+  same loop (0xFFFF becomes 0x4000). ``LOOP_KI`` keeps its scale. The
+  specification's section Loop gains gives the widest loop that the latency
+  holds and the gain pair for it.
+* The partition's timing models change, since its loop filter's sum has new
+  cells. Its LEF is byte for byte that of release 1.0.
+* The top's LEF, pins and outline are unchanged; its GDS contains the new
+  partition.
+
+===============================  ====================  ====================
+Cells touched by the ECO         ``mrc_channel``       ``mrc_top``
+===============================  ====================  ====================
+Registers whose logic changed    32                    18
+Cells added                      487              267
+Cells removed                    263                   89
+Cells moved or resized           0                     0
+Nets routed again                967                   781
+===============================  ====================  ====================
 
 Outline and pins
 ----------------
@@ -115,9 +149,9 @@ four partitions, so it is the block's whole current. The static drop of each rai
 ===============  ===  ================  ================  ================  ======
 Level            Run  Current per rail  Drop of VDD       Drop of VSS       Limit
 ===============  ===  ================  ================  ================  ======
-``mrc_channel``  S6   14.1 mA           0.601 mV, 0.050%  0.605 mV, 0.050%  2.0%
-``mrc_top``      S7   67.6 mA           2.54 mV, 0.212%   1.89 mV, 0.158%   1.0%
-Sum                                     0.262%            0.208%            3%
+``mrc_channel``  S8   14.2 mA           0.601 mV, 0.050%  0.605 mV, 0.050%  2.0%
+``mrc_top``      S9   68.0 mA           2.53 mV, 0.211%   1.89 mV, 0.158%   1.0%
+Sum                                     0.261%            0.208%            3%
 ===============  ===  ================  ================  ================  ======
 
 Clocks
@@ -151,11 +185,11 @@ against.
 
 =============  ================================  ====================  ====================
 Clock          Mean arrival at the registers,    Latest insertion,     Skew, slow / fast
-               slow / typical / fast (S7)        slow / fast
+               slow / typical / fast (S9)        slow / fast
 =============  ================================  ====================  ====================
-``clk_core``   1.977 / 1.239 / 0.821 ns          2.187 / 0.898 ns      0.273 / 0.122 ns
+``clk_core``   1.978 / 1.240 / 0.822 ns          2.188 / 0.898 ns      0.272 / 0.122 ns
 ``clk_dec``    1.135 / 0.724 / 0.486 ns          1.229 / 0.521 ns      0.204 / 0.095 ns
-``clk_reg``    0.500 / 0.311 / 0.205 ns          0.530 / 0.211 ns      0.008 / 0.004 ns
+``clk_reg``    0.500 / 0.310 / 0.205 ns          0.529 / 0.211 ns      0.007 / 0.004 ns
 =============  ================================  ====================  ====================
 
 The latest insertion and the skew of each clock are in the clock report of
@@ -396,14 +430,14 @@ window is its last 16,384 cycles, from 595,800 to 715,403 ns, which fall in
 tracking. The clocks run at their mission periods.
 
 =========================  =====================  =====================
-Figure                     ``mrc_channel`` (S6)   ``mrc_top`` (S7)
+Figure                     ``mrc_channel`` (S8)   ``mrc_top`` (S9)
 =========================  =====================  =====================
-Total                      16.95 mW               81.09 mW
-Internal                   12.76 mW               10.04 mW
-Switching                  4.18 mW                3.27 mW
+Total                      17.07 mW               81.62 mW
+Internal                   12.81 mW               10.05 mW
+Switching                  4.25 mW                3.28 mW
 Leakage                    0.004 mW               0.005 mW
-Clock network              2.52 mW                4.13 mW
-Macros                     2.75 mW                68.05 mW
+Clock network              2.53 mW                4.14 mW
+Macros                     2.75 mW                68.56 mW
 =========================  =====================  =====================
 
 Internal, switching and leakage power are those of the level's own cells and
@@ -415,14 +449,10 @@ total, so the top's total is the power of the whole block.
 Limitations and open items
 --------------------------
 
-* The reset values of ``LOOP_KP`` and ``LOOP_KI`` give a carrier loop
-  damping of only about 0.06, so the loop rings and its phase jitter sets the
-  noise estimate of a channel above about 17 dB. Write ``LOOP_KP`` = 0xFFFF
-  and ``LOOP_KI`` = 0x01D1 for a damping of 0.7 (specification, section Loop
-  gains).
-* Four mutants of the draw survive at each level. The partition's four each
-  remove the asynchronous reset of one register, which no port can show in
-  functional mode (verification page, section Mutants).
+* The partition's overall mutant draw catches 25 of 30 against a bar of 26,
+  which sign-off lists as open. One survivor changes no output but its
+  proof stops undecided, and four remove resets that no port shows and that
+  the test-mode reset unload catches (verification page, Mutants).
 * The timing models of ``mrc_top`` leave out the path exceptions that are
   given with ``-to``, which are the bound and the hold cut between the clocks.
   The model writer warns of this. The models can therefore be tighter than

@@ -22,9 +22,9 @@ Sizes
 ======================  ===========  =================  ================  ==============  ==================================
 Level                   Instances    Planned own cells  Synthesized       Placed, routed  SRAMs
 ======================  ===========  =================  ================  ==============  ==================================
-``mrc_channel``         4            13,000             12,943            15,592          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-``mrc_top``             1            20,000             20,727 (16 lags)  24,870          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-All                                  72,000             72,499            87,238          10
+``mrc_channel``         4            13,000             12,946            15,816          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+``mrc_top``             1            20,000             20,787 (16 lags)  25,048          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+All                                  72,000             72,571            88,312          10
 ======================  ===========  =================  ================  ==============  ==================================
 
 The first estimates were 17,000 cells for the partition and 13,000 for the
@@ -32,14 +32,15 @@ top, 81,000 in all. The synthesized counts are held to ceilings of twice
 these estimates, 34,000 and 26,000 cells, because synthesis settings alone
 move a count by half. The first synthesis of the full-size RTL (slow corner,
 every register kept) gave 12,943 and 20,130, and the planned sizes follow
-it. The top has 597 cells more since its multiplier forms byte by byte
-products (see the weight engine).
+it. The top has 657 cells more, 597 since its multiplier forms byte by
+byte products (see the weight engine) and 60 with release 1.1's gain reset
+values, and the partition 3 more with release 1.1's loop filter.
 
 The placed count is every standard-cell instance of the routed level except
 fill, decap and tap cells: logic, flops, clock and repair buffers, tie cells
 and the top's 388 antenna diodes, which is sign-off's ``placed_cells``. The
-routed design holds 4 x 15,592 + 24,870 = 87,238 placed cells, above the
-requirements' 81,000.
+routed design of release 1.1 holds 4 x 15,816 + 25,048 = 88,312 placed
+cells (sign-off runs S8 and S9), above the requirements' 81,000.
 
 The correlator lag count ``CORRELATOR_LAGS`` (written L below) is the sizing
 parameter of the top. It is accepted from 16 to 48 and changes the

@@ -312,9 +312,8 @@ level's design file against each. Both design files (``design.json`` and
 ``designs/mrc_channel.json``) list all twelve runs.
 The channel partition is tested in place through ``mrc_top``, so a fault in
 ``mrc_channel`` is present in all four channels at once. With the current
-case table the partition's draw gives these results (sign-off of the
-partition with ``--only coverage,mutants`` of 2026-12-24, output in
-``build/h_m32/ch_mut``). The ``threshold`` run left them unchanged.
+case table the partition's draw gives these results (sign-off run S8 of
+the runs page). The ``threshold`` run left them unchanged.
 
 ============  ========  ====================  ======
 Draw          Drawn     Caught                Bar
@@ -388,10 +387,10 @@ The fifth survivor changes no port at all.
 
 The top's draw catches 26 of its 30 overall mutants (4 equivalent) and 19
 of its 20 control mutants (2 equivalent), so both bars are met. These
-figures come from the sign-off of the top with ``--only coverage,mutants``
-of 2026-12-24 (output in ``build/h_m32/top_mut``), which also gives 98.1% of
-the lines and 96.8% of the branches. Of the five survivors, two need a
-test-mode run and three change no port in functional mode. Sign-off lists
+figures come from the sign-off run S9, which also gives 98.1% of the lines
+and 96.8% of the branches. Of the five survivors, two are caught by the
+test-mode reset unload at gate level and three change no port in
+functional mode. Sign-off lists
 these three as survivors only because its proof does not finish on the
 whole top.
 
@@ -419,8 +418,9 @@ delays of channels 1 and 2 when the lag count changes.
 ``u_weight_engine.operand_b`` and ``u_weight_engine.power`` never reset (2, 27)
     Both are loaded before every use in an update, and the first update
     starts 12,290 cycles after reset, so no port can show their reset
-    value in functional mode. A run that reads the engine's registers
-    through test mode right after a reset would be needed.
+    value in functional mode. The test-mode reset unload catches both at
+    gate level (section Reset state in test mode), which the RTL draw does
+    not count.
 
 ``u_channel3.u_weight_multiply.sum_q[9]`` inverted in the saturation test (20)
     The test ``value > 2047`` on the 15-bit rounded sum depends only on
@@ -523,6 +523,14 @@ to 0x01D1)::
 Because the reset values come from the RTL that you give, a layout that is
 older than a change of a reset value fails in this way.
 
+The release 1.1 layouts come from a functional ECO, whose flops keep release
+1.0's instance names, so ``u_register_file.g_config[0].value[11]$_DFF_PP1_``
+now resets to 0. The run then takes the register record that the ECO patch
+writes (``build/LEVEL/eco/layout_registers.tsv``), which pairs the start's
+flop names with the new polarities. On these layouts and the current RTL
+both levels pass, with every flop compared (the release run, ``make
+signoff``, runs it as one of its steps).
+
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
@@ -596,8 +604,8 @@ Run times
 ---------
 
 All twelve runs take about 4.5 s in Verilator on a quiet machine after a
-build of about 10 s, and 5.8 s when four run side by side (bench sign-off
-of 2026-12-24, output in ``build/h_m32/bench``). They take about 19 s in the
+build of about 10 s, and 5.8 s when four run side by side (a bench
+sign-off of 2026-12-24). They take about 19 s in the
 four-state simulator. Each run uses one core. The model writes the case
 files in about 32 s. The ``steps`` row was measured on a loaded machine, on
 which ``workload`` took 0.93 s. The ``threshold`` row was measured in one

@@ -39,6 +39,10 @@ S7a     2026-12-24  643ff51  mrc_top      sign-off: FAIL      +1.139  0      +0.
 P13     2026-12-24  8e33ede  mrc_top      routed, GDS         +0.302  0      +0.078  0         0      401,817  2026-12-24-spine-stack.rst
 S7      2026-12-24  8e33ede  mrc_top      sign-off: PASS      +1.222  0      +0.048            0      401,817  2026-12-24-closure-signoff.rst
 R2      2026-12-24  eefdd87  both         release: PASS       +0.300  0      +0.098            0               2026-12-24-release-1.0.rst
+P14     2026-12-24  cd7dd54  mrc_channel  functional ECO      +0.104  0      +0.098  0         0      274,424  2026-12-24-eco-1.1.rst
+P15     2026-12-24  cd7dd54  mrc_top      functional ECO      +0.298  0      +0.078  0         0      403,200  2026-12-24-eco-1.1.rst
+S8      2026-12-24  b4b7bcc  mrc_channel  sign-off: OPEN      +0.197  0      +0.098            0      274,424  2026-12-24-eco-1.1.rst
+S9      2026-12-24  b4b7bcc  mrc_top      sign-off: OPEN      +1.003  0      +0.049            0      403,200  2026-12-24-eco-1.1.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -51,4 +55,12 @@ before the constraints' comments of 643ff51; the partition rebuilt at
 8e33ede has the same DEF and GDS checksums. S7 ran on a working tree whose
 layout scripts equal commit 8e33ede. R2 is the release run of release 1.0;
 its setup and hold are the partition's (the top's: +1.222 and +0.048 ns).
+
+P14 and P15 are the functional ECO of release 1.1 on release 1.0's routed
+layouts; their layout scripts are those of cd7dd54 and their patches those
+committed in 20e8ee5, and their area column is the cell area that sign-off
+reads. S8 and S9 ran with ``--record`` on a working tree whose scripts,
+RTL and cases equal commit b4b7bcc; they renewed ``signoff.csv``. Both are
+open: the partition's overall mutant draw misses its bar by one, and the
+top's ``levels`` check reads that verdict.
 
