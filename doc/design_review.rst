@@ -73,4 +73,11 @@ north-edge channel and the shift-mode case analysis.
 24   The top's 7 exceptions covered 12,954 of 21,895 endpoints    minor     each exception's endpoints and reason in the constraints and    ``exception-report``
      with no account of which                                               the integration notes, and a report that fails on a same-clock
                                                                             functional path under an exception
+25   The reset gains gave a damping of 0.06, and no ``LOOP_KP``   serious   proportional path times 4; reset pair 0x4000 / 0x01D1, damping  ``steps``, ``loop_design.py``,
+     code reached the widest loop that the latency holds                    0.70 at 216 kHz; widest loop (388 kHz, 45 degrees) at 45% of    functional ECO record
+                                                                            ``LOOP_KP``; made as an ECO on release 1.0's layouts
+26   Removed resets survive the mutant draws and need a           minor     test-mode reset unload through every chain, compared with the   ``reset-unload``,
+     test-mode run                                                          RTL's reset values; catches all nine reset survivors at gate    ``reset-unload-mutants``
+                                                                            level
+27   The release run's lock check was not applicable              minor     release run from a clone beside the working checkout            release run R3
 ===  ===========================================================  ========  ==============================================================  ==========================

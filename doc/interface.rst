@@ -113,8 +113,8 @@ Address  Name                  Acc  Reset      Content
 0x02     ``STATUS``            R    0x0000     bits 3:0 state, 7:4 found channels, 11:8 combine mask,
                                                  bit 12 symbol phase, bit 13 fade
 0x03     ``MANUAL``            RW   0x0000     bits 3:0 combine mask, 7:4 loop enables, bit 8 symbol phase
-0x04     ``LOOP_KP``           RW   0x4000     proportional gain to every channel
-0x05     ``LOOP_KI``           RW   0x01D1     integral gain to every channel
+0x04     ``LOOP_KP``           RW   0x4000     proportional gain to every channel, UQ0.16, applied times 4
+0x05     ``LOOP_KI``           RW   0x01D1     integral gain to every channel, UQ0.16
 0x06     ``SETTLE``            RW   0x0080     loop settle time in units of 16 cycles
 0x07     ``POWER_FLOOR``       RW   0x0400     power floor in units of 4,096 window codes
 0x08     ``CORR_THRESHOLD``    RW   0x0064     correlator detection threshold
