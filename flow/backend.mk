@@ -1,8 +1,9 @@
 # Clock tree, routing, finishing, views and sign-off targets
 
-# Release 1.1 is a functional ECO on release 1.0's routed layouts;
-# LAYOUT_FROM=scratch lays the levels out from their netlists instead
-LAYOUT_FROM ?= eco
+# The scan table of each routed level: the placement stage's, or after a
+# functional ECO the start layout's, which the ECO keeps in a file of its
+# own so that a placement run can't overwrite it
+SCAN_TABLE = $(if $(filter eco,$(LAYOUT_FROM)),eco,reports)/scan_chains.tsv
 
 CORNER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(SRAM_DIR)/lib/$(SRAM)_$(2).lib
 FAST_LIBS = $(call CORNER_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)
@@ -113,7 +114,7 @@ FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode
 SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/$(SRAM).v
-SCAN_CHAINS = build/mrc_top/reports/scan_chains.tsv $(PARTITION)/reports/scan_chains.tsv
+SCAN_CHAINS = build/mrc_top/$(SCAN_TABLE) $(PARTITION)/$(SCAN_TABLE)
 SIGNOFF_STEPS = signoff-mrc_channel signoff-mrc_top flat-timing clock-report ir-sum \
                 scan-shift reset-unload exception-report handoff check-views check-faults-backend
 
@@ -176,7 +177,7 @@ ir-sum:
 scan-shift: layouts
 	@test -n "$(SIM_CMD)" || { echo "scan shift: no simulator, SIM_CMD is not set"; exit 1; }
 	python3 scripts/scan_shift.py --level mrc_channel --netlist $(PARTITION)/final.v \
-	    --chains $(PARTITION)/reports/scan_chains.tsv --models "$(SIM_MODELS)" \
+	    --chains $(PARTITION)/$(SCAN_TABLE) --models "$(SIM_MODELS)" \
 	    --simulator "$(SIM_CMD)" --out $(BACKEND)/scan/mrc_channel
 	python3 scripts/scan_shift.py --level mrc_top --netlist build/mrc_top/final.v --netlist $(PARTITION)/final.v \
 	    $(SCAN_CHAINS:%=--chains %) --models "$(SIM_MODELS)" --simulator "$(SIM_CMD)" --out $(BACKEND)/scan/mrc_top
@@ -188,7 +189,7 @@ scan-shift-fault: layouts
 	@sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(PARTITION)/final.v > $(BACKEND)/scan/fault/final.v
 	@echo "scan shift: a partition netlist with one SCD tied low"
 	@if python3 scripts/scan_shift.py --level mrc_channel --netlist $(BACKEND)/scan/fault/final.v \
-	    --chains $(PARTITION)/reports/scan_chains.tsv --models "$(SIM_MODELS)" \
+	    --chains $(PARTITION)/$(SCAN_TABLE) --models "$(SIM_MODELS)" \
 	    --simulator "$(SIM_CMD)" --out $(BACKEND)/scan/fault; then \
 	    echo "scan shift: the broken chain passed"; exit 1; fi
 	@grep -q BROKEN $(BACKEND)/scan/fault/scan_shift.log

@@ -57,7 +57,7 @@ build/$(1)/6_final.odb: build/$(1)/feco.key
 	    $$(call backend_env,$(1)) $$(call pnr,flow/$(1)/feco.tcl,build/$(1)/logs/6_final.log)
 	$$(call eco_verify,$(1),build/$(1)/final.v) > build/$(1)/eco/verify.log || { tail -5 build/$(1)/eco/verify.log; exit 1; }
 	@tail -1 build/$(1)/eco/verify.log
-	@cp $$(START_BUILD)/$(1)/reports/scan_chains.tsv build/$(1)/reports/scan_chains.tsv
+	@cp $$(START_BUILD)/$(1)/reports/scan_chains.tsv build/$(1)/eco/scan_chains.tsv
 	@echo "eco: the scan chains are release $$(START_RELEASE)'s, since the patch changes no flop"
 endef
 

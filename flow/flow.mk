@@ -3,6 +3,10 @@
 include tools/tools.mk
 
 THREADS ?= 4
+
+# Release 1.1 is a functional ECO on release 1.0's routed layouts;
+# LAYOUT_FROM=scratch lays the levels out from their netlists instead
+LAYOUT_FROM ?= eco
 LEVELS = mrc_channel mrc_top
 
 # Kit views
@@ -95,9 +99,12 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# The top places the partition from its abstract
+# The top places the partition from its abstract, which a full layout
+# takes from the partition's placement and then from its routed database
 FLOORPLAN_INPUTS_mrc_top = build/mrc_channel/mrc_channel.lef
+ifeq ($(LAYOUT_FROM),scratch)
 build/mrc_channel/mrc_channel.lef: build/mrc_channel/3_place.odb
+endif
 build/mrc_top/floorplan.key: build/mrc_channel/mrc_channel.lef
 
 .PHONY: check-floorplan

@@ -59,7 +59,7 @@ handoff: layouts $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_LEF_mrc_top)
 	@for pair in $(foreach level,$(LEVELS),$(addprefix $(level)/,$(call handoff_files,$(level)))); do \
 	    echo "handoff: $${pair%%:*} from $${pair#*:}"; cp $${pair#*:} $(HANDOFF)/$${pair%%:*} || exit 1; done
 	python3 scripts/scan_description.py --level mrc_channel --netlist $(PARTITION)/final.v \
-	    --chains $(PARTITION)/reports/scan_chains.tsv $(SCAN_LEFS:%=--lef %) --sdc $(VIEWS)/mrc_channel_shift.sdc \
+	    --chains $(PARTITION)/$(SCAN_TABLE) $(SCAN_LEFS:%=--lef %) --sdc $(VIEWS)/mrc_channel_shift.sdc \
 	    --out $(HANDOFF)/mrc_channel
 	python3 scripts/scan_description.py --level mrc_top --netlist build/mrc_top/final.v --netlist $(PARTITION)/final.v \
 	    $(SCAN_CHAINS:%=--chains %) $(SCAN_LEFS:%=--lef %) --sdc $(VIEWS)/mrc_top_shift.sdc --out $(HANDOFF)/mrc_top
@@ -111,7 +111,7 @@ view_fault_check_lib = $(VIEWS_PYTHON) scripts/check_views.py --level mrc_channe
 view_fault_check_gds = $(view_fault_check_lef) --gds $(PARTITION_HANDOFF)/mrc_channel.gds
 view_fault_check_sdc = $(VIEWS_PYTHON) scripts/check_views.py --sdc $(1)
 view_fault_check_scan = python3 scripts/scan_description.py --level mrc_channel --netlist $(1) \
-    --chains $(PARTITION)/reports/scan_chains.tsv $(SCAN_LEFS:%=--lef %) --sdc $(PARTITION_HANDOFF)/mrc_channel_shift.sdc \
+    --chains $(PARTITION)/$(SCAN_TABLE) $(SCAN_LEFS:%=--lef %) --sdc $(PARTITION_HANDOFF)/mrc_channel_shift.sdc \
     --out $(VIEW_FAULTS)/scan
 
 view_fault_message_lef = pin scan_in[0] is in the DEF, not in the LEF

@@ -14,7 +14,7 @@ unload_folders_mrc_top = $(UNLOAD_TOP) $(UNLOAD_CHANNEL)
 
 # $(call unload,LEVEL,OUT,NETLISTS)
 unload = python3 scripts/reset_unload.py --level $(1) --out $(2) $(foreach netlist,$(3),--netlist $(netlist)) \
-    $(foreach folder,$(unload_folders_$(1)),--chains $(folder)/reports/scan_chains.tsv --registers $(folder)/$(UNLOAD_RECORD)) \
+    $(foreach folder,$(unload_folders_$(1)),--chains $(folder)/$(SCAN_TABLE) --registers $(folder)/$(UNLOAD_RECORD)) \
     $(UNLOAD_LEFS:%=--lef %) --rtl "$(RTL_FILES)" --libs "$(SLOW_LIBS)" --models "$(SIM_MODELS)" --simulator "$(SIM_CMD)"
 unload_netlists = $(foreach folder,$(unload_folders_$(1)),$(folder)/final.v)
 
