@@ -1,17 +1,121 @@
-Kebnekaise-MRC release 1.0
-==========================
+Kebnekaise-MRC release notes
+============================
+
+Release 1.1
+-----------
+
+Release 1.1 changes the carrier loop's gains, as a functional ECO on the
+signed-off layouts of release 1.0. ``make signoff`` rebuilds release 1.0's
+layouts from commit eefdd87, checks them against the release run's
+checksums, applies the patch of each level, and runs sign-off on both
+levels. Neither level is ``SIGNOFF PASS`` under the release bars: the
+partition's overall mutant draw misses its bar by one (Known limitations),
+and the top's level check reads that verdict. The release run is R3
+(``runs/``); every figure below comes from it.
+
+What changed
+~~~~~~~~~~~~
+
+* ``LOOP_KP`` and ``LOOP_KI`` reset to 0x4000 and 0x01D1, a loop damping of
+  0.70 at a natural frequency of 0.0199 rad per symbol (216 kHz), with
+  54 degrees of phase margin. Release 1.0's pair gave a damping of 0.06.
+* The loop filter adds its proportional product times 4, so that
+  ``LOOP_KP`` reaches the widest loop that the 13-cycle latency holds (388
+  kHz at a damping of 0.7 with 45 degrees of phase margin) at 45% of its
+  range. A ``LOOP_KP`` code gives 4 times release 1.0's gain, so software
+  must write a quarter of its old code. ``LOOP_KI`` keeps its scale.
+* Partition: 32 flops of the loop filter's sum get new logic; sign-off
+  counts 487 cells added and 263 removed, none moved or resized, and 967
+  nets routed again. Its abstract is byte for byte release 1.0's, and its
+  timing models change.
+* Top: 18 flops get new logic (the six gain flops whose reset value
+  changed, the six port registers behind them and six bits of the read
+  data); sign-off counts 267 cells added and 89 removed, none moved or
+  resized, and 781 nets routed again. Its abstract and pins are unchanged,
+  and its GDS holds the new partition.
+* The testbench has two new runs, ``steps`` (the loop's response to a phase
+  and a frequency step from the reset gains, against bounds in the
+  specification) and ``threshold`` (a correlator sweep in which lag 8's
+  metric decides the result). ``make signoff`` adds a test-mode reset-state
+  unload through every scan chain.
+
+Figures against the targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===========================================  ===================  ===============================  ==========
+Target                                       Limit                Release 1.1                      Source
+===========================================  ===================  ===============================  ==========
+Sign-off, both levels                        SIGNOFF PASS         FAIL, FAIL (``--release``)       R3
+Setup slack, slow corner, 5% OCV             >= 0                 +0.197 ns / +1.003 ns            R3
+Hold slack, slow and fast corners            >= 0                 +0.098 ns / +0.049 ns            R3
+Flat timing, ``func`` and ``shift``          >= 0                 setup +0.104 ns, hold +0.078 ns  R3
+Insertion delay to every sink, slow          <= 5.1 ns            2.188 ns                         R3
+Insertion to the partition clock pins, slow  <= 5.1 ns            1.053 to 1.103 ns                R3
+Skew over all sinks, slow / fast             <= 0.7 ns            0.272 / 0.122 ns                 R3
+Hold buffers, share of cell area             < 8%                 0.27% / 0.62%                    R3
+Static IR drop per rail                      3% (2.0 + 1.0)       0.261% VDD, 0.208% VSS           R3
+Carrier loop latency                         <= 14 cycles         13 cycles                        model, RTL
+Loop response from the reset gains           specification        overshoot 25.6%, 220 symbols     R3 bench
+Throughput                                   2 cycles per symbol  2.000                            R3 bench
+Die area                                     820,000 / 4,690,000  819,403 / 4,680,143 um2          R3
+Cells, synthesized                           34,000 / 26,000      12,946 / 20,787                  R3
+Placed cells, 4 x partition + top            about 81,000         88,312                           R3
+DRC and LVS                                  clean                clean                            R3
+Coverage, lines and branches                 90%                  98.7 / 97.3%, 98.1 / 96.8%       R3
+Mutants caught, all / control                85% / 70%            83.3 / 80%, 86.7 / 95%           R3
+Frozen: cells added / removed / moved        start cells kept     487 / 263 / 0, 267 / 89 / 0      R3
+===========================================  ===================  ===============================  ==========
+
+Where a cell holds two figures they are the partition's and the top's. The
+partition misses the overall mutant bar by one, which ``signoff/pending``
+lists with its reason but the release bars still fail, and the top's
+``levels`` check fails on the partition's verdict. Every other check of both
+levels passes (31 and 32 checks).
+
+What was run
+~~~~~~~~~~~~
+
+The release run R3 ran ``make signoff THREADS=8`` and then ``make
+handoff`` in a fresh clone of commit aaad350 standing beside the
+working checkout, with an empty build folder. It rebuilt release 1.0's
+layouts, matched their checksums, applied both patches, ran ``signoff run
+--release`` on each level (the lock check judged), and then the flat
+timing, the clock report, the IR sum, the scan shift and the test-mode
+reset unload through all 20 chains, the exception report, the hand-off
+views with their own check, and each own check on a bad input.
+``.ci/run`` ran separately from another clean clone with an empty HOME.
+
+Not run: a dynamic IR analysis, electromigration checks, a timing run of
+the Liberty models against the flat netlists, and an ATPG pattern count.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The partition's overall mutant draw catches 25 of 30 against a bar of
+  26. ``signoff/pending`` lists it, but the release bars fail it, and the
+  top's level check fails on the partition's verdict. Survivor 32 changes no output (``make
+  mutant-equivalence``), but sign-off's proof of it stops undecided; the
+  other four remove resets that no port shows, which the test-mode reset
+  unload catches at gate level.
+* The other limitations of release 1.0 below stand, except the loop gains,
+  which release 1.1 changes, and the missing test-mode run for the top's two
+  reset survivors, which it adds (it catches them at gate level, which the
+  RTL draw does not count).
+
+Release 1.0
+-----------
 
 Release 1.0 is the four-aperture maximal-ratio combiner as one hard block
 for the receiver chip: ``mrc_top`` in IHP SG13G2, 2,601.12 x 1,799.28 um,
 with four instances of the channel partition ``mrc_channel`` and ten SRAMs,
 at 137 MHz. It is built by ``make signoff`` and ``make handoff`` from a
-clean checkout of the release commit, which the README names, and both
+clean checkout of its commit eefdd87, and both
 levels give ``SIGNOFF PASS`` under the release bars of ``signoff``, where
 nothing may be open. The release run is R2 (``runs/``); every figure below
 comes from it.
 
 Contents
---------
+~~~~~~~~
 
 * RTL of both levels (``rtl/``), the reference model (``model/``), the
   self-checking testbench with its ten runs (``tb/``, ``tests/cases/``).
@@ -27,7 +131,7 @@ Contents
   integration notes and these notes.
 
 Figures against the targets
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ===========================================  ===================  ===============================  ==========
 Target                                       Limit                Release 1.0                      Source
@@ -57,7 +161,7 @@ flat timing holds both levels, the partition linked four times, each at
 the SPEF of its corner.
 
 What was run
-------------
+~~~~~~~~~~~~
 
 The release run R2 built both levels from an empty build folder, ran
 ``signoff run --release`` on each, then the flat timing, the clock report,
@@ -71,7 +175,7 @@ The decks' extra rules of the kit are not run at a release of this size,
 as sign-off notes.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The reset values of ``LOOP_KP`` and ``LOOP_KI`` give a carrier loop
   damping of about 0.06. The loop rings, and its phase jitter sets the noise

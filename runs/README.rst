@@ -43,6 +43,7 @@ P14     2026-12-24  cd7dd54  mrc_channel  functional ECO      +0.104  0      +0.
 P15     2026-12-24  cd7dd54  mrc_top      functional ECO      +0.298  0      +0.078  0         0      403,200  2026-12-24-eco-1.1.rst
 S8      2026-12-24  b4b7bcc  mrc_channel  sign-off: OPEN      +0.197  0      +0.098            0      274,424  2026-12-24-eco-1.1.rst
 S9      2026-12-24  b4b7bcc  mrc_top      sign-off: OPEN      +1.003  0      +0.049            0      403,200  2026-12-24-eco-1.1.rst
+R3      2026-12-24  aaad350  both         release: FAIL       +0.197  0      +0.098            0               2026-12-24-release-1.1.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -62,5 +63,8 @@ committed in 20e8ee5, and their area column is the cell area that sign-off
 reads. S8 and S9 ran with ``--record`` on a working tree whose scripts,
 RTL and cases equal commit b4b7bcc; they renewed ``signoff.csv``. Both are
 open: the partition's overall mutant draw misses its bar by one, and the
-top's ``levels`` check reads that verdict.
+top's ``levels`` check reads that verdict. R3 is the release run of release
+1.1; its setup and hold are the partition's (the top's: +1.003 and +0.049
+ns), and under the release bars the same two items fail at the levels,
+while every other check and every own check passed.
 
