@@ -31,24 +31,13 @@
     "sync": false
   },
   "bench": {
-    "top": "mrc_tb",
+    "top": "mrc_channel_tb",
     "files": [
-      "rtl/mrc_register_port.sv",
-      "rtl/mrc_register_file.sv",
-      "rtl/mrc_output_buffer.sv",
-      "rtl/mrc_combiner.sv",
-      "rtl/mrc_correlator_lag.sv",
-      "rtl/mrc_correlator.sv",
-      "rtl/mrc_multiplier.sv",
-      "rtl/mrc_divider.sv",
-      "rtl/mrc_weight_engine.sv",
-      "rtl/mrc_acquisition.sv",
-      "rtl/mrc_top.sv",
-      "tb/mrc_tb.sv"
+      "tb/mrc_channel_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/channel"
     ],
     "seconds": 4,
     "timescale": "1ns/1ps",
@@ -56,17 +45,16 @@
       "+test=workload",
       "+test=carrier",
       "+test=search",
-      "+test=threshold",
-      "+test=weights",
       "+test=offsets",
       "+test=bursts",
-      "+test=loops",
+      "+test=loops_low",
+      "+test=loops_high",
       "+test=steps",
-      "+test=stalls",
-      "+test=reset_reg",
-      "+test=reset_core"
-    ],
-    "instance": "dut.u_channel0"
+      "+test=weights",
+      "+test=reset_async",
+      "+test=reset_test",
+      "+test=reset_held"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/channel.py",

@@ -329,7 +329,8 @@ The rotated sample is multiplied by the registered ``weight`` w = (wI, wQ):
     wsample[n + 2] = (sat_12(round_10(zI)), sat_12(round_10(zQ))),   wsample_valid[n + 2] = yvalid[n]
 
 with y and w of cycle n. The products are registered, then summed into the
-``wsample`` port register.
+``wsample`` port register. An invalid rotated sample is 0, so ``wsample`` is 0
+in every cycle in which ``wsample_valid`` is 0.
 
 Accumulators
 ~~~~~~~~~~~~
