@@ -11,18 +11,38 @@ CI = build/ci
 
 FOUR_STATE_RUN = bursts
 
-.PHONY: four-state ci cases bench function channel-design equivalence-mrc_channel early-channel early-top \
+.PHONY: four-state ci cases bench function function-channel channel-design equivalence-mrc_channel early-channel early-top \
         check-flow-faults
 
 # Test cases and testbench
 cases:
 	python3 tests/cases/generate.py
+	python3 tests/channel/generate.py
 
 bench:
 	signoff run signoff/mrc_top.toml --only lock,design,bench
 
 function:
 	signoff run signoff/mrc_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/function
+
+# The partition's testbench must fail when one expected wsample bit of the
+# workload is flipped. It runs the binary that function-channel built.
+BENCH_FAULT = $(CI)/bench-fault
+BENCH_FAULT_LINE = 5001
+
+.PHONY: bench-channel-fault
+bench-channel-fault:
+	@test -x $(CI)/function-channel/bench/obj/bench || { echo "bench-fault: no testbench binary, run make function-channel"; exit 1; }
+	@rm -rf $(BENCH_FAULT) && mkdir -p $(BENCH_FAULT) && cp tests/channel/*.cycles tests/channel/*.changes $(BENCH_FAULT)/
+	@echo "bench-fault: workload with bit 0 of the expected wsample flipped on line $(BENCH_FAULT_LINE)"
+	@python3 -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); n = int(sys.argv[2]) - 1; \
+	    lines[n] = lines[n][:-1] + format(int(lines[n][-1], 16) ^ 1, "x"); open(sys.argv[3], "w").write("\n".join(lines))' \
+	    tests/channel/workload.cycles $(BENCH_FAULT_LINE) $(BENCH_FAULT)/workload.cycles
+	@! cmp -s tests/channel/workload.cycles $(BENCH_FAULT)/workload.cycles || { echo "bench-fault: the copy is unchanged"; exit 1; }
+	@$(CI)/function-channel/bench/obj/bench +test=workload +cases=$(BENCH_FAULT) +period_ns=7.3 > $(BENCH_FAULT)/run.log 2>&1 || true
+	@if tail -1 $(BENCH_FAULT)/run.log | grep -qx "BENCH PASS"; then echo "bench-fault: the flipped bit passed"; exit 1; fi
+	@grep -m1 "wsample" $(BENCH_FAULT)/run.log && grep -m1 "BENCH FAIL" $(BENCH_FAULT)/run.log
+	@echo "bench-fault: the flipped bit is caught"
 
 # Four-state run: no control output may be unknown after reset, and the
 # testbench flags an unknown dec_valid or reg_ack
@@ -35,6 +55,10 @@ four-state:
 
 channel-design:
 	signoff run signoff/mrc_channel.toml --only lock,design --out $(CI)/channel-design
+
+# The partition's own testbench at its ports
+function-channel:
+	signoff run signoff/mrc_channel.toml --only lock,design,bench,coverage,mutants --out $(CI)/function-channel
 
 # Placed partition against the RTL, with scan shifting held off
 equivalence-mrc_channel: build/mrc_channel/3_place.odb
@@ -84,7 +108,7 @@ fault-netlist: build/mrc_channel/3_place.odb
 	@echo "faults: the changed netlist is refused"
 
 # Every step runs even when one before it fails, and the summary gives each one's time
-CI_STEPS = channel-design function mutant-equivalence four-state place-mrc_channel check-flow-faults \
+CI_STEPS = channel-design function-channel bench-channel-fault function mutant-equivalence four-state place-mrc_channel check-flow-faults \
            equivalence-mrc_channel early-channel place-mrc_top early-top check-floorplan
 
 # Mutant 32 of the partition's overall draw changes no output, but sign-off's
