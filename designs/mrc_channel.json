@@ -39,7 +39,7 @@
     "data": [
       "tests/channel"
     ],
-    "seconds": 4,
+    "seconds": 2,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -9,8 +9,6 @@ TEST_MODE = 4
 STOPPED = 2
 RESET = 1
 
-IDLE_INPUTS = (0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0)
-
 
 class RecordingChannel(Channel):
     """A Channel that keeps its port inputs and outputs of every clock call."""

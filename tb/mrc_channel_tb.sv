@@ -148,13 +148,24 @@ module mrc_channel_tb;
              run_cycles, change_count);
   endtask
 
+  function automatic string failed_checks();
+    if (mismatches == 1) begin
+      return "1 check failed";
+    end
+    return $sformatf("%0d checks failed", mismatches);
+  endfunction
+
   // Report a difference, and end the run after a few
   task automatic mismatch(string port, logic [63:0] actual, logic [63:0] want);
-    $display("cycle %0d (%0d after reset): %s is %0h, expected %0h", slot, since_reset, port,
-             actual, want);
+    if (since_reset < 0) begin
+      $display("cycle %0d (in reset): %s is %0h, expected %0h", slot, port, actual, want);
+    end else begin
+      $display("cycle %0d (%0d after reset): %s is %0h, expected %0h", slot, since_reset, port,
+               actual, want);
+    end
     mismatches++;
     if (mismatches >= MAX_MISMATCHES) begin
-      fail($sformatf("%0d mismatches", mismatches));
+      fail(failed_checks());
     end
   endtask
 
@@ -183,12 +194,26 @@ module mrc_channel_tb;
       mismatch("an output", 64'hx, 64'h0);
       return;
     end
-    // Expect every output at 0 in reset, and scan_out only there, because
-    // the chains stitched in layout drive it from their last flops.
-    if (reset_state && {scan_out, wsample_valid, wsample, stat} != '0) begin
-      mismatch("{scan_out, wsample_valid, wsample, stat} in reset",
-               {3'h0, scan_out, wsample_valid, wsample, stat}, 64'h0);
+
+    // Expect every output at 0 in reset. Compare scan_out only here,
+    // because the chains stitched in layout drive it from their last flops.
+    if (reset_state) begin
+      if (wsample != '0) begin
+        mismatch("wsample in reset", 64'(wsample), 64'h0);
+      end
+      if (wsample_valid) begin
+        mismatch("wsample_valid in reset", 64'h1, 64'h0);
+      end
+      if (stat != '0) begin
+        mismatch("stat in reset", 64'(stat), 64'h0);
+      end
+      if (scan_out != '0) begin
+        mismatch("scan_out in reset", 64'(scan_out), 64'h0);
+      end
+      return;
     end
+
+    // Compare with the model
     if (wsample != word[23:0]) begin
       mismatch("wsample", 64'(wsample), 64'(word[23:0]));
     end
@@ -198,6 +223,8 @@ module mrc_channel_tb;
     if (stat != stat_expected) begin
       mismatch("stat", 64'(stat), 64'(stat_expected));
     end
+
+    // Zero an invalid sample and the stat of stat_sel 3
     if (!wsample_valid && wsample != '0) begin
       mismatch("wsample while wsample_valid is 0", 64'(wsample), 64'h0);
     end
@@ -236,7 +263,7 @@ module mrc_channel_tb;
       fail($sformatf("%0d of %0d changes applied", change_next, change_count));
     end
     if (mismatches > 0) begin
-      fail($sformatf("%0d mismatches", mismatches));
+      fail(failed_checks());
     end
     finish_run(1'b0, "");
   endtask
@@ -265,13 +292,15 @@ module mrc_channel_tb;
     half = period / 2;
     check_at = period - period / 8;
 
-    // Assert the reset by an edge, so that a random start sees it
+    // Start the watchdog
     fork
       begin
         #(longint'(run_cycles + 16) * period);
         fail("watchdog: the run did not end");
       end
     join_none
+
+    // Assert the reset by an edge, so that a random start sees it
     #(half);
     rst_n = 1'b0;
     #(period - half);

@@ -97,7 +97,7 @@ def main():
         if source not in recorded:
             print(f"[{number}/{len(runs)}] recording {source}: {sources[source]['cycles']} cycles",
                   flush=True)
-            recorded[source] = record(sources[source], arguments.lags)
+            recorded[source] = record(sources[source], arguments.lags, progress=True)
         taken = recorded[source][run["channel"]][run["first"]:]
         if run["length"] is not None:
             taken = taken[:run["length"]]
