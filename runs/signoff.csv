@@ -1,15 +1,6 @@
 name,figure,value
-mrc_channel,bench_cycles,98000
-mrc_channel,bench_cycles_per_symbol,2
-mrc_channel,bench_steps_frequency_peak_mrad,360.6
-mrc_channel,bench_steps_frequency_peak_ratio,26.2
-mrc_channel,bench_steps_frequency_settling_symbols,283
-mrc_channel,bench_steps_frequency_step_mrad,13.76
-mrc_channel,bench_steps_phase_overshoot_pct,25.6
-mrc_channel,bench_steps_phase_settling_symbols,220
-mrc_channel,bench_steps_phase_step_deg,29.95
-mrc_channel,bench_window_from_ns,595800
-mrc_channel,bench_window_to_ns,715403
+mrc_channel,bench_cycles,97971
+mrc_channel,bench_cycles_per_symbol,2.0001
 mrc_channel,cell_area_um2,274424
 mrc_channel,core_area_um2,778078
 mrc_channel,die_area_um2,819403
@@ -17,7 +8,7 @@ mrc_channel,excepted_endpoints,0
 mrc_channel,exceptions,1
 mrc_channel,hold_slack_ns,0.098037
 mrc_channel,period_ns,7.3
-mrc_channel,power_mw,17.0727
+mrc_channel,power_mw,17.0915
 mrc_channel,setup_slack_ns,0.196664
 mrc_channel,synth_cells,12946
 mrc_channel,timed_endpoints,16015
