@@ -8,7 +8,8 @@ case. A second round on the plan added cases 15 to 19. The specification
 testbench run (doc/verification.rst) or the layout step that covers the
 case. Cases 20 to 24 came from reading the signed-off layouts of the RTL
 freeze against what a receiving physical-design team expects; the run
-records in ``runs/`` give their figures.
+records in ``runs/`` give their figures. Cases 25 to 28 came with releases
+1.1 and 1.1.1.
 
 Checked and found sound: the 13-register carrier loop and the phase
 detector's six-cycle pairing, the accumulator range (20,480 against 32,768),
@@ -80,4 +81,7 @@ north-edge channel and the shift-mode case analysis.
      test-mode run                                                          RTL's reset values; catches all nine reset survivors at gate    ``reset-unload-mutants``
                                                                             level
 27   The release run's lock check was not applicable              minor     release run from a clone beside the working checkout            release run R3
+28   The partition was tested only through ``mrc_top``, whose     serious   a testbench of the partition at its own ports, every output     partition bench
+     reset synchronizer hides lost resets of ``wsample`` and                compared in every cycle with the model, and a test-mode reset   ``reset_test``,
+     ``product_valid``; its overall mutant draw missed its bar              with the clock stopped; draws 27 of 30 and 19 of 20             ``reset_async``; R4
 ===  ===========================================================  ========  ==============================================================  ==========================

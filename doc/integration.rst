@@ -8,8 +8,9 @@ straps to your ring at both ends, bring the three clocks and resets in on the
 north edge with the register port, and connect the ADCs on the west edge and
 the decoder on the east edge. The interface description lists every port and
 register, and this page gives what you need beyond it. Each figure names the
-sign-off run that made it, as the runs page lists them. S8 is the partition's
-run and S9 the top's, both on the release 1.1 layouts.
+sign-off run that made it, as the runs page lists them. S8 and S10 are the
+partition's runs (S10 with its own testbench) and S9 the top's, all on the
+release 1.1 layouts, which release 1.1.1 keeps.
 
 What you receive
 ----------------
@@ -46,6 +47,17 @@ the GDS's top cell and bounding box with the LEF (this needs KLayout's
 Python module). ``make handoff`` itself refuses a written SDC that names a
 path on this machine. ``make check-views-fault`` shows each check refusing a
 bad copy.
+
+Changes in release 1.1.1
+------------------------
+
+Release 1.1.1 changes only the partition's testbench and is otherwise
+release 1.1, with the same layouts, views and checksums. The partition is
+now tested at its own ports, and both levels are ``SIGNOFF PASS`` under the
+release bars (release run R4). The partition's power comes from its own
+testbench's workload and moved from 17.07 to 17.09 mW, the top's from 81.62
+to 81.69 mW, and the partition's static drop from 0.050% to 0.049% per
+rail (Power, Supply).
 
 Changes in release 1.1
 ----------------------
@@ -149,9 +161,9 @@ four partitions, so it is the block's whole current. The static drop of each rai
 ===============  ===  ================  ================  ================  ======
 Level            Run  Current per rail  Drop of VDD       Drop of VSS       Limit
 ===============  ===  ================  ================  ================  ======
-``mrc_channel``  S8   14.2 mA           0.601 mV, 0.050%  0.605 mV, 0.050%  2.0%
-``mrc_top``      S9   68.0 mA           2.53 mV, 0.211%   1.89 mV, 0.158%   1.0%
-Sum                                     0.261%            0.208%            3%
+``mrc_channel``  R4   14.2 mA           0.589 mV, 0.049%  0.587 mV, 0.049%  2.0%
+``mrc_top``      R4   68.1 mA           2.53 mV, 0.211%   1.89 mV, 0.158%   1.0%
+Sum                                     0.260%            0.206%            3%
 ===============  ===  ================  ================  ================  ======
 
 Clocks
@@ -422,22 +434,25 @@ Power
 -----
 
 Power is computed at the typical corner in the ``func`` mode with the
-switching activity of the testbench's ``workload`` run (verification page,
-section Runs). In that run four shaped channels with unequal gains,
-phases, small carrier offsets and noise are acquired automatically with the
-engine's weights and then tracked with ``dec_ready`` high. The activity
-window is its last 16,384 cycles, from 595,800 to 715,403 ns, which fall in
-tracking. The clocks run at their mission periods.
+switching activity of a ``workload`` run. For the top it is the system
+testbench's (verification page, section Runs). In that run four shaped
+channels with unequal gains, phases, small carrier offsets and noise are
+acquired automatically with the engine's weights and then tracked with
+``dec_ready`` high. The activity window is its last 16,384 cycles, from
+595,800 to 715,403 ns, which fall in tracking. For the partition it is the
+partition testbench's ``workload`` run, which replays channel 1 of that
+run at the partition's ports over the whole run (715,196 ns), so it also
+holds the acquisition. The clocks run at their mission periods.
 
 =========================  =====================  =====================
-Figure                     ``mrc_channel`` (S8)   ``mrc_top`` (S9)
+Figure                     ``mrc_channel`` (R4)   ``mrc_top`` (R4)
 =========================  =====================  =====================
-Total                      17.07 mW               81.62 mW
-Internal                   12.81 mW               10.05 mW
-Switching                  4.25 mW                3.28 mW
+Total                      17.09 mW               81.69 mW
+Internal                   12.79 mW               10.05 mW
+Switching                  4.30 mW                3.28 mW
 Leakage                    0.004 mW               0.005 mW
 Clock network              2.53 mW                4.14 mW
-Macros                     2.75 mW                68.56 mW
+Macros                     2.74 mW                68.64 mW
 =========================  =====================  =====================
 
 Internal, switching and leakage power are those of the level's own cells and
@@ -449,10 +464,6 @@ total, so the top's total is the power of the whole block.
 Limitations and open items
 --------------------------
 
-* The partition's overall mutant draw catches 25 of 30 against a bar of 26,
-  which sign-off lists as open. One survivor changes no output but its
-  proof stops undecided, and four remove resets that no port shows and that
-  the test-mode reset unload catches (verification page, Mutants).
 * The timing models of ``mrc_top`` leave out the path exceptions that are
   given with ``-to``, which are the bound and the hold cut between the clocks.
   The model writer warns of this. The models can therefore be tighter than

@@ -1,6 +1,42 @@
 Kebnekaise-MRC release notes
 ============================
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 gives the channel partition a testbench at its own ports, so
+that both levels are ``SIGNOFF PASS`` again on release 1.1's layouts.
+Neither the RTL nor the flow changed: ``make signoff`` rebuilds release
+1.0's start, applies the same two ECO patches and gives the same layouts,
+checksum for checksum. The release run is R4 (``runs/``).
+
+What changed
+~~~~~~~~~~~~
+
+* The partition's design file runs the new partition testbench
+  (tb/mrc_channel_tb.sv) instead of the system testbench. It has twelve
+  runs, each one channel of a system run replayed at the partition's ports
+  with resets and clock stops of its own, and compares ``wsample``,
+  ``wsample_valid`` and ``stat`` in every cycle, valid or not, with the
+  reference model (doc/verification.rst, Partition testbench). The
+  specification now states that ``wsample`` is 0 while ``wsample_valid``
+  is 0.
+* The partition's mutant draws catch 27 of 30 (bar 26) and 19 of 20 (bar
+  14), against 25 and 16 with the system testbench. The run ``reset_test``
+  catches the lost resets of ``wsample`` and ``product_valid`` that the
+  top's reset synchronizer hides. The three overall survivors and the one
+  control survivor change no output (doc/verification.rst, Mutants), and
+  ``signoff/pending`` is empty.
+* The partition's coverage, gate simulation and power come from this bench
+  alone. Its power is 17.09 mW against 17.07 mW, because the workload run
+  replays channel 1 of the system workload, whose activity is close to
+  channel 0's. The top counts each copy at that figure, so its power is
+  81.69 mW against 81.62 mW. The partition's static drop is 0.049% per rail
+  against 0.050%, from the new activity's spread of current. Every other
+  figure of release 1.1's table stands.
+* CI runs the partition's function checks (``make function-channel``) and a
+  bad-input check of the new testbench (``make bench-channel-fault``).
+
 Release 1.1
 -----------
 

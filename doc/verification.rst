@@ -6,6 +6,8 @@ generator of its own, which the reference model (model/) repeats exactly.
 The model writes, for each run, a parameter file and a file of expected
 values into tests/cases/, and the testbench compares the decoder stream and
 every register read with them. Both follow the definitions on this page.
+The channel partition has its own testbench at its ports (section Partition
+testbench), whose expected outputs come from the same model.
 
 Clocks and time
 ---------------
@@ -304,95 +306,149 @@ Its words and reads match the model, and the run ends with these lines::
 Neither response settles, so both settling times are the lengths of their
 windows. The copy is not kept in the project.
 
+Partition testbench
+-------------------
+
+The channel partition has a testbench of its own (tb/mrc_channel_tb.sv,
+module ``mrc_channel_tb``), which is the bench of its design file
+``designs/mrc_channel.json``. It drives ``mrc_channel`` at its ports and
+compares ``wsample``, ``wsample_valid`` and ``stat`` in every cycle, valid or
+not, with the reference model. While ``wsample_valid`` is 0 it also requires
+``wsample`` at 0, and while the partition is in reset it requires every
+output, ``scan_out`` included, at 0. ``scan_out`` is compared only in reset,
+because after layout the chains drive it from their last flops.
+
+Each run replays one channel of a system run. ``model/partition.py``
+records the port values that the top model gives that channel in every
+cycle, replays them into a fresh partition model with the run's own events
+added (an asynchronous reset inside a cycle, a stopped clock, ``test_mode``)
+and takes the expected outputs from that replay. ``python3
+tests/channel/generate.py`` writes two files per run into tests/channel/ (49
+s, 6.8 MB in all):
+
+=================  ==================================================================
+File               Content
+=================  ==================================================================
+``NAME.cycles``    one 48-bit hex word per cycle: ``adc_i`` (47:40), ``adc_q``
+                   (39:32), ``adc_valid`` (31), ``decision_valid`` (30), ``decision``
+                   (29:28), ``test_mode`` (27), no rising edge at the cycle's start
+                   (26), ``rst_n`` low from a quarter period into the cycle (25),
+                   expected ``wsample_valid`` (24) and ``wsample`` (23:0)
+``NAME.changes``   run length and change count, then (cycle, field, value) for each
+                   change of ``weight``, ``delay_offset``, ``stat_sel``, ``loop_kp``,
+                   ``loop_ki``, ``loop_enable`` (fields 1 to 6) and the expected
+                   ``stat`` (field 7)
+=================  ==================================================================
+
+In each cycle the rising edge comes first, reset and ``test_mode`` change at
+a quarter period, the inputs change at the falling edge, and the outputs are
+compared at seven eighths of the period. Every run starts four cycles before
+its source's cycle 0 with ``rst_n`` asserted, so that nothing is judged
+before the reset has acted.
+
+==================  ===================  ========  ============================================================
+Run                 Source, channel      Cycles    Purpose
+==================  ===================  ========  ============================================================
+``workload``        ``workload``, 1      97,971    offset sweeps, close-in, engine weights and stat windows;
+                                                   the partition's power activity and ``cycles_per_symbol``
+``carrier``         ``carrier``, 2       233,817   498 kHz carrier, 1 ms fade with the loop held, relock
+``search``          ``search``, 0        70,000    offsets 512 and 1,023 set while fewer samples are written
+                                                   than they reach back
+``offsets``         ``offsets``, 3       9,471     offsets 1 and 0, read from the staging registers
+``bursts``          ``bursts``, 1        13,971    ``adc_valid`` gaps at offsets 400 and 800, then offset 800
+                                                   after a core reset with old words in the SRAM
+``loops_low``       ``loops``, 2         15,971    frequency word at the NCO's negative limit from cycle 3,241
+``loops_high``      ``loops``, 3         15,971    frequency word at the positive limit from cycle 3,693
+``steps``           ``steps``, 1         6,971     frequency step from the reset gains
+``weights``         ``weights``, 1       28,017    manual weights across a block end, the snapshot held by
+                                                   ``stat_sel``, two engine updates
+``reset_async``     ``offsets``, 0       9,471     ``rst_n`` asserted inside cycles 3,000 and 6,200 with every
+                                                   output checked before the next edge; offset 1,023 after
+                                                   the release must read the invalid sample
+``reset_test``      ``steps``, 0         6,971     clock stopped, ``test_mode`` 1 and ``rst_n`` pulsed between
+                                                   two edges while valid samples fill the pipeline, twice
+``reset_held``      ``reset_core``, 1    13,071    the source's 26 core resets and one more, each held over
+                                                   12 to 62 edges while data flows
+==================  ===================  ========  ============================================================
+
+All twelve runs take about 1 s in Verilator. The partition's coverage from
+this bench alone is 98.6% of lines and 98.1% of branches; the one gap is the
+integrator's saturation in the loop filter, which no source run reaches (its
+largest integrator is about 10.7 million against 2^31). Sign-off's gate
+simulation runs all twelve runs on the synthesized and the final netlist.
+``make bench-channel-fault`` flips bit 0 of one expected ``wsample`` in a
+copy of the workload's file and requires BENCH FAIL::
+
+    cycle 4999 (4995 after reset): wsample is ff8000, expected ff8001
+    BENCH FAIL: 1 mismatches (workload, cycle 97971)
+
 Mutants
 -------
 
 Sign-off inserts one fault at a time into the RTL and runs every run of the
-level's design file against each. Both design files (``design.json`` and
-``designs/mrc_channel.json``) list all twelve runs.
-The channel partition is tested in place through ``mrc_top``, so a fault in
-``mrc_channel`` is present in all four channels at once. With the current
-case table the partition's draw gives these results (sign-off run S8 of
-the runs page). The ``threshold`` run left them unchanged.
+level's design file against each. The partition's draw runs the partition
+testbench, and the top's draw the system testbench. These are the results
+of the release run R4 of the runs page, whose verdicts equal those of the
+partition's sign-off S10 and the top's mutant run M1. ``runs/mutants/``
+holds each draw's table, with the run that caught each mutant.
 
-============  ========  ====================  ======
-Draw          Drawn     Caught                Bar
-============  ========  ====================  ======
-All modules   30        25 (3 equivalent)     26
-Control       20        16                    14
-============  ========  ====================  ======
+============  ==========  ========  ====================  ======
+Level         Draw        Drawn     Caught                Bar
+============  ==========  ========  ====================  ======
+Partition     All         30        27 (3 equivalent)     26
+Partition     Control     20        19                    14
+Top           All         30        26 (4 equivalent)     26
+Top           Control     20        19 (2 equivalent)     14
+============  ==========  ========  ====================  ======
 
-The overall draw is one short of its bar. Its fifth survivor (mutant 32) is
-equivalent, and sign-off lists it only because its proof no longer finishes
-(see below). The same sign-off gives 98.7% of the partition's lines and
-97.3% of its branches.
+Sign-off names the first run that fails. In the partition's draw
+``reset_test`` catches the five lost resets that the top's synchronizer
+hides (mutants 14, 23, 92, 95 and 103). Mutant 14 (``product_valid``) gives
+``wsample_valid is 1, expected 0`` one cycle after the test-mode release,
+and mutant 23 (``wsample``) gives a non-zero ``wsample`` in reset. The other
+catches are spread over ``steps``, ``loops_low``, ``reset_async``,
+``weights``, ``offsets`` and ``loops_high``, which alone catches mutant 8 (a
+stuck bit in the low part of the NCO phase, which acts only at the positive
+limit). Note that a change to the seeds or event times of ``loops`` can lose
+that mutant, or mutant 21 of the top's draw, so you must run both draws again
+after such a change.
 
-A stuck bit in the low part of the NCO phase (mutant 8, ``u_nco.phase[2]``
-stuck at 0) can only act at the positive limit, because 0x7FFFFFFF is the
-only frequency word whose low bits are set. There it lags the phase by about
-one count in 2^32 per cycle, and the sine table sees the fault only when the
-phase passes a boundary of its ten-bit index. Channel 3 of ``loops`` reaches
-the limit at about cycle 6,500, and its index passes a boundary at cycle
-7,071, 500 cycles into a stay at the limit. The fault reaches the decoder
-words after the channel joins the mask at cycle 13,000. Note that a change
-to the seeds or event times of ``loops`` can lose this mutant or mutant 21
-of the top's draw, so you must run both draws again after such a change.
-Until cycle 13,000 channel 0 alone decides the symbols, because channel 2 at
-a quarter weight never outweighs it. Each walking channel then depends only
-on its own settings, so you can retune one channel by replaying it alone in
-the model with the port values of a full run.
+The partition's four survivors change no output:
 
-Four of the survivors of the overall draw each remove the asynchronous reset
-of one register. No port of ``mrc_top`` can show them in functional mode,
-because ``clk_core`` runs through every reset and the core reset
-synchronizer holds the partitions in reset for at least two ``clk_core``
-edges after ``rst_core_n`` rises. Each of these registers takes its reset
-value at the first of those edges, so no run is added for them. In test mode
-``rst_core_n`` reaches the partitions directly and a reset can fall between
-two edges, and the second reason given for each register covers that case.
-
-``u_weight_multiply.product_valid`` (14)
-    Its input is ``rotated_valid``, which is held at 0 in reset. A stale 1
-    would raise ``wsample_valid`` for one cycle with a sample of 0, formed
-    from the reset products. The combiner adds nothing because the combine
-    mask is empty after a core reset until a register write, and the
-    correlator, which reads the same registers, stays stopped until
-    acquisition is started.
-
-``u_accumulators.valid1`` (20)
+``u_accumulators.valid1`` never reset (20)
     Its input is ``symbol``, the AND of two phase detector flags that are
-    reset. A stale 1 would open the block sums for one cycle, but the power
-    and error terms are then formed from the reset square and error
-    registers and are 0, so every window sum is unchanged.
+    reset. A stale 1 opens the block sums for one edge, but the power and
+    error terms at that edge come from registers that were reset and are 0,
+    so every window sum is unchanged, also after a reset between two edges.
 
-``u_weight_multiply.wsample`` (23)
-    Its input is the rounded sum of the four products, which is 0 while they
-    are reset. A stale value lasts one cycle after the release with
-    ``wsample_valid`` low, and the combiner adds a sample only when its
-    registered valid flag and its mask bit are both set.
-
-``u_accumulators.error_i_term`` (27)
+``u_accumulators.error_i_term`` never reset (27)
     Its input is 0 while the reset ``valid1`` is low. A stale value is
     replaced at the first edge after the release, while ``valid2`` is still
     low and the block gate closed, so it never enters a block sum.
 
-The fifth survivor changes no port at all.
-
 ``u_weight_multiply.sum_q[7]`` stuck at 0 in the saturation test (32)
     The test ``value < -2048`` on the 15-bit rounded sum depends only on
-    bits 14 to 11, so bit 7 never changes its result. All 32,768 sums give
-    the same outcome with and without the fault. The proof of release 1.0's
-    draw found the two equal, but on the current RTL it ends at its limit of
+    bits 14 to 11, so bit 7 never changes its result. ``make
+    mutant-equivalence`` compares all 32,768 sums with and without the fault
+    and finds the same outcome. Sign-off's proof of it ends at its limit of
     eight time frames without an answer.
 
+``u_phase_detector.line_valid[0]`` stuck at 1 (96, control)
+    Invalid samples reach the detector as I = Q = 0, so a symbol paired with
+    one gives an error of 0 and adds 0 to every sum. Sign-off's proof did
+    not finish in its time.
+
+The gate-level reset unload (below) catches 20 and 27, which sign-off's RTL
+draw can't count.
+
 The top's draw catches 26 of its 30 overall mutants (4 equivalent) and 19
-of its 20 control mutants (2 equivalent), so both bars are met. These
-figures come from the sign-off run S9, which also gives 98.1% of the lines
-and 96.8% of the branches. Of the five survivors, two are caught by the
+of its 20 control mutants (2 equivalent), so both bars are met. The mutant
+run M1 drew it again with the system testbench unchanged and gave the same
+survivors as the sign-off run S9, which also gives 98.1% of the lines and
+96.8% of the branches. Of the five survivors, two are caught by the
 test-mode reset unload at gate level and three change no port in
-functional mode. Sign-off lists
-these three as survivors only because its proof does not finish on the
-whole top.
+functional mode. Sign-off lists these three as survivors only because its
+proof does not finish on the whole top.
 
 Mutant 32 inverts bit 1 of lag 8's quadrature sum where the sum is fed back
 (``u_correlator.g_lag[8].u_lag.sum_q[1]`` in ``restart ? 8'd0 : sum_q``), so

@@ -44,6 +44,9 @@ P15     2026-12-24  cd7dd54  mrc_top      functional ECO      +0.298  0      +0.
 S8      2026-12-24  b4b7bcc  mrc_channel  sign-off: OPEN      +0.197  0      +0.098            0      274,424  2026-12-24-eco-1.1.rst
 S9      2026-12-24  b4b7bcc  mrc_top      sign-off: OPEN      +1.003  0      +0.049            0      403,200  2026-12-24-eco-1.1.rst
 R3      2026-12-24  aaad350  both         release: FAIL       +0.197  0      +0.098            0               2026-12-24-release-1.1.rst
+M1      2026-12-24  1077291  mrc_top      mutants only                                                      2026-12-24-release-1.1.1.rst
+S10     2026-12-24  5c01f53  mrc_channel  sign-off: PASS      +0.197  0      +0.098            0      274,424  2026-12-24-release-1.1.1.rst
+R4      2026-12-24  4e5c0e8  both         release: PASS       +0.197  0      +0.098            0               2026-12-24-release-1.1.1.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -67,4 +70,11 @@ top's ``levels`` check reads that verdict. R3 is the release run of release
 1.1; its setup and hold are the partition's (the top's: +1.003 and +0.049
 ns), and under the release bars the same two items fail at the levels,
 while every other check and every own check passed.
+
+M1 drew the top's mutants again with the system testbench unchanged, on a
+working tree whose RTL and cases equal commit 1077291. S10 is the
+partition's sign-off with ``--record`` on release 1.1's layouts and the
+partition testbench of 5c01f53; it renewed the partition's rows of
+``signoff.csv``. R4 is the release run of release 1.1.1; its setup and hold
+are the partition's (the top's: +1.003 and +0.049 ns).
 
