@@ -23,6 +23,10 @@ set_keep_registers
 set_design_rules -same_polarity
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
+# Each revision bit stays a tie cell of its own, named by its path, so that
+# a metal-only change can flip it (the partition has none)
+set_keep_hierarchy -in_place mrc_revision_bit*
+
 # Read the design
 set rtl_options [list -top $top]
 foreach box [setting SYNTH_BLACKBOXES " "] { lappend rtl_options -blackbox $box }
@@ -36,6 +40,6 @@ report_results > $out/synth_results.txt
 report_estimate > $out/synth_estimate.txt
 report_cell_usage > $out/synth_cells.txt
 report_checks -path_count 5 > $out/synth_paths.txt
-write_netlist $out/synth.v
+write_netlist -flat -paths $out/synth.v
 write_register_record $out/synth_registers.tsv
 puts "synthesis: wrote $out/synth.v"
