@@ -17,6 +17,7 @@
     "rtl/mrc_accumulators.sv",
     "rtl/mrc_channel.sv",
     "rtl/mrc_register_port.sv",
+    "rtl/mrc_revision.sv",
     "rtl/mrc_register_file.sv",
     "rtl/mrc_output_buffer.sv",
     "rtl/mrc_combiner.sv",

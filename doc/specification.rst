@@ -545,6 +545,15 @@ synchronized core-ready flag is high, so no transfer is accepted while the
 core or the port is in reset. Either reset clears both sides of the
 handshake.
 
+The register map is in the interface description. ``REVISION`` (address
+0x0B, read-only) gives the release: bits 15:8 the base-layer revision, 0x12
+in release 1.2, and bits 7:0 the metal revision, 0x00 in release 1.2, so it
+reads 0x1200. Each of its 16 bits comes from a tie cell of its own, with the
+opposite tie cell placed beside it, so that a change of metal and via alone
+can flip a bit (a metal-only revision, to 0x1201 for example); the value is
+therefore not a constant folded into the read multiplexer. It holds no
+state, and a write to it, as to every read-only register, changes nothing.
+
 Output buffer
 ~~~~~~~~~~~~~
 

@@ -233,7 +233,9 @@ Run             Cycles   Review      Purpose and checks
                                      lone ``rst_core_n`` in traffic at the minimum length, each
                                      followed by a read in the first cycle after it ends.
                                      ``DROP_COUNT`` is read, cleared and read again. An unused
-                                     address reads 0.
+                                     address reads 0. After reset it reads ``ID``, ``LAGS`` and
+                                     ``REVISION`` (0x1200), writes 0xEDFF to ``REVISION`` and reads
+                                     0x1200 again, since the register is read-only.
 ``reset_reg``   16,800   9           Manual traffic while ``rst_reg_n`` is pulsed at 40 positions,
                                      one core cycle apart, over a write or a read transfer, each
                                      followed by a read-back. The power floor is written above

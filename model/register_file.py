@@ -2,6 +2,12 @@
 
 IDENTIFIER = 0x4B4D
 
+# REVISION: base-layer revision in bits 15:8, metal revision in bits 7:0
+# (release 1.2). Read-only; each bit is a tie cell of its own in the layout.
+REVISION_BASE = 0x12
+REVISION_METAL = 0x00
+REVISION = REVISION_BASE << 8 | REVISION_METAL
+
 ADDRESS_ID = 0x00
 ADDRESS_CONTROL = 0x01
 ADDRESS_STATUS = 0x02
@@ -13,6 +19,7 @@ ADDRESS_POWER_FLOOR = 0x07
 ADDRESS_CORR_THRESHOLD = 0x08
 ADDRESS_DROP_COUNT = 0x09
 ADDRESS_LAGS = 0x0A
+ADDRESS_REVISION = 0x0B
 ADDRESS_OFFSET = 0x10
 ADDRESS_WEIGHT_I = 0x14
 ADDRESS_WEIGHT_Q = 0x18
@@ -85,6 +92,8 @@ class RegisterFile:
             return self.drop_count
         if address == ADDRESS_LAGS:
             return self.lags
+        if address == ADDRESS_REVISION:
+            return REVISION
         if ADDRESS_OFFSET <= address < ADDRESS_OFFSET + 4:
             return live.offset[address - ADDRESS_OFFSET]
         if ADDRESS_WEIGHT_I <= address < ADDRESS_WEIGHT_I + 4:
@@ -118,6 +127,8 @@ class RegisterFile:
         elif drop_pulse and self.drop_count != 0xFFFF:
             self.drop_count += 1
 
+        # ID, STATUS, LAGS and REVISION are read-only: a write to them, as to
+        # an unlisted address, changes nothing.
         if not write:
             return
         if address == ADDRESS_CONTROL:

@@ -1,7 +1,9 @@
 // Register file
 
 module mrc_register_file #(
-  parameter int LAGS = 24
+  parameter int LAGS = 24,
+  parameter logic [7:0] REVISION_BASE  = 8'h12,
+  parameter logic [7:0] REVISION_METAL = 8'h00
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
@@ -60,6 +62,7 @@ module mrc_register_file #(
   localparam logic [7:0] ADDRESS_CORR_THRESHOLD = 8'h08;
   localparam logic [7:0] ADDRESS_DROP_COUNT     = 8'h09;
   localparam logic [7:0] ADDRESS_LAGS           = 8'h0A;
+  localparam logic [7:0] ADDRESS_REVISION       = 8'h0B;
 
   localparam logic [15:0] IDENTIFIER = 16'h4B4D;
 
@@ -292,6 +295,16 @@ module mrc_register_file #(
   assign reg_weight2 = {weight_i[2], weight_q[2]};
   assign reg_weight3 = {weight_i[3], weight_q[3]};
 
+  // Revision cells
+  logic [15:0] revision;
+
+  mrc_revision #(
+    .BASE  (REVISION_BASE),
+    .METAL (REVISION_METAL)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // Select the read value
   // MANUAL, OFFSET_k and WEIGHT_*_k read the live values, which equal the
   // registers whenever the registers drive the channels.
@@ -308,6 +321,7 @@ module mrc_register_file #(
       ADDRESS_CORR_THRESHOLD: read_value = corr_threshold;
       ADDRESS_DROP_COUNT:     read_value = drop_count;
       ADDRESS_LAGS:           read_value = 16'(LAGS);
+      ADDRESS_REVISION:       read_value = revision;
       8'h10:                  read_value = {6'd0, live_offset[0]};
       8'h11:                  read_value = {6'd0, live_offset[1]};
       8'h12:                  read_value = {6'd0, live_offset[2]};

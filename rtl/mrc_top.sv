@@ -1,7 +1,9 @@
 // Combiner top
 
 module mrc_top #(
-  parameter int CORRELATOR_LAGS = 16
+  parameter int CORRELATOR_LAGS = 16,
+  parameter logic [7:0] REVISION_BASE  = 8'h12,
+  parameter logic [7:0] REVISION_METAL = 8'h00
 ) (
   input  logic        clk_core,
   input  logic        clk_dec,
@@ -407,7 +409,9 @@ module mrc_top #(
   // The live offsets and weights are the values the ports take next, so a
   // stop of acquisition in the cycle of a load keeps that load.
   mrc_register_file #(
-    .LAGS (CORRELATOR_LAGS)
+    .LAGS           (CORRELATOR_LAGS),
+    .REVISION_BASE  (REVISION_BASE),
+    .REVISION_METAL (REVISION_METAL)
   ) u_register_file (
     .clk_core           (clk_core),
     .rst_n              (rst_n),

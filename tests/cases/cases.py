@@ -18,6 +18,7 @@ POWER_FLOOR = 0x07
 CORR_THRESHOLD = 0x08
 DROP_COUNT = 0x09
 LAGS = 0x0A
+REVISION = 0x0B
 OFFSET = [0x10, 0x11, 0x12, 0x13]
 WEIGHT_I = [0x14, 0x15, 0x16, 0x17]
 WEIGHT_Q = [0x18, 0x19, 0x1A, 0x1B]
@@ -422,6 +423,10 @@ def stalls():
     events = start()
     events += [write(100, MANUAL, manual(0xF, 0xF)), read(100, ID),
                read(100, LAGS), read(100, 0x1C)]
+
+    # REVISION reads 0x1200, and a write of its complement changes nothing
+    events += [read(100, REVISION), write(100, REVISION, 0xEDFF),
+               read(100, REVISION)]
     events += [read(4000, DROP_COUNT)]
 
     # Reset the read side alone
@@ -441,7 +446,8 @@ def stalls():
                 "that the buffer fills and drops are counted. The read side and then the core are reset alone for "
                 "the minimum time in traffic, each followed by a read in the "
                 "first cycle after it ends, and the drop count is read, "
-                "cleared and read again. An unused address reads 0.",
+                "cleared and read again. An unused address reads 0, and "
+                "REVISION reads 0x1200 before and after a write to it.",
                 16000, channels, events, ready_mode=2, shape=0,
                 symbol_seed=0x5EED1234)
 
