@@ -1,6 +1,6 @@
 # Functional ECO on a routed database
 
-set eco_prefix eco11_
+set eco_prefix eco_
 set eco_sequential {sg13g2_dfrbp* sg13g2_sdf* sg13g2_dl* sg13g2_*lgcp* sg13g2_sighold}
 set eco_added {}
 set eco_touched [dict create]

@@ -1,9 +1,10 @@
-# mrc_top functional ECO on the release 1.0 database
+# mrc_top functional ECO on the release 1.1.1 database
 
 source flow/lib/common.tcl
 source flow/lib/backend_common.tcl
 source flow/lib/functional_eco.tcl
 source flow/mrc_top/setup.tcl
+set eco_prefix $::env(ECO_PREFIX)
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
@@ -20,6 +21,20 @@ set_route_adjustments
 global_route -start_incremental
 eco_apply $::env(ECO_PATCH)
 set placed [eco_seed_locations]
+
+# Hold the revision cells, since repair would merge tie cells whose loads a
+# neighbouring tie can serve, and each bit must keep a tie cell of its own
+set revision_cells 0
+foreach inst [[top_block] getInsts] {
+    if {![string match {u_register_file.u_revision.*} [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ne ""} { $net setDoNotTouch 1 }
+    }
+    incr revision_cells
+}
+if {$revision_cells != 16} { error "eco: $revision_cells revision cells in the patch, not 16" }
 eco_clear_fill $placed 20.0
 eco_legalize
 
@@ -55,18 +70,12 @@ stage_log "eco: $rounds repair rounds, setup $setup_wns ns, hold $hold_wns ns"
 eco_hold_start 0
 if {[llength [eco_check_places "the ECO"]] > 0} { error "eco: start cells moved" }
 
-# Fill the gaps again and check the antennas
+# Fill the gaps again and save the stage for the spare cells
 filler_placement $fill_cells
 global_connect
 check_placement
-check_antennas -report_file $build/reports/6_final_antennas.rpt
-extract_wires final
-report_backend_stage 6_final
-
-# Write the final views and the patch's cell lists
-save_stage 6_final
-file copy -force $build/6_final.def $build/final.def
-write_verilog $build/final.v
-write_sdc -no_timestamp $build/final.sdc
+extract_wires 6_1_feco
+report_backend_stage 6_1_feco
+save_stage 6_1_feco
 eco_write_lists $build/eco
-stage_log "wrote final.def, final.v, one final SPEF per corner, final.sdc and the patch's cell lists"
+stage_log "wrote 6_1_feco and the patch's cell lists"
