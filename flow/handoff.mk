@@ -48,21 +48,23 @@ $(VIEWS)/mrc_top.lef: build/mrc_top/6_final.odb flow/lib/handoff_lef.tcl
 
 # NAME:SOURCE of every view of a level
 handoff_files = $(1).gds:build/$(1)/final.gds $(1).lef:$(HANDOFF_LEF_$(1)) $(1).v:build/$(1)/final.v \
+    $(1)_spares.tsv:$(SPARE_REPORTS)/$(1)_spares.tsv \
     $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).spef:build/$(1)/final_$(corner).spef) \
     $(foreach view,$(filter $(VIEWS)/$(1)_%,$(HANDOFF_LIBS) $(HANDOFF_SDCS)),$(notdir $(view)):$(view))
 
 # The scan description reads the pin directions of the cells and SRAMs
 SCAN_LEFS = $(CELL_LEF) $(SRAM_LEF)
 
-handoff: layouts $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_LEF_mrc_top)
+handoff: layouts spare-lists $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_LEF_mrc_top)
 	@rm -rf $(HANDOFF) && mkdir -p $(LEVELS:%=$(HANDOFF)/%)
 	@for pair in $(foreach level,$(LEVELS),$(addprefix $(level)/,$(call handoff_files,$(level)))); do \
 	    echo "handoff: $${pair%%:*} from $${pair#*:}"; cp $${pair#*:} $(HANDOFF)/$${pair%%:*} || exit 1; done
 	python3 scripts/scan_description.py --level mrc_channel --netlist $(PARTITION)/final.v \
-	    --chains $(PARTITION)/$(SCAN_TABLE) $(SCAN_LEFS:%=--lef %) --sdc $(VIEWS)/mrc_channel_shift.sdc \
-	    --out $(HANDOFF)/mrc_channel
+	    --chains $(PARTITION)/$(SCAN_TABLE) --spares $(SPARE_REPORTS)/mrc_channel_spares.tsv $(SCAN_LEFS:%=--lef %) \
+	    --sdc $(VIEWS)/mrc_channel_shift.sdc --out $(HANDOFF)/mrc_channel
 	python3 scripts/scan_description.py --level mrc_top --netlist build/mrc_top/final.v --netlist $(PARTITION)/final.v \
-	    $(SCAN_CHAINS:%=--chains %) $(SCAN_LEFS:%=--lef %) --sdc $(VIEWS)/mrc_top_shift.sdc --out $(HANDOFF)/mrc_top
+	    $(SCAN_CHAINS:%=--chains %) $(foreach level,mrc_top mrc_channel,--spares $(SPARE_REPORTS)/$(level)_spares.tsv) \
+	    $(SCAN_LEFS:%=--lef %) --sdc $(VIEWS)/mrc_top_shift.sdc --out $(HANDOFF)/mrc_top
 	python3 scripts/check_views.py $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),\
 	    --sdc $(HANDOFF)/$(level)/$(level)_$(mode).sdc))
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
@@ -72,7 +74,7 @@ handoff: layouts $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_LEF_mrc_top)
 .PHONY: check-views check-views-fault
 VIEWS_PYTHON = $(or $(PYTHON_EXE),python3)
 view_checks = --level $(1) --def build/$(1)/final.def --netlist build/$(1)/final.v --lef $(HANDOFF)/$(1)/$(1).lef \
-    --gds $(HANDOFF)/$(1)/$(1).gds $(foreach view,$(filter $(VIEWS)/$(1)_%,$(HANDOFF_LIBS)),--lib $(HANDOFF)/$(1)/$(notdir $(view)))
+    --gds $(HANDOFF)/$(1)/$(1).gds --spares $(HANDOFF)/$(1)/$(1)_spares.tsv $(foreach view,$(filter $(VIEWS)/$(1)_%,$(HANDOFF_LIBS)),--lib $(HANDOFF)/$(1)/$(notdir $(view)))
 
 check-views:
 	@failed=0; $(foreach level,$(LEVELS),echo "check views: $(level)"; \
@@ -89,7 +91,7 @@ view_fault_input_size = awk '$$1 == "SIZE" { $$2 += 0.48 } { print }' $(PARTITIO
 view_fault_input_lib = sed 's/pin("scan_out\[0\]")/pin("scan_out[9]")/' $(PARTITION_HANDOFF)/mrc_channel_func_typ.lib
 view_fault_input_gds = $(view_fault_input_size)
 view_fault_input_sdc = cat constraints/mrc_channel.sdc
-view_fault_input_scan = sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(PARTITION_HANDOFF)/mrc_channel.v
+view_fault_input_scan = sed "0,/\.SCD([^s)][^)]*)/s//.SCD(1'b0)/" $(PARTITION_HANDOFF)/mrc_channel.v
 
 view_fault_file_lef = mrc_channel.lef
 view_fault_file_size = mrc_channel.lef
@@ -111,7 +113,7 @@ view_fault_check_lib = $(VIEWS_PYTHON) scripts/check_views.py --level mrc_channe
 view_fault_check_gds = $(view_fault_check_lef) --gds $(PARTITION_HANDOFF)/mrc_channel.gds
 view_fault_check_sdc = $(VIEWS_PYTHON) scripts/check_views.py --sdc $(1)
 view_fault_check_scan = python3 scripts/scan_description.py --level mrc_channel --netlist $(1) \
-    --chains $(PARTITION)/$(SCAN_TABLE) $(SCAN_LEFS:%=--lef %) --sdc $(PARTITION_HANDOFF)/mrc_channel_shift.sdc \
+    --chains $(PARTITION)/$(SCAN_TABLE) --spares $(PARTITION_HANDOFF)/mrc_channel_spares.tsv $(SCAN_LEFS:%=--lef %) --sdc $(PARTITION_HANDOFF)/mrc_channel_shift.sdc \
     --out $(VIEW_FAULTS)/scan
 
 view_fault_message_lef = pin scan_in[0] is in the DEF, not in the LEF

@@ -286,6 +286,85 @@ def check_sdc(sdc_path):
     return problems, "no machine path and no variable"
 
 
+SPARE_NAME = re.compile(r"(spare_\S+|rev_alt_\d+)$")
+SPARE_COLUMNS = ("instance", "type", "x_um", "y_um", "orientation")
+
+
+def def_spares(path):
+    """Master and place of every spare_* and rev_alt_* component of a DEF."""
+    text = open(path).read()
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not (design and units and section):
+        raise Unreadable(f"{path} lacks DESIGN, UNITS or COMPONENTS")
+    spares, count = {}, 0
+    for statement in section.group(2).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            raise Unreadable(f"{path}: unparsed component statement '{' '.join(words[:4])}'")
+        count += 1
+        name = words[1].replace("\\", "")
+        if not SPARE_NAME.match(name):
+            continue
+        place = None
+        for at, word in enumerate(words):
+            if word == "+" and at + 7 <= len(words) and words[at + 1] in ("PLACED", "FIXED", "COVER"):
+                place = (int(words[at + 3]), int(words[at + 4]), words[at + 6])
+        spares[name] = (words[2], place)
+    if count != int(section.group(1)):
+        raise Unreadable(f"{path}: COMPONENTS {section.group(1)} but {count} read")
+    return design.group(1), int(units.group(1)), spares
+
+
+def read_spare_list(path):
+    """Rows of spare_list.py's TSV by instance, after its comment lines and header."""
+    rows, header, problems = {}, None, []
+    for number, line in enumerate(open(path), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        columns = line.rstrip("\n").split("\t")
+        if header is None:
+            if not set(SPARE_COLUMNS) <= set(columns):
+                raise Unreadable(f"{path}:{number}: a header with {', '.join(SPARE_COLUMNS)} is missing")
+            header = columns
+            continue
+        if len(columns) != len(header):
+            raise Unreadable(f"{path}:{number}: {len(columns)} columns, the header has {len(header)}")
+        row = dict(zip(header, columns))
+        if row["instance"] in rows:
+            problems.append(f"{row['instance']} is listed twice, on line {number} and before")
+        rows[row["instance"]] = row
+    if header is None:
+        raise Unreadable(f"{path} has no header line")
+    return rows, problems
+
+
+def check_spares(level, spares_path, def_path):
+    design, units, spares = def_spares(def_path)
+    rows, problems = read_spare_list(spares_path)
+    if design != level:
+        return [f"{def_path} is {design}, wanted {level}"], ""
+    problems += [f"{name} ({spares[name][0]}) of the DEF is not in the list" for name in sorted(set(spares) - set(rows))]
+    problems += [f"{name} of the list is no spare of the DEF" for name in sorted(set(rows) - set(spares))]
+    for name in sorted(set(spares) & set(rows)):
+        (master, place), row = spares[name], rows[name]
+        if place is None:
+            problems.append(f"{name} is not placed in the DEF")
+            continue
+        listed = (round(float(row["x_um"]) * units), round(float(row["y_um"]) * units), row["orientation"])
+        if row["type"] != master:
+            problems.append(f"{name} is {master} in the DEF, {row['type']} in the list")
+        elif listed != place:
+            problems.append(f"{name} is at ({place[0] / units:g}, {place[1] / units:g}) {place[2]} in the DEF, "
+                            f"({listed[0] / units:g}, {listed[1] / units:g}) {listed[2]} in the list")
+    revision = sum(1 for name in spares if name.startswith("rev_alt_"))
+    return problems, (f"{len(spares) - revision} spare_* and {revision} rev_alt_* cells of the DEF, "
+                      "each listed with its type and place")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", help="the level whose views are given")
@@ -295,15 +374,16 @@ def main():
     parser.add_argument("--gds")
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--sdc", action="append", default=[], help="written constraints, checked to name no local path")
+    parser.add_argument("--spares", help="spare list (spare_list.py's TSV), against the spare cells of --def")
     args = parser.parse_args()
 
     checks, notes = Checks(), []
     needs = [("--lef", args.lef, [args.def_path]), ("--gds", args.gds, [args.lef]),
-             ("--lib", args.lib, [args.netlist])]
+             ("--lib", args.lib, [args.netlist]), ("--spares", args.spares, [args.def_path])]
     for option, given, sources in needs:
         if given and (not args.level or not all(sources)):
             parser.error(f"{option} needs --level and its source")
-    if not (args.lef or args.gds or args.lib or args.sdc):
+    if not (args.lef or args.gds or args.lib or args.sdc or args.spares):
         parser.error("no view to check")
 
     if args.lef:
@@ -317,6 +397,8 @@ def main():
         checks.run(f"{args.level} GDS {args.gds}", check_gds, args.level, args.gds, args.lef)
     for sdc in args.sdc:
         checks.run(f"SDC {sdc}", check_sdc, sdc)
+    if args.spares:
+        checks.run(f"{args.level} spare list {args.spares}", check_spares, args.level, args.spares, args.def_path)
     print(f"check views: {checks.passed} passed, {checks.failed} failed")
     return 1 if checks.failed else 0
 
