@@ -116,7 +116,7 @@ SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/$(SRAM).v
 SCAN_CHAINS = build/mrc_top/$(SCAN_TABLE) $(PARTITION)/$(SCAN_TABLE)
 SIGNOFF_STEPS = signoff-mrc_channel signoff-mrc_top flat-timing clock-report ir-sum \
-                scan-shift reset-unload exception-report handoff check-views check-faults-backend
+                scan-shift reset-unload exception-report spare-distance handoff check-views check-faults-backend
 
 .PHONY: signoff $(SIGNOFF_STEPS) layouts scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault
 layouts: gds-mrc_channel views-mrc_channel gds-mrc_top build/mrc_top/reports/power_sources.toml
@@ -186,7 +186,7 @@ scan-shift: layouts
 scan-shift-fault: layouts
 	@test -n "$(SIM_CMD)" || { echo "scan shift: no simulator, SIM_CMD is not set"; exit 1; }
 	@mkdir -p $(BACKEND)/scan/fault
-	@sed "0,/\.SCD([^)]*)/s//.SCD(1'b0)/" $(PARTITION)/final.v > $(BACKEND)/scan/fault/final.v
+	@sed "0,/\.SCD([^s)][^)]*)/s//.SCD(1'b0)/" $(PARTITION)/final.v > $(BACKEND)/scan/fault/final.v
 	@echo "scan shift: a partition netlist with one SCD tied low"
 	@if python3 scripts/scan_shift.py --level mrc_channel --netlist $(BACKEND)/scan/fault/final.v \
 	    --chains $(PARTITION)/$(SCAN_TABLE) --models "$(SIM_MODELS)" \
@@ -198,7 +198,8 @@ scan-shift-fault: layouts
 # Each of the project's own checks must refuse a bad input
 FAULTS_BACKEND = $(BACKEND)/faults
 check-faults-backend: scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault exception-report-fault \
-    check-views-fault reset-unload-fault $(if $(filter eco,$(LAYOUT_FROM)),eco-verify-fault)
+    check-views-fault reset-unload-fault spare-distance-fault scan-spares-fault \
+    $(if $(filter eco,$(LAYOUT_FROM)),eco-verify-fault metal-eco-fault)
 
 # One sink of the core clock 1 ns late must fail the skew limit
 clock-report-fault:
@@ -233,10 +234,12 @@ flat-timing-fault: layouts
 	@if awk '$$4 < 0 || $$7 < 0 { bad = 1 } END { exit !bad }' $(FAULTS_BACKEND)/flat/func_slow.summary; then \
 	    cat $(FAULTS_BACKEND)/flat/func_slow.summary; else echo "flat timing: 6 ns passed"; exit 1; fi
 
-# Hand-off views of both levels
+# Hand-off views of both levels, with the spare checks and lists
+include flow/spares_checks.mk
 include flow/handoff.mk
 -include flow/reset_unload.mk
 ifeq ($(LAYOUT_FROM),eco)
 include flow/eco.mk
+include flow/metal_eco.mk
 endif
 build/mrc_top/gds.key: $(PARTITION)/final.gds
