@@ -30,7 +30,9 @@ $(START)/layouts.key: $(START)/source.key eco/release-$(START_RELEASE).md5
 start-layouts: $(START)/layouts.key
 
 # Functional patch of the top: the register port's read path with the
-# revision cells, which keep their names
+# revision cells, which keep their names. The cones are copied whole: with
+# start nets reused where random vectors matched them, sign-off's proof
+# found bits 0 and 2 of the read data differing.
 REVISION_CELLS = u_register_file.u_revision.*
 
 .PHONY: eco-patch-mrc_top
@@ -38,13 +40,13 @@ eco-patch-mrc_top: build/mrc_top/eco/patch.tcl
 
 build/mrc_top/eco/patch.key: build/mrc_top/synth.v $(START)/layouts.key FORCE
 	$(call content_key,$@,build/mrc_top/synth.v build/mrc_top/synth_registers.tsv scripts/eco_patch.py $(ECO_LIBS) \
-	    $(START_BUILD)/mrc_top/eco/layout_registers.tsv $(START_BUILD)/mrc_top/final.v,$(ECO_PREFIX) $(REVISION_CELLS))
+	    $(START_BUILD)/mrc_top/eco/layout_registers.tsv $(START_BUILD)/mrc_top/final.v,$(ECO_PREFIX) $(REVISION_CELLS) fresh)
 
 build/mrc_top/eco/patch.tcl: build/mrc_top/eco/patch.key
 	python3 scripts/eco_patch.py --level mrc_top --new build/mrc_top/synth.v --new-record build/mrc_top/synth_registers.tsv \
 	    --old-record $(START_BUILD)/mrc_top/eco/layout_registers.tsv \
 	    --start $(START_BUILD)/mrc_top/final.v $(ECO_LIBS:%=--liberty %) --prefix $(ECO_PREFIX) --ignore "port scan_out*" \
-	    --keep-cells '$(REVISION_CELLS)' \
+	    --keep-cells '$(REVISION_CELLS)' --fresh \
 	    --out $@ --summary build/mrc_top/eco/summary.txt --layout-record build/mrc_top/eco/layout_registers.tsv \
 	    > build/mrc_top/eco/patch.log
 	@grep -v "^eco patch: changed\|reaches a kept cell" build/mrc_top/eco/patch.log

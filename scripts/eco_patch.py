@@ -401,6 +401,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--ignore", action="append", default=[], help="endpoints not compared (pattern)")
     parser.add_argument("--prefix", default="eco12_")
+    parser.add_argument("--fresh", action="store_true",
+                        help="copy the changed cones whole, reusing no net of the start layout")
     parser.add_argument("--keep-cells", action="append", default=[],
                         help="cells of the new netlist that the patch copies under their own names, with every "
                              "endpoint that they reach (pattern)")
@@ -499,7 +501,7 @@ def main():
         if set(cone_nets(new, [net])) & kept_nets:
             carries_kept.add(net)
     for net in cone_nets(new, endpoint_nets.values()):
-        if net in carries_kept:
+        if net in carries_kept or arguments.fresh:
             continue
         signature = new_values.value(net)
         match = signatures.get(signature)
