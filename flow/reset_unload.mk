@@ -15,13 +15,17 @@ unload_folders_mrc_top = $(UNLOAD_TOP) $(UNLOAD_CHANNEL)
 # $(call unload,LEVEL,OUT,NETLISTS)
 unload = python3 scripts/reset_unload.py --level $(1) --out $(2) $(foreach netlist,$(3),--netlist $(netlist)) \
     $(foreach folder,$(unload_folders_$(1)),--chains $(folder)/$(SCAN_TABLE) --registers $(folder)/$(UNLOAD_RECORD)) \
+    $(foreach folder,$(unload_spares_$(1)),--spares $(folder)) \
     $(UNLOAD_LEFS:%=--lef %) --rtl "$(RTL_FILES)" --libs "$(SLOW_LIBS)" --models "$(SIM_MODELS)" --simulator "$(SIM_CMD)"
+# Spare flops are on no chain, so their lists go with the netlists
+unload_spares_mrc_channel = $(SPARE_REPORTS)/mrc_channel_spares.tsv
+unload_spares_mrc_top = $(SPARE_REPORTS)/mrc_top_spares.tsv $(SPARE_REPORTS)/mrc_channel_spares.tsv
 unload_netlists = $(foreach folder,$(unload_folders_$(1)),$(folder)/final.v)
 
 .PHONY: reset-unload reset-unload-fault reset-unload-mutants
 
 # Both levels run even when the partition fails
-reset-unload:
+reset-unload: spare-lists
 	@test -n "$(SIM_CMD)" || { echo "reset unload: no simulator, SIM_CMD is not set"; exit 1; }
 	@failed=""; \
 	$(call unload,mrc_channel,$(RESET_UNLOAD)/mrc_channel,$(call unload_netlists,mrc_channel)) || failed="$$failed mrc_channel"; \

@@ -250,8 +250,8 @@ def register_polarity(table):
     return polarity
 
 
-def trace(level, netlists, tables, lefs):
-    for path in netlists + tables + lefs:
+def trace(level, netlists, tables, lefs, spare_lists=()):
+    for path in netlists + tables + lefs + list(spare_lists):
         if not os.path.isfile(path):
             raise UnloadError(f"missing file {path}")
     modules = {}
@@ -268,13 +268,21 @@ def trace(level, netlists, tables, lefs):
         scan_description.connect(partition, directions, None)
         partition_chains, on_chain = scan_description.trace_chains(partition)
         scan_description.check_table(partition_chains, tables[1])
-        scan_description.check_loose(partition, on_chain)
+        partition_spares = set()
+        if len(spare_lists) > 1:
+            partition_spares = scan_description.check_spares(partition, spare_lists[1])
+            scan_description.check_spares_off_chain(partition, partition_spares, on_chain, spare_lists[1])
+        scan_description.check_loose(partition, on_chain, partition_spares)
         partition_lengths = {chain: len(found["order"]) for chain, found in partition_chains.items()}
     module = modules[level]
     scan_description.connect(module, directions, modules.get(PARTITION) if level != PARTITION else None)
     chains, on_chain = scan_description.trace_chains(module, partition_chains)
     scan_description.check_table(chains, tables[0], partition_lengths)
-    scan_description.check_loose(module, on_chain)
+    spares = set()
+    if spare_lists:
+        spares = scan_description.check_spares(module, spare_lists[0])
+        scan_description.check_spares_off_chain(module, spares, on_chain, spare_lists[0])
+    scan_description.check_loose(module, on_chain, spares)
     return chains
 
 
@@ -477,7 +485,7 @@ def unload(args, netlists, out):
     """One run on the given netlists: (failed, mismatching flops)."""
     os.makedirs(out, exist_ok=True)
     rtl = args.rtl.split()
-    chains = trace(args.level, netlists, args.chains, args.lef)
+    chains = trace(args.level, netlists, args.chains, args.lef, args.spares)
     log(f"{args.level}, {len(chains)} chains traced, {sum(len(found['order']) for found in chains.values())} flops")
     if args.resets is None:
         args.resets = rtl_resets(args.level, rtl, args.libs.split(), out)
@@ -553,6 +561,8 @@ def main():
     parser.add_argument("--models", required=True, help="cell and SRAM models, space separated")
     parser.add_argument("--simulator", required=True, help="simulator command that takes a file list with -f")
     parser.add_argument("--mutant", action="append", default=[], help="register whose flops lose their reset")
+    parser.add_argument("--spares", action="append", default=[],
+                        help="spare lists of the level, then the partition's: their flops are on no chain by design")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     args.resets = None
