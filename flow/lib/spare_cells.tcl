@@ -35,7 +35,8 @@ proc spare_cell {name master x y} {
 
 # Each group: its spares and two tie cells. The low tie holds every input
 # of the group, the flop's clock, reset and scan inputs included, so that
-# no spare switches or draws clock power; the high tie is a spare of its own.
+# no spare switches or draws clock power; the high tie is a spare of its
+# own. Every output drives a net with no load.
 proc spare_add_groups {plan} {
     set count 0
     foreach group [spare_read_plan $plan] {
@@ -52,6 +53,12 @@ proc spare_add_groups {plan} {
             set inst [spare_cell ${prefix}_$index $master $x $y]
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal]} { $iterm connect $tie_net(lo) }
+            }
+
+            # Give the open output a net of its own, so that a metal-only
+            # change can move loads onto it
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} { $iterm connect [spare_net ${prefix}_${index}_[[$iterm getMTerm] getName]] }
             }
             incr index
             incr count
