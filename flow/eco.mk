@@ -29,6 +29,8 @@ $(START)/layouts.key: $(START)/source.key eco/release-$(START_RELEASE).md5
 .PHONY: start-layouts
 start-layouts: $(START)/layouts.key
 
+$(START_BUILD)/mrc_channel/6_final.odb $(START_BUILD)/mrc_top/6_final.odb: $(START)/layouts.key ;
+
 # Functional patch of the top: the register port's read path with the
 # revision cells, which keep their names. The cones are copied whole: with
 # start nets reused where random vectors matched them, sign-off's proof
