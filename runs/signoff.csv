@@ -1,18 +1,18 @@
 name,figure,value
 mrc_channel,bench_cycles,97971
 mrc_channel,bench_cycles_per_symbol,2.0001
-mrc_channel,cell_area_um2,274424
+mrc_channel,cell_area_um2,279824
 mrc_channel,core_area_um2,778078
 mrc_channel,die_area_um2,819403
 mrc_channel,excepted_endpoints,0
 mrc_channel,exceptions,1
-mrc_channel,hold_slack_ns,0.098037
+mrc_channel,hold_slack_ns,0.098022
 mrc_channel,period_ns,7.3
-mrc_channel,power_mw,17.0915
-mrc_channel,setup_slack_ns,0.196664
+mrc_channel,power_mw,17.0951
+mrc_channel,setup_slack_ns,0.184948
 mrc_channel,synth_cells,12946
 mrc_channel,timed_endpoints,16015
-mrc_channel,wire_length_um,699860
+mrc_channel,wire_length_um,702566
 mrc_top,bench_cycles,98000
 mrc_top,bench_cycles_per_symbol,2
 mrc_top,bench_steps_frequency_peak_mrad,360.6
@@ -24,16 +24,16 @@ mrc_top,bench_steps_phase_settling_symbols,220
 mrc_top,bench_steps_phase_step_deg,29.95
 mrc_top,bench_window_from_ns,595800
 mrc_top,bench_window_to_ns,715403
-mrc_top,cell_area_um2,403200
+mrc_top,cell_area_um2,424461
 mrc_top,core_area_um2,4.49144e+06
 mrc_top,die_area_um2,4.68014e+06
 mrc_top,excepted_endpoints,13210
 mrc_top,exceptions,7
-mrc_top,hold_slack_ns,0.048532
+mrc_top,hold_slack_ns,0.049539
 mrc_top,max_delays_ns,7.3
 mrc_top,period_ns,7.3
-mrc_top,power_mw,81.6183
-mrc_top,setup_slack_ns,1.00306
-mrc_top,synth_cells,20787
+mrc_top,power_mw,81.7374
+mrc_top,setup_slack_ns,0.239903
+mrc_top,synth_cells,20699
 mrc_top,timed_endpoints,22343
-mrc_top,wire_length_um,1.50548e+06
+mrc_top,wire_length_um,1.60644e+06
