@@ -9,7 +9,10 @@ testbench run (doc/verification.rst) or the layout step that covers the
 case. Cases 20 to 24 came from reading the signed-off layouts of the RTL
 freeze against what a receiving physical-design team expects; the run
 records in ``runs/`` give their figures. Cases 25 to 28 came with releases
-1.1 and 1.1.1.
+1.1 and 1.1.1. Cases 29 to 33 are the findings of a review of the release
+1.2 plan against the flow and the sign-off command's documentation, and
+cases 34 to 38 were found while release 1.2 was laid out; the dry run D1
+and the release run R5 cover them.
 
 Checked and found sound: the 13-register carrier loop and the phase
 detector's six-cycle pairing, the accumulator range (20,480 against 32,768),
@@ -84,4 +87,30 @@ north-edge channel and the shift-mode case analysis.
 28   The partition was tested only through ``mrc_top``, whose     serious   a testbench of the partition at its own ports, every output     partition bench
      reset synchronizer hides lost resets of ``wsample`` and                compared in every cycle with the model, and a test-mode reset   ``reset_test``,
      ``product_valid``; its overall mutant draw missed its bar              with the clock stopped; draws 27 of 30 and 19 of 20             ``reset_async``; R4
+29   The scan description stops the hand-off on a scan flop that  serious   spare flops stay off the chains; the loose-flop check and the   ``make handoff``,
+     is on no chain, and stitching spares in would rewire start             reset unload skip the listed spare set and still fail on an     ``scan-spares-fault``; R5
+     flops' scan inputs and the carried chain table                         unlisted loose flop
+30   Spare flops show as clock-tree sinks with a tied clock, an   serious   the spare stage writes each level's frozen table, whose except  sign-off ``frozen`` at both
+     except entry that matches nothing fails, and the tables                names exactly the cells that the check reports                  levels; R5
+     are written by the ECO stage
+31   A layer listed under ``[frozen] layers`` is one whose wires  serious   the dry run keeps ``base_layers`` and lists only TopMetal2,     dry run D1 ``frozen``
+     must not change, so listing the metal layers freezes what              the grid's top straps
+     a metal-only change alters
+32   The release's configuration includes its frozen table,       serious   the dry run has its own configuration, name and out folder,     dry run D1
+     which can't be overridden, and a run empties its own                   starting at release 1.2's final layout, with ``equiv``
+     out folder                                                             against the netlist synthesized at 0x01
+33   The functional ECO stage adds ties, sweeps, fills, repairs   serious   a metal-only stage that takes rewires onto existing nets        ``metal-eco-fault``, D1
+     and legalizes, so it changes base layers                               only, runs none of those steps and fails on any instance or
+                                                                            fill change
+34   Repair removed 9 of the 16 revision tie cells, whose loads   serious   the revision cells and their nets are held from repair in the   top ECO stage, R5
+     a neighbouring tie could serve                                         top's ECO, which stops unless it holds all 16
+35   Start nets reused where random vectors matched them gave a   serious   the read path's cones are copied whole, reusing no start net    sign-off ``equiv``; R5
+     patch that the random comparison passed and sign-off's
+     proof refuted (read data bits 0 and 2)
+36   Legalized spare flops landed 100 to 180 um from their        minor     each spare goes into the run of fill nearest its seed that is   ``spare-distance``
+     group's seed, since no fill gap near it was wide enough                wide enough, widest first
+37   An instance and its net of the same name (``rev_alt_K``)     minor     the opposite tie's net is ``rev_alt_K_out``                     sign-off ``frozen``
+     stopped sign-off's reading of the final netlist
+38   Tie cells instantiated behind an ``ifdef`` for synthesis     minor     each revision bit is a module that synthesis keeps in place     sign-off ``design``
+     break the rule that the RTL has no ifdef on a tool
 ===  ===========================================================  ========  ==============================================================  ==========================

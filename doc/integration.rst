@@ -8,9 +8,10 @@ straps to your ring at both ends, bring the three clocks and resets in on the
 north edge with the register port, and connect the ADCs on the west edge and
 the decoder on the east edge. The interface description lists every port and
 register, and this page gives what you need beyond it. Each figure names the
-sign-off run that made it, as the runs page lists them. S8 and S10 are the
-partition's runs (S10 with its own testbench) and S9 the top's, all on the
-release 1.1 layouts, which release 1.1.1 keeps.
+sign-off run that made it, as the runs page lists them. Figures marked R5
+come from the release run of release 1.2; older ones name the run of the
+release that made them and still hold where release 1.2 did not change the
+part they describe.
 
 What you receive
 ----------------
@@ -34,6 +35,7 @@ File                                           Content
 ``LEVEL_func_slow.lib`` and the other five     timing model of each mode and corner
 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``        constraints of each mode as written from the routed level
 ``LEVEL_scan.rst``, ``LEVEL_scan.tsv``         scan chains, test controls and the shift order of every chain
+``LEVEL_spares.tsv``                           every spare cell with its type, place, orientation and tie nets
 =============================================  ==================================================================
 
 The top's LEF, GDS and timing models cover the whole block. The top's
@@ -47,6 +49,40 @@ the GDS's top cell and bounding box with the LEF (this needs KLayout's
 Python module). ``make handoff`` itself refuses a written SDC that names a
 path on this machine. ``make check-views-fault`` shows each check refusing a
 bad copy.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds the read-only register ``REVISION`` (0x0B, reads 0x1200)
+and spare cells in both levels, and is otherwise release 1.1.1. It was made
+as an ECO on release 1.1.1's routed layouts: no cell of release 1.1.1 moved,
+and the outlines, pins, pin order, supply pins and obstructions are
+unchanged. The partition's LEF is byte for byte that of release 1.1.1, so
+you keep your placement and routing to the block.
+
+* ``REVISION`` gives the base-layer revision in bits 15:8 (0x12) and the
+  metal revision in bits 7:0 (0x00). Each bit is a tie cell of its own,
+  placed beside the register port's read logic with the opposite tie cell
+  next to it, so a later metal-only release can step the metal revision
+  (section Spare cells).
+* The partition holds 32 groups of spare cells and the top's spine 51
+  (section Spare cells). The hand-off adds a spare list for each level.
+* The top's functional patch rebuilds the register port's read path with
+  the revision cells. The partition's logic is unchanged, and its timing
+  models differ from release 1.1.1's only by the spares' tie wiring.
+
+===============================  ====================  ====================
+Cells touched by the ECO         ``mrc_channel``       ``mrc_top``
+===============================  ====================  ====================
+Registers whose logic changed    0                     16
+Cells added                      384                   2,498
+Cells removed                    0                     417
+Cells moved or resized           0                     0
+Nets routed again                222                   4,468
+===============================  ====================  ====================
+
+The cells added include the spares. The nets routed again include
+neighbouring nets that the router redrew to fit the new wires (run R5).
 
 Changes in release 1.1.1
 ------------------------
@@ -92,6 +128,73 @@ Cells removed                    263                   89
 Cells moved or resized           0                     0
 Nets routed again                967                   781
 ===============================  ====================  ====================
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for fixes made in metal and via
+alone. Each group holds ten spares and two tie cells:
+
+=====================  ======  =========================================================
+Cell                   Count   Fix shape
+=====================  ======  =========================================================
+``sg13g2_inv_2``       2       an inverted polarity; two around a spare flop give a
+                               register that resets to 1
+``sg13g2_nand2_1``     1       a gate added to a decode
+``sg13g2_nor2_1``      1       a gate added to a decode
+``sg13g2_a21oi_1``     1       an and-or term, a qualified enable
+``sg13g2_o21ai_1``     1       an or-and term
+``sg13g2_a22oi_1``     1       a two-way select
+``sg13g2_xnor2_1``     1       a compare bit or a conditional inversion
+``sg13g2_mux2_1``      1       the hold path of a register bit
+``sg13g2_sdfrbpq_1``   1       a register bit, scan flop with asynchronous reset
+``sg13g2_tielo``       1       holds every input of the group
+``sg13g2_tiehi``       1       a constant 1 for a fix
+=====================  ======  =========================================================
+
+The types follow release 1.1's functional patch, whose cells were mostly
+inverters, two-input NAND and NOR gates and and-or-invert gates, and the
+common fix shapes above. Every spare input, the flop's clock, reset, data
+and scan inputs included, is on the group's low tie (net ``spare_gNN_lo``),
+and every spare output drives a net of its own with no load
+(``spare_gNN_K_PIN``). A spare flop's clock pin is tied low rather than put
+on the clock tree: an unused flop then adds no load, power or sink to the
+tree, and its reset held low keeps it at 0 from power-up. A fix that uses
+one moves its clock pin onto the nearest leaf net of its clock and its
+reset pin onto its domain's reset net, which adds one sink to that leaf,
+so you time the change again. Spare flops are on no scan chain, since
+stitching them in would rewire start flops' scan inputs and the chain
+table; the scan description lists them apart.
+
+=================  ======  ============  ============  ==============================
+Level              Groups  Spare cells   Share         Farthest logic cell to the
+                                                       nearest spare of each type
+=================  ======  ============  ============  ==============================
+``mrc_channel``    32      384           2.4%          182 um (flop), 167 um (others)
+``mrc_top``        51      612           2.3%          176 um (flop), 170 um (others)
+=================  ======  ============  ============  ==============================
+
+The spare cells count with the ties, and the share is against the level's
+own placed cells. The top also holds the 16 opposite tie cells of
+``REVISION`` (``rev_alt_K``, net ``rev_alt_K_out``). The pitch follows from
+the wire delay that a fix can afford at 7.30 ns. At the slow corner a wire
+carries 0.194 fF/um, and a small gate adds 5.1 ps (``sg13g2_nand2_1``) to
+9.4 ps (``sg13g2_a21oi_1``) per fF, so a fix that runs to a spare and back
+costs about 2.8 ps per um of distance. At 200 um that is 0.56 ns, under a
+tenth of the period. The groups stand on a grid of 160 um, so every point
+lies within 160 um of a group's seed, with more groups where logic lies
+farther (beside the SRAMs and at the edges) and in the densest bins, up to
+2.5% of the logic cells. ``make spare-distance`` measures the distance to
+the nearest spare of each type for every logic cell, and fails above
+200 um. The figures are from run R5.
+
+To use the spares you write a metal-only patch of ``metal_rewire INSTANCE
+PIN NET`` lines, each moving an existing input pin onto an existing net:
+the spare's inputs from its tie net onto the signals, and the loads onto
+the spare's output net. The flow's metal-only stage (flow/README.rst)
+applies it to the routed database, routes only the touched nets again and
+fails if any cell, fill included, is added, removed, resized or moved. The
+dry run D1 stepped ``REVISION`` to 0x1201 so (runs/).
 
 Outline and pins
 ----------------
@@ -161,9 +264,9 @@ four partitions, so it is the block's whole current. The static drop of each rai
 ===============  ===  ================  ================  ================  ======
 Level            Run  Current per rail  Drop of VDD       Drop of VSS       Limit
 ===============  ===  ================  ================  ================  ======
-``mrc_channel``  R4   14.2 mA           0.589 mV, 0.049%  0.587 mV, 0.049%  2.0%
-``mrc_top``      R4   68.1 mA           2.53 mV, 0.211%   1.89 mV, 0.158%   1.0%
-Sum                                     0.260%            0.206%            3%
+``mrc_channel``  R5   14.2 mA           0.588 mV, 0.049%  0.592 mV, 0.049%  2.0%
+``mrc_top``      R5   68.1 mA           2.53 mV, 0.211%   1.90 mV, 0.158%   1.0%
+Sum                                     0.260%            0.208%            3%
 ===============  ===  ================  ================  ================  ======
 
 Clocks
@@ -193,15 +296,17 @@ end's and the decoder's. The block keeps its insertion at most 5.1 ns from
 the ``clk_core`` pin to every flop and SRAM clock pin of both levels, with
 at most 0.7 ns of skew over all of them. The port budgets count from the mean
 arrival at the block's registers, which is the figure that you balance
-against.
+against. The mean arrival of ``clk_core`` moved from 1.978 to 1.993 ns at
+the slow corner in release 1.2, although no cell of the tree changed; the
+cause was not traced. The written SDCs carry the new figure.
 
 =============  ================================  ====================  ====================
 Clock          Mean arrival at the registers,    Latest insertion,     Skew, slow / fast
-               slow / typical / fast (S9)        slow / fast
+               slow / typical / fast (R5)        slow / fast
 =============  ================================  ====================  ====================
-``clk_core``   1.978 / 1.240 / 0.822 ns          2.188 / 0.898 ns      0.272 / 0.122 ns
-``clk_dec``    1.135 / 0.724 / 0.486 ns          1.229 / 0.521 ns      0.204 / 0.095 ns
-``clk_reg``    0.500 / 0.310 / 0.205 ns          0.529 / 0.211 ns      0.007 / 0.004 ns
+``clk_core``   1.993 / 1.249 / 0.827 ns          2.192 / 0.900 ns      0.269 / 0.120 ns
+``clk_dec``    1.135 / 0.724 / 0.486 ns          1.230 / 0.521 ns      0.205 / 0.095 ns
+``clk_reg``    0.500 / 0.311 / 0.205 ns          0.530 / 0.212 ns      0.008 / 0.004 ns
 =============  ================================  ====================  ====================
 
 The latest insertion and the skew of each clock are in the clock report of
@@ -445,14 +550,14 @@ run at the partition's ports over the whole run (715,196 ns), so it also
 holds the acquisition. The clocks run at their mission periods.
 
 =========================  =====================  =====================
-Figure                     ``mrc_channel`` (R4)   ``mrc_top`` (R4)
+Figure                     ``mrc_channel`` (R5)   ``mrc_top`` (R5)
 =========================  =====================  =====================
-Total                      17.09 mW               81.69 mW
+Total                      17.10 mW               81.74 mW
 Internal                   12.79 mW               10.05 mW
-Switching                  4.30 mW                3.28 mW
-Leakage                    0.004 mW               0.005 mW
-Clock network              2.53 mW                4.14 mW
-Macros                     2.74 mW                68.64 mW
+Switching                  4.30 mW                3.30 mW
+Leakage                    0.004 mW               0.006 mW
+Clock network              2.53 mW                4.16 mW
+Macros                     2.74 mW                68.65 mW
 =========================  =====================  =====================
 
 Internal, switching and leakage power are those of the level's own cells and

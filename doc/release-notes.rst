@@ -1,6 +1,54 @@
 Kebnekaise-MRC release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 adds the read-only register ``REVISION`` and spare cells in both
+levels, made as an ECO on release 1.1.1's routed layouts, and tries the
+flow's new metal-only ECO stage on a dry run. ``make signoff`` rebuilds
+release 1.1.1's layouts (which rebuild release 1.0's), checks their
+checksums and applies this release's stages. The release run is R5 and the
+dry run D1 (``runs/``).
+
+What changed
+~~~~~~~~~~~~
+
+* ``REVISION`` at 0x0B reads 0x1200: base-layer revision 0x12 in bits 15:8,
+  metal revision 0x00 in bits 7:0. Each bit is a tie cell of its own, kept
+  through synthesis and placed beside the register port's read logic, with
+  the opposite tie cell beside it. The system run ``stalls`` reads the
+  register, writes it and reads it again, on the RTL and at gate level.
+* Spare cells: 32 groups in the partition (384 cells, so in every copy) and
+  51 in the top's spine (612 cells), each of two ``sg13g2_inv_2``, one
+  each of ``nand2``, ``nor2``, ``a21oi``, ``o21ai``, ``a22oi``, ``xnor2``,
+  ``mux2`` and the scan flop with asynchronous reset, and a low and a high
+  tie cell. Every logic cell lies within 182 um of a spare of each type.
+  The hand-off adds a spare list for each level, and the integration notes
+  explain how a metal-only change uses them.
+* No cell of release 1.1.1 moved. The partition's logic, LEF, pins and
+  outline are unchanged; the top's patch rebuilds the register port's read
+  path (1,530 cells in, 417 out).
+* The flow gained the spare stage and the metal-only ECO stage, and the
+  dry run D1 stepped ``REVISION`` to 0x1201 in metal and via alone.
+* Both levels' mutant draws were run again on the new RTL: top 26 of 30 and
+  19 of 20 (run M2), partition 27 of 30 and 19 of 20 (run M3).
+
+Figures and limitations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels are ``SIGNOFF PASS`` under the release bars in R5, and every
+own check passed. The README's table gives every figure against its
+target. What moved: the top's sign-off setup slack is +0.240 ns (release
+1.1.1: +1.003 ns), on the rebuilt read path from the correlator into the
+register port's read data; the partition's is +0.185 ns (+0.197 ns), since
+the router redrew 222 nets beside the spares' tie wiring; the top's power
+is 81.74 mW (81.69 mW). Clock insertion (2.192 ns slow), skew (0.269 ns)
+and the hold buffers are release 1.1.1's tree. The metal-only stage has
+been tried on one rewire only (D1), and the flow's random-vector check of a
+patch is no proof: it passed a patch that sign-off's equivalence check
+refuted (design review case 35).
+
 Release 1.1.1
 -------------
 

@@ -19,13 +19,13 @@ function, the number formats and the timing that verification needs.
 Sizes
 -----
 
-======================  ===========  =================  ================  ==============  ==================================
-Level                   Instances    Planned own cells  Synthesized       Placed, routed  SRAMs
-======================  ===========  =================  ================  ==============  ==================================
-``mrc_channel``         4            13,000             12,946            15,816          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-``mrc_top``             1            20,000             20,787 (16 lags)  25,048          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-All                                  72,000             72,571            88,312          10
-======================  ===========  =================  ================  ==============  ==================================
+======================  ===========  =================  ================  ==============  ===========  ==================================
+Level                   Instances    Planned own cells  Synthesized       Placed, routed  Spare cells  SRAMs
+======================  ===========  =================  ================  ==============  ===========  ==================================
+``mrc_channel``         4            13,000             12,946            15,816          384          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+``mrc_top``             1            20,000             20,699 (16 lags)  26,501          628          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+All                                  72,000             72,483            89,765          2,164        10
+======================  ===========  =================  ================  ==============  ===========  ==================================
 
 The first estimates were 17,000 cells for the partition and 13,000 for the
 top, 81,000 in all. The synthesized counts are held to ceilings of twice
@@ -34,13 +34,37 @@ move a count by half. The first synthesis of the full-size RTL (slow corner,
 every register kept) gave 12,943 and 20,130, and the planned sizes follow
 it. The top has 657 cells more, 597 since its multiplier forms byte by
 byte products (see the weight engine) and 60 with release 1.1's gain reset
-values, and the partition 3 more with release 1.1's loop filter.
+values, and the partition 3 more with release 1.1's loop filter. Release
+1.2's ``REVISION`` register took the top to 20,699: its 16 tie cells are
+kept, and the read multiplexer built around them came out 104 cells smaller
+than before.
 
 The placed count is every standard-cell instance of the routed level except
-fill, decap and tap cells: logic, flops, clock and repair buffers, tie cells
-and the top's 388 antenna diodes, which is sign-off's ``placed_cells``. The
-routed design of release 1.1 holds 4 x 15,816 + 25,048 = 88,312 placed
-cells (sign-off runs S8 and S9), above the requirements' 81,000.
+fill, decap and tap cells and the spare cells: logic, flops, clock and
+repair buffers, tie cells and the top's 388 antenna diodes. Sign-off's
+``placed_cells`` counts the spares too (16,200 for the partition and
+27,129 for the top in run R5), and the spare cells are counted apart. The
+routed design of release 1.2 holds 4 x 15,816 + 26,501 = 89,765 placed
+cells of its own, above the requirements' 81,000, and 2,164 spare cells.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold groups of spare cells for fixes in metal and via alone:
+32 groups in the partition, so 128 in the four copies, and 51 in the top's
+spine. A group holds two ``sg13g2_inv_2``, one each of ``sg13g2_nand2_1``,
+``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+``sg13g2_a22oi_1``, ``sg13g2_xnor2_1`` and ``sg13g2_mux2_1``, one scan flop
+with asynchronous reset (``sg13g2_sdfrbpq_1``), and a low and a high tie
+cell. Every spare input is on the group's low tie, a spare flop's clock
+and reset included, every output drives a net with no load, and spare flops
+are on no scan chain. The groups stand on a 160 um grid, with more groups
+beside the SRAMs and at the edges and in the densest logic, 2.4% of the
+partition's own cells and 2.3% of the top's. Every logic cell lies within
+200 um (Manhattan) of a spare of each type, which a fix can cross twice in
+about 0.56 ns at the slow corner. The top also holds the opposite tie cell
+of each ``REVISION`` bit beside it. A metal-only change connects a spare by
+moving existing pins onto existing nets (integration notes, Spare cells).
 
 The correlator lag count ``CORRELATOR_LAGS`` (written L below) is the sizing
 parameter of the top. It is accepted from 16 to 48 and changes the

@@ -389,10 +389,12 @@ Mutants
 
 Sign-off inserts one fault at a time into the RTL and runs every run of the
 level's design file against each. The partition's draw runs the partition
-testbench, and the top's draw the system testbench. These are the results
-of the release run R4 of the runs page, whose verdicts equal those of the
-partition's sign-off S10 and the top's mutant run M1. ``runs/mutants/``
-holds each draw's table, with the run that caught each mutant.
+testbench, and the top's draw the system testbench. Both draws were run
+again on release 1.2's RTL, with the ``REVISION`` register and the new
+reads of ``stalls`` (runs M2 for the top and M3 for the partition, whose
+RTL is unchanged), and gave the same counts and survivors as release
+1.1.1's. ``runs/mutants/`` holds each draw's table from the release run,
+with the run that caught each mutant.
 
 ============  ==========  ========  ====================  ======
 Level         Draw        Drawn     Caught                Bar

@@ -44,9 +44,17 @@ P15     2026-12-24  cd7dd54  mrc_top      functional ECO      +0.298  0      +0.
 S8      2026-12-24  b4b7bcc  mrc_channel  sign-off: OPEN      +0.197  0      +0.098            0      274,424  2026-12-24-eco-1.1.rst
 S9      2026-12-24  b4b7bcc  mrc_top      sign-off: OPEN      +1.003  0      +0.049            0      403,200  2026-12-24-eco-1.1.rst
 R3      2026-12-24  aaad350  both         release: FAIL       +0.197  0      +0.098            0               2026-12-24-release-1.1.rst
-M1      2026-12-24  1077291  mrc_top      mutants only                                                      2026-12-24-release-1.1.1.rst
+M1      2026-12-24  1077291  mrc_top      mutants only                                                         2026-12-24-release-1.1.1.rst
 S10     2026-12-24  5c01f53  mrc_channel  sign-off: PASS      +0.197  0      +0.098            0      274,424  2026-12-24-release-1.1.1.rst
 R4      2026-12-24  4e5c0e8  both         release: PASS       +0.197  0      +0.098            0               2026-12-24-release-1.1.1.rst
+P16     2026-12-24  fe447ab  mrc_channel  spare cells         +0.091  0      +0.098  0         0      279,824  2026-12-24-release-1.2.rst
+P17     2026-12-24  fe447ab  mrc_top      ECO, spare cells    +0.125  0      +0.079  0         0      424,461  2026-12-24-release-1.2.rst
+M2      2026-12-24  3fa6ad8  mrc_top      mutants only                                                         2026-12-24-release-1.2.rst
+M3      2026-12-24  3fa6ad8  mrc_channel  mutants only                                                         2026-12-24-release-1.2.rst
+S11     2026-12-24  fe447ab  mrc_channel  sign-off: PASS      +0.185  0      +0.098            0      279,824  2026-12-24-release-1.2.rst
+S12     2026-12-24  fe447ab  mrc_top      sign-off: PASS      +0.240  0      +0.050            0      424,461  2026-12-24-release-1.2.rst
+D1      2026-12-24  0127eee  mrc_top      metal-only dry run  +0.240  0      +0.050            0      424,461  2026-12-24-metal-dry-run.rst
+R5      2026-12-24  830ad93  both         release: PASS       +0.185  0      +0.098            0               2026-12-24-release-1.2.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -78,3 +86,16 @@ partition testbench of 5c01f53; it renewed the partition's rows of
 ``signoff.csv``. R4 is the release run of release 1.1.1; its setup and hold
 are the partition's (the top's: +1.003 and +0.049 ns).
 
+
+P16 and P17 are release 1.2's stages on release 1.1.1's layouts: the
+partition's spare cells, and the top's functional patch (``REVISION``)
+followed by its spare cells; their layout scripts are those of fe447ab.
+M2 and M3 drew both levels' mutants on release 1.2's RTL and cases
+(3fa6ad8). S11 and S12 ran ``make signoff`` with ``--record`` (without the
+release bars, which refuse to record) on a working tree whose scripts equal
+fe447ab; they renewed ``signoff.csv``, committed in 830ad93, and every own
+check passed. D1 is the metal-only dry run on a copy of S12's top, judged by
+its own configuration with ``--only frozen,equiv,timing,decks``. R5 is the
+release run of release 1.2; its setup and hold are the partition's (the
+top's: +0.240 and +0.050 ns), and its DEF and GDS equal those of P16, P17
+and D1's start, checksum for checksum.

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Distance from every logic cell of a routed level to the nearest spare cell of each type
-
-A logic cell is a placed standard cell of the design's own: not fill or decap, tap, antenna
-diode, spare (spare_*), revision alternative (rev_alt_*) or macro. Distances run between cell
-centres, Manhattan (the main figure, as routing is) and Euclidean."""
+"""Distance from the logic cells to the nearest spares"""
 
 import argparse
 import re

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off list of the spare cells of a routed level, from its final DEF
-
-One row per spare_* and rev_alt_* instance: its type (master), its lower-left corner as placed
-(um), orientation, group, the net of each input pin and the output net ('-' when open: on no
-net, or on a net with the driver alone). Fails when a spare input is on no net or a spare is
-not placed."""
+"""Spare-cell list of a routed level"""
 
 import argparse
 import re
