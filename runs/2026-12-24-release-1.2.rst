@@ -68,6 +68,10 @@ Type                  ``mrc_channel``       ``mrc_top``
 ``sg13g2_sdfrbpq_1``  181.6 um              175.6 um
 ====================  ====================  ====================
 
+Sign-off's ``design`` and ``structure`` checks needed no ``[[allow]]``
+entry for the spare cells, their tied inputs or their unloaded output nets,
+so none was added.
+
 ``make spare-distance-fault`` shows the check failing on the partition's
 DEF with its spares removed (``has no spare of type``).
 
