@@ -105,32 +105,46 @@ Registers
 Every register is 16 bits wide and lives in the core domain. Unused bits
 read 0, and addresses not listed read 0 and ignore writes.
 
-=======  ====================  ===  =========  ===================================================================
-Address  Name                  Acc  Reset      Content
-=======  ====================  ===  =========  ===================================================================
-0x00     ``ID``                R    0x4B4D     block identifier
-0x01     ``CONTROL``           RW   0x0000     bit 0 ``acq_enable``, bit 1 ``weight_auto``
-0x02     ``STATUS``            R    0x0000     bits 3:0 state, 7:4 found channels, 11:8 combine mask,
-                                                 bit 12 symbol phase, bit 13 fade
-0x03     ``MANUAL``            RW   0x0000     bits 3:0 combine mask, 7:4 loop enables, bit 8 symbol phase
-0x04     ``LOOP_KP``           RW   0x4000     proportional gain to every channel, UQ0.16, applied times 4
-0x05     ``LOOP_KI``           RW   0x01D1     integral gain to every channel, UQ0.16
-0x06     ``SETTLE``            RW   0x0080     loop settle time in units of 16 cycles
-0x07     ``POWER_FLOOR``       RW   0x0400     power floor in units of 4,096 window codes
-0x08     ``CORR_THRESHOLD``    RW   0x0064     correlator detection threshold
-0x09     ``DROP_COUNT``        RW   0x0000     symbols dropped, saturating at 0xFFFF; a write clears it
-0x0A     ``LAGS``              R    L          correlator lag count
-0x0B     ``REVISION``          R    0x1200     bits 15:8 base-layer revision, 7:0 metal revision (release 1.2)
-0x10+K   ``OFFSET_K``          RW   0x0000     bits 9:0 delay offset of channel K
-0x14+K   ``WEIGHT_I_K``        RW   0x0400     bits 11:0 weight I of channel K
-0x18+K   ``WEIGHT_Q_K``        RW   0x0000     bits 11:0 weight Q of channel K
-=======  ====================  ===  =========  ===================================================================
+=======  ====================  =====  =========  ===================================================================
+Address  Name                  Acc    Reset      Content
+=======  ====================  =====  =========  ===================================================================
+0x00     ``ID``                R      0x4B4D     block identifier
+0x01     ``CONTROL``           RW     0x0000     bit 0 ``acq_enable``, bit 1 ``weight_auto``
+0x02     ``STATUS``            R/W1C  0x0000     bits 3:0 state, 7:4 found channels, 11:8 combine mask,
+                                                   bit 12 symbol phase, bit 13 fade, bit 14 ``fade_seen``
+                                                   (write 1 to clear)
+0x03     ``MANUAL``            RW     0x0000     bits 3:0 combine mask, 7:4 loop enables, bit 8 symbol phase
+0x04     ``LOOP_KP``           RW     0x4000     proportional gain to every channel, UQ0.16, applied times 4
+0x05     ``LOOP_KI``           RW     0x01D1     integral gain to every channel, UQ0.16
+0x06     ``SETTLE``            RW     0x0080     loop settle time in units of 16 cycles
+0x07     ``POWER_FLOOR``       RW     0x0400     power floor in units of 4,096 window codes
+0x08     ``CORR_THRESHOLD``    RW     0x0064     correlator detection threshold
+0x09     ``DROP_COUNT``        RW     0x0000     symbols dropped, saturating at 0xFFFF; a write clears it
+0x0A     ``LAGS``              R      L          correlator lag count
+0x0B     ``REVISION``          R      0x1201     bits 15:8 base-layer revision, 7:0 metal revision (release 1.2.1)
+0x10+K   ``OFFSET_K``          RW     0x0000     bits 9:0 delay offset of channel K
+0x14+K   ``WEIGHT_I_K``        RW     0x0400     bits 11:0 weight I of channel K
+0x18+K   ``WEIGHT_Q_K``        RW     0x0000     bits 11:0 weight Q of channel K
+=======  ====================  =====  =========  ===================================================================
 
 State codes in ``STATUS``: 0 idle, 1 search, 2 rebase, 3 phase, 4 close,
 5 track, 6 fade, 7 move.
 
 The registers ``OFFSET_K``, ``WEIGHT_I_K`` and ``WEIGHT_Q_K`` read back the
 values on the partition ports, whoever drives them.
+
+Bit 14 of ``STATUS`` (``fade_seen``) is a sticky copy of bit 13. It is set
+in the cycle after any cycle in which bit 13 is 1, and it holds until you
+write ``STATUS`` with bit 14 at 1. A write with bit 14 at 0 changes nothing,
+and the other bits of ``STATUS`` ignore every write. ``rst_core_n`` clears
+the flag. Software reads ``STATUS`` far less often than the weight engine
+updates the fade bit, so the flag shows a fade that began and ended between
+two reads. A fade lasts at least one engine period (13,700 cycles), because
+bit 13 changes only at an engine update. A clear written within 13,700
+cycles of the read that saw the flag therefore loses no fade: a fade that
+started after that read is still on when the clear arrives, and sets the
+flag again. A clear written later can lose a fade that began and ended
+between the read and the clear.
 
 ``REVISION`` holds no flip-flops: each of its 16 bits comes from a tie cell
 of its own, with the opposite tie cell placed beside it, so that a revision
@@ -156,6 +170,8 @@ Symbol into a full output buffer                  Dropped and counted; the buffe
 Symbol while the read side is in reset            Dropped and counted.
 Register transfer during a reset                  Not acknowledged; see the register port above.
 Write of 1 to ``acq_enable`` while it is 1        Changes nothing; the acquisition goes on.
+Write of 1 to ``STATUS`` bit 14 in a cycle in     The flag stays set: the set wins over the clear.
+which bit 13 is 1
 Write of ``acq_enable`` 1 to 0                    The controller stops in the next cycle; offsets, loop enables, mask,
                                                         phase and weights keep their values and become the registers'.
 ================================================  ===================================================================
