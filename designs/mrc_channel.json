@@ -39,7 +39,7 @@
     "data": [
       "tests/channel"
     ],
-    "seconds": 2,
+    "seconds": 3,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -144,7 +144,9 @@ bit 13 changes only at an engine update. A clear written within 13,700
 cycles of the read that saw the flag therefore loses no fade: a fade that
 started after that read is still on when the clear arrives, and sets the
 flag again. A clear written later can lose a fade that began and ended
-between the read and the clear.
+between the read and the clear. Bit 13 is also 1 while an acquisition
+searches, with no channel in the mask, so you should clear the flag once
+the acquisition has reached tracking.
 
 ``REVISION`` holds no flip-flops: each of its 16 bits comes from a tie cell
 of its own, with the opposite tie cell placed beside it, so that a revision

@@ -234,13 +234,25 @@ Run             Cycles   Review      Purpose and checks
                                      followed by a read in the first cycle after it ends.
                                      ``DROP_COUNT`` is read, cleared and read again. An unused
                                      address reads 0. After reset it reads ``ID``, ``LAGS`` and
-                                     ``REVISION`` (0x1200), writes 0xEDFF to ``REVISION`` and reads
-                                     0x1200 again, since the register is read-only.
-``reset_reg``   16,800   9           Manual traffic while ``rst_reg_n`` is pulsed at 40 positions,
+                                     ``REVISION`` (0x1201), writes 0xEDFE to ``REVISION`` and reads
+                                     0x1201 again, since the register is read-only.
+``reset_reg``   69,775   9           Manual traffic while ``rst_reg_n`` is pulsed at 40 positions,
                                      one core cycle apart, over a write or a read transfer, each
                                      followed by a read-back. The power floor is written above
                                      every channel, so the first update sets the fade bit, which is
-                                     read before and after its load.
+                                     read before and after its load. Then ``fade_seen`` (``STATUS``
+                                     bit 14). ``rst_core_n`` is released at cycle 31, one cycle
+                                     after the other resets, so that the last cycle of that fade
+                                     (cycle 27,047, the load of update 1, whose powers lie above
+                                     any floor) is one in which the core performs a write. A
+                                     clear written there leaves the flag set. A write of 0xBFFF to
+                                     ``STATUS`` changes nothing, and a write of 0x4000 clears the
+                                     flag. An empty mask at the captures of updates 2 and 4 gives
+                                     two more fades. The first starts and ends between two reads
+                                     of ``STATUS`` and shows only in the flag. The second starts
+                                     after the read that saw the flag, and a clear performed
+                                     13,698 cycles after that read, in the fade, leaves the flag
+                                     set. A lone ``rst_core_n`` then clears it.
 ``reset_core``  13,100   8, 9        The same with ``rst_core_n`` at 24 positions two cycles apart,
                                      each followed by a read-back and a restart of the traffic. Then
                                      all three resets together, released at once and in turn.
@@ -323,10 +335,10 @@ because after layout the chains drive it from their last flops.
 Each run replays one channel of a system run. ``model/partition.py``
 records the port values that the top model gives that channel in every
 cycle, replays them into a fresh partition model with the run's own events
-added (an asynchronous reset inside a cycle, a stopped clock, ``test_mode``)
-and takes the expected outputs from that replay. ``python3
-tests/channel/generate.py`` writes two files per run into tests/channel/ (49
-s, 6.8 MB in all):
+added (an asynchronous reset inside a cycle, a stopped clock, ``test_mode``,
+a wind phase) and takes the expected outputs from that replay. ``python3
+tests/channel/generate.py`` writes two files per run into tests/channel/
+(about 50 s, 7.8 MB in all, against the generator's limit of 8 MB):
 
 =================  ==================================================================
 File               Content
@@ -348,6 +360,27 @@ compared at seven eighths of the period. Every run starts four cycles before
 its source's cycle 0 with ``rst_n`` asserted, so that nothing is judged
 before the reset has acted.
 
+No source run comes near the loop filter's rails, so ``loops_low`` goes on
+after its source ends with a stimulus of the partition's own. The events
+``wind_down`` and ``wind_up`` replace the port values of their cycles, and
+extend the run where they reach past its source. In every such cycle the
+samples are at full scale (127 + 127j), ``weight`` is 1.0, both gains are
+0xFFFF, the loop is enabled and ``decision_valid`` is 1. The model picks
+each decision from the rotated sample that it will meet, as that sample's
+slice turned a quarter turn, so the phase error keeps its sign whatever the
+NCO does and the integrator moves by about 100,000 per cycle. The generator
+prints the smallest and largest integrator of every run and its cycles at
+each rail::
+
+    [6/12] loops_low: integrator -2,147,483,648 to 2,147,483,647, 515 cycles at the lower rail and 503 at the upper
+
+Note that the rails cannot be seen at the outputs while the integrator sits
+on them, because the NCO's frequency word saturates once the control word
+leaves +/-2^23, and its two limits differ by one phase step per cycle. A
+fault at a rail shows only when the integrator comes back through the
+NCO's range, 17,000 to 21,000 cycles after it leaves the rail, so every
+wind phase must end after such a crossing.
+
 ==================  ===================  ========  ============================================================
 Run                 Source, channel      Cycles    Purpose
 ==================  ===================  ========  ============================================================
@@ -359,7 +392,10 @@ Run                 Source, channel      Cycles    Purpose
 ``offsets``         ``offsets``, 3       9,471     offsets 1 and 0, read from the staging registers
 ``bursts``          ``bursts``, 1        13,971    ``adc_valid`` gaps at offsets 400 and 800, then offset 800
                                                    after a core reset with old words in the SRAM
-``loops_low``       ``loops``, 2         15,971    frequency word at the NCO's negative limit from cycle 3,241
+``loops_low``       ``loops``, 2         93,900    frequency word at the NCO's negative limit from cycle 3,241;
+                                                   after the source, the integrator wound down to its lower
+                                                   rail, up to its upper rail and back down through the NCO's
+                                                   range, about 500 cycles at each rail
 ``loops_high``      ``loops``, 3         15,971    frequency word at the positive limit from cycle 3,693
 ``steps``           ``steps``, 1         6,971     frequency step from the reset gains
 ``weights``         ``weights``, 1       28,017    manual weights across a block end, the snapshot held by
@@ -373,11 +409,13 @@ Run                 Source, channel      Cycles    Purpose
                                                    12 to 62 edges while data flows
 ==================  ===================  ========  ============================================================
 
-All twelve runs take about 1 s in Verilator. The partition's coverage from
-this bench alone is 98.6% of lines and 98.1% of branches; the one gap is the
-integrator's saturation in the loop filter, which no source run reaches (its
-largest integrator is about 10.7 million against 2^31). Sign-off's gate
-simulation runs all twelve runs on the synthesized and the final netlist.
+All twelve runs take 2 to 3 s in Verilator, of which ``loops_low`` takes
+0.5 s. This bench alone covers every line and branch of the partition
+(283 lines, 105 branches). Without the wind phase the integrator's two rail
+branches in the loop filter stay unreached, because the largest integrator
+of the source runs is about 14.7 million (``loops_high``) against 2^31.
+Sign-off's gate simulation runs all twelve runs on the synthesized and the
+final netlist.
 ``make bench-channel-fault`` flips bit 0 of one expected ``wsample`` in a
 copy of the workload's file and requires BENCH FAIL::
 
@@ -413,9 +451,11 @@ and mutant 23 (``wsample``) gives a non-zero ``wsample`` in reset. The other
 catches are spread over ``steps``, ``loops_low``, ``reset_async``,
 ``weights``, ``offsets`` and ``loops_high``, which alone catches mutant 8 (a
 stuck bit in the low part of the NCO phase, which acts only at the positive
-limit). Note that a change to the seeds or event times of ``loops`` can lose
-that mutant, or mutant 21 of the top's draw, so you must run both draws again
-after such a change.
+limit). The wind phase of ``loops_low`` came after these draws and holds the
+positive limit too, and a copy of the RTL with that bit held at 0 also fails
+there (cycle 93,746). Note that a change to the seeds or event times of
+``loops`` can lose that mutant, or mutant 21 of the top's draw, so you must
+run both draws again after such a change.
 
 The partition's four survivors change no output:
 
@@ -670,6 +710,11 @@ four-state simulator. Each run uses one core. The model writes the case
 files in about 32 s. The ``steps`` row was measured on a loaded machine, on
 which ``workload`` took 0.93 s. The ``threshold`` row was measured in one
 pass over all runs on a quiet machine, in which ``workload`` took 0.85 s.
+These figures are from before ``reset_reg`` grew from 16,800 to 69,775
+cycles. Its row was measured in one pass over all runs, one after another,
+on a loaded machine on which ``workload`` took 1.10 s in Verilator and
+4.2 s in the four-state simulator; all twelve runs took 8.1 s in Verilator
+there, and the model wrote the case files in 74 s.
 
 ==============  =========  ============  ==============
 Run             Cycles     Verilator     Four-state
@@ -684,6 +729,6 @@ Run             Cycles     Verilator     Four-state
 ``loops``       16,000     0.10 s        0.7 s
 ``steps``       7,000      0.07 s        0.7 s
 ``stalls``      16,000     0.13 s        0.7 s
-``reset_reg``   16,800     0.15 s        1.1 s
+``reset_reg``   69,775     0.75 s        3.8 s
 ``reset_core``  13,100     0.09 s        0.8 s
 ==============  =========  ============  ==============

@@ -9,6 +9,11 @@ TEST_MODE = 4
 STOPPED = 2
 RESET = 1
 
+# Port values of a wound-up loop
+WIND_SAMPLE = 127
+WIND_WEIGHT = 1024 << 12
+WIND_GAIN = 0xFFFF
+
 
 class RecordingChannel(Channel):
     """A Channel that keeps its port inputs and outputs of every clock call."""
@@ -87,13 +92,33 @@ def set_flag(slots, flag, first, last):
         slot.flags |= flag
 
 
-def replay(slots, check_until=0):
+def wind_inputs(channel, inputs, direction):
+    """Port values that drive the integrator toward the rail of direction (+1 or -1).
+
+    Every cycle carries a decision, the slice of the rotated sample that it
+    will meet turned a quarter turn, so that the phase error keeps the sign of
+    direction whatever the NCO phase. Offset and stat_sel stay as in inputs.
+    """
+    # Take the sample that the next edge's decision is paired with, one edge later
+    sample_i, sample_q, _ = channel.rotated_line[(channel.cycle - 5) & 7]
+    if direction > 0:
+        decision = (sample_q < 0) << 1 | (sample_i >= 0)
+    else:
+        decision = (sample_q >= 0) << 1 | (sample_i < 0)
+    return (WIND_SAMPLE, WIND_SAMPLE, 1, WIND_WEIGHT, decision, 1, inputs[6], inputs[7],
+            WIND_GAIN, WIND_GAIN, 1)
+
+
+def replay(slots, check_until=0, winds=None, integrators=None):
     """Expected outputs of every slot from a fresh Channel.
 
     The edge at the start of slot t takes the inputs of slot t - 1 when rst_n
     was high through slot t - 1, and a reset asserted in slot t acts at once.
-    Before slot check_until the outputs must equal those of the source.
+    Before slot check_until the outputs must equal those of the source. The
+    inputs of a slot in winds are replaced by wind_inputs with its direction,
+    and integrators, when given, collects the integrator of every slot.
     """
+    winds = winds or {}
     channel = Channel()
     expected = []
     previous = None
@@ -102,6 +127,10 @@ def replay(slots, check_until=0):
             channel.clock(*previous.inputs)
         if slot.flags & RESET:
             channel.reset()
+        if index in winds:
+            slot.inputs = wind_inputs(channel, slot.inputs, winds[index])
+        if integrators is not None:
+            integrators.append(channel.integrator)
         values = outputs(channel)
         expected.append(values)
         if index < check_until and values != slot.source:

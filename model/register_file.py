@@ -3,9 +3,9 @@
 IDENTIFIER = 0x4B4D
 
 # REVISION: base-layer revision in bits 15:8, metal revision in bits 7:0
-# (release 1.2). Read-only; each bit is a tie cell of its own in the layout.
+# (release 1.2.1). Read-only; each bit is a tie cell of its own in the layout.
 REVISION_BASE = 0x12
-REVISION_METAL = 0x00
+REVISION_METAL = 0x01
 REVISION = REVISION_BASE << 8 | REVISION_METAL
 
 ADDRESS_ID = 0x00
@@ -23,6 +23,11 @@ ADDRESS_REVISION = 0x0B
 ADDRESS_OFFSET = 0x10
 ADDRESS_WEIGHT_I = 0x14
 ADDRESS_WEIGHT_Q = 0x18
+
+# STATUS bit 13 is the fade bit of the top, bit 14 the register file's sticky
+# copy of it (fade_seen), cleared by a write of 1 to bit 14.
+STATUS_FADE = 13
+STATUS_FADE_SEEN = 14
 
 CONFIG_RESET = {
     ADDRESS_LOOP_KP: 0x4000,
@@ -53,6 +58,7 @@ class RegisterFile:
         self.weight_i = [0x400] * 4
         self.weight_q = [0, 0, 0, 0]
         self.access_rdata = 0
+        self.fade_seen = 0
 
     @property
     def loop_kp(self):
@@ -83,7 +89,7 @@ class RegisterFile:
         if address == ADDRESS_CONTROL:
             return (self.weight_auto << 1) | self.acq_enable
         if address == ADDRESS_STATUS:
-            return status
+            return (status & ~(1 << STATUS_FADE_SEEN)) | (self.fade_seen << STATUS_FADE_SEEN)
         if address == ADDRESS_MANUAL:
             return (live.phase << 8) | (live.loop_enable << 4) | live.mask
         if address in self.config:
@@ -127,8 +133,14 @@ class RegisterFile:
         elif drop_pulse and self.drop_count != 0xFFFF:
             self.drop_count += 1
 
-        # ID, STATUS, LAGS and REVISION are read-only: a write to them, as to
-        # an unlisted address, changes nothing.
+        # Sticky fade flag: set from the fade bit of this cycle, so that it
+        # shows in the next one; a set wins over a clear in the same cycle.
+        fade_clear = write and address == ADDRESS_STATUS and wdata >> STATUS_FADE_SEEN & 1
+        self.fade_seen = int(bool(status >> STATUS_FADE & 1
+                                  or (self.fade_seen and not fade_clear)))
+
+        # ID, LAGS and REVISION are read-only, as is STATUS but for the clear
+        # above: a write to them, as to an unlisted address, changes nothing.
         if not write:
             return
         if address == ADDRESS_CONTROL:

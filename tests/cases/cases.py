@@ -424,8 +424,8 @@ def stalls():
     events += [write(100, MANUAL, manual(0xF, 0xF)), read(100, ID),
                read(100, LAGS), read(100, 0x1C)]
 
-    # REVISION reads 0x1200, and a write of its complement changes nothing
-    events += [read(100, REVISION), write(100, REVISION, 0xEDFF),
+    # REVISION reads 0x1201, and a write of its complement changes nothing
+    events += [read(100, REVISION), write(100, REVISION, 0xEDFE),
                read(100, REVISION)]
     events += [read(4000, DROP_COUNT)]
 
@@ -447,16 +447,30 @@ def stalls():
                 "the minimum time in traffic, each followed by a read in the "
                 "first cycle after it ends, and the drop count is read, "
                 "cleared and read again. An unused address reads 0, and "
-                "REVISION reads 0x1200 before and after a write to it.",
+                "REVISION reads 0x1201 before and after a write to it.",
                 16000, channels, events, ready_mode=2, shape=0,
                 symbol_seed=0x5EED1234)
 
 
-# Register port resets over the cycles of a transfer
+# Register port resets over the cycles of a transfer, then the fade flag
+FADE_SEEN = 0x4000  # STATUS bit 14, write 1 to clear
+
+
 def reset_register():
     channels = [channel(0, 64, degrees(-10 * k), 0, 8, 0x0B00001 + k)
                 for k in range(4)]
-    events = start()
+
+    # rst_core_n is released one cycle after the others, so that the last
+    # cycle of the fade that update 1 ends is one in which the core can take
+    # a register write (the writes land on every fifth or sixth cycle).
+    late = 1
+    events = [(START, DEC_RELEASE, 0, 0), (START, REG_RELEASE, 0, 0),
+              (START + late, CORE_RELEASE, 0, 0)]
+
+    def last_fade_cycle(number):
+        # Bit 13 reads 1 for the last time in the cycle of update number's load
+        return update(number) + LOAD_DELAY + late
+
     events += [write(100, MANUAL, manual(0xF, 0xF))]
     cycle = 400
     for step in range(40):
@@ -476,13 +490,52 @@ def reset_register():
     events += [read(cycle, address) for address in (SETTLE, POWER_FLOOR,
                                                      CORR_THRESHOLD, MANUAL,
                                                      STATUS)]
+
+    # The first update's window is half full and under the raised floor; the
+    # later ones are above any floor, so update 1 ends the fade. A clear
+    # performed in the fade's last cycle leaves the flag set.
+    events += [write(cycle + 400, POWER_FLOOR, 0x0400)]
+    clear = last_fade_cycle(1) - 9
+    events += [write(clear, STATUS, FADE_SEEN), read(clear + 300, STATUS)]
+
+    # A write with bit 14 at 0 changes nothing, a write of 1 clears the flag
+    events += [write(clear + 300, STATUS, 0xFFFF & ~FADE_SEEN), read(clear + 300, STATUS),
+               write(clear + 700, STATUS, FADE_SEEN), read(clear + 700, STATUS)]
+
+    # An empty mask at an update's captures gives a fade. The fade that update
+    # 2 starts and update 3 ends lies between two reads and shows only in the
+    # flag.
+    for number in (2, 4):
+        events += [write(update(number) - 400, MANUAL, manual(0x0, 0xF)),
+                   write(update(number) + 400, MANUAL, manual(0xF, 0xF))]
+    seen = last_fade_cycle(3) + 200
+    events += [read(seen, STATUS)]
+
+    # Clear within 13,700 cycles of that read, in the fade that update 4
+    # began after it; the fade sets the flag again. The core performs the
+    # clear 13,698 cycles after the read, 2,500 clk_reg cycles later.
+    clear = seen + UPDATE_PERIOD
+    events += [write(clear, STATUS, FADE_SEEN), read(clear + 200, STATUS)]
+
+    # rst_core_n clears the flag
+    resets, end = pulse(clear + 600, "core")
+    events += resets + [read(end, STATUS), write(end, MANUAL, manual(0xF, 0xF)),
+                        read(end + 400, STATUS)]
+    cycle = end + 800
     return case("reset_reg",
                 "Traffic in manual mode while rst_reg_n is pulsed for the "
                 "minimum time at 40 successive core cycles over a write or a "
                 "read transfer, each followed by a read-back in the first "
                 "transfer after it. The power floor is set above every "
-                "channel, so that the update sets the fade bit.",
-                cycle + 400, channels, events, shape=0,
+                "channel, so that the first update sets the fade bit. Then "
+                "the sticky fade flag (STATUS bit 14): a clear in the last "
+                "cycle of that fade leaves it set, a write with bit 14 at 0 "
+                "changes nothing, and a write of 1 clears it. An empty mask "
+                "at updates 2 and 4 gives two more fades; the first lies "
+                "between two reads of STATUS and shows only in the flag, and "
+                "a clear 13,698 cycles after the read that saw it, in the "
+                "second, leaves it set. A lone core reset clears it.",
+                cycle, channels, events, shape=0,
                 symbol_seed=0x7777AAAA)
 
 

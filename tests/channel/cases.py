@@ -27,6 +27,14 @@ def test_mode(first, last):
     return ("test_mode", first, last)
 
 
+def wind_up(first, last):
+    return ("wind_up", first, last)
+
+
+def wind_down(first, last):
+    return ("wind_down", first, last)
+
+
 def run(name, source, channel, purpose, length=None, events=()):
     return {"name": name, "source": source, "channel": channel, "purpose": purpose,
             "first": FIRST, "length": length, "events": list(events)}
@@ -52,7 +60,12 @@ RUNS = [
         "source's core reset in traffic followed by offset 800 with stale words in the SRAM."),
     run("loops_low", "loops", 2,
         "Channel 2 of loops: the largest gains, the frequency word at the NCO's negative "
-        "limit from about cycle 3,800."),
+        "limit from about cycle 3,800. After the source ends, full-scale samples meet a "
+        "decision in every cycle that is turned a quarter turn from their slice, so that "
+        "the phase error keeps one sign. This winds the integrator down to its lower rail, "
+        "up to its upper rail and back down through the NCO's range, with about 500 "
+        "cycles at each rail.",
+        events=[wind_down(15971, 37749), wind_up(37750, 76649), wind_down(76650, 93899)]),
     run("loops_high", "loops", 3,
         "Channel 3 of loops: the frequency word at the positive limit from about cycle "
         "6,500, with the phase index passing a boundary at the limit."),

@@ -132,8 +132,12 @@ Open points:
   the gate-level reset unload catches them, which the RTL draw does not
   count. Sign-off's proof did not decide the other two (32 and 96), which
   change no output by the reasons on the verification page.
-- The partition testbench does not reach the loop filter's integrator
-  saturation (its largest integrator is about 10.7 million against 2^31).
+- R5's partition testbench did not reach the loop filter's integrator
+  saturation. Since then `loops_low` goes on with a wind phase that holds
+  the integrator at both rails, which brings the partition's coverage to
+  100% of lines and branches (Kebnekaise-MRC verification, Partition
+  testbench). Sign-off's gate simulation and mutant draws have not been
+  run again with it.
 - The IR figure is static, with ideal supplies at the strap ends.
 - The top's Liberty models drop the crossing bounds, and the written SDCs
   take their budgets from internal registers (integration notes).
