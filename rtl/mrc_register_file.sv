@@ -3,7 +3,7 @@
 module mrc_register_file #(
   parameter int LAGS = 24,
   parameter logic [7:0] REVISION_BASE  = 8'h12,
-  parameter logic [7:0] REVISION_METAL = 8'h00
+  parameter logic [7:0] REVISION_METAL = 8'h01
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
@@ -295,6 +295,22 @@ module mrc_register_file #(
   assign reg_weight2 = {weight_i[2], weight_q[2]};
   assign reg_weight3 = {weight_i[3], weight_q[3]};
 
+  // Hold a fade until a write of 1 to its bit clears it
+  // The set wins over a clear in the same cycle, so a fade that is still on
+  // when software clears the flag is never lost.
+  logic fade_clear;
+  logic fade_seen;
+
+  assign fade_clear = write_strobe && access_address == ADDRESS_STATUS && access_wdata[14];
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      fade_seen <= 1'b0;
+    end else begin
+      fade_seen <= status[13] || (fade_seen && !fade_clear);
+    end
+  end
+
   // Revision cells
   logic [15:0] revision;
 
@@ -312,7 +328,7 @@ module mrc_register_file #(
     case (access_address)
       ADDRESS_ID:             read_value = IDENTIFIER;
       ADDRESS_CONTROL:        read_value = {14'd0, weight_auto, acq_enable};
-      ADDRESS_STATUS:         read_value = status;
+      ADDRESS_STATUS:         read_value = {status[15], fade_seen, status[13:0]};
       ADDRESS_MANUAL:         read_value = {7'd0, live_phase, live_loop_enable, live_mask};
       ADDRESS_LOOP_KP:        read_value = loop_kp;
       ADDRESS_LOOP_KI:        read_value = loop_ki;

@@ -3,7 +3,7 @@
 module mrc_top #(
   parameter int CORRELATOR_LAGS = 16,
   parameter logic [7:0] REVISION_BASE  = 8'h12,
-  parameter logic [7:0] REVISION_METAL = 8'h00
+  parameter logic [7:0] REVISION_METAL = 8'h01
 ) (
   input  logic        clk_core,
   input  logic        clk_dec,
