@@ -61,10 +61,10 @@ handoff: layouts spare-lists $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_LEF_mrc_t
 	    echo "handoff: $${pair%%:*} from $${pair#*:}"; cp $${pair#*:} $(HANDOFF)/$${pair%%:*} || exit 1; done
 	python3 scripts/scan_description.py --level mrc_channel --netlist $(PARTITION)/final.v \
 	    --chains $(PARTITION)/$(SCAN_TABLE) --spares $(SPARE_REPORTS)/mrc_channel_spares.tsv $(SCAN_LEFS:%=--lef %) \
-	    --sdc $(VIEWS)/mrc_channel_shift.sdc --out $(HANDOFF)/mrc_channel
+	    --sdc $(VIEWS)/mrc_channel_shift.sdc $(call used_spares,mrc_channel) --out $(HANDOFF)/mrc_channel
 	python3 scripts/scan_description.py --level mrc_top --netlist build/mrc_top/final.v --netlist $(PARTITION)/final.v \
 	    $(SCAN_CHAINS:%=--chains %) $(foreach level,mrc_top mrc_channel,--spares $(SPARE_REPORTS)/$(level)_spares.tsv) \
-	    $(SCAN_LEFS:%=--lef %) --sdc $(VIEWS)/mrc_top_shift.sdc --out $(HANDOFF)/mrc_top
+	    $(SCAN_LEFS:%=--lef %) --sdc $(VIEWS)/mrc_top_shift.sdc $(call used_spares,mrc_top) --out $(HANDOFF)/mrc_top
 	python3 scripts/check_views.py $(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),\
 	    --sdc $(HANDOFF)/$(level)/$(level)_$(mode).sdc))
 	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
@@ -114,7 +114,7 @@ view_fault_check_gds = $(view_fault_check_lef) --gds $(PARTITION_HANDOFF)/mrc_ch
 view_fault_check_sdc = $(VIEWS_PYTHON) scripts/check_views.py --sdc $(1)
 view_fault_check_scan = python3 scripts/scan_description.py --level mrc_channel --netlist $(1) \
     --chains $(PARTITION)/$(SCAN_TABLE) --spares $(PARTITION_HANDOFF)/mrc_channel_spares.tsv $(SCAN_LEFS:%=--lef %) --sdc $(PARTITION_HANDOFF)/mrc_channel_shift.sdc \
-    --out $(VIEW_FAULTS)/scan
+    $(call used_spares,mrc_channel) --out $(VIEW_FAULTS)/scan
 
 view_fault_message_lef = pin scan_in[0] is in the DEF, not in the LEF
 view_fault_message_size = against the DEF's die

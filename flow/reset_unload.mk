@@ -15,14 +15,14 @@ unload_folders_mrc_top = $(UNLOAD_TOP) $(UNLOAD_CHANNEL)
 # $(call unload,LEVEL,OUT,NETLISTS)
 unload = python3 scripts/reset_unload.py --level $(1) --out $(2) $(foreach netlist,$(3),--netlist $(netlist)) \
     $(foreach folder,$(unload_folders_$(1)),--chains $(folder)/$(SCAN_TABLE) --registers $(folder)/$(UNLOAD_RECORD)) \
-    $(foreach folder,$(unload_spares_$(1)),--spares $(folder)) \
+    $(foreach folder,$(unload_spares_$(1)),--spares $(folder)) $(call used_spares,$(1)) \
     $(UNLOAD_LEFS:%=--lef %) --rtl "$(RTL_FILES)" --libs "$(SLOW_LIBS)" --models "$(SIM_MODELS)" --simulator "$(SIM_CMD)"
-# Spare flops are on no chain, so their lists go with the netlists
+# Free spare flops are on no chain, so their lists go with the netlists
 unload_spares_mrc_channel = $(SPARE_REPORTS)/mrc_channel_spares.tsv
 unload_spares_mrc_top = $(SPARE_REPORTS)/mrc_top_spares.tsv $(SPARE_REPORTS)/mrc_channel_spares.tsv
 unload_netlists = $(foreach folder,$(unload_folders_$(1)),$(folder)/final.v)
 
-.PHONY: reset-unload reset-unload-fault reset-unload-mutants
+.PHONY: reset-unload reset-unload-fault reset-unload-used-fault reset-unload-mutants
 
 # Both levels run even when the partition fails
 reset-unload: spare-lists
@@ -48,6 +48,25 @@ reset-unload-fault:
 	@grep MISMATCH $(RESET_UNLOAD)/fault/reset_unload.log | grep -F ' $(UNLOAD_FAULT_FLOP)$$_' || \
 	    { tail -3 $(RESET_UNLOAD)/fault/reset_unload.log; echo "reset unload: the failure does not name $(UNLOAD_FAULT_FLOP)"; exit 1; }
 	@echo "reset unload: the flop without reset is found"
+
+# A record of used spares whose flop stands for a register of the top must
+# fail the partition's unload, which finds no such register in its RTL
+UNLOAD_USED_REGISTER = u_register_file.fade_seen
+unload_used_message = the RTL has no register $(UNLOAD_USED_REGISTER)
+
+reset-unload-used-fault:
+	@mkdir -p $(RESET_UNLOAD)/used_fault
+	@flop=$$(awk '$$1 == "sg13g2_sdfrbpq_1" && $$2 ~ /^spare_/ { print $$2; exit }' $(UNLOAD_CHANNEL)/final.v); \
+	test -n "$$flop" || { echo "reset unload: $(UNLOAD_CHANNEL)/final.v has no spare flop"; exit 1; }; \
+	{ printf 'instance\tmaster\tterm\tregister\tpolarity\treset\n'; \
+	  printf '%s\tsg13g2_sdfrbpq_1\tflag\t$(UNLOAD_USED_REGISTER)\tsame\t0\n' $$flop; } > $(RESET_UNLOAD)/used_fault/used.tsv; \
+	echo "reset unload: a partition record that puts $$flop to use for $(UNLOAD_USED_REGISTER)"
+	@if $(call unload,mrc_channel,$(RESET_UNLOAD)/used_fault,$(call unload_netlists,mrc_channel)) \
+	    --used $(RESET_UNLOAD)/used_fault/used.tsv > /dev/null; then \
+	    echo "reset unload: the record passed"; exit 1; fi
+	@grep -F "$(unload_used_message)" $(RESET_UNLOAD)/used_fault/reset_unload.log || \
+	    { tail -3 $(RESET_UNLOAD)/used_fault/reset_unload.log; echo "reset unload: failed without '$(unload_used_message)'"; exit 1; }
+	@echo "reset unload: refused"
 
 # The mutants of sign-off that survive because one register never resets
 UNLOAD_MUTANTS_mrc_channel = u_weight_multiply.product_valid u_accumulators.valid1 u_weight_multiply.wsample \

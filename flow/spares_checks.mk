@@ -12,7 +12,14 @@ SPARE_MAX_UM_mrc_top = 200
 SPARE_DISTANCE_TYPES = sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_a22oi_1 \
     sg13g2_xnor2_1 sg13g2_mux2_1 sg13g2_sdfrbpq_1
 
-.PHONY: spare-distance spare-lists spare-distance-fault scan-spares-fault
+# Record of the spare cells that a fix in metal has put to use, per level;
+# none when empty
+USED_SPARES_mrc_channel =
+USED_SPARES_mrc_top = eco/metal/mrc_top.used_spares.tsv
+used_spares = $(if $(USED_SPARES_$(1)),--used $(USED_SPARES_$(1)))
+
+.PHONY: spare-distance spare-lists spare-distance-fault scan-spares-fault spare-used-fault scan-used-fault \
+    scan-table-fault
 
 # Distance from each logic cell to the nearest spare of each type, per level
 spare-distance:
@@ -20,14 +27,14 @@ spare-distance:
 	@failed=0; $(foreach level,$(LEVELS),echo "spare distance: $(level) from $(call spare_def,$(level))"; \
 	    python3 scripts/spare_distance.py --def $(call spare_def,$(level)) --lef $(CELL_LEF) \
 	    $(if $(SPARE_DISTANCE_TYPES),--types $(SPARE_DISTANCE_TYPES)) \
-	    $(if $(SPARE_MAX_UM_$(level)),--max-um $(SPARE_MAX_UM_$(level))) --out $(SPARE_REPORTS)/$(level)_distance.tsv \
-	    || failed=1;) exit $$failed
+	    $(if $(SPARE_MAX_UM_$(level)),--max-um $(SPARE_MAX_UM_$(level))) $(call used_spares,$(level)) \
+	    --out $(SPARE_REPORTS)/$(level)_distance.tsv || failed=1;) exit $$failed
 
 # The hand-off list of each level's spare cells
 spare-lists:
 	@mkdir -p $(SPARE_REPORTS)
 	@failed=0; $(foreach level,$(LEVELS),python3 scripts/spare_list.py --def $(call spare_def,$(level)) \
-	    --lef $(CELL_LEF) --out $(SPARE_REPORTS)/$(level)_spares.tsv || failed=1;) exit $$failed
+	    --lef $(CELL_LEF) $(call used_spares,$(level)) --out $(SPARE_REPORTS)/$(level)_spares.tsv || failed=1;) exit $$failed
 
 # The distance check must refuse the partition's DEF with every spare_* and
 # rev_alt_* component removed
@@ -78,7 +85,7 @@ scan-spares-fault:
 	@rm -rf $(SCAN_SPARES_FAULT) && mkdir -p $(SCAN_SPARES_FAULT)
 	@if grep -qE '^ *sg13g2_sdfrbpq_1 \\?spare_' $(SCAN_SPARES_NETLIST); then \
 	    cp $(SCAN_SPARES_NETLIST) $(SCAN_SPARES_FAULT)/mrc_channel.v; \
-	    python3 scripts/spare_list.py --def $(call spare_def,mrc_channel) --lef $(CELL_LEF) \
+	    python3 scripts/spare_list.py --def $(call spare_def,mrc_channel) --lef $(CELL_LEF) $(call used_spares,mrc_channel) \
 	        --out $(SCAN_SPARES_FAULT)/spares_all.tsv > $(SCAN_SPARES_FAULT)/list.log 2>&1 || \
 	        { cat $(SCAN_SPARES_FAULT)/list.log; exit 1; }; \
 	    dropped=$$(awk -F'\t' '$$2 == "sg13g2_sdfrbpq_1" { print $$1; exit }' $(SCAN_SPARES_FAULT)/spares_all.tsv); \
@@ -98,8 +105,113 @@ scan-spares-fault:
 	echo "scan spares: a spare list without the spare flop $$dropped"; \
 	if python3 scripts/scan_description.py --level mrc_channel --netlist $(SCAN_SPARES_FAULT)/mrc_channel.v \
 	    --chains $(SCAN_SPARES_CHAINS) $(SCAN_LEFS:%=--lef %) --sdc $(SCAN_SPARES_SDC) \
-	    --spares $$list --out $(SCAN_SPARES_FAULT)/out > $(SCAN_SPARES_FAULT)/check.log 2>&1; then \
+	    --spares $$list $(call used_spares,mrc_channel) --out $(SCAN_SPARES_FAULT)/out > $(SCAN_SPARES_FAULT)/check.log 2>&1; then \
 	    cat $(SCAN_SPARES_FAULT)/check.log; echo "scan spares: the list without $$dropped passed"; exit 1; fi; \
 	grep -F "$(scan_spares_message) $$dropped" $(SCAN_SPARES_FAULT)/check.log || \
 	    { cat $(SCAN_SPARES_FAULT)/check.log; echo "scan spares: failed without '$(scan_spares_message) $$dropped'"; exit 1; }
 	@echo "scan spares: refused"
+
+# The spare list and the spare distance must refuse a record of used spares
+# that names a cell missing from the partition's DEF, and one that gives a
+# spare inverter another master
+SPARE_USED_FAULT = $(SPARE_FAULTS)/used
+SPARE_USED_CASES = missing master
+spare_used_header = printf 'instance\tmaster\tterm\tregister\tpolarity\treset\n'
+first_spare_inverter = awk '/^COMPONENTS /, /^END COMPONENTS/' $(call spare_def,mrc_channel) | \
+    awk '$$1 == "-" && $$2 ~ /^spare_g/ && $$3 == "sg13g2_inv_2" { print $$2; exit }'
+spare_used_record_missing = printf 'spare_g999_9\tsg13g2_sdfrbpq_1\tflag\tu_nco.phase[5]\tsame\t0\n'
+spare_used_record_master = printf '%s\tsg13g2_nand2_1\tclear\t-\t-\t-\n' "$$($(first_spare_inverter))"
+spare_used_message_missing = spare_g999_9 is not in the DEF
+spare_used_message_master = is sg13g2_inv_2 in the DEF, sg13g2_nand2_1 in the record
+
+spare-used-fault:
+	@rm -rf $(SPARE_USED_FAULT) && mkdir -p $(SPARE_USED_FAULT)
+	@for case in $(SPARE_USED_CASES); do \
+	    record=$(SPARE_USED_FAULT)/$$case.tsv; \
+	    case $$case in \
+	        missing) { $(spare_used_header); $(spare_used_record_missing); } > $$record; \
+	            message="$(spare_used_message_missing)";; \
+	        master) { $(spare_used_header); $(spare_used_record_master); } > $$record; \
+	            message="$(spare_used_message_master)";; \
+	    esac; \
+	    test "$$(grep -c . $$record)" = 2 || { echo "spare used: the $$case record is incomplete"; exit 1; }; \
+	    echo "spare used: a record with '$$(tail -1 $$record | tr '\t' ' ')'"; \
+	    for script in spare_list spare_distance; do \
+	        log=$(SPARE_USED_FAULT)/$$case.$$script.log; \
+	        if python3 scripts/$$script.py --def $(call spare_def,mrc_channel) --lef $(CELL_LEF) --used $$record \
+	            --out $(SPARE_USED_FAULT)/$$case.$$script.tsv > $$log 2>&1; then \
+	            cat $$log; echo "spare used: $$script passed the $$case record"; exit 1; fi; \
+	        grep -F "$$message" $$log || { cat $$log; echo "spare used: $$script failed without '$$message'"; exit 1; }; \
+	    done; \
+	done
+	@echo "spare used: refused"
+
+# The scan description must refuse a record of used spares that names a
+# spare flop on no chain. The partition's first free spare flop is named.
+SCAN_USED_FAULT = $(SPARE_FAULTS)/scan_used
+scan_used_message = on no chain of mrc_channel:
+
+scan-used-fault:
+	@rm -rf $(SCAN_USED_FAULT) && mkdir -p $(SCAN_USED_FAULT)
+	@python3 scripts/spare_list.py --def $(call spare_def,mrc_channel) --lef $(CELL_LEF) $(call used_spares,mrc_channel) \
+	    --out $(SCAN_USED_FAULT)/spares.tsv > $(SCAN_USED_FAULT)/list.log 2>&1 || { cat $(SCAN_USED_FAULT)/list.log; exit 1; }
+	@flop=$$(awk -F'\t' '$$2 == "sg13g2_sdfrbpq_1" && $$9 == "-" { print $$1; exit }' $(SCAN_USED_FAULT)/spares.tsv); \
+	test -n "$$flop" || { echo "scan used: the spare list has no free spare flop"; exit 1; }; \
+	{ $(spare_used_header); printf '%s\tsg13g2_sdfrbpq_1\tflag\tu_nco.phase[5]\tsame\t0\n' $$flop; } \
+	    > $(SCAN_USED_FAULT)/used.tsv; \
+	echo "scan used: a record that puts the spare flop $$flop to use"; \
+	if python3 scripts/scan_description.py --level mrc_channel --netlist $(SCAN_SPARES_NETLIST) \
+	    --chains $(SCAN_SPARES_CHAINS) $(SCAN_LEFS:%=--lef %) --sdc $(SCAN_SPARES_SDC) \
+	    --spares $(SCAN_USED_FAULT)/spares.tsv --used $(SCAN_USED_FAULT)/used.tsv --out $(SCAN_USED_FAULT)/out \
+	    > $(SCAN_USED_FAULT)/check.log 2>&1; then \
+	    cat $(SCAN_USED_FAULT)/check.log; echo "scan used: the unstitched $$flop passed"; exit 1; fi; \
+	grep -F "$(scan_used_message) $$flop" $(SCAN_USED_FAULT)/check.log || \
+	    { cat $(SCAN_USED_FAULT)/check.log; echo "scan used: failed without '$(scan_used_message) $$flop'"; exit 1; }
+	@echo "scan used: refused"
+
+# The chain table must refuse a partition netlist with one chain cut, one
+# with a flop that shifts from its own output, and a start table that lacks
+# a chain
+SCAN_TABLE_FAULT = $(SPARE_FAULTS)/scan_table
+SCAN_TABLE_CASES = open loop count
+SCAN_TABLE_NETLIST = $(PARTITION)/final.v
+SCAN_TABLE_START = $(PARTITION)/$(SCAN_TABLE)
+
+scan_table_netlist_open = sed "0,/\.SCD([^s)][^)]*)/s//.SCD(1'b0)/" $(SCAN_TABLE_NETLIST)
+scan_table_netlist_loop = awk '!done && $$1 == "sg13g2_sdfrbpq_1" && $$2 !~ /^spare_/ && match($$0, /\.Q\([^)]+\)/) \
+    { output = substr($$0, RSTART + 3, RLENGTH - 4) } \
+    !done && output != "" && match($$0, /\.SCD\([^)]*\)/) \
+    { $$0 = substr($$0, 1, RSTART - 1) ".SCD(" output ")" substr($$0, RSTART + RLENGTH); done = 1 } \
+    { print }' $(SCAN_TABLE_NETLIST)
+scan_table_netlist_count = cat $(SCAN_TABLE_NETLIST)
+scan_table_start_open = cat $(SCAN_TABLE_START)
+scan_table_start_loop = cat $(SCAN_TABLE_START)
+scan_table_start_count = sed '$$d' $(SCAN_TABLE_START)
+
+scan_table_about_open = a partition netlist with one SCD tied low
+scan_table_about_loop = a partition netlist with one flop shifting from its own output
+scan_table_about_count = a start table without its last chain
+
+scan_table_message_open = does not reach scan_in
+scan_table_message_loop = which it reaches a second time
+scan_table_message_count = has the chains
+
+.PHONY: $(SCAN_TABLE_CASES:%=scan-table-fault-%)
+scan-table-fault: $(SCAN_TABLE_CASES:%=scan-table-fault-%)
+	@echo "scan table: all $(words $(SCAN_TABLE_CASES)) bad inputs are refused"
+
+$(SCAN_TABLE_CASES:%=scan-table-fault-%): scan-table-fault-%:
+	@rm -rf $(SCAN_TABLE_FAULT)/$* && mkdir -p $(SCAN_TABLE_FAULT)/$*
+	@$(scan_table_netlist_$*) > $(SCAN_TABLE_FAULT)/$*/mrc_channel.v
+	@$(scan_table_start_$*) > $(SCAN_TABLE_FAULT)/$*/scan_chains.tsv
+	@! { cmp -s $(SCAN_TABLE_NETLIST) $(SCAN_TABLE_FAULT)/$*/mrc_channel.v && \
+	    cmp -s $(SCAN_TABLE_START) $(SCAN_TABLE_FAULT)/$*/scan_chains.tsv; } || \
+	    { echo "scan table: the copies of the $* case are unchanged"; exit 1; }
+	@echo "scan table: $(scan_table_about_$*)"
+	@if python3 scripts/scan_table.py --level mrc_channel --netlist $(SCAN_TABLE_FAULT)/$*/mrc_channel.v \
+	    --start $(SCAN_TABLE_FAULT)/$*/scan_chains.tsv $(SCAN_LEFS:%=--lef %) --out $(SCAN_TABLE_FAULT)/$*/out.tsv \
+	    > $(SCAN_TABLE_FAULT)/$*/check.log 2>&1; then \
+	    cat $(SCAN_TABLE_FAULT)/$*/check.log; echo "scan table: $(scan_table_about_$*) passed"; exit 1; fi
+	@grep -F "$(scan_table_message_$*)" $(SCAN_TABLE_FAULT)/$*/check.log || \
+	    { cat $(SCAN_TABLE_FAULT)/$*/check.log; echo "scan table: failed without '$(scan_table_message_$*)'"; exit 1; }
+	@echo "scan table: refused"

@@ -250,7 +250,7 @@ def register_polarity(table):
     return polarity
 
 
-def trace(level, netlists, tables, lefs, spare_lists=()):
+def trace(level, netlists, tables, lefs, spare_lists=(), used=None, used_path=None):
     for path in netlists + tables + lefs + list(spare_lists):
         if not os.path.isfile(path):
             raise UnloadError(f"missing file {path}")
@@ -278,33 +278,56 @@ def trace(level, netlists, tables, lefs, spare_lists=()):
     scan_description.connect(module, directions, modules.get(PARTITION) if level != PARTITION else None)
     chains, on_chain = scan_description.trace_chains(module, partition_chains)
     scan_description.check_table(chains, tables[0], partition_lengths)
+    if used:
+        scan_description.check_used(module, used, used_path)
+        scan_description.check_used_on_chain(module, used, on_chain, used_path)
     spares = set()
     if spare_lists:
-        spares = scan_description.check_spares(module, spare_lists[0])
+        spares = scan_description.check_spares(module, spare_lists[0], used or {})
         scan_description.check_spares_off_chain(module, spares, on_chain, spare_lists[0])
     scan_description.check_loose(module, on_chain, spares)
     return chains
 
 
-def flop_plan(chains, resets, aliases, polarity):
-    """Every flop in chain order with its RTL bit, polarity and expected value after the reset pulse."""
+def check_used_registers(used, resets, aliases, path):
+    """Each register of the used spare record in the RTL, with the record's reset value."""
+    problems = []
+    for name, entry in used.items():
+        register = entry["register"]
+        if register is None:
+            continue
+        bit = register if register in resets else aliases.get(register, register)
+        if bit not in resets:
+            problems.append(f"{path}:{entry['line']}: the RTL has no register {register} for {name}")
+        elif resets[bit] != entry["reset"]:
+            problems.append(f"{path}:{entry['line']}: {register} resets to {resets[bit] or 'nothing'} in the RTL, "
+                            f"to {entry['reset'] or 'nothing'} in the record")
+    if problems:
+        raise UnloadError("; ".join(problems))
+
+
+def flop_plan(chains, resets, aliases, polarity, used=None):
+    """Every flop in chain order with its RTL bit, polarity and expected value after the reset pulse.
+    A used spare flop of the level takes its register and polarity from the used spare record."""
     plan = {}
     unmapped = []
+    used = used or {}
     for chain, found in sorted(chains.items()):
         rows = []
         for position, (flop, inverted) in enumerate(found["order"], 1):
             instance, _, own = flop.rpartition("/")
             table = polarity[PARTITION if instance else ""]
-            bit = FLOP_SUFFIX.sub("", flop).replace("/", ".")
+            spare = used.get(flop)
+            bit = spare["register"] if spare else FLOP_SUFFIX.sub("", flop).replace("/", ".")
             bit = aliases.get(bit, bit) if bit not in resets else bit
             if bit not in resets:
                 unmapped.append(f"{flop} (no register bit {bit} in the RTL)")
                 continue
-            if own not in table:
+            if not spare and own not in table:
                 unmapped.append(f"{flop} (not in the register record)")
                 continue
             rows.append({"chain": chain, "position": position, "flop": flop, "bit": bit, "path_inverted": inverted,
-                         "register_inverted": table[own], "reset": resets[bit]})
+                         "register_inverted": spare["inverted"] if spare else table[own], "reset": resets[bit]})
         plan[chain] = rows
     if unmapped:
         listed = "; ".join(unmapped[:10]) + (f"; and {len(unmapped) - 10} more" if len(unmapped) > 10 else "")
@@ -485,20 +508,25 @@ def unload(args, netlists, out):
     """One run on the given netlists: (failed, mismatching flops)."""
     os.makedirs(out, exist_ok=True)
     rtl = args.rtl.split()
-    chains = trace(args.level, netlists, args.chains, args.lef, args.spares)
-    log(f"{args.level}, {len(chains)} chains traced, {sum(len(found['order']) for found in chains.values())} flops")
+    used = scan_description.read_used(args.used) if args.used else {}
     if args.resets is None:
         args.resets = rtl_resets(args.level, rtl, args.libs.split(), out)
     resets, aliases = args.resets
+    check_used_registers(used, resets, aliases, args.used)
     log(f"RTL of {args.level}: {sum(value is not None for value in resets.values())} register bits with a reset, "
         f"{sum(value is None for value in resets.values())} without")
+    chains = trace(args.level, netlists, args.chains, args.lef, args.spares, used, args.used)
+    log(f"{args.level}, {len(chains)} chains traced, {sum(len(found['order']) for found in chains.values())} flops")
 
     polarity = {"": register_polarity(args.registers[0])}
     if args.level != PARTITION:
         if len(args.registers) < 2:
             raise UnloadError(f"{args.level} needs the register record of {PARTITION}")
         polarity[PARTITION] = register_polarity(args.registers[1])
-    plan = flop_plan(chains, resets, aliases, polarity)
+    plan = flop_plan(chains, resets, aliases, polarity, used)
+    if used:
+        log(f"{sum(entry['register'] is not None for entry in used.values())} used spare flops stand for their "
+            f"registers in {args.used}")
 
     # List the register bits that no scan flop holds, such as the synchronizers' first stages
     chained = {row["bit"] for rows in plan.values() for row in rows}
@@ -563,6 +591,8 @@ def main():
     parser.add_argument("--mutant", action="append", default=[], help="register whose flops lose their reset")
     parser.add_argument("--spares", action="append", default=[],
                         help="spare lists of the level, then the partition's: their flops are on no chain by design")
+    parser.add_argument("--used", help="record of the level's used spare cells: each used flop holds the register "
+                                       "that the record names, with its polarity")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     args.resets = None

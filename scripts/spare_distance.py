@@ -7,6 +7,8 @@ import sys
 
 import numpy
 
+from scan_description import read_used
+
 SPARE_TYPES = ["sg13g2_inv_2", "sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1",
                "sg13g2_a22oi_1", "sg13g2_xnor2_1", "sg13g2_mux2_1", "sg13g2_buf_2", "sg13g2_sdfrbpq_1"]
 TIE_TYPES = {"sg13g2_tielo", "sg13g2_tiehi"}
@@ -210,6 +212,21 @@ def classify(component, macros):
     return "logic"
 
 
+def check_used(components, used, path):
+    """Problems of a record of used spares against the components of a DEF."""
+    masters = {unescape(component["name"]): component["master"] for component in components}
+    problems = []
+    for name, entry in used.items():
+        where = f"{path}:{entry['line']}"
+        if name not in masters:
+            problems.append(f"{where}: {name} is not in the DEF")
+        elif masters[name] != entry["master"]:
+            problems.append(f"{where}: {name} is {masters[name]} in the DEF, {entry['master']} in the record")
+        elif not (name.startswith("spare_") or REV_ALT.match(name)):
+            problems.append(f"{where}: {name} is no spare_* or rev_alt_* cell")
+    return problems
+
+
 def nearest(logic, spares):
     """Manhattan and Euclidean distance from every logic cell to its nearest spare, by blocks
     of logic cells against all the spares of a type."""
@@ -242,6 +259,7 @@ def main():
                              "default: the ten types of the spare groups; none with the option alone)")
     parser.add_argument("--max-um", type=float, help="bound (um) on the farthest Manhattan distance of every spare type "
                              "(of the tie cells only when --types names them)")
+    parser.add_argument("--used", help="record of the used spare cells, which count as logic cells")
     parser.add_argument("--out", help="TSV report")
     args = parser.parse_args()
     required = SPARE_TYPES if args.types is None else [name for item in args.types for name in item.split(",") if name]
@@ -250,16 +268,20 @@ def main():
         macros = read_lef(args.lef)
         layout = read_def(args.def_path)
         units, level = layout["units"], layout["design"] or args.def_path
+        used = read_used(args.used) if args.used else {}
+        problems = check_used(layout["components"], used, args.used)
+        if problems:
+            raise DefError("; ".join(problems))
         groups = {"logic": [], "spare": {}, "tie": {}}
         counts = {}
         for component in layout["components"]:
-            kind = classify(component, macros)
+            kind = "used" if unescape(component["name"]) in used else classify(component, macros)
             counts[kind] = counts.get(kind, 0) + 1
             if kind in ("fill", "tap", "antenna", "macro"):
                 continue
             if component["x"] is None:
                 raise DefError(f"{kind} cell {unescape(component['name'])} ({component['master']}) is not placed")
-            if kind == "logic":
+            if kind in ("logic", "used"):
                 groups["logic"].append(component)
             elif kind in ("spare", "tie"):
                 groups[kind].setdefault(component["master"], []).append(component)
@@ -275,7 +297,8 @@ def main():
                  for component in found if not SPARE.match(unescape(component["name"])))
     print(f"spare distance: {level}, {len(names):,} logic cells; {counts.get('spare', 0)} spares, "
           f"{counts.get('tie', 0)} spare ties, {counts.get('rev_alt', 0)} rev_alt cells; not counted "
-          + ", ".join(f"{counts.get(kind, 0):,} {kind}" for kind in ("fill", "tap", "antenna", "macro")))
+          + ", ".join(f"{counts.get(kind, 0):,} {kind}" for kind in ("fill", "tap", "antenna", "macro"))
+          + (f"; {counts.get('used', 0)} used spares of {args.used} counted as logic" if used else ""))
     if odd:
         print(f"spare distance: note, {len(odd)} spare_* names outside spare_gNN_K and its ties, the first {odd[0]}")
 

@@ -5,9 +5,10 @@ import argparse
 import re
 import sys
 
-from spare_distance import REV_ALT, SPARE, TIE_TYPES, DefError, read_def, read_lef, unescape
+from scan_description import read_used
+from spare_distance import REV_ALT, SPARE, TIE_TYPES, DefError, check_used, read_def, read_lef, unescape
 
-COLUMNS = ["instance", "type", "x_um", "y_um", "orientation", "group", "inputs", "output"]
+COLUMNS = ["instance", "type", "x_um", "y_um", "orientation", "group", "inputs", "output", "used", "register"]
 
 
 def is_spare(name):
@@ -30,9 +31,13 @@ def micrometres(value, units):
     return f"{value / units:.{decimals}f}"
 
 
-def spare_rows(def_path, lef_paths):
+def spare_rows(def_path, lef_paths, used=None, used_path=None):
     macros = read_lef(lef_paths)
     layout = read_def(def_path, nets=True, keep_net=lambda pairs: any(is_spare(name) for name, _ in pairs))
+    used = used or {}
+    problems = check_used(layout["components"], used, used_path)
+    if problems:
+        return layout, [], problems, []
     units = layout["units"]
     masters = {unescape(component["name"]): component["master"] for component in layout["components"]}
     spares = [component for component in layout["components"] if is_spare(unescape(component["name"]))]
@@ -42,7 +47,7 @@ def spare_rows(def_path, lef_paths):
             if is_spare(name):
                 pin_nets[(name, pin)] = net
 
-    rows, problems, notes = [], [], []
+    rows, notes = [], []
     for component in sorted(spares, key=lambda component: natural(unescape(component["name"]))):
         name, master = unescape(component["name"]), component["master"]
         if component["x"] is None:
@@ -62,7 +67,7 @@ def spare_rows(def_path, lef_paths):
                     continue
                 drivers = [other for other, other_pin in layout["nets"][net]
                            if masters.get(other) in TIE_TYPES and other != name]
-                if not drivers:
+                if not drivers and name not in used:
                     notes.append(f"input {pin} of {name} is on {net}, which no tie cell drives")
                 inputs.append(f"{pin}={net}")
             elif info["direction"] == "output":
@@ -74,10 +79,14 @@ def spare_rows(def_path, lef_paths):
             problems.append(f"spare {name} ({master}) has no output pin in the LEF")
             continue
         output = outputs[0][1] if len(outputs) == 1 else ";".join(f"{pin}={net}" for pin, net in outputs)
-        if group_of(name) not in ("-", "rev_alt") and master not in TIE_TYPES and output != "-":
+        entry = used.get(name)
+        if entry and output == "-":
+            problems.append(f"spare {name} ({master}) is used for {entry['term']}, but its output drives nothing")
+        elif not entry and group_of(name) not in ("-", "rev_alt") and master not in TIE_TYPES and output != "-":
             notes.append(f"the output of {name} drives {output}, so it is no longer spare")
         rows.append([name, master, micrometres(component["x"], units), micrometres(component["y"], units),
-                     component["orient"], group_of(name), ";".join(inputs) or "-", output])
+                     component["orient"], group_of(name), ";".join(inputs) or "-", output,
+                     entry["term"] if entry else "-", (entry["register"] or "-") if entry else "-"])
     if not spares:
         problems.append(f"{def_path} has no spare_* or rev_alt_* instance")
     return layout, rows, problems, notes
@@ -87,12 +96,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="def_path", required=True, help="the level's final DEF")
     parser.add_argument("--lef", action="append", required=True, help="cell LEF, for pin directions (repeatable)")
+    parser.add_argument("--used", help="record of the used spare cells, which are marked with their term and register")
     parser.add_argument("--out", help="TSV list (default: standard output)")
     args = parser.parse_args()
 
     log = sys.stdout if args.out else sys.stderr
     try:
-        layout, rows, problems, notes = spare_rows(args.def_path, args.lef)
+        used = read_used(args.used) if args.used else {}
+        layout, rows, problems, notes = spare_rows(args.def_path, args.lef, used, args.used)
     except (DefError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"spare list: FAIL, {error}", file=log)
         return 1
@@ -121,6 +132,7 @@ def main():
     summary = (f"spare list: {layout['design']}, {len(rows)} rows, {len(groups)} spare groups"
                + (f" and {revision} rev_alt cells" if revision else "") + ": "
                + ", ".join(f"{count} {master}" for master, count in sorted(types.items()))
+               + (f"; {sum(row[8] != '-' for row in rows)} used, from {args.used}" if args.used else "")
                + (f"; wrote {args.out}" if args.out else ""))
     print(summary, file=log)
     return 0
