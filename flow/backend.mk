@@ -1,8 +1,8 @@
 # Clock tree, routing, finishing, views and sign-off targets
 
-# The scan table of each routed level: the placement stage's, or after a
-# functional ECO the start layout's, which the ECO keeps in a file of its
-# own so that a placement run can't overwrite it
+# The scan table of each routed level: the placement stage's, or after an
+# ECO the one that the ECO keeps in a file of its own, so that a placement
+# run can't overwrite it
 SCAN_TABLE = $(if $(filter eco,$(LAYOUT_FROM)),eco,reports)/scan_chains.tsv
 
 CORNER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(SRAM_DIR)/lib/$(SRAM)_$(2).lib
@@ -198,8 +198,9 @@ scan-shift-fault: layouts
 # Each of the project's own checks must refuse a bad input
 FAULTS_BACKEND = $(BACKEND)/faults
 check-faults-backend: scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault exception-report-fault \
-    check-views-fault reset-unload-fault spare-distance-fault scan-spares-fault \
-    $(if $(filter eco,$(LAYOUT_FROM)),eco-verify-fault metal-eco-fault)
+    check-views-fault reset-unload-fault spare-distance-fault scan-spares-fault scan-table-fault scan-used-fault \
+    spare-used-fault reset-unload-used-fault \
+    $(if $(filter eco,$(LAYOUT_FROM)),metal-eco-fault metal-patch-fault metal-proof-fault functional-eco-proof-fault)
 
 # One sink of the core clock 1 ns late must fail the skew limit
 clock-report-fault:
@@ -241,5 +242,6 @@ include flow/handoff.mk
 ifeq ($(LAYOUT_FROM),eco)
 include flow/eco.mk
 include flow/metal_eco.mk
+include flow/eco_proof.mk
 endif
 build/mrc_top/gds.key: $(PARTITION)/final.gds

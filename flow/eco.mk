@@ -1,20 +1,17 @@
-# Release 1.2 on the routed layouts of release 1.1.1: the revision
-# register as a functional ECO at the top, then spare cells in both levels
+# Release 1.2.1 on the routed layouts of release 1.2: the sticky fade flag
+# in spare cells of the top, in metal and via alone
 
-START_RELEASE = 1.1.1
-START_COMMIT = 4e5c0e8
+START_RELEASE = 1.2
+START_COMMIT = 830ad93
 START = build/release-$(START_RELEASE)
 START_BUILD = $(START)/build
 # The release run built at eight threads, and a layout repeats exactly only
 # at the same count
 START_THREADS = 8
-ECO_PREFIX = eco12_
-ECO_LIBS = $(SLOW_LIBS) $(START_BUILD)/mrc_channel/mrc_channel_slow.lib
-ECO_LEVELS = mrc_top
 
 # The start layouts, built by the release's own sources, which rebuild their
 # own start in turn, and checked against the release's checksums. A clone
-# holds the history that the nested build archives.
+# holds the history that the nested builds archive.
 $(START)/source.key:
 	rm -rf $(START)
 	git clone -q --no-checkout . $(START)
@@ -31,108 +28,74 @@ start-layouts: $(START)/layouts.key
 
 $(START_BUILD)/mrc_channel/6_final.odb $(START_BUILD)/mrc_top/6_final.odb: $(START)/layouts.key ;
 
-# Functional patch of the top: the register port's read path with the
-# revision cells, which keep their names. The cones are copied whole: with
-# start nets reused where random vectors matched them, sign-off's proof
-# found bits 0 and 2 of the read data differing.
-REVISION_CELLS = u_register_file.u_revision.*
+# Partition: release 1.2's routed database and its final views, unchanged.
+# The GDS and the timing views are written again from them, and the GDS and
+# abstract must equal release 1.2's byte for byte.
+PARTITION_START_FILES = 6_final.def 6_final.lef final.def final.v final.sdc final_slow.spef final_typ.spef \
+    final_fast.spef reports/6_final.summary.txt eco/scan_chains.tsv eco/layout_registers.tsv
 
-.PHONY: eco-patch-mrc_top
-eco-patch-mrc_top: build/mrc_top/eco/patch.tcl
+build/mrc_channel/6_final.odb: $(START)/layouts.key
+	@mkdir -p build/mrc_channel/logs build/mrc_channel/reports build/mrc_channel/eco
+	cd $(START_BUILD)/mrc_channel && cp --parents $(PARTITION_START_FILES) $(CURDIR)/build/mrc_channel/
+	cp $(START_BUILD)/mrc_channel/6_final.odb $@
+	@echo "eco: the partition is release $(START_RELEASE)'s"
 
-build/mrc_top/eco/patch.key: build/mrc_top/synth.v $(START)/layouts.key FORCE
-	$(call content_key,$@,build/mrc_top/synth.v build/mrc_top/synth_registers.tsv scripts/eco_patch.py $(ECO_LIBS) \
-	    $(START_BUILD)/mrc_top/eco/layout_registers.tsv $(START_BUILD)/mrc_top/final.v,$(ECO_PREFIX) $(REVISION_CELLS) fresh)
+.PHONY: partition-unchanged
+partition-unchanged: $(PARTITION)/final.gds $(PARTITION)/mrc_channel.lef
+	cmp $(PARTITION)/final.gds $(START_BUILD)/mrc_channel/final.gds
+	cmp $(PARTITION)/mrc_channel.lef $(START_BUILD)/mrc_channel/6_final.lef
+	@echo "eco: the partition's GDS and abstract equal release $(START_RELEASE)'s"
 
-build/mrc_top/eco/patch.tcl: build/mrc_top/eco/patch.key
-	python3 scripts/eco_patch.py --level mrc_top --new build/mrc_top/synth.v --new-record build/mrc_top/synth_registers.tsv \
-	    --old-record $(START_BUILD)/mrc_top/eco/layout_registers.tsv \
-	    --start $(START_BUILD)/mrc_top/final.v $(ECO_LIBS:%=--liberty %) --prefix $(ECO_PREFIX) --ignore "port scan_out*" \
-	    --keep-cells '$(REVISION_CELLS)' --fresh \
-	    --out $@ --summary build/mrc_top/eco/summary.txt --layout-record build/mrc_top/eco/layout_registers.tsv \
-	    > build/mrc_top/eco/patch.log
-	@grep -v "^eco patch: changed\|reaches a kept cell" build/mrc_top/eco/patch.log
+layouts: partition-unchanged
 
-build/mrc_top/eco/patch.checked: build/mrc_top/eco/patch.tcl eco/mrc_top.patch.tcl
-	@cmp -s $^ || { echo "eco: the committed eco/mrc_top.patch.tcl differs from the flow's; make eco-files renews it"; exit 1; }
+# Top: the metal-only patch, written from the plan against release 1.2's
+# final DEF. The writer refuses a used spare and any net that would pass
+# the fanout limit.
+METAL_PLAN = eco/metal/mrc_top.fade_seen.tsv
+METAL_LEFS = $(CELL_LEF) $(SRAM_LEF) $(START_BUILD)/mrc_channel/6_final.lef
+metal_patch = python3 scripts/metal_patch.py --plan $(1) --used $(USED_SPARES_mrc_top) --def $(START_BUILD)/mrc_top/final.def \
+    $(METAL_LEFS:%=--lef %) --out $(2)
+
+build/mrc_top/eco/metal.tcl: $(METAL_PLAN) $(USED_SPARES_mrc_top) scripts/metal_patch.py $(START)/layouts.key
+	@mkdir -p $(@D)
+	$(call metal_patch,$(METAL_PLAN),$@) > build/mrc_top/eco/metal_patch.log || { cat build/mrc_top/eco/metal_patch.log; exit 1; }
+	@tail -1 build/mrc_top/eco/metal_patch.log
+
+build/mrc_top/eco/metal.checked: build/mrc_top/eco/metal.tcl eco/mrc_top.metal.tcl
+	@cmp -s $^ || { echo "eco: the committed eco/mrc_top.metal.tcl differs from the flow's; make eco-files renews it"; exit 1; }
 	@touch $@
 
-build/mrc_top/feco.key: build/mrc_top/eco/patch.checked $(PARTITION_VIEWS) $(PARTITION)/mrc_channel.lef FORCE
-	$(call content_key,$@,build/mrc_top/eco/patch.tcl $(START_BUILD)/mrc_top/6_final.odb $(BACKEND_LIB) flow/lib/functional_eco.tcl \
-	    flow/mrc_top/setup.tcl flow/mrc_top/feco.tcl constraints/mrc_top.sdc $(BACKEND_INPUTS_mrc_top),$(DONT_USE_CELLS) $(ECO_PREFIX))
+METAL_STAGE = flow/lib/functional_eco.tcl flow/lib/metal_eco.tcl flow/mrc_top/meco.tcl
 
-build/mrc_top/6_1_feco.odb: build/mrc_top/feco.key
-	ECO_START=$(START_BUILD)/mrc_top/6_final.odb ECO_PATCH=build/mrc_top/eco/patch.tcl ECO_PREFIX=$(ECO_PREFIX) \
-	    ECO_START_DEF=$(START_BUILD)/mrc_top/final.def \
-	    $(call backend_env,mrc_top) $(call pnr,flow/mrc_top/feco.tcl,build/mrc_top/logs/6_1_feco.log)
+build/mrc_top/meco.key: build/mrc_top/eco/metal.checked $(PARTITION_VIEWS) $(PARTITION)/mrc_channel.lef FORCE
+	$(call content_key,$@,build/mrc_top/eco/metal.tcl $(START_BUILD)/mrc_top/6_final.odb $(BACKEND_LIB) $(METAL_STAGE) \
+	    flow/mrc_top/setup.tcl constraints/mrc_top.sdc $(BACKEND_INPUTS_mrc_top),$(DONT_USE_CELLS))
 
-# Spare cells of each level, from its plan
-SPARE_START_mrc_channel = $(START_BUILD)/mrc_channel/6_final.odb
-SPARE_START_mrc_top = build/mrc_top/6_1_feco.odb
-SPARE_SPEF_mrc_channel = $(START_BUILD)/mrc_channel/final
-SPARE_SPEF_mrc_top = build/mrc_top/6_1_feco
-SPARE_KEEP_mrc_channel = logic placement clock_tree ports pins pin_order outline
-SPARE_KEEP_mrc_top = placement clock_tree ports pins pin_order outline
-SPARE_ENV_mrc_top = SPARE_REMOVED=build/mrc_top/eco/removed.txt
-SPARE_LIB = flow/lib/functional_eco.tcl flow/lib/spare_cells.tcl flow/lib/spare_stage.tcl
+# The stage, then its own checks: a pin that the router could not reach
+# stops it with the pin's name, the chain table is written again from the
+# final netlist, and the patched netlist must be proved equal to the one
+# synthesized from the changed RTL before sign-off sees it
+METAL_PROOF = build/mrc_top/eco/proof
 
-# The plans: a grid at a pitch that a fix's wires can afford, and groups of
-# their own in the densest bins, up to 2.5% of the logic cells (integration
-# notes, Spare cells). `make spare-plans` renews the committed tables.
-SPARE_PITCH_UM = 160
-SPARE_BUDGET = 0.025
-SPARE_LEFS_mrc_channel = $(CELL_LEF) $(SRAM_LEF)
-SPARE_LEFS_mrc_top = $(CELL_LEF) $(SRAM_LEF) $(START_BUILD)/mrc_channel/6_final.lef
+# $(call layout_record,FILE): the start's register record, with each used
+# spare flop standing for its RTL register
+layout_record = { cat $(START_BUILD)/mrc_top/eco/layout_registers.tsv; \
+    awk -F'\t' -v OFS='\t' '!/^\#/ && $$1 != "instance" && $$4 != "-" { print $$4, "kept", $$1, "Q", $$5, "-" }' \
+    $(USED_SPARES_mrc_top); } > $(1)
+build/mrc_top/6_final.odb: build/mrc_top/meco.key build/mrc_top/synth.v
+	@mkdir -p build/mrc_top/logs build/mrc_top/eco
+	MECO_START=$(START_BUILD)/mrc_top/6_final.odb MECO_PATCH=build/mrc_top/eco/metal.tcl \
+	    $(call backend_env,mrc_top) $(call pnr,flow/mrc_top/meco.tcl,build/mrc_top/logs/6_final.log)
+	@! grep "DRT-1231" build/mrc_top/logs/6_final.log || \
+	    { echo "eco: the router found no access to the pins above; give the patch another spare"; rm -f $@; exit 1; }
+	python3 scripts/scan_table.py --level mrc_top --netlist build/mrc_top/final.v --start $(START_BUILD)/mrc_top/eco/scan_chains.tsv \
+	    --lef $(CELL_LEF) --lef $(SRAM_LEF) --lef $(PARTITION)/mrc_channel.lef --out build/mrc_top/eco/scan_chains.tsv || { rm -f $@; exit 1; }
+	$(call layout_record,build/mrc_top/eco/layout_registers.tsv)
+	$(call eco_proof,mrc_top,build/mrc_top/synth.v,build/mrc_top/final.v,$(METAL_PROOF),$(LIBS_slow_mrc_top)) \
+	    || { echo "eco: the patched netlist is not proved equal to the synthesized one"; rm -f $@; exit 1; }
 
-.PHONY: spare-plans
-spare-plans: $(START)/layouts.key
-	$(foreach level,$(LEVELS),python3 scripts/spare_plan.py --level $(level) --def $(START_BUILD)/$(level)/final.def \
-	    $(SPARE_LEFS_$(level):%=--lef %) --pitch-um $(SPARE_PITCH_UM) --budget $(SPARE_BUDGET) --out eco/spares_$(level).tsv;)
-
-# $(call spare_rules,LEVEL)
-define spare_rules
-build/$(1)/spares.key: $$(SPARE_START_$(1)) $(START)/layouts.key FORCE
-	$$(call content_key,$$@,$$(SPARE_START_$(1)) eco/spares_$(1).tsv $$(BACKEND_LIB) $$(SPARE_LIB) flow/$(1)/setup.tcl \
-	    constraints/$(1).sdc $$(BACKEND_INPUTS_$(1)),$$(DONT_USE_CELLS) $$(SPARE_KEEP_$(1)))
-
-build/$(1)/6_final.odb: build/$(1)/spares.key build/$(1)/synth.v
-	SPARE_START=$$(SPARE_START_$(1)) SPARE_START_SPEF=$$(SPARE_SPEF_$(1)) SPARE_PLAN=eco/spares_$(1).tsv SPARE_START_DEF=$$(START_BUILD)/$(1)/final.def \
-	    SPARE_KEEP="$$(SPARE_KEEP_$(1))" $$(SPARE_ENV_$(1)) \
-	    $$(call backend_env,$(1)) $$(call pnr,flow/lib/spare_stage.tcl,build/$(1)/logs/6_final.log)
-	@$$(if $$(filter $(1),$$(ECO_LEVELS)),,cp $$(START_BUILD)/$(1)/eco/layout_registers.tsv build/$(1)/eco/layout_registers.tsv)
-	$$(call eco_verify,$(1),build/$(1)/final.v,build/$(1)/eco/layout_registers.tsv) > build/$(1)/eco/verify.log \
-	    || { tail -5 build/$(1)/eco/verify.log; exit 1; }
-	@tail -1 build/$(1)/eco/verify.log
-	@cp $$(START_BUILD)/$(1)/eco/scan_chains.tsv build/$(1)/eco/scan_chains.tsv
-	@echo "eco: the scan chains are release 1.0's, since no ECO since has changed a flop on them"
-endef
-
-# $(call eco_verify,LEVEL,NETLIST,RECORD): a layout's netlist against the
-# new one, on other random vectors than the patch's, its flops named by the
-# record; sign-off's equivalence check is the proof
-eco_verify = python3 scripts/eco_verify.py --level $(1) --new build/$(1)/synth.v --new-record build/$(1)/synth_registers.tsv \
-    --layout $(2) --layout-record $(3) $(ECO_LIBS:%=--liberty %) --ignore "port scan_out*"
-
-# Release 1.1.1's top netlist, which lacks the revision register, must fail
-# that comparison
-.PHONY: eco-verify-fault
-eco-verify-fault: $(START)/layouts.key
-	@mkdir -p build/faults
-	@echo "eco verify: release $(START_RELEASE)'s top netlist against the new netlist"
-	@if $(call eco_verify,mrc_top,$(START_BUILD)/mrc_top/final.v,$(START_BUILD)/mrc_top/eco/layout_registers.tsv) \
-	    > build/faults/eco_verify.log; then \
-	    echo "eco verify: the unpatched netlist passed"; exit 1; fi
-	@grep -m1 "differs" build/faults/eco_verify.log
-	@echo "eco verify: the unpatched netlist fails"
-
-$(foreach level,$(LEVELS),$(eval $(call spare_rules,$(level))))
-
-# Renew the committed patch, summaries and frozen tables from the flow's
+# Renew the committed patch and the stage's summary from the flow's
 .PHONY: eco-files
-eco-files: build/mrc_top/eco/patch.tcl
-	cp build/mrc_top/eco/patch.tcl eco/mrc_top.patch.tcl
-	{ cat build/mrc_top/eco/summary.txt; test ! -f build/mrc_top/logs/6_1_feco.log || \
-	    grep "^flow mrc_top: " build/mrc_top/logs/6_1_feco.log; } > eco/mrc_top.summary.txt
-	$(foreach level,$(LEVELS),test ! -f build/$(level)/logs/6_final.log || \
-	    grep "^flow $(level): " build/$(level)/logs/6_final.log > eco/$(level).spares.txt;)
-	$(foreach level,$(LEVELS),test ! -f build/$(level)/eco/frozen.toml || cp build/$(level)/eco/frozen.toml signoff/$(level).frozen.toml;)
+eco-files: build/mrc_top/eco/metal.tcl
+	cp build/mrc_top/eco/metal.tcl eco/mrc_top.metal.tcl
+	test ! -f build/mrc_top/logs/6_final.log || grep "^flow mrc_top: " build/mrc_top/logs/6_final.log > eco/mrc_top.metal.txt

@@ -4,7 +4,7 @@ include tools/tools.mk
 
 THREADS ?= 4
 
-# Release 1.2 is an ECO on release 1.1.1's routed layouts;
+# Release 1.2.1 is a metal-only ECO on release 1.2's routed layouts;
 # LAYOUT_FROM=scratch lays the levels out from their netlists instead
 LAYOUT_FROM ?= eco
 LEVELS = mrc_channel mrc_top
@@ -128,17 +128,18 @@ doc/images/%_routed.png: build/%/final.def flow/image.tcl
 	    IMAGE_LEFS="$(IMAGE_LEFS_$*)" IMAGE_DEF=build/$*/final.def IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
 	    openroad -no_init -no_splash -exit flow/image.tcl
 
-# The cells that the release 1.2 ECO added at the top, and the spare cells
-# of each level, highlighted on the routed layouts
+# The spare cells that release 1.2.1 uses at the top, and the spare cells of
+# each level, highlighted on the routed layouts
 .PHONY: images-eco images-spares
-images-eco: doc/images/mrc_top_eco.png
+images-eco: doc/images/mrc_top_used_spares.png
 images-spares: $(foreach level,$(LEVELS),doc/images/$(level)_spares.png)
 
-doc/images/%_eco.png: build/%/final.def flow/image.tcl
+doc/images/mrc_top_used_spares.png: build/mrc_top/final.def flow/image.tcl eco/metal/mrc_top.used_spares.tsv
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \
-	    IMAGE_LEFS="$(IMAGE_LEFS_$*)" IMAGE_DEF=build/$*/final.def IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
-	    IMAGE_HIGHLIGHT='eco12_*' openroad -no_init -no_splash -exit flow/image.tcl
+	    IMAGE_LEFS="$(IMAGE_LEFS_mrc_top)" IMAGE_DEF=build/mrc_top/final.def IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_mrc_top) \
+	    IMAGE_HIGHLIGHT="$$(awk -F'\t' '!/^#/ && $$1 != "instance" { print $$1 }' eco/metal/mrc_top.used_spares.tsv)" \
+	    openroad -no_init -no_splash -exit flow/image.tcl
 
 doc/images/%_spares.png: build/%/final.def flow/image.tcl
 	@mkdir -p $(@D)

@@ -13,7 +13,7 @@ proc draw {} {
     gui::set_display_controls "Misc/Scale bar" visible true
     if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
         gui::set_display_controls "Layers/*" visible false
-        select -type Inst -name $::env(IMAGE_HIGHLIGHT) -highlight 0
+        foreach pattern $::env(IMAGE_HIGHLIGHT) { select -type Inst -name $pattern -highlight 0 }
     }
     save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
 }

@@ -1,74 +1,76 @@
-# Metal-only ECO of the top, as a dry run on a copy of a routed start
+# Bad inputs that the metal-only stage and its patch writer must refuse
 
-# The start is this release's routed top
-METAL_START ?= build
-METAL_RUN ?= build/metal-dry-run
-METAL_PARTITION = $(METAL_START)/mrc_channel
+METAL_FAULTS = build/metal-faults
+METAL_PARTITION = $(START_BUILD)/mrc_channel
 METAL_LIBS_slow = $(SLOW_LIBS) $(METAL_PARTITION)/mrc_channel_slow.lib
 METAL_LIBS_fast = $(FAST_LIBS) $(METAL_PARTITION)/mrc_channel_fast.lib
-METAL_GDS_LEFS = $(GDS_LEFS_mrc_channel) $(METAL_PARTITION)/mrc_channel.lef
-METAL_GDS_VIEWS = $(METAL_PARTITION)/final.gds $(CELL_GDS) $(SRAM_GDS)
 
-# $(call metal_eco,FOLDER,PATCH,LOG): the stage on the copied start, with the
-# start's own partition views, writing into FOLDER
-metal_eco = MECO_START=$(METAL_RUN)/meco_start.odb MECO_PATCH=$(2) $(call backend_env,mrc_top) FLOW_BUILD=$(1) \
+# $(call metal_eco,FOLDER,PATCH,LOG): the stage on a copy of the start, with
+# the start's own partition views, writing into FOLDER
+metal_eco = MECO_START=$(1)/meco_start.odb MECO_PATCH=$(2) $(call backend_env,mrc_top) FLOW_BUILD=$(1) \
     SLOW_LIBS="$(METAL_LIBS_slow)" FAST_LIBS="$(METAL_LIBS_fast)" $(call pnr,flow/mrc_top/meco.tcl,$(3))
 
-.PHONY: metal-start metal-eco metal-eco-fault
-metal-start: $(METAL_RUN)/meco_start.odb
+# $(call metal_start,FOLDER): copy the start's top without its final views,
+# so that a refused patch leaves none behind
+define metal_start
+	rm -rf $(1) && mkdir -p $(1)/logs $(1)/reports
+	cp $(START_BUILD)/mrc_top/6_final.odb $(1)/meco_start.odb
+endef
 
-# Copy the start's top, and keep its final database and DEF under other
-# names, so that a refused patch leaves no final view behind
-$(METAL_RUN)/meco_start.odb: $(METAL_START)/mrc_top/6_final.odb
-	rm -rf $(METAL_RUN) && mkdir -p $(dir $(METAL_RUN))
-	cp -a $(METAL_START)/mrc_top $(METAL_RUN)
-	cd $(METAL_RUN) && mv final.def meco_start.def && rm -f 6_final.def final.v final.sdc final_*.spef final.gds
-	mv $(METAL_RUN)/6_final.odb $@
-
-# Apply METAL_PATCH to the copy and write the GDS as the flow does
-metal-eco: $(METAL_RUN)/meco_start.odb
-	@test -n "$(METAL_PATCH)" || { echo "metal eco: give the patch as METAL_PATCH"; exit 1; }
-	@rm -f $(METAL_RUN)/6_final.* $(METAL_RUN)/final.* $(METAL_RUN)/final_*.spef
-	@mkdir -p $(METAL_RUN)/logs
-	$(call metal_eco,$(METAL_RUN),$(METAL_PATCH),$(METAL_RUN)/logs/6_final.log)
-	klayout -zz -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd def_in=$(METAL_RUN)/final.def \
-	    -rd lefs="$(METAL_GDS_LEFS)" -rd gds_in="$(METAL_GDS_VIEWS)" -rd top=mrc_top \
-	    -rd 'allow_empty_cells=$(GDS_EMPTY_CELLS)' -rd out=$(METAL_RUN)/final.gds -r $(GDS_SCRIPT) \
-	    > $(METAL_RUN)/logs/gds.log 2>&1 || { cat $(METAL_RUN)/logs/gds.log; exit 1; }
-	@grep '^gds:' $(METAL_RUN)/logs/gds.log
+.PHONY: metal-eco-fault metal-patch-fault metal-proof-fault
 
 # A patch that adds a cell besides its rewire must stop the stage before
 # it routes, and leave no database
-METAL_FAULT = $(METAL_RUN)/fault
+METAL_FAULT_ADD = $(METAL_FAULTS)/add_cell
 METAL_FAULT_PATCH = eco/metal/fault_add_cell.tcl
 METAL_FAULT_MESSAGE = may hold only metal_rewire lines and comments
 
-metal-eco-fault: $(METAL_RUN)/meco_start.odb
-	@rm -rf $(METAL_FAULT) && mkdir -p $(METAL_FAULT)
+metal-eco-fault: $(START)/layouts.key
+	@$(call metal_start,$(METAL_FAULT_ADD))
 	@echo "metal eco: $(METAL_FAULT_PATCH), a rewire and a new cell"
-	@if $(call metal_eco,$(METAL_FAULT),$(METAL_FAULT_PATCH),$(METAL_FAULT)/stage.log) > /dev/null 2>&1; then \
+	@if $(call metal_eco,$(METAL_FAULT_ADD),$(METAL_FAULT_PATCH),$(METAL_FAULT_ADD)/stage.log) > /dev/null 2>&1; then \
 	    echo "metal eco: the stage took a patch that adds a cell"; exit 1; fi
-	@grep -F "$(METAL_FAULT_MESSAGE)" $(METAL_FAULT)/stage.log || \
-	    { tail -5 $(METAL_FAULT)/stage.log; echo "metal eco: failed without '$(METAL_FAULT_MESSAGE)'"; exit 1; }
-	@! grep -q "DRT-0194" $(METAL_FAULT)/stage.log || { echo "metal eco: the router ran on the refused patch"; exit 1; }
-	@test ! -e $(METAL_FAULT)/6_final.odb || { echo "metal eco: the refused patch left a database"; exit 1; }
+	@grep -F "$(METAL_FAULT_MESSAGE)" $(METAL_FAULT_ADD)/stage.log || \
+	    { tail -5 $(METAL_FAULT_ADD)/stage.log; echo "metal eco: failed without '$(METAL_FAULT_MESSAGE)'"; exit 1; }
+	@! grep -q "DRT-0194" $(METAL_FAULT_ADD)/stage.log || { echo "metal eco: the router ran on the refused patch"; exit 1; }
+	@test ! -e $(METAL_FAULT_ADD)/6_final.odb || { echo "metal eco: the refused patch left a database"; exit 1; }
 	@echo "metal eco: refused"
 
-# The dry run: the metal revision stepped to 0x01 on a copy of the routed
-# top, with the netlist synthesized from the RTL at that revision for the
-# equivalence check. Its own sign-off configuration judges it.
-METAL_REVISION = 0x01
-METAL_SYNTH = build/metal-dry-run-synth
-METAL_DRY_PATCH = $(METAL_RUN)/revision.patch.tcl
+# The plan with the flag's clock moved onto the leaf of access_valid, which
+# holds eight sinks already, must stop the writer
+METAL_FAULT_FULL = $(METAL_FAULTS)/full_net
+METAL_FULL_NET = clknet_leaf_83_clk_core
 
-$(METAL_SYNTH)/synth.v: $(RTL_FILES) constraints/mrc_top.sdc tools/synth.tcl
-	$(call run_synth,mrc_top,$(METAL_SYNTH),REVISION_METAL=8'h$(patsubst 0x%,%,$(METAL_REVISION)))
+metal-patch-fault: $(START)/layouts.key
+	@rm -rf $(METAL_FAULT_FULL) && mkdir -p $(METAL_FAULT_FULL)
+	@awk -F'\t' -v OFS='\t' '$$2 == "spare_g44_9" && $$3 == "CLK" { $$4 = "$(METAL_FULL_NET)" } { print }' \
+	    $(METAL_PLAN) > $(METAL_FAULT_FULL)/plan.tsv
+	@! cmp -s $(METAL_PLAN) $(METAL_FAULT_FULL)/plan.tsv || { echo "metal patch: the copy of the plan is unchanged"; exit 1; }
+	@echo "metal patch: the flag's clock on $(METAL_FULL_NET)"
+	@if $(call metal_patch,$(METAL_FAULT_FULL)/plan.tsv,$(METAL_FAULT_FULL)/metal.tcl) > $(METAL_FAULT_FULL)/writer.log 2>&1; then \
+	    echo "metal patch: the writer took a full net"; exit 1; fi
+	@grep "FAIL net $(METAL_FULL_NET) has 8 loads" $(METAL_FAULT_FULL)/writer.log || \
+	    { tail -5 $(METAL_FAULT_FULL)/writer.log; echo "metal patch: failed for another reason"; exit 1; }
+	@test ! -e $(METAL_FAULT_FULL)/metal.tcl || { echo "metal patch: the refused plan left a patch"; exit 1; }
+	@echo "metal patch: refused"
 
-.PHONY: metal-dry-run signoff-metal-dry-run
-metal-dry-run: $(METAL_RUN)/meco_start.odb $(METAL_SYNTH)/synth.v
-	python3 scripts/metal_revision_patch.py --def $(METAL_RUN)/meco_start.def --metal $(METAL_REVISION) --out $(METAL_DRY_PATCH)
-	$(MAKE) --no-print-directory metal-eco METAL_PATCH=$(METAL_DRY_PATCH)
-	cp $(METAL_SYNTH)/synth.v $(METAL_RUN)/synth.v
+# The patch with the next-state gate's A2 and B1 swapped routes like the
+# good one, and the proof must find it different from the synthesized
+# netlist
+METAL_FAULT_SWAP = $(METAL_FAULTS)/swapped
+metal_swap = awk '/^metal_rewire \{spare_g44_5\} A2 / { sub(/ A2 /, " B1 ") } \
+    /^metal_rewire \{spare_g44_5\} B1 / { sub(/ B1 /, " A2 ") } { print }'
 
-signoff-metal-dry-run:
-	signoff run signoff/mrc_top_metal_dry.toml --only frozen,equiv,timing,decks -j $(THREADS) --out build/signoff/mrc_top_metal_dry
+metal-proof-fault: build/mrc_top/eco/metal.tcl build/mrc_top/synth.v
+	@$(call metal_start,$(METAL_FAULT_SWAP))
+	@$(metal_swap) build/mrc_top/eco/metal.tcl > $(METAL_FAULT_SWAP)/metal.tcl
+	@test "$$(diff build/mrc_top/eco/metal.tcl $(METAL_FAULT_SWAP)/metal.tcl | grep -c '^>')" = 2 || \
+	    { echo "metal proof: the copy does not swap exactly two pins"; exit 1; }
+	@echo "metal proof: spare_g44_5's A2 and B1 swapped"
+	$(call metal_eco,$(METAL_FAULT_SWAP),$(METAL_FAULT_SWAP)/metal.tcl,$(METAL_FAULT_SWAP)/logs/6_final.log) > /dev/null
+	@mkdir -p $(METAL_FAULT_SWAP)/eco && $(call layout_record,$(METAL_FAULT_SWAP)/eco/layout_registers.tsv)
+	@if $(call eco_proof,mrc_top,build/mrc_top/synth.v,$(METAL_FAULT_SWAP)/final.v,$(METAL_FAULT_SWAP)/proof,$(METAL_LIBS_slow)) \
+	    > $(METAL_FAULT_SWAP)/proof.log 2>&1; then echo "metal proof: the swapped pins passed"; exit 1; fi
+	@grep "^differs: " $(METAL_FAULT_SWAP)/proof/verdict.txt || \
+	    { tail -5 $(METAL_FAULT_SWAP)/proof.log; echo "metal proof: failed without a difference"; exit 1; }
+	@echo "metal proof: the swapped pins are refuted"

@@ -55,9 +55,3 @@ reason = "scan flops are swapped in and chained after the floorplan"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no synchronizer or reset bypass; the port is kept so that all levels share the test interface"
-
-# Release 1.2 adds spare cells to release 1.1.1's layout: the frozen
-# check's list must be the one that the spare stage wrote
-[[rebuilt]]
-committed = "signoff/mrc_channel.frozen.toml"
-built = "build/mrc_channel/eco/frozen.toml"

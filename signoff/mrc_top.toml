@@ -12,9 +12,3 @@ gds = "build/mrc_top/final.gds"
 [[rebuilt]]
 committed = "signoff/mrc_top.power.toml"
 built = "build/mrc_top/reports/power_sources.toml"
-
-# Release 1.2 is an ECO on release 1.1.1's layout: the frozen check's lists
-# must be the ones that the spare stage wrote
-[[rebuilt]]
-committed = "signoff/mrc_top.frozen.toml"
-built = "build/mrc_top/eco/frozen.toml"

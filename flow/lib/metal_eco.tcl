@@ -88,13 +88,21 @@ proc metal_snapshot {} {
 proc metal_apply {} {
     foreach rewire $::metal_rewires {
         lassign $rewire inst_name pin net_name
-        set iterm [eco_iterm [eco_inst $inst_name] $pin]
+        set inst [eco_inst $inst_name]
+        set iterm [eco_iterm $inst $pin]
         set old [$iterm getNet]
         set old_name [expr {$old eq "NULL" || $old eq "" ? "no net" : [$old getName]}]
+        set net [[top_block] findNet $net_name]
         eco_touch $old
+        eco_touch $net
+
+        # Release the spare's hold for the move only, so that repair can't
+        # touch it later
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $iterm disconnect
-        $iterm connect [[top_block] findNet $net_name]
-        eco_touch [[top_block] findNet $net_name]
+        $iterm connect $net
+        $inst setDoNotTouch $held
         stage_log "metal eco: $inst_name/$pin from $old_name to $net_name"
     }
     stage_log "metal eco: [llength $::metal_rewires] rewires touch [dict size $::eco_touched] nets: [lsort [dict keys $::eco_touched]]"
