@@ -116,7 +116,8 @@ SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/$(SRAM).v
 SCAN_CHAINS = build/mrc_top/$(SCAN_TABLE) $(PARTITION)/$(SCAN_TABLE)
 SIGNOFF_STEPS = signoff-mrc_channel signoff-mrc_top flat-timing clock-report ir-sum \
-                scan-shift reset-unload exception-report spare-distance handoff check-views check-faults-backend
+                scan-shift reset-unload exception-report spare-distance $(if $(filter eco,$(LAYOUT_FROM)),metal-paths) \
+                handoff check-views check-faults-backend
 
 .PHONY: signoff $(SIGNOFF_STEPS) layouts scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault
 layouts: gds-mrc_channel views-mrc_channel gds-mrc_top build/mrc_top/reports/power_sources.toml

@@ -99,3 +99,21 @@ build/mrc_top/6_final.odb: build/mrc_top/meco.key build/mrc_top/synth.v
 eco-files: build/mrc_top/eco/metal.tcl
 	cp build/mrc_top/eco/metal.tcl eco/mrc_top.metal.tcl
 	test ! -f build/mrc_top/logs/6_final.log || grep "^flow mrc_top: " build/mrc_top/logs/6_final.log > eco/mrc_top.metal.txt
+
+# Setup and hold through every used spare, flat, in both modes at both
+# corners; a negative slack fails
+METAL_PATHS = $(BACKEND)/metal_paths
+METAL_PATH_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+
+.PHONY: metal-paths
+metal-paths: layouts
+	@mkdir -p $(METAL_PATHS)
+	@$(foreach run,$(METAL_PATH_RUNS),FLAT_MODE=$(word 1,$(subst _, ,$(run))) FLAT_CORNER=$(word 2,$(subst _, ,$(run))) \
+	    FLAT_OUT=$(METAL_PATHS)/$(run) FLAT_LIBS="$(if $(filter %_fast,$(run)),$(FAST_LIBS),$(SLOW_LIBS))" \
+	    USED_SPARES=$(USED_SPARES_mrc_top) sta -no_init -no_splash -exit scripts/metal_paths.tcl \
+	    > $(METAL_PATHS)/$(run).log 2>&1 || { tail -5 $(METAL_PATHS)/$(run).log; exit 1; };)
+	@awk -F'\t' 'FNR == 1 { run = FILENAME; sub(/.*\//, "", run); sub(/\.tsv$$/, "", run); next } \
+	    { printf "metal paths: %-11s %-12s %-8s %-8s setup %9s hold %9s\n", run, $$1, $$2, $$3, $$4, $$5 } \
+	    ($$4 != "INF" && $$4 < 0) || ($$5 != "INF" && $$5 < 0) { bad = 1 } END { exit bad }' \
+	    $(METAL_PATH_RUNS:%=$(METAL_PATHS)/%.tsv) || { echo "metal paths: a path through a used spare misses"; exit 1; }
+	@echo "metal paths: every path through the used spares meets"
