@@ -105,7 +105,7 @@ eco-files: build/mrc_top/eco/metal.tcl
 METAL_PATHS = $(BACKEND)/metal_paths
 METAL_PATH_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
 
-.PHONY: metal-paths
+.PHONY: metal-paths metal-paths-fault
 metal-paths: layouts
 	@mkdir -p $(METAL_PATHS)
 	@$(foreach run,$(METAL_PATH_RUNS),FLAT_MODE=$(word 1,$(subst _, ,$(run))) FLAT_CORNER=$(word 2,$(subst _, ,$(run))) \
@@ -117,3 +117,16 @@ metal-paths: layouts
 	    ($$4 != "INF" && $$4 < 0) || ($$5 != "INF" && $$5 < 0) { bad = 1 } END { exit bad }' \
 	    $(METAL_PATH_RUNS:%=$(METAL_PATHS)/%.tsv) || { echo "metal paths: a path through a used spare misses"; exit 1; }
 	@echo "metal paths: every path through the used spares meets"
+
+# The core clock at 3 ns must fail the paths through the used spares
+metal-paths-fault: layouts
+	@mkdir -p $(FAULTS_BACKEND)/metal_paths
+	@sed 's/clk_core 7.30 clk_dec/clk_core 3.0 clk_dec/' constraints/mrc_top.sdc > $(FAULTS_BACKEND)/metal_paths/mrc_top.sdc
+	@grep -q 'clk_core 3.0' $(FAULTS_BACKEND)/metal_paths/mrc_top.sdc
+	@echo "metal paths: the core clock at 3 ns"
+	@FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(FAULTS_BACKEND)/metal_paths/func_slow FLAT_LIBS="$(SLOW_LIBS)" \
+	    FLAT_SDC=$(FAULTS_BACKEND)/metal_paths/mrc_top.sdc USED_SPARES=$(USED_SPARES_mrc_top) \
+	    sta -no_init -no_splash -exit scripts/metal_paths.tcl > $(FAULTS_BACKEND)/metal_paths/func_slow.log 2>&1
+	@if awk -F'\t' 'FNR > 1 && $$4 != "INF" && $$4 < 0 { print "metal paths: " $$1 " " $$3 " setup " $$4; bad = 1 } \
+	    END { exit !bad }' $(FAULTS_BACKEND)/metal_paths/func_slow.tsv; then echo "metal paths: 3 ns misses"; \
+	else echo "metal paths: 3 ns passed"; exit 1; fi

@@ -20,7 +20,9 @@ foreach instance $partitions {
 }
 set ::env(MRC_MODE) $mode
 set ::clock_tree_built 1
-read_sdc constraints/mrc_top.sdc
+set sdc constraints/mrc_top.sdc
+if {[info exists ::env(FLAT_SDC)]} { set sdc $::env(FLAT_SDC) }
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 # Read the used cells from the record
