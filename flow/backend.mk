@@ -201,7 +201,7 @@ FAULTS_BACKEND = $(BACKEND)/faults
 check-faults-backend: scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault exception-report-fault \
     check-views-fault reset-unload-fault spare-distance-fault scan-spares-fault scan-table-fault scan-used-fault \
     spare-used-fault reset-unload-used-fault \
-    $(if $(filter eco,$(LAYOUT_FROM)),metal-eco-fault metal-patch-fault metal-proof-fault functional-eco-proof-fault metal-paths-fault)
+    $(if $(filter eco,$(LAYOUT_FROM)),metal-eco-fault metal-patch-fault metal-proof-fault functional-eco-proof-fault metal-paths-fault partition-unchanged-fault)
 
 # One sink of the core clock 1 ns late must fail the skew limit
 clock-report-fault:

@@ -40,11 +40,13 @@ build/mrc_channel/6_final.odb: $(START)/layouts.key
 	cp $(START_BUILD)/mrc_channel/6_final.odb $@
 	@echo "eco: the partition is release $(START_RELEASE)'s"
 
-.PHONY: partition-unchanged
+.PHONY: partition-unchanged partition-unchanged-fault
 partition-unchanged: $(PARTITION)/final.gds $(PARTITION)/mrc_channel.lef
+	cmp $(PARTITION)/final.def $(START_BUILD)/mrc_channel/final.def
+	cmp $(PARTITION)/final.v $(START_BUILD)/mrc_channel/final.v
 	cmp $(PARTITION)/final.gds $(START_BUILD)/mrc_channel/final.gds
 	cmp $(PARTITION)/mrc_channel.lef $(START_BUILD)/mrc_channel/6_final.lef
-	@echo "eco: the partition's GDS and abstract equal release $(START_RELEASE)'s"
+	@echo "eco: the partition's DEF, netlist, GDS and abstract equal release $(START_RELEASE)'s"
 
 layouts: partition-unchanged
 
@@ -130,3 +132,13 @@ metal-paths-fault: layouts
 	@if awk -F'\t' 'FNR > 1 && $$4 != "INF" && $$4 < 0 { print "metal paths: " $$1 " " $$3 " setup " $$4; bad = 1 } \
 	    END { exit !bad }' $(FAULTS_BACKEND)/metal_paths/func_slow.tsv; then echo "metal paths: 3 ns misses"; \
 	else echo "metal paths: 3 ns passed"; exit 1; fi
+
+# A partition DEF with one component moved must fail the comparison
+partition-unchanged-fault: $(PARTITION)/final.def
+	@mkdir -p $(FAULTS_BACKEND)/partition
+	@awk '!done && /^ *- .* \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$(NF - 3) += 480; done = 1 } { print }' \
+	    $(PARTITION)/final.def > $(FAULTS_BACKEND)/partition/final.def
+	@echo "partition unchanged: a copy of the final DEF with one component moved by 0.48 um"
+	@if cmp -s $(FAULTS_BACKEND)/partition/final.def $(START_BUILD)/mrc_channel/final.def; then \
+	    echo "partition unchanged: the moved component passed"; exit 1; fi
+	@cmp $(FAULTS_BACKEND)/partition/final.def $(START_BUILD)/mrc_channel/final.def || true
