@@ -43,7 +43,7 @@ METAL_FULL_NET = clknet_leaf_83_clk_core
 
 metal-patch-fault: $(START)/layouts.key
 	@rm -rf $(METAL_FAULT_FULL) && mkdir -p $(METAL_FAULT_FULL)
-	@awk -F'\t' -v OFS='\t' '$$2 == "spare_g44_9" && $$3 == "CLK" { $$4 = "$(METAL_FULL_NET)" } { print }' \
+	@awk -F'\t' -v OFS='\t' '$$1 == "flag" && $$3 == "CLK" { $$4 = "$(METAL_FULL_NET)" } { print }' \
 	    $(METAL_PLAN) > $(METAL_FAULT_FULL)/plan.tsv
 	@! cmp -s $(METAL_PLAN) $(METAL_FAULT_FULL)/plan.tsv || { echo "metal patch: the copy of the plan is unchanged"; exit 1; }
 	@echo "metal patch: the flag's clock on $(METAL_FULL_NET)"
@@ -58,15 +58,16 @@ metal-patch-fault: $(START)/layouts.key
 # good one, and the proof must find it different from the synthesized
 # netlist
 METAL_FAULT_SWAP = $(METAL_FAULTS)/swapped
-metal_swap = awk '/^metal_rewire \{spare_g44_5\} A2 / { sub(/ A2 /, " B1 ") } \
-    /^metal_rewire \{spare_g44_5\} B1 / { sub(/ B1 /, " A2 ") } { print }'
+METAL_SWAP_CELL = $(shell awk -F'\t' '$$1 == "next" { print $$2; exit }' $(METAL_PLAN))
+metal_swap = awk -v cell='{$(METAL_SWAP_CELL)}' '$$1 == "metal_rewire" && $$2 == cell && $$3 == "A2" { $$3 = "B1"; print; next } \
+    $$1 == "metal_rewire" && $$2 == cell && $$3 == "B1" { $$3 = "A2" } { print }'
 
 metal-proof-fault: build/mrc_top/eco/metal.tcl build/mrc_top/synth.v
 	@$(call metal_start,$(METAL_FAULT_SWAP))
 	@$(metal_swap) build/mrc_top/eco/metal.tcl > $(METAL_FAULT_SWAP)/metal.tcl
 	@test "$$(diff build/mrc_top/eco/metal.tcl $(METAL_FAULT_SWAP)/metal.tcl | grep -c '^>')" = 2 || \
 	    { echo "metal proof: the copy does not swap exactly two pins"; exit 1; }
-	@echo "metal proof: spare_g44_5's A2 and B1 swapped"
+	@echo "metal proof: $(METAL_SWAP_CELL)'s A2 and B1 swapped"
 	$(call metal_eco,$(METAL_FAULT_SWAP),$(METAL_FAULT_SWAP)/metal.tcl,$(METAL_FAULT_SWAP)/logs/6_final.log) > /dev/null
 	@mkdir -p $(METAL_FAULT_SWAP)/eco && $(call layout_record,$(METAL_FAULT_SWAP)/eco/layout_registers.tsv)
 	@if $(call eco_proof,mrc_top,build/mrc_top/synth.v,$(METAL_FAULT_SWAP)/final.v,$(METAL_FAULT_SWAP)/proof,$(METAL_LIBS_slow)) \
