@@ -12,9 +12,18 @@ proc draw {} {
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
-        gui::set_display_controls "Layers/*" visible false
+        if {![info exists ::env(IMAGE_AREA)]} { gui::set_display_controls "Layers/*" visible false }
         foreach pattern $::env(IMAGE_HIGHLIGHT) { select -type Inst -name $pattern -highlight 0 }
     }
-    save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+    if {[info exists ::env(IMAGE_NETS)]} {
+        foreach name $::env(IMAGE_NETS) { select -type Net -name $name -highlight 1 }
+    }
+
+    # Draw a window in um with its wires, or the whole level
+    if {[info exists ::env(IMAGE_AREA)]} {
+        save_image -area $::env(IMAGE_AREA) -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+    } else {
+        save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+    }
 }
 gui::show draw false
