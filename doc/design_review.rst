@@ -12,7 +12,9 @@ records in ``runs/`` give their figures. Cases 25 to 28 came with releases
 1.1 and 1.1.1. Cases 29 to 33 are the findings of a review of the release
 1.2 plan against the flow and the sign-off command's documentation, and
 cases 34 to 38 were found while release 1.2 was laid out; the dry run D1
-and the release run R5 cover them.
+and the release run R5 cover them. Cases 39 to 44 are the findings R20 to
+R25 of a review of the release 1.2.1 plan, and cases 45 to 52 were found
+while release 1.2.1 was made; the release run R6 covers them.
 
 Checked and found sound: the 13-register carrier loop and the phase
 detector's six-cycle pairing, the accumulator range (20,480 against 32,768),
@@ -113,4 +115,40 @@ north-edge channel and the shift-mode case analysis.
      stopped sign-off's reading of the final netlist
 38   Tie cells instantiated behind an ``ifdef`` for synthesis     minor     each revision bit is a module that synthesis keeps in place     sign-off ``design``
      break the rule that the RTL has no ifdef on a tool
+39   The project's scan scripts refuse a stitched spare: the      serious   the metal stage writes the chain table from the final netlist;  scan shift, reset unload,
+     chain table keeps the old length, the spare list and the               a committed record pairs each used spare with its term, and a   ``make handoff`` in R6;
+     off-chain check still name the used flop, and no RTL                   flop with its RTL register, polarity and reset value; the       ``scan-table-fault``,
+     register has its name (R20)                                            spare list, scan description, reset unload and spare distance   ``scan-used-fault``
+                                                                            read it
+40   A new load on a net at the fanout limit of 8 (a clock        serious   the patch writer reads each target net's load count from        sign-off ``electrical``
+     leaf, ``scan_en``, the reset) breaks the electrical check,             release 1.2's final DEF and fails above 7; the flag's clock     in R6;
+     and a metal-only stage can't repair (R21)                              takes a leaf with 7 sinks                                       ``metal-patch-fault``
+41   The nearest clock leaf is gated, so the flag would miss a    serious   the flag's clock is the ungated ``clk_core`` leaf               ``reset_reg`` at gate
+     fade between two accesses (R22)                                        ``clknet_leaf_78_clk_core``                                     level, ``equiv``, the
+                                                                                                                                            ECO proof
+42   The spare flop's clock pin is CLK, not CK (R23)              minor     the plan names CLK, and the writer refuses a pin that is not    ``metal-patch-fault``
+                                                                            an input of the cell
+43   The partition's frozen table kept against release 1.1.1's    minor     the table starts at release 1.2's final DEF and keeps every     ``partition-unchanged``;
+     start names 32 spares that a release 1.2 start lacks (R24)             aspect; sign-off refuses a start with the final layout's        ``signoff/pending``
+                                                                            bytes, so a byte comparison of DEF, netlist, GDS and abstract
+                                                                            stands in
+44   A clear written long after the read that saw the flag can    minor     the interface page states the 13,700-cycle window; a clear      ``reset_reg``
+     lose a second fade (R25)                                               13,698 cycles after the read, during a second fade, leaves the
+                                                                            flag set
+45   The spares are held from repair, and the first move stopped  serious   the stage lifts a cell's hold for its move only                 metal stage, R6
+     with ODB-0370
+46   The first plan left out bit 0 of ``REVISION``, which the     serious   the plan moves bit 0's load onto ``rev_alt_0``; the stage       ECO proof, ``stalls``
+     RTL at metal revision 0x01 changes                                     proves the netlist equal to the resynthesized one
+47   With group 44's flop used, a logic cell lay 200.2 um from    minor     the flag and its next-state gates are group 38's, next to the   ``spare-distance``
+     the nearest spare flop left                                            fade register; only the read mux is group 44's
+48   The writer held the spares' tie nets, which lose loads, to   minor     only a net that gains a load is held to the limit               ``metal-patch-fault``
+     the fanout limit
+49   Without the register records, the equivalence checker        serious   the proof gives the layout's flops the synthesized names        ``functional-eco-proof-fault``
+     ended with no answer on the refuted patch                              through both records first
+50   Above the first update the channels' power exceeds any       minor     ``reset_reg`` makes the later fades with an empty mask at the   ``reset_reg``
+     ``POWER_FLOOR``, so the floor can't make a later fade                  update's captures
+51   A clear meets a set only in a fade's last cycle, which the   minor     a clear in the first fade's last cycle, with ``rst_core_n``     ``reset_reg``
+     R25 clear can't reach, so a clear that wins would pass                 released one cycle late so that a write can land there
+52   Bit 13 is 1 while an acquisition searches, so every          minor     the interface page tells you to clear the flag once the         interface page
+     acquisition sets the flag                                              acquisition has reached tracking
 ===  ===========================================================  ========  ==============================================================  ==========================

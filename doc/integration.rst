@@ -50,6 +50,66 @@ Python module). ``make handoff`` itself refuses a written SDC that names a
 path on this machine. ``make check-views-fault`` shows each check refusing a
 bad copy.
 
+Changes in release 1.2.1
+------------------------
+
+Release 1.2.1 adds the sticky fade flag, ``STATUS`` bit 14 (``fade_seen``),
+and steps the metal revision, so ``REVISION`` reads 0x1201. It is otherwise
+release 1.2, and only metal and via changed: every cell of release 1.2,
+fill included, keeps its master and place, and the outlines, pins, pin
+order, supply pins, obstructions and the TopMetal2 straps are unchanged.
+The partition is release 1.2's, byte for byte (LEF, GDS, netlist and DEF),
+so you keep its views. The top's LEF is unchanged; its GDS, netlist,
+parasitics and timing models change.
+
+Software reads ``STATUS`` over the 25 MHz register port far less often
+than the weight engine updates its fade bit (bit 13, every 100 us), so a
+fade that begins and ends between two reads was never seen. The flag is
+set in the cycle after any cycle in which bit 13 is 1 and holds until you
+write ``STATUS`` with bit 14 at 1. A clear in a cycle in which bit 13 is 1
+leaves the flag set, a write with bit 14 at 0 changes nothing, and
+``rst_core_n`` clears it. A fade lasts at least one engine period (13,700
+cycles), so a clear written within that time of the read that saw the flag
+loses no fade. Bit 13 is 1 while an acquisition searches, so clear the flag
+once the acquisition has reached tracking. The interface description gives
+the register and the case of a clear that meets a set.
+
+The flag and its logic are spare cells of release 1.2 in the top's spine:
+
+=================  ======================  =============================================
+Spare              Cell                    Makes
+=================  ======================  =============================================
+``spare_g38_9``    ``sg13g2_sdfrbpq_1``    the flag register ``u_register_file.fade_seen``
+``spare_g38_0``    ``sg13g2_inv_2``        the flag, inverted
+``spare_g38_1``    ``sg13g2_inv_2``        the fade bit, inverted
+``spare_g38_2``    ``sg13g2_nand2_1``      address 0x02 and write data bit 14
+``spare_g38_3``    ``sg13g2_nor2_1``       the clear: a write strobe with the above
+``spare_g38_5``    ``sg13g2_o21ai_1``      the next state: fade, or the flag uncleared
+``spare_g44_8``    ``sg13g2_mux2_1``       read data bit 14 at address 0x02
+``rev_alt_0``      ``sg13g2_tiehi``        ``REVISION`` bit 0 at 1
+=================  ======================  =============================================
+
+The flag register is clocked from an ungated ``clk_core`` leaf
+(``clknet_leaf_78_clk_core``, which held 7 sinks and now 8), reset by the
+core's synchronized reset and stitched into scan chain 16 between
+``u_register_file.g_config[1].value[4]`` and ``loop_ki_port[6]``, which now
+holds 1,423 flops. The hand-off's scan description and spare list show it,
+and ``eco/metal/mrc_top.used_spares.tsv`` pairs each used spare with its
+term and the flop with its RTL register. No net passed the fanout limit of
+8.
+
+===============================  ====================  ====================
+Change in release 1.2.1          ``mrc_channel``       ``mrc_top``
+===============================  ====================  ====================
+Registers added or changed       0                     1 added, 1 changed
+Cells added, removed, resized    0                     0
+Pins moved                       0                     20
+Nets routed again                0                     31
+===============================  ====================  ====================
+
+The nets routed again include neighbouring nets that the router redrew to
+fit the new wires (run R6).
+
 Changes in release 1.2
 ----------------------
 
@@ -162,9 +222,10 @@ on the clock tree: an unused flop then adds no load, power or sink to the
 tree, and its reset held low keeps it at 0 from power-up. A fix that uses
 one moves its clock pin onto the nearest leaf net of its clock and its
 reset pin onto its domain's reset net, which adds one sink to that leaf,
-so you time the change again. Spare flops are on no scan chain, since
-stitching them in would rewire start flops' scan inputs and the chain
-table; the scan description lists them apart.
+so you time the change again. A free spare flop is on no scan chain, and
+the scan description lists it apart. A used one is stitched into the
+nearest chain of its clock, and the chain table is written again from the
+final netlist.
 
 =================  ======  ============  ============  ==============================
 Level              Groups  Spare cells   Share         Farthest logic cell to the
@@ -193,8 +254,12 @@ PIN NET`` lines, each moving an existing input pin onto an existing net:
 the spare's inputs from its tie net onto the signals, and the loads onto
 the spare's output net. The flow's metal-only stage (flow/README.rst)
 applies it to the routed database, routes only the touched nets again and
-fails if any cell, fill included, is added, removed, resized or moved. The
-dry run D1 stepped ``REVISION`` to 0x1201 so (runs/).
+fails if any cell, fill included, is added, removed, resized or moved, then
+proves the netlist equal to the one synthesized from the changed RTL.
+Release 1.2.1's fade flag was made so (section Changes in release 1.2.1).
+The spare lists mark the used spares, and the distance in the table above
+is measured again over the spares that are left: at the top the farthest
+logic cell now lies 175.6 um from a spare flop (run R6).
 
 Outline and pins
 ----------------

@@ -1,6 +1,60 @@
 Kebnekaise-MRC release notes
 ============================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 adds a sticky fade flag to ``STATUS`` and steps the metal
+revision, made in metal and via alone on release 1.2's routed layouts from
+spare cells that release 1.2 placed. ``make signoff`` rebuilds release
+1.2's layouts (which rebuild releases 1.1.1 and 1.0), checks their
+checksums and applies the metal-only patch. The release run is R6
+(``runs/``).
+
+What changed
+~~~~~~~~~~~~
+
+* ``STATUS`` bit 14, ``fade_seen``, is set in the cycle after any cycle in
+  which bit 13 (fade) is 1 and holds until a write to ``STATUS`` with bit 14
+  at 1. A clear that meets a set leaves it set, and ``rst_core_n`` clears
+  it. A clear within one engine period (13,700 cycles) of the read that saw
+  the flag loses no fade (interface description, Registers).
+* ``REVISION`` reads 0x1201.
+* At the top, 20 input pins moved onto the nets of six spare gates, one
+  spare flop and one opposite revision tie. No cell was added, removed,
+  resized or moved, and the TopMetal2 straps are unchanged. The flag's flop
+  is on an ungated ``clk_core`` leaf and in scan chain 16, which now holds
+  1,423 flops. The partition is release 1.2's, byte for byte.
+* The flow's metal-only stage gained a patch writer that holds every net to
+  the fanout limit of 8, a stop on a pin that the router can't reach, the
+  chain table written from the final netlist and a record of used spares,
+  which the spare list, scan description, reset unload and spare distance
+  read. Both ECO stages now prove their netlist equal to the resynthesized
+  one before sign-off; the proof refutes release 1.2's first read-path
+  patch and a metal patch with two pins swapped.
+* The system run ``reset_reg`` tests the flag in five scenarios, and the
+  partition run ``loops_low`` drives the loop filter's integrator into both
+  rails, which brings the partition's coverage to 100% of lines and
+  branches. The top's mutant draw on the new RTL catches 26 of 30 and 19 of
+  20 (run M4).
+
+Figures and limitations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top passes every check but ``levels`` under the release bars in R6,
+and the partition every check but ``frozen``. Sign-off refuses the
+partition's frozen table because the partition's final DEF has the bytes
+of its start, release 1.2's DEF; ``signoff/pending`` lists this as a tool
+row, a byte comparison of the partition's DEF, netlist, GDS and abstract
+stands in, and the top's ``levels`` check fails on the partition's verdict.
+Every own check passed. Timing moved by 1 ps at the top (setup +0.239 ns,
+hold +0.049 ns); the paths through the used spares keep at least 3.2 ns of
+setup and 0.157 ns of hold. The top's power is 81.75 mW (81.74 mW). The
+farthest logic cell from a free spare flop is 175.6 um, since the flag took
+group 38's flop rather than group 44's, whose use would have left a cell
+200.2 um away. The fade-flag scenario that catches a clear winning over a
+set depends on one-cycle timing (README, Open points).
+
 Release 1.2
 -----------
 

@@ -23,8 +23,8 @@ Sizes
 Level                   Instances    Planned own cells  Synthesized       Placed, routed  Spare cells  SRAMs
 ======================  ===========  =================  ================  ==============  ===========  ==================================
 ``mrc_channel``         4            13,000             12,946            15,816          384          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-``mrc_top``             1            20,000             20,699 (16 lags)  26,501          628          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-All                                  72,000             72,483            89,765          2,164        10
+``mrc_top``             1            20,000             20,822 (16 lags)  26,501          628          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+All                                  72,000             72,606            89,765          2,164        10
 ======================  ===========  =================  ================  ==============  ===========  ==================================
 
 The first estimates were 17,000 cells for the partition and 13,000 for the
@@ -37,13 +37,15 @@ byte products (see the weight engine) and 60 with release 1.1's gain reset
 values, and the partition 3 more with release 1.1's loop filter. Release
 1.2's ``REVISION`` register took the top to 20,699: its 16 tie cells are
 kept, and the read multiplexer built around them came out 104 cells smaller
-than before.
+than before. Release 1.2.1's fade flag took the synthesized top to 20,822;
+in the layout the flag is made from spare cells, so the placed count is
+unchanged.
 
 The placed count is every standard-cell instance of the routed level except
 fill, decap and tap cells and the spare cells: logic, flops, clock and
 repair buffers, tie cells and the top's 388 antenna diodes. Sign-off's
 ``placed_cells`` counts the spares too (16,200 for the partition and
-27,129 for the top in run R5), and the spare cells are counted apart. The
+27,129 for the top in runs R5 and R6), and the spare cells are counted apart. The
 routed design of release 1.2 holds 4 x 15,816 + 26,501 = 89,765 placed
 cells of its own, above the requirements' 81,000, and 2,164 spare cells.
 
@@ -57,8 +59,10 @@ spine. A group holds two ``sg13g2_inv_2``, one each of ``sg13g2_nand2_1``,
 ``sg13g2_a22oi_1``, ``sg13g2_xnor2_1`` and ``sg13g2_mux2_1``, one scan flop
 with asynchronous reset (``sg13g2_sdfrbpq_1``), and a low and a high tie
 cell. Every spare input is on the group's low tie, a spare flop's clock
-and reset included, every output drives a net with no load, and spare flops
-are on no scan chain. The groups stand on a 160 um grid, with more groups
+and reset included, every output drives a net with no load, and free spare
+flops are on no scan chain. Release 1.2.1 uses seven spares of the top and
+one opposite revision tie for the fade flag (integration notes, Changes in
+release 1.2.1). The groups stand on a 160 um grid, with more groups
 beside the SRAMs and at the edges and in the densest logic, 2.4% of the
 partition's own cells and 2.3% of the top's. Every logic cell lies within
 200 um (Manhattan) of a spare of each type, which a fix can cross twice in
@@ -571,12 +575,22 @@ handshake.
 
 The register map is in the interface description. ``REVISION`` (address
 0x0B, read-only) gives the release: bits 15:8 the base-layer revision, 0x12
-in release 1.2, and bits 7:0 the metal revision, 0x00 in release 1.2, so it
-reads 0x1200. Each of its 16 bits comes from a tie cell of its own, with the
+since release 1.2, and bits 7:0 the metal revision, 0x01 in release 1.2.1,
+so it reads 0x1201. Each of its 16 bits comes from a tie cell of its own, with the
 opposite tie cell placed beside it, so that a change of metal and via alone
-can flip a bit (a metal-only revision, to 0x1201 for example); the value is
+can flip a bit (release 1.2.1 flipped bit 0 so); the value is
 therefore not a constant folded into the read multiplexer. It holds no
 state, and a write to it, as to every read-only register, changes nothing.
+
+``STATUS`` bit 14 (``fade_seen``, release 1.2.1) is one flip-flop in the
+register file on the ungated core clock. Its next state is bit 13 of the
+current cycle, or its own value unless the cycle writes ``STATUS`` with
+bit 14 at 1, so a set wins over a clear. ``rst_core_n`` clears it. Bit 13
+changes only at an engine update, every 13,700 cycles, so a fade lasts at
+least that long: a clear written within 13,700 cycles of the read that saw
+the flag finds any fade that began after the read still on and loses
+nothing, while a later clear can lose a fade that began and ended between
+the read and the clear.
 
 Output buffer
 ~~~~~~~~~~~~~

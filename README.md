@@ -9,135 +9,137 @@ cycles and hands the soft symbols to the decoder through a dual-clock buffer.
 It is built as two levels: the channel partition `mrc_channel`, hardened once
 and placed four times, and the top `mrc_top` with the shared logic in a
 central spine. Together they hold 89,765 placed cells of their own, 2,164
-spare cells and 10 SRAMs.
+spare cells (8 of them now in use) and 10 SRAMs.
 
 ![Top level, routed: four partitions around the spine, with the output buffer's two SRAMs stacked at its east end](doc/images/mrc_top_routed.png)
 
-The spare cells of release 1.2 are highlighted in
+The spare cells that release 1.2.1 uses are highlighted in
+[doc/images/mrc_top_used_spares.png](doc/images/mrc_top_used_spares.png),
+and with their wires in
+[doc/images/mrc_top_used_spares_zoom.png](doc/images/mrc_top_used_spares_zoom.png).
+Release 1.2's spare cells are shown in
 [doc/images/mrc_top_spares.png](doc/images/mrc_top_spares.png) and
-[doc/images/mrc_channel_spares.png](doc/images/mrc_channel_spares.png), and
-the top's ECO cells in [doc/images/mrc_top_eco.png](doc/images/mrc_top_eco.png).
+[doc/images/mrc_channel_spares.png](doc/images/mrc_channel_spares.png).
 
 ## Status
 
-This is release 1.2 (doc/release-notes.rst), and both levels are **SIGNOFF
-PASS** under the release bars. Release 1.2 adds the read-only register
-`REVISION` (0x0B, reads 0x1200), each of whose bits is a tie cell of its
-own with the opposite tie cell beside it, and spare cells in both levels,
-made as an ECO on release 1.1.1's signed-off layouts: no cell of release
-1.1.1 moved. It also adds the flow's metal-only ECO stage, which the dry
-run D1 tried by stepping `REVISION` to 0x1201 in metal and via alone.
-The release run R5 built commit 830ad93 from a clean clone beside the
-working checkout, with an empty build folder: `make signoff` rebuilt
-release 1.1.1's layouts from commit 4e5c0e8 (which rebuild release 1.0's
-from eefdd87) and matched their DEF and GDS checksums, applied the top's
-functional patch and both levels' spare stages, and ran `signoff
---release` on both levels and the project's own checks. The partition gave
-SIGNOFF PASS (32 checks passed) and the top SIGNOFF PASS (33 passed), with
-the lock, `frozen` and record checks judged and passed at both levels.
-Every own check of the project passed (flat timing, clock report, IR sum,
-scan shift and test-mode reset unload through all 20 chains, exception
-report, spare distance, hand-off views with the spare lists and their
-check, and each check on a bad input, the metal-only stage's among them).
-`signoff/pending` is empty.
-Commits after 830ad93 change only documents, records, pictures and the
-title lines of two scripts. The figures below come from R5;
-`runs/README.rst` lists every run and
+This is release 1.2.1 (doc/release-notes.rst). It adds the sticky fade flag
+`STATUS` bit 14 (`fade_seen`, write 1 to clear) and steps the metal
+revision, so `REVISION` reads 0x1201, as a change in metal and via alone on
+release 1.2's routed layouts: at the top, 20 input pins move onto the nets
+of seven spare cells and one opposite revision tie; no cell is added,
+removed, resized or moved; the partition is release 1.2's, byte for byte.
+Before sign-off the flow proves the patched netlist equal to the netlist
+synthesized from the changed RTL.
+
+The release run R6 built commit RELEASE_COMMIT from a clean clone beside the
+working checkout, with an empty build folder. `make signoff` rebuilt
+release 1.2's layouts from commit 830ad93 (which rebuilds release 1.1.1's
+from 4e5c0e8 and release 1.0's from eefdd87) and matched their DEF and GDS
+checksums, applied the metal-only patch, and ran `signoff --release` on both
+levels and the project's own checks. RESULT_SENTENCE
+The figures below come from R6; `runs/README.rst` lists every run and
 `runs/excerpts/` holds the reports' lines. The tools of each step are in
 `tools/README.rst`.
 
-Release 1.1.1 is still built by `make signoff` from its commit 4e5c0e8,
-release 1.1 from aaad350 and release 1.0 from eefdd87. This release's
-`make` builds release 1.1.1 in `build/release-1.1.1/` as its start.
+The partition is not SIGNOFF PASS for one reason, which `signoff/pending`
+lists as a tool row. Sign-off stops its `frozen` check with "frozen.start
+is the final layout itself": release 1.2.1 leaves the partition exactly as
+release 1.2 built it, so its final DEF has the bytes of the start that the
+table must name, and the check compares nothing. `make partition-unchanged`
+stands in: it compares the partition's final DEF, netlist, GDS and
+abstract with release 1.2's byte for byte, and passes. Under the release
+bars an open row fails the level, and the top's `levels` check takes over
+the partition's verdict, so the top fails `levels` alone. Every other
+check of both levels passes, `frozen` at the top included.
+
+Releases 1.2, 1.1.1, 1.1 and 1.0 are still built: this release's `make`
+builds release 1.2 from commit 830ad93 in `build/release-1.2/`, whose own
+build makes release 1.1.1 from 4e5c0e8 in `build/release-1.2/build/release-1.1.1/`,
+which in turn makes release 1.0 from eefdd87 and applies release 1.1's
+patches.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Sign-off, `--release` | SIGNOFF PASS | PASS, 32 checks | PASS, 33 checks | R5 |
-| Core clock, setup slack at the slow corner | 7.30 ns, slack >= 0 | +0.185 ns | +0.240 ns | sign-off, extracted, 5% OCV |
-| Hold slack, slow and fast corners | >= 0 | +0.098 ns | +0.050 ns | sign-off |
-| Flat timing, both levels, `func` and `shift`, slow and fast | >= 0 | setup +0.092 ns, hold +0.079 ns | | `make flat-timing`, SPEF per corner |
+| Sign-off, `--release` | SIGNOFF PASS | FAIL: `frozen` (tool row), 31 passed | FAIL: `levels`, 32 passed | R6 |
+| Core clock, setup slack at the slow corner | 7.30 ns, slack >= 0 | +0.185 ns | +0.239 ns | sign-off, extracted, 5% OCV |
+| Hold slack, slow and fast corners | >= 0 | +0.098 ns | +0.049 ns | sign-off |
+| Flat timing, both levels, `func` and `shift`, slow and fast | >= 0 | setup +0.092 ns, hold +0.080 ns | | `make flat-timing`, SPEF per corner |
+| Paths through the used spares, both modes and corners | >= 0 | | setup +3.205 ns, hold +0.157 ns | `make metal-paths` |
 | Static IR drop per rail, VDD / VSS | 2.0% + 1.0% = 3% | 0.049% / 0.049% | 0.211% / 0.158% (fed at the strap ends) | sign-off, summed by `make ir-sum` |
 | Carrier loop latency | <= 14 cycles | 13 cycles | | reference model, RTL assertions |
-| Loop from the reset gains: damping, phase margin | about 0.7 | 0.70, 54 degrees (216 kHz) | | `model/loop_design.py` |
 | Loop response to a phase step: overshoot, settling | 32%, 260 symbols (specification) | 25.6%, 220 symbols | | system testbench `steps` |
 | Throughput | 2.0 cycles per symbol | | 2.000 | testbench workload |
-| `REVISION` read | 0x1200 | | 0x1200 on the RTL, the synthesized and the final netlist | run `stalls`, sign-off bench and gatesim |
+| `REVISION` read, fade-flag runs | 0x1201, pass | | 0x1201; `reset_reg` passes on the RTL, the synthesized and the final netlist | runs `stalls`, `reset_reg`, sign-off bench and gatesim |
+| Patched netlist against the resynthesized one | proved | unchanged | proved equal | ECO proof in the metal stage |
 | Die area | 820,000 / 4,690,000 um2 | 819,403 um2 | 4,680,143 um2 | sign-off |
-| Cells, synthesized | 34,000 / 26,000 | 12,946 | 20,699 (16 lags) | sign-off |
+| Cells, synthesized | 34,000 / 26,000 | 12,946 | 20,822 (16 lags) | sign-off |
 | Placed cells of the design, 4 x partition + top | about 81,000 | 15,816 | 26,501 | sign-off's `placed_cells` less the spares, 89,765 in all |
-| Spare cells, with their ties | 1% to 3% | 384 (2.4%) | 612 (2.3%) and 16 opposite revision ties | spare lists |
-| Farthest logic cell from a spare of each type | 200 um (0.56 ns) | 182 um | 176 um | `make spare-distance` |
-| Start cells moved or resized by the ECO | none | 0 (384 added) | 0 (2,498 added, 417 removed by the patch) | sign-off `frozen` |
+| Spare cells, with their ties; used | 1% to 3% | 384 (2.4%); none | 612 (2.3%) and 16 opposite revision ties; 7 and 1 | spare lists |
+| Farthest logic cell from a spare of each type, used spares left out | 200 um (0.56 ns) | 182 um | 176 um (flop), 170 um (others) | `make spare-distance` |
+| Cells added, removed, resized or moved since release 1.2 | none | none (byte-identical) | none; 31 nets routed again | `make partition-unchanged`, sign-off `frozen` |
 | DRC and LVS | clean | clean | clean | sign-off |
-| Testbench coverage, lines / branches | 90% | 98.6% / 98.1% (partition testbench) | 98.1% / 96.8% | sign-off |
-| Mutants caught, all / control | 85% / 70% | 90% / 95% (27 of 30, 19 of 20) | 86.7% / 95% | sign-off |
-| Metal-only dry run: base layers, equivalence at 0x01, timing, DRC, LVS | all pass | | all pass, 0 cells changed | D1 |
+| Testbench coverage, lines / branches | 90% | 100% / 100% (partition testbench) | 98.1% / 96.8% | sign-off |
+| Mutants caught, all / control | 85% / 70% | 90% / 95% (27 of 30, 19 of 20) | 86.7% / 95% (26 of 30, 19 of 20) | sign-off |
 
-Clock report (R5, `make clock-report`, the same per-corner parasitics as
+Clock report (R6, `make clock-report`, the same per-corner parasitics as
 sign-off), against the requirements' limits of 5.1 ns, 0.7 ns and 8%. The
-spare flops' clock pins are tied low, so the tree gained no sink; the hold
-buffers are release 1.1.1's, and their share fell with the added cell area:
+flag register is one more `clk_core` sink (11,837), on the ungated leaf
+`clknet_leaf_78_clk_core`, where it arrives 2.173 ns (slow) and 0.867 ns
+(fast) after the clock port:
 
 | Figure | Slow | Fast |
 |---|---|---|
 | Insertion to the four partition clock pins | 1.059 to 1.107 ns | 0.428 to 0.446 ns |
 | Insertion to the 20 SRAM clock pins of both levels | 1.014 to 1.974 ns | 0.422 to 0.828 ns |
 | Latest insertion, `clk_core`, every flop and SRAM of both levels | 2.192 ns | 0.900 ns |
-| Skew over all `clk_core` sinks of both levels | 0.269 ns | 0.120 ns |
+| Skew over all `clk_core` sinks of both levels | 0.268 ns | 0.120 ns |
 | Hold buffers, share of cell area, partition / top | 0.26% / 0.58% | |
 
-Closed in release 1.2: the `REVISION` register and the spare cells of both
-levels, with the spare plan, stage, distance check, hand-off lists and the
-scan description's spare set; the metal-only ECO stage with its fault check
-and the dry run D1 (frozen base layers, equivalence with the netlist
-synthesized at 0x01, timing, DRC and LVS all pass); both mutant draws run
-again on the new RTL (M2, M3), with the same counts and survivors.
+Closed in release 1.2.1: the sticky fade flag, in the specification, the
+model, five testbench scenarios in `reset_reg` and the RTL, and as a
+metal-only change from spare cells; the metal stage's own checks (fanout
+limit in the patch writer, pin access, chain table from the final netlist,
+a record pairing each used spare with its RTL register, which the spare
+list, scan description, reset unload and spare distance read); a proof of
+each ECO stage's netlist before sign-off, seen to refute release 1.2's
+first read-path patch and a metal patch with two pins swapped; and the
+partition testbench now drives the loop filter's integrator into both rails
+(`loops_low`), reaching 100% of the partition's lines and branches.
 
-Closed in release 1.1.1: the partition is tested at its own ports, every
-output compared in every cycle with the reference model, and its mutant
-draws meet their bars from that testbench alone (27 of 30 and 19 of 20,
-where the system testbench gave 25 and 16). Its four survivors change no
-output (doc/verification.rst, Mutants); survivor 32 keeps `make
-mutant-equivalence` as its evidence. Release 1.1 closed the loop gains
-(damping 0.70 at 216 kHz from reset, the widest loop that the 13-cycle
-latency holds within `LOOP_KP`), the loop's step response check, the
+Closed in release 1.2: the `REVISION` register and the spare cells of both
+levels. Release 1.1.1 closed the partition's own testbench and its mutant
+bars, and release 1.1 the loop gains, the step response check, the
 test-mode reset unload, the judged lock check and the cell ceilings.
 
 The RTL was frozen at commit 04b7d5b. It changed since in the weight
-engine's multiplier (425e72a, for timing, in release 1.0) and, for release
-1.1, in the loop filter's proportional scale and the gains' reset values
-(8663cdc). Release 1.1.1 changed no RTL. Release 1.2 added the
-`REVISION` register (3fa6ad8).
+engine's multiplier (425e72a, for timing, in release 1.0), for release 1.1
+in the loop filter's proportional scale and the gains' reset values
+(8663cdc), for release 1.2 by the `REVISION` register (3fa6ad8) and for
+release 1.2.1 by the fade flag and metal revision 0x01 (9f34a47).
 
 Open points:
 
-- The top's worst setup path in sign-off is now the rebuilt read path of
-  the register port (`u_correlator.best_metric` to
-  `u_register_file.access_rdata[7]`, +0.240 ns against +1.003 ns in
-  release 1.1.1). The patch copies the read path's cones whole, since a
-  patch that reused start nets was refuted by sign-off's proof; the copied
-  cones are placed beside the old spine logic rather than optimized in it.
-- The flow's own random-vector patch check passed the refuted patch; only
-  sign-off's proof caught it (design review case 35).
-- Routing the spares' tie nets made the router redraw neighbouring nets
-  (222 in the partition, part of the top's 4,468), so the metal of release
-  1.2 differs beyond the new wires. Timing, DRC and LVS were judged again on
-  it.
-- The metal-only stage was tried on one rewire (D1). A change that uses
-  spare gates and flops was not tried, and the stage does not handle the
-  router's stop on a pin without an access point (DRT-1231).
-
-- Four of the partition's mutants survive the draws, within the bars. Two
-  remove resets that no port shows, even with a reset between two edges;
-  the gate-level reset unload catches them, which the RTL draw does not
-  count. Sign-off's proof did not decide the other two (32 and 96), which
-  change no output by the reasons on the verification page.
-- R5's partition testbench did not reach the loop filter's integrator
-  saturation. Since then `loops_low` goes on with a wind phase that holds
-  the integrator at both rails, which brings the partition's coverage to
-  100% of lines and branches (Kebnekaise-MRC verification, Partition
-  testbench). Sign-off's gate simulation and mutant draws have not been
-  run again with it.
+- The partition's `frozen` check (tool row above).
+- The fade-flag scenario that catches a clear that wins over a set relies on
+  a clear landing in the last cycle of a fade, which the run reaches by
+  releasing `rst_core_n` one cycle late. A one-cycle change in the register
+  port's or the engine's timing would make it miss that fault without any
+  run failing. The scenario of a fade seen only through the flag was not
+  shown to catch a fault of its own.
+- No mutant of the top's draw fell in the flag's logic, so the draw says
+  nothing about it; the wrong RTL copies listed on the verification page
+  stand for it.
+- The top's worst setup path is still release 1.2's rebuilt read path
+  (`u_correlator.best_metric` to `u_register_file.access_rdata[7]`,
+  +0.239 ns, against +1.003 ns in release 1.1.1).
+- The router redraws neighbouring nets when it routes a change (11 beside
+  the 20 touched nets at the top here), so the metal differs beyond the new
+  wires. Timing, DRC and LVS were judged again on it.
+- The pin-access stop (DRT-1231) has not been seen: no pin of this patch
+  lacked an access point, so the stop was never taken.
+- Four of the partition's mutants survive the draws, within the bars, for
+  the reasons on the verification page.
 - The IR figure is static, with ideal supplies at the strap ends.
 - The top's Liberty models drop the crossing bounds, and the written SDCs
   take their budgets from internal registers (integration notes).
@@ -153,7 +155,7 @@ Open points:
 | [doc/verification.rst](doc/verification.rst) | signal generator, case files, both testbenches and their runs, mutant survivors |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the runs that cover them |
 | [doc/integration.rst](doc/integration.rst) | the integrator's guide: views, pins, supply, clocks, resets, scan, budgets, exceptions, power |
-| [doc/release-notes.rst](doc/release-notes.rst) | releases 1.2, 1.1.1, 1.1 and 1.0: changes, figures against every target, limitations |
+| [doc/release-notes.rst](doc/release-notes.rst) | releases 1.2.1, 1.2, 1.1.1, 1.1 and 1.0: changes, figures against every target, limitations |
 | [flow/README.rst](flow/README.rst) | layout flow, floorplans and their derivation |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools and the step each runs |
 | [runs/README.rst](runs/README.rst) | table of layout and sign-off runs, with a record of each run that decided something |
@@ -173,13 +175,13 @@ sign-off command `signoff`, which judges every level. Only its verdict
 | `make function-channel`, `make bench-channel-fault` | the partition testbench's design, bench, coverage and mutant checks, and its run on a file with one flipped expected bit |
 | `make place-mrc_channel`, `make place-mrc_top` | synthesis and layout through placement |
 | `make four-state` | one testbench run in the four-state simulator, from X |
-| `make images-routed`, `make images-eco`, `make images-spares` | layout pictures of both routed levels in `doc/images/`, with the top's ECO cells or the spare cells highlighted |
-| `make start-layouts` | release 1.1.1's layouts from commit 4e5c0e8 in `build/release-1.1.1/`, checked against `eco/release-1.1.1.md5` |
-| `make signoff` | every level from a clean checkout to GDS (release 1.1.1's layouts with the top's functional patch and both levels' spare cells), `signoff --release` at both levels and the project's own checks |
+| `make images-routed`, `make images-eco`, `make images-spares` | layout pictures of both routed levels in `doc/images/`, with the used spares (whole and in a window with their nets) or all spare cells highlighted |
+| `make start-layouts` | release 1.2's layouts from commit 830ad93 in `build/release-1.2/`, checked against `eco/release-1.2.md5` |
+| `make signoff` | every level from a clean checkout to GDS (release 1.2's layouts with the top's metal-only patch, proved against the resynthesized netlist), `signoff --release` at both levels and the project's own checks |
 | `make reset-unload` | the test-mode reset-state unload through every scan chain of both levels (`reset-unload-mutants` for the reset survivors) |
-| `make eco-files` | renews the committed ECO patch, its summary, the spare stages' lines and the frozen sections after a change |
-| `make spare-plans`, `make spare-distance` | the spare plans from release 1.1.1's layouts, and the distance from every logic cell to the nearest spare of each type |
-| `make metal-dry-run`, `make signoff-metal-dry-run` | the metal-only stage stepping `REVISION` to 0x1201 on a copy of the routed top, and its own sign-off |
+| `make eco-files` | renews the committed metal-only patch and the stage's summary lines after a change of the plan |
+| `make spare-distance`, `make metal-paths` | the distance from every logic cell to the nearest free spare of each type, and the timing of every path through the used spares |
+| `make partition-unchanged`, `make functional-eco-proof` | the byte comparison of the partition with release 1.2's, and release 1.2's functional stage rerun with its proof |
 | `make mutant-equivalence` | the exhaustive check of the partition's equivalent survivor, and its fault |
 | `make handoff` | the hand-off views in `build/handoff/`, then `make check-views` checks each against its source |
 | `make exception-report` | every timing exception of both levels, failing on a same-clock register path under one |
