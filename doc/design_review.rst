@@ -148,7 +148,7 @@ north-edge channel and the shift-mode case analysis.
 50   Above the first update the channels' power exceeds any       minor     ``reset_reg`` makes the later fades with an empty mask at the   ``reset_reg``
      ``POWER_FLOOR``, so the floor can't make a later fade                  update's captures
 51   A clear meets a set only in a fade's last cycle, which the   minor     a clear in the first fade's last cycle, with ``rst_core_n``     ``reset_reg``
-     R25 clear can't reach, so a clear that wins would pass                 released one cycle late so that a write can land there
+     clear of case 44 misses, so a clear that wins passes                   released one cycle late so that a write can land there
 52   Bit 13 is 1 while an acquisition searches, so every          minor     the interface page tells you to clear the flag once the         interface page
      acquisition sets the flag                                              acquisition has reached tracking
 ===  ===========================================================  ========  ==============================================================  ==========================

@@ -262,6 +262,32 @@ The sweep steps of ``reset_reg`` and ``reset_core`` are 400 cycles apart,
 which is exactly 73 ``clk_reg`` cycles, so each step meets ``clk_reg`` in the
 same phase and only the reset moves against the transfer.
 
+The fade-flag reads of ``reset_reg`` were run on release 1.2's RTL and on
+copies of the new RTL with one fault each, in a scratch clone with the new
+cases. Each failed at the read below, and the new RTL passes:
+
+==================================  =================================================================
+RTL                                 First failing read
+==================================  =================================================================
+Release 1.2 (830ad93)               ``read 65 of 02 returned 2f00, expected 6f00`` (cycle 16,635);
+                                    ``stalls`` reads ``REVISION`` as 1200
+Clear wins over set                 ``read 66 of 02 returned 0f00, expected 4f00`` (cycle 27,374)
+Clear ignores bit 14                ``read 67 of 02 returned 0f00, expected 4f00`` (cycle 27,473)
+Set on either edge of bit 13        ``read 70 of 02 returned 2f00, expected 6f00`` (cycle 68,585)
+Set on the rising edge only         read 66, as for a clear that wins
+Flag without reset                  ``read 71 of 02 returned 4000, expected 0000`` (cycle 69,024)
+==================================  =================================================================
+
+No faulty copy was found that passes the earlier reads and fails only at
+the read of the fade seen through the flag alone, so that scenario is not
+shown to catch a fault of its own. The clear in the first fade's last cycle
+is the only read that tells a clear that wins from a set that wins: a clear
+13,700 cycles after the read that saw the flag would be needed for the
+scenario of design review case 44 to do so, and register writes land only on the
+cycles 13,698, 13,699, 13,704 and 13,705. A one-cycle change in the
+register port's or the engine's timing would move that clear off the fade's
+last cycle without any run failing.
+
 Checks
 ------
 
@@ -431,8 +457,14 @@ testbench, and the top's draw the system testbench. Both draws were run
 again on release 1.2's RTL, with the ``REVISION`` register and the new
 reads of ``stalls`` (runs M2 for the top and M3 for the partition, whose
 RTL is unchanged), and gave the same counts and survivors as release
-1.1.1's. ``runs/mutants/`` holds each draw's table from the release run,
-with the run that caught each mutant.
+1.1.1's. The top's draw was run again on release 1.2.1's RTL with the fade
+flag and the extended ``reset_reg`` (run M4): the same counts and
+survivors, lines 98.1% and branches 96.8%. No mutant of the draw fell in
+the flag's logic, so the wrong copies of the flag that the run
+``reset_reg`` was seen to catch (a clear that wins over a set, a clear
+that ignores bit 14, a set on either edge of bit 13 and a flag without
+reset) stand for it. ``runs/mutants/`` holds each draw's table from the
+release run, with the run that caught each mutant.
 
 ============  ==========  ========  ====================  ======
 Level         Draw        Drawn     Caught                Bar

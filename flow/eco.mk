@@ -30,7 +30,8 @@ $(START_BUILD)/mrc_channel/6_final.odb $(START_BUILD)/mrc_top/6_final.odb: $(STA
 
 # Partition: release 1.2's routed database and its final views, unchanged.
 # The GDS and the timing views are written again from them, and the GDS and
-# abstract must equal release 1.2's byte for byte.
+# abstract must equal release 1.2's byte for byte. Its netlist is
+# synthesized again, since sign-off compares the layout with it.
 PARTITION_START_FILES = 6_final.def 6_final.lef final.def final.v final.sdc final_slow.spef final_typ.spef \
     final_fast.spef reports/6_final.summary.txt eco/scan_chains.tsv eco/layout_registers.tsv
 
@@ -48,7 +49,7 @@ partition-unchanged: $(PARTITION)/final.gds $(PARTITION)/mrc_channel.lef
 	cmp $(PARTITION)/mrc_channel.lef $(START_BUILD)/mrc_channel/6_final.lef
 	@echo "eco: the partition's DEF, netlist, GDS and abstract equal release $(START_RELEASE)'s"
 
-layouts: partition-unchanged
+layouts: partition-unchanged build/mrc_channel/synth.v
 
 # Top: the metal-only patch, written from the plan against release 1.2's
 # final DEF. The writer refuses a used spare and any net that would pass
