@@ -8,10 +8,12 @@ straps to your ring at both ends, bring the three clocks and resets in on the
 north edge with the register port, and connect the ADCs on the west edge and
 the decoder on the east edge. The interface description lists every port and
 register, and this page gives what you need beyond it. Each figure names the
-sign-off run that made it, as the runs page lists them. Figures marked R5
-come from the release run of release 1.2; older ones name the run of the
-release that made them and still hold where release 1.2 did not change the
-part they describe.
+sign-off run that made it, as the runs page lists them. Figures marked R6
+come from the release run of release 1.2.1, and those marked R5 from release
+1.2's; older ones name the run of the release that made them. Each still
+holds where the later releases did not change the part it describes. Release
+1.2.1's release run R6 repeated R5's figures of timing, power, IR drop and
+the clock tree at the top within 1 ps, 0.01 mW and 0.001 ns.
 
 What you receive
 ----------------

@@ -55,6 +55,13 @@ S11     2026-12-24  fe447ab  mrc_channel  sign-off: PASS      +0.185  0      +0.
 S12     2026-12-24  fe447ab  mrc_top      sign-off: PASS      +0.240  0      +0.050            0      424,461  2026-12-24-release-1.2.rst
 D1      2026-12-24  0127eee  mrc_top      metal-only dry run  +0.240  0      +0.050            0      424,461  2026-12-24-metal-dry-run.rst
 R5      2026-12-24  830ad93  both         release: PASS       +0.185  0      +0.098            0               2026-12-24-release-1.2.rst
+M4      2026-12-24  9f34a47  mrc_top      mutants only                                                         2026-12-25-release-1.2.1.rst
+P18     2026-12-24  35aeeab  mrc_top      metal-only ECO      +0.124  0      +0.080  0         0      424,461  2026-12-25-release-1.2.1.rst
+S13     2026-12-24  35aeeab  mrc_channel  sign-off: FAIL      +0.185  0      +0.098            0      279,824  2026-12-25-release-1.2.1.rst
+S14     2026-12-24  35aeeab  mrc_top      sign-off: FAIL      +0.239  0      +0.049            0      424,461  2026-12-25-release-1.2.1.rst
+S15     2026-12-24  27fb0df  mrc_channel  sign-off: OPEN      +0.185  0      +0.098            0      279,824  2026-12-25-release-1.2.1.rst
+R6a     2026-12-25  88b120a  both         release: stopped                                                     2026-12-25-release-1.2.1.rst
+R6      2026-12-25  0fd7fe6  both         release: FAIL       +0.185  0      +0.098            0               2026-12-25-release-1.2.1.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -99,3 +106,16 @@ its own configuration with ``--only frozen,equiv,timing,decks``. R5 is the
 release run of release 1.2; its setup and hold are the partition's (the
 top's: +0.240 and +0.050 ns), and its DEF and GDS equal those of P16, P17
 and D1's start, checksum for checksum.
+
+M4 drew the top's mutants on release 1.2.1's RTL and cases (9f34a47). P18 is
+the metal-only stage on release 1.2's routed top, with the layout scripts
+of 35aeeab. S13 and S14 ran ``make signoff`` with ``--record`` on a working
+tree whose scripts equal 35aeeab and renewed ``signoff.csv`` (committed in
+88b120a): the partition failed ``frozen`` alone, on sign-off's refusal of a
+start with the final layout's bytes, and the top failed ``levels`` alone,
+which reads the partition's verdict. S15 ran the partition again with that
+refusal listed as a tool row in ``signoff/pending``. R6a, the first release
+run, stopped the partition's ``gatesim``, ``size``, ``equiv`` and ``record``
+checks because the empty build folder had no partition netlist; the flow
+then synthesized it (0fd7fe6). R6 is the release run of release 1.2.1; its
+setup and hold are the partition's (the top's: +0.239 and +0.049 ns).

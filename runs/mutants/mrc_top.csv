@@ -7,24 +7,24 @@ number,draw,verdict,run,change
 5,all,equivalent,,"rtl/mrc_register_port.sv:113: u_register_port.request_level stuck at 1 in 'if (!core_ready) begin', in the logic of u_register_port.request_level"
 6,all,caught,test=weights,"rtl/mrc_register_file.sv:228: u_register_file.weight_writable inverted in 'weight_writable && access_address == 8'h14 + 8'(channel)', in the logic of u_register_file.g_channel[1].weight_i_write"
 7,all,equivalent,,rtl/mrc_align_buffer.sv:137: u_channel0.u_align_buffer.from_staging2 is never reset
-8,all,caught,test=offsets,"rtl/mrc_loop_filter.sv:80: bit 28 of the value after 'control_next = saturate(34'(MINIMUM) + 34'(proportional_step));' inverted, in the logic of u_channel1.u_loop_filter.control_next (Yosys's $mux, pin Y, bit 28 of 32)"
+8,all,caught,test=steps,"rtl/mrc_loop_filter.sv:80: bit 28 of the value after 'control_next = saturate(34'(MINIMUM) + 34'(proportional_step));' inverted, in the logic of u_channel1.u_loop_filter.control_next (Yosys's $mux, pin Y, bit 28 of 32)"
 9,all,caught,test=workload,"rtl/mrc_accumulators.sv:76: u_channel2.u_accumulators.sample_i[6] stuck at 0 in '-sample_i', in the logic of u_channel2.u_accumulators.error_i_raw (Yosys's $neg, pin A, bit 6 of 12)"
 10,all,caught,test=weights,"rtl/mrc_window_sum.sv:29: u_channel3.u_accumulators.u_power.history[269] stuck at 1 (Yosys's $aldff, pin Q, bit 13 of 32)"
 11,all,caught,test=threshold,"rtl/mrc_correlator.sv:128: u_correlator.reference_line[24] inverted (Yosys's $aldff, pin Q, bit 0 of 3)"
-12,all,caught,test=offsets,"rtl/mrc_output_buffer.sv:161: u_output_buffer.read_gray[9] stuck at 0 (Yosys's $aldff, pin Q, bit 9 of 10)"
-13,all,caught,test=offsets,rtl/mrc_phase_detector.sv:32: u_channel0.u_phase_detector.enable stuck at 0
+12,all,caught,test=steps,"rtl/mrc_output_buffer.sv:161: u_output_buffer.read_gray[9] stuck at 0 (Yosys's $aldff, pin Q, bit 9 of 10)"
+13,all,caught,test=steps,rtl/mrc_phase_detector.sv:32: u_channel0.u_phase_detector.enable stuck at 0
 14,all,equivalent,,rtl/mrc_multiplier.sv:28: u_weight_engine.u_multiplier.half_product is never reset
 15,all,equivalent,,rtl/mrc_combiner.sv:81: u_combiner.decision_valid is never reset
 16,all,caught,test=loops,"rtl/mrc_divider.sv:42: u_weight_engine.u_divider.start stuck at 1 as the condition of 'end else if (start) begin', in the logic of u_weight_engine.u_divider.quotient"
 17,all,caught,test=offsets,"rtl/mrc_rotator.sv:30: u_channel2.u_rotator.sample_q[1] stuck at 0 (Yosys's $aldff, pin Q, bit 1 of 8)"
-18,all,caught,test=offsets,rtl/mrc_reset_sync.sv:14: u_reset_core.stage1 stuck at 0
+18,all,caught,test=steps,rtl/mrc_reset_sync.sv:14: u_reset_core.stage1 stuck at 0
 19,all,caught,test=stalls,rtl/mrc_sync.sv:15: u_output_buffer.u_dec_alive_sync.stage2 stuck at 1
 20,all,survived,,"rtl/mrc_weight_multiply.sv:27: u_channel3.u_weight_multiply.sum_q[9] inverted in 'value > 15'sd2047', in the logic of u_channel3.u_weight_multiply.wsample (Yosys's $gt, pin A, bit 9 of 15)"
 21,all,caught,test=loops,"rtl/mrc_nco.sv:20: bit 1 of a constant inverted in 'frequency = 32'h8000_0000;', in the logic of u_channel2.u_nco.frequency (Yosys's $mux, pin B, bit 1 of 2)"
 22,all,caught,test=bursts,"rtl/mrc_input_register.sv:23: bit 12 of a constant inverted in 'sample <= {stored_i, adc_q};', in the logic of u_channel2.u_input_register.sample (Yosys's $mux, pin A, bit 12 of 16)"
-23,all,caught,test=reset_reg,rtl/mrc_clock_gate.sv:10: u_channel0.u_accumulators.u_block_gate.test_enable inverted at pin SCE of u_register_file.g_config[3].u_gate.u_cell
+23,all,caught,test=weights,rtl/mrc_clock_gate.sv:10: u_channel0.u_accumulators.u_block_gate.test_enable inverted at pin SCE of u_register_file.g_config[3].u_gate.u_cell
 24,all,caught,test=offsets,rtl/mrc_sram_2p_256x32.sv:16: u_channel0.u_accumulators.u_block_gate.clk stuck at 1 at pin B_CLK of u_channel1.u_align_buffer.u_bank0.u_macro
-25,all,caught,test=reset_reg,rtl/mrc_weight_engine.sv:79: u_weight_engine.launch inverted
+25,all,caught,test=weights,rtl/mrc_weight_engine.sv:79: u_weight_engine.launch inverted
 26,all,caught,test=loops,"rtl/mrc_weight_engine.sv:323: bit 12 of the value after 'if (!divider_busy) begin' inverted in 'if (!divider_busy) begin', in the logic of u_weight_engine.gain (Yosys's $mux, pin B, bit 12 of 32)"
 27,all,survived,,rtl/mrc_weight_engine.sv:145: u_weight_engine.power is never reset
 28,all,caught,test=threshold,"rtl/mrc_correlator_lag.sv:42: '!flip_ii && !flip_qq' stuck at 1, in the logic of u_correlator.g_lag[10].u_lag.term_i"
@@ -51,7 +51,7 @@ number,draw,verdict,run,change
 105,control,caught,test=stalls,"rtl/mrc_register_file.sv:189: 'access_address == ADDRESS_DROP_COUNT' inverted in 'write_strobe && access_address == ADDRESS_DROP_COUNT', in the logic of u_register_file.drop_clear"
 106,control,caught,test=offsets,rtl/mrc_register_file.sv:227: u_register_file.g_channel[3].offset_write inverted
 107,control,caught,test=weights,"rtl/mrc_weight_engine.sv:274: the case match for 'NOISE: begin' inverted, in the logic of u_weight_engine.noise"
-108,control,caught,test=offsets,rtl/mrc_register_file.sv:96: u_register_file.resetting inverted
+108,control,caught,test=steps,rtl/mrc_register_file.sv:96: u_register_file.resetting inverted
 109,control,survived,,"rtl/mrc_weight_engine.sv:379: 'gain != 32'd0' stuck at 1, in the logic of u_weight_engine.write_q"
-110,control,caught,test=offsets,"rtl/mrc_register_port.sv:84: 'reg_req && core_ready && !acknowledge_seen' stuck at 0 as the condition of 'if (reg_req && core_ready && !acknowledge_seen) begin', in the logic of u_register_port.request_wdata"
+110,control,caught,test=steps,"rtl/mrc_register_port.sv:84: 'reg_req && core_ready && !acknowledge_seen' stuck at 0 as the condition of 'if (reg_req && core_ready && !acknowledge_seen) begin', in the logic of u_register_port.request_wdata"
 111,control,caught,test=weights,"rtl/mrc_weight_engine.sv:376: '(phase == SELECT) && weighting' inverted, in the logic of u_weight_engine.write_i"

@@ -32,12 +32,24 @@ removed, resized or moved; the partition is release 1.2's, byte for byte.
 Before sign-off the flow proves the patched netlist equal to the netlist
 synthesized from the changed RTL.
 
-The release run R6 built commit RELEASE_COMMIT from a clean clone beside the
+The release run R6 built commit 0fd7fe6 from a clean clone beside the
 working checkout, with an empty build folder. `make signoff` rebuilt
 release 1.2's layouts from commit 830ad93 (which rebuilds release 1.1.1's
 from 4e5c0e8 and release 1.0's from eefdd87) and matched their DEF and GDS
 checksums, applied the metal-only patch, and ran `signoff --release` on both
-levels and the project's own checks. RESULT_SENTENCE
+levels and the project's own checks. The partition gave SIGNOFF FAIL with
+30 checks passed and only `frozen` failed, which `signoff/pending` lists as
+a tool row (below), and the top SIGNOFF FAIL with 32 passed and only
+`levels` failed, which reads the partition's verdict. The lock, `frozen`
+(at the top) and record checks were judged and passed. Every own check of
+the project passed (flat timing, clock report, IR sum, scan shift and
+test-mode reset unload through all 20 chains with the stitched flop,
+exception report, spare distance, the paths through the used spares, the
+partition's byte comparison, hand-off views with the spare lists and their
+check, and each check on a bad input). The final DEF and GDS of both levels
+equal those of the working-tree runs P18, S13 and S14, checksum for
+checksum, and the partition's equal release 1.2's.
+Commits after 0fd7fe6 change only documents, records and excerpts.
 The figures below come from R6; `runs/README.rst` lists every run and
 `runs/excerpts/` holds the reports' lines. The tools of each step are in
 `tools/README.rst`.
@@ -61,7 +73,7 @@ patches.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Sign-off, `--release` | SIGNOFF PASS | FAIL: `frozen` (tool row), 31 passed | FAIL: `levels`, 32 passed | R6 |
+| Sign-off, `--release` | SIGNOFF PASS | FAIL: `frozen` (tool row), 30 passed | FAIL: `levels`, 32 passed | R6 |
 | Core clock, setup slack at the slow corner | 7.30 ns, slack >= 0 | +0.185 ns | +0.239 ns | sign-off, extracted, 5% OCV |
 | Hold slack, slow and fast corners | >= 0 | +0.098 ns | +0.049 ns | sign-off |
 | Flat timing, both levels, `func` and `shift`, slow and fast | >= 0 | setup +0.092 ns, hold +0.080 ns | | `make flat-timing`, SPEF per corner |
