@@ -118,7 +118,7 @@ added, removed, resized or moved). The partition failed ``frozen`` alone::
 
 Release 1.2.1 leaves the partition as release 1.2 built it, so its final
 DEF has the bytes of the start that the table must name. A DEF that
-laypnr writes again from release 1.2's database has the same bytes. The
+the layout tool writes again from release 1.2's database has the same bytes. The
 row ``mrc_channel:frozen`` in ``signoff/pending`` lists it with a 'tool:'
 reason, and ``make partition-unchanged`` stands in (S15 gave SIGNOFF OPEN,
 29 passed, frozen open). The first release run R6a stopped the
