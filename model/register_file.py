@@ -3,9 +3,9 @@
 IDENTIFIER = 0x4B4D
 
 # REVISION: base-layer revision in bits 15:8, metal revision in bits 7:0
-# (release 1.2.1). Read-only; each bit is a tie cell of its own in the layout.
-REVISION_BASE = 0x12
-REVISION_METAL = 0x01
+# (release 1.3). Read-only; each bit is a tie cell of its own in the layout.
+REVISION_BASE = 0x13
+REVISION_METAL = 0x00
 REVISION = REVISION_BASE << 8 | REVISION_METAL
 
 ADDRESS_ID = 0x00

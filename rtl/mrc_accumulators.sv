@@ -42,6 +42,8 @@ module mrc_accumulators (
   logic [31:0]        snapshot_power;
   logic [31:0]        snapshot_error_i;
   logic [31:0]        snapshot_error_q;
+  logic [31:0]        stat_next;
+  logic               stat_clk;
 
   // Select port register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -163,16 +165,27 @@ module mrc_accumulators (
   );
 
   // Output the chosen snapshot
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    case (select)
+      2'd0:    stat_next = snapshot_power;
+      2'd1:    stat_next = snapshot_error_i;
+      2'd2:    stat_next = snapshot_error_q;
+      default: stat_next = '0;
+    endcase
+  end
+
+  mrc_clock_gate u_stat_gate (
+    .clk         (clk),
+    .enable      ((stat_next != stat) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stat_clk)
+  );
+
+  always_ff @(posedge stat_clk or negedge rst_n) begin
     if (!rst_n) begin
       stat <= '0;
     end else begin
-      case (select)
-        2'd0:    stat <= snapshot_power;
-        2'd1:    stat <= snapshot_error_i;
-        2'd2:    stat <= snapshot_error_q;
-        default: stat <= '0;
-      endcase
+      stat <= stat_next;
     end
   end
 

@@ -3,6 +3,7 @@
 module mrc_acquisition (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             acq_enable,
   input  logic             acq_start,
   input  logic [15:0]      settle,
@@ -84,6 +85,12 @@ module mrc_acquisition (
   logic [1:0][1:0]    pair_index;
   logic [1:0]         pair_valid;
   logic [1:0]         strongest;
+  logic [1:0][31:0]   pair_power_next;
+  logic [1:0][1:0]    pair_index_next;
+  logic [1:0]         pair_valid_next;
+  logic               pair_clk;
+  logic               busy;
+  logic               state_clk;
 
   // Lowest channel of a set, with a valid flag in bit 2
   function automatic logic [2:0] lowest(input logic [3:0] set);
@@ -189,23 +196,45 @@ module mrc_acquisition (
   // Rank the leading-channel candidates by power in two registered stages
   assign candidates = (state == FADE) ? (found & above_floor) : found;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      if (candidates[2 * p + 1] && (!candidates[2 * p] || ($signed(power[2 * p + 1]) > $signed(power[2 * p])))) begin
+        pair_power_next[p] = power[2 * p + 1];
+        pair_index_next[p] = 2'(2 * p + 1);
+      end else begin
+        pair_power_next[p] = power[2 * p];
+        pair_index_next[p] = 2'(2 * p);
+      end
+      pair_valid_next[p] = candidates[2 * p] || candidates[2 * p + 1];
+    end
+  end
+
+  // Power and the found set move once an engine period, so the first
+  // stage is clocked only when its next value differs
+  mrc_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      ((pair_power_next != pair_power) || (pair_index_next != pair_index) || (pair_valid_next != pair_valid)
+                  || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_power <= '0;
       pair_index <= '0;
       pair_valid <= '0;
-      strongest  <= '0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (candidates[2 * p + 1] && (!candidates[2 * p] || ($signed(power[2 * p + 1]) > $signed(power[2 * p])))) begin
-          pair_power[p] <= power[2 * p + 1];
-          pair_index[p] <= 2'(2 * p + 1);
-        end else begin
-          pair_power[p] <= power[2 * p];
-          pair_index[p] <= 2'(2 * p);
-        end
-        pair_valid[p] <= candidates[2 * p] || candidates[2 * p + 1];
-      end
+      pair_power <= pair_power_next;
+      pair_index <= pair_index_next;
+      pair_valid <= pair_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strongest <= '0;
+    end else begin
       if (pair_valid[1] && (!pair_valid[0] || ($signed(pair_power[1]) > $signed(pair_power[0])))) begin
         strongest <= pair_index[1];
       end else begin
@@ -219,8 +248,26 @@ module mrc_acquisition (
   assign folded_i = reference_sample[23:12] ^ {12{reference_sample[23]}};
   assign folded_q = reference_sample[11:0] ^ {12{reference_sample[11]}};
 
+  // The state registers hold while idle, while tracking between sweeps and
+  // joins, and while a fade waits for the engine, so their clock stops there
+  always_comb begin
+    case (state)
+      IDLE:    busy = 1'b0;
+      TRACK:   busy = engine_update || sweep_done || joining;
+      FADE:    busy = engine_update;
+      default: busy = 1'b1;
+    endcase
+  end
+
+  mrc_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (busy || acq_start || sweep_start || (!acq_enable && (state != IDLE)) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
   // Step the states
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
       found         <= '0;

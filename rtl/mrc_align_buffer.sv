@@ -3,6 +3,7 @@
 module mrc_align_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [15:0] sample,
   input  logic [9:0]  delay_offset,
   output logic [7:0]  aligned_i,
@@ -12,6 +13,7 @@ module mrc_align_buffer (
 
   localparam logic [15:0] INVALID_SAMPLE = 16'h8000;
 
+  logic        offset_clk;
   logic [9:0]  offset;
   logic [9:0]  write_index;
   logic        filled;
@@ -53,8 +55,16 @@ module mrc_align_buffer (
   logic [15:0] chosen;
   logic        chosen_valid;
 
+  // Clock the offset register only when the offset port moves
+  mrc_clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      ((delay_offset != offset) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (offset_clk)
+  );
+
   // Offset port register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge offset_clk or negedge rst_n) begin
     if (!rst_n) begin
       offset <= '0;
     end else begin

@@ -63,6 +63,7 @@ module mrc_channel (
   mrc_align_buffer u_align_buffer (
     .clk           (clk_core),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .sample        (sample),
     .delay_offset  (delay_offset),
     .aligned_i     (aligned_i),
@@ -101,6 +102,7 @@ module mrc_channel (
   mrc_weight_multiply u_weight_multiply (
     .clk           (clk_core),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .rotated_i     (rotated_i),
     .rotated_q     (rotated_q),
     .rotated_valid (rotated_valid),
@@ -128,6 +130,7 @@ module mrc_channel (
   mrc_loop_filter u_loop_filter (
     .clk     (clk_core),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .error   (error),
     .loop_kp (loop_kp),
     .loop_ki (loop_ki),

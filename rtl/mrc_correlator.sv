@@ -24,6 +24,7 @@ module mrc_correlator #(
   localparam logic [8:0]  SCAN_END     = 9'(LAGS);
 
   logic              bank_clk;
+  logic              control_clk;
   logic [1:0]        channel_select;
   logic [8:0]        step_cycle;
   logic              tail;
@@ -51,13 +52,21 @@ module mrc_correlator #(
     .gated_clk   (bank_clk)
   );
 
+  // Clock the sequencer and the best metric only in a sweep and at its start
+  mrc_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (active || start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
   // Sequence the steps of a sweep
   assign step_end     = (step_cycle == 9'd319);
   assign done         = active && tail && (step_cycle == 9'd63);
   assign sweep_offset = unsaturated_offset[10] ? 10'd1023 : unsaturated_offset[9:0];
   assign scanning     = active && have_previous && (step_cycle >= 9'd1) && (step_cycle <= SCAN_END);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       active             <= 1'b0;
       channel_select     <= '0;
@@ -96,7 +105,7 @@ module mrc_correlator #(
   end
 
   // Keep the first largest metric in lag-then-step order
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_compare <= 1'b0;
       best_metric   <= '0;

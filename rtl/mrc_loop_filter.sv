@@ -3,6 +3,7 @@
 module mrc_loop_filter (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic signed [12:0] error,
   input  logic [15:0]        loop_kp,
   input  logic [15:0]        loop_ki,
@@ -12,6 +13,9 @@ module mrc_loop_filter (
   localparam logic signed [31:0] MAXIMUM = 32'sh7FFF_FFFF;
   localparam logic signed [31:0] MINIMUM = 32'sh8000_0000;
 
+  logic               gain_clk;
+  logic               filter_clk;
+  logic [1:0]         error_history;
   logic [15:0]        kp;
   logic [15:0]        ki;
   logic signed [18:0] proportional_product;
@@ -36,8 +40,16 @@ module mrc_loop_filter (
     end
   endfunction
 
+  // Clock the gain registers only when a gain port moves
+  mrc_clock_gate u_gain_gate (
+    .clk         (clk),
+    .enable      ((loop_kp != kp) || (loop_ki != ki) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gain_clk)
+  );
+
   // Gain port registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
       kp <= '0;
       ki <= '0;
@@ -47,11 +59,30 @@ module mrc_loop_filter (
     end
   end
 
+  // A nonzero error moves the products one edge later, the integrator and
+  // control two edges later and control once more on the third, so the
+  // filter's clock runs until the error has been zero for three cycles.
+  // That is the case while the loop is open.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_history <= '0;
+    end else begin
+      error_history <= {error_history[0], (error != 13'sd0)};
+    end
+  end
+
+  mrc_clock_gate u_filter_gate (
+    .clk         (clk),
+    .enable      ((error != 13'sd0) || (error_history != 2'b00) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (filter_clk)
+  );
+
   // Scale the error
   assign proportional_product = 19'(($signed({1'b0, kp}) * 30'(error)) >>> 10);
   assign integral_product = 19'(($signed({1'b0, ki}) * 30'(error)) >>> 10);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge filter_clk or negedge rst_n) begin
     if (!rst_n) begin
       proportional <= '0;
       integral <= '0;
@@ -83,7 +114,7 @@ module mrc_loop_filter (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge filter_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
       control <= '0;

@@ -2,8 +2,8 @@
 
 module mrc_register_file #(
   parameter int LAGS = 24,
-  parameter logic [7:0] REVISION_BASE  = 8'h12,
-  parameter logic [7:0] REVISION_METAL = 8'h01
+  parameter logic [7:0] REVISION_BASE  = 8'h13,
+  parameter logic [7:0] REVISION_METAL = 8'h00
 ) (
   input  logic        clk_core,
   input  logic        rst_n,

@@ -2,8 +2,8 @@
 
 module mrc_top #(
   parameter int CORRELATOR_LAGS = 16,
-  parameter logic [7:0] REVISION_BASE  = 8'h12,
-  parameter logic [7:0] REVISION_METAL = 8'h01
+  parameter logic [7:0] REVISION_BASE  = 8'h13,
+  parameter logic [7:0] REVISION_METAL = 8'h00
 ) (
   input  logic        clk_core,
   input  logic        clk_dec,
@@ -59,6 +59,9 @@ module mrc_top #(
   logic [3:0]       loop_next;
   logic [15:0]      loop_kp_port;
   logic [15:0]      loop_ki_port;
+  logic [3:0]       offset_clk;
+  logic [3:0]       weight_clk;
+  logic             gain_clk;
   logic [1:0]       decision;
   logic             decision_valid;
   logic [1:0]       stat_sel;
@@ -311,6 +314,7 @@ module mrc_top #(
   mrc_acquisition u_acquisition (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .acq_enable        (acq_enable),
     .acq_start         (acq_start),
     .settle            (settle),
@@ -368,20 +372,61 @@ module mrc_top #(
 
   assign loop_next = acq_enable ? acq_loop_enable : manual_loop_enable;
 
-  // Register the partition ports
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  // Clock each held port register only when its next value differs
+  for (genvar k = 0; k < 4; k++) begin : g_port
+    mrc_clock_gate u_offset_gate (
+      .clk         (clk_core),
+      .enable      ((offset_next[k] != offset_port[k]) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (offset_clk[k])
+    );
+
+    mrc_clock_gate u_weight_gate (
+      .clk         (clk_core),
+      .enable      ((weight_next[k] != weight_port[k]) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (weight_clk[k])
+    );
+
+    always_ff @(posedge offset_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        offset_port[k] <= '0;
+      end else begin
+        offset_port[k] <= offset_next[k];
+      end
+    end
+
+    always_ff @(posedge weight_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        weight_port[k] <= UNITY;
+      end else begin
+        weight_port[k] <= weight_next[k];
+      end
+    end
+  end
+
+  mrc_clock_gate u_gain_gate (
+    .clk         (clk_core),
+    .enable      ((loop_kp != loop_kp_port) || (loop_ki != loop_ki_port) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
-      offset_port  <= '0;
-      weight_port  <= {4{UNITY}};
-      loop_port    <= '0;
       loop_kp_port <= '0;
       loop_ki_port <= '0;
     end else begin
-      offset_port  <= offset_next;
-      weight_port  <= weight_next;
-      loop_port    <= loop_next;
       loop_kp_port <= loop_kp;
       loop_ki_port <= loop_ki;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_port <= '0;
+    end else begin
+      loop_port <= loop_next;
     end
   end
 

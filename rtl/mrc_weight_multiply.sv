@@ -3,6 +3,7 @@
 module mrc_weight_multiply (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic signed [11:0] rotated_i,
   input  logic signed [11:0] rotated_q,
   input  logic               rotated_valid,
@@ -13,6 +14,7 @@ module mrc_weight_multiply (
 
   localparam logic signed [24:0] HALF = 25'sd512;
 
+  logic               weight_clk;
   logic signed [11:0] weight_i;
   logic signed [11:0] weight_q;
   logic signed [23:0] i_by_i;
@@ -33,8 +35,16 @@ module mrc_weight_multiply (
     end
   endfunction
 
+  // Clock the weight register only when the weight port moves
+  mrc_clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      ((weight != {weight_i, weight_q}) || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
   // Weight port register
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge weight_clk or negedge rst_n) begin
     if (!rst_n) begin
       weight_i <= '0;
       weight_q <= '0;
