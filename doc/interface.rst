@@ -121,7 +121,7 @@ Address  Name                  Acc    Reset      Content
 0x08     ``CORR_THRESHOLD``    RW     0x0064     correlator detection threshold
 0x09     ``DROP_COUNT``        RW     0x0000     symbols dropped, saturating at 0xFFFF; a write clears it
 0x0A     ``LAGS``              R      L          correlator lag count
-0x0B     ``REVISION``          R      0x1201     bits 15:8 base-layer revision, 7:0 metal revision (release 1.2.1)
+0x0B     ``REVISION``          R      0x1300     bits 15:8 base-layer revision, 7:0 metal revision (release 1.3)
 0x10+K   ``OFFSET_K``          RW     0x0000     bits 9:0 delay offset of channel K
 0x14+K   ``WEIGHT_I_K``        RW     0x0400     bits 11:0 weight I of channel K
 0x18+K   ``WEIGHT_Q_K``        RW     0x0000     bits 11:0 weight Q of channel K
@@ -150,7 +150,7 @@ the acquisition has reached tracking.
 
 ``REVISION`` holds no flip-flops: each of its 16 bits comes from a tie cell
 of its own, with the opposite tie cell placed beside it, so that a revision
-in metal and via alone (to 0x1201, for example) flips bits without a new
+in metal and via alone (to 0x1301, for example) flips bits without a new
 base layer. A write to it, as to every register marked R, changes nothing.
 
 Where requests meet

@@ -574,15 +574,15 @@ core or the port is in reset. Either reset clears both sides of the
 handshake.
 
 The register map is in the interface description. ``REVISION`` (address
-0x0B, read-only) gives the release: bits 15:8 the base-layer revision, 0x12
-since release 1.2, and bits 7:0 the metal revision, 0x01 in release 1.2.1,
-so it reads 0x1201. Each of its 16 bits comes from a tie cell of its own, with the
-opposite tie cell placed beside it, so that a change of metal and via alone
-can flip a bit (release 1.2.1 flipped bit 0 so); the value is
+0x0B, read-only) gives the release: bits 15:8 the base-layer revision, 0x13
+in release 1.3, and bits 7:0 the metal revision, 0x00, so it reads 0x1300.
+Each of its 16 bits comes from a tie cell of its own, with the opposite tie
+cell placed beside it, so that a change of metal and via alone can flip a
+bit (release 1.2.1 flipped bit 0 of 0x1200 so); the value is
 therefore not a constant folded into the read multiplexer. It holds no
 state, and a write to it, as to every read-only register, changes nothing.
 
-``STATUS`` bit 14 (``fade_seen``, release 1.2.1) is one flip-flop in the
+``STATUS`` bit 14 (``fade_seen``, since release 1.2.1) is one flip-flop in the
 register file on the ungated core clock. Its next state is bit 13 of the
 current cycle, or its own value unless the cycle writes ``STATUS`` with
 bit 14 at 1, so a set wins over a clear. ``rst_core_n`` clears it. Bit 13
@@ -624,6 +624,94 @@ Reset alone        Effect
                    its acknowledge. A write already performed stays performed. The register
                    contents are kept.
 =================  ==========================================================================
+
+Clock gates
+-----------
+
+A register group whose value is held for most cycles of its level's power
+run is clocked through a clock gate, which stops its clock in the cycles in
+which no register of the group would change. The gate is the wrapper
+``mrc_clock_gate`` (one ``sg13g2_slgcp_1``), its test enable is on
+``scan_en``, so that shift clocks every flip-flop, and every enable is ORed
+with the domain's reset (``!rst_n``), so that a group takes its reset values
+even where the reset starts low and gives no clock edge. No group of fewer
+than 8 flip-flops is gated. Gating changes no port value in ``func`` in any
+cycle. The registers that change in every tracking cycle are not gated: the
+phase detector's error and alignment line, and the loop filter's products,
+integrator and control while the loop is closed (the error is e in the
+symbol cycle and 0 in the next).
+
+Gates added in release 1.3, in each partition:
+
+=====================================  ===========================================  =====  ==========================================================
+Gate                                   Registers                                    Flops  Open in a cycle in which
+=====================================  ===========================================  =====  ==========================================================
+``u_weight_multiply.u_weight_gate``    ``weight_i``, ``weight_q``                   24     ``weight`` differs from the register
+``u_align_buffer.u_offset_gate``       ``offset``                                   10     ``delay_offset`` differs from the register
+``u_loop_filter.u_gain_gate``          ``kp``, ``ki``                               32     ``loop_kp`` or ``loop_ki`` differs from its register
+``u_loop_filter.u_filter_gate``        ``proportional``, ``integral``,              102    the error is nonzero, or was in either of the two cycles
+                                       ``accumulator``, ``control``                        before
+``u_accumulators.u_stat_gate``         ``stat``                                     32     the snapshot chosen by ``stat_sel`` differs from ``stat``
+=====================================  ===========================================  =====  ==========================================================
+
+A nonzero error at cycle n moves the products at n + 1, the integrator and
+control at n + 2 and control once more at n + 3, so the filter's gate stays
+open until the error has been 0 for three cycles. While ``loop_enable`` is
+low the error is 0, so the filter's gate is closed from the third cycle on.
+Two flip-flops on the free clock (``error_history``) hold the error's
+nonzero flag for the two cycles.
+
+Gates added in release 1.3, in the top:
+
+===================================  ============================================  =====  =====================================================
+Gate                                 Registers                                     Flops  Open in a cycle in which
+===================================  ============================================  =====  =====================================================
+``g_port[k].u_offset_gate``          ``offset_port[k]``, k = 0 to 3                10     its next value differs from the register
+``g_port[k].u_weight_gate``          ``weight_port[k]``, k = 0 to 3                24     its next value differs from the register
+``u_gain_gate``                      ``loop_kp_port``, ``loop_ki_port``            32     ``LOOP_KP`` or ``LOOP_KI`` differs from its register
+``u_correlator.u_control_gate``      sweep sequencer, best metric and offset       56     a sweep is active or starts
+``u_acquisition.u_state_gate``       acquisition state, counters, found set,       159    the controller is in SEARCH, REBASE, PHASE, CLOSE or
+                                     offsets and sweep requests                           MOVE; in TRACK with an engine update, a sweep's end or
+                                                                                          a join; in FADE with an engine update; at a start, a
+                                                                                          sweep request, or a stop outside IDLE
+``u_acquisition.u_pair_gate``        first ranking stage (``pair_power``,          70     its next value differs from the register
+                                     ``pair_index``, ``pair_valid``)
+===================================  ============================================  =====  =====================================================
+
+The register file, the correlator's lag bank, the weight engine's capture
+and datapath registers, the accumulators' window sums and the output
+buffer's head and skid registers were gated before release 1.3.
+
+Power
+-----
+
+Each level's power is sign-off's power check on the routed level, with the
+parasitics, at the typical corner, over the activity of one testbench run.
+The partition's run is its own testbench's workload over the whole run
+(715,196 ns), in which the loop of the channel under test is open for about
+the first 65,000 of its 97,971 cycles. The top's run is the system
+testbench's workload in its last 16,384 cycles (595,800 to 715,403 ns), all
+in TRACK, and the top counts each partition copy at the partition's own
+figure, so the top's own power is the top's figure less four times the
+partition's.
+
+==============================================  ================  ================
+Figure                                          Target            Release 1.2.1
+==============================================  ================  ================
+Block power, top with the four partitions       at most 76.0 mW   81.75 mW
+Partition power                                 at most 16.3 mW   17.10 mW
+Top's own clock network                         at most 3.5 mW    4.17 mW
+==============================================  ================  ================
+
+The targets come from the gated groups. In the partition, the held port
+registers and ``stat`` save about 0.6 mW with their leaf buffers, and the
+loop filter while the loop is open about 0.35 mW over the run. In the top,
+the held port registers save about 0.7 mW, the correlator's sequencer and
+the acquisition controller while idle in TRACK about 1.5 mW, and the leaf
+buffers below the new gates with a drawn trunk about 0.7 mW, which takes the
+top's own power from 13.35 mW to about 10.4 mW. The clock network is the
+clock-tree buffers and inverters and the clock gates; the clock report
+(doc/verification.rst) sums their power from sign-off's power report.
 
 Verification and sign-off
 -------------------------
