@@ -18,6 +18,11 @@ KIT_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 four_state = poppy sim --timescale 1ns/1ps --top mrc_tb --seed 1 --threads 2 --cache $(2)/cache \
     +define+FUNCTIONAL $(KIT_MODELS) $(RTL_FILES) tb/mrc_tb.sv +test=$(1) +period_ns=7.3
 
+# $(call activity_run,BENCH,FILES,FOLDER,PLUSARGS): one testbench run beside the
+# register dump top rank_dump, from X, with the kit's cell and SRAM models
+activity_run = poppy sim --timescale 1ns/1ps --top $(1) --top rank_dump --seed 1 --threads 2 --cache $(3)/cache \
+    +define+FUNCTIONAL $(KIT_MODELS) $(2) +vcd_arrays $(4)
+
 # Simulator for the scan shift through the routed netlists
 SIM_CMD = poppy sim -nospecify --threads 2
 
