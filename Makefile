@@ -53,6 +53,77 @@ four-state:
 	@tail -1 $(CI)/four-state/run.log | grep -qx "BENCH PASS" || { tail -5 $(CI)/four-state/run.log; echo "four-state: failed"; exit 1; }
 	@echo "four-state: BENCH PASS"
 
+# Register activity on each level's power run: the partition's own
+# testbench over the whole workload run, and the system testbench over the
+# last 16,384 cycles of its workload run
+RANKING = build/ranking
+RANK_LEVELS = mrc_channel mrc_top
+RANK_DESIGN_mrc_channel = designs/mrc_channel.json
+RANK_DESIGN_mrc_top = design.json
+RANK_BLACKBOX_mrc_top = --blackbox mrc_channel
+RANK_FROM_mrc_channel = 0
+RANK_FROM_mrc_top = 595800
+RANK_TO_mrc_top = 715403
+RANK_EDGES_mrc_channel = 97971
+RANK_EDGES_mrc_top = 16384
+RANK_RUN_mrc_channel = the workload run of tb/mrc_channel_tb.sv, whole run
+RANK_RUN_mrc_top = the workload run of tb/mrc_tb.sv, last 16,384 cycles
+rank_field = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print(eval(sys.argv[2]))' $(1) '$(2)')
+
+.PHONY: ranking $(RANK_LEVELS:%=ranking-%)
+ranking: $(RANK_LEVELS:%=ranking-%)
+
+$(RANK_LEVELS:%=ranking-%): ranking-%:
+	@mkdir -p $(RANKING)/$* && rm -f $(RANKING)/$*/registers.vcd $(RANKING)/$*.tsv
+	python3 scripts/register_groups.py --design $(RANK_DESIGN_$*) --out $(RANKING)/$* $(RANK_BLACKBOX_$*) \
+	    --scope $(call rank_field,$(RANK_DESIGN_$*),design["bench"]["top"]).dut
+	@echo "ranking: $*: workload run with the register dump"
+	@$(call activity_run,$(call rank_field,$(RANK_DESIGN_$*),design["bench"]["top"]),\
+	    $(call rank_field,$(RANK_DESIGN_$*)," ".join(design["files"] + design["bench"]["files"])) $(RANKING)/$*/rank_dump.sv,\
+	    $(RANKING)/$*,+test=workload +period_ns=7.3 +rank_dump=$(RANKING)/$*/registers.vcd \
+	    +rank_from_ns=$(RANK_FROM_$*) $(if $(RANK_TO_$*),+rank_to_ns=$(RANK_TO_$*))) > $(RANKING)/$*/run.log 2>&1 \
+	    || { tail -5 $(RANKING)/$*/run.log; echo "ranking: $*: the workload run failed"; exit 1; }
+	@grep -E '^(FIGURE|rank_dump|BENCH)' $(RANKING)/$*/run.log
+	python3 scripts/rank_registers.py --groups $(RANKING)/$*/groups.json --dump $(RANKING)/$*/registers.vcd \
+	    --log $(RANKING)/$*/run.log --from-ns $(RANK_FROM_$*) $(if $(RANK_TO_$*),--to-ns $(RANK_TO_$*)) \
+	    --edges $(RANK_EDGES_$*) --run "$(RANK_RUN_$*)" --out $(RANKING)/$*.tsv
+
+# The ranking must refuse a window without a clock edge, a dump without the
+# clock, a wrong edge count and a gated group that changes while its gate is
+# closed, and must then write no table
+RANK_FAULTS = $(RANKING)/faults
+RANK_TOP = --groups $(RANKING)/mrc_top/groups.json --run fault
+rank_fault_window = $(RANK_TOP) --dump $(RANKING)/mrc_top/registers.vcd --from-ns 600000 --to-ns 600003
+rank_fault_clock = $(RANK_TOP) --dump $(RANK_FAULTS)/no_clock.vcd
+rank_fault_edges = $(RANK_TOP) --dump $(RANKING)/mrc_top/registers.vcd --from-ns 595800 --to-ns 715403 --edges 16385
+rank_fault_gate = --groups $(RANK_FAULTS)/whole_line.json --run fault --dump $(RANKING)/mrc_top/registers.vcd
+rank_says_window = holds no rising edge of clk_core
+rank_says_clock = signals are not in the dump
+rank_says_edges = rising edges of clk_core, not 16385
+rank_says_gate = u_correlator.reference_line changes at
+RANK_FAULT_CASES = window clock edges gate
+
+.PHONY: ranking-faults $(RANK_FAULT_CASES:%=ranking-fault-%)
+ranking-faults: $(RANK_FAULT_CASES:%=ranking-fault-%)
+	@echo "ranking-faults: every bad input is refused"
+
+$(RANK_FAULTS)/no_clock.vcd $(RANK_FAULTS)/whole_line.json: ranking-mrc_top
+	@mkdir -p $(RANK_FAULTS)
+	@python3 -c 'import sys; lines = open(sys.argv[1]).readlines(); \
+	    open(sys.argv[2], "w").writelines(line for line in lines if not (line.startswith("$$var") and " clk_core " in line))' \
+	    $(RANKING)/mrc_top/registers.vcd $(RANK_FAULTS)/no_clock.vcd
+	@python3 -c 'import json, sys; record = json.load(open(sys.argv[1])); \
+	    [group.pop(key, None) for group in record["groups"] for key in ("width", "offsets")]; \
+	    json.dump(record, open(sys.argv[2], "w"))' $(RANKING)/mrc_top/groups.json $(RANK_FAULTS)/whole_line.json
+
+$(RANK_FAULT_CASES:%=ranking-fault-%): ranking-fault-%: $(RANK_FAULTS)/no_clock.vcd $(RANK_FAULTS)/whole_line.json
+	@rm -f $(RANK_FAULTS)/$*.tsv
+	@echo "ranking-faults: $*"
+	@if python3 scripts/rank_registers.py $(rank_fault_$*) --out $(RANK_FAULTS)/$*.tsv > $(RANK_FAULTS)/$*.log 2>&1; then \
+	    echo "ranking-faults: $* was accepted"; exit 1; fi
+	@test ! -e $(RANK_FAULTS)/$*.tsv || { echo "ranking-faults: $* wrote a table"; exit 1; }
+	@grep -F "$(rank_says_$*)" $(RANK_FAULTS)/$*.log || { cat $(RANK_FAULTS)/$*.log; echo "ranking-faults: $* failed for another reason"; exit 1; }
+
 channel-design:
 	signoff run signoff/mrc_channel.toml --only lock,design --out $(CI)/channel-design
 
