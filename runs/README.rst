@@ -119,3 +119,18 @@ run, stopped the partition's ``gatesim``, ``size``, ``equiv`` and ``record``
 checks because the empty build folder had no partition netlist; the flow
 then synthesized it (0fd7fe6). R6 is the release run of release 1.2.1; its
 setup and hold are the partition's (the top's: +0.239 and +0.049 ns).
+
+Register activity
+-----------------
+
+``ranking/`` holds the register groups of each level ranked by activity on
+the run that the level's power check reads, as ``make ranking`` writes them
+into ``build/ranking/``. The partition's table covers the whole workload run
+of its own testbench (97,971 rising edges of ``clk_core``). The top's covers
+the last 16,384 cycles of the system testbench's workload run, from 595,800
+to 715,403 ns, and leaves out the four partitions. A group is one register
+signal of the RTL. Its share is the fraction of its clock's rising edges in
+the window at which its value changes, and ``idle_bits`` is its width times
+one less that share. Each existing clock gate is listed with the share of
+edges at which its enable is high. The first line of each table names the
+commit that generated it.
