@@ -669,6 +669,7 @@ Gate                                 Registers                                  
 ``g_port[k].u_offset_gate``          ``offset_port[k]``, k = 0 to 3                10     its next value differs from the register
 ``g_port[k].u_weight_gate``          ``weight_port[k]``, k = 0 to 3                24     its next value differs from the register
 ``u_gain_gate``                      ``loop_kp_port``, ``loop_ki_port``            32     ``LOOP_KP`` or ``LOOP_KI`` differs from its register
+``u_combiner.g_stat[k].u_stat_gate`` ``window_stat[k]``, k = 0 to 3                32     partition k's ``stat`` differs from the register
 ``u_correlator.u_control_gate``      sweep sequencer, best metric and offset       56     a sweep is active or starts
 ``u_acquisition.u_state_gate``       acquisition state, counters, found set,       159    the controller is in SEARCH, REBASE, PHASE, CLOSE or
                                      offsets and sweep requests                           MOVE; in TRACK with an engine update, a sweep's end or

@@ -3,6 +3,7 @@
 module mrc_combiner (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0][23:0] wsample,
   input  logic [3:0]       wsample_valid,
   input  logic [3:0][31:0] stat,
@@ -26,17 +27,34 @@ module mrc_combiner (
   logic [13:0] sum_q;
   logic        sum_valid;
   logic        strobe;
+  logic [3:0]  stat_clk;
 
   // Register the partition outputs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample       <= '0;
       sample_valid <= '0;
-      window_stat  <= '0;
     end else begin
       sample       <= wsample;
       sample_valid <= wsample_valid;
-      window_stat  <= stat;
+    end
+  end
+
+  // Clock each statistics register only when its port moves
+  for (genvar k = 0; k < 4; k++) begin : g_stat
+    mrc_clock_gate u_stat_gate (
+      .clk         (clk),
+      .enable      ((stat[k] != window_stat[k]) || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (stat_clk[k])
+    );
+
+    always_ff @(posedge stat_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        window_stat[k] <= '0;
+      end else begin
+        window_stat[k] <= stat[k];
+      end
     end
   end
 

@@ -259,6 +259,7 @@ module mrc_top #(
   mrc_combiner u_combiner (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .wsample        (wsample),
     .wsample_valid  (wsample_valid),
     .stat           (stat),
