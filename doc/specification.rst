@@ -663,21 +663,21 @@ nonzero flag for the two cycles.
 
 Gates added in release 1.3, in the top:
 
-===================================  ============================================  =====  =====================================================
-Gate                                 Registers                                     Flops  Open in a cycle in which
-===================================  ============================================  =====  =====================================================
-``g_port[k].u_offset_gate``          ``offset_port[k]``, k = 0 to 3                10     its next value differs from the register
-``g_port[k].u_weight_gate``          ``weight_port[k]``, k = 0 to 3                24     its next value differs from the register
-``u_gain_gate``                      ``loop_kp_port``, ``loop_ki_port``            32     ``LOOP_KP`` or ``LOOP_KI`` differs from its register
-``u_combiner.g_stat[k].u_stat_gate`` ``window_stat[k]``, k = 0 to 3                32     partition k's ``stat`` differs from the register
-``u_correlator.u_control_gate``      sweep sequencer, best metric and offset       56     a sweep is active or starts
-``u_acquisition.u_state_gate``       acquisition state, counters, found set,       159    the controller is in SEARCH, REBASE, PHASE, CLOSE or
-                                     offsets and sweep requests                           MOVE; in TRACK with an engine update, a sweep's end or
-                                                                                          a join; in FADE with an engine update; at a start, a
-                                                                                          sweep request, or a stop outside IDLE
-``u_acquisition.u_pair_gate``        first ranking stage (``pair_power``,          70     its next value differs from the register
-                                     ``pair_index``, ``pair_valid``)
-===================================  ============================================  =====  =====================================================
+=====================================  ============================================  =====  =====================================================
+Gate                                   Registers                                     Flops  Open in a cycle in which
+=====================================  ============================================  =====  =====================================================
+``g_port[k].u_offset_gate``            ``offset_port[k]``, k = 0 to 3                10     its next value differs from the register
+``g_port[k].u_weight_gate``            ``weight_port[k]``, k = 0 to 3                24     its next value differs from the register
+``u_gain_gate``                        ``loop_kp_port``, ``loop_ki_port``            32     ``LOOP_KP`` or ``LOOP_KI`` differs from its register
+``u_combiner.g_stat[k].u_stat_gate``   ``window_stat[k]``, k = 0 to 3                32     partition k's ``stat`` differs from the register
+``u_correlator.u_control_gate``        sweep sequencer, best metric and offset       56     a sweep is active or starts
+``u_acquisition.u_state_gate``         acquisition state, counters, found set,       159    the controller is in SEARCH, REBASE, PHASE, CLOSE or
+                                       offsets and sweep requests                           MOVE; in TRACK with an engine update, a sweep's end or
+                                                                                            a join; in FADE with an engine update; at a start, a
+                                                                                            sweep request, or a stop outside IDLE
+``u_acquisition.u_pair_gate``          first ranking stage (``pair_power``,          70     its next value differs from the register
+                                       ``pair_index``, ``pair_valid``)
+=====================================  ============================================  =====  =====================================================
 
 The register file, the correlator's lag bank, the weight engine's capture
 and datapath registers, the accumulators' window sums and the output
