@@ -119,7 +119,7 @@ SIGNOFF_STEPS = signoff-mrc_channel signoff-mrc_top flat-timing clock-report ir-
                 scan-shift reset-unload exception-report spare-distance $(if $(filter eco,$(LAYOUT_FROM)),metal-paths) \
                 handoff check-views check-faults-backend
 
-.PHONY: signoff $(SIGNOFF_STEPS) layouts scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault
+.PHONY: signoff $(SIGNOFF_STEPS) layouts scan-shift-fault scan-shift-gate-fault clock-report-fault ir-sum-fault flat-timing-fault
 layouts: gds-mrc_channel views-mrc_channel gds-mrc_top build/mrc_top/reports/power_sources.toml
 
 # The top's supply feed points for sign-off, from its routed grid. Sign-off
@@ -174,14 +174,16 @@ clock-report: flat-timing
 ir-sum:
 	python3 scripts/ir_sum.py --limit 3.0 $(foreach level,$(LEVELS),--run $(level)=build/signoff/$(level)) --out $(BACKEND)/ir_sum.txt
 
-# Scan shift through every chain of both routed netlists
+# Scan shift through every chain of both routed netlists, with each clock
+# gate's GATE input held at 0 so that scan_en alone opens the gates
 scan-shift: layouts
 	@test -n "$(SIM_CMD)" || { echo "scan shift: no simulator, SIM_CMD is not set"; exit 1; }
 	python3 scripts/scan_shift.py --level mrc_channel --netlist $(PARTITION)/final.v \
-	    --chains $(PARTITION)/$(SCAN_TABLE) --models "$(SIM_MODELS)" \
+	    --chains $(PARTITION)/$(SCAN_TABLE) --models "$(SIM_MODELS)" --gate-low GATE \
 	    --simulator "$(SIM_CMD)" --out $(BACKEND)/scan/mrc_channel
 	python3 scripts/scan_shift.py --level mrc_top --netlist build/mrc_top/final.v --netlist $(PARTITION)/final.v \
-	    $(SCAN_CHAINS:%=--chains %) --models "$(SIM_MODELS)" --simulator "$(SIM_CMD)" --out $(BACKEND)/scan/mrc_top
+	    $(SCAN_CHAINS:%=--chains %) --models "$(SIM_MODELS)" --gate-low GATE --simulator "$(SIM_CMD)" \
+	    --out $(BACKEND)/scan/mrc_top
 
 # A partition netlist with one scan input tied low must fail the shift
 scan-shift-fault: layouts
@@ -196,9 +198,21 @@ scan-shift-fault: layouts
 	@grep -q BROKEN $(BACKEND)/scan/fault/scan_shift.log
 	@echo "scan shift: the broken chain is found"
 
+# With SCE held at 0 as well, no gate opens and the gated flops must break
+# their chains
+scan-shift-gate-fault: layouts
+	@test -n "$(SIM_CMD)" || { echo "scan shift: no simulator, SIM_CMD is not set"; exit 1; }
+	@echo "scan shift: the partition with GATE and SCE of every clock gate held at 0"
+	@if python3 scripts/scan_shift.py --level mrc_channel --netlist $(PARTITION)/final.v \
+	    --chains $(PARTITION)/$(SCAN_TABLE) --models "$(SIM_MODELS)" --gate-low GATE --gate-low SCE \
+	    --simulator "$(SIM_CMD)" --out $(BACKEND)/scan/gate_fault; then \
+	    echo "scan shift: the closed gates passed"; exit 1; fi
+	@grep "chain .* BROKEN" $(BACKEND)/scan/gate_fault/scan_shift.log
+	@echo "scan shift: the closed gates are found"
+
 # Each of the project's own checks must refuse a bad input
 FAULTS_BACKEND = $(BACKEND)/faults
-check-faults-backend: scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault exception-report-fault \
+check-faults-backend: scan-shift-fault scan-shift-gate-fault clock-report-fault ir-sum-fault flat-timing-fault exception-report-fault \
     check-views-fault reset-unload-fault spare-distance-fault scan-spares-fault scan-table-fault scan-used-fault \
     spare-used-fault reset-unload-used-fault \
     $(if $(filter eco,$(LAYOUT_FROM)),metal-eco-fault metal-patch-fault metal-proof-fault functional-eco-proof-fault metal-paths-fault partition-unchanged-fault)

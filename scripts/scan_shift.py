@@ -12,6 +12,8 @@ import sys
 CLOCKS = {"clk_core", "clk_dec", "clk_reg"}
 HELD_HIGH = {"rst_n", "rst_core_n", "rst_dec_n", "rst_reg_n", "test_mode", "scan_en"}
 TAIL_CYCLES = 160
+CLOCK_GATES = ("sg13g2_slgcp_1", "sg13g2_lgcp_1")
+GATE_INSTANCE = re.compile(r"\b(" + "|".join(CLOCK_GATES) + r")\s+(\\\S+|\w+)\s*\((.*?)\);", re.S)
 
 
 def chain_lengths(table, offset=0, repeat=1):
@@ -39,6 +41,26 @@ def module_ports(netlist, module):
     if not ports:
         sys.exit(f"scan shift: module {module} declares no ports")
     return ports
+
+
+def hold_gate_pins(netlist, pins, out):
+    """Copy of a netlist with the given inputs of every clock gate tied to 0, and the gate count."""
+    count = 0
+
+    def tie(found):
+        nonlocal count
+        body = found.group(3)
+        for pin in pins:
+            body, done = re.subn(rf"\.{pin}\s*\([^()]*\)", f".{pin}(1'b0)", body)
+            if done != 1:
+                sys.exit(f"scan shift: clock gate {found.group(2).strip()} in {netlist} has no pin {pin}")
+        count += 1
+        return f"{found.group(1)} {found.group(2)} ({body});"
+
+    text = GATE_INSTANCE.sub(tie, open(netlist).read())
+    with open(out, "w") as copy:
+        copy.write(text)
+    return count
 
 
 def testbench(module, ports, lengths):
@@ -128,10 +150,25 @@ def main():
     parser.add_argument("--chains", action="append", required=True, help="scan_chains.tsv of the level, then the partition's")
     parser.add_argument("--models", required=True, help="cell and SRAM models, space separated")
     parser.add_argument("--simulator", required=True, help="simulator command that takes a file list with -f")
+    parser.add_argument("--gate-low", action="append", default=[], metavar="PIN",
+                        help="input of every clock gate to hold at 0, such as GATE, so that only SCE opens them")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
+    netlists = args.netlist
+    if args.gate_low:
+        netlists = []
+        gates = 0
+        for index, netlist in enumerate(args.netlist):
+            copy = os.path.join(args.out, f"netlist{index}.v")
+            count = hold_gate_pins(netlist, args.gate_low, copy)
+            print(f"scan shift: {' and '.join(args.gate_low)} held at 0 on {count} clock gates of {netlist}")
+            gates += count
+            netlists.append(copy)
+        if gates == 0:
+            print("scan shift: FAIL, no clock gate to hold in the netlists")
+            return 1
     if args.level == "mrc_channel":
         lengths = chain_lengths(args.chains[0])
     else:
@@ -143,7 +180,7 @@ def main():
         out.write(testbench(args.level, ports, lengths))
     files = os.path.join(args.out, "files.f")
     with open(files, "w") as out:
-        out.write("\n".join(args.models.split() + args.netlist + [bench]) + "\n")
+        out.write("\n".join(args.models.split() + netlists + [bench]) + "\n")
     print(f"scan shift: {args.level}, {len(lengths)} chains of up to {max(lengths.values())} flops")
 
     command = shlex.split(args.simulator) + ["-f", files, "--top", "scan_shift_tb"]
