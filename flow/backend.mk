@@ -119,7 +119,8 @@ SIGNOFF_STEPS = signoff-mrc_channel signoff-mrc_top flat-timing clock-report ir-
                 scan-shift reset-unload exception-report spare-distance $(if $(filter eco,$(LAYOUT_FROM)),metal-paths) \
                 handoff check-views check-faults-backend
 
-.PHONY: signoff $(SIGNOFF_STEPS) layouts scan-shift-fault scan-shift-gate-fault clock-report-fault ir-sum-fault flat-timing-fault
+.PHONY: signoff $(SIGNOFF_STEPS) layouts scan-shift-fault scan-shift-gate-fault clock-report-fault clock-power-fault \
+        ir-sum-fault flat-timing-fault
 layouts: gds-mrc_channel views-mrc_channel gds-mrc_top build/mrc_top/reports/power_sources.toml
 
 # The top's supply feed points for sign-off, from its routed grid. Sign-off
@@ -167,9 +168,17 @@ $(FLAT)/%.summary: FORCE
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1 || { tail -5 $(FLAT)/$*.log; exit 1; }
 	@tail -1 $(FLAT)/$*.log
 
+# Clock networks of both levels, traced in the netlists and priced from
+# sign-off's power reports, with the most that the top's own may draw
+CLOCK_POWER_LIMIT_MW = 3.5
+CLOCK_NETWORK_ARGS = $(foreach level,$(LEVELS),--netlist build/$(level)/final.v) $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF))
+CLOCK_POWER_ARGS = $(foreach level,$(LEVELS),--power $(level)=build/signoff/$(level)/power/instances.tsv) \
+    --clock-power-limit mrc_top=$(CLOCK_POWER_LIMIT_MW)
+
 clock-report: flat-timing
 	python3 scripts/clock_report.py $(foreach corner,$(FLAT_CORNERS),--arrivals $(corner)=$(FLAT)/clocks_$(corner).tsv) \
-	    $(foreach level,$(LEVELS),--summary $(level)=build/$(level)/reports/6_final.summary.txt) --out $(BACKEND)/clock_report.txt
+	    $(foreach level,$(LEVELS),--summary $(level)=build/$(level)/reports/6_final.summary.txt) \
+	    $(CLOCK_NETWORK_ARGS) $(CLOCK_POWER_ARGS) --out $(BACKEND)/clock_report.txt
 
 ir-sum:
 	python3 scripts/ir_sum.py --limit 3.0 $(foreach level,$(LEVELS),--run $(level)=build/signoff/$(level)) --out $(BACKEND)/ir_sum.txt
@@ -212,7 +221,8 @@ scan-shift-gate-fault: layouts
 
 # Each of the project's own checks must refuse a bad input
 FAULTS_BACKEND = $(BACKEND)/faults
-check-faults-backend: scan-shift-fault scan-shift-gate-fault clock-report-fault ir-sum-fault flat-timing-fault exception-report-fault \
+check-faults-backend: scan-shift-fault scan-shift-gate-fault clock-report-fault clock-power-fault \
+    ir-sum-fault flat-timing-fault exception-report-fault \
     check-views-fault reset-unload-fault spare-distance-fault scan-spares-fault scan-table-fault scan-used-fault \
     spare-used-fault reset-unload-used-fault \
     $(if $(filter eco,$(LAYOUT_FROM)),metal-eco-fault metal-patch-fault metal-proof-fault functional-eco-proof-fault metal-paths-fault partition-unchanged-fault)
@@ -224,9 +234,26 @@ clock-report-fault:
 	@awk -F '\t' -v OFS='\t' 'NR == 1 { $$3 += 1.0; $$4 += 1.0 } { print }' $(FLAT)/clocks_slow.tsv > $(FAULTS_BACKEND)/clocks_slow.tsv
 	@echo "clock report: one sink 1 ns late"
 	@if python3 scripts/clock_report.py --arrivals slow=$(FAULTS_BACKEND)/clocks_slow.tsv \
-	    $(foreach level,$(LEVELS),--summary $(level)=build/$(level)/reports/6_final.summary.txt) --out $(FAULTS_BACKEND)/clock_report.txt \
+	    $(foreach level,$(LEVELS),--summary $(level)=build/$(level)/reports/6_final.summary.txt) \
+	    $(CLOCK_NETWORK_ARGS) $(CLOCK_POWER_ARGS) --out $(FAULTS_BACKEND)/clock_report.txt \
 	    > $(FAULTS_BACKEND)/clock_report.log; then echo "clock report: the late sink passed"; exit 1; fi
 	@grep "FAIL  slow clk_core skew" $(FAULTS_BACKEND)/clock_report.txt
+
+# One clock gate of the top drawing the whole limit more must fail the
+# clock network's power
+clock-power-fault:
+	@mkdir -p $(FAULTS_BACKEND)/clock_power
+	@test -s $(FLAT)/clocks_slow.tsv || { echo "clock report: run make clock-report first"; exit 1; }
+	@awk -F '\t' -v OFS='\t' -v watts=$(CLOCK_POWER_LIMIT_MW)e-3 '!done && $$2 == "sg13g2_slgcp_1" { $$NF += watts; done = 1 } \
+	    { print } END { exit !done }' build/signoff/mrc_top/power/instances.tsv > $(FAULTS_BACKEND)/clock_power/instances.tsv \
+	    || { echo "clock report: no clock gate in the top's power report"; exit 1; }
+	@echo "clock report: one clock gate of the top $(CLOCK_POWER_LIMIT_MW) mW higher"
+	@if python3 scripts/clock_report.py --arrivals slow=$(FLAT)/clocks_slow.tsv \
+	    $(foreach level,$(LEVELS),--summary $(level)=build/$(level)/reports/6_final.summary.txt) $(CLOCK_NETWORK_ARGS) \
+	    --power mrc_channel=build/signoff/mrc_channel/power/instances.tsv --power mrc_top=$(FAULTS_BACKEND)/clock_power/instances.tsv \
+	    --clock-power-limit mrc_top=$(CLOCK_POWER_LIMIT_MW) --out $(FAULTS_BACKEND)/clock_power/clock_report.txt \
+	    > $(FAULTS_BACKEND)/clock_power/clock_report.log; then echo "clock report: the higher power passed"; exit 1; fi
+	@grep "FAIL  mrc_top clock network power" $(FAULTS_BACKEND)/clock_power/clock_report.txt
 
 # A drop of 2% at each level must fail the sum
 ir-sum-fault:

@@ -2,8 +2,14 @@
 """Clock report of both levels"""
 
 import argparse
+import os
 import statistics
 import sys
+import textwrap
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from clock_network import (DEFINITION, PARTITION, TraceError, network_power, plain, read_instance_power,  # noqa: E402
+                           read_levels, trace, unclocked_flops)
 
 INSERTION_LIMIT_NS = 5.1
 SKEW_LIMIT_NS = 0.7
@@ -38,23 +44,62 @@ def read_summary(path):
     return values
 
 
+def flop_arrivals(rows, level, flops):
+    """Clock to (flop, gated, middle arrival) of a level's flops: the top's own, or those of every
+    partition copy."""
+    found = {}
+    for pin, clock, late, early in rows:
+        name = plain(pin)
+        if not name.endswith("/CLK"):
+            continue
+        name = name[: -len("/CLK")]
+        head, _, rest = name.partition("/")
+        inside = head in PARTITIONS and rest != ""
+        if (level == PARTITION) != inside:
+            continue
+        if inside:
+            name = rest
+        if name in flops:
+            found.setdefault(clock, []).append((name, flops[name] is not None, (late + early) / 2))
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--arrivals", action="append", required=True, metavar="CORNER=TSV",
                         help="clock arrivals of the flat design at one corner")
     parser.add_argument("--summary", action="append", required=True, metavar="LEVEL=FILE",
                         help="final stage summary of one level")
+    parser.add_argument("--netlist", action="append", required=True, help="routed netlist of each level")
+    parser.add_argument("--lef", action="append", required=True, help="cell and SRAM LEF, for pin directions")
+    parser.add_argument("--power", action="append", required=True, metavar="LEVEL=TSV",
+                        help="sign-off's power/instances.tsv of one level")
+    parser.add_argument("--clock-power-limit", action="append", default=[], metavar="LEVEL=MW",
+                        help="most power that a level's own clock network may draw")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     lines = []
     failures = []
 
+    # Trace each level's clock network from its netlist
+    try:
+        modules = read_levels(args.netlist, args.lef)
+        networks = {level: trace(module) for level, module in modules.items()}
+    except TraceError as error:
+        sys.exit(f"clock report: {error}")
+    for level, network in networks.items():
+        print(f"clock report: {level}, {len(network.buffers)} buffers and inverters, {len(network.gates)} clock gates, "
+              f"{len(network.flops)} clocked flops")
+
     def check(name, value, limit, unit, fmt="{:.3f}"):
         verdict = "pass" if value <= limit else "FAIL"
         if verdict == "FAIL":
             failures.append(name)
         lines.append(f"{verdict:4}  {name:44} {fmt.format(value):>8} {unit} (at most {fmt.format(limit)})")
+
+    def info(name, value, unit, fmt="{:.3f}", more=""):
+        lines.append(f"info  {name:44} {fmt.format(value):>8} {unit}{more}".rstrip())
 
     for entry in args.arrivals:
         corner, path = entry.split("=", 1)
@@ -92,11 +137,64 @@ def main():
             check(f"{corner} {clock} skew", max(middles) - min(middles), SKEW_LIMIT_NS, "ns")
             lines.append(f"info  {corner} {clock} mean arrival {statistics.mean(middles):.3f} ns")
 
+        # Compare the branches behind clock gates with the free ones
+        for level, network in networks.items():
+            by_clock = flop_arrivals(rows, level, network.flops)
+            copies = len(PARTITIONS) if level == PARTITION else 1
+            counted = sum(len(found) for found in by_clock.values())
+            if counted != copies * len(network.flops):
+                sys.exit(f"clock report: {path} has {counted} arrivals at the flops of {level}, "
+                         f"the netlist {copies * len(network.flops)}")
+            for clock, found in sorted(by_clock.items()):
+                gated = [middle for _, behind, middle in found if behind]
+                free = [middle for _, behind, middle in found if not behind]
+                if not gated or not free:
+                    continue
+                lines.append(f"info  {corner} {level} {clock} gated flops {min(gated):.3f} to {max(gated):.3f} ns "
+                             f"(spread {max(gated) - min(gated):.3f}), free {min(free):.3f} to {max(free):.3f} ns "
+                             f"(spread {max(free) - min(free):.3f}), gated mean "
+                             f"{statistics.mean(gated) - statistics.mean(free):+.3f} ns from free")
+            if not any(behind for found in by_clock.values() for _, behind, _ in found):
+                lines.append(f"info  {corner} {level} has no gated flop")
+
     for entry in args.summary:
         level, path = entry.split("=", 1)
         values = read_summary(path)
         share = values["hold_buffer_area_um2"] / values["cell_area_um2"]
         check(f"{level} hold buffer share of cell area", 100 * share, 100 * HOLD_SHARE_LIMIT, "%", "{:.2f}")
+
+    # Count gates and gated flops, and sum the clock network's power
+    limits = {}
+    for entry in args.clock_power_limit:
+        level, value = entry.split("=", 1)
+        limits[level] = float(value)
+    powers = dict(entry.split("=", 1) for entry in args.power)
+    unknown = sorted((set(limits) | set(powers)) - set(networks))
+    if unknown:
+        sys.exit(f"clock report: no netlist of {', '.join(unknown)}")
+    definition = f"{DEFINITION} Its power is the sum of sign-off's power/instances.tsv over those cells."
+    lines += [f"note  {line}" for line in textwrap.wrap(definition, 100)]
+    for level, network in networks.items():
+        if level not in powers:
+            sys.exit(f"clock report: no power report of {level}")
+        try:
+            watts = network_power(network, read_instance_power(powers[level]), powers[level])
+        except TraceError as error:
+            sys.exit(f"clock report: {error}")
+        spare = unclocked_flops(modules[level], network)
+        gated = len(network.gated())
+        info(f"{level} clock gates", len(network.gates), "", "{:d}")
+        info(f"{level} gated flops, {gated} of {len(network.flops)}", 100 * gated / len(network.flops), "%", "{:.1f}",
+             f" ({len(spare)} flops with no clock left out)" if spare else "")
+        name = f"{level} clock network power, {len(network.buffers)} buffers"
+        if level in limits:
+            check(name, 1e3 * watts, limits[level], "mW")
+        else:
+            info(name, 1e3 * watts, "mW")
+        if network.others:
+            instance, master, pin = network.others[0]
+            lines.append(f"info  {level} clock also reaches {len(network.others)} other pins, the first {instance}/{pin} "
+                         f"({master})")
 
     with open(args.out, "w") as report:
         report.write("\n".join(lines) + "\n")
