@@ -86,7 +86,7 @@ def main():
     try:
         modules = read_levels(args.netlist, args.lef)
         networks = {level: trace(module) for level, module in modules.items()}
-    except TraceError as error:
+    except (TraceError, OSError) as error:
         sys.exit(f"clock report: {error}")
     for level, network in networks.items():
         print(f"clock report: {level}, {len(network.buffers)} buffers and inverters, {len(network.gates)} clock gates, "
@@ -179,7 +179,7 @@ def main():
             sys.exit(f"clock report: no power report of {level}")
         try:
             watts = network_power(network, read_instance_power(powers[level]), powers[level])
-        except TraceError as error:
+        except (TraceError, OSError) as error:
             sys.exit(f"clock report: {error}")
         spare = unclocked_flops(modules[level], network)
         gated = len(network.gated())
