@@ -115,7 +115,7 @@ SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/$(SRAM).v
 SCAN_CHAINS = build/mrc_top/$(SCAN_TABLE) $(PARTITION)/$(SCAN_TABLE)
-SIGNOFF_STEPS = signoff-mrc_channel signoff-mrc_top flat-timing clock-report ir-sum \
+SIGNOFF_STEPS = signoff-mrc_channel signoff-mrc_top flat-timing clock-report power-table ir-sum \
                 scan-shift reset-unload exception-report spare-distance $(if $(filter eco,$(LAYOUT_FROM)),metal-paths) \
                 handoff check-views check-faults-backend
 
@@ -221,7 +221,7 @@ scan-shift-gate-fault: layouts
 
 # Each of the project's own checks must refuse a bad input
 FAULTS_BACKEND = $(BACKEND)/faults
-check-faults-backend: scan-shift-fault scan-shift-gate-fault clock-report-fault clock-power-fault \
+check-faults-backend: scan-shift-fault scan-shift-gate-fault clock-report-fault clock-power-fault power-table-fault \
     ir-sum-fault flat-timing-fault exception-report-fault \
     check-views-fault reset-unload-fault spare-distance-fault scan-spares-fault scan-table-fault scan-used-fault \
     spare-used-fault reset-unload-used-fault \
@@ -276,6 +276,9 @@ flat-timing-fault: layouts
 	    > $(FAULTS_BACKEND)/flat/func_slow.log 2>&1
 	@if awk '$$4 < 0 || $$7 < 0 { bad = 1 } END { exit !bad }' $(FAULTS_BACKEND)/flat/func_slow.summary; then \
 	    cat $(FAULTS_BACKEND)/flat/func_slow.summary; else echo "flat timing: 6 ns passed"; exit 1; fi
+
+# Power by group of cells against release 1.2.1
+include flow/power.mk
 
 # Hand-off views of both levels, with the spare checks and lists
 include flow/spares_checks.mk
