@@ -8,7 +8,7 @@ import sys
 import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from clock_network import (DEFINITION, PARTITION, TraceError, network_power, plain, read_instance_power,  # noqa: E402
+from clock_network import (DEFINITION, FLOP, PARTITION, TraceError, network_power, plain, read_instance_power,  # noqa: E402
                            read_levels, trace, unclocked_flops)
 
 INSERTION_LIMIT_NS = 5.1
@@ -44,10 +44,11 @@ def read_summary(path):
     return values
 
 
-def flop_arrivals(rows, level, flops):
-    """Clock to (flop, gated, middle arrival) of a level's flops: the top's own, or those of every
-    partition copy."""
+def flop_arrivals(rows, level, module, flops):
+    """Clock to (flop, gated, middle arrival) of a level's flops, the top's own or those of every
+    partition copy, and the clocked flops that the trace missed."""
     found = {}
+    missed = []
     for pin, clock, late, early in rows:
         name = plain(pin)
         if not name.endswith("/CLK"):
@@ -61,7 +62,9 @@ def flop_arrivals(rows, level, flops):
             name = rest
         if name in flops:
             found.setdefault(clock, []).append((name, flops[name] is not None, (late + early) / 2))
-    return found
+        elif name in module.instances and FLOP.match(module.instances[name][0]):
+            missed.append(name)
+    return found, missed
 
 
 def main():
@@ -139,7 +142,10 @@ def main():
 
         # Compare the branches behind clock gates with the free ones
         for level, network in networks.items():
-            by_clock = flop_arrivals(rows, level, network.flops)
+            by_clock, missed = flop_arrivals(rows, level, modules[level], network.flops)
+            if missed:
+                sys.exit(f"clock report: {len(missed)} flops of {level} have a clock arrival in {path} but no path "
+                         f"from a clock port through buffers, inverters and gates, the first {missed[0]}")
             copies = len(PARTITIONS) if level == PARTITION else 1
             counted = sum(len(found) for found in by_clock.values())
             if counted != copies * len(network.flops):
