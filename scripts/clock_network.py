@@ -34,9 +34,6 @@ class Network:
     def gated(self):
         return sorted(flop for flop, gate in self.flops.items() if gate is not None)
 
-    def free(self):
-        return sorted(flop for flop, gate in self.flops.items() if gate is None)
-
 
 def plain(name):
     return name.replace("\\", "")

@@ -93,7 +93,7 @@ def main():
         sys.exit(f"clock report: {error}")
     for level, network in networks.items():
         print(f"clock report: {level}, {len(network.buffers)} buffers and inverters, {len(network.gates)} clock gates, "
-              f"{len(network.flops)} clocked flops")
+              f"{len(network.flops)} flops, {len(network.srams)} SRAMs and {len(network.partitions)} partitions clocked")
 
     def check(name, value, limit, unit, fmt="{:.3f}"):
         verdict = "pass" if value <= limit else "FAIL"

@@ -8,8 +8,8 @@ import sys
 import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from clock_network import (DEFINITION, FLOP, PARTITION, SRAM, TraceError, plain, read_instance_power,  # noqa: E402
-                           read_levels, trace)
+from clock_network import (DEFINITION, FLOP, PARTITION, SRAM, TraceError, network_power, plain,  # noqa: E402
+                           read_instance_power, read_levels, trace)
 from scan_description import table  # noqa: E402
 
 SCRIPT = "scripts/power_table.py"
@@ -68,9 +68,7 @@ def measure(args):
         network = trace(modules[level])
         path = os.path.join(folders[level], "power", "instances.tsv")
         rows = read_instance_power(path)
-        missing = sorted(name for name in network.cells if plain(name) not in rows)
-        if missing:
-            raise TraceError(f"{len(missing)} clock network cells of {level} are not in {path}, the first {missing[0]}")
+        network_power(network, rows, path)
         groups = level_groups(level, network, rows, partition_mw)
         total = sum(watts for _, watts in groups.values())
         expected = signoff_power(folders[level])
