@@ -14,7 +14,8 @@ records in ``runs/`` give their figures. Cases 25 to 28 came with releases
 cases 34 to 38 were found while release 1.2 was laid out; the dry run D1
 and the release run R5 cover them. Cases 39 to 44 are the findings R20 to
 R25 of a review of the release 1.2.1 plan, and cases 45 to 52 were found
-while release 1.2.1 was made; the release run R6 covers them.
+while release 1.2.1 was made; the release run R6 covers them. Case 53
+corrects case 43 after R6; the release run R7 covers both.
 
 Checked and found sound: the 13-register carrier loop and the phase
 detector's six-cycle pairing, the accumulator range (20,480 against 32,768),
@@ -128,10 +129,9 @@ north-edge channel and the shift-mode case analysis.
                                                                                                                                             ECO proof
 42   The spare flop's clock pin is CLK, not CK (R23)              minor     the plan names CLK, and the writer refuses a pin that is not    ``metal-patch-fault``
                                                                             an input of the cell
-43   The partition's frozen table kept against release 1.1.1's    minor     the table starts at release 1.2's final DEF and keeps every     ``partition-unchanged``;
-     start names 32 spares that a release 1.2 start lacks (R24)             aspect; sign-off refuses a start with the final layout's        ``signoff/pending``
-                                                                            bytes, so a byte comparison of DEF, netlist, GDS and abstract
-                                                                            stands in
+43   The partition's frozen table kept against release 1.1.1's    minor     no frozen table at an unchanged level; the byte comparison of   ``partition-unchanged``;
+     start names 32 spares that a release 1.2 start lacks (R24)             DEF, netlist, GDS and abstract with release 1.2's shows the     release run R7
+                                                                            partition unchanged
 44   A clear written long after the read that saw the flag can    minor     the interface page states the 13,700-cycle window; a clear      ``reset_reg``
      lose a second fade (R25)                                               13,698 cycles after the read, during a second fade, leaves the
                                                                             flag set
@@ -151,4 +151,8 @@ north-edge channel and the shift-mode case analysis.
      clear of case 44 misses, so a clear that wins passes                   released one cycle late so that a write can land there
 52   Bit 13 is 1 while an acquisition searches, so every          minor     the interface page tells you to clear the flag once the         interface page
      acquisition sets the flag                                              acquisition has reached tracking
+53   A frozen table at the unchanged partition names a start      minor     the partition's configuration has no frozen table, and          release run R7,
+     that is the final layout itself, which sign-off's                      ``partition-unchanged`` runs in ``make layouts`` and            SIGNOFF PASS at both
+     ``frozen`` refuses, so the partition stays open and the                ``make signoff``; the pending list is empty                     levels
+     top fails ``levels`` (correction to R24)
 ===  ===========================================================  ========  ==============================================================  ==========================

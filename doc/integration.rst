@@ -610,8 +610,10 @@ switching activity of a ``workload`` run. For the top it is the system
 testbench's (verification page, section Runs). In that run four shaped
 channels with unequal gains, phases, small carrier offsets and noise are
 acquired automatically with the engine's weights and then tracked with
-``dec_ready`` high. The activity window is its last 16,384 cycles, from
-595,800 to 715,403 ns, which fall in tracking. For the partition it is the
+``dec_ready`` high. The activity is counted over the whole run (715,403
+ns), acquisition included; the testbench's own window of its last 16,384
+cycles (595,800 to 715,403 ns, all in tracking) gives only its throughput
+figures. For the partition it is the
 partition testbench's ``workload`` run, which replays channel 1 of that
 run at the partition's ports over the whole run (715,196 ns), so it also
 holds the acquisition. The clocks run at their mission periods.

@@ -8,8 +8,10 @@ Release 1.2.1 adds a sticky fade flag to ``STATUS`` and steps the metal
 revision, made in metal and via alone on release 1.2's routed layouts from
 spare cells that release 1.2 placed. ``make signoff`` rebuilds release
 1.2's layouts (which rebuild releases 1.1.1 and 1.0), checks their
-checksums and applies the metal-only patch. The release run is R6
-(``runs/``).
+checksums and applies the metal-only patch. The release run is R7
+(``runs/``), which gave SIGNOFF PASS at both levels under the release bars;
+R6, on the same layouts, had left the partition open on a frozen table that
+it should not have had.
 
 What changed
 ~~~~~~~~~~~~
@@ -41,12 +43,15 @@ What changed
 Figures and limitations
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The top passes every check but ``levels`` under the release bars in R6,
-and the partition every check but ``frozen``. Sign-off refuses the
-partition's frozen table because the partition's final DEF has the bytes
-of its start, release 1.2's DEF; ``signoff/pending`` lists this as a tool
-row, a byte comparison of the partition's DEF, netlist, GDS and abstract
-stands in, and the top's ``levels`` check fails on the partition's verdict.
+Both levels pass every check under the release bars in R7. The partition
+has no frozen table. Sign-off's ``frozen`` check compares a layout that a
+fix or an ECO changed with its start, and refuses a start that is the
+final layout itself, which an unchanged partition's always is. Release
+1.2.1 leaves the partition exactly as release 1.2 built it, so the project's
+byte comparison of its DEF, netlist, GDS and abstract with release 1.2's
+(``make partition-unchanged``) shows it unchanged instead. The top keeps
+its frozen table against release 1.2's final DEF. The testbenches of both
+levels are locked from this release on, and ``signoff/pending`` is empty.
 Every own check passed. Timing moved by 1 ps at the top (setup +0.239 ns,
 hold +0.049 ns); the paths through the used spares keep at least 3.2 ns of
 setup and 0.157 ns of hold. The top's power is 81.75 mW (81.74 mW). The

@@ -9,6 +9,12 @@ every register read with them. Both follow the definitions on this page.
 The channel partition has its own testbench at its ports (section Partition
 testbench), whose expected outputs come from the same model.
 
+Both testbenches are locked from release 1.2.1 on: sign-off's ``lock``
+check compares them with the locked copies, so they don't change. A new
+test goes into a new file beside them, which the bench configuration
+(``design.json`` or ``designs/mrc_channel.json``) lists. There is one list
+of open items, ``signoff/pending``.
+
 Clocks and time
 ---------------
 

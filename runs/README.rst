@@ -62,6 +62,8 @@ S14     2026-12-24  35aeeab  mrc_top      sign-off: FAIL      +0.239  0      +0.
 S15     2026-12-24  27fb0df  mrc_channel  sign-off: OPEN      +0.185  0      +0.098            0      279,824  2026-12-25-release-1.2.1.rst
 R6a     2026-12-25  88b120a  both         release: stopped                                                     2026-12-25-release-1.2.1.rst
 R6      2026-12-25  0fd7fe6  both         release: FAIL       +0.185  0      +0.098            0               2026-12-25-release-1.2.1.rst
+R7a     2026-12-25  bb33edd  both         release: stopped                                                     2026-12-25-release-1.2.1-closeout.rst
+R7      2026-12-25  80d96e1  both         release: PASS       +0.185  0      +0.098            0               2026-12-25-release-1.2.1-closeout.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -119,3 +121,9 @@ run, stopped the partition's ``gatesim``, ``size``, ``equiv`` and ``record``
 checks because the empty build folder had no partition netlist; the flow
 then synthesized it (0fd7fe6). R6 is the release run of release 1.2.1; its
 setup and hold are the partition's (the top's: +0.239 and +0.049 ns).
+
+R7a and R7 are the release runs of release 1.2.1's close-out, in which the
+partition has no frozen table. R7a, at bb33edd, was stopped at its start
+build because that commit's configuration still named the deleted table.
+R7, at 80d96e1, gave SIGNOFF PASS at both levels under the release bars;
+its setup and hold are the partition's (the top's: +0.239 and +0.049 ns).

@@ -32,38 +32,35 @@ removed, resized or moved; the partition is release 1.2's, byte for byte.
 Before sign-off the flow proves the patched netlist equal to the netlist
 synthesized from the changed RTL.
 
-The release run R6 built commit 0fd7fe6 from a clean clone beside the
-working checkout, with an empty build folder. `make signoff` rebuilt
-release 1.2's layouts from commit 830ad93 (which rebuilds release 1.1.1's
-from 4e5c0e8 and release 1.0's from eefdd87) and matched their DEF and GDS
-checksums, applied the metal-only patch, and ran `signoff --release` on both
-levels and the project's own checks. The partition gave SIGNOFF FAIL with
-30 checks passed and only `frozen` failed, which `signoff/pending` lists as
-a tool row (below), and the top SIGNOFF FAIL with 32 passed and only
-`levels` failed, which reads the partition's verdict. The lock, `frozen`
-(at the top) and record checks were judged and passed. Every own check of
-the project passed (flat timing, clock report, IR sum, scan shift and
-test-mode reset unload through all 20 chains with the stitched flop,
-exception report, spare distance, the paths through the used spares, the
-partition's byte comparison, hand-off views with the spare lists and their
-check, and each check on a bad input). The final DEF and GDS of both levels
-equal those of the working-tree runs P18, S13 and S14, checksum for
-checksum, and the partition's equal release 1.2's.
-Commits after 0fd7fe6 change only documents, records and excerpts.
-The figures below come from R6; `runs/README.rst` lists every run and
-`runs/excerpts/` holds the reports' lines. The tools of each step are in
-`tools/README.rst`.
+Release 1.2.1 is signed off at both levels. The release run R7 built
+commit 80d96e1 from a clean clone beside the working checkout, with an
+empty build folder. `make signoff` rebuilt release 1.2's layouts from
+commit 830ad93 (which rebuilds release 1.1.1's from 4e5c0e8 and release
+1.0's from eefdd87) and matched their DEF and GDS checksums, applied the
+metal-only patch, and ran `signoff --release` on both levels and the
+project's own checks. Both levels gave SIGNOFF PASS: the partition with
+30 checks passed (`frozen`, `rebuilt`, `levels` and `faults` not
+applicable) and the top with 33 passed. The lock check, which holds the
+two testbenches, and the record check were judged and passed at both
+levels, and `frozen` at the top. Every own check of the project passed
+(flat timing, clock report, IR sum, scan shift and test-mode reset unload
+through all 20 chains with the stitched flop, exception report, spare
+distance, the paths through the used spares, the partition's byte
+comparison with release 1.2, hand-off views with the spare lists and their
+check, and each check on a bad input). The partition's final DEF and GDS
+equal release 1.2's checksum for checksum, and every figure of both levels
+equals that of the earlier release run R6.
 
-The partition is not SIGNOFF PASS for one reason, which `signoff/pending`
-lists as a tool row. Sign-off stops its `frozen` check with "frozen.start
-is the final layout itself": release 1.2.1 leaves the partition exactly as
-release 1.2 built it, so its final DEF has the bytes of the start that the
-table must name, and the check compares nothing. `make partition-unchanged`
-stands in: it compares the partition's final DEF, netlist, GDS and
-abstract with release 1.2's byte for byte, and passes. Under the release
-bars an open row fails the level, and the top's `levels` check takes over
-the partition's verdict, so the top fails `levels` alone. Every other
-check of both levels passes, `frozen` at the top included.
+The code of release 1.2.1 is that of commit 0fd7fe6. Commit 80d96e1 changes
+only the partition's sign-off configuration: the partition has no frozen
+table, because release 1.2.1 leaves it exactly as release 1.2 built it and
+sign-off's `frozen` check compares a layout that a fix or an ECO changed
+with its start. `make partition-unchanged` compares its final DEF,
+netlist, GDS and abstract with release 1.2's byte for byte, in `make
+layouts` and in `make signoff`. `signoff/pending` is empty. Later commits
+change only documents, records and excerpts. The figures below come from
+R7; `runs/README.rst` lists every run and `runs/excerpts/` holds the
+reports' lines. The tools of each step are in `tools/README.rst`.
 
 Releases 1.2, 1.1.1, 1.1 and 1.0 are still built: this release's `make`
 builds release 1.2 from commit 830ad93 in `build/release-1.2/`, whose own
@@ -73,7 +70,7 @@ patches.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
-| Sign-off, `--release` | SIGNOFF PASS | FAIL: `frozen` (tool row), 30 passed | FAIL: `levels`, 32 passed | R6 |
+| Sign-off, `--release` | SIGNOFF PASS | PASS, 30 passed | PASS, 33 passed | R7 |
 | Core clock, setup slack at the slow corner | 7.30 ns, slack >= 0 | +0.185 ns | +0.239 ns | sign-off, extracted, 5% OCV |
 | Hold slack, slow and fast corners | >= 0 | +0.098 ns | +0.049 ns | sign-off |
 | Flat timing, both levels, `func` and `shift`, slow and fast | >= 0 | setup +0.092 ns, hold +0.080 ns | | `make flat-timing`, SPEF per corner |
@@ -89,12 +86,12 @@ patches.
 | Placed cells of the design, 4 x partition + top | about 81,000 | 15,816 | 26,501 | sign-off's `placed_cells` less the spares, 89,765 in all |
 | Spare cells, with their ties; used | 1% to 3% | 384 (2.4%); none | 612 (2.3%) and 16 opposite revision ties; 7 and 1 | spare lists |
 | Farthest logic cell from a spare of each type, used spares left out | 200 um (0.56 ns) | 182 um | 176 um (flop), 170 um (others) | `make spare-distance` |
-| Cells added, removed, resized or moved since release 1.2 | none | none (byte-identical) | none; 31 nets routed again | `make partition-unchanged`, sign-off `frozen` |
+| Cells added, removed, resized or moved since release 1.2 | none | none (byte-identical) | none; 31 nets routed again | `make partition-unchanged`; sign-off `frozen` at the top |
 | DRC and LVS | clean | clean | clean | sign-off |
 | Testbench coverage, lines / branches | 90% | 100% / 100% (partition testbench) | 98.1% / 96.8% | sign-off |
 | Mutants caught, all / control | 85% / 70% | 90% / 95% (27 of 30, 19 of 20) | 86.7% / 95% (26 of 30, 19 of 20) | sign-off |
 
-Clock report (R6, `make clock-report`, the same per-corner parasitics as
+Clock report (R7, `make clock-report`, the same per-corner parasitics as
 sign-off), against the requirements' limits of 5.1 ns, 0.7 ns and 8%. The
 flag register is one more `clk_core` sink (11,837), on the ungated leaf
 `clknet_leaf_78_clk_core`, where it arrives 2.173 ns (slow) and 0.867 ns
@@ -132,7 +129,6 @@ release 1.2.1 by the fade flag and metal revision 0x01 (9f34a47).
 
 Open points:
 
-- The partition's `frozen` check (tool row above).
 - The fade-flag scenario that catches a clear that wins over a set relies on
   a clear landing in the last cycle of a fade, which the run reaches by
   releasing `rst_core_n` one cycle late. A one-cycle change in the register
