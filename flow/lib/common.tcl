@@ -144,6 +144,51 @@ proc make_routing_tracks {} {
 }
 
 proc top_block {} { [[ord::get_db] getChip] getBlock }
+
+# Die and signal pin shapes of a level, in um, from its outline table
+proc read_outline_table {path} {
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    set die {}
+    set pins {}
+    foreach line $lines {
+        if {$line eq "" || [string match "#*" $line] || [string match "kind\t*" $line]} continue
+        lassign [split $line \t] kind name layer x0 y0 x1 y1
+        switch -- $kind {
+            die { set die [list $x0 $y0 $x1 $y1] }
+            pin { lappend pins [list $name $layer $x0 $y0 $x1 $y1] }
+            default { error "outline: unknown line '$line' in $path" }
+        }
+    }
+    if {[llength $die] == 0 || [llength $pins] == 0} { error "outline: $path lacks the die or the pins" }
+    list $die $pins
+}
+
+# Give each signal port the shapes of the table. A port that the table
+# lacks, or a pin that the netlist lacks, stops the stage.
+proc place_table_pins {pins} {
+    set block [top_block]
+    set tech [ord::get_db_tech]
+    set placed [dict create]
+    foreach pin $pins {
+        lassign $pin name layer_name x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "outline: the netlist has no port $name" }
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} { error "outline: no layer $layer_name for $name" }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer {*}[lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * [dbu])} }]
+        $bpin setPlacementStatus PLACED
+        dict set placed $name 1
+    }
+    set missing {}
+    foreach name [ports_matching *] {
+        if {![dict exists $placed $name]} { lappend missing $name }
+    }
+    if {[llength $missing]} { error "outline: no pin in the table for [join $missing {, }]" }
+    stage_log "placed [dict size $placed] pins from the outline table"
+}
 proc dbu {} { [top_block] getDbUnitsPerMicron }
 proc to_um {value} { expr {double($value) / [dbu]} }
 

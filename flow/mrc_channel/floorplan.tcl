@@ -8,15 +8,17 @@ read_views
 load_netlist
 read_constraints
 
-# Size a 2:1 core for the starting utilization
+# Keep release 1.2.1's die, and report the starting utilization that its
+# core gives the synthesized cells and SRAMs
+lassign [read_outline_table $outline_table] die pins
+lassign $die - - die_width die_height
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 lassign [instance_areas] cell_area macro_areas
 set macro_area [sum_values $macro_areas]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap_up [expr {sqrt($aspect * $core_area)}] $site_width]
-set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-stage_log [format "cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set start [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+stage_log [format "cells %.0f um2, SRAMs %.0f um2, core %.2f x %.2f um, starting utilization %.3f" \
+    $cell_area $macro_area $core_width $core_height $start]
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -47,14 +49,9 @@ foreach sram $srams { $sram setPlacementStatus FIRM }
 stage_log "SRAM banks $arrangement (side by side needs a core of [format %.2f $side_by_side_width] um)"
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo -row_min_width 10
 
-# Pins: ADC and scan in the west quarter, clock and top interface near the middle
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [ports_matching $west_pins] \
-    -region bottom:[format %.2f $margin_x]-[format %.2f [expr {$die_width / 4}]]
-set_io_pin_constraint -pin_names [ports_matching [lsearch -all -inline -not $middle_pins clk_core]] \
-    -region bottom:[format %.2f [expr {$middle - $middle_reach}]]-[format %.2f [expr {$middle + $middle_reach}]]
-place_pin -pin_name clk_core -layer $pin_layer_v -location [list [snap_down $middle $site_width] 0] -force_to_die_boundary
-place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v
+# Pins: release 1.2.1's shapes, with ADC and scan in the west quarter and
+# the clock and top interface near the middle
+place_table_pins $pins
 
 # Swap in the scan flops
 scan_swap $scan_skip

@@ -1,6 +1,8 @@
 # mrc_channel layout settings
 
-# Outline
+# Outline: release 1.2.1's die and pins, whose core was sized for this
+# starting utilization
+set outline_table flow/mrc_channel/outline.tsv
 set utilization 0.52
 set aspect 2.0
 set margin_x 10.08
@@ -38,3 +40,4 @@ set scan_band 15.12
 
 # Placement
 set place_density 0.65
+

@@ -13,24 +13,27 @@ set partition [[ord::get_db] findMaster $partition_master]
 set partition_width [to_um [$partition getWidth]]
 set partition_height [to_um [$partition getHeight]]
 
-# Size the spine for the top's cells and SRAMs, with room for the stacked
-# SRAMs and rows of cells above and below them
-lassign [instance_areas] cell_area macro_areas
+# Keep release 1.2.1's die. The spine is what the partitions and the
+# keep-outs leave, and must hold the stacked SRAMs with rows of cells
+# above and below them.
+lassign [read_outline_table $outline_table] die pins
+lassign $die - - die_width die_height
+set keepout_x [snap_up $edge_keepout $site_width]
+set keepout_y [snap_up $edge_keepout $row_height]
+set spine_width [expr {$die_width - 2 * $keepout_x}]
+set spine_height [expr {$die_height - 2 * $keepout_y - 2 * $partition_height}]
+set channel [expr {$spine_width - 2 * $partition_width}]
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [to_um [$sram getWidth]]
 set sram_height [to_um [$sram getHeight]]
 set stack_height [expr {2 * $sram_height + $sram_channel}]
-set spine_width [snap_up [expr {2 * $partition_width + $centre_channel}] $site_width]
-set spine_area [expr {($cell_area + [dict get $macro_areas $sram_master]) / $utilization}]
-set spine_height [expr {max($spine_area / $spine_width, $stack_height + 2 * $sram_rows)}]
-set spine_height [expr {[snap_up [expr {2 * $partition_height + $spine_height}] $row_height] - 2 * $partition_height}]
-set channel [expr {$spine_width - 2 * $partition_width}]
-set keepout_x [snap_up $edge_keepout $site_width]
-set keepout_y [snap_up $edge_keepout $row_height]
-set die_width [expr {$spine_width + 2 * $keepout_x}]
-set die_height [expr {2 * $partition_height + $spine_height + 2 * $keepout_y}]
-stage_log [format "partition %.2f x %.2f um, spine %.2f x %.2f um, die %.2f x %.2f um" \
-    $partition_width $partition_height $spine_width $spine_height $die_width $die_height]
+if {$channel < $centre_channel || $spine_height < $stack_height + 2 * $sram_rows} {
+    error [format "outline: the die leaves a spine of %.2f x %.2f um and a channel of %.2f um" $spine_width $spine_height $channel]
+}
+lassign [instance_areas] cell_area macro_areas
+set start [expr {($cell_area + [dict get $macro_areas $sram_master]) / ($spine_width * $spine_height)}]
+stage_log [format "partition %.2f x %.2f um, spine %.2f x %.2f um at %.3f, die %.2f x %.2f um" \
+    $partition_width $partition_height $spine_width $spine_height $start $die_width $die_height]
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $keepout_x $keepout_y [expr {$die_width - $keepout_x}] [expr {$die_height - $keepout_y}]]
@@ -84,17 +87,10 @@ stage_log [format "SRAMs stacked at x %.2f um, %.2f um of rows above and below" 
     [expr {($spine_height - $stack_height) / 2}]]
 cut_rows -halo_width_x [expr {max($partition_halo, $sram_halo)}] -halo_width_y [expr {max($partition_halo, $sram_halo)}] -row_min_width 10
 
-# Pins: clocks, resets and register port at the north centre, ADC and scan
-# on the west of the spine, decoder port on its east
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [lsearch -all -inline -not -exact [ports_matching $north_pins] clk_core] \
-    -region top:[format %.2f [expr {$middle - $north_reach}]]-[format %.2f [expr {$middle + $north_reach}]]
-set_io_pin_constraint -pin_names [ports_matching $west_pins] \
-    -region left:[format %.2f $spine_south]-[format %.2f $spine_north]
-set_io_pin_constraint -pin_names [ports_matching $east_pins] \
-    -region right:[format %.2f $spine_south]-[format %.2f $spine_north]
-place_pin -pin_name clk_core -layer [lindex $pin_layers_v end] -location [list [snap_down $middle $site_width] $die_height] -force_to_die_boundary
-place_pins -hor_layers $pin_layers_h -ver_layers $pin_layers_v
+# Pins: release 1.2.1's shapes, with clocks, resets and register port at
+# the north centre, ADC and scan on the west of the spine and the decoder
+# port on its east
+place_table_pins $pins
 
 # Swap in the scan flops
 scan_swap $scan_skip

@@ -13,8 +13,10 @@ set edge_keepout 20.0
 set centre_channel 25.0
 set partition_halo 2.0
 
+# Outline: release 1.2.1's die and pins
+set outline_table flow/mrc_top/outline.tsv
+
 # Spine
-set utilization 0.52
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_rows 73.0
 set sram_channel 40.0
@@ -50,3 +52,4 @@ set scan_band 15.12
 
 # Placement
 set place_density 0.65
+
