@@ -32,7 +32,7 @@ RTL_FILES ?= $(or $(shell test -f design.json && python3 -c \
 SYNTH_BLACKBOXES_mrc_channel =
 SYNTH_BLACKBOXES_mrc_top = mrc_channel
 
-FLOW_LIB = flow/lib/common.tcl flow/lib/scan.tcl flow/lib/checks.tcl
+FLOW_LIB = flow/lib/common.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/lib/spares.tcl
 flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) MRC_MODE=flow \
            TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \
            SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR="$(PLATFORM_DIR)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
@@ -91,7 +91,7 @@ build/$(1)/2_pdn.odb: build/$(1)/pdn.key
 
 build/$(1)/place.key: build/$(1)/2_pdn.odb FORCE
 	$$(call content_key,$$@,build/$(1)/2_pdn.odb $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl \
-	    constraints/$(1).sdc,$$(DONT_USE_CELLS))
+	    flow/$(1)/spare_plan.tsv constraints/$(1).sdc,$$(DONT_USE_CELLS))
 
 build/$(1)/3_place.odb: build/$(1)/place.key
 	$$(call flow_env,$(1)) $$(call pnr,flow/$(1)/place.tcl,build/$(1)/logs/3_place.log)
@@ -110,6 +110,20 @@ build/mrc_top/floorplan.key: build/mrc_channel/mrc_channel.lef
 .PHONY: check-floorplan
 check-floorplan:
 	python3 scripts/check_floorplan.py build/mrc_channel build/mrc_top
+
+# Spare plans: a group of spares on a 160 um grid where logic lies, more
+# where logic lies farther, and in the densest bins up to 2.5% of the logic
+# cells. `make spare-plans` renews the committed plans from the placed levels.
+SPARE_PITCH_UM = 160
+SPARE_BUDGET = 0.025
+SPARE_LEFS_mrc_channel = $(CELL_LEF) $(SRAM_LEF)
+SPARE_LEFS_mrc_top = $(CELL_LEF) $(SRAM_LEF) build/mrc_channel/mrc_channel.lef
+
+.PHONY: spare-plans
+spare-plans: $(foreach level,$(LEVELS),build/$(level)/3_place.odb)
+	$(foreach level,$(LEVELS),python3 scripts/spare_plan.py --level $(level) --def build/$(level)/3_place.def \
+	    $(SPARE_LEFS_$(level):%=--lef %) --pitch-um $(SPARE_PITCH_UM) --budget $(SPARE_BUDGET) \
+	    --out flow/$(level)/spare_plan.tsv;)
 
 # Pictures of the placed levels
 IMAGE_WIDTH_mrc_channel = 720

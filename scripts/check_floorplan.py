@@ -17,6 +17,8 @@ PLAIN_FLOP = re.compile(r"sg13g2_dfrbpq?_\d$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
 CLOCK_GATE = "sg13g2_slgcp_1"
+# Spare flops are tied off and on no chain
+SPARE = re.compile(r"spare_g\d+_\d+$")
 TOLERANCE = 0.01
 
 
@@ -229,7 +231,8 @@ def check_chains(check, design, masters, settings, expected_clocks=None):
     netlist = Netlist(design, masters)
     chains = dict(zip(tcl_words(settings["scan_chains"])[::2], tcl_words(settings["scan_chains"])[1::2]))
     skip = [re.compile(pattern) for pattern in tcl_words(settings["scan_skip"])]
-    flops = {name for name, item in design["components"].items() if item[0] == SCAN_FLOP}
+    flops = {name for name, item in design["components"].items()
+             if item[0] == SCAN_FLOP and not SPARE.match(unescape(name))}
     plain = {name for name, item in design["components"].items() if PLAIN_FLOP.match(item[0])}
     problems = [f"{unescape(name)} is a plain flop but no synchronizer's first stage"
                 for name in sorted(plain) if not any(pattern.search(unescape(name)) for pattern in skip)]

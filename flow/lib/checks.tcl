@@ -28,10 +28,21 @@ proc behind_untimed_blocks {name} {
     return 1
 }
 
+# A pin held by a tie cell, such as the clock of a spare flop
+proc tied_off {name} {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} { return 0 }
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pins] -filter "direction == output"] {
+        if {[string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} { return 1 }
+    }
+    return 0
+}
+
 # Every endpoint must be timed, and every input and output have its delays,
 # in each mode that sign-off reads. The modes are read one over the other
 # in the order given, and each sets all that its timing depends on. Names
-# matching an excused pattern, and endpoints behind untimed blocks, pass.
+# matching an excused pattern, pins held by tie cells and endpoints behind
+# untimed blocks pass.
 proc check_constraints {modes {excused {}}} {
     foreach mode $modes {
         if {$mode ne $::env(MRC_MODE)} {
@@ -57,7 +68,7 @@ proc check_constraints {modes {excused {}}} {
             foreach pattern $excused {
                 if {[string match $pattern $name]} { set known 1 }
             }
-            if {$known || [behind_untimed_blocks $name]} {
+            if {$known || [tied_off $name] || [behind_untimed_blocks $name]} {
                 incr passed
             } else {
                 lappend faults "$name ($header)"
@@ -65,7 +76,7 @@ proc check_constraints {modes {excused {}}} {
         }
         if {!$listed} { lappend faults $header }
         if {[llength $faults] > 0} { check_failed "constraints ($mode mode)" $faults }
-        set note [expr {$passed > 0 ? ", but for $passed excused or behind untimed blocks" : ""}]
+        set note [expr {$passed > 0 ? ", but for $passed excused, tied off or behind untimed blocks" : ""}]
         stage_log "constraints ($mode mode): every endpoint and port is timed$note"
     }
 }

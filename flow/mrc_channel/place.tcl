@@ -3,6 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
+source flow/lib/spares.tcl
 source flow/mrc_channel/setup.tcl
 
 load_stage 2_pdn
@@ -16,6 +17,7 @@ repair_tie_fanout
 
 # Place again with the chains, buffer the ports and the wide nets (scan_en among them)
 global_placement -incremental -timing_driven -density $place_density
+add_spares
 buffer_ports
 estimate_parasitics -placement
 repair_design

@@ -41,3 +41,7 @@ set scan_band 15.12
 # Placement
 set place_density 0.65
 
+# Spares: the groups of the plan, and the opposite tie of each revision bit
+set spare_plan flow/mrc_channel/spare_plan.tsv
+set revision_cells {}
+set revision_bits 0

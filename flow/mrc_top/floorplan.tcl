@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 source flow/mrc_top/setup.tcl
 
 read_views [list $partition_lef]
@@ -92,8 +93,9 @@ cut_rows -halo_width_x [expr {max($partition_halo, $sram_halo)}] -halo_width_y [
 # port on its east
 place_table_pins $pins
 
-# Swap in the scan flops
+# Swap in the scan flops, and hold the revision cells for the spare step
 scan_swap $scan_skip
+hold_revision_cells $revision_cells $revision_bits
 
 set out [open $build/reports/floorplan.txt w]
 puts $out [format "partition_um %.2f %.2f" $partition_width $partition_height]

@@ -53,3 +53,7 @@ set scan_band 15.12
 # Placement
 set place_density 0.65
 
+# Spares: the groups of the plan, and the opposite tie of each revision bit
+set spare_plan flow/mrc_top/spare_plan.tsv
+set revision_cells {^u_register_file\.u_revision\.g_bit\\?\[([0-9]+)\\?\]\.u_bit\.}
+set revision_bits 16
