@@ -1,9 +1,7 @@
 # Clock tree, routing, finishing, views and sign-off targets
 
-# The scan table of each routed level: the placement stage's, or after an
-# ECO the one that the ECO keeps in a file of its own, so that a placement
-# run can't overwrite it
-SCAN_TABLE = $(if $(filter eco,$(LAYOUT_FROM)),eco,reports)/scan_chains.tsv
+# The scan table of each level, which the placement stage writes
+SCAN_TABLE = reports/scan_chains.tsv
 
 CORNER_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib $(SRAM_DIR)/lib/$(SRAM)_$(2).lib
 FAST_LIBS = $(call CORNER_LIBS,fast_1p32V_m40C,fast_1p32V_m55C)
@@ -58,9 +56,7 @@ gds-$(1): build/$(1)/final.gds
 $(call backend_stage,$(1),cts,cts,3_place,4_cts)
 $(call backend_stage,$(1),route,route,4_cts,5_2_route)
 $(call backend_stage,$(1),eco,eco,5_2_route,5_3_eco)
-ifeq ($(LAYOUT_FROM),scratch)
 $(call backend_stage,$(1),finish,finish,5_3_eco,6_final)
-endif
 
 build/$(1)/final.def build/$(1)/final.v build/$(1)/final.sdc $(foreach corner,slow typ fast,build/$(1)/final_$(corner).spef): build/$(1)/6_final.odb
 
@@ -83,12 +79,8 @@ $(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
 views-mrc_channel: $(PARTITION_VIEWS) $(PARTITION)/mrc_channel.lef
 
 # The placement stage writes an abstract of the same name, so the routed one
-# is copied over it whenever their content differs. After a functional ECO
-# it must equal the start layout's, so that the top's placement and routing
-# to it stand.
+# is copied over it whenever their content differs
 $(PARTITION)/mrc_channel.lef: $(PARTITION)/6_final.odb FORCE
-	@$(if $(filter eco,$(LAYOUT_FROM)),cmp -s $(PARTITION)/6_final.lef $(START_BUILD)/mrc_channel/6_final.lef \
-	    || { echo "eco: the partition's abstract differs from release $(START_RELEASE)'s"; exit 1; })
 	@cmp -s $(PARTITION)/6_final.lef $@ || { cp $(PARTITION)/6_final.lef $@; echo "flow: $@ is the routed abstract"; }
 
 $(PARTITION)/views.key: $(PARTITION)/6_final.odb FORCE
@@ -116,7 +108,7 @@ SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/$(SRAM).v
 SCAN_CHAINS = build/mrc_top/$(SCAN_TABLE) $(PARTITION)/$(SCAN_TABLE)
 SIGNOFF_STEPS = signoff-mrc_channel signoff-mrc_top flat-timing clock-report ir-sum \
-                scan-shift reset-unload exception-report spare-distance $(if $(filter eco,$(LAYOUT_FROM)),metal-paths) \
+                scan-shift reset-unload exception-report spare-distance \
                 handoff check-views check-faults-backend
 
 .PHONY: signoff $(SIGNOFF_STEPS) layouts scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault
@@ -199,9 +191,8 @@ scan-shift-fault: layouts
 # Each of the project's own checks must refuse a bad input
 FAULTS_BACKEND = $(BACKEND)/faults
 check-faults-backend: scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault exception-report-fault \
-    check-views-fault reset-unload-fault spare-distance-fault scan-spares-fault scan-table-fault scan-used-fault \
-    spare-used-fault reset-unload-used-fault \
-    $(if $(filter eco,$(LAYOUT_FROM)),metal-eco-fault metal-patch-fault metal-proof-fault functional-eco-proof-fault metal-paths-fault partition-unchanged-fault)
+    check-views-fault reset-unload-fault spare-distance-fault scan-spares-fault scan-used-fault \
+    spare-used-fault reset-unload-used-fault
 
 # One sink of the core clock 1 ns late must fail the skew limit
 clock-report-fault:
@@ -240,9 +231,4 @@ flat-timing-fault: layouts
 include flow/spares_checks.mk
 include flow/handoff.mk
 -include flow/reset_unload.mk
-ifeq ($(LAYOUT_FROM),eco)
-include flow/eco.mk
-include flow/metal_eco.mk
-include flow/eco_proof.mk
-endif
 build/mrc_top/gds.key: $(PARTITION)/final.gds

@@ -4,9 +4,6 @@ include tools/tools.mk
 
 THREADS ?= 4
 
-# Release 1.2.1 is a metal-only ECO on release 1.2's routed layouts;
-# LAYOUT_FROM=scratch lays the levels out from their netlists instead
-LAYOUT_FROM ?= eco
 LEVELS = mrc_channel mrc_top
 
 # Kit views
@@ -99,12 +96,10 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# The top places the partition from its abstract, which a full layout
-# takes from the partition's placement and then from its routed database
+# The top places the partition from its abstract, which the placement
+# stage writes and the routed partition then replaces
 FLOORPLAN_INPUTS_mrc_top = build/mrc_channel/mrc_channel.lef
-ifeq ($(LAYOUT_FROM),scratch)
 build/mrc_channel/mrc_channel.lef: build/mrc_channel/3_place.odb
-endif
 build/mrc_top/floorplan.key: build/mrc_channel/mrc_channel.lef
 
 .PHONY: check-floorplan
@@ -142,24 +137,9 @@ doc/images/%_routed.png: build/%/final.def flow/image.tcl
 	    IMAGE_LEFS="$(IMAGE_LEFS_$*)" IMAGE_DEF=build/$*/final.def IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
 	    openroad -no_init -no_splash -exit flow/image.tcl
 
-# The spare cells that release 1.2.1 uses at the top, and the spare cells of
-# each level, highlighted on the routed layouts
-.PHONY: images-eco images-spares
-images-eco: doc/images/mrc_top_used_spares.png doc/images/mrc_top_used_spares_zoom.png
-
-# The window around the used spares, in um
-USED_SPARES_AREA = 860 990 1060 1080
+# The spare cells of each level, highlighted on the routed layouts
+.PHONY: images-spares
 images-spares: $(foreach level,$(LEVELS),doc/images/$(level)_spares.png)
-
-doc/images/mrc_top_used_spares.png doc/images/mrc_top_used_spares_zoom.png: build/mrc_top/final.def flow/image.tcl \
-    eco/metal/mrc_top.used_spares.tsv
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \
-	    IMAGE_LEFS="$(IMAGE_LEFS_mrc_top)" IMAGE_DEF=build/mrc_top/final.def IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_mrc_top) \
-	    IMAGE_HIGHLIGHT="$$(awk -F'\t' '!/^#/ && $$1 != "instance" { print $$1 }' eco/metal/mrc_top.used_spares.tsv)" \
-	    $(if $(findstring zoom,$@),IMAGE_AREA="$(USED_SPARES_AREA)" \
-	    IMAGE_NETS="$$(awk '$$1 == "metal_rewire" { gsub(/[{}]/, "", $$4); print $$4 }' eco/mrc_top.metal.tcl)") \
-	    openroad -no_init -no_splash -exit flow/image.tcl
 
 doc/images/%_spares.png: build/%/final.def flow/image.tcl
 	@mkdir -p $(@D)

@@ -4,9 +4,7 @@ RESET_UNLOAD ?= $(BACKEND)/reset_unload
 UNLOAD_CHANNEL ?= $(PARTITION)
 UNLOAD_TOP ?= build/mrc_top
 UNLOAD_LEFS = $(CELL_LEF) $(SRAM_LEF)
-# After a functional ECO the flops keep the start layout's names, which the
-# patch's register record pairs with the new polarities
-UNLOAD_RECORD ?= $(if $(filter eco,$(LAYOUT_FROM)),eco/layout_registers.tsv,synth_registers.tsv)
+UNLOAD_RECORD ?= synth_registers.tsv
 
 # Folders of each level's netlist, scan table and register record, the level's own first
 unload_folders_mrc_channel = $(UNLOAD_CHANNEL)

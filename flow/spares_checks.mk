@@ -15,11 +15,10 @@ SPARE_DISTANCE_TYPES = sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 
 # Record of the spare cells that a fix in metal has put to use, per level;
 # none when empty
 USED_SPARES_mrc_channel =
-USED_SPARES_mrc_top = eco/metal/mrc_top.used_spares.tsv
+USED_SPARES_mrc_top =
 used_spares = $(if $(USED_SPARES_$(1)),--used $(USED_SPARES_$(1)))
 
-.PHONY: spare-distance spare-lists spare-distance-fault scan-spares-fault spare-used-fault scan-used-fault \
-    scan-table-fault
+.PHONY: spare-distance spare-lists spare-distance-fault scan-spares-fault spare-used-fault scan-used-fault
 
 # Distance from each logic cell to the nearest spare of each type, per level
 spare-distance:
@@ -168,50 +167,3 @@ scan-used-fault:
 	grep -F "$(scan_used_message) $$flop" $(SCAN_USED_FAULT)/check.log || \
 	    { cat $(SCAN_USED_FAULT)/check.log; echo "scan used: failed without '$(scan_used_message) $$flop'"; exit 1; }
 	@echo "scan used: refused"
-
-# The chain table must refuse a partition netlist with one chain cut, one
-# with a flop that shifts from its own output, and a start table that lacks
-# a chain
-SCAN_TABLE_FAULT = $(SPARE_FAULTS)/scan_table
-SCAN_TABLE_CASES = open loop count
-SCAN_TABLE_NETLIST = $(PARTITION)/final.v
-SCAN_TABLE_START = $(PARTITION)/$(SCAN_TABLE)
-
-scan_table_netlist_open = sed "0,/\.SCD([^s)][^)]*)/s//.SCD(1'b0)/" $(SCAN_TABLE_NETLIST)
-scan_table_netlist_loop = awk '!done && $$1 == "sg13g2_sdfrbpq_1" && $$2 !~ /^spare_/ && match($$0, /\.Q\([^)]+\)/) \
-    { output = substr($$0, RSTART + 3, RLENGTH - 4) } \
-    !done && output != "" && match($$0, /\.SCD\([^)]*\)/) \
-    { $$0 = substr($$0, 1, RSTART - 1) ".SCD(" output ")" substr($$0, RSTART + RLENGTH); done = 1 } \
-    { print }' $(SCAN_TABLE_NETLIST)
-scan_table_netlist_count = cat $(SCAN_TABLE_NETLIST)
-scan_table_start_open = cat $(SCAN_TABLE_START)
-scan_table_start_loop = cat $(SCAN_TABLE_START)
-scan_table_start_count = sed '$$d' $(SCAN_TABLE_START)
-
-scan_table_about_open = a partition netlist with one SCD tied low
-scan_table_about_loop = a partition netlist with one flop shifting from its own output
-scan_table_about_count = a start table without its last chain
-
-scan_table_message_open = does not reach scan_in
-scan_table_message_loop = which it reaches a second time
-scan_table_message_count = has the chains
-
-.PHONY: $(SCAN_TABLE_CASES:%=scan-table-fault-%)
-scan-table-fault: $(SCAN_TABLE_CASES:%=scan-table-fault-%)
-	@echo "scan table: all $(words $(SCAN_TABLE_CASES)) bad inputs are refused"
-
-$(SCAN_TABLE_CASES:%=scan-table-fault-%): scan-table-fault-%:
-	@rm -rf $(SCAN_TABLE_FAULT)/$* && mkdir -p $(SCAN_TABLE_FAULT)/$*
-	@$(scan_table_netlist_$*) > $(SCAN_TABLE_FAULT)/$*/mrc_channel.v
-	@$(scan_table_start_$*) > $(SCAN_TABLE_FAULT)/$*/scan_chains.tsv
-	@! { cmp -s $(SCAN_TABLE_NETLIST) $(SCAN_TABLE_FAULT)/$*/mrc_channel.v && \
-	    cmp -s $(SCAN_TABLE_START) $(SCAN_TABLE_FAULT)/$*/scan_chains.tsv; } || \
-	    { echo "scan table: the copies of the $* case are unchanged"; exit 1; }
-	@echo "scan table: $(scan_table_about_$*)"
-	@if python3 scripts/scan_table.py --level mrc_channel --netlist $(SCAN_TABLE_FAULT)/$*/mrc_channel.v \
-	    --start $(SCAN_TABLE_FAULT)/$*/scan_chains.tsv $(SCAN_LEFS:%=--lef %) --out $(SCAN_TABLE_FAULT)/$*/out.tsv \
-	    > $(SCAN_TABLE_FAULT)/$*/check.log 2>&1; then \
-	    cat $(SCAN_TABLE_FAULT)/$*/check.log; echo "scan table: $(scan_table_about_$*) passed"; exit 1; fi
-	@grep -F "$(scan_table_message_$*)" $(SCAN_TABLE_FAULT)/$*/check.log || \
-	    { cat $(SCAN_TABLE_FAULT)/$*/check.log; echo "scan table: failed without '$(scan_table_message_$*)'"; exit 1; }
-	@echo "scan table: refused"

@@ -1,5 +1,4 @@
-# Macros, modes, port budgets, inserted scan and crossings of the top, shared by
-# the release's configuration and the metal-only dry run's
+# Macros, modes, port budgets, inserted scan and crossings of the top
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
