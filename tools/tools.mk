@@ -20,10 +20,3 @@ four_state = poppy sim --timescale 1ns/1ps --top mrc_tb --seed 1 --threads 2 --c
 
 # Simulator for the scan shift through the routed netlists
 SIM_CMD = poppy sim -nospecify --threads 2
-
-# $(call eco_proof,LEVEL,GOLDEN,CANDIDATE,FOLDER,LIBS): a patched layout's netlist
-# against the synthesized one, with the register records that lie beside them
-# and the level's ECO_PROOF_CLOCKS_LEVEL, ECO_PROOF_HELD and ECO_PROOF_REMOVED
-eco_proof = python3 tools/eco_proof.py --top $(1) --golden $(2) --candidate $(3) --out $(4) --libs "$(5)" \
-    --golden-record $(dir $(2))synth_registers.tsv --candidate-record $(dir $(3))eco/layout_registers.tsv \
-    --clocks "$(ECO_PROOF_CLOCKS_$(1))" --hold "$(ECO_PROOF_HELD)" --remove "$(ECO_PROOF_REMOVED)" --threads $(THREADS)
