@@ -108,7 +108,7 @@ SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/$(SRAM).v
 SCAN_CHAINS = build/mrc_top/$(SCAN_TABLE) $(PARTITION)/$(SCAN_TABLE)
 SIGNOFF_STEPS = signoff-mrc_channel signoff-mrc_top flat-timing clock-report ir-sum \
-                scan-shift reset-unload exception-report spare-distance \
+                scan-shift reset-unload exception-report spare-distance check-outline \
                 handoff check-views check-faults-backend
 
 .PHONY: signoff $(SIGNOFF_STEPS) layouts scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault
@@ -192,7 +192,7 @@ scan-shift-fault: layouts
 FAULTS_BACKEND = $(BACKEND)/faults
 check-faults-backend: scan-shift-fault clock-report-fault ir-sum-fault flat-timing-fault exception-report-fault \
     check-views-fault reset-unload-fault spare-distance-fault scan-spares-fault scan-used-fault \
-    spare-used-fault reset-unload-used-fault
+    spare-used-fault reset-unload-used-fault check-outline-fault
 
 # One sink of the core clock 1 ns late must fail the skew limit
 clock-report-fault:
@@ -231,4 +231,5 @@ flat-timing-fault: layouts
 include flow/spares_checks.mk
 include flow/handoff.mk
 -include flow/reset_unload.mk
+include flow/frozen.mk
 build/mrc_top/gds.key: $(PARTITION)/final.gds

@@ -1,7 +1,4 @@
-# Release 1.2.1 changes metal and via alone on release 1.2's routed top.
-# Every cell, fill included, keeps its master and place, and the power
-# grid's top straps stay as they are.
+# Release 1.3 takes release 1.2.1's place in the chip, so its top keeps that outline and those pins
 [frozen]
-start = "build/release-1.2/build/mrc_top/final.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-layers = ["TopMetal2"]
+start = "build/release-1.2.1/build/mrc_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
