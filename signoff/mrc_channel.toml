@@ -9,6 +9,14 @@ gds = "build/mrc_channel/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Power plan of release 1.3: release 1.2.1's 17.10 mW on the partition
+# testbench's whole workload run, less about 0.6 mW of held input ports and
+# the stat register and 0.35 mW of loop filter and phase error while the
+# loop is open, all gated
+[[goal]]
+figure = "power_mw"
+max = 16.3
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mrc_channel.sdc"]

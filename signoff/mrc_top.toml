@@ -12,3 +12,11 @@ gds = "build/mrc_top/final.gds"
 [[rebuilt]]
 committed = "signoff/mrc_top.power.toml"
 built = "build/mrc_top/reports/power_sources.toml"
+
+# Power plan of release 1.3: the top's own 13.35 mW of release 1.2.1 brought
+# to about 10.4 mW by gating the registers that drive the partitions' held
+# ports, the correlator and acquisition while idle in tracking, and by the
+# drawn clock trunk, plus four partitions at 16.3 mW
+[[goal]]
+figure = "power_mw"
+max = 76.0
