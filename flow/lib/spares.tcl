@@ -27,7 +27,9 @@ proc spare_net {name} {
     return $net
 }
 
-# Create a cell at its seed in microns; detailed placement legalizes it
+# Create a cell at its seed in microns and join its supply pins to VDD and
+# VSS one by one. A global connect would also mend supply pins that the
+# stage's check must find open. Detailed placement legalizes the cell.
 proc spare_cell {name master_name x y} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { error "spares: no cell $master_name" }
@@ -35,6 +37,15 @@ proc spare_cell {name master_name x y} {
     if {$inst eq "NULL"} { error "spares: instance $name exists already" }
     $inst setLocation [expr {round($x * [dbu])}] [expr {round($y * [dbu])}]
     $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+        switch -- [[$iterm getMTerm] getSigType] {
+            POWER { set supply VDD }
+            GROUND { set supply VSS }
+            default { continue }
+        }
+        $iterm connect [[top_block] findNet $supply]
+        $iterm setSpecial
+    }
     lappend ::spare_cells $name
     return $inst
 }
@@ -146,5 +157,4 @@ proc add_spares {} {
     spare_add_groups $::spare_plan
     spare_add_revision_alternates $::revision_cells $::revision_bits
     spare_hold
-    global_connect
 }
