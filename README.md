@@ -23,7 +23,13 @@ Release 1.2's spare cells are shown in
 
 ## Status
 
-This is release 1.2.1 (doc/release-notes.rst). It adds the sticky fade flag
+The tree is on its way to release 1.3, a new base layout of both levels
+from RTL for lower power, which keeps release 1.2.1's outline, pin shapes
+and pin order. `make layouts` and `make signoff` now lay both levels out
+from the RTL, with the spare cells placed in the placement stage
+(flow/README.rst). The figures below are still release 1.2.1's.
+
+Release 1.2.1 (doc/release-notes.rst) adds the sticky fade flag
 `STATUS` bit 14 (`fade_seen`, write 1 to clear) and steps the metal
 revision, so `REVISION` reads 0x1201, as a change in metal and via alone on
 release 1.2's routed layouts: at the top, 20 input pins move onto the nets
@@ -54,22 +60,24 @@ The figures below come from R6; `runs/README.rst` lists every run and
 `runs/excerpts/` holds the reports' lines. The tools of each step are in
 `tools/README.rst`.
 
-The partition is not SIGNOFF PASS for one reason, which `signoff/pending`
-lists as a tool row. Sign-off stops its `frozen` check with "frozen.start
-is the final layout itself": release 1.2.1 leaves the partition exactly as
-release 1.2 built it, so its final DEF has the bytes of the start that the
-table must name, and the check compares nothing. `make partition-unchanged`
-stands in: it compares the partition's final DEF, netlist, GDS and
-abstract with release 1.2's byte for byte, and passes. Under the release
-bars an open row fails the level, and the top's `levels` check takes over
-the partition's verdict, so the top fails `levels` alone. Every other
-check of both levels passes, `frozen` at the top included.
+Release 1.2.1's partition was not SIGNOFF PASS for one reason, which
+`signoff/pending` listed as a tool row. Sign-off stops its `frozen` check
+with "frozen.start is the final layout itself": release 1.2.1 leaves the
+partition exactly as release 1.2 built it, so its final DEF has the bytes
+of the start that the table must name, and the check compares nothing.
+`make partition-unchanged` stood in: it compared the partition's final DEF,
+netlist, GDS and abstract with release 1.2's byte for byte, and passed.
+Under the release bars an open row fails the level, and the top's `levels`
+check takes over the partition's verdict, so the top failed `levels` alone.
+Every other check of both levels passed, `frozen` at the top included.
+Release 1.3 lays the partition out anew, so its frozen table compares a
+new layout with release 1.2.1's, and the row is gone.
 
-Releases 1.2, 1.1.1, 1.1 and 1.0 are still built: this release's `make`
-builds release 1.2 from commit 830ad93 in `build/release-1.2/`, whose own
-build makes release 1.1.1 from 4e5c0e8 in `build/release-1.2/build/release-1.1.1/`,
-which in turn makes release 1.0 from eefdd87 and applies release 1.1's
-patches.
+Releases 1.2.1, 1.2, 1.1.1, 1.1 and 1.0 are still built: `make signoff`
+builds release 1.2.1 from commit bb33edd in `build/release-1.2.1/`, as the
+start of the frozen check, and that build makes release 1.2 from 830ad93,
+which makes release 1.1.1 from 4e5c0e8, which in turn makes release 1.0
+from eefdd87 and applies release 1.1's patches.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
@@ -132,7 +140,6 @@ release 1.2.1 by the fade flag and metal revision 0x01 (9f34a47).
 
 Open points:
 
-- The partition's `frozen` check (tool row above).
 - The fade-flag scenario that catches a clear that wins over a set relies on
   a clear landing in the last cycle of a fade, which the run reaches by
   releasing `rst_core_n` one cycle late. A one-cycle change in the register
@@ -185,15 +192,15 @@ sign-off command `signoff`, which judges every level. Only its verdict
 | `make cases` | runs the reference model and writes both testbenches' case and run files |
 | `make bench` | the system testbench on the RTL through `signoff` |
 | `make function-channel`, `make bench-channel-fault` | the partition testbench's design, bench, coverage and mutant checks, and its run on a file with one flipped expected bit |
-| `make place-mrc_channel`, `make place-mrc_top` | synthesis and layout through placement |
+| `make place-mrc_channel`, `make place-mrc_top` | synthesis and layout through placement, spare cells included |
+| `make layouts` | both levels from RTL to GDS, with the partition's timing views |
 | `make four-state` | one testbench run in the four-state simulator, from X |
-| `make images-routed`, `make images-eco`, `make images-spares` | layout pictures of both routed levels in `doc/images/`, with the used spares (whole and in a window with their nets) or all spare cells highlighted |
-| `make start-layouts` | release 1.2's layouts from commit 830ad93 in `build/release-1.2/`, checked against `eco/release-1.2.md5` |
-| `make signoff` | every level from a clean checkout to GDS (release 1.2's layouts with the top's metal-only patch, proved against the resynthesized netlist), `signoff --release` at both levels and the project's own checks |
+| `make images-routed`, `make images-spares` | layout pictures of both routed levels in `doc/images/`, or with all spare cells highlighted |
+| `make frozen-start` | release 1.2.1's layouts from commit bb33edd in `build/release-1.2.1/`, checked against `flow/release-1.2.1.md5` |
+| `make signoff` | every level from a clean checkout to GDS, `signoff --release` at both levels and the project's own checks |
+| `make check-outline` | both floorplans against release 1.2.1's final DEFs: outline, pin shapes and pin order |
 | `make reset-unload` | the test-mode reset-state unload through every scan chain of both levels (`reset-unload-mutants` for the reset survivors) |
-| `make eco-files` | renews the committed metal-only patch and the stage's summary lines after a change of the plan |
-| `make spare-distance`, `make metal-paths` | the distance from every logic cell to the nearest free spare of each type, and the timing of every path through the used spares |
-| `make partition-unchanged`, `make functional-eco-proof` | the byte comparison of the partition with release 1.2's, and release 1.2's functional stage rerun with its proof |
+| `make spare-distance`, `make spare-plans` | the distance from every logic cell to the nearest free spare of each type, and new spare plans from the placed levels |
 | `make mutant-equivalence` | the exhaustive check of the partition's equivalent survivor, and its fault |
 | `make handoff` | the hand-off views in `build/handoff/`, then `make check-views` checks each against its source |
 | `make exception-report` | every timing exception of both levels, failing on a same-clock register path under one |
