@@ -62,6 +62,10 @@ S14     2026-12-24  35aeeab  mrc_top      sign-off: FAIL      +0.239  0      +0.
 S15     2026-12-24  27fb0df  mrc_channel  sign-off: OPEN      +0.185  0      +0.098            0      279,824  2026-12-25-release-1.2.1.rst
 R6a     2026-12-25  88b120a  both         release: stopped                                                     2026-12-25-release-1.2.1.rst
 R6      2026-12-25  0fd7fe6  both         release: FAIL       +0.185  0      +0.098            0               2026-12-25-release-1.2.1.rst
+P19     2026-12-25  5a37243  mrc_channel  routed, GDS         +0.353  0      +0.097  0         0      278,293  2026-12-25-base-layout-1.3.rst
+P20     2026-12-25  5a37243  mrc_top      routed, GDS         +0.439  0      +0.068  0         0      410,165  2026-12-25-base-layout-1.3.rst
+S16     2026-12-25  5a37243  mrc_channel  frozen, slack       +0.363  0      +0.059            0      278,293  2026-12-25-base-layout-1.3.rst
+S17     2026-12-25  5a37243  mrc_top      frozen, slack       +1.121  0      +0.068            0      410,165  2026-12-25-base-layout-1.3.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -119,3 +123,9 @@ run, stopped the partition's ``gatesim``, ``size``, ``equiv`` and ``record``
 checks because the empty build folder had no partition netlist; the flow
 then synthesized it (0fd7fe6). R6 is the release run of release 1.2.1; its
 setup and hold are the partition's (the top's: +0.239 and +0.049 ns).
+
+P19 and P20 are the first base layout of both levels from RTL for release
+1.3, on the release 1.2.1 RTL, with the spares placed in the placement
+stage and release 1.2.1's outline and pins. S16 and S17 judged them with
+``--only frozen,slack`` against release 1.2.1's final DEFs; no whole
+sign-off ran.
