@@ -12,16 +12,15 @@ FROZEN_THREADS = 8
 # A clone at the release's commit builds its layouts with its own sources,
 # which rebuild release 1.2, 1.1.1 and 1.0 in turn, and its final DEF and
 # GDS of both levels must match the release's checksums. The clone holds
-# the history that the nested builds check out. Settings given to this
-# make are kept from the release's.
-$(FROZEN)/source.key:
-	rm -rf $(FROZEN)
-	git clone -q --no-checkout . $(FROZEN)
-	git -C $(FROZEN) checkout -q $(FROZEN_COMMIT)
-	echo $(FROZEN_COMMIT) > $@
+# the history that the nested builds check out, and is made again when the
+# commit changes.
+$(FROZEN)/source.key: FORCE
+	@test "$$(cat $@ 2>/dev/null)" = $(FROZEN_COMMIT) || { rm -rf $(FROZEN) && \
+	    git clone -q --no-checkout . $(FROZEN) && git -C $(FROZEN) checkout -q $(FROZEN_COMMIT) && \
+	    echo $(FROZEN_COMMIT) > $@ && echo "frozen: cloned $(FROZEN_COMMIT) into $(FROZEN)"; }
 
 $(FROZEN)/layouts.key: $(FROZEN)/source.key $(FROZEN_SUMS)
-	env MAKEFLAGS= $(MAKE) -C $(FROZEN) layouts THREADS=$(FROZEN_THREADS)
+	$(MAKE) -C $(FROZEN) layouts THREADS=$(FROZEN_THREADS)
 	cd $(FROZEN_BUILD) && md5sum -c $(CURDIR)/$(FROZEN_SUMS)
 	cp $(FROZEN_SUMS) $@
 
