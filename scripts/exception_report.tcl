@@ -193,7 +193,9 @@ foreach call $calls {
 set after [inside]
 puts "exceptions: [dict size $after] same-clock register checks after the exceptions"
 
-# Compare check by check
+# Compare check by check. Timing the same paths again can move a slack by
+# some tens of femtoseconds (35 fs seen in shift mode), so a change counts
+# from 1 ps on, far below what any exception would move.
 set changed {}
 dict for {key value} $before {
     lassign $value slack
@@ -202,7 +204,7 @@ dict for {key value} $before {
         continue
     }
     lassign [dict get $after $key] late bounded
-    if {$bounded || abs($late - $slack) > 1e-9} { lappend changed "[join $key] slack $slack becomes $late" }
+    if {$bounded || abs($late - $slack) > 0.001} { lappend changed "[join $key] slack $slack becomes $late" }
 }
 dict for {key value} $after {
     if {![dict exists $before $key]} { lappend changed "[join $key] is timed only with the exceptions" }
