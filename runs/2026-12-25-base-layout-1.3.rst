@@ -11,7 +11,9 @@ S16 and S17 are ``signoff run signoff/LEVEL.toml --only frozen,slack`` on
 their final layouts, against release 1.2.1's final DEFs. That start was
 seeded from a copy of a release build of bb33edd, and ``make frozen-start``
 then ran the release's own ``make layouts`` on it and matched all four
-checksums.
+checksums. The same rule, given an empty folder, cloned bb33edd, rebuilt
+releases 1.0, 1.1.1, 1.2 and 1.2.1 in 440 s at eight threads and matched
+them too.
 
 Three faults were met and fixed before these runs:
 
@@ -88,10 +90,24 @@ sign-off hold (+0.059 ns) is 0.038 ns below the flow's.
 Own checks on these layouts: ``check-outline``, ``check-floorplan``,
 ``spare-distance``, ``spare-lists``, ``handoff`` (with the scan description:
 32 and 179 spare flops on no chain), ``check-views``, ``reset-unload`` (0
-mismatching flops at both levels), ``check-flow-faults``,
-``equivalence-mrc_channel``, and the bad inputs of the spare, scan
-description, reset unload, view and outline checks all passed.
+mismatching flops at both levels), ``flat-timing`` (``func`` slow setup
++0.353 ns, hold +0.068 ns at the fast corner), ``clock-report`` (``clk_core``
+insertion 2.042 ns and skew 0.258 ns at the slow corner, hold buffers 0.37%
+and 0.60%), ``scan-shift`` (all 20 chains), ``check-flow-faults``,
+``equivalence-mrc_channel``, ``early-channel``, ``early-top``, and the bad
+inputs of the spare, scan description, reset unload, view, outline, scan
+shift, clock report, IR sum, flat timing and exception checks all passed.
+The exception report first failed the partition's ``shift`` mode on two
+slacks that moved by 35 fs when timed again with no exception
+(``slack 35.66924279123843 becomes 35.669207264100635``); it now counts a
+change from 1 ps on (7f472c2) and passes.
 
-Not run here: the whole sign-off of either level, flat timing, the clock
-report, the IR sum, the scan shift, the exception report and the
-four-state run. The power goals wait for the gated RTL.
+Power, from ``--only power,goals`` on the partition: 17.527 mW against the
+goal of 16.3 mW, which waits for the gated RTL, and against release 1.2.1's
+17.095 mW. Most of the difference is the clock network, 2.88 mW against 2.53 mW:
+the tree builder made 479 clock buffers here (leaves of 5 to 7 sinks) where
+release 1.0's placement gave 354 (leaves of 8). The same placement without
+the spares gave 565, so the spares are not the cause.
+
+Not run here: the whole sign-off of either level, the IR sum (it reads
+sign-off's drop) and the four-state run (RTL only).
