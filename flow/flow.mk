@@ -4,9 +4,6 @@ include tools/tools.mk
 
 THREADS ?= 4
 
-# Release 1.2.1 is a metal-only ECO on release 1.2's routed layouts;
-# LAYOUT_FROM=scratch lays the levels out from their netlists instead
-LAYOUT_FROM ?= eco
 LEVELS = mrc_channel mrc_top
 
 # Kit views
@@ -32,7 +29,7 @@ RTL_FILES ?= $(or $(shell test -f design.json && python3 -c \
 SYNTH_BLACKBOXES_mrc_channel =
 SYNTH_BLACKBOXES_mrc_top = mrc_channel
 
-FLOW_LIB = flow/lib/common.tcl flow/lib/scan.tcl flow/lib/checks.tcl
+FLOW_LIB = flow/lib/common.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/lib/spares.tcl
 flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) MRC_MODE=flow \
            TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \
            SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR="$(PLATFORM_DIR)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
@@ -77,7 +74,7 @@ build/$(1)/synth.v: build/$(1)/synth.key
 
 build/$(1)/floorplan.key: build/$(1)/synth.v FORCE
 	$$(call content_key,$$@,build/$(1)/synth.v $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
-	    constraints/$(1).sdc $$(FLOORPLAN_INPUTS_$(1)),$$(DONT_USE_CELLS))
+	    flow/$(1)/outline.tsv constraints/$(1).sdc $$(FLOORPLAN_INPUTS_$(1)),$$(DONT_USE_CELLS))
 
 build/$(1)/1_floorplan.odb: build/$(1)/floorplan.key
 	@mkdir -p build/$(1)/logs
@@ -91,7 +88,7 @@ build/$(1)/2_pdn.odb: build/$(1)/pdn.key
 
 build/$(1)/place.key: build/$(1)/2_pdn.odb FORCE
 	$$(call content_key,$$@,build/$(1)/2_pdn.odb $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl \
-	    constraints/$(1).sdc,$$(DONT_USE_CELLS))
+	    flow/$(1)/spare_plan.tsv constraints/$(1).sdc,$$(DONT_USE_CELLS))
 
 build/$(1)/3_place.odb: build/$(1)/place.key
 	$$(call flow_env,$(1)) $$(call pnr,flow/$(1)/place.tcl,build/$(1)/logs/3_place.log)
@@ -99,17 +96,29 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# The top places the partition from its abstract, which a full layout
-# takes from the partition's placement and then from its routed database
+# The top places the partition from its abstract, which the placement
+# stage writes and the routed partition then replaces
 FLOORPLAN_INPUTS_mrc_top = build/mrc_channel/mrc_channel.lef
-ifeq ($(LAYOUT_FROM),scratch)
 build/mrc_channel/mrc_channel.lef: build/mrc_channel/3_place.odb
-endif
 build/mrc_top/floorplan.key: build/mrc_channel/mrc_channel.lef
 
 .PHONY: check-floorplan
 check-floorplan:
 	python3 scripts/check_floorplan.py build/mrc_channel build/mrc_top
+
+# Spare plans: a group of spares on a 160 um grid where logic lies, more
+# where logic lies farther, and in the densest bins up to 2.5% of the logic
+# cells. `make spare-plans` renews the committed plans from the placed levels.
+SPARE_PITCH_UM = 160
+SPARE_BUDGET = 0.025
+SPARE_LEFS_mrc_channel = $(CELL_LEF) $(SRAM_LEF)
+SPARE_LEFS_mrc_top = $(CELL_LEF) $(SRAM_LEF) build/mrc_channel/mrc_channel.lef
+
+.PHONY: spare-plans
+spare-plans: $(foreach level,$(LEVELS),build/$(level)/3_place.odb)
+	$(foreach level,$(LEVELS),python3 scripts/spare_plan.py --level $(level) --def build/$(level)/3_place.def \
+	    $(SPARE_LEFS_$(level):%=--lef %) --pitch-um $(SPARE_PITCH_UM) --budget $(SPARE_BUDGET) \
+	    --out flow/$(level)/spare_plan.tsv;)
 
 # Pictures of the placed levels
 IMAGE_WIDTH_mrc_channel = 720
@@ -128,24 +137,9 @@ doc/images/%_routed.png: build/%/final.def flow/image.tcl
 	    IMAGE_LEFS="$(IMAGE_LEFS_$*)" IMAGE_DEF=build/$*/final.def IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
 	    openroad -no_init -no_splash -exit flow/image.tcl
 
-# The spare cells that release 1.2.1 uses at the top, and the spare cells of
-# each level, highlighted on the routed layouts
-.PHONY: images-eco images-spares
-images-eco: doc/images/mrc_top_used_spares.png doc/images/mrc_top_used_spares_zoom.png
-
-# The window around the used spares, in um
-USED_SPARES_AREA = 860 990 1060 1080
+# The spare cells of each level, highlighted on the routed layouts
+.PHONY: images-spares
 images-spares: $(foreach level,$(LEVELS),doc/images/$(level)_spares.png)
-
-doc/images/mrc_top_used_spares.png doc/images/mrc_top_used_spares_zoom.png: build/mrc_top/final.def flow/image.tcl \
-    eco/metal/mrc_top.used_spares.tsv
-	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \
-	    IMAGE_LEFS="$(IMAGE_LEFS_mrc_top)" IMAGE_DEF=build/mrc_top/final.def IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_mrc_top) \
-	    IMAGE_HIGHLIGHT="$$(awk -F'\t' '!/^#/ && $$1 != "instance" { print $$1 }' eco/metal/mrc_top.used_spares.tsv)" \
-	    $(if $(findstring zoom,$@),IMAGE_AREA="$(USED_SPARES_AREA)" \
-	    IMAGE_NETS="$$(awk '$$1 == "metal_rewire" { gsub(/[{}]/, "", $$4); print $$4 }' eco/mrc_top.metal.tcl)") \
-	    openroad -no_init -no_splash -exit flow/image.tcl
 
 doc/images/%_spares.png: build/%/final.def flow/image.tcl
 	@mkdir -p $(@D)

@@ -64,6 +64,10 @@ R6a     2026-12-25  88b120a  both         release: stopped                      
 R6      2026-12-25  0fd7fe6  both         release: FAIL       +0.185  0      +0.098            0               2026-12-25-release-1.2.1.rst
 R7a     2026-12-25  bb33edd  both         release: stopped                                                     2026-12-25-release-1.2.1-closeout.rst
 R7      2026-12-25  80d96e1  both         release: PASS       +0.185  0      +0.098            0               2026-12-25-release-1.2.1-closeout.rst
+P19     2026-12-25  5a37243  mrc_channel  routed, GDS         +0.353  0      +0.097  0         0      278,293  2026-12-25-base-layout-1.3.rst
+P20     2026-12-25  5a37243  mrc_top      routed, GDS         +0.439  0      +0.068  0         0      410,165  2026-12-25-base-layout-1.3.rst
+S16     2026-12-25  5a37243  mrc_channel  frozen, slack       +0.363  0      +0.059            0      278,293  2026-12-25-base-layout-1.3.rst
+S17     2026-12-25  5a37243  mrc_top      frozen, slack       +1.121  0      +0.068            0      410,165  2026-12-25-base-layout-1.3.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -142,3 +146,8 @@ the window at which its value changes, and ``idle_bits`` is its width times
 one less that share. Each existing clock gate is listed with the share of
 edges at which its enable is high. The first line of each table names the
 commit that generated it.
+P19 and P20 are the first base layout of both levels from RTL for release
+1.3, on the release 1.2.1 RTL, with the spares placed in the placement
+stage and release 1.2.1's outline and pins. S16 and S17 judged them with
+``--only frozen,slack`` against release 1.2.1's final DEFs; no whole
+sign-off ran.

@@ -1,6 +1,8 @@
 # mrc_channel layout settings
 
-# Outline
+# Outline: release 1.2.1's die and pins, whose core was sized for this
+# starting utilization
+set outline_table flow/mrc_channel/outline.tsv
 set utilization 0.52
 set aspect 2.0
 set margin_x 10.08
@@ -38,3 +40,8 @@ set scan_band 15.12
 
 # Placement
 set place_density 0.65
+
+# Spares: the groups of the plan, and the opposite tie of each revision bit
+set spare_plan flow/mrc_channel/spare_plan.tsv
+set revision_cells {}
+set revision_bits 0

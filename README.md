@@ -23,7 +23,13 @@ Release 1.2's spare cells are shown in
 
 ## Status
 
-This is release 1.2.1 (doc/release-notes.rst). It adds the sticky fade flag
+The tree is on its way to release 1.3, a new base layout of both levels
+from RTL for lower power, which keeps release 1.2.1's outline, pin shapes
+and pin order. `make layouts` and `make signoff` now lay both levels out
+from the RTL, with the spare cells placed in the placement stage
+(flow/README.rst). The figures below are still release 1.2.1's.
+
+Release 1.2.1 (doc/release-notes.rst) adds the sticky fade flag
 `STATUS` bit 14 (`fade_seen`, write 1 to clear) and steps the metal
 revision, so `REVISION` reads 0x1201, as a change in metal and via alone on
 release 1.2's routed layouts: at the top, 20 input pins move onto the nets
@@ -62,11 +68,11 @@ change only documents, records and excerpts. The figures below come from
 R7; `runs/README.rst` lists every run and `runs/excerpts/` holds the
 reports' lines. The tools of each step are in `tools/README.rst`.
 
-Releases 1.2, 1.1.1, 1.1 and 1.0 are still built: this release's `make`
-builds release 1.2 from commit 830ad93 in `build/release-1.2/`, whose own
-build makes release 1.1.1 from 4e5c0e8 in `build/release-1.2/build/release-1.1.1/`,
-which in turn makes release 1.0 from eefdd87 and applies release 1.1's
-patches.
+Releases 1.2.1, 1.2, 1.1.1, 1.1 and 1.0 are still built: `make signoff`
+builds release 1.2.1 from commit 80d96e1 in `build/release-1.2.1/`, as the
+start of the frozen check, and that build makes release 1.2 from 830ad93,
+which makes release 1.1.1 from 4e5c0e8, which in turn makes release 1.0
+from eefdd87 and applies release 1.1's patches.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
@@ -181,15 +187,15 @@ sign-off command `signoff`, which judges every level. Only its verdict
 | `make cases` | runs the reference model and writes both testbenches' case and run files |
 | `make bench` | the system testbench on the RTL through `signoff` |
 | `make function-channel`, `make bench-channel-fault` | the partition testbench's design, bench, coverage and mutant checks, and its run on a file with one flipped expected bit |
-| `make place-mrc_channel`, `make place-mrc_top` | synthesis and layout through placement |
+| `make place-mrc_channel`, `make place-mrc_top` | synthesis and layout through placement, spare cells included |
+| `make layouts` | both levels from RTL to GDS, with the partition's timing views |
 | `make four-state` | one testbench run in the four-state simulator, from X |
-| `make images-routed`, `make images-eco`, `make images-spares` | layout pictures of both routed levels in `doc/images/`, with the used spares (whole and in a window with their nets) or all spare cells highlighted |
-| `make start-layouts` | release 1.2's layouts from commit 830ad93 in `build/release-1.2/`, checked against `eco/release-1.2.md5` |
-| `make signoff` | every level from a clean checkout to GDS (release 1.2's layouts with the top's metal-only patch, proved against the resynthesized netlist), `signoff --release` at both levels and the project's own checks |
+| `make images-routed`, `make images-spares` | layout pictures of both routed levels in `doc/images/`, or with all spare cells highlighted |
+| `make frozen-start` | release 1.2.1's layouts from commit 80d96e1 in `build/release-1.2.1/`, checked against `flow/release-1.2.1.md5` |
+| `make signoff` | every level from a clean checkout to GDS, `signoff --release` at both levels and the project's own checks |
+| `make check-outline` | both floorplans against release 1.2.1's final DEFs: outline, pin shapes and pin order |
 | `make reset-unload` | the test-mode reset-state unload through every scan chain of both levels (`reset-unload-mutants` for the reset survivors) |
-| `make eco-files` | renews the committed metal-only patch and the stage's summary lines after a change of the plan |
-| `make spare-distance`, `make metal-paths` | the distance from every logic cell to the nearest free spare of each type, and the timing of every path through the used spares |
-| `make partition-unchanged`, `make functional-eco-proof` | the byte comparison of the partition with release 1.2's, and release 1.2's functional stage rerun with its proof |
+| `make spare-distance`, `make spare-plans` | the distance from every logic cell to the nearest free spare of each type, and new spare plans from the placed levels |
 | `make mutant-equivalence` | the exhaustive check of the partition's equivalent survivor, and its fault |
 | `make handoff` | the hand-off views in `build/handoff/`, then `make check-views` checks each against its source |
 | `make exception-report` | every timing exception of both levels, failing on a same-clock register path under one |
