@@ -11,7 +11,11 @@ set_routing_layers -signal $signal_layers
 # Build the tree from the clock pin in the middle of the south edge. Leaves
 # keep to the fanout limit of 8, which binds clock nets on this kit too.
 set clock_max_skew 0.25
-set cts_options {}
+
+# Cluster the sinks by place alone. Timing-driven clusters split the leaves
+# to spend skew on setup, which left most leaves at 5 to 7 sinks and took
+# 483 buffers where geometric clusters of 8 take 363.
+set cts_options {-no_timing}
 router_hook cts
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 {*}$cts_options
