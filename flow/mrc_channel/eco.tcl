@@ -17,10 +17,17 @@ report_backend_stage 5_3_eco_before
 # read data and input pins, so the margins cover that.
 set eco_hold_margin 0.06
 set setup_margin 0.05
-set setup_wns [worst_slack -corner slow -max]
-set hold_wns [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
-if {$setup_wns < $setup_margin || $hold_wns < $eco_hold_margin} {
-    stage_log "eco: setup $setup_wns ns, hold $hold_wns ns, repairing"
+
+# Repair in rounds on the extracted wires, since a round's estimates of
+# the wires that it changes can miss the SRAM inputs' hold by 0.2 ns
+for {set round 1} {$round <= 3} {incr round} {
+    set setup_wns [worst_slack -corner slow -max]
+    set hold_wns [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
+    if {$setup_wns >= $setup_margin && $hold_wns >= $eco_hold_margin} {
+        stage_log "eco: setup $setup_wns ns, hold $hold_wns ns, within the margins"
+        break
+    }
+    stage_log "eco: round $round, setup $setup_wns ns, hold $hold_wns ns, repairing"
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin
@@ -31,8 +38,6 @@ if {$setup_wns < $setup_margin || $hold_wns < $eco_hold_margin} {
     detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -bottom_routing_layer Metal1 \
         -top_routing_layer [lindex [split $signal_layers -] 1] -verbose 1
     extract_wires 5_3_eco
-} else {
-    stage_log "eco: setup $setup_wns ns, hold $hold_wns ns, nothing to repair"
 }
 
 report_backend_stage 5_3_eco
