@@ -15,7 +15,9 @@ cases 34 to 38 were found while release 1.2 was laid out; the dry run D1
 and the release run R5 cover them. Cases 39 to 44 are the findings R20 to
 R25 of a review of the release 1.2.1 plan, and cases 45 to 52 were found
 while release 1.2.1 was made; the release run R6 covers them. Case 53
-corrects case 43 after R6; the release run R7 covers both.
+corrects case 43 after R6; the release run R7 covers both. Cases 54 to 58
+are the findings R26 to R30 of a review of the release 1.3 plan, and cases
+59 to 63 were found while release 1.3 was made.
 
 Checked and found sound: the 13-register carrier loop and the phase
 detector's six-cycle pairing, the accumulator range (20,480 against 32,768),
@@ -155,4 +157,31 @@ north-edge channel and the shift-mode case analysis.
      that is the final layout itself, which sign-off's                      ``partition-unchanged`` runs in ``make layouts`` and            SIGNOFF PASS at both
      ``frozen`` refuses, so the partition stays open and the                ``make signoff``; the pending list is empty                     levels
      top fails ``levels`` (correction to R24)
+54   A gate opened on each decision holds the loop filter's       serious   the phase detector's error and alignment line and the loop      both locked testbenches on
+     error and products for a second cycle, so both loops take              filter's products and sum are not gated while the loop is       the RTL and both netlists
+     each step twice (R26)                                                  closed; the filter's gate is open while the error is nonzero
+                                                                            or was in either of the two cycles before
+55   A register-driven enable is low through a reset that starts  serious   every enable is ORed with the domain's reset                    sign-off ``gatesim`` from
+     low, so a group behind it keeps a random state (R27)                                                                                   random starts at both
+                                                                                                                                            levels
+56   The partition's power comes from its own testbench's whole   serious   each level is ranked on the run that its power check reads,     sign-off ``goals`` at both
+     run, in which the loop is open for about 65,000 of 97,971              the loop filter is gated while its error is 0, and the power    levels; ``make ranking``
+     cycles (R28)                                                           targets are goals of each level's configuration
+57   An extra bench does not count at a release, so a gate test   serious   the mutant draws are judged by the locked testbenches alone,    sign-off ``mutants`` at
+     beside the locked testbenches can't answer a survivor (R29)            in CI and in the release run                                    both levels
+58   A new placement restitches every chain, so ``scan_out``      minor     the cycle-for-cycle claim covers ``func``; the same chain       ``make scan-shift``,
+     can't match release 1.2.1 in ``shift`` (R30)                           count with balanced lengths and a new chain table in the hand-  ``make handoff``
+                                                                            off
+59   Release 1.2.1's top power counted the whole workload run,    minor     the top's configuration names the window; release 1.2.1 read    sign-off ``power`` (its
+     while the documents named its last 16,384 cycles                       81.48 mW in it against 81.75 mW over the whole run              note gives the window)
+60   The top's registers of the partitions' statistics ports      minor     one gate for each channel's 32 flops, open when that            system testbench; ``make
+     (128 flops) change at 4 of 16,384 edges but were not among             partition's ``stat`` differs                                    ranking``
+     the planned groups
+61   The partition's tree builder spent skew on setup and left    minor     the partition's tree is clustered by place alone (363 buffers   sign-off ``goals`` and
+     most leaves at 5 to 7 sinks, 0.31 mW over geometric                    against 483)                                                    ``clocks``
+     clusters
+62   With the geometric tree, one round of the routed ECO left    serious   the ECO repairs in rounds on the extracted wires, up to three   sign-off ``slack``
+     two SRAM data inputs 0.12 ns short of hold
+63   The automatic pin placer moved 140 of the partition's 158    serious   both floorplans take the die, core and every pin shape from a   sign-off ``frozen``,
+     signal pins from release 1.2.1's places                                table written from release 1.2.1's final DEF                    ``make check-outline``
 ===  ===========================================================  ========  ==============================================================  ==========================
