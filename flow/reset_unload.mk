@@ -68,10 +68,11 @@ reset-unload-used-fault:
 
 # The mutants of sign-off that survive because one register never resets
 UNLOAD_MUTANTS_mrc_channel = u_weight_multiply.product_valid u_accumulators.valid1 u_weight_multiply.wsample \
-    u_accumulators.error_i_term u_rotator.rotated_valid u_align_buffer.in_range2 u_rotator.product_valid
+    u_accumulators.error_i_term u_rotator.rotated_valid u_align_buffer.in_range2 u_rotator.product_valid \
+    u_loop_filter.error_history
 UNLOAD_MUTANTS_mrc_top = u_weight_engine.operand_b u_weight_engine.power
 
-reset-unload-mutants:
+reset-unload-mutants: spare-lists
 	@test -n "$(SIM_CMD)" || { echo "reset unload: no simulator, SIM_CMD is not set"; exit 1; }
 	@rm -f $(RESET_UNLOAD)/mutants.txt $(LEVELS:%=$(RESET_UNLOAD)/mutants/%/mutants.tsv)
 	$(call unload,mrc_channel,$(RESET_UNLOAD)/mutants/mrc_channel,$(call unload_netlists,mrc_channel)) \
