@@ -6,6 +6,7 @@ include flow/flow.mk
 -include flow/backend.mk
 include flow/exceptions.mk
 include flow/pin_map.mk
+include flow/clock.mk
 
 CI = build/ci
 
