@@ -30,6 +30,11 @@ proc output_iterm {inst} {
     return NULL
 }
 
+proc has_output {master} {
+    foreach mterm [$master getMTerms] { if {[$mterm getIoType] eq "OUTPUT"} { return 1 } }
+    return 0
+}
+
 proc inst_centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -84,11 +89,26 @@ proc clock_network {net} {
                     set out [clock_gate_pin $inst output]
                     if {[$out getNet] ne "NULL"} { lappend queue [$out getNet] [$inst getName] }
                 }
-                default { lappend sinks $iterm $branch }
+                default {
+                    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} { lappend sinks $iterm $branch }
+                }
             }
         }
     }
     dict create sinks $sinks nets $nets buffers $buffers gates $gates
+}
+
+# The clock of every register, by name
+proc register_clocks {} {
+    set clocks {}
+    foreach clock [all_clocks] {
+        set port [[top_block] findBTerm [get_name $clock]]
+        if {$port eq "NULL"} continue
+        foreach {iterm branch} [dict get [clock_network [$port getNet]] sinks] {
+            dict set clocks [[$iterm getInst] getName] [get_name $clock]
+        }
+    }
+    return $clocks
 }
 
 proc iterm_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
@@ -115,13 +135,16 @@ proc sink_arrivals {network corners} {
     return $found
 }
 
-# Nets of the design over the fanout limit, and those among clock nets
+# Nets of the design over the fanout limit, antenna diodes aside, which
+# have no output
 proc nets_over_fanout {limit} {
     set over {}
     foreach net [[top_block] getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue
         set loads 0
-        foreach iterm [$net getITerms] { if {[$iterm getIoType] ne "OUTPUT"} { incr loads } }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" && [has_output [[$iterm getInst] getMaster]]} { incr loads }
+        }
         foreach bterm [$net getBTerms] { if {[$bterm getIoType] ne "INPUT"} { incr loads } }
         if {$loads > $limit} { lappend over [$net getName] $loads }
     }

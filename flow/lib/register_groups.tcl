@@ -75,8 +75,36 @@ proc sram_pin_kind {name} {
     }
 }
 
+# The register that drives a register's data pin through buffers alone
+proc data_source {register} {
+    set iterm [$register findITerm D]
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set driver [net_driver_inst [$iterm getNet]]
+        if {$driver eq "NULL"} { return NULL }
+        if {[is_register $driver]} { return $driver }
+        if {![is_through_cell $driver]} { return NULL }
+        set iterm [lindex [data_inputs $driver] 0]
+    }
+    return NULL
+}
+
+# A register that takes its data from another clock's register, or from
+# a register that does, is a synchronizer stage and stays with its chain
+proc is_synchronizer {register clocks} {
+    if {![dict exists $clocks [$register getName]]} { return 0 }
+    set own [dict get $clocks [$register getName]]
+    set source [data_source $register]
+    foreach step {1 2} {
+        if {$source eq "NULL"} { return 0 }
+        if {[dict exists $clocks [$source getName]] && [dict get $clocks [$source getName]] ne $own} { return 1 }
+        set source [data_source $source]
+    }
+    return 0
+}
+
 # {register {kind {sram pins}}} for every SRAM of the level
 proc sram_registers {} {
+    set clocks [register_clocks]
     set registers {}
     foreach inst [[top_block] getInsts] {
         set master [$inst getMaster]
@@ -84,7 +112,7 @@ proc sram_registers {} {
         foreach iterm [$inst getITerms] {
             set kind [sram_pin_kind [[$iterm getMTerm] getName]]
             if {$kind eq "" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
-            set found [pin_registers $iterm]
+            set found [lmap register [pin_registers $iterm] { expr {[is_synchronizer $register $clocks] ? [continue] : $register} }]
             if {[llength $found] > $::sram_register_fanin} continue
             foreach register $found {
                 set name [$register getName]
@@ -385,6 +413,27 @@ proc release_sram_registers {} {
         if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED; incr released }
     }
     stage_log "released $released SRAM registers and gates beside them"
+}
+
+# Take out the buffers between each SRAM register's reset pin and the
+# first gate above it, for repair to build again. With the registers
+# spread along an SRAM's edge, placement repair strung 30 small buffers
+# along it on the decoder-side reset, which took 7.8 ns in shift mode,
+# where the flow's own mode doesn't time it.
+proc unchain_sram_resets {} {
+    set chain {}
+    foreach entry [dict values [sram_registers]] {
+        foreach iterm [[dict get $entry inst] getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || ![string match *RESET* [[$iterm getMTerm] getName]]} continue
+            set driver [net_driver_inst [$iterm getNet]]
+            while {$driver ne "NULL" && [clock_cell_kind [$driver getMaster]] eq "buffer" && ![$driver isDoNotTouch]} {
+                dict set chain [$driver getName] 1
+                set driver [net_driver_inst [[lindex [signal_inputs_of $driver] 0] getNet]]
+            }
+        }
+    }
+    if {[dict size $chain]} { remove_buffers {*}[dict keys $chain] }
+    stage_log "removed [dict size $chain] buffers ahead of the SRAM registers' resets"
 }
 
 # Placement: the SRAM registers fixed at their pins, the clock gates at

@@ -11,9 +11,11 @@ set_routing_layers -signal $signal_layers
 
 # Free the SRAM registers and gate groups, since the tree builder packs
 # its leaves poorly around fixed cells (824 buffers against 395 on the
-# same placement), and put each clock gate at the centre of its registers
+# same placement). Take the buffer chains off the registers' resets, and
+# put each clock gate at the centre of its registers.
 release_gate_groups
 release_sram_registers
+unchain_sram_resets
 centre_clock_gates
 detailed_placement
 

@@ -14,9 +14,11 @@ buffer_partition_ports $partition_master
 detailed_placement
 
 # Free the SRAM registers and gate groups, which the tree builder packs
-# poorly around, and put each clock gate at the centre of its registers
+# poorly around. Take the buffer chains off the registers' resets, and put
+# each clock gate at the centre of its registers.
 release_gate_groups
 release_sram_registers
+unchain_sram_resets
 centre_clock_gates
 detailed_placement
 
