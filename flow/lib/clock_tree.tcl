@@ -358,3 +358,22 @@ proc balance_gate_branches {{rounds 3} {delay_early 1}} {
         estimate_parasitics -placement
     }
 }
+
+# Stop the stage where a clock net drives more loads than the limit
+proc check_clock_fanout {} {
+    set over {}
+    set count 0
+    foreach clock [all_clocks] {
+        set port [[top_block] findBTerm [get_name $clock]]
+        if {$port eq "NULL"} continue
+        foreach net [dict get [clock_network [$port getNet]] nets] {
+            set loads [llength [lmap iterm [net_loads $net] { expr {[has_output [[$iterm getInst] getMaster]] ? $iterm : [continue]} }]]
+            if {$loads > $::clock_fanout_limit} { lappend over "[$net getName] ($loads)" }
+            incr count
+        }
+    }
+    if {[llength $over]} {
+        error "clock fanout: [llength $over] of $count clock nets over $::clock_fanout_limit loads: [join [lrange $over 0 4] {, }]"
+    }
+    stage_log "clock fanout: all $count clock nets within $::clock_fanout_limit loads"
+}

@@ -75,6 +75,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+check_clock_fanout
 
 estimate_parasitics -placement
 report_sram_registers $build/reports/sram_registers.txt
