@@ -23,7 +23,8 @@ centre_clock_gates
 detailed_placement
 
 # Draw the trunk from the clock port down the centre channel and the H to
-# the partitions' clock pins, with the top's own sinks on taps of the H
+# the partitions' clock pins, with the top's own sinks on taps of arms
+# that run beside the H's
 set taps [draw_clock_trunk clk_core $partition_master]
 detailed_placement
 
@@ -43,7 +44,9 @@ read_constraints_on_tree
 estimate_parasitics -placement
 
 # Move late gates up their tree, and the branches that come after the
-# partitions' sinks up the trunk. Then delay the taps and gates to meet the
+# partitions' sinks up the trunk. A gate with several hundred registers
+# behind it can end right below the root buffer, with its own wire down
+# the channel beside the trunk. Then delay the taps and gates to meet the
 # latest branch or the partitions' sinks, which arrive at their pin plus
 # the partition's own mean latency.
 foreach corner {slow fast} {
