@@ -36,6 +36,7 @@ estimate_parasitics -placement
 report_clock_skew
 balance_gate_branches
 log_clock_figures [report_clock_tree $build/reports/clock_tree.txt]
+report_gate_groups $build/reports/gate_groups.txt
 
 # Repair slew and setup, then hold at both corners with extra margin for
 # the SRAMs, whose hold windows at the slow corner are wide
