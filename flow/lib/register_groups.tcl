@@ -327,8 +327,10 @@ proc group_clock_gates {} {
         if {[llength $members] > $::gate_group_limit} continue
         set cells [concat [list $gate] [lmap inst $members { expr {[$inst isFixed] ? [continue] : $inst} }]]
 
-        # A gate whose registers are all fixed is fixed beside them
-        if {[llength $cells] == 1} {
+        # A gate whose registers are all or nearly all fixed is fixed
+        # beside them, and its few free registers get no region, in which
+        # the fixed cells would leave too little room
+        if {[llength $cells] <= 8} {
             set ::free_spans [row_spans]
             place_near $gate {*}[inst_centre $gate] FIRM
             continue

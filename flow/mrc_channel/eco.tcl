@@ -32,6 +32,7 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
+    repair_design
     detailed_placement
     check_placement
     global_route -end_incremental
