@@ -13,10 +13,13 @@ extract_wires 5_2_route
 report_backend_stage 5_3_eco_before
 
 # Repair what is left and route the touched nets again. Sign-off read
-# setup 0.04 ns and hold 0.03 ns worse than these wires, at the SRAMs'
-# read data and input pins, so the margins cover that.
+# hold 0.03 ns worse than these wires at the SRAMs' input pins, so the
+# hold margin covers that. The setup margin keeps the partition's
+# sign-off setup at release 1.2.1's +0.185 ns: with the registers at the
+# SRAM pins, a hold cell on a write address register's net also delays
+# its logic fanout, and a margin of 0.05 ns left sign-off at +0.178 ns.
 set eco_hold_margin 0.06
-set setup_margin 0.05
+set setup_margin 0.12
 
 # Repair in rounds on the extracted wires, since a round's estimates of
 # the wires that it changes can miss the SRAM inputs' hold by 0.2 ns
