@@ -6,7 +6,6 @@ include flow/flow.mk
 -include flow/backend.mk
 include flow/exceptions.mk
 include flow/pin_map.mk
-include flow/clock.mk
 
 CI = build/ci
 

@@ -20,10 +20,6 @@ used_spares = $(if $(USED_SPARES_$(1)),--used $(USED_SPARES_$(1)))
 
 .PHONY: spare-distance spare-lists spare-distance-fault scan-spares-fault spare-used-fault scan-used-fault
 
-# The top's drawn clock trunk runs down the centre channel, which holds no
-# logic and no spare, so its buffers are not counted as logic cells
-SPARE_LEAVE_OUT_mrc_top = clock_trunk_*
-
 # Distance from each logic cell to the nearest spare of each type, per level
 spare-distance:
 	@mkdir -p $(SPARE_REPORTS)
@@ -31,7 +27,6 @@ spare-distance:
 	    python3 scripts/spare_distance.py --def $(call spare_def,$(level)) --lef $(CELL_LEF) \
 	    $(if $(SPARE_DISTANCE_TYPES),--types $(SPARE_DISTANCE_TYPES)) \
 	    $(if $(SPARE_MAX_UM_$(level)),--max-um $(SPARE_MAX_UM_$(level))) $(call used_spares,$(level)) \
-	    $(foreach pattern,$(SPARE_LEAVE_OUT_$(level)),--leave-out '$(pattern)') \
 	    --out $(SPARE_REPORTS)/$(level)_distance.tsv || failed=1;) exit $$failed
 
 # The hand-off list of each level's spare cells

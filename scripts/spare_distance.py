@@ -2,7 +2,6 @@
 """Distance from the logic cells to the nearest spares"""
 
 import argparse
-import fnmatch
 import re
 import sys
 
@@ -261,8 +260,6 @@ def main():
     parser.add_argument("--max-um", type=float, help="bound (um) on the farthest Manhattan distance of every spare type "
                              "(of the tie cells only when --types names them)")
     parser.add_argument("--used", help="record of the used spare cells, which count as logic cells")
-    parser.add_argument("--leave-out", action="append", default=[],
-                        help="instance name pattern of cells that are not counted as logic (repeatable)")
     parser.add_argument("--out", help="TSV report")
     args = parser.parse_args()
     required = SPARE_TYPES if args.types is None else [name for item in args.types for name in item.split(",") if name]
@@ -279,11 +276,8 @@ def main():
         counts = {}
         for component in layout["components"]:
             kind = "used" if unescape(component["name"]) in used else classify(component, macros)
-            if kind == "logic" and any(fnmatch.fnmatchcase(unescape(component["name"]), pattern) for pattern in args.leave_out):
-                kind = "left out"
-
             counts[kind] = counts.get(kind, 0) + 1
-            if kind in ("fill", "tap", "antenna", "macro", "left out"):
+            if kind in ("fill", "tap", "antenna", "macro"):
                 continue
             if component["x"] is None:
                 raise DefError(f"{kind} cell {unescape(component['name'])} ({component['master']}) is not placed")
@@ -304,7 +298,6 @@ def main():
     print(f"spare distance: {level}, {len(names):,} logic cells; {counts.get('spare', 0)} spares, "
           f"{counts.get('tie', 0)} spare ties, {counts.get('rev_alt', 0)} rev_alt cells; not counted "
           + ", ".join(f"{counts.get(kind, 0):,} {kind}" for kind in ("fill", "tap", "antenna", "macro"))
-          + (f", {counts.get('left out', 0):,} left out by name ({', '.join(args.leave_out)})" if args.leave_out else "")
           + (f"; {counts.get('used', 0)} used spares of {args.used} counted as logic" if used else ""))
     if odd:
         print(f"spare distance: note, {len(odd)} spare_* names outside spare_gNN_K and its ties, the first {odd[0]}")

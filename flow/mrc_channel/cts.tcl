@@ -2,27 +2,14 @@
 
 source flow/lib/common.tcl
 source flow/lib/backend_common.tcl
-source flow/lib/register_groups.tcl
 source flow/mrc_channel/setup.tcl
 
 load_corners 3_place
 read_constraints
 set_routing_layers -signal $signal_layers
 
-# Free the SRAM registers and gate groups, since the tree builder packs
-# its leaves poorly around fixed cells (824 buffers against 395 on the
-# same placement). Take the buffer chains off the registers' resets, and
-# put each clock gate at the centre of its registers.
-release_gate_groups
-release_sram_registers
-unchain_sram_resets
-centre_clock_gates
-detailed_placement
-
 # Build the tree from the clock pin in the middle of the south edge. Leaves
 # keep to the fanout limit of 8, which binds clock nets on this kit too.
-# Small buffers below a large root drew 11% less clock power than the full
-# range on the same placement, for 0.25 ns more latency.
 set clock_max_skew 0.25
 
 # Cluster the sinks by place alone. Timing-driven clusters split the leaves
@@ -30,7 +17,7 @@ set clock_max_skew 0.25
 # 483 buffers where geometric clusters of 8 take 363.
 set cts_options {-no_timing}
 router_hook cts
-clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4} -root_buf sg13g2_buf_8 \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 {*}$cts_options
 set_propagated_clock [all_clocks]
 
@@ -38,9 +25,6 @@ set_propagated_clock [all_clocks]
 read_constraints_on_tree
 estimate_parasitics -placement
 report_clock_skew
-balance_gate_branches
-log_clock_figures [report_clock_tree $build/reports/clock_tree.txt]
-report_gate_groups $build/reports/gate_groups.txt
 
 # Repair slew and setup, then hold at both corners with extra margin for
 # the SRAMs, whose hold windows at the slow corner are wide
@@ -50,9 +34,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-check_clock_fanout
 
 estimate_parasitics -placement
-report_sram_registers $build/reports/sram_registers.txt
 report_backend_stage 4_cts
 save_stage 4_cts
