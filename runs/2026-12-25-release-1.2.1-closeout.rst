@@ -92,3 +92,6 @@ The top's power check counts the whole workload run (715,403 ns): its
 configuration names no window, and the run's activity has no start or end
 time. The integration notes had said that it counts the last 16,384
 cycles, which is the testbench's own window for its throughput figures.
+
+``.ci/run`` passed with an empty HOME from a fresh clone of 310407f, the
+commit that records R7, every step passing, in 1,005 s.
