@@ -17,7 +17,7 @@ R25 of a review of the release 1.2.1 plan, and cases 45 to 52 were found
 while release 1.2.1 was made; the release run R6 covers them. Case 53
 corrects case 43 after R6; the release run R7 covers both. Cases 54 to 58
 are the findings R26 to R30 of a review of the release 1.3 plan, and cases
-59 to 63 were found while release 1.3 was made.
+59 to 64 were found while release 1.3 was made.
 
 Checked and found sound: the 13-register carrier loop and the phase
 detector's six-cycle pairing, the accumulator range (20,480 against 32,768),
@@ -184,4 +184,8 @@ north-edge channel and the shift-mode case analysis.
      two SRAM data inputs 0.12 ns short of hold
 63   The automatic pin placer moved 140 of the partition's 158    serious   both floorplans take the die, core and every pin shape from a   sign-off ``frozen``,
      signal pins from release 1.2.1's places                                table written from release 1.2.1's final DEF                    ``make check-outline``
+64   The drawn top trunk and the registers fixed at the SRAM      serious   left out of release 1.3: the tree builder builds the top's      runs P23 to P27
+     pins took the top's setup to +0.316 ns against its target              tree and the placer places the SRAM registers; both items stay
+     of +0.50 ns and the partition's to between +0.185 ns and a             open
+     2.8 ns miss, with an SRAM enable over its slew limit
 ===  ===========================================================  ========  ==============================================================  ==========================

@@ -472,14 +472,27 @@ that ignores bit 14, a set on either edge of bit 13 and a flag without
 reset) stand for it. ``runs/mutants/`` holds each draw's table from the
 release run, with the run that caught each mutant.
 
-============  ==========  ========  ====================  ======
-Level         Draw        Drawn     Caught                Bar
-============  ==========  ========  ====================  ======
-Partition     All         30        27 (3 equivalent)     26
-Partition     Control     20        19                    14
-Top           All         30        26 (4 equivalent)     26
-Top           Control     20        19 (2 equivalent)     14
-============  ==========  ========  ====================  ======
+Both draws were run again on release 1.3's gated RTL, judged by the locked
+testbenches alone (runs M5 for the top at 37c3a28 and M6 for the partition
+at 3de0e5d). The draw follows each expression's text, so the new enables
+moved it, and the mutants' numbers differ from those named below. A mutant
+that only opens a gate more often changes no output, and sign-off's proof
+replaced three of them at the top (the pair stage's enable stuck at 1 and
+both ``stat`` compares stuck at 1). In the partition the same kind of
+mutant, the loop filter's ``error != 0`` term stuck at 1, stayed a survivor
+because the proof did not finish in its time, and the loop filter's
+``error_history`` without reset (27) is one too; the gate-level reset
+unload reads both of its flops wrong (section Mutant survivors). No mutant
+that closes a gate too often survived.
+
+============  ==========  ========  ====================  ======  ====================
+Level         Draw        Drawn     Caught, 1.2.1         Bar     Caught, 1.3
+============  ==========  ========  ====================  ======  ====================
+Partition     All         30        27 (3 equivalent)     26      26 (2 equivalent)
+Partition     Control     20        19                    14      19 (1 equivalent)
+Top           All         30        26 (4 equivalent)     26      26 (5 equivalent)
+Top           Control     20        19 (2 equivalent)     14      19 (4 equivalent)
+============  ==========  ========  ====================  ======  ====================
 
 Sign-off names the first run that fails. In the partition's draw
 ``reset_test`` catches the five lost resets that the top's synchronizer
