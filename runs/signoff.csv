@@ -1,18 +1,18 @@
 name,figure,value
 mrc_channel,bench_cycles,97971
 mrc_channel,bench_cycles_per_symbol,2.0001
-mrc_channel,cell_area_um2,279824
+mrc_channel,cell_area_um2,282867
 mrc_channel,core_area_um2,778078
 mrc_channel,die_area_um2,819403
 mrc_channel,excepted_endpoints,0
 mrc_channel,exceptions,1
-mrc_channel,hold_slack_ns,0.098022
+mrc_channel,hold_slack_ns,0.098683
 mrc_channel,period_ns,7.3
-mrc_channel,power_mw,17.0951
-mrc_channel,setup_slack_ns,0.184948
-mrc_channel,synth_cells,12946
-mrc_channel,timed_endpoints,16015
-mrc_channel,wire_length_um,702566
+mrc_channel,power_mw,16.0788
+mrc_channel,setup_slack_ns,0.331227
+mrc_channel,synth_cells,13186
+mrc_channel,timed_endpoints,16044
+mrc_channel,wire_length_um,670457
 mrc_top,bench_cycles,98000
 mrc_top,bench_cycles_per_symbol,2
 mrc_top,bench_steps_frequency_peak_mrad,360.6

@@ -1,4 +1,4 @@
-include = ["signoff/mrc_channel.limits.toml"]
+include = ["signoff/mrc_channel.limits.toml", "signoff/mrc_channel.frozen.toml"]
 design = "designs/mrc_channel.json"
 
 [files]
