@@ -24,16 +24,16 @@ mrc_top,bench_steps_phase_settling_symbols,220
 mrc_top,bench_steps_phase_step_deg,29.95
 mrc_top,bench_window_from_ns,595800
 mrc_top,bench_window_to_ns,715403
-mrc_top,cell_area_um2,424461
+mrc_top,cell_area_um2,422040
 mrc_top,core_area_um2,4.49144e+06
 mrc_top,die_area_um2,4.68014e+06
-mrc_top,excepted_endpoints,13217
+mrc_top,excepted_endpoints,13281
 mrc_top,exceptions,7
-mrc_top,hold_slack_ns,0.049478
+mrc_top,hold_slack_ns,0.100962
 mrc_top,max_delays_ns,7.3
 mrc_top,period_ns,7.3
-mrc_top,power_mw,81.7507
-mrc_top,setup_slack_ns,0.238964
-mrc_top,synth_cells,20822
-mrc_top,timed_endpoints,22350
-mrc_top,wire_length_um,1.60719e+06
+mrc_top,power_mw,73.0001
+mrc_top,setup_slack_ns,0.914198
+mrc_top,synth_cells,20988
+mrc_top,timed_endpoints,22398
+mrc_top,wire_length_um,1.5207e+06
