@@ -8,12 +8,12 @@ straps to your ring at both ends, bring the three clocks and resets in on the
 north edge with the register port, and connect the ADCs on the west edge and
 the decoder on the east edge. The interface description lists every port and
 register, and this page gives what you need beyond it. Each figure names the
-sign-off run that made it, as the runs page lists them. Figures marked R6
-come from the release run of release 1.2.1, and those marked R5 from release
-1.2's; older ones name the run of the release that made them. Each still
-holds where the later releases did not change the part it describes. Release
-1.2.1's release run R6 repeated R5's figures of timing, power, IR drop and
-the clock tree at the top within 1 ps, 0.01 mW and 0.001 ns.
+sign-off run that made it, as the runs page lists them. Figures marked R8
+come from the release run of release 1.3, those marked R7 and R6 from
+release 1.2.1's, and older ones name the run of the release that made
+them. Each still holds where the later releases did not change the part it
+describes; release 1.3 lays both levels out anew, so the figures of timing,
+power, IR drop, the clock tree and scan are R8's.
 
 What you receive
 ----------------
@@ -51,6 +51,40 @@ the GDS's top cell and bounding box with the LEF (this needs KLayout's
 Python module). ``make handoff`` itself refuses a written SDC that names a
 path on this machine. ``make check-views-fault`` shows each check refusing a
 bad copy.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 is a new base layout of both levels, built from RTL, and takes
+release 1.2.1's place in the chip without change: the die, every pin shape,
+the pin order, the supply pins and the TopMetal2 straps are release
+1.2.1's, which sign-off's ``frozen`` check compares at both levels. The
+function is the same in ``func``, port for port and cycle for cycle, and
+``REVISION`` reads 0x1300. Every view changes, so you take all of them
+from the new hand-off.
+
+The clocks of held and idle registers are gated (specification, Clock
+gates): 5 new gates in each partition and 16 at the top, each with its test
+enable on ``scan_en`` and its enable ORed with the reset. In ``shift`` every
+gate is open, so every flop shifts as before.
+
+The chains are stitched again from the new placement, so the order of the
+flops in every chain, and so ``scan_out`` in ``shift``, differs from
+release 1.2.1. The chain count and clocks are the same:
+
+=========  ============  =====================  ================================
+Chains     Clock         Flops                  Through
+=========  ============  =====================  ================================
+0 to 15    ``clk_core``  560 or 561             ``u_channelJ``, whose chains 0 to 3 are the
+                                                top's chains 4J to 4J + 3
+16, 17     ``clk_core``  1,423 each             the top's own flops
+18         ``clk_dec``   111                    the top's own flops
+19         ``clk_reg``   49                     the top's own flops
+=========  ============  =====================  ================================
+
+The partition gained two flops (the loop filter's error history), so its
+chains hold 560, 561, 560 and 561. ``mrc_top_scan.tsv`` and
+``mrc_channel_scan.tsv`` give the new order of every chain.
 
 Changes in release 1.2.1
 ------------------------
@@ -435,15 +469,15 @@ the three resets high. Run every clock at a period of 40 ns, set ``scan_en``
 to 1 to shift and to 0 to capture, and capture one clock domain at a time,
 because hold between the clocks is not checked in the ``shift`` mode.
 
-The top has 20 chains with 11,965 scan flops in all. Chain K runs from
+The top has 20 chains with 11,974 scan flops in all. Chain K runs from
 ``scan_in[K]`` to ``scan_out[K]``, both on the west edge.
 
 =========  ============  =====  ================================================
 Chains     Clock         Flops  Through
 =========  ============  =====  ================================================
 0 to 15    ``clk_core``  560    ``u_channelJ``, whose chains 0 to 3 are the top's
-                                chains 4J to 4J + 3
-16         ``clk_core``  1,422  the top's own flops
+                                chains 4J to 4J + 3 (561 in chains 1 and 3)
+16         ``clk_core``  1,423  the top's own flops
 17         ``clk_core``  1,423  the top's own flops
 18         ``clk_dec``   111    the top's own flops
 19         ``clk_reg``   49     the top's own flops
@@ -610,30 +644,31 @@ switching activity of a ``workload`` run. For the top it is the system
 testbench's (verification page, section Runs). In that run four shaped
 channels with unequal gains, phases, small carrier offsets and noise are
 acquired automatically with the engine's weights and then tracked with
-``dec_ready`` high. The activity is counted over the whole run (715,403
-ns), acquisition included; the testbench's own window of its last 16,384
-cycles (595,800 to 715,403 ns, all in tracking) gives only its throughput
-figures. For the partition it is the
+``dec_ready`` high. The activity is counted over its last 16,384 cycles
+(595,800 to 715,403 ns), which fall in tracking; release 1.2.1's sign-off
+counted the whole run, acquisition included. For the partition it is the
 partition testbench's ``workload`` run, which replays channel 1 of that
 run at the partition's ports over the whole run (715,196 ns), so it also
 holds the acquisition. The clocks run at their mission periods.
 
 =========================  =====================  =====================
-Figure                     ``mrc_channel`` (R5)   ``mrc_top`` (R5)
+Figure                     ``mrc_channel`` (R8)   ``mrc_top`` (R8)
 =========================  =====================  =====================
-Total                      17.10 mW               81.74 mW
-Internal                   12.79 mW               10.05 mW
-Switching                  4.30 mW                3.30 mW
+Total                      16.08 mW               73.00 mW
+Internal                   11.94 mW               6.11 mW
+Switching                  4.14 mW                2.57 mW
 Leakage                    0.004 mW               0.006 mW
-Clock network              2.53 mW                4.16 mW
-Macros                     2.74 mW                68.65 mW
+Clock network              2.45 mW                2.30 mW
+Macros                     2.74 mW                65.85 mW
 =========================  =====================  =====================
 
 Internal, switching and leakage power are those of the level's own cells and
 SRAMs, and for the partition they add up to its total. The clock network and
 the macros are parts of the total. At the top the macros are the output
 buffer's two SRAMs and the four partitions, each taken at the partition's
-total, so the top's total is the power of the whole block.
+total, so the top's total is the power of the whole block. Release 1.2.1
+gave 17.10 mW and 81.48 mW over the same windows (81.75 mW over the whole
+run).
 
 Limitations and open items
 --------------------------
@@ -647,5 +682,10 @@ Limitations and open items
   arrival at the registers. Time the block with its netlist, parasitics and
   the partition's views, or with its timing model, together with the SDC's
   budgets. The SDC alone does not constrain the block as a macro.
+* The top's clock tree is the tree builder's, from the clock port in the
+  middle of the north edge, not a trunk and H drawn by script, and the SRAMs'
+  address, data and read registers are placed by the placer, not next to
+  the SRAM pins. Both were tried and cost the timing targets (runs P23 to
+  P27).
 * The IR drop is static, with ideal supplies at the strap ends. Your ring,
   bumps and package add to it, and no dynamic drop was analysed.

@@ -22,9 +22,9 @@ Sizes
 ======================  ===========  =================  ================  ==============  ===========  ==================================
 Level                   Instances    Planned own cells  Synthesized       Placed, routed  Spare cells  SRAMs
 ======================  ===========  =================  ================  ==============  ===========  ==================================
-``mrc_channel``         4            13,000             12,946            15,816          384          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-``mrc_top``             1            20,000             20,822 (16 lags)  26,501          628          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-All                                  72,000             72,606            89,765          2,164        10
+``mrc_channel``         4            13,000             13,186            16,423          384          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+``mrc_top``             1            20,000             20,988 (16 lags)  25,667          628          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+All                                  72,000             73,732            91,359          2,164        10
 ======================  ===========  =================  ================  ==============  ===========  ==================================
 
 The first estimates were 17,000 cells for the partition and 13,000 for the
@@ -39,14 +39,16 @@ values, and the partition 3 more with release 1.1's loop filter. Release
 kept, and the read multiplexer built around them came out 104 cells smaller
 than before. Release 1.2.1's fade flag took the synthesized top to 20,822;
 in the layout the flag is made from spare cells, so the placed count is
-unchanged.
+unchanged. Release 1.3's clock gates and their enables took the partition
+to 13,186 and the top to 20,988, and its new base layout places 16,423 and
+25,667 cells (runs S18, S19 and R8).
 
 The placed count is every standard-cell instance of the routed level except
 fill, decap and tap cells and the spare cells: logic, flops, clock and
 repair buffers, tie cells and the top's 388 antenna diodes. Sign-off's
-``placed_cells`` counts the spares too (16,200 for the partition and
-27,129 for the top in runs R5 and R6), and the spare cells are counted apart. The
-routed design of release 1.2 holds 4 x 15,816 + 26,501 = 89,765 placed
+``placed_cells`` counts the spares too (16,807 for the partition and
+26,295 for the top in run R8), and the spare cells are counted apart. The
+routed design of release 1.3 holds 4 x 16,423 + 25,667 = 91,359 placed
 cells of its own, above the requirements' 81,000, and 2,164 spare cells.
 
 Spare cells

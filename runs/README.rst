@@ -68,6 +68,20 @@ P19     2026-12-25  5a37243  mrc_channel  routed, GDS         +0.353  0      +0.
 P20     2026-12-25  5a37243  mrc_top      routed, GDS         +0.439  0      +0.068  0         0      410,165  2026-12-25-base-layout-1.3.rst
 S16     2026-12-25  5a37243  mrc_channel  frozen, slack       +0.363  0      +0.059            0      278,293  2026-12-25-base-layout-1.3.rst
 S17     2026-12-25  5a37243  mrc_top      frozen, slack       +1.121  0      +0.068            0      410,165  2026-12-25-base-layout-1.3.rst
+M5      2026-12-25  37c3a28  mrc_top      mutants only                                                         2026-12-25-release-1.3.rst
+M6      2026-12-25  3de0e5d  mrc_channel  mutants only                                                         2026-12-25-release-1.3.rst
+W1      2026-12-25  80d96e1  mrc_top      power, window                                                        2026-12-25-release-1.3.rst
+P21     2026-12-25  3738870  both         routed, GDS         +0.457  0      +0.086  0         0               2026-12-25-release-1.3.rst
+P22a    2026-12-25  41a27a5  mrc_channel  routed, GDS         +0.331  0      -0.138  0         0      282,800  2026-12-25-release-1.3.rst
+P22     2026-12-25  7d1cfe8  both         routed, GDS         +0.331  0      +0.099  0         0               2026-12-25-release-1.3.rst
+P23     2026-12-25  e74e2f5  both         routed, GDS         +0.185  0      +0.066  0         0               2026-12-25-release-1.3.rst
+P24     2026-12-25  7fcc745  both         routed, GDS         +0.178  0      +0.088  0         0               2026-12-25-release-1.3.rst
+P25     2026-12-25  d0ad9dc  mrc_channel  routed, GDS         -2.848  -105   +0.099  0         0      277,803  2026-12-25-release-1.3.rst
+P26     2026-12-25  trial    mrc_channel  routed, GDS         -0.327  -0.69  +0.098  0         0      281,521  2026-12-25-release-1.3.rst
+P27     2026-12-25  trial    mrc_top      routed, GDS         +0.316  0      +0.075  0         0      415,842  2026-12-25-release-1.3.rst
+S18     2026-12-25  f1fbb16  mrc_channel  sign-off: PASS      +0.331  0      +0.099            0      282,867  2026-12-25-release-1.3.rst
+S19     2026-12-25  f1fbb16  mrc_top      sign-off: PASS      +0.914  0      +0.101            0      422,040  2026-12-25-release-1.3.rst
+R8      2026-12-25  5008ba9  both         release: PASS       +0.331  0      +0.099            0               2026-12-25-release-1.3.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -132,6 +146,26 @@ build because that commit's configuration still named the deleted table.
 R7, at 80d96e1, gave SIGNOFF PASS at both levels under the release bars;
 its setup and hold are the partition's (the top's: +0.239 and +0.049 ns).
 
+P19 and P20 are the first base layout of both levels from RTL for release
+1.3, on the release 1.2.1 RTL, with the spares placed in the placement
+stage and release 1.2.1's outline and pins. S16 and S17 judged them with
+``--only frozen,slack`` against release 1.2.1's final DEFs; no whole
+sign-off ran.
+
+M5 and M6 drew the top's and the partition's mutants on release 1.3's
+gated RTL (37c3a28 and 3de0e5d). W1 ran the top's power check again on
+R7's layouts over the workload's last 16,384 cycles, which release 1.3's
+configuration names. P21 to P27 are release 1.3's layouts of the gated RTL:
+P22 reached every target, and P23 to P27 tried the drawn top trunk, the
+registers at the SRAM pins and the gate groups, which cost the timing
+targets (P25 and P26 are judged by the flow's own timing, and P26 and P27
+ran on working trees). S18 and S19 ran ``make signoff`` with ``--record``
+on the working tree at f1fbb16, with P22's layout scripts; they renewed
+``signoff.csv``. A merge had left the partition's frozen table out of S18's
+configuration (put back in 58eefff), so R8 is the first run that judges it. R8 is the release run of release 1.3; its setup and hold are the
+partition's (the top's: +0.914 and +0.101 ns). Both levels passed sign-off
+under the release bars, and the own spare distance check failed at the top.
+
 Register activity
 -----------------
 
@@ -146,8 +180,3 @@ the window at which its value changes, and ``idle_bits`` is its width times
 one less that share. Each existing clock gate is listed with the share of
 edges at which its enable is high. The first line of each table names the
 commit that generated it.
-P19 and P20 are the first base layout of both levels from RTL for release
-1.3, on the release 1.2.1 RTL, with the spares placed in the placement
-stage and release 1.2.1's outline and pins. S16 and S17 judged them with
-``--only frozen,slack`` against release 1.2.1's final DEFs; no whole
-sign-off ran.

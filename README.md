@@ -8,157 +8,149 @@ channels for maximal-ratio combining, adds them, slices one symbol every two
 cycles and hands the soft symbols to the decoder through a dual-clock buffer.
 It is built as two levels: the channel partition `mrc_channel`, hardened once
 and placed four times, and the top `mrc_top` with the shared logic in a
-central spine. Together they hold 89,765 placed cells of their own, 2,164
-spare cells (8 of them now in use) and 10 SRAMs.
+central spine. Together they hold 91,359 placed cells of their own, 2,164
+spare cells and 10 SRAMs.
 
 ![Top level, routed: four partitions around the spine, with the output buffer's two SRAMs stacked at its east end](doc/images/mrc_top_routed.png)
 
-The spare cells that release 1.2.1 uses are highlighted in
-[doc/images/mrc_top_used_spares.png](doc/images/mrc_top_used_spares.png),
-and with their wires in
-[doc/images/mrc_top_used_spares_zoom.png](doc/images/mrc_top_used_spares_zoom.png).
-Release 1.2's spare cells are shown in
-[doc/images/mrc_top_spares.png](doc/images/mrc_top_spares.png) and
-[doc/images/mrc_channel_spares.png](doc/images/mrc_channel_spares.png).
+The partition's routed layout is in
+[doc/images/mrc_channel_routed.png](doc/images/mrc_channel_routed.png).
 
 ## Status
 
-The tree is on its way to release 1.3, a new base layout of both levels
-from RTL for lower power, which keeps release 1.2.1's outline, pin shapes
-and pin order. `make layouts` and `make signoff` now lay both levels out
-from the RTL, with the spare cells placed in the placement stage
-(flow/README.rst). The figures below are still release 1.2.1's.
+This is release 1.3 (doc/release-notes.rst), a new base layout of both
+levels from RTL that does the same work for less power. The clocks of held
+and idle registers are gated (5 new clock gates in each partition and 16
+at the top, specification, Clock gates), `REVISION` reads 0x1300, and the
+outline, pin shapes and pin order are release 1.2.1's, so release 1.3
+takes its place in the chip. The function is unchanged: the two locked
+testbenches pass on the RTL and both netlists, and the test case files
+differ from release 1.2.1's only in the two `REVISION` reads.
 
-Release 1.2.1 (doc/release-notes.rst) adds the sticky fade flag
-`STATUS` bit 14 (`fade_seen`, write 1 to clear) and steps the metal
-revision, so `REVISION` reads 0x1201, as a change in metal and via alone on
-release 1.2's routed layouts: at the top, 20 input pins move onto the nets
-of seven spare cells and one opposite revision tie; no cell is added,
-removed, resized or moved; the partition is release 1.2's, byte for byte.
-Before sign-off the flow proves the patched netlist equal to the netlist
-synthesized from the changed RTL.
+Release 1.3 is signed off at both levels; one own check is open. The
+release run R8 built commit 5008ba9 from a clean clone beside the working
+checkout, with an empty build folder. `make signoff` built release 1.2.1's
+layouts from commit 80d96e1 (which rebuilds 1.2, 1.1.1 and 1.0 in turn) as
+the start of each level's frozen check, laid both levels out from RTL and
+ran `signoff --release` on both and the project's own checks. Both levels
+gave SIGNOFF PASS: the partition with 31 checks passed (`rebuilt`, `levels`
+and `faults` not applicable) and the top with 33 passed (`faults` not
+applicable). `lock`, `frozen`, `record` and the power goals were judged
+and passed at both levels. Every own check passed but the spare distance
+at the top, where one output-buffer register lies 251 um from the nearest
+free inverter spare and up to 269 um from the other types, against 200 um
+(Open points). `.ci/run` passed with an empty HOME from a clean clone of
+5008ba9 in 610 s. Commits after 5008ba9 change only documents, records,
+excerpts and pictures. `runs/README.rst` lists every run and
+`runs/excerpts/` holds the reports' lines; the tools of each step are in
+`tools/README.rst`.
 
-Release 1.2.1 is signed off at both levels. The release run R7 built
-commit 80d96e1 from a clean clone beside the working checkout, with an
-empty build folder. `make signoff` rebuilt release 1.2's layouts from
-commit 830ad93 (which rebuilds release 1.1.1's from 4e5c0e8 and release
-1.0's from eefdd87) and matched their DEF and GDS checksums, applied the
-metal-only patch, and ran `signoff --release` on both levels and the
-project's own checks. Both levels gave SIGNOFF PASS: the partition with
-30 checks passed (`frozen`, `rebuilt`, `levels` and `faults` not
-applicable) and the top with 33 passed. The lock check, which holds the
-two testbenches, and the record check were judged and passed at both
-levels, and `frozen` at the top. Every own check of the project passed
-(flat timing, clock report, IR sum, scan shift and test-mode reset unload
-through all 20 chains with the stitched flop, exception report, spare
-distance, the paths through the used spares, the partition's byte
-comparison with release 1.2, hand-off views with the spare lists and their
-check, and each check on a bad input). The partition's final DEF and GDS
-equal release 1.2's checksum for checksum, and every figure of both levels
-equals that of the earlier release run R6.
+Release 1.2.1 (code 0fd7fe6, sign-off configuration 80d96e1) is signed off
+at both levels by its release run R7, and is still built: `make signoff`
+builds it in `build/release-1.2.1/`, and that build makes release 1.2 from
+830ad93, which makes release 1.1.1 from 4e5c0e8, which in turn makes
+release 1.0 from eefdd87 and applies release 1.1's patches.
 
-The code of release 1.2.1 is that of commit 0fd7fe6. Commit 80d96e1 changes
-only the partition's sign-off configuration: the partition has no frozen
-table, because release 1.2.1 leaves it exactly as release 1.2 built it and
-sign-off's `frozen` check compares a layout that a fix or an ECO changed
-with its start. `make partition-unchanged` compares its final DEF,
-netlist, GDS and abstract with release 1.2's byte for byte, in `make
-layouts` and in `make signoff`. `signoff/pending` is empty. Later commits
-change only documents, records and excerpts. The figures below come from
-R7; `runs/README.rst` lists every run and `runs/excerpts/` holds the
-reports' lines. The tools of each step are in `tools/README.rst`.
+| Target | Limit | Partition | Top | Release 1.2.1 (R7) | Source |
+|---|---|---|---|---|---|
+| Sign-off, `--release` | SIGNOFF PASS | PASS, 31 passed | PASS, 33 passed | PASS, PASS | R8 |
+| Block power, the top with four partitions | at most 76.0 mW (goal) | | 73.00 mW | 81.48 mW (81.75 mW over the whole run) | sign-off `power`, last 16,384 cycles |
+| Partition power | at most 16.3 mW (goal) | 16.08 mW | | 17.10 mW | sign-off `power`, whole partition run |
+| Top's own clock network | at most 3.5 mW | | 2.30 mW (654 buffers, 51 gates) | 3.38 mW (4.17 mW over the whole run) | `make clock-report` |
+| Core clock, setup slack at the slow corner | partition +0.185 ns, top +0.50 ns | +0.331 ns | +0.914 ns | +0.185 ns, +0.239 ns | sign-off, extracted, 5% OCV |
+| Hold slack, slow and fast corners | >= 0 | +0.099 ns | +0.101 ns | +0.098 ns, +0.049 ns | sign-off |
+| Flat timing, both levels, `func` and `shift`, slow and fast | >= 0 | setup +0.329 ns, hold +0.103 ns | | setup +0.092 ns, hold +0.080 ns | `make flat-timing`, SPEF per corner |
+| Static IR drop per rail, VDD / VSS | 2.0% + 1.0% = 3% | 0.044% / 0.049% | 0.102% / 0.101%, summed 0.146% / 0.150% | 0.260% / 0.208% summed | sign-off, summed by `make ir-sum` |
+| Carrier loop latency | <= 14 cycles | 13 cycles | | 13 cycles | reference model, RTL assertions |
+| Loop response to a phase step: overshoot, settling | 32%, 260 symbols (specification) | 25.6%, 220 symbols | | the same | system testbench `steps` |
+| Throughput | 2.0 cycles per symbol | | 2.000 | 2.000 | testbench workload |
+| `REVISION` read | 0x1300 | | 0x1300 | 0x1201 | run `stalls`, sign-off bench and gatesim |
+| Outline, pin shapes, pin order | release 1.2.1's | kept | kept | | sign-off `frozen`, `make check-outline` |
+| Die area | 820,000 / 4,690,000 um2 | 819,403 um2 | 4,680,143 um2 | the same | sign-off |
+| Cells, synthesized | 34,000 / 26,000 | 13,186 | 20,988 (16 lags) | 12,946, 20,822 | sign-off |
+| Placed cells of the design, 4 x partition + top | about 81,000 | 16,423 | 25,667 | 15,816, 26,501 | sign-off's `placed_cells` less the spares, 91,359 in all |
+| Spare cells, with their ties; used | 1% to 3% | 384 (2.3%); none | 612 (2.4%) and 16 opposite revision ties; none | 384, 612 and 16; 8 used | spare lists |
+| Farthest logic cell from a spare of each type | 200 um (0.56 ns) | 165 um | 269 um (miss, Open points) | 182 um, 176 um | `make spare-distance` |
+| DRC and LVS | clean | clean | clean | clean | sign-off |
+| Testbench coverage, lines / branches | 90% | 100% / 100% (partition testbench) | 98.1% / 96.7% | 100% / 100%, 98.1% / 96.8% | sign-off |
+| Mutants caught, all / control | 85% / 70% | 86.7% / 95% (26 of 30, 19 of 20) | 86.7% / 95% (26 of 30, 19 of 20) | 90% / 95%, 86.7% / 95% | sign-off |
 
-Releases 1.2.1, 1.2, 1.1.1, 1.1 and 1.0 are still built: `make signoff`
-builds release 1.2.1 from commit 80d96e1 in `build/release-1.2.1/`, as the
-start of the frozen check, and that build makes release 1.2 from 830ad93,
-which makes release 1.1.1 from 4e5c0e8, which in turn makes release 1.0
-from eefdd87 and applies release 1.1's patches.
-
-| Target | Limit | Partition | Top | Source |
-|---|---|---|---|---|
-| Sign-off, `--release` | SIGNOFF PASS | PASS, 30 passed | PASS, 33 passed | R7 |
-| Core clock, setup slack at the slow corner | 7.30 ns, slack >= 0 | +0.185 ns | +0.239 ns | sign-off, extracted, 5% OCV |
-| Hold slack, slow and fast corners | >= 0 | +0.098 ns | +0.049 ns | sign-off |
-| Flat timing, both levels, `func` and `shift`, slow and fast | >= 0 | setup +0.092 ns, hold +0.080 ns | | `make flat-timing`, SPEF per corner |
-| Paths through the used spares, both modes and corners | >= 0 | | setup +3.205 ns, hold +0.157 ns | `make metal-paths` |
-| Static IR drop per rail, VDD / VSS | 2.0% + 1.0% = 3% | 0.049% / 0.049% | 0.211% / 0.158% (fed at the strap ends) | sign-off, summed by `make ir-sum` |
-| Carrier loop latency | <= 14 cycles | 13 cycles | | reference model, RTL assertions |
-| Loop response to a phase step: overshoot, settling | 32%, 260 symbols (specification) | 25.6%, 220 symbols | | system testbench `steps` |
-| Throughput | 2.0 cycles per symbol | | 2.000 | testbench workload |
-| `REVISION` read, fade-flag runs | 0x1201, pass | | 0x1201; `reset_reg` passes on the RTL, the synthesized and the final netlist | runs `stalls`, `reset_reg`, sign-off bench and gatesim |
-| Patched netlist against the resynthesized one | proved | unchanged | proved equal | ECO proof in the metal stage |
-| Die area | 820,000 / 4,690,000 um2 | 819,403 um2 | 4,680,143 um2 | sign-off |
-| Cells, synthesized | 34,000 / 26,000 | 12,946 | 20,822 (16 lags) | sign-off |
-| Placed cells of the design, 4 x partition + top | about 81,000 | 15,816 | 26,501 | sign-off's `placed_cells` less the spares, 89,765 in all |
-| Spare cells, with their ties; used | 1% to 3% | 384 (2.4%); none | 612 (2.3%) and 16 opposite revision ties; 7 and 1 | spare lists |
-| Farthest logic cell from a spare of each type, used spares left out | 200 um (0.56 ns) | 182 um | 176 um (flop), 170 um (others) | `make spare-distance` |
-| Cells added, removed, resized or moved since release 1.2 | none | none (byte-identical) | none; 31 nets routed again | `make partition-unchanged`; sign-off `frozen` at the top |
-| DRC and LVS | clean | clean | clean | sign-off |
-| Testbench coverage, lines / branches | 90% | 100% / 100% (partition testbench) | 98.1% / 96.8% | sign-off |
-| Mutants caught, all / control | 85% / 70% | 90% / 95% (27 of 30, 19 of 20) | 86.7% / 95% (26 of 30, 19 of 20) | sign-off |
-
-Clock report (R7, `make clock-report`, the same per-corner parasitics as
-sign-off), against the requirements' limits of 5.1 ns, 0.7 ns and 8%. The
-flag register is one more `clk_core` sink (11,837), on the ungated leaf
-`clknet_leaf_78_clk_core`, where it arrives 2.173 ns (slow) and 0.867 ns
-(fast) after the clock port:
+Clock report (R8, `make clock-report`, the same per-corner parasitics as
+sign-off), against the requirements' limits of 5.1 ns, 0.7 ns and 8%:
 
 | Figure | Slow | Fast |
 |---|---|---|
-| Insertion to the four partition clock pins | 1.059 to 1.107 ns | 0.428 to 0.446 ns |
-| Insertion to the 20 SRAM clock pins of both levels | 1.014 to 1.974 ns | 0.422 to 0.828 ns |
-| Latest insertion, `clk_core`, every flop and SRAM of both levels | 2.192 ns | 0.900 ns |
-| Skew over all `clk_core` sinks of both levels | 0.268 ns | 0.120 ns |
-| Hold buffers, share of cell area, partition / top | 0.26% / 0.58% | |
+| Insertion to the four partition clock pins | 1.009 to 1.076 ns | 0.416 to 0.429 ns |
+| Insertion to the 20 SRAM clock pins of both levels | 1.048 to 2.248 ns | 0.433 to 0.915 ns |
+| Latest insertion, `clk_core`, every flop and SRAM of both levels (11,845 sinks) | 2.285 ns | 0.924 ns |
+| Skew over all `clk_core` sinks of both levels (planned at 0.5 ns) | 0.260 ns | 0.112 ns |
+| Gated against free flops, mean arrival, partition / top | +0.007 / +0.020 ns | +0.012 / +0.011 ns |
+| Hold buffers, share of cell area, partition / top | 0.61% / 0.52% | |
+| Clock gates; gated share of flops, partition / top | 8, 64.6%; 51, 89.1% | |
 
-Closed in release 1.2.1: the sticky fade flag, in the specification, the
-model, five testbench scenarios in `reset_reg` and the RTL, and as a
-metal-only change from spare cells; the metal stage's own checks (fanout
-limit in the patch writer, pin access, chain table from the final netlist,
-a record pairing each used spare with its RTL register, which the spare
-list, scan description, reset unload and spare distance read); a proof of
-each ECO stage's netlist before sign-off, seen to refute release 1.2's
-first read-path patch and a metal patch with two pins swapped; and the
-partition testbench now drives the loop filter's integrator into both rails
-(`loops_low`), reaching 100% of the partition's lines and branches.
+Power by group, from sign-off's power reports (`make power-table`, R8
+against W1, both over the same windows):
 
-Closed in release 1.2: the `REVISION` register and the spare cells of both
-levels. Release 1.1.1 closed the partition's own testbench and its mutant
-bars, and release 1.1 the loop gains, the step response check, the
-test-mode reset unload, the judged lock check and the cell ceilings.
+| Group | Partition, 1.2.1 | Partition, 1.3 | Top's own, 1.2.1 | Top's own, 1.3 |
+|---|---|---|---|---|
+| Registers | 8.12 mW | 7.20 mW | 6.43 mW | 3.11 mW |
+| Clock network | 2.53 mW | 2.45 mW | 3.38 mW | 2.30 mW |
+| Logic | 3.70 mW | 3.69 mW | 1.75 mW | 1.74 mW |
+| SRAMs | 2.74 mW | 2.74 mW | 1.53 mW | 1.53 mW |
+| Level | 17.10 mW | 16.08 mW | 13.10 mW | 8.69 mW |
 
-The RTL was frozen at commit 04b7d5b. It changed since in the weight
-engine's multiplier (425e72a, for timing, in release 1.0), for release 1.1
-in the loop filter's proportional scale and the gains' reset values
-(8663cdc), for release 1.2 by the `REVISION` register (3fa6ad8) and for
-release 1.2.1 by the fade flag and metal revision 0x01 (9f34a47).
+Closed in release 1.3: the clock gates of held and idle registers, chosen
+from a ranking of each level's registers on its power run (`make
+ranking`, `runs/ranking/`), with every target of power and timing met; a
+base layout from RTL that keeps release 1.2.1's outline, pins and pin
+order, judged by `frozen` at both levels; the spares placed in the base
+flow; the clock report's gates, gated share, gated against free branches
+and clock network power; scan shift with every gate's enable held at 0;
+the power table against release 1.2.1; and the top's power window, which
+release 1.2.1's configuration did not name.
+
+Closed in release 1.2.1: the sticky fade flag. Release 1.2 closed the
+`REVISION` register and the spare cells, release 1.1.1 the partition's own
+testbench and its mutant bars, and release 1.1 the loop gains, the step
+response check, the test-mode reset unload, the judged lock check and the
+cell ceilings.
+
+The RTL of release 1.3 is frozen at commit 37c3a28 (the statistics port
+gates, after the gates and `REVISION` 0x1300 of 3de0e5d): the first full
+pass of both levels (S18, S19) was clean of function faults, and the RTL
+has not changed since. The two testbenches are locked and unchanged.
 
 Open points:
 
-- The fade-flag scenario that catches a clear that wins over a set relies on
-  a clear landing in the last cycle of a fade, which the run reaches by
-  releasing `rst_core_n` one cycle late. A one-cycle change in the register
-  port's or the engine's timing would make it miss that fault without any
-  run failing. The scenario of a fade seen only through the flag was not
-  shown to catch a fault of its own.
-- No mutant of the top's draw fell in the flag's logic, so the draw says
-  nothing about it; the wrong RTL copies listed on the verification page
-  stand for it.
-- The top's worst setup path is still release 1.2's rebuilt read path
-  (`u_correlator.best_metric` to `u_register_file.access_rdata[7]`,
-  +0.239 ns, against +1.003 ns in release 1.1.1).
-- The router redraws neighbouring nets when it routes a change (11 beside
-  the 20 touched nets at the top here), so the metal differs beyond the new
-  wires. Timing, DRC and LVS were judged again on it.
-- The pin-access stop (DRT-1231) has not been seen: no pin of this patch
-  lacked an access point, so the stop was never taken.
-- Four of the partition's mutants survive the draws, within the bars, for
-  the reasons on the verification page.
+- The top's clock tree is the tree builder's, not the trunk and H drawn
+  by script that the plan asks for; the SRAMs' address, data and read
+  registers are not placed next to the SRAM pins; and the clock gates'
+  groups are not kept together in regions. They were made and tried (runs
+  P23 to P27, scripts in 89b7da6) and cost the targets: the top's setup
+  fell to +0.316 ns against +0.50 ns with 0.68 mW more, and the
+  partition's setup went from +0.331 ns to between +0.185 ns and a
+  2.8 ns miss, with an SRAM enable over its slew limit.
+- Spare distance at the top (`make spare-distance`, own check, failed in
+  R8): `u_output_buffer.dec_data[20]` lies 251 to 269 um from the nearest
+  free spare of each type, against 200 um. The spare plans are release
+  1.1.1's; a plan written from release 1.3's placement moved the misses
+  to cells that repair adds after placement (283 to 292 um), and in the
+  partition cost 2.8 ns of setup.
+- The partition's mutant draw is at its bar (26 of 30). Its survivors
+  include two in the loop filter's new enable logic: the `error != 0`
+  term stuck at 1, which only opens the gate more often but which
+  sign-off's proof did not decide, and `error_history` without reset,
+  which the gate-level reset unload catches.
+- Carried from release 1.2.1: the fade-flag scenario that catches a clear
+  that wins over a set relies on a clear landing in the last cycle of a
+  fade, which the run reaches by releasing `rst_core_n` one cycle late; the
+  scenario of a fade seen only through the flag was not shown to catch a
+  fault of its own; no mutant of the draws fell in the flag's logic; the
+  router redrew 11 untouched nets in release 1.2.1's metal-only change; its
+  pin-access stop (DRT-1231) was never taken.
 - The IR figure is static, with ideal supplies at the strap ends.
 - The top's Liberty models drop the crossing bounds, and the written SDCs
   take their budgets from internal registers (integration notes).
-- The SRAM-facing registers do not sit next to the SRAM pins, and the top's
-  clock H is the tree builder's.
 
 ## Documents
 
@@ -169,7 +161,7 @@ Open points:
 | [doc/verification.rst](doc/verification.rst) | signal generator, case files, both testbenches and their runs, mutant survivors |
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the runs that cover them |
 | [doc/integration.rst](doc/integration.rst) | the integrator's guide: views, pins, supply, clocks, resets, scan, budgets, exceptions, power |
-| [doc/release-notes.rst](doc/release-notes.rst) | releases 1.2.1, 1.2, 1.1.1, 1.1 and 1.0: changes, figures against every target, limitations |
+| [doc/release-notes.rst](doc/release-notes.rst) | releases 1.3, 1.2.1, 1.2, 1.1.1, 1.1 and 1.0: changes, figures against every target, limitations |
 | [flow/README.rst](flow/README.rst) | layout flow, floorplans and their derivation |
 | [tools/README.rst](tools/README.rst) | the synthesis, layout, simulation and equivalence tools and the step each runs |
 | [runs/README.rst](runs/README.rst) | table of layout and sign-off runs, with a record of each run that decided something |
