@@ -152,15 +152,31 @@ sign-offs under ``--release``::
     figures: ... power_mw=73 period_ns=7.3 setup_slack_ns=0.9142 hold_slack_ns=0.10096 ...
     SIGNOFF PASS mrc_top: 33 passed; not applicable: faults
 
-R8's final DEFs of both levels equal S18's and S19's byte for byte. The
-project's own checks (R8, the same in S18 and S19)::
+R8's final DEFs of both levels equal S18's and S19's byte for byte.
+``make signoff`` exited 2 because one own check failed, and ``make
+handoff`` then wrote 34 files and exited 0::
+
+    signoff: signoff-mrc_channel  passed
+    signoff: signoff-mrc_top      passed
+    signoff: flat-timing          passed
+    signoff: clock-report         passed
+    signoff: power-table          passed
+    signoff: ir-sum               passed
+    signoff: scan-shift           passed
+    signoff: reset-unload         passed
+    signoff: exception-report     passed
+    signoff: spare-distance       FAILED
+    signoff: check-outline        passed
+    signoff: handoff              passed
+    signoff: check-views          passed
+    signoff: check-faults-backend passed
+
+The own checks' lines (``runs/excerpts/``)::
 
     flat timing: every mode and corner meets
-    clock report: pass
     pass  mrc_top clock network power, 654 buffers        2.298 mW (at most 3.500)
-    ir sum: pass
     scan shift: pass, 20 chains
-    reset unload: mrc_top, 0 mismatching flops
+    reset unload: both levels pass
     spare distance: FAIL, type sg13g2_inv_2: logic cell u_output_buffer.dec_data[20]$_DFF_PP0_ is 251.1 um (Manhattan) from its nearest spare, over the bound of 200 um
 
 The spare distance miss is open. The plans are release 1.1.1's layout's,
