@@ -108,17 +108,23 @@ check-floorplan:
 
 # Spare plans: a group of spares on a 160 um grid where logic lies, more
 # where logic lies farther, and in the densest bins up to 2.5% of the logic
-# cells. `make spare-plans` renews the committed plans from the placed levels.
+# cells. The top's plan covers every point of its rows, since routing adds
+# repair buffers in the spine where placement left no logic. `make
+# spare-plans` renews the committed plans of SPARE_PLAN_LEVELS from the
+# placed levels.
 SPARE_PITCH_UM = 160
 SPARE_BUDGET = 0.025
+SPARE_COVER_mrc_channel = logic
+SPARE_COVER_mrc_top = rows
+SPARE_PLAN_LEVELS = $(LEVELS)
 SPARE_LEFS_mrc_channel = $(CELL_LEF) $(SRAM_LEF)
 SPARE_LEFS_mrc_top = $(CELL_LEF) $(SRAM_LEF) build/mrc_channel/mrc_channel.lef
 
 .PHONY: spare-plans
-spare-plans: $(foreach level,$(LEVELS),build/$(level)/3_place.odb)
-	$(foreach level,$(LEVELS),python3 scripts/spare_plan.py --level $(level) --def build/$(level)/3_place.def \
+spare-plans: $(foreach level,$(SPARE_PLAN_LEVELS),build/$(level)/3_place.odb)
+	$(foreach level,$(SPARE_PLAN_LEVELS),python3 scripts/spare_plan.py --level $(level) --def build/$(level)/3_place.def \
 	    $(SPARE_LEFS_$(level):%=--lef %) --pitch-um $(SPARE_PITCH_UM) --budget $(SPARE_BUDGET) \
-	    --out flow/$(level)/spare_plan.tsv;)
+	    --cover $(SPARE_COVER_$(level)) --out flow/$(level)/spare_plan.tsv;)
 
 # Pictures of the placed levels
 IMAGE_WIDTH_mrc_channel = 720
