@@ -158,3 +158,16 @@ doc/images/%_placed.png: build/%/3_place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \
 	    IMAGE_LEFS="$(IMAGE_LEFS_$*)" IMAGE_DEF=build/$*/3_place.def IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
 	    openroad -no_init -no_splash -exit flow/image.tcl
+
+# The top's drawn clock trunk, as routed: its cells highlighted and their
+# nets drawn, from the tree stage's list
+.PHONY: image-clock-trunk
+image-clock-trunk: doc/images/mrc_top_clock_trunk.png
+
+doc/images/mrc_top_clock_trunk.png: build/mrc_top/final.def build/mrc_top/reports/clock_trunk.tsv flow/image.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \
+	    IMAGE_LEFS="$(IMAGE_LEFS_mrc_top)" IMAGE_DEF=build/mrc_top/final.def IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_mrc_top) \
+	    IMAGE_HIGHLIGHT="$$(grep -v '^#' build/mrc_top/reports/clock_trunk.tsv | cut -f1)" \
+	    IMAGE_NETS="$$(grep -v '^#' build/mrc_top/reports/clock_trunk.tsv | cut -f2,3 | tr '\t' '\n' | sort -u)" \
+	    openroad -no_init -no_splash -exit flow/image.tcl

@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/backend_common.tcl
+source flow/lib/clock_trunk.tcl
 source flow/mrc_top/setup.tcl
 
 load_corners 3_place
@@ -12,6 +13,12 @@ set_routing_layers -signal $signal_layers
 buffer_partition_ports $partition_master
 detailed_placement
 
+# Take the partitions' clock pins off the clock while the tree builder
+# works. Built from the port in one pass, its tree balances the top's gated
+# and free sinks, which it does not across the taps of a drawn tree.
+set partition_pins [lmap inst [instances_of $partition_master] { $inst findITerm clk_core }]
+foreach iterm $partition_pins { $iterm disconnect }
+
 # Build the tree from the clock port in the middle of the north edge. Leaves
 # keep to the fanout limit of 8, which binds clock nets on this kit too.
 set clock_max_skew 0.25
@@ -19,18 +26,25 @@ set cts_options {}
 router_hook cts
 clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 {*}$cts_options
+
+# Draw the trunk down the centre channel and the H to the partitions' pins
+draw_partition_trunk clk_core $partition_pins
+detailed_placement
 set_propagated_clock [all_clocks]
 
 # Time the ports against the tree
 read_constraints_on_tree
 estimate_parasitics -placement
 
-# Delay the partitions' clock pins until their sinks meet the top's own
+# Delay the top's tree at its root until its sinks meet the partitions',
+# then the partitions' pins where their sinks still come first
 set latency_file build/mrc_channel/reports/clock_latency_slow.txt
 set latency [open $latency_file]
 set partition_latency [string trim [read $latency]]
 close $latency
+align_top_tree clk_core $partition_pins $partition_latency slow
 align_partition_clocks $partition_master $partition_latency slow
+write_trunk_table $build/reports/clock_trunk.tsv
 report_clock_skew
 
 # Repair slew and setup, then hold at both corners with extra margin for
