@@ -30,6 +30,10 @@ SYNTH_BLACKBOXES_mrc_channel =
 SYNTH_BLACKBOXES_mrc_top = mrc_channel
 
 FLOW_LIB = flow/lib/common.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/lib/spares.tcl
+
+# The top places its SRAM registers and clock-gate groups
+PLACE_INPUTS_mrc_top = flow/lib/register_groups.tcl flow/lib/clock_tree.tcl
+
 flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) MRC_MODE=flow \
            TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \
            SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR="$(PLATFORM_DIR)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
@@ -88,7 +92,7 @@ build/$(1)/2_pdn.odb: build/$(1)/pdn.key
 
 build/$(1)/place.key: build/$(1)/2_pdn.odb FORCE
 	$$(call content_key,$$@,build/$(1)/2_pdn.odb $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/place.tcl \
-	    flow/$(1)/spare_plan.tsv constraints/$(1).sdc,$$(DONT_USE_CELLS))
+	    flow/$(1)/spare_plan.tsv constraints/$(1).sdc $$(PLACE_INPUTS_$(1)),$$(DONT_USE_CELLS))
 
 build/$(1)/3_place.odb: build/$(1)/place.key
 	$$(call flow_env,$(1)) $$(call pnr,flow/$(1)/place.tcl,build/$(1)/logs/3_place.log)

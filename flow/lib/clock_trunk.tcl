@@ -1,5 +1,7 @@
 # Drawn clock trunk of the top
 
+source flow/lib/register_groups.tcl
+
 set trunk_cell sg13g2_buf_16
 set trunk_pin_cell sg13g2_buf_8
 set trunk_pin_reach 8.0
@@ -15,74 +17,6 @@ proc master_pin {master io} {
     error "[$master getName] has no $io pin"
 }
 
-# Free spans of each row, less the fixed cells in it
-proc row_spans {} {
-    set spans {}
-    foreach row [[top_block] getRows] {
-        set box [$row getBBox]
-        dict set spans $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] {}]
-    }
-    foreach inst [[top_block] getInsts] {
-        if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
-        occupy spans [$inst getBBox]
-    }
-    return $spans
-}
-
-proc occupy {spans_name box} {
-    upvar $spans_name spans
-    dict for {row span} $spans {
-        lassign $span x0 y0 x1 y1 taken
-        if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
-        lappend taken [list [$box xMin] [$box xMax]]
-        dict set spans $row [list $x0 $y0 $x1 $y1 [lsort -integer -index 0 $taken]]
-    }
-}
-
-# Nearest free place in a row for a cell of the given width, or {}
-proc row_place {span width target_x site} {
-    lassign $span x0 y0 x1 y1 taken
-    set best {}
-    set start $x0
-    foreach interval [concat $taken [list [list $x1 $x1]]] {
-        lassign $interval from to
-        set low [expr {$x0 + int(ceil(double($start - $x0) / $site)) * $site}]
-        set high [expr {$x0 + int(floor(double($from - $width - $x0) / $site)) * $site}]
-        if {$high >= $low} {
-            set x [expr {$x0 + round(double($target_x - $width / 2 - $x0) / $site) * $site}]
-            set x [expr {min(max($x, $low), $high)}]
-            if {$best eq "" || abs($x + $width / 2 - $target_x) < abs($best + $width / 2 - $target_x)} { set best $x }
-        }
-        set start [expr {max($start, $to)}]
-    }
-    return $best
-}
-
-# Place a cell with its centre nearest to a point, in a free row place
-# within ten rows, and mark the place taken
-proc place_near {inst x y status} {
-    upvar #0 free_spans spans
-    set site [expr {round($::site_width * [dbu])}]
-    set reach [expr {10 * round($::row_height * [dbu])}]
-    set width [[$inst getMaster] getWidth]
-    set best {}
-    dict for {row span} $spans {
-        lassign $span x0 y0 x1 y1
-        set dy [expr {abs(($y0 + $y1) / 2 - $y)}]
-        if {$dy > $reach} continue
-        set place [row_place $span $width $x $site]
-        if {$place eq ""} continue
-        set cost [expr {abs($place + $width / 2 - $x) + $dy}]
-        if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $row $place $y0] }
-    }
-    if {$best eq ""} { error "clock trunk: no row place for [$inst getName] near [to_um $x] [to_um $y] um" }
-    lassign $best cost row place row_y
-    $inst setOrient [$row getOrient]
-    $inst setLocation $place $row_y
-    $inst setPlacementStatus $status
-    occupy spans [$inst getBBox]
-}
-
 # One buffer of the trunk on the given input net, at a point in dbu
 proc trunk_buffer {name master_name x y input} {
     set master [[ord::get_db] findMaster $master_name]
@@ -94,17 +28,6 @@ proc trunk_buffer {name master_name x y input} {
     place_near $inst $x $y PLACED
     lappend ::trunk_insts $inst
     return $output
-}
-
-proc iterm_x {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} { error "clock trunk: no shape for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
-    return $x
-}
-
-proc iterm_y {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    return $y
 }
 
 # Draw the trunk from the clock port down the centre channel to the middle
@@ -137,16 +60,16 @@ proc draw_partition_trunk {clock pins} {
     # The H: an arm each way, a leg between each side's two pins, and a
     # buffer beside each pin
     foreach side {west east} {
-        set legs [lmap iterm $pins { expr {($side eq "west") == ([iterm_x $iterm] < $middle_x) ? $iterm : [continue]} }]
-        set leg_x [expr {round([tcl::mathop::+ {*}[lmap iterm $legs { iterm_x $iterm }]] / double([llength $legs]))}]
+        set legs [lmap iterm $pins { expr {($side eq "west") == ([lindex [iterm_point $iterm] 0] < $middle_x) ? $iterm : [continue]} }]
+        set leg_x [expr {round([tcl::mathop::+ {*}[lmap iterm $legs { lindex [iterm_point $iterm] 0 }]] / double([llength $legs]))}]
         set arm_x [expr {($middle_x + $leg_x) / 2}]
         set arm [trunk_buffer clock_trunk_$side $::trunk_cell $arm_x $spine_middle $centre]
         set leg [trunk_buffer clock_trunk_${side}_leg $::trunk_cell $leg_x $spine_middle $arm]
         foreach iterm $legs {
             set reach [expr {round($::trunk_pin_reach * [dbu]) + round($::row_height * [dbu]) / 2}]
-            set y [iterm_y $iterm]
+            set y [lindex [iterm_point $iterm] 1]
             set y [expr {$y > $spine_middle ? $y - $reach : $y + $reach}]
-            $iterm connect [trunk_buffer clock_trunk_[[$iterm getInst] getName] $::trunk_pin_cell [iterm_x $iterm] $y $leg]
+            $iterm connect [trunk_buffer clock_trunk_[[$iterm getInst] getName] $::trunk_pin_cell [lindex [iterm_point $iterm] 0] $y $leg]
         }
     }
     global_connect

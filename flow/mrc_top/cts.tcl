@@ -13,6 +13,15 @@ set_routing_layers -signal $signal_layers
 buffer_partition_ports $partition_master
 detailed_placement
 
+# Free the SRAM registers and gate groups, which the tree builder packs
+# poorly around. Take the buffer chains off the registers' resets, and put
+# each clock gate at the centre of its registers.
+release_gate_groups
+release_sram_registers
+unchain_sram_resets
+centre_clock_gates
+detailed_placement
+
 # Take the partitions' clock pins off the clock while the tree builder
 # works. Built from the port in one pass, its tree balances the top's gated
 # and free sinks, which it does not across the taps of a drawn tree.
@@ -58,5 +67,7 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
+report_gate_groups $build/reports/gate_groups.txt
+report_sram_registers $build/reports/sram_registers.txt
 report_backend_stage 4_cts
 save_stage 4_cts
