@@ -17,7 +17,7 @@ LIBS_slow_mrc_channel = $(SLOW_LIBS)
 LIBS_fast_mrc_channel = $(FAST_LIBS)
 LIBS_slow_mrc_top = $(SLOW_LIBS) $(PARTITION)/mrc_channel_slow.lib
 LIBS_fast_mrc_top = $(FAST_LIBS) $(PARTITION)/mrc_channel_fast.lib
-BACKEND_INPUTS_mrc_channel =
+BACKEND_INPUTS_mrc_channel = $(PLACE_INPUTS_mrc_channel)
 BACKEND_INPUTS_mrc_top = $(PARTITION)/mrc_channel_slow.lib $(PARTITION)/mrc_channel_fast.lib $(PARTITION)/mrc_channel.lef \
     $(PARTITION)/reports/clock_latency_slow.txt flow/lib/clock_trunk.tcl $(PLACE_INPUTS_mrc_top)
 

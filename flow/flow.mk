@@ -31,7 +31,8 @@ SYNTH_BLACKBOXES_mrc_top = mrc_channel
 
 FLOW_LIB = flow/lib/common.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/lib/spares.tcl
 
-# The top places its SRAM registers and clock-gate groups
+# Both levels place their SRAM registers and clock-gate groups
+PLACE_INPUTS_mrc_channel = flow/lib/register_groups.tcl flow/lib/clock_tree.tcl
 PLACE_INPUTS_mrc_top = flow/lib/register_groups.tcl flow/lib/clock_tree.tcl
 
 flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) MRC_MODE=flow \

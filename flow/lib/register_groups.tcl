@@ -13,6 +13,10 @@ set sram_register_fanin 4
 set sram_register_clearance 6.0
 set place_near_rows 10
 
+# Where set, a register on an SRAM input is fixed only if it drives nothing
+# else, since fixing one that also feeds logic stretches that logic's paths
+set sram_register_pins_only 0
+
 # Share of a gate group's region that its own cells fill. The legalizer
 # keeps every other cell out of a region, clock buffers too, so only groups
 # of up to gate_group_limit registers get one: a larger group spreads over
@@ -102,6 +106,24 @@ proc is_synchronizer {register clocks} {
     return 0
 }
 
+# Whether a register's output reaches SRAM pins alone, through buffers and
+# inverters. The scan input that the chain will take is left out.
+proc drives_only_srams {register} {
+    set queue [list [[output_iterm $register] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] eq "SCD"} continue
+            if {![is_through_cell $inst]} { return 0 }
+            set out [output_iterm $inst]
+            if {$out ne "NULL"} { lappend queue [$out getNet] }
+        }
+    }
+    return 1
+}
+
 # {register {kind {sram pins}}} for every SRAM of the level
 proc sram_registers {} {
     set clocks [register_clocks]
@@ -114,10 +136,15 @@ proc sram_registers {} {
             if {$kind eq "" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
             set found [lmap register [pin_registers $iterm] { expr {[is_synchronizer $register $clocks] ? [continue] : $register} }]
             if {[llength $found] > $::sram_register_fanin} continue
+            set pin_kind $kind
             foreach register $found {
+                set pin_fixed [expr {!$::sram_register_pins_only || $pin_kind eq "read_data" || [drives_only_srams $register]}]
                 set name [$register getName]
-                if {![dict exists $registers $name]} { dict set registers $name [dict create inst $register kind $kind pins {}] }
-                dict with registers $name { lappend pins $iterm }
+                if {![dict exists $registers $name]} { dict set registers $name [dict create inst $register kind $kind pins {} fixed 1] }
+                dict with registers $name {
+                    lappend pins $iterm
+                    set fixed [expr {$fixed && $pin_fixed}]
+                }
             }
         }
     }
@@ -156,13 +183,14 @@ proc sram_register_distance {register pins} {
 proc report_sram_registers {file} {
     set registers [sram_registers]
     set out [open $file w]
-    puts $out [format "%-60s %-11s %5s %9s" register kind pins "far um"]
+    puts $out [format "%-60s %-11s %-6s %5s %9s" register kind place pins "far um"]
     set kinds {}
     foreach name [lsort [dict keys $registers]] {
         dict with registers $name {}
         set distance [sram_register_distance $inst $pins]
-        dict lappend kinds $kind $distance
-        puts $out [format "%-60s %-11s %5d %9.1f" $name $kind [llength $pins] $distance]
+        set place [expr {$fixed ? "fixed" : "free"}]
+        dict lappend kinds "$kind, $place" $distance
+        puts $out [format "%-60s %-11s %-6s %5d %9.1f" $name $kind $place [llength $pins] $distance]
     }
     set all {}
     foreach kind [lsort [dict keys $kinds]] {
@@ -228,14 +256,16 @@ proc place_sram_registers {} {
     set order {read_data address control write_data}
     set ranked [lsort -command [list apply {{order a b} {
         expr {[lsearch $order [lindex $a 1]] - [lsearch $order [lindex $b 1]]}
-    }} $order] [lmap name [lsort [dict keys $registers]] { list $name [dict get $registers $name kind] }]]
+    }} $order] [lmap name [lsort [dict keys $registers]] {
+        expr {[dict get $registers $name fixed] ? [list $name [dict get $registers $name kind]] : [continue]}
+    }]]
     foreach entry $ranked {
         set name [lindex $entry 0]
         dict with registers $name {}
         place_near $inst {*}[sram_register_target $pins] FIRM
     }
-    stage_log "fixed [llength $ranked] registers beside their SRAM pins"
-    return [dict keys $registers]
+    stage_log "fixed [llength $ranked] of [dict size $registers] registers beside their SRAM pins"
+    return [lmap entry $ranked { lindex $entry 0 }]
 }
 
 # Place a cell with its centre nearest to a point, in a free row place,
@@ -425,6 +455,7 @@ proc release_sram_registers {} {
 proc unchain_sram_resets {} {
     set chain {}
     foreach entry [dict values [sram_registers]] {
+        if {![dict get $entry fixed]} continue
         foreach iterm [[dict get $entry inst] getITerms] {
             if {[$iterm getIoType] ne "INPUT" || ![string match *RESET* [[$iterm getMTerm] getName]]} continue
             set driver [net_driver_inst [$iterm getNet]]

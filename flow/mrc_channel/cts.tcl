@@ -2,11 +2,21 @@
 
 source flow/lib/common.tcl
 source flow/lib/backend_common.tcl
+source flow/lib/register_groups.tcl
 source flow/mrc_channel/setup.tcl
 
 load_corners 3_place
 read_constraints
 set_routing_layers -signal $signal_layers
+
+# Free the SRAM registers and gate groups, which the tree builder packs
+# poorly around. Take the buffer chains off the registers' resets, and put
+# each clock gate at the centre of its registers.
+release_gate_groups
+release_sram_registers
+unchain_sram_resets
+centre_clock_gates
+detailed_placement
 
 # Build the tree from the clock pin in the middle of the south edge. Leaves
 # keep to the fanout limit of 8, which binds clock nets on this kit too.
@@ -36,5 +46,7 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
+report_gate_groups $build/reports/gate_groups.txt
+report_sram_registers $build/reports/sram_registers.txt
 report_backend_stage 4_cts
 save_stage 4_cts

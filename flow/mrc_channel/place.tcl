@@ -4,6 +4,7 @@ source flow/lib/common.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 source flow/lib/spares.tcl
+source flow/lib/register_groups.tcl
 source flow/mrc_channel/setup.tcl
 
 load_stage 2_pdn
@@ -12,6 +13,7 @@ set_routing_layers -signal $signal_layers
 
 # Place once to find the chain order, then stitch by location
 global_placement -density $place_density
+place_register_groups
 scan_stitch $scan_chains $scan_band $build/reports/scan_chains.tsv
 repair_tie_fanout
 

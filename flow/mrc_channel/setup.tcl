@@ -15,6 +15,11 @@ set sram_gap 14.0
 set sram_channel 40.0
 set sram_halo 4.0
 
+# Fix only the SRAM registers that feed nothing but the SRAM. The write
+# address registers also feed the read range logic, and fixed at the pins
+# they cost the setup target (runs P23 to P26).
+set sram_register_pins_only 1
+
 # Pins on the south edge
 set pin_layer_h Metal3
 set pin_layer_v Metal4
