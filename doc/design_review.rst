@@ -17,7 +17,9 @@ R25 of a review of the release 1.2.1 plan, and cases 45 to 52 were found
 while release 1.2.1 was made; the release run R6 covers them. Case 53
 corrects case 43 after R6; the release run R7 covers both. Cases 54 to 58
 are the findings R26 to R30 of a review of the release 1.3 plan, and cases
-59 to 64 were found while release 1.3 was made.
+59 to 64 were found while release 1.3 was made. Cases 65 to 69 were found
+after the release run R8; case 66 and case 68 replace case 64's fix, and
+the release run R9 covers them.
 
 Checked and found sound: the 13-register carrier loop and the phase
 detector's six-cycle pairing, the accumulator range (20,480 against 32,768),
@@ -188,4 +190,18 @@ north-edge channel and the shift-mode case analysis.
      pins took the top's setup to +0.316 ns against its target              tree and the placer places the SRAM registers; both items stay
      of +0.50 ns and the partition's to between +0.185 ns and a             open
      2.8 ns miss, with an SRAM enable over its slew limit
+65   R8's spare distance failed at the top: an output-buffer      serious   the top's plan covers every point of its rows, not only the     ``make spare-distance``
+     register lay 251 um from a free spare, and a plan renewed              logic, renewed from release 1.3's placement (59 groups)         (R9)
+     for the logic alone left repair buffers 292 um away
+66   Hung from taps of a drawn trunk, the top's gated branches    serious   the tree builder builds the top's own tree from the port with   ``make clock-report``,
+     came out unbalanced: 1.7 ns of skew with one tap, and                  the partitions' pins off the clock; the trunk and H then feed   sign-off ``clocks`` and
+     3.0 ns of insertion with 24                                            the pins alone, and the top's tree is delayed at its root       ``slack`` (R9)
+67   Trunk buffers inside the centre channel lay 680 um from      minor     the port's wire runs down the channel to a buffer at its mouth  ``make spare-distance``
+     every spare group                                                                                                                      (R9)
+68   Fixed at the partition's SRAM pins, the write address        serious   the partition fixes only registers that feed nothing but an     sign-off ``slack``,
+     registers stretched their paths through the read range                 SRAM, and its read registers (64 of 115)                        ``reports/sram_registers.txt``
+     logic to the other bank's enable                                                                                                       (R9)
+69   With several corners loaded, a written timing view gets      serious   the partition's views are written one corner per session; R9's  the views' own arcs
+     the slow corner's delays, which hides hold misses at the               fast view's arcs stay fast                                      (R9)
+     top
 ===  ===========================================================  ========  ==============================================================  ==========================

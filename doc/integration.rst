@@ -8,12 +8,12 @@ straps to your ring at both ends, bring the three clocks and resets in on the
 north edge with the register port, and connect the ADCs on the west edge and
 the decoder on the east edge. The interface description lists every port and
 register, and this page gives what you need beyond it. Each figure names the
-sign-off run that made it, as the runs page lists them. Figures marked R8
+sign-off run that made it, as the runs page lists them. Figures marked R9
 come from the release run of release 1.3, those marked R7 and R6 from
 release 1.2.1's, and older ones name the run of the release that made
 them. Each still holds where the later releases did not change the part it
 describes; release 1.3 lays both levels out anew, so the figures of timing,
-power, IR drop, the clock tree and scan are R8's.
+power, IR drop, the clock tree and scan are R9's.
 
 What you receive
 ----------------
@@ -67,6 +67,12 @@ The clocks of held and idle registers are gated (specification, Clock
 gates): 5 new gates in each partition and 16 at the top, each with its test
 enable on ``scan_en`` and its enable ORed with the reset. In ``shift`` every
 gate is open, so every flop shifts as before.
+
+The top's ``clk_core`` trunk is drawn by script down the centre channel,
+with an H to the four partitions' clock pins (section Clocks), and the SRAM
+registers stand beside their SRAM pins. The top has 59 spare groups
+against 51, so that a spare of each type lies within 200 um of every point
+where a fix may be needed (section Spare cells).
 
 The chains are stitched again from the new placement, so the order of the
 flops in every chain, and so ``scan_out`` in ``shift``, differs from
@@ -267,8 +273,8 @@ final netlist.
 Level              Groups  Spare cells   Share         Farthest logic cell to the
                                                        nearest spare of each type
 =================  ======  ============  ============  ==============================
-``mrc_channel``    32      384           2.4%          182 um (flop), 167 um (others)
-``mrc_top``        51      612           2.3%          176 um (flop), 170 um (others)
+``mrc_channel``    32      384           2.3%          161 um (flop), 167 um (others)
+``mrc_top``        59      708           2.8%          167 um (flop), 168 um (others)
 =================  ======  ============  ============  ==============================
 
 The spare cells count with the ties, and the share is against the level's
@@ -278,12 +284,14 @@ the wire delay that a fix can afford at 7.30 ns. At the slow corner a wire
 carries 0.194 fF/um, and a small gate adds 5.1 ps (``sg13g2_nand2_1``) to
 9.4 ps (``sg13g2_a21oi_1``) per fF, so a fix that runs to a spare and back
 costs about 2.8 ps per um of distance. At 200 um that is 0.56 ns, under a
-tenth of the period. The groups stand on a grid of 160 um, so every point
-lies within 160 um of a group's seed, with more groups where logic lies
-farther (beside the SRAMs and at the edges) and in the densest bins, up to
-2.5% of the logic cells. ``make spare-distance`` measures the distance to
+tenth of the period. In the partition the groups stand on a grid of
+160 um where logic lies, with more groups where logic lies farther (beside
+the SRAMs and at the edges) and in the densest bins, up to 2.5% of the
+logic cells. At the top every point of the rows lies within 160 um of a
+group's seed, so that the buffers that routing adds where placement left
+no logic are covered too. ``make spare-distance`` measures the distance to
 the nearest spare of each type for every logic cell, and fails above
-200 um. The figures are from run R5.
+200 um. The figures are from run R9.
 
 To use the spares you write a metal-only patch of ``metal_rewire INSTANCE
 PIN NET`` lines, each moving an existing input pin onto an existing net:
@@ -293,9 +301,8 @@ applies it to the routed database, routes only the touched nets again and
 fails if any cell, fill included, is added, removed, resized or moved, then
 proves the netlist equal to the one synthesized from the changed RTL.
 Release 1.2.1's fade flag was made so (section Changes in release 1.2.1).
-The spare lists mark the used spares, and the distance in the table above
-is measured again over the spares that are left: at the top the farthest
-logic cell now lies 175.6 um from a spare flop (run R6).
+The spare lists mark the used spares. Release 1.3 uses none, and the
+distance in the table above is measured over all of them.
 
 Outline and pins
 ----------------
@@ -385,11 +392,13 @@ Clock          Period      Pin                                     Drives
 
 The three clocks are asynchronous to each other, and every crossing inside
 the block passes a synchronizer or a Gray-coded pointer. ``clk_core`` comes
-from the optical front end. Its tree runs from the pin down the centre
-channel to the middle of the spine, where an H splits to the four
-partitions' clock pins and the top's own sinks. Each partition's clock pin is
-delayed by whole buffers, so that the partitions' mean sink arrival meets
-that of the top's own sinks.
+from the optical front end. Its pin's wire runs down the centre channel to
+a buffer at the channel's mouth, which drives a drawn trunk to the middle
+of the spine and an H to a buffer beside each of the four partitions'
+clock pins (``doc/images/mrc_top_clock_trunk.png``). The top's own sinks
+hang from a tree that the tree builder builds from the same pin, delayed
+at its root by two delay cells so that its sinks meet the partitions' mean
+sink arrival.
 
 Your tree must deliver each clock to its pin early by the block's insertion
 delay, so that the block's registers see the edge together with the front
@@ -397,17 +406,15 @@ end's and the decoder's. The block keeps its insertion at most 5.1 ns from
 the ``clk_core`` pin to every flop and SRAM clock pin of both levels, with
 at most 0.7 ns of skew over all of them. The port budgets count from the mean
 arrival at the block's registers, which is the figure that you balance
-against. The mean arrival of ``clk_core`` moved from 1.978 to 1.993 ns at
-the slow corner in release 1.2, although no cell of the tree changed; the
-cause was not traced. The written SDCs carry the new figure.
+against. The written SDCs carry the figures of the table below.
 
 =============  ================================  ====================  ====================
 Clock          Mean arrival at the registers,    Latest insertion,     Skew, slow / fast
-               slow / typical / fast (R5)        slow / fast
+               slow / typical / fast (R9)        slow / fast
 =============  ================================  ====================  ====================
-``clk_core``   1.993 / 1.249 / 0.827 ns          2.192 / 0.900 ns      0.269 / 0.120 ns
-``clk_dec``    1.135 / 0.724 / 0.486 ns          1.230 / 0.521 ns      0.205 / 0.095 ns
-``clk_reg``    0.500 / 0.311 / 0.205 ns          0.530 / 0.212 ns      0.008 / 0.004 ns
+``clk_core``   1.931 / 1.218 / 0.810 ns          2.158 / 0.878 ns      0.204 / 0.085 ns
+``clk_dec``    1.205 / 0.765 / 0.511 ns          1.284 / 0.539 ns      0.224 / 0.105 ns
+``clk_reg``    0.484 / 0.302 / 0.197 ns          0.520 / 0.209 ns      0.008 / 0.004 ns
 =============  ================================  ====================  ====================
 
 The latest insertion and the skew of each clock are in the clock report of
@@ -652,14 +659,14 @@ run at the partition's ports over the whole run (715,196 ns), so it also
 holds the acquisition. The clocks run at their mission periods.
 
 =========================  =====================  =====================
-Figure                     ``mrc_channel`` (R8)   ``mrc_top`` (R8)
+Figure                     ``mrc_channel`` (R9)   ``mrc_top`` (R9)
 =========================  =====================  =====================
-Total                      16.08 mW               73.00 mW
-Internal                   11.94 mW               6.11 mW
-Switching                  4.14 mW                2.57 mW
+Total                      16.05 mW               72.85 mW
+Internal                   11.93 mW               6.08 mW
+Switching                  4.12 mW                2.56 mW
 Leakage                    0.004 mW               0.006 mW
-Clock network              2.45 mW                2.30 mW
-Macros                     2.74 mW                65.85 mW
+Clock network              2.43 mW                2.22 mW
+Macros                     2.73 mW                65.73 mW
 =========================  =====================  =====================
 
 Internal, switching and leakage power are those of the level's own cells and
@@ -682,10 +689,9 @@ Limitations and open items
   arrival at the registers. Time the block with its netlist, parasitics and
   the partition's views, or with its timing model, together with the SDC's
   budgets. The SDC alone does not constrain the block as a macro.
-* The top's clock tree is the tree builder's, from the clock port in the
-  middle of the north edge, not a trunk and H drawn by script, and the SRAMs'
-  address, data and read registers are placed by the placer, not next to
-  the SRAM pins. Both were tried and cost the timing targets (runs P23 to
-  P27).
+* The drawn ``clk_core`` trunk feeds only the partitions' clock pins; the
+  top's own sinks hang from the tree builder's tree. In the partition only
+  the read registers stand beside the SRAM pins, since its write address,
+  write data and control registers also feed the read range logic.
 * The IR drop is static, with ideal supplies at the strap ends. Your ring,
   bumps and package add to it, and no dynamic drop was analysed.

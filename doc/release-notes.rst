@@ -8,7 +8,9 @@ Release 1.3 is a new base layout of both levels, laid out from RTL with
 release 1.2.1's outline, pin shapes and pin order, that does the same work
 for less power. ``make signoff`` builds it from RTL at both levels, and
 builds release 1.2.1's layouts from commit 80d96e1 as the start of each
-level's frozen check. The release run is R8 (``runs/``).
+level's frozen check. The release run is R9 (``runs/``). An earlier
+release run, R8, signed both levels off without the drawn trunk and with
+the top's spare distance over its bound; R9 replaces it.
 
 What changed
 ~~~~~~~~~~~~
@@ -25,33 +27,42 @@ What changed
   ECO repairs in rounds on the extracted wires.
 * The top's power check counts the workload's last 16,384 cycles. Release
   1.2.1's counted the whole run; over the window it reads 81.48 mW.
-* The spare cells are placed in the base flow after global placement, by
-  release 1.2's plan, and the chains are stitched again, with a new chain
-  table in the hand-off.
+* The spare cells are placed in the base flow after global placement, and
+  the chains are stitched again, with a new chain table in the hand-off.
+  The partition keeps release 1.2's spare plan. The top's plan covers every
+  point of its rows and has 59 groups (708 cells with their ties) against
+  51.
+* The top's clock trunk is drawn by script: the port's wire down the centre
+  channel, a buffer at its mouth and one at the middle of the spine, and an
+  H to buffers beside the four partitions' clock pins. The top's own sinks
+  hang from the tree builder's tree, which is built from the port and
+  delayed at its root to meet the partitions' sinks.
+* The SRAM registers are fixed beside their SRAM pins during placement:
+  the top's 110, and the partition's 64 read registers. The clock gates'
+  groups of up to 64 flops are kept in regions during placement, and every
+  gate is put at the centre of its registers before the tree is built.
 
 Figures and limitations
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Both levels gave SIGNOFF PASS under the release bars in R8, with ``lock``,
-``frozen``, ``record`` and the power goals judged. The block draws 73.00 mW
-(goal 76.0 mW) and the partition 16.08 mW (goal 16.3 mW) over the same
-windows in which release 1.2.1 drew 81.48 and 17.10 mW; the top's own clock
-network draws 2.30 mW (target 3.5 mW, release 1.2.1 3.38 mW). Setup at the
-slow corner is +0.331 ns in the partition (target +0.185 ns) and +0.914 ns
-at the top (target +0.50 ns), hold +0.099 and +0.101 ns, and flat timing
-+0.329 ns of setup and +0.103 ns of hold. The clock tree's latest
-insertion is 2.285 ns and its skew 0.260 ns at the slow corner. The partition's 8 clock gates clock 64.6% of its
-flops and the top's 51 gates 89.1% of its own. Both mutant draws stand at 26 of 30 and 19 of 20.
+Both levels gave SIGNOFF PASS under the release bars in R9, with ``lock``,
+``frozen``, ``record`` and the power goals judged, and every own check
+passed. The block draws 72.85 mW (goal 76.0 mW) and the partition 16.05 mW
+(goal 16.3 mW) over the same windows in which release 1.2.1 drew 81.48 and
+17.10 mW; the top's own clock network draws 2.22 mW (target 3.5 mW,
+release 1.2.1 3.38 mW). Setup at the slow corner is +0.300 ns in the
+partition (target +0.185 ns) and +0.993 ns at the top (target +0.50 ns),
+hold +0.100 and +0.099 ns, and flat timing +0.552 ns of setup and +0.099 ns
+of hold. The clock tree's latest insertion is 2.158 ns and its skew
+0.204 ns at the slow corner. The partition's 8 clock gates clock 64.6% of
+its flops and the top's 51 gates 89.1% of its own. Both mutant draws stand
+at 26 of 30 and 19 of 20. The farthest logic cell lies 168 um from a spare
+of each type (bound 200 um).
 
-Every own check passed but one: at the top,
-``u_output_buffer.dec_data[20]`` lies 251 to 269 um from the nearest free
-spare of each type, against 200 um (README, Open points).
-
-The top's clock trunk is the tree builder's, not drawn by script, and the
-SRAMs' address, data and read registers are not placed next to the SRAM
-pins, nor the clock gates' groups kept together in regions. These were
-tried (runs P23 to P27) and cost the top's setup target and the partition's
-setup and slew; they stay open (README, Open points).
+The top's own sinks hang from the tree builder's tree rather than from the
+H's arms, and the partition's write address, write data and control
+registers, which also feed the read range logic, are not fixed at the SRAM
+pins (README, Open points).
 
 Release 1.2.1
 -------------

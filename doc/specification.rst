@@ -22,9 +22,9 @@ Sizes
 ======================  ===========  =================  ================  ==============  ===========  ==================================
 Level                   Instances    Planned own cells  Synthesized       Placed, routed  Spare cells  SRAMs
 ======================  ===========  =================  ================  ==============  ===========  ==================================
-``mrc_channel``         4            13,000             13,186            16,423          384          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-``mrc_top``             1            20,000             20,988 (16 lags)  25,667          628          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-All                                  72,000             73,732            91,359          2,164        10
+``mrc_channel``         4            13,000             13,186            16,380          384          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+``mrc_top``             1            20,000             20,988 (16 lags)  25,671          724          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+All                                  72,000             73,732            91,191          2,260        10
 ======================  ===========  =================  ================  ==============  ===========  ==================================
 
 The first estimates were 17,000 cells for the partition and 13,000 for the
@@ -40,16 +40,16 @@ kept, and the read multiplexer built around them came out 104 cells smaller
 than before. Release 1.2.1's fade flag took the synthesized top to 20,822;
 in the layout the flag is made from spare cells, so the placed count is
 unchanged. Release 1.3's clock gates and their enables took the partition
-to 13,186 and the top to 20,988, and its new base layout places 16,423 and
-25,667 cells (runs S18, S19 and R8).
+to 13,186 and the top to 20,988, and its new base layout places 16,380 and
+25,671 cells (runs S22, S23 and R9).
 
 The placed count is every standard-cell instance of the routed level except
 fill, decap and tap cells and the spare cells: logic, flops, clock and
-repair buffers, tie cells and the top's 388 antenna diodes. Sign-off's
-``placed_cells`` counts the spares too (16,807 for the partition and
-26,295 for the top in run R8), and the spare cells are counted apart. The
-routed design of release 1.3 holds 4 x 16,423 + 25,667 = 91,359 placed
-cells of its own, above the requirements' 81,000, and 2,164 spare cells.
+repair buffers, tie cells and the top's 387 antenna diodes. Sign-off's
+``placed_cells`` counts the spares too (16,764 for the partition and
+26,395 for the top in run R9), and the spare cells are counted apart. The
+routed design of release 1.3 holds 4 x 16,380 + 25,671 = 91,191 placed
+cells of its own, above the requirements' 81,000, and 2,260 spare cells.
 
 Spare cells
 ~~~~~~~~~~~
@@ -65,8 +65,9 @@ and reset included, every output drives a net with no load, and free spare
 flops are on no scan chain. Release 1.2.1 uses seven spares of the top and
 one opposite revision tie for the fade flag (integration notes, Changes in
 release 1.2.1). The groups stand on a 160 um grid, with more groups
-beside the SRAMs and at the edges and in the densest logic, 2.4% of the
-partition's own cells and 2.3% of the top's. Every logic cell lies within
+beside the SRAMs and at the edges and in the densest logic in the
+partition, and over every point of the rows at the top: 2.3% of the
+partition's own cells and 2.8% of the top's. Every logic cell lies within
 200 um (Manhattan) of a spare of each type, which a fix can cross twice in
 about 0.56 ns at the slow corner. The top also holds the opposite tie cell
 of each ``REVISION`` bit beside it. A metal-only change connects a spare by

@@ -82,6 +82,21 @@ P27     2026-12-25  trial    mrc_top      routed, GDS         +0.316  0      +0.
 S18     2026-12-25  f1fbb16  mrc_channel  sign-off: PASS      +0.331  0      +0.099            0      282,867  2026-12-25-release-1.3.rst
 S19     2026-12-25  f1fbb16  mrc_top      sign-off: PASS      +0.914  0      +0.101            0      422,040  2026-12-25-release-1.3.rst
 R8      2026-12-25  5008ba9  both         release: PASS       +0.331  0      +0.099            0               2026-12-25-release-1.3.rst
+P28     2026-12-25  aa96863  mrc_top      routed, GDS         +0.254  0      +0.097  0         0      416,684  2026-12-25-release-1.3-trunk.rst
+S20a    2026-12-25  aa96863  both         sign-off: stopped                                                    2026-12-25-release-1.3-trunk.rst
+P29     2026-12-25  trial    mrc_top      routed, GDS         -0.052  -1.12  +0.098  0         0      427,213  2026-12-25-release-1.3-trunk.rst
+P30     2026-12-25  trial    mrc_top      routed, GDS         -1.031  -146   +0.087  0         0      439,968  2026-12-25-release-1.3-trunk.rst
+P31     2026-12-25  trial    mrc_top      routed, GDS         +0.552  0      +0.099  0         0      428,725  2026-12-25-release-1.3-trunk.rst
+P32     2026-12-25  trial    mrc_top      routed, GDS         +0.153  0      +0.099  0         0      423,131  2026-12-25-release-1.3-trunk.rst
+P33     2026-12-25  trial    mrc_top      routed, GDS         +0.077  0      +0.089  0         0      420,565  2026-12-25-release-1.3-trunk.rst
+P34     2026-12-25  5435869  mrc_top      routed, GDS         +0.260  0      +0.097  0         0      422,737  2026-12-25-release-1.3-trunk.rst
+S20b    2026-12-25  5435869  both         sign-off: stopped                                                    2026-12-25-release-1.3-trunk.rst
+P35     2026-12-25  d5fb09d  mrc_top      routed, GDS         +0.082  0      +0.102  0         0      420,371  2026-12-25-release-1.3-trunk.rst
+S21     2026-12-25  d5fb09d  both         sign-off: stopped                                                    2026-12-25-release-1.3-trunk.rst
+P36     2026-12-25  9d974a2  both         routed, GDS         +0.291  0      +0.115  0         0      281,789  2026-12-25-release-1.3-trunk.rst
+S22     2026-12-25  9d974a2  mrc_channel  sign-off: PASS      +0.300  0      +0.100            0      281,789  2026-12-25-release-1.3-trunk.rst
+S23     2026-12-25  9d974a2  mrc_top      sign-off: PASS      +0.993  0      +0.099            0      421,133  2026-12-25-release-1.3-trunk.rst
+R9      2026-12-25  ea4288c  both         release: PASS       +0.300  0      +0.100            0               2026-12-25-release-1.3-trunk.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -165,6 +180,20 @@ on the working tree at f1fbb16, with P22's layout scripts; they renewed
 configuration (put back in 58eefff), so R8 is the first run that judges it. R8 is the release run of release 1.3; its setup and hold are the
 partition's (the top's: +0.914 and +0.101 ns). Both levels passed sign-off
 under the release bars, and the own spare distance check failed at the top.
+
+P28 to P36 close that check and add the drawn top trunk, the SRAM
+registers at their pins and the clock-gate groups. P28 to P35 lay out the
+top alone on P22's partition; P36's row gives the partition's figures (the
+top's: +0.250 and +0.100 ns, 421,133 um2). P29 to P33 ran on working trees
+(P29 with 7fcc745's trunk, P30 to P32 with steps of the trunk that 5435869
+holds, P33 with buffers inside the centre channel). P35 and P36 ran in a
+second checkout whose scripts differ from d5fb09d and 9d974a2 only in
+comments and the order of two settings; S22 and S23 gave the same DEFs.
+S20a, S20b and S21 were stopped when the layout that they judged was
+replaced. S22 and S23 ran ``make signoff`` with ``--record`` and renewed
+``signoff.csv`` (ea4288c). R9 is the release run of release 1.3 at
+ea4288c; its setup and hold are the partition's (the top's: +0.993 and
++0.099 ns).
 
 Register activity
 -----------------
