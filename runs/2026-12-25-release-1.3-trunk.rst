@@ -212,7 +212,8 @@ passed, and ``make handoff`` then wrote 34 files::
 among them. The mutant draws drew the same mutants with the same verdicts
 as R8: 26 of 30 and 19 of 20 at both levels. ``.ci/run`` passed with an
 empty HOME from a clean clone of 9d974a2, whose layout scripts R9 uses, in
-734 s.
+734 s, and from a clean clone of 0d82d67, the commit that records R9, in
+509 s.
 
 Not done
 --------

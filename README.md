@@ -43,7 +43,8 @@ by script, and the SRAM registers and the clock-gate groups are placed by
 script at both levels (Open points gives what is left of these). The
 first release run of release 1.3, R8 at 5008ba9, had failed the top's
 spare distance and left the trunk out. `.ci/run` passed with an empty HOME
-from a clean clone of 9d974a2, whose layout scripts R9 uses, in 734 s.
+from a clean clone of 9d974a2, whose layout scripts R9 uses, in 734 s,
+and from a clean clone of 0d82d67, which records R9, in 509 s.
 Commits after ea4288c change only documents, records, excerpts and
 pictures. `runs/README.rst` lists every run and `runs/excerpts/` holds
 the reports' lines; the tools of each step are in `tools/README.rst`.
