@@ -16,12 +16,19 @@ KIT_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 four_state = poppy sim --timescale 1ns/1ps --top mrc_tb --seed 1 --threads 2 --cache $(2)/cache \
-    +define+FUNCTIONAL $(KIT_MODELS) $(RTL_FILES) tb/mrc_tb.sv +test=$(1) +period_ns=7.3
+    +define+FUNCTIONAL $(KIT_MODELS) $(RTL_FILES) tb/mrc_tb.sv +test=$(1) +period_ns=6.25
 
 # $(call activity_run,BENCH,FILES,FOLDER,PLUSARGS): one testbench run beside the
 # register dump top rank_dump, from X, with the kit's cell and SRAM models
 activity_run = poppy sim --timescale 1ns/1ps --top $(1) --top rank_dump --seed 1 --threads 2 --cache $(3)/cache \
     +define+FUNCTIONAL $(KIT_MODELS) $(2) +vcd_arrays $(4)
+
+# $(call align_cosim,UNIT,FOLDER,PLUSARGS): release 1.3's delay-alignment
+# buffer beside the one in UNIT under one random stimulus, compared every
+# cycle, with the kit's cell and SRAM models
+ALIGN_BENCH = rtl/mrc_clock_gate.sv rtl/mrc_sram_2p_256x32.sv tests/align/mrc_align_buffer_13.sv
+align_cosim = poppy sim --timescale 1ns/1ps --top mrc_align_tb --seed 1 --threads 1 --cache $(2)/cache \
+    +define+FUNCTIONAL $(KIT_MODELS) $(ALIGN_BENCH) $(1) tests/align/mrc_align_tb.sv $(3)
 
 # Simulator for the scan shift through the routed netlists
 SIM_CMD = poppy sim -nospecify --threads 2
