@@ -13,7 +13,7 @@ source /opt/signoff/sdc.tcl
 if {$mode eq "shift"} {
     set periods {clk_core 40.0 clk_dec 40.0 clk_reg 40.0}
 } else {
-    set periods {clk_core 7.30 clk_dec 10.0 clk_reg 40.0}
+    set periods {clk_core 6.25 clk_dec 10.0 clk_reg 40.0}
 }
 dict for {clock period} $periods {
     create_clock -name $clock -period $period [get_ports $clock]
@@ -36,7 +36,7 @@ foreach from [dict keys $periods] {
             # at the first stages of the synchronizers and at the registers that
             # take the request fields and read data of the register port, which
             # its synchronized handshake holds steady while they are sampled.
-            set_max_delay 7.30 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+            set_max_delay 6.25 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
         }
         # Cut hold between the clocks. They are unrelated in mission mode,
         # and in shift mode the tester captures one domain at a time, so the
@@ -69,7 +69,7 @@ set resets [get_ports {rst_core_n rst_dec_n rst_reg_n}]
 # so they get a delay bound in place of a clocked budget, and no hold
 # check. In mission mode the bound ends at the synchronizers and the
 # bypass multiplexers, and in shift mode it reaches every reset pin.
-set_max_delay 7.30 -ignore_clock_latency -from $resets
+set_max_delay 6.25 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # Port environment

@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 7.3,
-      "target_ns": 7.3
+      "period_ns": 6.25,
+      "target_ns": 6.25
     }
   ],
   "reset": {

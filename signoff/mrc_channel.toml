@@ -9,13 +9,15 @@ gds = "build/mrc_channel/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# Power plan of release 1.3: release 1.2.1's 17.10 mW on the partition
-# testbench's whole workload run, less about 0.6 mW of held input ports and
-# the stat register and 0.35 mW of loop filter and phase error while the
-# loop is open, all gated
+# Power at 160 MHz: release 1.3's 16.05 mW scaled by 160/137 is 18.7 mW
 [[goal]]
 figure = "power_mw"
-max = 16.3
+max = 19.3
+
+# Setup margin at the slow corner for 6.25 ns
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.10
 
 [[mode]]
 name = "func"
@@ -27,29 +29,52 @@ name = "shift"
 sdc = ["constraints/mrc_channel.sdc"]
 vars = { MRC_MODE = "shift" }
 
-# Partition boundary budgets: 4.4 ns outside the partition each way
+# Partition boundary budgets, derived in the specification: the held
+# configuration and weight inputs and the wsample outputs take the least
+# outside, and the entries after them raise the others
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 4.4]
-output_ns = [0.0, 4.4]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 1.9]
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+# The same budgets at the tester's clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 1.9]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "adc_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "stat*"
+modes = ["func", "shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
-driver = "sg13g2_buf_4"
-load_ff = 15
-
-# Functional ports keep their budgets at the tester's clock
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 4.4]
-output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 15
 

@@ -9,13 +9,15 @@ ir_drop_pct = 1.0
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal2"
 
+# Crossings and reset ports, bounded by the fastest period
 [timing]
-max_delay_ns = 7.30
+max_delay_ns = 6.25
 
+# Core clock of the 160 MHz grade, which also runs at 137 MHz
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 7.30
+period_ns = 6.25
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]

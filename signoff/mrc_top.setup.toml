@@ -23,8 +23,8 @@ vars = { MRC_MODE = "shift" }
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 3.65]
-output_ns = [0.0, 3.65]
+input_ns = [0.0, 3.125]
+output_ns = [0.0, 3.125]
 
 # Functional ports keep their budgets at the tester's clock
 [[timing.port]]

@@ -13,13 +13,16 @@ gds = "build/mrc_top/final.gds"
 committed = "signoff/mrc_top.power.toml"
 built = "build/mrc_top/reports/power_sources.toml"
 
-# Power plan of release 1.3: the top's own 13.35 mW of release 1.2.1 brought
-# to about 10.4 mW by gating the registers that drive the partitions' held
-# ports, the correlator and acquisition while idle in tracking, and by the
-# drawn clock trunk, plus four partitions at 16.3 mW
+# Power at 160 MHz over the same window: release 1.3's 72.85 mW scaled by
+# 160/137 is 85.1 mW, four partitions included
 [[goal]]
 figure = "power_mw"
-max = 76.0
+max = 90.0
+
+# Setup margin at the slow corner for 6.25 ns, kept for metal-only changes
+[[goal]]
+figure = "setup_slack_func_slow_1p08V_125C_ns"
+min = 0.25
 
 # Count the workload's last 16,384 cycles, all in tracking, which the
 # testbench prints as its window; release 1.2.1's sign-off counted the
