@@ -1,7 +1,7 @@
-# Release 1.2.1's layouts, the start of each level's frozen table
+# Release 1.3's layouts, the start of each level's frozen table
 
-FROZEN_RELEASE = 1.2.1
-FROZEN_COMMIT = 80d96e1
+FROZEN_RELEASE = 1.3
+FROZEN_COMMIT = 1e723f0
 FROZEN = build/release-$(FROZEN_RELEASE)
 FROZEN_BUILD = $(FROZEN)/build
 FROZEN_SUMS = flow/release-$(FROZEN_RELEASE).md5
@@ -9,18 +9,18 @@ FROZEN_SUMS = flow/release-$(FROZEN_RELEASE).md5
 # at the same count
 FROZEN_THREADS = 8
 
-# A clone at the release's commit builds its layouts with its own sources,
-# which rebuild release 1.2, 1.1.1 and 1.0 in turn, and its final DEF and
-# GDS of both levels must match the release's checksums. The clone holds
-# the history that the nested builds check out, and is made again when the
-# commit changes.
+# A clone at the release's commit lays out both levels from RTL with its own
+# sources and builds its own frozen start, release 1.2.1, which rebuilds the
+# releases before it in turn. Its final DEF and GDS of both levels must match
+# the release's checksums. The clone holds the history that the nested builds
+# check out, and is made again when the commit changes.
 $(FROZEN)/source.key: FORCE
 	@test "$$(cat $@ 2>/dev/null)" = $(FROZEN_COMMIT) || { rm -rf $(FROZEN) && \
 	    git clone -q --no-checkout . $(FROZEN) && git -C $(FROZEN) checkout -q $(FROZEN_COMMIT) && \
 	    echo $(FROZEN_COMMIT) > $@ && echo "frozen: cloned $(FROZEN_COMMIT) into $(FROZEN)"; }
 
 $(FROZEN)/layouts.key: $(FROZEN)/source.key $(FROZEN_SUMS)
-	$(MAKE) -C $(FROZEN) layouts THREADS=$(FROZEN_THREADS)
+	$(MAKE) -C $(FROZEN) layouts frozen-start THREADS=$(FROZEN_THREADS)
 	cd $(FROZEN_BUILD) && md5sum -c $(CURDIR)/$(FROZEN_SUMS)
 	cp $(FROZEN_SUMS) $@
 
