@@ -1,19 +1,19 @@
 # Power table
 
 POWER = $(BACKEND)/power
-POWER_BEFORE = runs/power/release-1.2.1.tsv
+POWER_BEFORE = runs/power/release-1.3.tsv
 POWER_LEVELS = $(foreach level,$(LEVELS),--signoff $(level)=build/signoff/$(level))
 
 .PHONY: power-table power-table-fault power-summary
 
-# Each level by group of cells, from both sign-off runs, against release 1.2.1
+# Each level by group of cells, from both sign-off runs, against release 1.3
 power-table:
 	@mkdir -p $(POWER)
 	python3 scripts/power_table.py $(CLOCK_NETWORK_ARGS) $(POWER_LEVELS) \
 	    --run "the sign-off runs in build/signoff at commit $$(git rev-parse --short HEAD)" \
-	    --summary $(POWER)/summary.tsv --before $(POWER_BEFORE) --labels 1.2.1,1.3 --table $(POWER)/table.txt
+	    --summary $(POWER)/summary.tsv --before $(POWER_BEFORE) --labels 1.3,2.0 --table $(POWER)/table.txt
 
-# Write the committed summary of release 1.2.1 from the build folder of a run
+# Write the committed summary of release 1.3 from the build folder of a run
 # of that release, which POWER_RUN names for the summary's first line
 power-summary:
 	@test -n "$(RELEASE_BUILD)" && test -n "$(POWER_RUN)" || { echo "power table: give RELEASE_BUILD=FOLDER and POWER_RUN=TEXT"; exit 1; }
