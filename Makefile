@@ -16,7 +16,8 @@ FOUR_STATE_RUN = bursts
 
 # Test cases and testbench
 cases:
-	python3 tests/cases/generate.py
+	python3 tests/cases/generate.py --period 6.25
+	python3 tests/cases/generate.py --period 7.3 --output tests/cases_137
 	python3 tests/channel/generate.py
 
 bench:
@@ -39,10 +40,57 @@ bench-channel-fault:
 	    lines[n] = lines[n][:-1] + format(int(lines[n][-1], 16) ^ 1, "x"); open(sys.argv[3], "w").write("\n".join(lines))' \
 	    tests/channel/workload.cycles $(BENCH_FAULT_LINE) $(BENCH_FAULT)/workload.cycles
 	@! cmp -s tests/channel/workload.cycles $(BENCH_FAULT)/workload.cycles || { echo "bench-fault: the copy is unchanged"; exit 1; }
-	@$(CI)/function-channel/bench/obj/bench +test=workload +cases=$(BENCH_FAULT) +period_ns=7.3 > $(BENCH_FAULT)/run.log 2>&1 || true
+	@$(CI)/function-channel/bench/obj/bench +test=workload +cases=$(BENCH_FAULT) +period_ns=6.25 > $(BENCH_FAULT)/run.log 2>&1 || true
 	@if tail -1 $(BENCH_FAULT)/run.log | grep -qx "BENCH PASS"; then echo "bench-fault: the flipped bit passed"; exit 1; fi
 	@grep -m1 "wsample" $(BENCH_FAULT)/run.log && grep -m1 "BENCH FAIL" $(BENCH_FAULT)/run.log
 	@echo "bench-fault: the flipped bit is caught"
+
+# The 137 MHz grade: every top run at 7.30 ns with the case files written for
+# that period, in the testbench binary that function built. The binary exits
+# with 0 on a failed run too, so each run is judged by its BENCH line.
+BENCH_137 = $(CI)/bench-137
+BENCH_137_BINARY = $(CI)/function/bench/obj/bench
+BENCH_137_CASES = tests/cases_137
+BENCH_137_PERIOD = 7.3
+BENCH_137_RUNS = $(shell python3 -c 'import json; plusargs = json.load(open("design.json"))["bench"]["plusargs"]; \
+    print(" ".join(arg[len("+test="):] for arg in plusargs if arg.startswith("+test=")))')
+BENCH_137_REVISION = 2000
+BENCH_137_FAULT_REVISION = 1300
+
+# $(call bench_137_runs,CASES,FOLDER): one log per run and the verdicts in FOLDER/verdicts.txt
+bench_137_runs = test -x $(BENCH_137_BINARY) || { echo "bench-137: no testbench binary $(BENCH_137_BINARY), run make function"; exit 1; }; \
+    test -n "$(BENCH_137_RUNS)" || { echo "bench-137: design.json lists no runs"; exit 1; }; \
+    rm -f $(2)/verdicts.txt; number=0; for run in $(BENCH_137_RUNS); do number=$$((number + 1)); \
+        $(BENCH_137_BINARY) +test=$$run +cases=$(1) +period_ns=$(BENCH_137_PERIOD) > $(2)/$$run.log 2>&1; \
+        verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(2)/$$run.log | head -1); \
+        echo "$$run: $${verdict:-no verdict}" >> $(2)/verdicts.txt; \
+        echo "bench-137: [$$number/$(words $(BENCH_137_RUNS))] $$run: $${verdict:-no verdict}"; \
+    done
+
+.PHONY: bench-137 bench-137-fault
+bench-137:
+	@rm -rf $(BENCH_137)/pass && mkdir -p $(BENCH_137)/pass
+	@echo "bench-137: $(words $(BENCH_137_RUNS)) runs at $(BENCH_137_PERIOD) ns from $(BENCH_137_CASES)"
+	@$(call bench_137_runs,$(BENCH_137_CASES),$(BENCH_137)/pass)
+	@if grep -v ': BENCH PASS$$' $(BENCH_137)/pass/verdicts.txt; then echo "bench-137: failed"; exit 1; fi
+	@echo "bench-137: every run ends in BENCH PASS"
+
+# The same runs must fail with a copy of the case files whose stalls.exp
+# expects release 1.3's REVISION
+bench-137-fault:
+	@rm -rf $(BENCH_137)/fault && mkdir -p $(BENCH_137)/fault/cases
+	@cp $(BENCH_137_CASES)/*.par $(BENCH_137_CASES)/*.exp $(BENCH_137)/fault/cases/
+	@sed 's/^0000$(BENCH_137_REVISION)$$/0000$(BENCH_137_FAULT_REVISION)/' $(BENCH_137_CASES)/stalls.exp > $(BENCH_137)/fault/cases/stalls.exp
+	@test "$$(diff $(BENCH_137_CASES)/stalls.exp $(BENCH_137)/fault/cases/stalls.exp | grep -c '^>')" = 2 \
+	    || { echo "bench-137-fault: stalls.exp does not hold the two REVISION reads"; exit 1; }
+	@echo "bench-137-fault: stalls.exp expects REVISION 0x$(BENCH_137_FAULT_REVISION)"
+	@$(call bench_137_runs,$(BENCH_137)/fault/cases,$(BENCH_137)/fault)
+	@if grep -qx 'stalls: BENCH PASS' $(BENCH_137)/fault/verdicts.txt; then echo "bench-137-fault: the stalls run passed"; exit 1; fi
+	@grep -F 'of 0b returned $(BENCH_137_REVISION), expected $(BENCH_137_FAULT_REVISION)' $(BENCH_137)/fault/verdicts.txt \
+	    || { echo "bench-137-fault: the stalls run did not fail at the REVISION read"; exit 1; }
+	@if grep -v '^stalls: ' $(BENCH_137)/fault/verdicts.txt | grep -v ': BENCH PASS$$'; then \
+	    echo "bench-137-fault: another run failed"; exit 1; fi
+	@echo "bench-137-fault: the REVISION of release 1.3 is caught"
 
 # Four-state run: no control output may be unknown after reset, and the
 # testbench flags an unknown dec_valid or reg_ack
@@ -80,7 +128,7 @@ $(RANK_LEVELS:%=ranking-%): ranking-%:
 	@echo "ranking: $*: workload run with the register dump"
 	@$(call activity_run,$(call rank_field,$(RANK_DESIGN_$*),design["bench"]["top"]),\
 	    $(call rank_field,$(RANK_DESIGN_$*)," ".join(design["files"] + design["bench"]["files"])) $(RANKING)/$*/rank_dump.sv,\
-	    $(RANKING)/$*,+test=workload +period_ns=7.3 +rank_dump=$(RANKING)/$*/registers.vcd \
+	    $(RANKING)/$*,+test=workload +period_ns=6.25 +rank_dump=$(RANKING)/$*/registers.vcd \
 	    +rank_from_ns=$(RANK_FROM_$*) $(if $(RANK_TO_$*),+rank_to_ns=$(RANK_TO_$*))) > $(RANKING)/$*/run.log 2>&1 \
 	    || { tail -5 $(RANKING)/$*/run.log; echo "ranking: $*: the workload run failed"; exit 1; }
 	@grep -E '^(FIGURE|rank_dump|BENCH)' $(RANKING)/$*/run.log
@@ -146,7 +194,7 @@ early-top: build/mrc_top/3_place.odb
 FAULTS = $(CI)/faults
 FLOW_FAULTS = unmatched unconstrained macro supply
 fault_sdc_unmatched = sed 's/loop_enable}/loop_enabel}/'
-fault_sdc_unconstrained = sed '/\$$data_outputs$$/d'
+fault_sdc_unconstrained = sed '/{stat/d'
 fault_message_unmatched = constraints: get_ports 'loop_enabel' matches nothing
 fault_message_unconstrained = constraints (flow mode) check failed
 fault_message_macro = macros check failed
@@ -178,8 +226,47 @@ fault-netlist: build/mrc_channel/3_place.odb
 	@grep -F "not proven (exit 1)" $(FAULTS)/netlist/check.log
 	@echo "faults: the changed netlist is refused"
 
+# The delay-alignment buffer against release 1.3's, every SRAM pin and
+# output in every cycle, and a copy whose read address is one cycle late
+# must fail. The reference is release 1.3's unit with the module renamed.
+ALIGN = $(CI)/align
+ALIGN_RELEASE = 1e723f0
+ALIGN_REFERENCE = tests/align/mrc_align_buffer_13.sv
+ALIGN_CYCLES = 1000000
+ALIGN_SEED = 1
+align_reference = git show $(ALIGN_RELEASE):rtl/mrc_align_buffer.sv | sed \
+    -e '1c\// Delay-alignment buffer of release 1.3 ($(ALIGN_RELEASE)), generated by the make rule $(ALIGN_REFERENCE)' \
+    -e 's/^module mrc_align_buffer (/module mrc_align_buffer_13 (/'
+align_late_read = s/read_address <= next_read_index\[8:1\];/read_address <= read_index[8:1];/
+
+.PHONY: align-equivalence align-equivalence-fault
+$(ALIGN_REFERENCE):
+	$(align_reference) > $@
+
+align-equivalence: $(ALIGN_REFERENCE)
+	@mkdir -p $(ALIGN)/check
+	@$(align_reference) | cmp -s - $(ALIGN_REFERENCE) || { echo "align-equivalence: $(ALIGN_REFERENCE) is not release 1.3's unit"; exit 1; }
+	@echo "align-equivalence: $(ALIGN_CYCLES) cycles against release 1.3's unit"
+	@$(call align_cosim,rtl/mrc_align_buffer.sv,$(ALIGN)/check,+cycles=$(ALIGN_CYCLES) +seed=$(ALIGN_SEED)) \
+	    > $(ALIGN)/check/run.log 2>&1 || { tail -12 $(ALIGN)/check/run.log; echo "align-equivalence: failed"; exit 1; }
+	@grep '^align-equivalence' $(ALIGN)/check/run.log
+	@grep -qx "ALIGN PASS" $(ALIGN)/check/run.log || { tail -5 $(ALIGN)/check/run.log; echo "align-equivalence: failed"; exit 1; }
+	@echo "align-equivalence: ALIGN PASS"
+
+align-equivalence-fault: $(ALIGN_REFERENCE)
+	@mkdir -p $(ALIGN)/fault
+	@sed '$(align_late_read)' rtl/mrc_align_buffer.sv > $(ALIGN)/fault/mrc_align_buffer.sv
+	@! cmp -s rtl/mrc_align_buffer.sv $(ALIGN)/fault/mrc_align_buffer.sv || { echo "align-fault: the copy is unchanged"; exit 1; }
+	@echo "align-fault: a copy whose read address is one cycle late"
+	@if $(call align_cosim,$(ALIGN)/fault/mrc_align_buffer.sv,$(ALIGN)/fault,+cycles=$(ALIGN_CYCLES) +seed=$(ALIGN_SEED)) \
+	    > $(ALIGN)/fault/run.log 2>&1; then tail -3 $(ALIGN)/fault/run.log; echo "align-fault: the late read address passed"; exit 1; fi
+	@grep -m1 "mismatch at" $(ALIGN)/fault/run.log && grep -x "ALIGN FAIL" $(ALIGN)/fault/run.log
+	@echo "align-fault: the late read address is caught"
+
 # Every step runs even when one before it fails, and the summary gives each one's time
-CI_STEPS = channel-design function-channel bench-channel-fault function mutant-equivalence four-state place-mrc_channel check-flow-faults \
+CI_STEPS = channel-design function-channel bench-channel-fault function mutant-equivalence four-state bench-137 bench-137-fault \
+           align-equivalence \
+           align-equivalence-fault place-mrc_channel check-flow-faults \
            equivalence-mrc_channel early-channel place-mrc_top early-top check-floorplan
 
 # Mutant 32 of the partition's overall draw changes no output, but sign-off's

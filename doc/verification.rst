@@ -101,7 +101,7 @@ edge where both resets are high. A reset after ``reg_ack`` was seen high
 changes nothing, and a read is counted once. The host looks at the resets
 from the falling edge after the one on which it raised ``reg_req``, so a
 transfer may be raised inside a reset. No reset edge falls on an edge of
-``clk_dec`` or ``clk_reg`` ((t + 1) mod 50 is never 0).
+``clk_dec`` or ``clk_reg`` (section Case table).
 
 A run of N cycles ends at rising edge N (3.65 + 7.30 N ns). Decoder words are
 counted at ``clk_dec`` rising edges before that time, and every register read
@@ -122,21 +122,31 @@ everything matches.
 Case table
 ----------
 
-The runs are listed in ``tests/cases/cases.py`` as the list ``CASES``, one
-entry per run, whose fields follow the parameter file: the run length, the
-seeds, the shape, the ``dec_ready`` mode, the four channels, the events and
-the indices of the checked words. ``tests/cases/generate.py`` turns each
-entry into its ``.par`` and ``.exp`` files. Run ``python3
-tests/cases/cases.py`` to list the runs and check the table after you edit
-it.
+The runs are listed in ``tests/cases/cases.py``, whose function ``table``
+builds one entry per run for a ``clk_core`` period given in ps. The fields
+follow the parameter file: the run length, the seeds, the shape, the
+``dec_ready`` mode, the four channels, the events and the indices of the
+checked words. ``tests/cases/generate.py`` turns each entry into its ``.par``
+and ``.exp`` files, for 6.25 ns unless you give ``--period``. Run ``python3
+tests/cases/cases.py`` to list the runs and check the table at both periods
+after you edit it.
+
+Everything that a case drives in a core cycle is the same at either period.
+Frequencies in Hz are scaled by the 137 MHz clock, so a carrier offset named
+in the table is 1.168 times larger at 160 MHz. The period changes only the
+core cycles on which register transfers and ``dec_ready`` reach the core, and
+the reset events that ``pulse`` moves off the 5 ns grid, so the two grades
+need their own files.
 
 A case must keep to these rules, which the check enforces:
 
-* Every reset is held low for at least 28 cycles (204 ns).
-* No reset event falls on a cycle t with (t + 1) mod 50 = 0, because the
-  reset edge at 7.30 (t + 1) ns would then meet an edge of ``clk_dec`` or
-  ``clk_reg`` and race a synchronizer. The helper ``pulse`` moves such an
-  edge one cycle later.
+* Every reset is held low for at least 28 cycles (204 ns at 7.30 ns, and
+  175 ns at 6.25 ns, which is below the specification's 200 ns).
+* No reset event falls on a cycle t whose reset edge at P (t + 1) meets the
+  5 ns grid of ``clk_dec`` and ``clk_reg``, because it would race a
+  synchronizer. That is every cycle with (t + 1) mod 50 = 0 at 7.30 ns and
+  (t + 1) mod 4 = 0 at 6.25 ns. The helper ``pulse`` moves such an edge one
+  cycle later.
 * The seeds are not 0 and the amplitudes are even.
 
 The standard start releases all three resets at cycle 30, so the core
@@ -265,8 +275,16 @@ Run             Cycles   Review      Purpose and checks
 ==============  =======  ==========  ===================================================================
 
 The sweep steps of ``reset_reg`` and ``reset_core`` are 400 cycles apart,
-which is exactly 73 ``clk_reg`` cycles, so each step meets ``clk_reg`` in the
-same phase and only the reset moves against the transfer.
+which is exactly 73 ``clk_reg`` cycles at 7.30 ns, so each step meets
+``clk_reg`` in the same phase and only the reset moves against the transfer.
+At 6.25 ns the steps are 62.5 ``clk_reg`` cycles apart and alternate between
+two phases.
+
+The fade-flag timing of ``reset_reg`` is met at 7.30 ns only. At 6.25 ns
+``rst_core_n`` is released at cycle 32, the clear meant for the last cycle of
+the fade is performed two cycles before it, and the later clear is performed
+13,702 cycles after the read that saw the flag. ``make bench-137`` keeps both
+cases in the flow.
 
 The fade-flag reads of ``reset_reg`` were run on release 1.2's RTL and on
 copies of the new RTL with one fault each, in a scratch clone with the new
@@ -743,13 +761,18 @@ What the unload does not cover
 Running the testbench
 ---------------------
 
-Generate the files with ``python3 tests/cases/generate.py`` and run the
-testbench from the project root with ``+test=NAME``. It reads
+Generate the files with ``make cases``, which writes tests/cases/ for 6.25 ns
+and tests/cases_137/ for the 137 MHz grade, and run the testbench from the
+project root with ``+test=NAME``. It reads
 ``tests/cases/NAME.par`` and ``NAME.exp`` (``+cases=DIR`` reads another
 folder) and takes the ``clk_core`` period from ``+period_ns``, 7.3 by
 default. It instantiates ``mrc_top`` once as ``dut`` with its default
 parameters and uses no DPI and no file output. The simulator commands for
 one run and for the four-state run are in tools/.
+
+``make bench-137`` runs the twelve runs at 7.3 ns from tests/cases_137/ in
+the binary that ``make function`` builds, and ``make bench-137-fault``
+checks that a copy expecting release 1.3's ``REVISION`` fails.
 
 Run times
 ---------

@@ -8,13 +8,16 @@ from .output_buffer import OutputBuffer
 from .register_port import RegisterPort
 from .top import Core
 
-# Time unit of 50 ps, so that every edge falls on an integer
-CORE_PERIOD = 146
-CORE_RISE = 73
-DEC_PERIOD = 200
-DEC_RISE = 100
-REG_PERIOD = 800
-REG_RISE = 400
+# Time unit of 25 ps, so that every edge falls on an integer at either
+# clk_core period (rising edges at 3.125 + 6.25 k ns or 3.65 + 7.30 k ns)
+UNIT_PS = 25
+DEC_PERIOD = 400
+DEC_RISE = 200
+REG_PERIOD = 1600
+REG_RISE = 800
+
+# clk_core period of the 137 MHz grade, which the partition's runs are recorded at
+PERIOD_137_PS = 7300
 
 KIND_WRITE = 1
 KIND_READ = 2
@@ -27,9 +30,16 @@ HOST_WAIT_RESET = 2
 HOST_WAIT_LOW = 3
 
 
-def event_time(cycle):
-    """An event at bench cycle t takes effect at 7.30 (t + 1) ns."""
-    return CORE_PERIOD * (cycle + 1)
+def core_period(period_ps):
+    """clk_core period in time units, which must be an even number of them."""
+    if period_ps % (2 * UNIT_PS):
+        raise ValueError(f"clk_core period {period_ps} ps is not a multiple of {2 * UNIT_PS} ps")
+    return period_ps // UNIT_PS
+
+
+def event_time(cycle, period):
+    """An event at bench cycle t takes effect at period (t + 1)."""
+    return period * (cycle + 1)
 
 
 class Design:
@@ -81,7 +91,8 @@ class Design:
 class Host:
     """The testbench's side of the register handshake, on clk_reg falling edges."""
 
-    def __init__(self, events):
+    def __init__(self, events, period):
+        self.period = period
         self.queue = [event for event in events if event[1] in (KIND_WRITE, KIND_READ)]
         self.position = 0
         self.state = HOST_IDLE
@@ -112,7 +123,7 @@ class Host:
                 self.state = HOST_IDLE
         if self.state == HOST_IDLE and self.position < len(self.queue):
             cycle, kind, address, data = self.queue[self.position]
-            if event_time(cycle) <= now:
+            if event_time(cycle, self.period) <= now:
                 self.position += 1
                 self.req = 1
                 self.write = 1 if kind == KIND_WRITE else 0
@@ -124,21 +135,23 @@ class Host:
         return self.position == len(self.queue) and self.state in (HOST_IDLE, HOST_WAIT_LOW)
 
 
-def run(case, lags=24, progress=True, monitor=None):
+def run(case, lags=24, progress=True, monitor=None, period_ps=PERIOD_137_PS):
     """Simulate one case and return the decoder words and the register reads."""
     cycles = case["cycles"]
+    period = core_period(period_ps)
+    rise = period // 2
     streams = generate(case, cycles)
     design = Design(lags)
-    host = Host(case["events"])
+    host = Host(case["events"], period)
     ready = DecoderReady(case["ready_mode"], case["ready_seed"])
     dec_ready = 1 if case["ready_mode"] == 0 else 0
-    resets = sorted((event_time(event[0]),) + RESET_KINDS[event[1]]
+    resets = sorted((event_time(event[0], period),) + RESET_KINDS[event[1]]
                     for event in case["events"] if event[1] in RESET_KINDS)
     reset_position = 0
     words = []
 
     idle_adc = [(0, 0, 0)] * 4
-    end_time = CORE_RISE + CORE_PERIOD * cycles
+    end_time = rise + period * cycles
     next_dec_rise = DEC_RISE
     next_dec_fall = DEC_PERIOD
     next_reg_rise = REG_RISE
@@ -148,7 +161,7 @@ def run(case, lags=24, progress=True, monitor=None):
     core = design.core
 
     for edge in range(cycles + 1):
-        core_time = CORE_RISE + CORE_PERIOD * edge
+        core_time = rise + period * edge
 
         # Other events before this core edge, in time order
         while True:

@@ -3,8 +3,8 @@
 IDENTIFIER = 0x4B4D
 
 # REVISION: base-layer revision in bits 15:8, metal revision in bits 7:0
-# (release 1.3). Read-only; each bit is a tie cell of its own in the layout.
-REVISION_BASE = 0x13
+# (release 2.0). Read-only; each bit is a tie cell of its own in the layout.
+REVISION_BASE = 0x20
 REVISION_METAL = 0x00
 REVISION = REVISION_BASE << 8 | REVISION_METAL
 

@@ -17,6 +17,8 @@ module mrc_align_buffer (
   logic [9:0]  offset;
   logic [9:0]  write_index;
   logic        filled;
+  logic [9:0]  next_write_index;
+  logic        next_filled;
   logic [15:0] staging1;
   logic [15:0] staging2;
   logic [15:0] staging3;
@@ -29,6 +31,9 @@ module mrc_align_buffer (
   logic [9:0]  read_index;
   logic        from_staging;
   logic        in_range;
+  logic [9:0]  next_read_index;
+  logic        next_from_staging;
+  logic        next_in_range;
   logic        read_enable0;
   logic        read_enable1;
   logic [7:0]  read_address;
@@ -73,15 +78,16 @@ module mrc_align_buffer (
   end
 
   // Count samples since reset
+  assign next_write_index = write_index + 10'd1;
+  assign next_filled = filled || (write_index == 10'd1023);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= '0;
       filled <= 1'b0;
     end else begin
-      write_index <= write_index + 10'd1;
-      if (write_index == 10'd1023) begin
-        filled <= 1'b1;
-      end
+      write_index <= next_write_index;
+      filled <= next_filled;
     end
   end
 
@@ -98,19 +104,28 @@ module mrc_align_buffer (
     end
   end
 
-  // Write a sample pair on odd cycles
-  assign write_address = write_index[8:1];
-  assign write_data = {staging1, sample};
-  assign write_enable0 = write_index[0] && !write_index[9];
-  assign write_enable1 = write_index[0] && write_index[9];
+  // Write a sample pair on odd cycles from registers at the macro pins,
+  // with a copy of write_index[8:1] for the pins alone
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_address <= '0;
+      write_enable0 <= 1'b0;
+      write_enable1 <= 1'b0;
+    end else begin
+      write_address <= next_write_index[8:1];
+      write_enable0 <= next_write_index[0] && !next_write_index[9];
+      write_enable1 <= next_write_index[0] && next_write_index[9];
+    end
+  end
 
-  // Address the delayed sample
+  // Take the pair from the staging and input registers as they are: the
+  // next sample is not known inside the unit
+  assign write_data = {staging1, sample};
+
+  // Address the delayed sample for the read tracking
   assign read_index = write_index - offset;
   assign from_staging = (offset[9:2] == 8'd0);
   assign in_range = filled || (offset <= write_index);
-  assign read_address = read_index[8:1];
-  assign read_enable0 = in_range && !from_staging && !read_index[9];
-  assign read_enable1 = in_range && !from_staging && read_index[9];
 
   always_comb begin
     case (offset[1:0])
@@ -119,6 +134,24 @@ module mrc_align_buffer (
       2'd2:    staged = staging2;
       default: staged = staging3;
     endcase
+  end
+
+  // Address it one cycle ahead, where the offset register holds delay_offset
+  assign next_read_index = next_write_index - delay_offset;
+  assign next_from_staging = (delay_offset[9:2] == 8'd0);
+  assign next_in_range = next_filled || (delay_offset <= next_write_index);
+
+  // Read through registers at the macro pins
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address <= '0;
+      read_enable0 <= 1'b0;
+      read_enable1 <= 1'b0;
+    end else begin
+      read_address <= next_read_index[8:1];
+      read_enable0 <= next_in_range && !next_from_staging && !next_read_index[9];
+      read_enable1 <= next_in_range && !next_from_staging && next_read_index[9];
+    end
   end
 
   mrc_sram_2p_256x32 u_bank0 (

@@ -14,7 +14,7 @@ module mrc_revision_bit #(
 endmodule
 
 module mrc_revision #(
-  parameter logic [7:0] BASE  = 8'h13,
+  parameter logic [7:0] BASE  = 8'h20,
   parameter logic [7:0] METAL = 8'h00
 ) (
   output logic [15:0] revision

@@ -2,8 +2,21 @@
 
 import math
 
-CORE_PERIOD_NS = 7.3
-CORE_HZ = 1e9 / CORE_PERIOD_NS
+# clk_core periods of the two grades in ps
+PERIOD_160_PS = 6250
+PERIOD_137_PS = 7300
+
+# Clock rate that frequencies in Hz are scaled by. It stays at the 137 MHz
+# grade's rate at either period, so that every case drives the same samples
+# in every core cycle, and a carrier offset given in Hz is 1.168 times larger
+# at 160 MHz.
+STIMULUS_CLOCK_HZ = 1e12 / PERIOD_137_PS
+
+# clk_dec and clk_reg have their edges on this grid
+GRID_PS = 5000
+
+# Shortest reset in core cycles. That is 204 ns at 7.30 ns but only 175 ns at
+# 6.25 ns, below the 200 ns that the specification asks for.
 RESET_CYCLES = 28
 
 # Register addresses
@@ -51,13 +64,14 @@ def update(number):
     return CYCLE0 + FIRST_UPDATE + number * UPDATE_PERIOD
 
 
-# Steps 400 cycles apart meet clk_reg in the same phase, because 400 core
-# cycles are exactly 73 clk_reg cycles.
+# Steps 400 cycles apart meet clk_reg in the same phase at 7.30 ns, because
+# 400 core cycles are exactly 73 clk_reg cycles. At 6.25 ns they are 62.5, so
+# every other step is half a clk_reg cycle later.
 SPACING = 400
 
 
 def hertz(frequency):
-    return round(frequency / CORE_HZ * 2**32) % 2**32
+    return round(frequency / STIMULUS_CLOCK_HZ * 2**32) % 2**32
 
 
 def degrees(angle):
@@ -91,17 +105,18 @@ def read(cycle, address):
     return (cycle, READ, address, 0)
 
 
-def safe(cycle):
-    # A reset edge lands on a clk_dec or clk_reg edge when 7.30 (cycle + 1) ns
-    # is a multiple of 5 ns, and would then race the synchronizers.
-    while (cycle + 1) % 50 == 0:
+def safe(cycle, period_ps):
+    # A reset edge lands on a clk_dec or clk_reg edge when period (cycle + 1)
+    # is a multiple of 5 ns, and would then race the synchronizers. That is
+    # every 50th cycle at 7.30 ns and every 4th at 6.25 ns.
+    while (cycle + 1) * period_ps % GRID_PS == 0:
         cycle += 1
     return cycle
 
 
-def pulse(cycle, *ports, length=RESET_CYCLES):
-    low = safe(cycle)
-    high = safe(low + length)
+def pulse(cycle, *ports, period_ps, length=RESET_CYCLES):
+    low = safe(cycle, period_ps)
+    high = safe(low + length, period_ps)
     events = [(low, RESET_PORTS[port][0], 0, 0) for port in ports]
     events += [(high, RESET_PORTS[port][1], 0, 0) for port in ports]
     return events, high
@@ -321,7 +336,7 @@ def offsets():
 
 
 # Invalid bursts and a reset at a long offset
-def bursts():
+def bursts(period_ps):
     delays = (100, 300, 500, 700)
     low = [700 - delay for delay in delays]
     high = [offset + 400 for offset in low]
@@ -337,7 +352,7 @@ def bursts():
     events += read_offsets(9500)
 
     # Reset the core while channel 0 reads 1,000 samples back
-    resets, end = pulse(10000, "core")
+    resets, end = pulse(10000, "core", period_ps=period_ps)
     events += resets
     events += [write(end, OFFSET[k], high[k]) for k in range(4)]
     events += [write(end, MANUAL, manual(0xF, 0xF))]
@@ -417,26 +432,26 @@ def steps():
 
 
 # Decoder stalls and lone resets
-def stalls():
+def stalls(period_ps):
     channels = [channel(0, 64, degrees(25 * k), 0, 8, 0x0A00001 + k)
                 for k in range(4)]
     events = start()
     events += [write(100, MANUAL, manual(0xF, 0xF)), read(100, ID),
                read(100, LAGS), read(100, 0x1C)]
 
-    # REVISION reads 0x1201, and a write of its complement changes nothing
+    # REVISION is read-only, so a write of 0xEDFE changes nothing
     events += [read(100, REVISION), write(100, REVISION, 0xEDFE),
                read(100, REVISION)]
     events += [read(4000, DROP_COUNT)]
 
     # Reset the read side alone
-    resets, end = pulse(5000, "dec")
+    resets, end = pulse(5000, "dec", period_ps=period_ps)
     events += resets + [read(end, DROP_COUNT)]
     events += [read(6000, DROP_COUNT), write(6200, DROP_COUNT, 0),
                read(6400, DROP_COUNT)]
 
     # Reset the core alone
-    resets, end = pulse(9000, "core")
+    resets, end = pulse(9000, "core", period_ps=period_ps)
     events += resets + [read(end, MANUAL)]
     events += [write(9100, MANUAL, manual(0xF, 0xF)),
                read(9100, DROP_COUNT)]
@@ -447,7 +462,7 @@ def stalls():
                 "the minimum time in traffic, each followed by a read in the "
                 "first cycle after it ends, and the drop count is read, "
                 "cleared and read again. An unused address reads 0, and "
-                "REVISION reads 0x1201 before and after a write to it.",
+                "REVISION reads the same before and after a write to it.",
                 16000, channels, events, ready_mode=2, shape=0,
                 symbol_seed=0x5EED1234)
 
@@ -456,14 +471,17 @@ def stalls():
 FADE_SEEN = 0x4000  # STATUS bit 14, write 1 to clear
 
 
-def reset_register():
+def reset_register(period_ps):
     channels = [channel(0, 64, degrees(-10 * k), 0, 8, 0x0B00001 + k)
                 for k in range(4)]
 
     # rst_core_n is released one cycle after the others, so that the last
     # cycle of the fade that update 1 ends is one in which the core can take
-    # a register write (the writes land on every fifth or sixth cycle).
-    late = 1
+    # a register write (the writes land on every fifth or sixth cycle at
+    # 7.30 ns). At 6.25 ns cycle 31 is on the 5 ns grid, so the release moves
+    # to cycle 32, and the clear below is performed two cycles before the
+    # fade's last cycle. Only the 137 MHz files clear in that last cycle.
+    late = safe(START + 1, period_ps) - START
     events = [(START, DEC_RELEASE, 0, 0), (START, REG_RELEASE, 0, 0),
               (START + late, CORE_RELEASE, 0, 0)]
 
@@ -481,7 +499,7 @@ def reset_register():
             events += [write(cycle, address, base + step)]
         else:
             events += [read(cycle, address)]
-        resets, end = pulse(cycle + step, "reg")
+        resets, end = pulse(cycle + step, "reg", period_ps=period_ps)
         events += resets + [read(end, address)]
         if step == 30:
             # Read the fade bit between the first update's start and its load
@@ -512,13 +530,14 @@ def reset_register():
     events += [read(seen, STATUS)]
 
     # Clear within 13,700 cycles of that read, in the fade that update 4
-    # began after it; the fade sets the flag again. The core performs the
-    # clear 13,698 cycles after the read, 2,500 clk_reg cycles later.
+    # began after it; the fade sets the flag again. At 7.30 ns the core
+    # performs the clear 13,698 cycles after the read, 2,500 clk_reg cycles
+    # later. At 6.25 ns it is 13,702 cycles, just over the 13,700.
     clear = seen + UPDATE_PERIOD
     events += [write(clear, STATUS, FADE_SEEN), read(clear + 200, STATUS)]
 
     # rst_core_n clears the flag
-    resets, end = pulse(clear + 600, "core")
+    resets, end = pulse(clear + 600, "core", period_ps=period_ps)
     events += resets + [read(end, STATUS), write(end, MANUAL, manual(0xF, 0xF)),
                         read(end + 400, STATUS)]
     cycle = end + 800
@@ -540,7 +559,7 @@ def reset_register():
 
 
 # Core resets over the cycles of a transfer, and all resets together
-def reset_core():
+def reset_core(period_ps):
     channels = [channel(0, 64, degrees(12 * k), 0, 8, 0x0C00001 + k)
                 for k in range(4)]
     events = start()
@@ -551,19 +570,19 @@ def reset_core():
             events += [write(cycle, SETTLE, 0x0200 + step)]
         else:
             events += [read(cycle, MANUAL)]
-        resets, end = pulse(cycle + 2 * step, "core")
+        resets, end = pulse(cycle + 2 * step, "core", period_ps=period_ps)
         events += resets + [read(end, SETTLE),
                             write(end, MANUAL, manual(0xF, 0xF))]
         cycle += SPACING
 
     # Reset every domain at once, then release them in turn
-    resets, end = pulse(cycle, "core", "dec", "reg")
+    resets, end = pulse(cycle, "core", "dec", "reg", period_ps=period_ps)
     events += resets + [read(end, ID), write(end, MANUAL, manual(0xF, 0xF))]
     cycle += 1200
-    low = safe(cycle)
-    reg_end = safe(low + RESET_CYCLES)
-    core_end = safe(reg_end + 32)
-    dec_end = safe(core_end + 32)
+    low = safe(cycle, period_ps)
+    reg_end = safe(low + RESET_CYCLES, period_ps)
+    core_end = safe(reg_end + 32, period_ps)
+    dec_end = safe(core_end + 32, period_ps)
     events += [(low, CORE_ASSERT, 0, 0), (low, DEC_ASSERT, 0, 0),
                (low, REG_ASSERT, 0, 0), (reg_end, REG_RELEASE, 0, 0),
                (core_end, CORE_RELEASE, 0, 0), (dec_end, DEC_RELEASE, 0, 0)]
@@ -581,11 +600,17 @@ def reset_core():
                 symbol_seed=0x3C3C5A5A)
 
 
-CASES = [workload(), carrier(), search(), threshold(), weights(), offsets(),
-         bursts(), loops(), steps(), stalls(), reset_register(), reset_core()]
+def table(period_ps):
+    return [workload(), carrier(), search(), threshold(), weights(), offsets(),
+            bursts(period_ps), loops(), steps(), stalls(period_ps),
+            reset_register(period_ps), reset_core(period_ps)]
 
 
-def check(cases=CASES):
+# The partition's runs are recorded from the 137 MHz table
+CASES = table(PERIOD_137_PS)
+
+
+def check(cases, period_ps):
     problems = []
     if len(cases) > 12:
         problems.append(f"{len(cases)} runs, at most 12 allowed")
@@ -610,13 +635,13 @@ def check(cases=CASES):
                 problems.append(f"{name}: event at {cycle} out of order or range")
             previous = cycle
             if kind >= CORE_ASSERT:
-                if safe(cycle) != cycle:
+                if safe(cycle, period_ps) != cycle:
                     problems.append(f"{name}: reset event at {cycle} meets a clock edge")
                 port = (kind - CORE_ASSERT) // 2
                 if kind % 2 == 1:
                     low_since[port] = cycle
                 elif port in low_since and cycle - low_since.pop(port) < RESET_CYCLES:
-                    problems.append(f"{name}: reset at {cycle} shorter than 200 ns")
+                    problems.append(f"{name}: reset at {cycle} shorter than {RESET_CYCLES} cycles")
             elif not 0 <= address < 256 or not 0 <= data < 65536:
                 problems.append(f"{name}: register event at {cycle} out of range")
     return problems
@@ -629,7 +654,13 @@ if __name__ == "__main__":
         print(f"{item['name']:12s} {item['cycles']:7d} cycles "
               f"{len(item['events']):4d} events")
     print(f"{len(CASES)} runs, {total} cycles in all")
-    problems = check()
+
+    # Check the table at both grades
+    problems = []
+    for period_ps in (PERIOD_160_PS, PERIOD_137_PS):
+        found = check(table(period_ps), period_ps)
+        print(f"{period_ps / 1000:.2f} ns: {len(found)} problems")
+        problems += [f"{period_ps / 1000:.2f} ns: {problem}" for problem in found]
     for problem in problems:
         print("error:", problem)
     raise SystemExit(1 if problems else 0)

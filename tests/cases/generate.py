@@ -26,16 +26,24 @@ def main():
     parser = argparse.ArgumentParser(description="Write NAME.par and NAME.exp for each case.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--table", default=os.path.join(HERE, "cases.py"),
-                        help="case table (a Python file with CASES)")
+                        help="case table (a Python file with table(period_ps))")
     parser.add_argument("--output", default=HERE, help="folder for the files")
+    parser.add_argument("--period", type=float, default=6.25,
+                        help="clk_core period in ns (6.25 for sign-off, 7.3 for the 137 MHz grade)")
     parser.add_argument("--lags", type=int, default=lags_of_design(), help="CORRELATOR_LAGS of the design")
     arguments = parser.parse_args()
 
-    # Load the case table
+    # Load the case table at the period
+    period_ps = round(arguments.period * 1000)
+    if period_ps % 50:
+        parser.error(f"--period {arguments.period} is not a multiple of 0.05 ns")
     namespace = {"__name__": "cases", "__file__": arguments.table}
     with open(arguments.table) as handle:
         exec(compile(handle.read(), arguments.table, "exec"), namespace)
-    cases = namespace["CASES"]
+    cases = namespace["table"](period_ps)
+    problems = namespace["check"](cases, period_ps)
+    if problems:
+        parser.error("the case table fails its check: " + "; ".join(problems))
     if arguments.names:
         unknown = set(arguments.names) - {case["name"] for case in cases}
         if unknown:
@@ -43,12 +51,13 @@ def main():
         cases = [case for case in cases if case["name"] in arguments.names]
 
     os.makedirs(arguments.output, exist_ok=True)
+    print(f"writing {len(cases)} cases at {period_ps / 1000:.2f} ns into {arguments.output}", flush=True)
     started = time.monotonic()
     for number, case in enumerate(cases, 1):
         name = case["name"]
         print(f"[{number}/{len(cases)}] {name}: {case['cycles']} cycles,"
               f" {len(case['events'])} events", flush=True)
-        result = run(case, lags=arguments.lags)
+        result = run(case, lags=arguments.lags, period_ps=period_ps)
         rate = case["cycles"] / result["seconds"]
         print(f"[{number}/{len(cases)}] {name}: {len(result['words'])} words,"
               f" {len(result['reads'])} reads, drop count {result['drop_count']},"
