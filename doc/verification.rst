@@ -133,15 +133,16 @@ after you edit it.
 
 Everything that a case drives in a core cycle is the same at either period.
 Frequencies in Hz are scaled by the 137 MHz clock, so a carrier offset named
-in the table is 1.168 times larger at 160 MHz. The period changes only the
-core cycles on which register transfers and ``dec_ready`` reach the core, and
-the reset events that ``pulse`` moves off the 5 ns grid, so the two grades
-need their own files.
+in the table is 1.168 times larger at 160 MHz. The period changes the core
+cycles on which register transfers and ``dec_ready`` reach the core, the
+length and position of every reset, the step of the reset sweeps and the
+fade-flag writes of ``reset_reg``, so the two grades need their own files.
 
 A case must keep to these rules, which the check enforces:
 
-* Every reset is held low for at least 28 cycles (204 ns at 7.30 ns, and
-  175 ns at 6.25 ns, which is below the specification's 200 ns).
+* Every reset is held low for at least the specification's 200 ns, rounded
+  up to whole core cycles (``reset_cycles``). That is 28 cycles (204 ns) at
+  7.30 ns and 32 cycles at 6.25 ns.
 * No reset event falls on a cycle t whose reset edge at P (t + 1) meets the
   5 ns grid of ``clk_dec`` and ``clk_reg``, because it would race a
   synchronizer. That is every cycle with (t + 1) mod 50 = 0 at 7.30 ns and
@@ -257,34 +258,51 @@ Run             Cycles   Review      Purpose and checks
                                      followed by a read-back. The power floor is written above
                                      every channel, so the first update sets the fade bit, which is
                                      read before and after its load. Then ``fade_seen`` (``STATUS``
-                                     bit 14). ``rst_core_n`` is released at cycle 31, one cycle
-                                     after the other resets, so that the last cycle of that fade
-                                     (cycle 27,047, the load of update 1, whose powers lie above
-                                     any floor) is one in which the core performs a write. A
+                                     bit 14). ``rst_core_n`` is released just late enough that the
+                                     last cycle of that fade (the load of update 1, whose powers lie
+                                     above any floor) is one in which the core performs a write. A
                                      clear written there leaves the flag set. A write of 0xBFFF to
                                      ``STATUS`` changes nothing, and a write of 0x4000 clears the
                                      flag. An empty mask at the captures of updates 2 and 4 gives
                                      two more fades. The first starts and ends between two reads
                                      of ``STATUS`` and shows only in the flag. The second starts
                                      after the read that saw the flag, and a clear performed
-                                     13,698 cycles after that read, in the fade, leaves the flag
-                                     set. A lone ``rst_core_n`` then clears it.
+                                     within 13,700 cycles of that read, in the fade, leaves the
+                                     flag set. A lone ``rst_core_n`` then clears it.
 ``reset_core``  13,100   8, 9        The same with ``rst_core_n`` at 24 positions two cycles apart,
                                      each followed by a read-back and a restart of the traffic. Then
                                      all three resets together, released at once and in turn.
 ==============  =======  ==========  ===================================================================
 
-The sweep steps of ``reset_reg`` and ``reset_core`` are 400 cycles apart,
-which is exactly 73 ``clk_reg`` cycles at 7.30 ns, so each step meets
-``clk_reg`` in the same phase and only the reset moves against the transfer.
-At 6.25 ns the steps are 62.5 ``clk_reg`` cycles apart and alternate between
-two phases.
+The sweep steps of ``reset_reg`` and ``reset_core`` are the fewest cycles
+from 400 on that make up whole ``clk_reg`` cycles (``spacing``), so that each
+step meets ``clk_reg`` in the same phase and only the reset moves against the
+transfer. That is 400 cycles (73 ``clk_reg`` cycles) at 7.30 ns and 416
+cycles (65) at 6.25 ns, where ``reset_core`` runs for 13,484 cycles.
 
-The fade-flag timing of ``reset_reg`` is met at 7.30 ns only. At 6.25 ns
-``rst_core_n`` is released at cycle 32, the clear meant for the last cycle of
-the fade is performed two cycles before it, and the later clear is performed
-13,702 cycles after the read that saw the flag. ``make bench-137`` keeps both
-cases in the flow.
+The core performs a register transfer three core edges after the first one
+that sees the request, which the port raises at a ``clk_reg`` rising edge.
+Transfers are therefore performed only on every fifth or sixth core cycle at
+7.30 ns and every sixth or seventh at 6.25 ns. The table's ``performed``
+gives that cycle for a transfer raised on an idle port, and ``reset_reg``
+places its core release and its later clear with it at either period. The
+model performs the fade-flag transfers in these cycles:
+
+=============================================  ==========  ==========
+Event                                          7.30 ns     6.25 ns
+=============================================  ==========  ==========
+``rst_core_n`` released                        cycle 31    cycle 30
+Last cycle of the fade that update 1 ends      27,047      27,046
+Clear written for that cycle                   27,047      27,046
+Read that saw the flag                         54,658      54,656
+Later clear                                    68,356      68,352
+Cycles from that read to the later clear       13,698      13,696
+=============================================  ==========  ==========
+
+At 6.25 ns no transfer can be performed 13,697 to 13,701 cycles after
+another, because 2,140 ``clk_reg`` cycles are exactly 13,696 core cycles. The
+later clear is therefore made 13,696 cycles after the read, the nearest to
+13,698 that stays inside the 13,700-cycle window.
 
 The fade-flag reads of ``reset_reg`` were run on release 1.2's RTL and on
 copies of the new RTL with one fault each, in a scratch clone with the new
@@ -308,9 +326,10 @@ shown to catch a fault of its own. The clear in the first fade's last cycle
 is the only read that tells a clear that wins from a set that wins: a clear
 13,700 cycles after the read that saw the flag would be needed for the
 scenario of design review case 44 to do so, and register writes land only on the
-cycles 13,698, 13,699, 13,704 and 13,705. A one-cycle change in the
-register port's or the engine's timing would move that clear off the fade's
-last cycle without any run failing.
+cycles 13,698, 13,699, 13,704 and 13,705 at 7.30 ns, and 13,696, 13,702 and
+13,703 at 6.25 ns. A one-cycle change in the register port's or the engine's
+timing would move that clear off the fade's last cycle without any run
+failing.
 
 Checks
 ------

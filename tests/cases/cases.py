@@ -15,9 +15,18 @@ STIMULUS_CLOCK_HZ = 1e12 / PERIOD_137_PS
 # clk_dec and clk_reg have their edges on this grid
 GRID_PS = 5000
 
-# Shortest reset in core cycles. That is 204 ns at 7.30 ns but only 175 ns at
-# 6.25 ns, below the 200 ns that the specification asks for.
-RESET_CYCLES = 28
+# clk_reg period and first rising edge
+REG_PERIOD_PS = 40000
+REG_RISE_PS = 20000
+
+# Shortest reset of the specification
+RESET_PS = 200000
+
+
+def reset_cycles(period_ps):
+    # Round up to whole core cycles: 28 at 7.30 ns, 32 at 6.25 ns
+    return -(-RESET_PS // period_ps)
+
 
 # Register addresses
 ID = 0x00
@@ -64,10 +73,18 @@ def update(number):
     return CYCLE0 + FIRST_UPDATE + number * UPDATE_PERIOD
 
 
-# Steps 400 cycles apart meet clk_reg in the same phase at 7.30 ns, because
-# 400 core cycles are exactly 73 clk_reg cycles. At 6.25 ns they are 62.5, so
-# every other step is half a clk_reg cycle later.
+# Sweep steps are at least 400 cycles apart and span whole clk_reg cycles,
+# so that every step meets clk_reg in the same phase and only the reset moves
+# against the transfer. That is 400 cycles (73 clk_reg cycles) at 7.30 ns and
+# 416 (65) at 6.25 ns.
 SPACING = 400
+
+
+def spacing(period_ps):
+    steps = SPACING
+    while steps * period_ps % REG_PERIOD_PS:
+        steps += 1
+    return steps
 
 
 def hertz(frequency):
@@ -114,9 +131,19 @@ def safe(cycle, period_ps):
     return cycle
 
 
-def pulse(cycle, *ports, period_ps, length=RESET_CYCLES):
+def performed(cycle, period_ps):
+    # Core cycle in which a register transfer raised at cycle is performed,
+    # with the port idle. The host raises reg_req at the next clk_reg falling
+    # edge, the port passes it on at the rising edge after, and the core
+    # performs it three core edges after the first one that sees it.
+    fall = -(-period_ps * (cycle + 1) // REG_PERIOD_PS) * REG_PERIOD_PS
+    first = (fall + REG_RISE_PS - period_ps // 2) // period_ps + 1
+    return first + 3
+
+
+def pulse(cycle, *ports, period_ps):
     low = safe(cycle, period_ps)
-    high = safe(low + length, period_ps)
+    high = safe(low + reset_cycles(period_ps), period_ps)
     events = [(low, RESET_PORTS[port][0], 0, 0) for port in ports]
     events += [(high, RESET_PORTS[port][1], 0, 0) for port in ports]
     return events, high
@@ -475,19 +502,22 @@ def reset_register(period_ps):
     channels = [channel(0, 64, degrees(-10 * k), 0, 8, 0x0B00001 + k)
                 for k in range(4)]
 
-    # rst_core_n is released one cycle after the others, so that the last
-    # cycle of the fade that update 1 ends is one in which the core can take
-    # a register write (the writes land on every fifth or sixth cycle at
-    # 7.30 ns). At 6.25 ns cycle 31 is on the 5 ns grid, so the release moves
-    # to cycle 32, and the clear below is performed two cycles before the
-    # fade's last cycle. Only the 137 MHz files clear in that last cycle.
-    late = safe(START + 1, period_ps) - START
-    events = [(START, DEC_RELEASE, 0, 0), (START, REG_RELEASE, 0, 0),
-              (START + late, CORE_RELEASE, 0, 0)]
-
     def last_fade_cycle(number):
         # Bit 13 reads 1 for the last time in the cycle of update number's load
         return update(number) + LOAD_DELAY + late
+
+    # The core performs register transfers on every fifth or sixth cycle at
+    # 7.30 ns and every sixth or seventh at 6.25 ns. Release rst_core_n just
+    # late enough that a clear written 9 cycles before the last cycle of the
+    # fade that update 1 ends is performed in that cycle. That is one cycle
+    # after the other resets at 7.30 ns and together with them at 6.25 ns.
+    # The lead of 9 cycles keeps the 137 MHz files as they were.
+    late = 0
+    while (safe(START + late, period_ps) != START + late
+           or performed(last_fade_cycle(1) - 9, period_ps) != last_fade_cycle(1)):
+        late += 1
+    events = [(START, DEC_RELEASE, 0, 0), (START, REG_RELEASE, 0, 0),
+              (START + late, CORE_RELEASE, 0, 0)]
 
     events += [write(100, MANUAL, manual(0xF, 0xF))]
     cycle = 400
@@ -504,7 +534,7 @@ def reset_register(period_ps):
         if step == 30:
             # Read the fade bit between the first update's start and its load
             events += [read(cycle + 250, STATUS)]
-        cycle += SPACING
+        cycle += spacing(period_ps)
     events += [read(cycle, address) for address in (SETTLE, POWER_FLOOR,
                                                      CORR_THRESHOLD, MANUAL,
                                                      STATUS)]
@@ -530,10 +560,14 @@ def reset_register(period_ps):
     events += [read(seen, STATUS)]
 
     # Clear within 13,700 cycles of that read, in the fade that update 4
-    # began after it; the fade sets the flag again. At 7.30 ns the core
-    # performs the clear 13,698 cycles after the read, 2,500 clk_reg cycles
-    # later. At 6.25 ns it is 13,702 cycles, just over the 13,700.
+    # began after it; the fade sets the flag again. Bring the write forward
+    # from one engine period after the read until the core performs it
+    # within that period of the read. That gives 13,698 cycles at 7.30 ns,
+    # and 13,696 at 6.25 ns, where no transfer can be performed 13,697 to
+    # 13,701 cycles after another.
     clear = seen + UPDATE_PERIOD
+    while performed(clear, period_ps) - performed(seen, period_ps) > UPDATE_PERIOD:
+        clear -= 1
     events += [write(clear, STATUS, FADE_SEEN), read(clear + 200, STATUS)]
 
     # rst_core_n clears the flag
@@ -552,7 +586,7 @@ def reset_register(period_ps):
                 "changes nothing, and a write of 1 clears it. An empty mask "
                 "at updates 2 and 4 gives two more fades; the first lies "
                 "between two reads of STATUS and shows only in the flag, and "
-                "a clear 13,698 cycles after the read that saw it, in the "
+                "a clear within 13,700 cycles of the read that saw it, in the "
                 "second, leaves it set. A lone core reset clears it.",
                 cycle, channels, events, shape=0,
                 symbol_seed=0x7777AAAA)
@@ -573,14 +607,14 @@ def reset_core(period_ps):
         resets, end = pulse(cycle + 2 * step, "core", period_ps=period_ps)
         events += resets + [read(end, SETTLE),
                             write(end, MANUAL, manual(0xF, 0xF))]
-        cycle += SPACING
+        cycle += spacing(period_ps)
 
     # Reset every domain at once, then release them in turn
     resets, end = pulse(cycle, "core", "dec", "reg", period_ps=period_ps)
     events += resets + [read(end, ID), write(end, MANUAL, manual(0xF, 0xF))]
     cycle += 1200
     low = safe(cycle, period_ps)
-    reg_end = safe(low + RESET_CYCLES, period_ps)
+    reg_end = safe(low + reset_cycles(period_ps), period_ps)
     core_end = safe(reg_end + 32, period_ps)
     dec_end = safe(core_end + 32, period_ps)
     events += [(low, CORE_ASSERT, 0, 0), (low, DEC_ASSERT, 0, 0),
@@ -617,6 +651,7 @@ def check(cases, period_ps):
     names = [item["name"] for item in cases]
     if len(set(names)) != len(names):
         problems.append("names repeat")
+    shortest = reset_cycles(period_ps)
     for item in cases:
         name = item["name"]
         if len(item["channels"]) != 4:
@@ -640,8 +675,8 @@ def check(cases, period_ps):
                 port = (kind - CORE_ASSERT) // 2
                 if kind % 2 == 1:
                     low_since[port] = cycle
-                elif port in low_since and cycle - low_since.pop(port) < RESET_CYCLES:
-                    problems.append(f"{name}: reset at {cycle} shorter than {RESET_CYCLES} cycles")
+                elif port in low_since and cycle - low_since.pop(port) < shortest:
+                    problems.append(f"{name}: reset at {cycle} shorter than {shortest} cycles")
             elif not 0 <= address < 256 or not 0 <= data < 65536:
                 problems.append(f"{name}: register event at {cycle} out of range")
     return problems
