@@ -79,6 +79,10 @@ def main():
                         help="sign-off's power/instances.tsv of one level")
     parser.add_argument("--clock-power-limit", action="append", default=[], metavar="LEVEL=MW",
                         help="most power that a level's own clock network may draw")
+    parser.add_argument("--sram-offset", action="append", default=[], metavar="SRAM=REGISTERS",
+                        help="a partition SRAM clocked early and the name prefix of its read registers")
+    parser.add_argument("--sram-offset-range", default="0.10,0.20", metavar="LOW,HIGH",
+                        help="how far ahead of the earliest of its read registers an early SRAM is clocked at the slow corner, in ns")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -132,6 +136,26 @@ def main():
             sys.exit(f"clock report: {path} has {len(macros)} SRAM clock pins, not the 20 of the 10 SRAMs")
         for pin, clock, late, early in sorted(macros):
             check(f"{corner} insertion to {pin} ({clock})", late, INSERTION_LIMIT_NS, "ns")
+        # Each early SRAM against its read registers, in every partition copy
+        low, high = (float(value) for value in args.sram_offset_range.split(","))
+        for entry in args.sram_offset:
+            sram, registers = entry.split("=", 1)
+            for partition in PARTITIONS:
+                clock_pin = f"{partition}/{sram}/B_CLK"
+                found = [late for pin, _, late, _ in macros if pin == clock_pin]
+                readers = [late for pin, _, late, _ in core
+                           if pin.startswith(f"{partition}/{registers}") and pin.endswith("/CLK")]
+                if len(found) != 1 or not readers:
+                    sys.exit(f"clock report: {path} has no arrival at {clock_pin} or its read registers {registers}")
+                ahead = min(readers) - found[0]
+                name = f"{corner} {partition}/{sram.split('.')[-2]} clock ahead of its earliest reader"
+                if corner == "slow":
+                    verdict = "pass" if low <= ahead <= high else "FAIL"
+                    if verdict == "FAIL":
+                        failures.append(name)
+                    lines.append(f"{verdict:4}  {name:44} {ahead:8.3f} ns (planned {low:.2f} to {high:.2f})")
+                else:
+                    info(name, ahead, "ns")
         for clock in sorted({row[1] for row in sinks}):
             own = [row for row in sinks if row[1] == clock]
             middles = [(late + early) / 2 for pin, _, late, early in own]

@@ -3,6 +3,7 @@
 source flow/lib/common.tcl
 source flow/lib/backend_common.tcl
 source flow/lib/register_groups.tcl
+source flow/lib/sram_clock.tcl
 source flow/mrc_channel/setup.tcl
 
 load_corners 3_place
@@ -31,6 +32,14 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 {*}$cts_options
 set_propagated_clock [all_clocks]
 
+# Clock each SRAM 0.15 ns ahead of its earliest read register, for the read path.
+# Its input paths start at registers beside its pins and have the time.
+set sram_offset 0.15
+schedule_sram_clocks {
+    u_align_buffer.u_bank0.u_macro u_align_buffer.read_word0*/CLK
+    u_align_buffer.u_bank1.u_macro u_align_buffer.read_word1*/CLK
+} $sram_offset 0.17
+
 # Time the ports against the tree
 read_constraints_on_tree
 estimate_parasitics -placement
@@ -40,7 +49,7 @@ report_clock_skew
 # the SRAMs, whose hold windows at the slow corner are wide
 set hold_margin 0.1
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -13,10 +13,9 @@ extract_wires 5_2_route
 report_backend_stage 5_3_eco_before
 
 # Repair what is left and route the touched nets again. Sign-off read
-# setup 0.04 ns and hold 0.03 ns worse than these wires, at the SRAMs'
-# read data and input pins, so the margins cover that.
+# hold 0.03 ns worse than these wires, at the SRAMs' input pins, so the
+# margin covers that.
 set eco_hold_margin 0.06
-set setup_margin 0.05
 
 # Repair in rounds on the extracted wires, since a round's estimates of
 # the wires that it changes can miss the SRAM inputs' hold by 0.2 ns

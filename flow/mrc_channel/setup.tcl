@@ -15,9 +15,14 @@ set sram_gap 14.0
 set sram_channel 40.0
 set sram_halo 4.0
 
-# Fix only the SRAM registers that feed nothing but the SRAM. The write
-# address registers also feed the read range logic, and fixed at the pins
-# they cost the setup target (runs P23 to P26).
+# Repair setup to the goal of +0.10 ns, with 0.05 ns more for the
+# difference between the flow's wires and sign-off's
+set setup_margin 0.15
+
+# Fix only the SRAM registers that feed nothing but the SRAM: the read
+# registers and the address and enable registers kept for the pins. The
+# write data comes from the staging and input registers, which also feed
+# the short delays and stay free.
 set sram_register_pins_only 1
 
 # Pins on the south edge
