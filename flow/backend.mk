@@ -17,7 +17,7 @@ LIBS_slow_mrc_channel = $(SLOW_LIBS)
 LIBS_fast_mrc_channel = $(FAST_LIBS)
 LIBS_slow_mrc_top = $(SLOW_LIBS) $(PARTITION)/mrc_channel_slow.lib
 LIBS_fast_mrc_top = $(FAST_LIBS) $(PARTITION)/mrc_channel_fast.lib
-BACKEND_INPUTS_mrc_channel = $(PLACE_INPUTS_mrc_channel)
+BACKEND_INPUTS_mrc_channel = $(PLACE_INPUTS_mrc_channel) flow/lib/sram_clock.tcl
 BACKEND_INPUTS_mrc_top = $(PARTITION)/mrc_channel_slow.lib $(PARTITION)/mrc_channel_fast.lib $(PARTITION)/mrc_channel.lef \
     $(PARTITION)/reports/clock_latency_slow.txt flow/lib/clock_trunk.tcl $(PLACE_INPUTS_mrc_top)
 
@@ -107,11 +107,11 @@ SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/$(SRAM).v
 SCAN_CHAINS = build/mrc_top/$(SCAN_TABLE) $(PARTITION)/$(SCAN_TABLE)
-SIGNOFF_STEPS = signoff-mrc_channel signoff-mrc_top flat-timing clock-report power-table ir-sum \
+SIGNOFF_STEPS = signoff-mrc_channel signoff-mrc_top flat-timing clock-report port-budgets path-classes power-table ir-sum \
                 scan-shift reset-unload exception-report spare-distance check-outline \
                 handoff check-views check-faults-backend
 
-.PHONY: signoff $(SIGNOFF_STEPS) layouts scan-shift-fault scan-shift-gate-fault clock-report-fault clock-power-fault \
+.PHONY: signoff $(SIGNOFF_STEPS) layouts path-classes port-budgets port-budgets-fault scan-shift-fault scan-shift-gate-fault clock-report-fault clock-power-fault sram-offset-fault \
         ir-sum-fault flat-timing-fault
 layouts: gds-mrc_channel views-mrc_channel gds-mrc_top build/mrc_top/reports/power_sources.toml
 
@@ -160,17 +160,49 @@ $(FLAT)/%.summary: FORCE
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1 || { tail -5 $(FLAT)/$*.log; exit 1; }
 	@tail -1 $(FLAT)/$*.log
 
+# Worst setup path of each path class at each level, slow corner, func
+path-classes: layouts
+	@mkdir -p $(BACKEND)
+	$(foreach level,$(LEVELS),CLASS_LEVEL=$(level) CLASS_BUILD=build CLASS_OUT=$(BACKEND)/path_classes_$(level).txt \
+	    CLASS_LIBS="$(SLOW_LIBS)" sta -no_init -no_splash -exit scripts/path_classes.tcl > $(BACKEND)/path_classes_$(level).log 2>&1 \
+	    || { tail -5 $(BACKEND)/path_classes_$(level).log; exit 1; };)
+	@cat $(foreach level,$(LEVELS),$(BACKEND)/path_classes_$(level).txt)
+
+# Partition port budgets measured in flat timing, at each corner
+port-budgets: layouts
+	@mkdir -p $(BACKEND)
+	BUDGET_CORNER=slow BUDGET_LIBS="$(SLOW_LIBS)" BUDGET_OUT=$(BACKEND)/port_budgets_slow.tsv \
+	    sta -no_init -no_splash -exit scripts/port_budgets.tcl > $(BACKEND)/port_budgets_slow.log 2>&1
+	BUDGET_CORNER=fast BUDGET_LIBS="$(FAST_LIBS)" BUDGET_OUT=$(BACKEND)/port_budgets_fast.tsv \
+	    sta -no_init -no_splash -exit scripts/port_budgets.tcl > $(BACKEND)/port_budgets_fast.log 2>&1
+	python3 scripts/port_budgets.py $(BACKEND)/port_budgets_slow.tsv $(BACKEND)/port_budgets_fast.tsv
+
+# rst_n reaching the partitions 0.5 ns later must break its budget
+port-budgets-fault:
+	@mkdir -p $(FAULTS_BACKEND)/budgets
+	@test -s $(BACKEND)/port_budgets_slow.tsv || { echo "port budgets: run make port-budgets first"; exit 1; }
+	@awk -F '\t' -v OFS='\t' '$$2 == "rst_n" { $$5 += 0.5; done = 1 } { print } END { exit !done }' \
+	    $(BACKEND)/port_budgets_slow.tsv > $(FAULTS_BACKEND)/budgets/port_budgets_slow.tsv \
+	    || { echo "port budgets: no rst_n in the measurements"; exit 1; }
+	@echo "port budgets: rst_n 0.5 ns later"
+	@if python3 scripts/port_budgets.py $(FAULTS_BACKEND)/budgets/port_budgets_slow.tsv $(BACKEND)/port_budgets_fast.tsv \
+	    > $(FAULTS_BACKEND)/budgets/check.log; then echo "port budgets: the late reset passed"; exit 1; fi
+	@grep "rst_n takes" $(FAULTS_BACKEND)/budgets/check.log
+
 # Clock networks of both levels, traced in the netlists and priced from
 # sign-off's power reports, with the most that the top's own may draw
 CLOCK_POWER_LIMIT_MW = 3.5
 CLOCK_NETWORK_ARGS = $(foreach level,$(LEVELS),--netlist build/$(level)/final.v) $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF))
 CLOCK_POWER_ARGS = $(foreach level,$(LEVELS),--power $(level)=build/signoff/$(level)/power/instances.tsv) \
     --clock-power-limit mrc_top=$(CLOCK_POWER_LIMIT_MW)
+# The partition's SRAMs are clocked ahead of their read registers
+SRAM_OFFSET_ARGS = --sram-offset u_align_buffer.u_bank0.u_macro=u_align_buffer.read_word0 \
+    --sram-offset u_align_buffer.u_bank1.u_macro=u_align_buffer.read_word1 --sram-offset-range 0.10,0.20
 
 clock-report: flat-timing
 	python3 scripts/clock_report.py $(foreach corner,$(FLAT_CORNERS),--arrivals $(corner)=$(FLAT)/clocks_$(corner).tsv) \
 	    $(foreach level,$(LEVELS),--summary $(level)=build/$(level)/reports/6_final.summary.txt) \
-	    $(CLOCK_NETWORK_ARGS) $(CLOCK_POWER_ARGS) --out $(BACKEND)/clock_report.txt
+	    $(CLOCK_NETWORK_ARGS) $(CLOCK_POWER_ARGS) $(SRAM_OFFSET_ARGS) --out $(BACKEND)/clock_report.txt
 
 ir-sum:
 	python3 scripts/ir_sum.py --limit 3.0 $(foreach level,$(LEVELS),--run $(level)=build/signoff/$(level)) --out $(BACKEND)/ir_sum.txt
@@ -213,7 +245,8 @@ scan-shift-gate-fault: layouts
 
 # Each of the project's own checks must refuse a bad input
 FAULTS_BACKEND = $(BACKEND)/faults
-check-faults-backend: scan-shift-fault scan-shift-gate-fault clock-report-fault clock-power-fault power-table-fault \
+check-faults-backend: scan-shift-fault scan-shift-gate-fault clock-report-fault clock-power-fault sram-offset-fault port-budgets-fault \
+    power-table-fault \
     ir-sum-fault flat-timing-fault exception-report-fault \
     check-views-fault reset-unload-fault spare-distance-fault scan-spares-fault scan-used-fault \
     spare-used-fault reset-unload-used-fault check-outline-fault
@@ -229,6 +262,20 @@ clock-report-fault:
 	    $(CLOCK_NETWORK_ARGS) $(CLOCK_POWER_ARGS) --out $(FAULTS_BACKEND)/clock_report.txt \
 	    > $(FAULTS_BACKEND)/clock_report.log; then echo "clock report: the late sink passed"; exit 1; fi
 	@grep "FAIL  slow clk_core skew" $(FAULTS_BACKEND)/clock_report.txt
+
+# One partition SRAM clocked with its read registers must fail its offset
+sram-offset-fault:
+	@mkdir -p $(FAULTS_BACKEND)/sram_offset
+	@test -s $(FLAT)/clocks_slow.tsv || { echo "clock report: run make clock-report first"; exit 1; }
+	@awk -F '\t' -v OFS='\t' '$$1 == "u_channel0/u_align_buffer.u_bank0.u_macro/B_CLK" { $$3 += 0.2; $$4 += 0.2; done = 1 } \
+	    { print } END { exit !done }' $(FLAT)/clocks_slow.tsv > $(FAULTS_BACKEND)/sram_offset/clocks_slow.tsv \
+	    || { echo "clock report: no SRAM clock pin in the arrivals"; exit 1; }
+	@echo "clock report: u_channel0's bank 0 clocked 0.2 ns later"
+	@if python3 scripts/clock_report.py --arrivals slow=$(FAULTS_BACKEND)/sram_offset/clocks_slow.tsv \
+	    $(foreach level,$(LEVELS),--summary $(level)=build/$(level)/reports/6_final.summary.txt) \
+	    $(CLOCK_NETWORK_ARGS) $(CLOCK_POWER_ARGS) $(SRAM_OFFSET_ARGS) --out $(FAULTS_BACKEND)/sram_offset/clock_report.txt \
+	    > $(FAULTS_BACKEND)/sram_offset/clock_report.log; then echo "clock report: the late SRAM passed"; exit 1; fi
+	@grep "FAIL  slow u_channel0/u_bank0 clock ahead" $(FAULTS_BACKEND)/sram_offset/clock_report.txt
 
 # One clock gate of the top drawing the whole limit more must fail the
 # clock network's power
@@ -256,19 +303,19 @@ ir-sum-fault:
 	    --out $(FAULTS_BACKEND)/ir/sum.txt > $(FAULTS_BACKEND)/ir/sum.log; then echo "ir sum: the drop passed"; exit 1; fi
 	@grep FAIL $(FAULTS_BACKEND)/ir/sum.txt
 
-# The core clock at 6 ns must fail flat timing
+# The core clock at 5.5 ns must fail flat timing
 flat-timing-fault: layouts
 	@mkdir -p $(FAULTS_BACKEND)/flat
-	@sed 's/clk_core 7.30 clk_dec/clk_core 6.0 clk_dec/' constraints/mrc_top.sdc > $(FAULTS_BACKEND)/flat/mrc_top.sdc
-	@grep -q 'clk_core 6.0' $(FAULTS_BACKEND)/flat/mrc_top.sdc
-	@echo "flat timing: the core clock at 6 ns"
+	@sed 's/clk_core 6.25 clk_dec/clk_core 5.5 clk_dec/' constraints/mrc_top.sdc > $(FAULTS_BACKEND)/flat/mrc_top.sdc
+	@grep -q 'clk_core 5.5' $(FAULTS_BACKEND)/flat/mrc_top.sdc
+	@echo "flat timing: the core clock at 5.5 ns"
 	FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(FAULTS_BACKEND)/flat/func_slow FLAT_LIBS="$(SLOW_LIBS)" \
 	    FLAT_SDC=$(FAULTS_BACKEND)/flat/mrc_top.sdc sta -no_init -no_splash -exit scripts/flat_timing.tcl \
 	    > $(FAULTS_BACKEND)/flat/func_slow.log 2>&1
 	@if awk '$$4 < 0 || $$7 < 0 { bad = 1 } END { exit !bad }' $(FAULTS_BACKEND)/flat/func_slow.summary; then \
-	    cat $(FAULTS_BACKEND)/flat/func_slow.summary; else echo "flat timing: 6 ns passed"; exit 1; fi
+	    cat $(FAULTS_BACKEND)/flat/func_slow.summary; else echo "flat timing: 5.5 ns passed"; exit 1; fi
 
-# Power by group of cells against release 1.2.1
+# Power by group of cells against release 1.3
 include flow/power.mk
 
 # Hand-off views of both levels, with the spare checks and lists

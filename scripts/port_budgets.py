@@ -1,0 +1,81 @@
+#!/usr/bin/env python3
+"""Partition port budgets against flat timing"""
+
+import argparse
+import csv
+import re
+import sys
+
+# Budgets of the partition's constraints in func mode, ns outside the port
+BUDGETS = [
+    ("adc_i", 4.4), ("adc_q", 4.4), ("adc_valid", 4.4),
+    ("rst_n", 3.4),
+    ("weight", 3.1), ("decision", 3.1), ("decision_valid", 3.1), ("delay_offset", 3.1),
+    ("stat_sel", 3.1), ("loop_kp", 3.1), ("loop_ki", 3.1), ("loop_enable", 3.1),
+    ("stat", 4.0),
+    ("wsample", 1.9), ("wsample_valid", 1.9),
+    ("scan_in", 4.4), ("scan_out", 4.4),
+]
+UNTIMED = {"scan_en", "test_mode"}
+
+
+def read(path):
+    groups = {}
+    with open(path) as table:
+        for row in csv.DictReader(table, delimiter="\t"):
+            port = re.sub(r"\[\d+\]$", "", row["port"])
+            entry = groups.setdefault(port, {"late": [], "early": [], "untimed": 0, "direction": row["direction"]})
+            if row["outside_max"] == "untimed":
+                entry["untimed"] += 1
+                continue
+            entry["late"].append(float(row["outside_max"]))
+            entry["early"].append(float(row["outside_min"]))
+    if not groups:
+        sys.exit(f"port budgets: {path} lists no port")
+    return groups
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("slow", help="measured outside times at the slow corner")
+    parser.add_argument("fast", help="measured outside times at the fast corner")
+    args = parser.parse_args()
+    slow = read(args.slow)
+    fast = read(args.fast)
+    budgets = dict(BUDGETS)
+
+    failures = []
+    print(f"{'port':16} {'dir':6} {'budget':>7} {'slow max':>9} {'margin':>7} {'fast min':>9}")
+    for port in sorted(set(slow) | set(fast)):
+        if port in UNTIMED:
+            print(f"{port:16} held by case analysis in func")
+            continue
+        if port not in budgets:
+            failures.append(f"{port} has no budget")
+            continue
+        if port not in slow or port not in fast or not slow[port]["late"] or not fast[port]["early"]:
+            failures.append(f"{port} is not timed at both corners")
+            continue
+        if slow[port]["untimed"] or fast[port]["untimed"]:
+            failures.append(f"{port} has untimed bits")
+        late = max(slow[port]["late"])
+        early = min(fast[port]["early"])
+        margin = budgets[port] - late
+        verdict = "" if margin >= 0 and early >= 0 else "  FAIL"
+        if verdict:
+            failures.append(f"{port} takes {late:.3f} ns outside against {budgets[port]} ns, earliest {early:.3f} ns")
+        print(f"{port:16} {slow[port]['direction']:6} {budgets[port]:7.2f} {late:9.3f} {margin:7.3f} {early:9.3f}{verdict}")
+    for port in budgets:
+        if port not in slow:
+            failures.append(f"{port} is not in the measurements")
+    if failures:
+        for failure in failures:
+            print(f"port budgets: {failure}")
+        print("port budgets: FAIL")
+        return 1
+    print("port budgets: every port within its budget, and no input or output earlier than the minimum of 0 ns")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
