@@ -9,8 +9,11 @@ if {$mode ni {func shift flow}} { error "mrc_channel.sdc: unknown mode '$mode'" 
 
 source /opt/signoff/sdc.tcl
 
-# Clock
+# Clock. Synthesis maps against the 137 MHz period that MRC_SYNTH_PERIOD
+# gives, so that the cell area stays in the floorplan's band; the layout's
+# repair sizes for 6.25 ns.
 set core_period [expr {$mode eq "shift" ? 40.0 : 6.25}]
+if {$mode eq "func" && [info exists ::env(MRC_SYNTH_PERIOD)]} { set core_period $::env(MRC_SYNTH_PERIOD) }
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -35,22 +38,26 @@ set_load 0.015 [all_outputs]
 # Boundary budgets, measured from the mean clock arrival at the registers.
 # Each is the time that the top's registers, wires and buffers and the skew
 # between the two trees take outside the port, measured in flat timing of
-# the laid-out levels, with 0.3 ns added for a new top layout. The ADC inputs
-# carry the top's 3.3 ns port budget. At the tester's clock the scan ports
+# the laid-out levels, with 0.3 ns added for a new top layout; stat is
+# measured on release 2.0's top, whose statistics gates sit farther from the
+# pins than the trial's. The ADC inputs carry the top's 3.3 ns port budget.
+# The ADC and scan inputs run from top ports straight to the pins, and reach
+# them about when the registers' clock does, so they may come 0.1 ns early. At the tester's clock the scan ports
 # take half the period, and the functional ports keep their budgets.
 set outside [at_mean_arrival clk_core]
 set scan_budget [expr {$mode eq "shift" ? $core_period / 2.0 : 4.40}]
 set budgets {
-    4.40 {adc_i[*] adc_q[*] adc_valid}
-    3.40 {rst_n}
-    3.10 {weight[*] decision[*] decision_valid delay_offset[*] stat_sel[*] loop_kp[*] loop_ki[*] loop_enable}
+    {4.40 -0.10} {adc_i[*] adc_q[*] adc_valid}
+    {3.40 0.00} {rst_n}
+    {3.10 0.00} {weight[*] decision[*] decision_valid delay_offset[*] stat_sel[*] loop_kp[*] loop_ki[*] loop_enable}
 }
 dict for {budget ports} $budgets {
-    set_input_delay {*}$outside -max $budget [get_ports $ports]
-    set_input_delay {*}$outside -min 0.00 [get_ports $ports]
+    lassign $budget latest earliest
+    set_input_delay {*}$outside -max $latest [get_ports $ports]
+    set_input_delay {*}$outside -min $earliest [get_ports $ports]
 }
 set budgets {
-    4.00 {stat[*]}
+    4.70 {stat[*]}
     1.90 {wsample[*] wsample_valid}
 }
 dict for {budget ports} $budgets {
@@ -58,9 +65,17 @@ dict for {budget ports} $budgets {
     set_output_delay {*}$outside -min 0.00 [get_ports $ports]
 }
 
-set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max $scan_budget $scan_inputs
-set_input_delay {*}$outside -min 0.00 $scan_inputs
+set_input_delay {*}$outside -min -0.10 $scan_inputs
 set_output_delay {*}$outside -max $scan_budget $scan_outputs
 set_output_delay {*}$outside -min 0.00 $scan_outputs
+
+# In the flow's mode scan_en is free at the mission clock, which no sign-off
+# mode times, so it takes half the period as at the tester's clock. Repair
+# then does not build its tree for a shift at 6.25 ns.
+set test_inputs [get_ports {scan_en test_mode}]
+set test_budget [expr {$mode eq "func" ? 4.40 : $core_period / 2.0}]
+set_input_delay {*}$outside -max $test_budget $test_inputs
+set_input_delay {*}$outside -min 0.00 $test_inputs

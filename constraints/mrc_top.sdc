@@ -15,6 +15,11 @@ if {$mode eq "shift"} {
 } else {
     set periods {clk_core 6.25 clk_dec 10.0 clk_reg 40.0}
 }
+
+# Synthesis maps clk_core against the 137 MHz period that MRC_SYNTH_PERIOD
+# gives, so that the cell area stays in the floorplan's band; the layout's
+# repair sizes for 6.25 ns.
+if {$mode eq "func" && [info exists ::env(MRC_SYNTH_PERIOD)]} { dict set periods clk_core $::env(MRC_SYNTH_PERIOD) }
 dict for {clock period} $periods {
     create_clock -name $clock -period $period [get_ports $clock]
 }

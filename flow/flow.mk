@@ -39,13 +39,18 @@ flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) MRC_MODE=flow \
            TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \
            SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR="$(PLATFORM_DIR)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
+# Synthesis maps clk_core against the 137 MHz period, so that the area stays
+# in the floorplan's band of 52% starting utilization; the layout's repair
+# sizes for 6.25 ns
+SYNTH_PERIOD = 7.30
+
 # $(call run_synth,LEVEL,FOLDER,PARAMETERS)
 define run_synth
 	@mkdir -p $(2)/logs
 	set -o pipefail; SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/$(1).sdc \
 	    SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" SYNTH_PARAMETERS="$(3)" SYNTH_LIBS="$(SLOW_LIBS)" \
 	    SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" SYNTH_THREADS=$(THREADS) \
-	    DONT_USE_CELLS="$(DONT_USE_CELLS)" MRC_MODE=func \
+	    DONT_USE_CELLS="$(DONT_USE_CELLS)" MRC_MODE=func MRC_SYNTH_PERIOD=$(SYNTH_PERIOD) \
 	    $(SYNTH_CMD) 2>&1 | tee $(2)/logs/synth.log
 endef
 
@@ -72,7 +77,7 @@ place-$(1): build/$(1)/3_place.odb
 
 build/$(1)/synth.key: FORCE
 	$$(call content_key,$$@,$$(RTL_FILES) constraints/$(1).sdc tools/synth.tcl $$(SLOW_LIBS) $$(TECH_LEF) $$(CELL_LEF) $$(SRAM_LEF),\
-	    $$(SYNTH_BLACKBOXES_$(1)) $$(DONT_USE_CELLS))
+	    $$(SYNTH_BLACKBOXES_$(1)) $$(DONT_USE_CELLS) $$(SYNTH_PERIOD))
 
 build/$(1)/synth.v: build/$(1)/synth.key
 	$$(call run_synth,$(1),build/$(1))

@@ -7,12 +7,13 @@ import re
 import sys
 
 # Budgets of the partition's constraints in func mode, ns outside the port
+EARLIEST = {"adc_i": -0.1, "adc_q": -0.1, "adc_valid": -0.1, "scan_in": -0.1}
 BUDGETS = [
     ("adc_i", 4.4), ("adc_q", 4.4), ("adc_valid", 4.4),
     ("rst_n", 3.4),
     ("weight", 3.1), ("decision", 3.1), ("decision_valid", 3.1), ("delay_offset", 3.1),
     ("stat_sel", 3.1), ("loop_kp", 3.1), ("loop_ki", 3.1), ("loop_enable", 3.1),
-    ("stat", 4.0),
+    ("stat", 4.7),
     ("wsample", 1.9), ("wsample_valid", 1.9),
     ("scan_in", 4.4), ("scan_out", 4.4),
 ]
@@ -45,7 +46,7 @@ def main():
     budgets = dict(BUDGETS)
 
     failures = []
-    print(f"{'port':16} {'dir':6} {'budget':>7} {'slow max':>9} {'margin':>7} {'fast min':>9}")
+    print(f"{'port':16} {'dir':6} {'budget':>7} {'slow max':>9} {'margin':>7} {'fast min':>9} {'floor':>6}")
     for port in sorted(set(slow) | set(fast)):
         if port in UNTIMED:
             print(f"{port:16} held by case analysis in func")
@@ -61,10 +62,13 @@ def main():
         late = max(slow[port]["late"])
         early = min(fast[port]["early"])
         margin = budgets[port] - late
-        verdict = "" if margin >= 0 and early >= 0 else "  FAIL"
+        floor = EARLIEST.get(port, 0.0)
+        verdict = "" if margin >= 0 and early >= floor else "  FAIL"
         if verdict:
-            failures.append(f"{port} takes {late:.3f} ns outside against {budgets[port]} ns, earliest {early:.3f} ns")
-        print(f"{port:16} {slow[port]['direction']:6} {budgets[port]:7.2f} {late:9.3f} {margin:7.3f} {early:9.3f}{verdict}")
+            failures.append(f"{port} takes {late:.3f} ns outside against {budgets[port]} ns, earliest {early:.3f} ns "
+                            f"against {floor} ns")
+        print(f"{port:16} {slow[port]['direction']:6} {budgets[port]:7.2f} {late:9.3f} {margin:7.3f} {early:9.3f} "
+              f"{floor:6.2f}{verdict}")
     for port in budgets:
         if port not in slow:
             failures.append(f"{port} is not in the measurements")
@@ -73,7 +77,7 @@ def main():
             print(f"port budgets: {failure}")
         print("port budgets: FAIL")
         return 1
-    print("port budgets: every port within its budget, and no input or output earlier than the minimum of 0 ns")
+    print("port budgets: every port within its budget, and none earlier than its minimum")
     return 0
 
 

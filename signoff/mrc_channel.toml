@@ -52,7 +52,7 @@ load_ff = 15
 [[timing.port]]
 name = "adc_*"
 modes = ["func", "shift"]
-input_ns = [0.0, 4.4]
+input_ns = [-0.1, 4.4]
 
 [[timing.port]]
 name = "rst_n"
@@ -62,18 +62,18 @@ input_ns = [0.0, 3.4]
 [[timing.port]]
 name = "stat*"
 modes = ["func", "shift"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 4.7]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 4.4]
+input_ns = [-0.1, 4.4]
 output_ns = [0.0, 4.4]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.0, 20.0]
+input_ns = [-0.1, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 15
