@@ -197,7 +197,7 @@ CLOCK_POWER_ARGS = $(foreach level,$(LEVELS),--power $(level)=build/signoff/$(le
     --clock-power-limit mrc_top=$(CLOCK_POWER_LIMIT_MW)
 # The partition's SRAMs are clocked ahead of their read registers
 SRAM_OFFSET_ARGS = --sram-offset u_align_buffer.u_bank0.u_macro=u_align_buffer.read_word0 \
-    --sram-offset u_align_buffer.u_bank1.u_macro=u_align_buffer.read_word1 --sram-offset-range 0.10,0.20
+    --sram-offset u_align_buffer.u_bank1.u_macro=u_align_buffer.read_word1 --sram-offset-range 0.10,0.25
 
 clock-report: flat-timing
 	python3 scripts/clock_report.py $(foreach corner,$(FLAT_CORNERS),--arrivals $(corner)=$(FLAT)/clocks_$(corner).tsv) \

@@ -32,9 +32,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 {*}$cts_options
 set_propagated_clock [all_clocks]
 
-# Clock each SRAM 0.15 ns ahead of its earliest read register, for the read path.
-# Its input paths start at registers beside its pins and have the time.
-set sram_offset 0.15
+# Clock each SRAM 0.20 ns ahead of its earliest read register, for the read
+# path. Its input paths start at registers beside its pins and have the time.
+set sram_offset 0.20
 schedule_sram_clocks {
     u_align_buffer.u_bank0.u_macro u_align_buffer.read_word0*/CLK
     u_align_buffer.u_bank1.u_macro u_align_buffer.read_word1*/CLK

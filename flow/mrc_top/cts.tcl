@@ -59,7 +59,6 @@ report_clock_skew
 # Repair slew and setup, then hold at both corners with extra margin for
 # the SRAMs, whose hold windows at the slow corner are wide
 set hold_margin 0.1
-set setup_margin 0.0
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

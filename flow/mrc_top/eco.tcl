@@ -14,7 +14,6 @@ report_backend_stage 5_3_eco_before
 
 # Repair what is left and route the touched nets again
 set eco_hold_margin 0.03
-set setup_margin 0.0
 set setup_wns [worst_slack -corner slow -max]
 set hold_wns [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
 if {$setup_wns < $setup_margin || $hold_wns < $eco_hold_margin} {

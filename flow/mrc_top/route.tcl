@@ -23,7 +23,6 @@ report_backend_stage 5_1_grt_before
 
 # Repair what the routed wires show, then the antennas
 set hold_margin 0.1
-set setup_margin 0.0
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

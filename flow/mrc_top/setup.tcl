@@ -57,3 +57,7 @@ set place_density 0.65
 set spare_plan flow/mrc_top/spare_plan.tsv
 set revision_cells {^u_register_file\.u_revision\.g_bit\\?\[([0-9]+)\\?\]\.u_bit\.}
 set revision_bits 16
+
+# Repair setup to the goal of +0.25 ns, with 0.1 ns more for the difference
+# between the flow's wires and sign-off's
+set setup_margin 0.35
