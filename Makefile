@@ -103,7 +103,9 @@ four-state:
 
 # Register activity on each level's power run: the partition's own
 # testbench over the whole workload run, and the system testbench over the
-# last 16,384 cycles of its workload run
+# last 16,384 cycles of its workload run. Activity counts clock edges, so
+# the runs keep release 1.3's period of 7.30 ns, its windows and the case
+# files written for it.
 RANKING = build/ranking
 RANK_LEVELS = mrc_channel mrc_top
 RANK_DESIGN_mrc_channel = designs/mrc_channel.json
@@ -112,6 +114,7 @@ RANK_BLACKBOX_mrc_top = --blackbox mrc_channel
 RANK_FROM_mrc_channel = 0
 RANK_FROM_mrc_top = 595800
 RANK_TO_mrc_top = 715403
+RANK_CASES_mrc_top = +cases=tests/cases_137
 RANK_EDGES_mrc_channel = 97971
 RANK_EDGES_mrc_top = 16384
 RANK_RUN_mrc_channel = the workload run of tb/mrc_channel_tb.sv, whole run
@@ -128,7 +131,7 @@ $(RANK_LEVELS:%=ranking-%): ranking-%:
 	@echo "ranking: $*: workload run with the register dump"
 	@$(call activity_run,$(call rank_field,$(RANK_DESIGN_$*),design["bench"]["top"]),\
 	    $(call rank_field,$(RANK_DESIGN_$*)," ".join(design["files"] + design["bench"]["files"])) $(RANKING)/$*/rank_dump.sv,\
-	    $(RANKING)/$*,+test=workload +period_ns=6.25 +rank_dump=$(RANKING)/$*/registers.vcd \
+	    $(RANKING)/$*,+test=workload +period_ns=7.3 $(RANK_CASES_$*) +rank_dump=$(RANKING)/$*/registers.vcd \
 	    +rank_from_ns=$(RANK_FROM_$*) $(if $(RANK_TO_$*),+rank_to_ns=$(RANK_TO_$*))) > $(RANKING)/$*/run.log 2>&1 \
 	    || { tail -5 $(RANKING)/$*/run.log; echo "ranking: $*: the workload run failed"; exit 1; }
 	@grep -E '^(FIGURE|rank_dump|BENCH)' $(RANKING)/$*/run.log

@@ -54,7 +54,8 @@ set classes(mrc_top) {
     {SRAM reads}               {u_sram|bank|RM_IHP}       {.}
     {SRAM inputs}              {.}                        {u_sram|bank.*/(B|A)_}
     {combiner}                 {.}                        {u_combiner}
-    {register file}            {.}                        {u_register_file|u_register_port}
+    {register file reads}      {.}                        {u_register_file\.access_rdata}
+    {register file writes}     {.}                        {u_register_file|u_register_port}
     {correlator}               {.}                        {u_correlator}
     {weight engine}            {.}                        {u_weight_engine|u_divider|u_multiplier}
     {acquisition}              {.}                        {u_acquisition}
@@ -63,7 +64,7 @@ set classes(mrc_top) {
 }
 
 # Collect the worst path of each endpoint below the threshold
-set threshold 1.0
+set threshold 2.0
 if {[info exists ::env(CLASS_THRESHOLD)]} { set threshold $::env(CLASS_THRESHOLD) }
 set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $threshold -sort_by_slack]
