@@ -151,7 +151,7 @@ doc/images/%_routed.png: build/%/final.def flow/image.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \
 	    IMAGE_LEFS="$(IMAGE_LEFS_$*)" IMAGE_DEF=build/$*/final.def IMAGE_PNG=$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$*) \
-	    openroad -no_init -no_splash -exit flow/image.tcl
+	    IMAGE_ROUTING="Metal1 TopMetal1 TopMetal2" openroad -no_init -no_splash -exit flow/image.tcl
 
 # The spare cells of each level, highlighted on the routed layouts
 .PHONY: images-spares

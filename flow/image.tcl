@@ -11,6 +11,15 @@ proc draw {} {
     gui::set_display_controls "Shape Types/Pins" visible true
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
+    if {[info exists ::env(IMAGE_ROUTING)]} {
+        # Show the signal and clock wires on the upper layers over the cells
+        gui::set_display_controls "Nets/Signal" visible true
+        gui::set_display_controls "Nets/Clock" visible true
+        gui::set_display_controls "Shape Types/Routing/*" visible true
+        gui::set_display_controls "Instances/Physical/Fill cell" visible false
+        gui::set_display_controls "Misc/Detailed view" visible true
+        foreach layer $::env(IMAGE_ROUTING) { gui::set_display_controls "Layers/$layer" visible false }
+    }
     if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
         if {![info exists ::env(IMAGE_AREA)]} { gui::set_display_controls "Layers/*" visible false }
         foreach pattern $::env(IMAGE_HIGHLIGHT) { select -type Inst -name $pattern -highlight 0 }
