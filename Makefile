@@ -266,10 +266,28 @@ align-equivalence-fault: $(ALIGN_REFERENCE)
 	@grep -m1 "mismatch at" $(ALIGN)/fault/run.log && grep -x "ALIGN FAIL" $(ALIGN)/fault/run.log
 	@echo "align-fault: the late read address is caught"
 
+# Sign-off's partition mutants 93 and 106 survive the partition testbench:
+# they change only the SRAM read enables, which no port sees. The
+# co-simulation compares the SRAM pins, so it must fail on each of them.
+ALIGN_MUTANTS = in_range bank0
+align_mutant_in_range = s/next_filled || (delay_offset <= next_write_index);/next_filled || 1'b1;/
+align_mutant_bank0 = s/read_enable0 <= next_in_range \&\& !next_from_staging \&\& !next_read_index\[9\];/read_enable0 <= next_in_range \&\& !next_from_staging \&\& !1'b0;/
+
+.PHONY: align-mutants
+align-mutants: $(ALIGN_REFERENCE)
+	@for mutant in $(ALIGN_MUTANTS); do mkdir -p $(ALIGN)/mutant_$$mutant; done
+	@$(foreach mutant,$(ALIGN_MUTANTS),sed "$(align_mutant_$(mutant))" rtl/mrc_align_buffer.sv > $(ALIGN)/mutant_$(mutant)/mrc_align_buffer.sv && \
+	    ! cmp -s rtl/mrc_align_buffer.sv $(ALIGN)/mutant_$(mutant)/mrc_align_buffer.sv || { echo "align-mutants: $(mutant) left the unit unchanged"; exit 1; };)
+	@$(foreach mutant,$(ALIGN_MUTANTS),echo "align-mutants: $(mutant)" && \
+	    if $(call align_cosim,$(ALIGN)/mutant_$(mutant)/mrc_align_buffer.sv,$(ALIGN)/mutant_$(mutant),+cycles=$(ALIGN_CYCLES) +seed=$(ALIGN_SEED)) \
+	    > $(ALIGN)/mutant_$(mutant)/run.log 2>&1; then echo "align-mutants: $(mutant) passed"; exit 1; fi && \
+	    grep -m1 "mismatch at" $(ALIGN)/mutant_$(mutant)/run.log && grep -x "ALIGN FAIL" $(ALIGN)/mutant_$(mutant)/run.log;)
+	@echo "align-mutants: every mutant is caught"
+
 # Every step runs even when one before it fails, and the summary gives each one's time
 CI_STEPS = channel-design function-channel bench-channel-fault function mutant-equivalence four-state bench-137 bench-137-fault \
            align-equivalence \
-           align-equivalence-fault place-mrc_channel check-flow-faults \
+           align-equivalence-fault align-mutants place-mrc_channel check-flow-faults \
            equivalence-mrc_channel early-channel place-mrc_top early-top check-floorplan
 
 # Mutant 32 of the partition's overall draw changes no output, but sign-off's
