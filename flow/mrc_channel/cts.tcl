@@ -49,7 +49,7 @@ report_clock_skew
 # the SRAMs, whose hold windows at the slow corner are wide
 set hold_margin 0.1
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

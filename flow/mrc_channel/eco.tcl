@@ -29,7 +29,7 @@ for {set round 1} {$round <= 3} {incr round} {
     stage_log "eco: round $round, setup $setup_wns ns, hold $hold_wns ns, repairing"
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_gate_cloning
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
     check_placement

@@ -18,7 +18,7 @@ report_backend_stage 5_1_grt_before
 # Repair what the routed wires show, then the antennas
 set hold_margin 0.1
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_remap -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

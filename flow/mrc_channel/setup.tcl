@@ -16,7 +16,10 @@ set sram_channel 40.0
 set sram_halo 4.0
 
 # Repair setup to the goal of +0.10 ns, with 0.05 ns more for the
-# difference between the flow's wires and sign-off's
+# difference between the flow's wires and sign-off's. Setup repair rebuilds
+# no cones of logic and clones no gates (-skip_remap -skip_gate_cloning):
+# with them it took 3% more cell area and 19.62 mW against the goal of
+# 19.3 mW, without them 19.19 mW.
 set setup_margin 0.15
 
 # Fix only the SRAM registers that feed nothing but the SRAM: the read
