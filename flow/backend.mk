@@ -177,14 +177,14 @@ port-budgets: layouts
 	    sta -no_init -no_splash -exit scripts/port_budgets.tcl > $(BACKEND)/port_budgets_fast.log 2>&1
 	python3 scripts/port_budgets.py $(BACKEND)/port_budgets_slow.tsv $(BACKEND)/port_budgets_fast.tsv
 
-# rst_n reaching the partitions 0.5 ns later must break its budget
+# rst_n taking 3.5 ns outside must break its budget of 3.4 ns
 port-budgets-fault:
 	@mkdir -p $(FAULTS_BACKEND)/budgets
 	@test -s $(BACKEND)/port_budgets_slow.tsv || { echo "port budgets: run make port-budgets first"; exit 1; }
-	@awk -F '\t' -v OFS='\t' '$$2 == "rst_n" { $$5 += 0.5; done = 1 } { print } END { exit !done }' \
+	@awk -F '\t' -v OFS='\t' '$$2 == "rst_n" { $$5 = 3.5; done = 1 } { print } END { exit !done }' \
 	    $(BACKEND)/port_budgets_slow.tsv > $(FAULTS_BACKEND)/budgets/port_budgets_slow.tsv \
 	    || { echo "port budgets: no rst_n in the measurements"; exit 1; }
-	@echo "port budgets: rst_n 0.5 ns later"
+	@echo "port budgets: rst_n at 3.5 ns outside"
 	@if python3 scripts/port_budgets.py $(FAULTS_BACKEND)/budgets/port_budgets_slow.tsv $(BACKEND)/port_budgets_fast.tsv \
 	    > $(FAULTS_BACKEND)/budgets/check.log; then echo "port budgets: the late reset passed"; exit 1; fi
 	@grep "rst_n takes" $(FAULTS_BACKEND)/budgets/check.log
