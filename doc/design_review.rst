@@ -19,7 +19,9 @@ corrects case 43 after R6; the release run R7 covers both. Cases 54 to 58
 are the findings R26 to R30 of a review of the release 1.3 plan, and cases
 59 to 64 were found while release 1.3 was made. Cases 65 to 69 were found
 after the release run R8; case 66 and case 68 replace case 64's fix, and
-the release run R9 covers them.
+the release run R9 covers them. Cases 70 to 75 are the findings R31 to R36
+of a review of the release 2.0 plan, and cases 76 to 80 were found while
+release 2.0 was made; the release run R10 covers them.
 
 Checked and found sound: the 13-register carrier loop and the phase
 detector's six-cycle pairing, the accumulator range (20,480 against 32,768),
@@ -204,4 +206,33 @@ north-edge channel and the shift-mode case analysis.
 69   With several corners loaded, a written timing view gets      serious   the partition's views are written one corner per session; R9's  the views' own arcs
      the slow corner's delays, which hides hold misses at the               fast view's arcs stay fast                                      (R9)
      top
+70   A stage in the carrier loop at 6.25 ns would make the loop   serious   no register stage anywhere: the loop's paths are met within     locked testbenches with
+     14 cycles, fail the testbench's latency assertions and cut             their stages by the layout's repair at 6.25 ns, and the 13      their latency assertions,
+     the phase margin of release 1.1's widest gains                         registers stay                                                  ``make bench-137`` (R10)
+71   The weight engine's three reads of a channel could come      none      none: the snapshot is held while ``stat_sel`` is 0 to 2, so     ``weights``
+     from two windows                                                       the three values come from one window
+72   The SRAM read margin assumed 5.6 ns, where the worst arc     minor     each partition SRAM is clocked 0.15 ns ahead of its earliest    sign-off ``slack`` at both
+     is 5.72 ns with the late derate                                        read register, and its inputs come from registers at its pins   corners, ``make
+                                                                                                                                            clock-report`` (R10)
+73   With a goal of +0.10 ns and spares up to 0.56 ns away,       minor     the top's setup goal is +0.25 ns, and the record gives the      sign-off ``goals``, the
+     release 1.2's metal change would fail on the top at                    register file's read and write slack and a metal change's       record of R10
+     6.25 ns                                                                reach
+74   The reset ports kept a 7.30 ns bound against the locked      minor     every ``set_max_delay``, reset ports included, at 6.25 ns       sign-off ``sdc``, CI's
+     6.25 ns limit                                                                                                                          early check (R10)
+75   A reset stage outside the synchronizer would carry scan      minor     no stage: the partitions' reset release is met by its budget    ``make scan-shift``,
+     data in shift and clear the chains                                     (3.4 ns) and its buffer tree                                    ``four-state``, sign-off
+                                                                                                                                            ``slack`` removal (R10)
+76   The case files written at 7.30 ns fail 11 of 12 runs at      serious   the model's harness and the case generator take the period;     sign-off ``bench``,
+     6.25 ns, since register and decoder port transfers cross               tests/cases is written at 6.25 ns, tests/cases_137 at 7.30 ns   ``make bench-137`` (R10)
+     into the core and land on other core cycles                            (release 1.3's files but for ``REVISION``)
+77   A 28-cycle reset pulse is 175 ns at 6.25 ns, under the       minor     a pulse takes the fewest core cycles that give 200 ns (32 at    the case table's own
+     200 ns minimum                                                         6.25 ns, 28 at 7.30 ns)                                         check, sign-off ``bench``
+78   At 6.25 ns no register write can land 13,698 cycles after    minor     ``reset_reg`` clears 13,696 cycles after the read at 6.25 ns,   ``reset_reg``, ``make
+     a read, as the fade-flag scenario wants                                the nearest gap inside the window; 13,698 at 7.30 ns            bench-137``
+79   With release 1.3's 4.4 ns budgets the partition failed its   serious   budgets from flat timing of a trial layout plus 0.3 ns          ``make port-budgets``,
+     reset recovery and port-driven gate enables at 6.25 ns                 (specification, Partition boundary budgets)                     ``make flat-timing`` (R10)
+     (-0.16 ns), while flat timing had 1.17 ns on the same paths
+80   A delay cell as an SRAM's clock buffer came out 0.25 ns      minor     buffers only, chosen against the earliest read register at      ``make clock-report``
+     later after routing than chosen, behind its earliest read              the tree (flow/lib/sram_clock.tcl)                              (R10)
+     register
 ===  ===========================================================  ========  ==============================================================  ==========================

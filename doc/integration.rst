@@ -8,12 +8,28 @@ straps to your ring at both ends, bring the three clocks and resets in on the
 north edge with the register port, and connect the ADCs on the west edge and
 the decoder on the east edge. The interface description lists every port and
 register, and this page gives what you need beyond it. Each figure names the
-sign-off run that made it, as the runs page lists them. Figures marked R9
-come from the release run of release 1.3, those marked R7 and R6 from
-release 1.2.1's, and older ones name the run of the release that made
-them. Each still holds where the later releases did not change the part it
-describes; release 1.3 lays both levels out anew, so the figures of timing,
-power, IR drop, the clock tree and scan are R9's.
+sign-off run that made it, as the runs page lists them. Figures marked R10
+come from the release run of release 2.0, those marked R9 from release
+1.3's, R7 and R6 from release 1.2.1's, and older ones name the run of the
+release that made them. Each still holds where the later releases did not
+change the part it describes; release 2.0 lays both levels out anew, so the
+figures of timing, power, IR drop, the clock tree and scan are R10's.
+
+The block is a 160 MHz grade: it is closed with ``clk_core`` at 6.25 ns
+and runs at any period from there to 7.30 ns (137 MHz), with the same
+behaviour in every core cycle.
+
+==============================================  ==============  ==============
+Figure                                          137 MHz         160 MHz
+==============================================  ==============  ==============
+Samples per aperture                            137 MS/s        160 MS/s
+Soft symbols at the decoder port (100 MHz)      68.5 M/s        80 M/s
+Alignment range, 1,024 samples                  7.47 us         6.40 us
+Weight update, every 13,700 cycles              100 us          85.6 us
+==============================================  ==============  ==============
+
+A station whose apertures differ by more than 6.40 us runs the block at
+137 MHz.
 
 What you receive
 ----------------
@@ -51,6 +67,32 @@ the GDS's top cell and bounding box with the LEF (this needs KLayout's
 Python module). ``make handoff`` itself refuses a written SDC that names a
 path on this machine. ``make check-views-fault`` shows each check refusing a
 bad copy.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 is a new base layout of both levels, built from RTL and closed
+with ``clk_core`` at 6.25 ns, and takes release 1.3's place in the chip
+without change: the die, every pin shape, the pin order, the supply pins
+and the TopMetal2 straps are release 1.3's, which sign-off's ``frozen``
+check compares at both levels. In ``func`` every port behaves as in release
+1.3 in every core cycle, and ``REVISION`` reads 0x2000. Every view changes,
+so you take all of them from the new hand-off.
+
+* Every ``set_max_delay`` of the top, the reset ports' included, is 6.25 ns
+  (section Timing budgets), and the scan ports of chains 0 to 17 take half
+  the new period.
+* Each partition SRAM is clocked about 0.15 ns ahead of its earliest read
+  register (section Clocks), and its inputs come from registers beside its
+  pins.
+* The partition's port budgets were derived again for 6.25 ns (section
+  Timing budgets).
+* The chains are stitched again from the new placement and the spare
+  groups placed again from it, so the order of the flops in every chain
+  and the spare list differ from release 1.3. ``mrc_top_scan.tsv`` and
+  ``mrc_channel_scan.tsv`` give the new order.
+* A change in metal and via alone reaches less on release 2.0 than on
+  release 1.3 (section Spare cells).
 
 Changes in release 1.3
 ----------------------
@@ -273,14 +315,14 @@ final netlist.
 Level              Groups  Spare cells   Share         Farthest logic cell to the
                                                        nearest spare of each type
 =================  ======  ============  ============  ==============================
-``mrc_channel``    32      384           2.3%          161 um (flop), 167 um (others)
-``mrc_top``        59      708           2.8%          167 um (flop), 168 um (others)
+``mrc_channel``    33      396           2.4%          168 um (flop), 163 um (others)
+``mrc_top``        59      708           2.6%          169 um (flop), 174 um (others)
 =================  ======  ============  ============  ==============================
 
 The spare cells count with the ties, and the share is against the level's
 own placed cells. The top also holds the 16 opposite tie cells of
 ``REVISION`` (``rev_alt_K``, net ``rev_alt_K_out``). The pitch follows from
-the wire delay that a fix can afford at 7.30 ns. At the slow corner a wire
+the wire delay that a fix can afford at 6.25 ns. At the slow corner a wire
 carries 0.194 fF/um, and a small gate adds 5.1 ps (``sg13g2_nand2_1``) to
 9.4 ps (``sg13g2_a21oi_1``) per fF, so a fix that runs to a spare and back
 costs about 2.8 ps per um of distance. At 200 um that is 0.56 ns, under a
@@ -291,7 +333,8 @@ logic cells. At the top every point of the rows lies within 160 um of a
 group's seed, so that the buffers that routing adds where placement left
 no logic are covered too. ``make spare-distance`` measures the distance to
 the nearest spare of each type for every logic cell, and fails above
-200 um. The figures are from run R9.
+200 um. The figures are from run R10, with the plans written again from
+release 2.0's placement.
 
 To use the spares you write a metal-only patch of ``metal_rewire INSTANCE
 PIN NET`` lines, each moving an existing input pin onto an existing net:
@@ -301,8 +344,17 @@ applies it to the routed database, routes only the touched nets again and
 fails if any cell, fill included, is added, removed, resized or moved, then
 proves the netlist equal to the one synthesized from the changed RTL.
 Release 1.2.1's fade flag was made so (section Changes in release 1.2.1).
-The spare lists mark the used spares. Release 1.3 uses none, and the
+The spare lists mark the used spares. Release 2.0 uses none, and the
 distance in the table above is measured over all of them.
+
+Release 2.0 spends most of the top's setup margin on speed. A spare 200 um
+away costs up to 0.56 ns, so a metal-only change on release 2.0 reaches
+only paths with at least 0.6 ns of slack. Release 1.2's read-path patch
+went to the register file's read multiplexer (``access_rdata``), which now
+has +0.630 ns of setup at the slow corner, and release 1.2.1's fade flag to
+its write decode, which has +1.160 ns (run R10, ``make path-classes``).
+Both reach the 0.6 ns, the read side by 0.03 ns only, so a change there
+must use the spares nearest to the multiplexer.
 
 Outline and pins
 ----------------
@@ -383,7 +435,7 @@ Clocks
 =============  ==========  ======================================  ================================
 Clock          Period      Pin                                     Drives
 =============  ==========  ======================================  ================================
-``clk_core``   7.30 ns     north, at the middle of the edge        both levels' datapaths, the weight
+``clk_core``   6.25 ns     north, at the middle of the edge        both levels' datapaths, the weight
                                                                    engine and the register file
 ``clk_dec``    10.0 ns     north, 99.60 um east of the middle      read side of the output buffer
                                                                    and the decoder port
@@ -397,8 +449,11 @@ a buffer at the channel's mouth, which drives a drawn trunk to the middle
 of the spine and an H to a buffer beside each of the four partitions'
 clock pins (``doc/images/mrc_top_clock_trunk.png``). The top's own sinks
 hang from a tree that the tree builder builds from the same pin, delayed
-at its root by two delay cells so that its sinks meet the partitions' mean
-sink arrival.
+at its root by delay cells so that its sinks meet the partitions' mean
+sink arrival. In each partition the two SRAMs' clock pins hang on a buffer
+of their own, which brings them about 0.15 ns ahead of the earliest of
+their read registers (specification, SRAM clocks), and the clock report
+gives that offset for every copy.
 
 Your tree must deliver each clock to its pin early by the block's insertion
 delay, so that the block's registers see the edge together with the front
@@ -406,16 +461,17 @@ end's and the decoder's. The block keeps its insertion at most 5.1 ns from
 the ``clk_core`` pin to every flop and SRAM clock pin of both levels, with
 at most 0.7 ns of skew over all of them. The port budgets count from the mean
 arrival at the block's registers, which is the figure that you balance
-against. The written SDCs carry the figures of the table below.
+against. The written SDCs carry those figures; the table gives the clock
+report's, over every flop and SRAM clock pin.
 
-=============  ================================  ====================  ====================
-Clock          Mean arrival at the registers,    Latest insertion,     Skew, slow / fast
-               slow / typical / fast (R9)        slow / fast
-=============  ================================  ====================  ====================
-``clk_core``   1.931 / 1.218 / 0.810 ns          2.158 / 0.878 ns      0.204 / 0.085 ns
-``clk_dec``    1.205 / 0.765 / 0.511 ns          1.284 / 0.539 ns      0.224 / 0.105 ns
-``clk_reg``    0.484 / 0.302 / 0.197 ns          0.520 / 0.209 ns      0.008 / 0.004 ns
-=============  ================================  ====================  ====================
+=============  ============================  ====================  ====================
+Clock          Mean arrival at the sinks,    Latest insertion,     Skew, slow / fast
+               slow / fast (R10)             slow / fast
+=============  ============================  ====================  ====================
+``clk_core``   2.129 / 0.877 ns              2.320 / 0.957 ns      0.332 / 0.142 ns
+``clk_dec``    1.156 / 0.485 ns              1.226 / 0.519 ns      0.192 / 0.089 ns
+``clk_reg``    0.521 / 0.208 ns              0.556 / 0.224 ns      0.042 / 0.019 ns
+=============  ============================  ====================  ====================
 
 The latest insertion and the skew of each clock are in the clock report of
 the sign-off build (``make clock-report``), of which the runs records keep
@@ -517,22 +573,24 @@ ADC inputs (west)      ``adc*``                         ``clk_core``      input 
 Decoder port (east)    ``dec_ready`` in, ``dec_data``   ``clk_dec``       4.50 ns both ways           4.50 ns both ways
                        and ``dec_valid`` out
 Register port (north)  ``reg_*``                        ``clk_reg``       20.0 ns both ways           20.0 ns both ways
-Scan data (west)       ``scan_in``, ``scan_out``        the chain's       half its period, 3.65 ns    20 ns both ways
+Scan data (west)       ``scan_in``, ``scan_out``        the chain's       half its period, 3.125 ns   20 ns both ways
                                                                           for chains 0 to 17, 5.0 ns
                                                                           for 18, 20 ns for 19
 Test controls (west)   ``scan_en``, ``test_mode``       ``clk_core``,     held at 0                   input 20 ns
                                                         every clock in
                                                         ``shift``
-Resets (north)         ``rst_*``                        asynchronous      at most 7.30 ns to the      at most 7.30 ns to
+Resets (north)         ``rst_*``                        asynchronous      at most 6.25 ns to the      at most 6.25 ns to
                                                                           synchronizers, no hold      every reset pin
 =====================  ===============================  ================  ==========================  ====================
 
 In mission mode you must hold ``test_mode`` and ``scan_en`` at 0, as the
 ``func`` constraints assume.
 
-The partition's own boundary is budgeted register to register, 4.4 ns outside
-the partition each way. Inside the top these budgets are checked by flat
-timing across both levels.
+The partition's own boundary is budgeted register to register, with the
+budgets of the interface description (Partition ports), derived for
+6.25 ns in the specification (Partition boundary budgets). Inside the top
+these budgets are checked by flat timing across both levels and by ``make
+port-budgets``, which measures the time outside every partition port.
 
 Timing exceptions
 -----------------
@@ -647,35 +705,34 @@ Power
 -----
 
 Power is computed at the typical corner in the ``func`` mode with the
-switching activity of a ``workload`` run. For the top it is the system
-testbench's (verification page, section Runs). In that run four shaped
-channels with unequal gains, phases, small carrier offsets and noise are
-acquired automatically with the engine's weights and then tracked with
+switching activity of a ``workload`` run at 6.25 ns. For the top it is the
+system testbench's (verification page, section Runs). In that run four
+shaped channels with unequal gains, phases, small carrier offsets and noise
+are acquired automatically with the engine's weights and then tracked with
 ``dec_ready`` high. The activity is counted over its last 16,384 cycles
-(595,800 to 715,403 ns), which fall in tracking; release 1.2.1's sign-off
-counted the whole run, acquisition included. For the partition it is the
-partition testbench's ``workload`` run, which replays channel 1 of that
-run at the partition's ports over the whole run (715,196 ns), so it also
-holds the acquisition. The clocks run at their mission periods.
+(510,103 to 612,503 ns), which fall in tracking. For the partition it is
+the partition testbench's ``workload`` run, which replays channel 1 of
+that run at the partition's ports over the whole run (612,325 ns), so it
+also holds the acquisition. At 137 MHz the block draws about 137/160 of
+these figures.
 
 =========================  =====================  =====================
-Figure                     ``mrc_channel`` (R9)   ``mrc_top`` (R9)
+Figure                     ``mrc_channel`` (R10)  ``mrc_top`` (R10)
 =========================  =====================  =====================
-Total                      16.05 mW               72.85 mW
-Internal                   11.93 mW               6.08 mW
-Switching                  4.12 mW                2.56 mW
+Total                      19.19 mW               86.96 mW
+Internal                   14.19 mW               7.08 mW
+Switching                  4.99 mW                3.12 mW
 Leakage                    0.004 mW               0.006 mW
-Clock network              2.43 mW                2.22 mW
-Macros                     2.73 mW                65.73 mW
+Clock network              2.83 mW                2.52 mW
+Macros                     3.19 mW                78.66 mW
 =========================  =====================  =====================
 
 Internal, switching and leakage power are those of the level's own cells and
 SRAMs, and for the partition they add up to its total. The clock network and
 the macros are parts of the total. At the top the macros are the output
 buffer's two SRAMs and the four partitions, each taken at the partition's
-total, so the top's total is the power of the whole block. Release 1.2.1
-gave 17.10 mW and 81.48 mW over the same windows (81.75 mW over the whole
-run).
+total, so the top's total is the power of the whole block. Release 1.3 drew
+16.05 mW and 72.85 mW over the same cycles at 137 MHz.
 
 Limitations and open items
 --------------------------
@@ -690,8 +747,15 @@ Limitations and open items
   the partition's views, or with its timing model, together with the SDC's
   budgets. The SDC alone does not constrain the block as a macro.
 * The drawn ``clk_core`` trunk feeds only the partitions' clock pins; the
-  top's own sinks hang from the tree builder's tree. In the partition only
-  the read registers stand beside the SRAM pins, since its write address,
-  write data and control registers also feed the read range logic.
+  top's own sinks hang from the tree builder's tree. In the partition the
+  write data comes from the input and first staging registers, which also
+  feed the short delays, and is not registered at the SRAM pins.
+* Release 2.0 is signed off at the partition and open at the top, where the
+  system runs catch 25 of the 30 mutants drawn against a bar of 26 (release
+  notes). The layouts, timing, power and every other check of the top
+  pass.
+* At 6.25 ns the partition's setup slack is +0.107 ns at sign-off, and a
+  metal-only change reaches only paths with 0.6 ns of slack (section Spare
+  cells).
 * The IR drop is static, with ideal supplies at the strap ends. Your ring,
   bumps and package add to it, and no dynamic drop was analysed.

@@ -5,6 +5,19 @@ This page lists every port and register of both levels and says what you
 see at them, cycle by cycle where it matters. The function behind them is in
 the specification (doc/specification.rst).
 
+The block is closed with ``clk_core`` at 6.25 ns (160 MHz) and runs at any
+period from there to 7.30 ns (137 MHz), with the same behaviour in every
+core cycle. What the core clock changes at the ports:
+
+==============================================  ==============  ==============
+Figure                                          137 MHz         160 MHz
+==============================================  ==============  ==============
+Samples per aperture                            137 MS/s        160 MS/s
+Soft symbols at the decoder port (100 MHz)      68.5 M/s        80 M/s
+Alignment range, 1,024 samples                  7.47 us         6.40 us
+Weight update, every 13,700 cycles              100 us          85.6 us
+==============================================  ==============  ==============
+
 Top ports
 ---------
 
@@ -14,7 +27,7 @@ Edge    Port                                                    Dir  Bits  Clock
 North   ``clk_core``                                            in   1     137 MHz
 North   ``clk_dec``                                             in   1     100 MHz
 North   ``clk_reg``                                             in   1     25 MHz
-North   ``rst_core_n``, ``rst_dec_n``, ``rst_reg_n``            in   1     asynchronous  max delay 7.30 ns
+North   ``rst_core_n``, ``rst_dec_n``, ``rst_reg_n``            in   1     asynchronous  max delay 6.25 ns
 West    ``adcK_i``, ``adcK_q`` (K = 0 to 3)                     in   8     ``clk_core``  input 3.3 ns
 West    ``adcK_valid``                                          in   1     ``clk_core``  input 3.3 ns
 West    ``scan_in``                                             in   20    shift         20 ns
@@ -37,8 +50,25 @@ Partition ports
 ---------------
 
 Every port is on ``clk_core``. Every output is driven straight from a
-register and every input is registered first, so the boundary is budgeted
-register to register: 4.4 ns outside the partition each way.
+register, and every input reaches its registers through a few gates at
+most, so the boundary is budgeted register to register. The budget is the
+time outside the partition, counted from the mean clock arrival at the
+partition's registers, that the top's registers, wires and buffers may
+take. The minimum delay outside is 0 ns at every port but the ADC and scan
+inputs, whose minimum is -0.1 ns. The budgets are derived in the
+specification (Partition boundary budgets).
+
+===============================================================  ========
+Ports                                                            Budget
+===============================================================  ========
+``adc_i``, ``adc_q``, ``adc_valid``                              4.4 ns
+``rst_n``                                                        3.4 ns
+``weight``, ``decision``, ``decision_valid``, ``delay_offset``   3.1 ns
+``stat_sel``, ``loop_kp``, ``loop_ki``, ``loop_enable``          3.1 ns
+``stat``                                                         4.7 ns
+``wsample``, ``wsample_valid``                                   1.9 ns
+``scan_in``, ``scan_out`` in ``func``                            4.4 ns
+===============================================================  ========
 
 ======================  ===  ====  ===========================================================
 Port                    Dir  Bits  Use
@@ -121,7 +151,7 @@ Address  Name                  Acc    Reset      Content
 0x08     ``CORR_THRESHOLD``    RW     0x0064     correlator detection threshold
 0x09     ``DROP_COUNT``        RW     0x0000     symbols dropped, saturating at 0xFFFF; a write clears it
 0x0A     ``LAGS``              R      L          correlator lag count
-0x0B     ``REVISION``          R      0x1300     bits 15:8 base-layer revision, 7:0 metal revision (release 1.3)
+0x0B     ``REVISION``          R      0x2000     bits 15:8 base-layer revision, 7:0 metal revision (release 2.0)
 0x10+K   ``OFFSET_K``          RW     0x0000     bits 9:0 delay offset of channel K
 0x14+K   ``WEIGHT_I_K``        RW     0x0400     bits 11:0 weight I of channel K
 0x18+K   ``WEIGHT_Q_K``        RW     0x0000     bits 11:0 weight Q of channel K

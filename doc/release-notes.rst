@@ -1,6 +1,78 @@
 Kebnekaise-MRC release notes
 ============================
 
+Release 2.0
+-----------
+
+Release 2.0 is a 160 MHz grade of the same block: ``clk_core`` at 6.25 ns,
+laid out again from RTL in release 1.3's outline, pin shapes and pin
+order, so that it takes release 1.3's place in the chip and still runs at
+137 MHz. The function counted in core cycles is unchanged. ``make signoff``
+builds it from RTL at both levels, and builds release 1.3's layouts from
+commit 1e723f0 as the start of each level's frozen check. The release run
+is R10 (``runs/``).
+
+What changed
+~~~~~~~~~~~~
+
+* ``clk_core`` is 6.25 ns at both levels, and every ``set_max_delay`` of
+  the top, the reset ports' included, is 6.25 ns. The top's scan ports of
+  chains 0 to 17 take half the new period.
+* No register stage was added. The carrier loop keeps its 13 registers,
+  and its paths, the weight products and the gate enables are met by the
+  layout's repair at 6.25 ns.
+* The partition's SRAM enables and addresses come from registers beside
+  the pins, loaded one cycle ahead, with a copy of the write address for
+  the pins. Each partition SRAM is clocked about 0.2 ns ahead of its
+  earliest read register.
+* The partition's port budgets were derived again from flat timing
+  (specification, Partition boundary budgets): ``rst_n`` 3.4 ns, the held
+  and decision inputs 3.1 ns, ``stat`` 4.7 ns, ``wsample`` 1.9 ns, the ADC
+  and scan ports 4.4 ns, with a minimum of -0.1 ns for the ADC and scan
+  inputs.
+* Synthesis maps ``clk_core`` at 7.30 ns, so that the area stays in the
+  floorplan's band, and the layout's repair sizes for 6.25 ns. The
+  partition's setup repair rebuilds no cones of logic and clones no gates,
+  for its power goal.
+* ``REVISION`` reads 0x2000.
+* The test case files are written for the core period: ``tests/cases`` at
+  6.25 ns for sign-off and ``tests/cases_137`` at 7.30 ns, which differs
+  from release 1.3's case files only in the two ``REVISION`` reads. Reset
+  pulses last at least 200 ns at either period.
+* The chains are stitched again and the spare plans written again from
+  2.0's placement (the partition now has 33 groups).
+
+Figures and limitations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In R10 the partition gave SIGNOFF PASS under the release bars, with
+``lock``, ``frozen``, ``record`` and its setup and power goals judged.
+The top passed every check but the mutant bar: the system runs catch 25 of
+the 30 mutants drawn on release 2.0's RTL, against 26 (20 of 20 in control
+logic). That row stands in ``signoff/pending``, so the top is open and
+fails ``--release``. Every own check passed.
+
+At 6.25 ns, setup at the slow corner is +0.107 ns in the partition (goal
++0.10 ns) and +0.418 ns at the top (goal +0.25 ns), hold +0.097 and
++0.075 ns, and flat timing +0.190 ns of setup and +0.101 ns of hold. Over
+the same cycles at 160 MHz the block draws 86.96 mW (goal 90.0 mW) and
+the partition 19.19 mW (goal 19.3 mW), the top's own clock network
+2.52 mW (3.5 mW); release 1.3 drew 72.85, 16.05 and 2.22 mW at 137 MHz.
+The clock tree's latest insertion is 2.320 ns and its skew 0.332 ns at the
+slow corner, and each partition SRAM is clocked 0.178 to 0.187 ns ahead of
+its earliest read register. The farthest logic cell lies 174 um from a
+spare of each type (bound 200 um). The partition's mutant draw catches 26
+of 30 and 17 of 20; its two new control survivors change only the SRAM
+read enables, which ``make align-mutants`` catches.
+
+Limitations: the top's mutant bar as above; the partition's setup margin
+of 0.007 ns over its goal; the register file's read path has +0.630 ns, so
+a metal-only change there must use the nearest spares; the top's SRAMs are
+not clocked early and the partition's write data is not registered at the
+SRAM pins; the 160 MHz case files differ from release 1.3's where port
+transfers cross into the core, and ``tests/cases_137`` carries the
+comparison; the items carried from release 1.3.
+
 Release 1.3
 -----------
 

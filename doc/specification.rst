@@ -22,9 +22,9 @@ Sizes
 ======================  ===========  =================  ================  ==============  ===========  ==================================
 Level                   Instances    Planned own cells  Synthesized       Placed, routed  Spare cells  SRAMs
 ======================  ===========  =================  ================  ==============  ===========  ==================================
-``mrc_channel``         4            13,000             13,186            16,380          384          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-``mrc_top``             1            20,000             20,988 (16 lags)  25,671          724          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
-All                                  72,000             73,732            91,191          2,260        10
+``mrc_channel``         4            13,000             13,239            16,826          396          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+``mrc_top``             1            20,000             20,998 (16 lags)  27,242          724          2 x RM_IHPSG13_2P_256x32_c2_bm_bist
+All                                  72,000             73,954            94,546          2,308        10
 ======================  ===========  =================  ================  ==============  ===========  ==================================
 
 The first estimates were 17,000 cells for the partition and 13,000 for the
@@ -41,21 +41,24 @@ than before. Release 1.2.1's fade flag took the synthesized top to 20,822;
 in the layout the flag is made from spare cells, so the placed count is
 unchanged. Release 1.3's clock gates and their enables took the partition
 to 13,186 and the top to 20,988, and its new base layout places 16,380 and
-25,671 cells (runs S22, S23 and R9).
+25,671 cells (runs S22, S23 and R9). Release 2.0's registers at the SRAM
+pins took the partition to 13,239 and the top to 20,998, and its layout at
+6.25 ns places 16,826 and 27,242 cells (runs S26 and R10): the repair for
+the faster clock adds buffers and larger cells.
 
 The placed count is every standard-cell instance of the routed level except
 fill, decap and tap cells and the spare cells: logic, flops, clock and
 repair buffers, tie cells and the top's 387 antenna diodes. Sign-off's
-``placed_cells`` counts the spares too (16,764 for the partition and
-26,395 for the top in run R9), and the spare cells are counted apart. The
-routed design of release 1.3 holds 4 x 16,380 + 25,671 = 91,191 placed
-cells of its own, above the requirements' 81,000, and 2,260 spare cells.
+``placed_cells`` counts the spares too (17,222 for the partition and
+27,966 for the top in run R10), and the spare cells are counted apart. The
+routed design of release 2.0 holds 4 x 16,826 + 27,242 = 94,546 placed
+cells of its own, above the requirements' 81,000, and 2,308 spare cells.
 
 Spare cells
 ~~~~~~~~~~~
 
 Both levels hold groups of spare cells for fixes in metal and via alone:
-32 groups in the partition, so 128 in the four copies, and 51 in the top's
+33 groups in the partition, so 132 in the four copies, and 59 in the top's
 spine. A group holds two ``sg13g2_inv_2``, one each of ``sg13g2_nand2_1``,
 ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
 ``sg13g2_a22oi_1``, ``sg13g2_xnor2_1`` and ``sg13g2_mux2_1``, one scan flop
@@ -66,8 +69,9 @@ flops are on no scan chain. Release 1.2.1 uses seven spares of the top and
 one opposite revision tie for the fade flag (integration notes, Changes in
 release 1.2.1). The groups stand on a 160 um grid, with more groups
 beside the SRAMs and at the edges and in the densest logic in the
-partition, and over every point of the rows at the top: 2.3% of the
-partition's own cells and 2.8% of the top's. Every logic cell lies within
+partition, and over every point of the rows at the top: 2.4% of the
+partition's own cells and 2.6% of the top's, with the plans written again
+from release 2.0's placement. Every logic cell lies within
 200 um (Manhattan) of a spare of each type, which a fix can cross twice in
 about 0.56 ns at the slow corner. The top also holds the opposite tie cell
 of each ``REVISION`` bit beside it. A metal-only change connects a spare by
@@ -88,10 +92,28 @@ Clocks, resets and modes
 =============  ==========  ======================================================
 Clock          Period      Logic
 =============  ==========  ======================================================
-``clk_core``   7.30 ns     every datapath at both levels, weight engine, register file
+``clk_core``   6.25 ns     every datapath at both levels, weight engine, register file
 ``clk_dec``    10.0 ns     read side of the output buffer, decoder port
 ``clk_reg``    40.0 ns     register port protocol
 =============  ==========  ======================================================
+
+The block is closed with ``clk_core`` at 6.25 ns (160 MHz) and runs at any
+period from there to 7.30 ns (137 MHz), the core clock of releases 1.0 to
+1.3, with the same behaviour in every core cycle. The alignment buffer's
+1,024 samples and the 10-bit offset then cover less time at the faster
+clock, so a station whose apertures differ by more than 6.40 us runs the
+block at 137 MHz.
+
+================================================  ==============  ==============
+Figure                                            137 MHz         160 MHz
+================================================  ==============  ==============
+Samples per aperture                              137 MS/s        160 MS/s
+Soft symbols, one word each at the decoder port   68.5 M/s        80 M/s
+Share of the decoder port's 100 MHz cycles        68.5%           80%
+Alignment range, 1,024 samples                    7.47 us         6.40 us
+Carrier loop, 13 cycles                           94.9 ns         81.3 ns
+Weight update, every 13,700 cycles                100 us          85.6 us
+================================================  ==============  ==============
 
 The three clocks are asynchronous to each other. Each has an active-low reset
 port (``rst_core_n``, ``rst_dec_n``, ``rst_reg_n``) that is asserted
@@ -115,6 +137,66 @@ reset port straight through. Scan is full: every flip-flop is a mux-D scan flop
 except the first stage of each synchronizer. The partition has four chains and
 the top twenty (the partitions' sixteen and four of its own). Clock gates take
 their test enable from ``scan_en``.
+
+Timing
+------
+
+Partition boundary budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition port has a budget: the time outside the partition, counted
+from the mean clock arrival at the partition's registers, that the path
+takes at the top (the top's register, its wires and buffers and the skew
+between the top's tree and the partition's). The partition is closed with
+its budgets, and the top with the partition's timing views, which hold the
+inside. The budgets for 6.25 ns come from flat timing of a trial layout of
+release 1.3's RTL at 6.25 ns: the latest arrival of each port group at the
+slow corner, plus 0.3 ns for the new top layout, rounded up to 0.1 ns. The
+ADC inputs take the top's port budget of 3.3 ns and the top's wires to the
+partition, and keep release 1.3's 4.4 ns. The scan ports take half the
+period at the top, and keep 4.4 ns in ``func``. ``stat`` took 3.65 ns in
+the trial and 4.32 ns on release 2.0's first top layout, whose statistics
+gates sit farther from the partitions, and its budget comes from the
+second figure. The held and decision
+inputs are ``weight``, ``decision``, ``decision_valid``, ``delay_offset``,
+``stat_sel``, ``loop_kp``, ``loop_ki`` and ``loop_enable``.
+
+================================================  ===========  ===========  ===========  ===========
+Ports                                             Trial,       Budget       Release 2.0  Earliest,
+                                                  latest                    latest       fast
+================================================  ===========  ===========  ===========  ===========
+``adc_i``, ``adc_q``, ``adc_valid``               4.31 ns      4.4 ns       4.24 ns      0.01 ns
+``rst_n``                                         3.08 ns      3.4 ns       2.54 ns      0.40 ns
+Held and decision inputs                          2.79 ns      3.1 ns       2.81 ns      0.08 ns
+``stat``                                          4.32 ns      4.7 ns       3.83 ns      0.09 ns
+``wsample``, ``wsample_valid``                    1.54 ns      1.9 ns       1.55 ns      0.09 ns
+``scan_in``, ``scan_out`` in ``func``             3.97 ns      4.4 ns       4.18 ns      0.00 ns
+================================================  ===========  ===========  ===========  ===========
+
+The minimum delay outside, for hold, is 0 ns at every port but the ADC and
+scan inputs, which run from the top's ports straight to the partition's
+pins and reach them about when the partition's registers see the clock
+edge: they take -0.1 ns. The earliest arrival outside at the fast corner
+lies above the minimum at every port (last column). ``make port-budgets``
+measures both columns of release 2.0 (run R10) in flat timing of the routed levels
+and fails where a port takes more than its budget or comes earlier than its
+minimum.
+
+SRAM clocks
+~~~~~~~~~~~
+
+An SRAM read takes 5.25 to 5.45 ns from the clock pin to ``B_DOUT`` at the
+slow corner, up to 5.72 ns with the 5% late derate, and the read register
+needs about 0.32 ns of setup. At 6.25 ns the read path therefore gains
+only by clocking the SRAM earlier than its read registers. Each partition
+SRAM's clock pins hang on a buffer of their own, driven from the net of the
+clock tree that brings them 0.15 ns ahead of the earliest of their read
+registers (planned 0.10 to 0.20 ns at the slow corner), and the clock report
+gives the offset of every copy. The SRAM's input paths give up the same
+time, so they come straight from registers beside the pins (Delay-alignment
+buffer). The top's two SRAMs are read on ``clk_dec`` at 10 ns with more than
+0.9 ns to spare and are written on ``clk_core`` from registers beside their
+pins, so their clocks are not moved (offset 0).
 
 Number formats
 --------------
@@ -172,7 +254,15 @@ The buffer holds the last 1,024 samples in two banks of 256 x 32 two-port
 SRAM, two samples a word (the older sample in bits 31:16). Sample index k is
 kept in word (k >> 1) mod 512, whose bit 8 selects the bank. Port A writes one
 word every two cycles, and port B reads one word a cycle. The read data is
-registered at the macro pins.
+registered at the macro pins, and every SRAM input comes straight from a
+register: the write enables, write address, read enables and read address
+from registers beside the pins that are loaded one cycle ahead (from the
+next write index, the next fill state and ``delay_offset``, which the offset
+register takes in the next cycle), so that they hold in every cycle what
+the index arithmetic gives for that cycle. The write address register is a
+copy of the write index's bits 8:1, which also feed the read range logic.
+The write data comes from the input register and the first staging
+register.
 
 The delay offset ``delay_offset`` is registered at the partition's input. With
 off[n] that register at cycle n, the buffer output at cycle n + 3 is
@@ -349,7 +439,10 @@ k + 13, through 13 registers:
 13  decision port register                      top
 ==  ==========================================  =========
 
-The limit is 14 cycles, so one cycle is in reserve.
+The limit is 14 cycles, so one cycle is in reserve. Release 2.0 keeps the
+13 registers: its faster clock is met within each stage, since a 14th
+register would fail the testbench's latency assertions and shift the phase
+margin of release 1.1's widest gains.
 
 Weight multiply
 ~~~~~~~~~~~~~~~
@@ -444,7 +537,8 @@ register ``CORR_THRESHOLD``. Its relative offset is then r_k = o - o_0.
 Weight engine
 ~~~~~~~~~~~~~
 
-Every 13,700 cycles (100 us), starting at cycle 12,290, the engine reads all
+Every 13,700 cycles (85.6 us at 160 MHz, 100 us at 137 MHz), starting at
+cycle 12,290, the engine reads all
 four channels' snapshots and computes the combining weights with one shared
 pipelined 32 x 32 multiplier and one shared divider. The multiplier takes
 three cycles: sixteen 8 x 8 byte products, then four 16 x 16 products, then
@@ -577,8 +671,8 @@ core or the port is in reset. Either reset clears both sides of the
 handshake.
 
 The register map is in the interface description. ``REVISION`` (address
-0x0B, read-only) gives the release: bits 15:8 the base-layer revision, 0x13
-in release 1.3, and bits 7:0 the metal revision, 0x00, so it reads 0x1300.
+0x0B, read-only) gives the release: bits 15:8 the base-layer revision, 0x20
+in release 2.0, and bits 7:0 the metal revision, 0x00, so it reads 0x2000.
 Each of its 16 bits comes from a tie cell of its own, with the opposite tie
 cell placed beside it, so that a change of metal and via alone can flip a
 bit (release 1.2.1 flipped bit 0 of 0x1200 so); the value is
@@ -690,32 +784,33 @@ Power
 -----
 
 Each level's power is sign-off's power check on the routed level, with the
-parasitics, at the typical corner, over the activity of one testbench run.
-The partition's run is its own testbench's workload over the whole run
-(715,196 ns), in which the loop of the channel under test is open for about
-the first 65,000 of its 97,971 cycles. The top's run is the system
-testbench's workload in its last 16,384 cycles (595,800 to 715,403 ns), all
-in TRACK, and the top counts each partition copy at the partition's own
-figure, so the top's own power is the top's figure less four times the
-partition's.
+parasitics, at the typical corner, over the activity of one testbench run
+with ``clk_core`` at 6.25 ns. The partition's run is its own testbench's
+workload over the whole run (97,971 cycles, 612,325 ns), in which the loop
+of the channel under test is open for about the first 65,000 cycles. The
+top's run is the system testbench's workload in its last 16,384 cycles
+(510,103 to 612,503 ns), all in TRACK, and the top counts each partition
+copy at the partition's own figure, so the top's own power is the top's
+figure less four times the partition's. Release 1.3 was measured over the
+same cycles at 7.30 ns.
 
-==============================================  ================  ================
-Figure                                          Target            Release 1.2.1
-==============================================  ================  ================
-Block power, top with the four partitions       at most 76.0 mW   81.75 mW
-Partition power                                 at most 16.3 mW   17.10 mW
-Top's own clock network                         at most 3.5 mW    4.17 mW
-==============================================  ================  ================
+==============================================  ================  ================  ================
+Figure                                          Target, 160 MHz   Release 2.0       Release 1.3,
+                                                                                    137 MHz
+==============================================  ================  ================  ================
+Block power, top with the four partitions       at most 90.0 mW   86.96 mW          72.85 mW
+Partition power                                 at most 19.3 mW   19.19 mW          16.05 mW
+Top's own clock network                         at most 3.5 mW    2.52 mW           2.22 mW
+==============================================  ================  ================  ================
 
-The targets come from the gated groups. In the partition, the held port
-registers and ``stat`` save about 0.6 mW with their leaf buffers, and the
-loop filter while the loop is open about 0.35 mW over the run. In the top,
-the held port registers save about 0.7 mW, the correlator's sequencer and
-the acquisition controller while idle in TRACK about 1.5 mW, and the leaf
-buffers below the new gates with a drawn trunk about 0.7 mW, which takes the
-top's own power from 13.35 mW to about 10.4 mW. The clock network is the
-clock-tree buffers and inverters and the clock gates; the clock report
-(doc/verification.rst) sums their power from sign-off's power report.
+Release 1.3's figures scaled by 160/137 are 85.1, 18.7 and 2.6 mW. The
+partition draws 0.45 mW more than that: the buffers and larger cells that
+the repair adds for 6.25 ns, and the 21 registers at the SRAM pins, which
+are clocked in every cycle. Its setup repair rebuilds no cones of logic
+and clones no gates, which took 0.43 mW off (runs S25 and X5). The clock
+network is the clock-tree buffers and inverters and the clock gates; the
+clock report (doc/verification.rst) sums their power from sign-off's power
+report. The figures are from run R10.
 
 Verification and sign-off
 -------------------------

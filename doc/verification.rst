@@ -18,12 +18,15 @@ of open items, ``signoff/pending``.
 Clocks and time
 ---------------
 
-Every clock starts low at time 0. ``clk_core`` has its rising edges at
-3.65 + 7.30 k ns, ``clk_dec`` at 5 + 10 k ns and ``clk_reg`` at 20 + 40 k ns.
-Bench cycle t is the ``clk_core`` cycle that starts at rising edge t. The
-testbench changes its inputs only on falling edges of the input's clock: the
-ADC inputs of cycle t are driven at 7.30 (t + 1) ns and captured at rising
-edge t + 1. An event "at cycle t" takes effect at 7.30 (t + 1) ns.
+Every clock starts low at time 0. With a core period P (6.25 ns for the
+160 MHz set ``tests/cases``, 7.30 ns for ``tests/cases_137``), ``clk_core``
+has its rising edges at P/2 + P k ns, ``clk_dec`` at 5 + 10 k ns and
+``clk_reg`` at 20 + 40 k ns. Bench cycle t is the ``clk_core`` cycle that
+starts at rising edge t. The testbench changes its inputs only on falling
+edges of the input's clock: the ADC inputs of cycle t are driven at
+P (t + 1) ns and captured at rising edge t + 1. An event "at cycle t" takes
+effect at P (t + 1) ns. The run lengths and times in the tables below are
+those at 7.30 ns unless a row says otherwise.
 
 Signal generator
 ----------------
@@ -251,8 +254,8 @@ Run             Cycles   Review      Purpose and checks
                                      followed by a read in the first cycle after it ends.
                                      ``DROP_COUNT`` is read, cleared and read again. An unused
                                      address reads 0. After reset it reads ``ID``, ``LAGS`` and
-                                     ``REVISION`` (0x1201), writes 0xEDFE to ``REVISION`` and reads
-                                     0x1201 again, since the register is read-only.
+                                     ``REVISION`` (0x2000), writes 0xEDFE to ``REVISION`` and reads
+                                     0x2000 again, since the register is read-only.
 ``reset_reg``   69,775   9           Manual traffic while ``rst_reg_n`` is pulsed at 40 positions,
                                      one core cycle apart, over a write or a read transfer, each
                                      followed by a read-back. The power floor is written above
