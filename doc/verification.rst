@@ -149,7 +149,7 @@ A case must keep to these rules, which the check enforces:
 * No reset event falls on a cycle t whose reset edge at P (t + 1) meets the
   5 ns grid of ``clk_dec`` and ``clk_reg``, because it would race a
   synchronizer. That is every cycle with (t + 1) mod 50 = 0 at 7.30 ns and
-  (t + 1) mod 4 = 0 at 6.25 ns. The helper ``pulse`` moves such an edge one
+  (t + 1) mod 4 = 0 at 6.25 ns. The function ``pulse`` moves such an edge one
   cycle later.
 * The seeds are not 0 and the amplitudes are even.
 
@@ -524,6 +524,22 @@ because the proof did not finish in its time, and the loop filter's
 ``error_history`` without reset (27) is one too; the gate-level reset
 unload reads both of its flops wrong (section Mutant survivors). No mutant
 that closes a gate too often survived.
+
+Both draws were run again on release 2.0's RTL at 6.25 ns in the release
+run R10. The alignment buffer's new expressions moved both draws again. The
+partition catches 26 of 30 and 17 of 20. Its two new control survivors
+(93, ``delay_offset <= next_write_index`` stuck at 1, and 106,
+``next_read_index[9]`` stuck at 0 in bank 0's read enable) change only the
+SRAM read enables, which no port sees, and ``make align-mutants`` catches
+both against release 1.3's unit at every SRAM pin. The top catches 25 of
+30, under its bar of 26, and 20 of 20. Its survivors are the weight
+engine's ``operand_b`` (2) and ``power`` (27) without reset, which the
+reset unload catches (section Mutant survivors), the alignment buffer's
+fill flag set at index 895 (6), which shows only in the first 1,024 cycles
+after a reset with an offset above the write index, a bit of the NCO's
+negative frequency rail (22) and the weight engine's no-channel flag
+inverted (30). The bench holds its twelve runs, so no run can be added for
+them; the row stands open in ``signoff/pending``.
 
 ============  ==========  ========  ====================  ======  ====================
 Level         Draw        Drawn     Caught, 1.2.1         Bar     Caught, 1.3

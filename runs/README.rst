@@ -97,6 +97,29 @@ P36     2026-12-25  9d974a2  both         routed, GDS         +0.291  0      +0.
 S22     2026-12-25  9d974a2  mrc_channel  sign-off: PASS      +0.300  0      +0.100            0      281,789  2026-12-25-release-1.3-trunk.rst
 S23     2026-12-25  9d974a2  mrc_top      sign-off: PASS      +0.993  0      +0.099            0      421,133  2026-12-25-release-1.3-trunk.rst
 R9      2026-12-25  ea4288c  both         release: PASS       +0.300  0      +0.100            0               2026-12-25-release-1.3-trunk.rst
+P37     2026-12-25  1e723f0  both         routed, GDS         -0.117  -1.6   +0.033  0         0      293,479  2026-12-25-release-2.0.rst
+P38     2026-12-25  1e723f0  both         routed, GDS         +0.166  0      +0.070  0         0      285,126  2026-12-25-release-2.0.rst
+P39     2026-12-25  15408bf  both         routed, GDS         +0.037  0      +0.083  0         0      290,366  2026-12-25-release-2.0.rst
+P40     2026-12-25  15408bf  both         stopped                                                              2026-12-25-release-2.0.rst
+P41     2026-12-25  15408bf  mrc_channel  routed, GDS         +0.137  0      +0.101  0         0      286,067  2026-12-25-release-2.0.rst
+P42     2026-12-25  15408bf  mrc_channel  routed, GDS                                                          2026-12-25-release-2.0.rst
+P43     2026-12-25  a858bae  both         routed, GDS         +0.187  0      +0.109  0         0      290,202  2026-12-25-release-2.0.rst
+S24a    2026-12-25  c117e1d  both         sign-off: stopped                                                    2026-12-25-release-2.0.rst
+P44     2026-12-25  c117e1d  both         routed, GDS         +0.134  0      +0.108  0         0      304,977  2026-12-25-release-2.0.rst
+P45     2026-12-25  c117e1d  both         routed, GDS         +0.039  0      +0.105  0         0      302,941  2026-12-25-release-2.0.rst
+P46     2026-12-25  c117e1d  both         routed, GDS         +0.241  0      +0.086  0         0      293,996  2026-12-25-release-2.0.rst
+P47     2026-12-25  c117e1d  both         routed, GDS         +0.221  0      +0.108  0         0      298,912  2026-12-25-release-2.0.rst
+S25     2026-12-25  92137f2  mrc_channel  sign-off: FAIL      +0.248  0      +0.098            0      298,912  2026-12-25-release-2.0.rst
+S25t    2026-12-25  92137f2  mrc_top      sign-off: stopped                                                    2026-12-25-release-2.0.rst
+X1      2026-12-25  70cb2b1  mrc_channel  partial: FAIL       +0.254         +0.095                   298,921  2026-12-25-release-2.0.rst
+X2      2026-12-25  70cb2b1  mrc_channel  partial: FAIL       +0.117         +0.090                   299,271  2026-12-25-release-2.0.rst
+X3      2026-12-25  70cb2b1  mrc_channel  partial: FAIL       +0.262         +0.113                            2026-12-25-release-2.0.rst
+X4      2026-12-25  70cb2b1  mrc_channel  routed, GDS         +0.247  0      +0.102  0         0      298,941  2026-12-25-release-2.0.rst
+X5      2026-12-25  70cb2b1  mrc_channel  partial: PASS       +0.107         +0.097                   289,390  2026-12-25-release-2.0.rst
+P48     2026-12-25  247d58a  both         routed, GDS         +0.074  0      +0.101  0         0      289,390  2026-12-25-release-2.0.rst
+S26     2026-12-25  3e30b06  mrc_channel  sign-off: PASS      +0.107  0      +0.097            0      289,390  2026-12-25-release-2.0.rst
+S26t    2026-12-25  3e30b06  mrc_top      sign-off: OPEN      +0.418  0      +0.075            0      437,105  2026-12-25-release-2.0.rst
+R10     2026-12-25  fa8b0cc  both         release: FAIL       +0.107  0      +0.097            0               2026-12-25-release-2.0.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -194,6 +217,22 @@ replaced. S22 and S23 ran ``make signoff`` with ``--record`` and renewed
 ``signoff.csv`` (ea4288c). R9 is the release run of release 1.3 at
 ea4288c; its setup and hold are the partition's (the top's: +0.993 and
 +0.099 ns).
+
+P37 to P48 and X1 to X5 belong to release 2.0 at 6.25 ns and ran on
+working trees; the commit is the last one before each run, and the record
+2026-12-25-release-2.0.rst gives each run's change. Their slack is the
+partition's in the flow's own mode (``scan_en`` free); the top's is in the
+record. P40 was stopped when the SRAM clock script changed, P42 was a
+partition layout made by a second make that ran beside P41's checks
+(its flat figures are void), S24a was stopped when synthesis was found to
+leave the floorplan's area band, and S25t was stopped once its mutant bar
+had failed and the partition's layout was to change. X1 to X5 are trials
+of the partition's power (X4 the power recovery of X1 at a margin of
+0.05 ns, which changed nothing). S26 and S26t ran ``signoff --record`` and
+renewed ``signoff.csv`` (fa8b0cc). R10 is the release run of release 2.0
+at fa8b0cc: SIGNOFF PASS for the partition and SIGNOFF FAIL for the top,
+whose one failed check is the mutant bar listed open; its setup and hold
+are the partition's (the top's: +0.418 and +0.075 ns). The RTL of release 2.0 is frozen at a858bae.
 
 Register activity
 -----------------

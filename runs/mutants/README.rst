@@ -4,9 +4,9 @@ Mutant draws
 Each table is sign-off's ``mutants/mutants.csv`` of one run, copied as it
 was written: the mutant's number, its draw (``all`` or ``control``), the
 verdict, the run that failed first and the change. Both come from the
-release run R6 on the RTL of release 1.2.1: ``mrc_channel.csv`` with the
-partition testbench (with the wind phases of ``loops_low``) and
-``mrc_top.csv`` with the system testbench (with the fade-flag scenarios of
-``reset_reg``). The mutant run M4 and the sign-off run S14 gave the same
-counts and survivors at the top. Sign-off names only the first run that
-fails, and which run that is can change between invocations.
+release run R10 on the RTL of release 2.0: ``mrc_channel.csv`` with the
+partition testbench and ``mrc_top.csv`` with the system testbench, both at
+6.25 ns. The draw follows the RTL's text, so release 2.0's differs from
+release 1.3's. The partition catches 26 of 30 and 17 of 20, the top 25 of
+30 (bar 26, listed open) and 20 of 20. Sign-off names only the first run
+that fails, and which run that is can change between invocations.

@@ -1,12 +1,5 @@
 // Delay-alignment buffer against release 1.3's, cycle by cycle
 
-// Both units take one random stimulus: samples, delay_offset moves (many
-// near 0..4, near the bank boundary 512 and near 1023), short scan_en
-// pulses and asynchronous resets at random times, some shorter than a
-// cycle. Every SRAM input of both banks (the wrapper ports), the read data
-// and the unit outputs must be the same, four-state, at each falling edge
-// and just before each rising edge. Plusargs: +cycles=N, +seed=S.
-
 `timescale 1ps/1ps
 
 module mrc_align_tb;
