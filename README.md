@@ -59,8 +59,8 @@ passed. The top passed every check but one, 32 in all with `lock`,
 the 30 mutants drawn on release 2.0's RTL against a bar of 26, which
 stands in `signoff/pending` (Open points), so the top is open and gave
 SIGNOFF FAIL under `--release`, which allows nothing open. Every own check passed. `.ci/run` passed with an
-empty HOME from a clean clone of 898e5cb in 687 s and of fa8b0cc in
-630 s. Commits after fa8b0cc change only documents, records, excerpts,
+empty HOME from a clean clone of 898e5cb in 687 s, of fa8b0cc in 630 s
+and of da45da0, which records R10, in 513 s. Commits after fa8b0cc change only documents, records, excerpts,
 mutant tables and pictures, and the leading comment of the alignment
 co-simulation's testbench. `runs/README.rst` lists every run and `runs/excerpts/` holds the
 reports' lines; the tools of each step are in `tools/README.rst`.
