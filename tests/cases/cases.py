@@ -511,7 +511,7 @@ def reset_register(period_ps):
     # late enough that a clear written 9 cycles before the last cycle of the
     # fade that update 1 ends is performed in that cycle. That is one cycle
     # after the other resets at 7.30 ns and together with them at 6.25 ns.
-    # The lead of 9 cycles keeps the 137 MHz files as they were.
+    # Writing 9 cycles ahead keeps the 137 MHz files as they were.
     late = 0
     while (safe(START + late, period_ps) != START + late
            or performed(last_fade_cycle(1) - 9, period_ps) != last_fade_cycle(1)):
