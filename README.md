@@ -61,8 +61,8 @@ stands in `signoff/pending` (Open points), so the top is open and gave
 SIGNOFF FAIL under `--release`, which allows nothing open. Every own check passed. `.ci/run` passed with an
 empty HOME from a clean clone of 898e5cb in 687 s, of fa8b0cc in 630 s
 and of da45da0, which records R10, in 513 s. Commits after fa8b0cc change only documents, records, excerpts,
-mutant tables and pictures, and the leading comment of the alignment
-co-simulation's testbench. `runs/README.rst` lists every run and `runs/excerpts/` holds the
+mutant tables and pictures, the leading comment of the alignment
+co-simulation's testbench and one comment of the case generator. `runs/README.rst` lists every run and `runs/excerpts/` holds the
 reports' lines; the tools of each step are in `tools/README.rst`.
 
 Release 1.3 (code ea4288c, final commit 1e723f0) is signed off at both
