@@ -17,7 +17,7 @@ FOUR_STATE_RUN = bursts
 # Test cases and testbench
 cases:
 	python3 tests/cases/generate.py --period 6.25
-	python3 tests/cases/generate.py --period 7.3 --output tests/cases_137
+	python3 tests/cases/generate.py --period 7.3 --stimulus 1.3 --output tests/cases_137
 	python3 tests/channel/generate.py
 
 bench:

@@ -363,7 +363,7 @@ def offsets():
 
 
 # Invalid bursts and a reset at a long offset
-def bursts(period_ps):
+def bursts(period_ps, stimulus):
     delays = (100, 300, 500, 700)
     low = [700 - delay for delay in delays]
     high = [offset + 400 for offset in low]
@@ -384,32 +384,64 @@ def bursts(period_ps):
     events += [write(end, OFFSET[k], high[k]) for k in range(4)]
     events += [write(end, MANUAL, manual(0xF, 0xF))]
     events += read_offsets(12500)
-    return case("bursts",
-                "Manual mode with invalid bursts on channels 1 and 2, seen "
-                "through offsets 400 and then 800. The core is then reset in "
-                "traffic while channel 0 is at offset 1,000 and restarted at "
-                "the same offsets, so that no stale sample may reach the "
-                "output.",
-                14000, channels, events, shape=0, symbol_seed=0x2468ACE1)
+    cycles = 14000
+    purpose = ("Manual mode with invalid bursts on channels 1 and 2, seen "
+               "through offsets 400 and then 800. The core is then reset in "
+               "traffic while channel 0 is at offset 1,000 and restarted at "
+               "the same offsets, so that no stale sample may reach the "
+               "output.")
+    if stimulus != "1.3":
+        # Reset the core again and restart with the offsets reversed, channel
+        # 3's written first. Every channel's buffer holds samples from before
+        # the reset, and each channel in turn reads 1,000 samples back in the
+        # first 1,024 cycles after a reset, so a fill flag set early in any
+        # of them lets a stale sample through. Added in release 2.0.
+        resets, end = pulse(13000, "core", period_ps=period_ps)
+        events += resets
+        events += [write(end, OFFSET[k], high[3 - k]) for k in (3, 2, 1, 0)]
+        events += [write(end, MANUAL, manual(0xF, 0xF))]
+        events += read_offsets(15500)
+        cycles = 16000
+        purpose += (" A second core reset restarts the channels with the "
+                    "offsets reversed, so that channel 3 reads 1,000 samples "
+                    "back from the restart.")
+    return case("bursts", purpose, cycles, channels, events, shape=0,
+                symbol_seed=0x2468ACE1)
 
 
 # Loop filter and NCO at their limits
-def loops():
+def loops(period_ps, stimulus):
     # Channels 1 to 3 are hundreds of samples off the decisions, so their
-    # phase errors are random walks. With these seeds and event times the
-    # frequency word of channel 2 sits at the NCO's negative limit from
-    # about cycle 3,800 to 11,900, and that of channel 3 reaches the
-    # positive limit at about cycle 6,500 and stays there for most of the
-    # run. The positive limit 0x7FFFFFFF is the only frequency word with its
-    # low bits set, and a fault in them shows only when the phase index
-    # passes a boundary at the limit. Channel 3's index does so at cycle
-    # 7,071, 500 cycles into a stay at the limit. Channel 3 joins the mask
-    # at cycle 13,000, after channel 2 has left its limit, because an
-    # earlier change of mask would move channel 2's walk.
+    # phase errors are random walks, and the walks depend on the core cycles
+    # in which the register writes land, which move with the period. The
+    # noise seeds of channels 2 and 3 are chosen for each grade.
+    #
+    # 137 MHz grade (release 1.3's seeds): the frequency word of channel 2
+    # sits at the NCO's negative limit from about cycle 3,800 to 11,900, and
+    # that of channel 3 reaches the positive limit at about cycle 6,500 and
+    # stays there for most of the run. The positive limit 0x7FFFFFFF is the
+    # only frequency word with its low bits set, and a fault in them shows
+    # only when the phase index passes a boundary at the limit. Channel 3's
+    # index does so at cycle 7,071, 500 cycles into a stay at the limit.
+    # Channel 3 joins the mask at cycle 13,000, after channel 2 has left its
+    # limit, because an earlier change of mask would move channel 2's walk.
+    #
+    # 160 MHz grade: with release 1.3's seeds neither word reaches a limit at
+    # 6.25 ns, and a fault in a low bit of the negative limit went unseen.
+    # With seeds 0x0D00075 and 0x0D02137 (release 2.0) the model puts
+    # channel 2's word at the negative limit in 5,386 cycles between cycles
+    # 7,259 and 15,309, and channel 3's at the positive limit in 8,983
+    # cycles from cycle 4,039. In the model, a copy of either channel with
+    # bit 0, 1 or 2 of its limit inverted changes 810 to 1,256 of the run's
+    # output words.
+    if period_ps == PERIOD_160_PS and stimulus != "1.3":
+        seeds = (0x0D00075, 0x0D02137)
+    else:
+        seeds = (0x0D0005E, 0x0D021FB)
     channels = [channel(0, 64, 0, 0, 6, 0x0D00001),
                 channel(250, 126, degrees(30), 0, 6, 0x0D00002),
-                channel(301, 126, degrees(-60), 0, 4, 0x0D0005E),
-                channel(450, 126, degrees(100), 0, 6, 0x0D021FB)]
+                channel(301, 126, degrees(-60), 0, 4, seeds[0]),
+                channel(450, 126, degrees(100), 0, 6, seeds[1])]
     events = start()
     events += [write(100, WEIGHT_I[2], 0x0100), write(100, MANUAL, manual(0x5, 0xE))]
     events += [write(200, LOOP_KI, 0xFFFF), write(200, LOOP_KP, 0xFFFF)]
@@ -634,14 +666,21 @@ def reset_core(period_ps):
                 symbol_seed=0x3C3C5A5A)
 
 
-def table(period_ps):
+# Stimulus sets: "2.0" is the sign-off table of release 2.0, "1.3" the
+# table of release 1.3 as it stood, which the 137 MHz comparison files use
+STIMULUS_SETS = ("2.0", "1.3")
+
+
+def table(period_ps, stimulus="2.0"):
+    if stimulus not in STIMULUS_SETS:
+        raise ValueError(f"unknown stimulus set {stimulus}")
     return [workload(), carrier(), search(), threshold(), weights(), offsets(),
-            bursts(period_ps), loops(), steps(), stalls(period_ps),
-            reset_register(period_ps), reset_core(period_ps)]
+            bursts(period_ps, stimulus), loops(period_ps, stimulus), steps(),
+            stalls(period_ps), reset_register(period_ps), reset_core(period_ps)]
 
 
-# The partition's runs are recorded from the 137 MHz table
-CASES = table(PERIOD_137_PS)
+# The partition's runs are recorded from release 1.3's table at 137 MHz
+CASES = table(PERIOD_137_PS, "1.3")
 
 
 def check(cases, period_ps):
@@ -693,9 +732,11 @@ if __name__ == "__main__":
     # Check the table at both grades
     problems = []
     for period_ps in (PERIOD_160_PS, PERIOD_137_PS):
-        found = check(table(period_ps), period_ps)
-        print(f"{period_ps / 1000:.2f} ns: {len(found)} problems")
-        problems += [f"{period_ps / 1000:.2f} ns: {problem}" for problem in found]
+        for stimulus in STIMULUS_SETS:
+            found = check(table(period_ps, stimulus), period_ps)
+            print(f"{period_ps / 1000:.2f} ns, stimulus {stimulus}: {len(found)} problems")
+            problems += [f"{period_ps / 1000:.2f} ns, stimulus {stimulus}: {problem}"
+                         for problem in found]
     for problem in problems:
         print("error:", problem)
     raise SystemExit(1 if problems else 0)

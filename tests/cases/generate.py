@@ -30,6 +30,8 @@ def main():
     parser.add_argument("--output", default=HERE, help="folder for the files")
     parser.add_argument("--period", type=float, default=6.25,
                         help="clk_core period in ns (6.25 for sign-off, 7.3 for the 137 MHz grade)")
+    parser.add_argument("--stimulus", default="2.0",
+                        help="stimulus set of the table: 2.0 (sign-off) or 1.3 (release 1.3's, for the 137 MHz comparison)")
     parser.add_argument("--lags", type=int, default=lags_of_design(), help="CORRELATOR_LAGS of the design")
     arguments = parser.parse_args()
 
@@ -40,7 +42,7 @@ def main():
     namespace = {"__name__": "cases", "__file__": arguments.table}
     with open(arguments.table) as handle:
         exec(compile(handle.read(), arguments.table, "exec"), namespace)
-    cases = namespace["table"](period_ps)
+    cases = namespace["table"](period_ps, arguments.stimulus)
     problems = namespace["check"](cases, period_ps)
     if problems:
         parser.error("the case table fails its check: " + "; ".join(problems))
@@ -51,7 +53,8 @@ def main():
         cases = [case for case in cases if case["name"] in arguments.names]
 
     os.makedirs(arguments.output, exist_ok=True)
-    print(f"writing {len(cases)} cases at {period_ps / 1000:.2f} ns into {arguments.output}", flush=True)
+    print(f"writing {len(cases)} cases at {period_ps / 1000:.2f} ns, stimulus {arguments.stimulus},"
+          f" into {arguments.output}", flush=True)
     started = time.monotonic()
     for number, case in enumerate(cases, 1):
         name = case["name"]
