@@ -74,10 +74,87 @@ def partial(owners, widths, indices, groups):
             fail(f"{name}: {kept} register bits found in the dump, {group['bits']} expected")
 
 
+def check_split(groups):
+    """Every split group must own distinct bits inside its signal."""
+    owner = defaultdict(dict)
+    for name, group in groups.items():
+        if "split" not in group:
+            continue
+        split = group["split"]
+        if not isinstance(split, dict) or sorted(split) != ["offsets", "signal", "width"]:
+            fail(f"{name}: its split entry must hold exactly signal, width and offsets")
+        signal, width, offsets = split["signal"], split["width"], split["offsets"]
+        if "offsets" in group:
+            fail(f"{name}: a split group cannot also carry offsets of its own")
+        if signal in groups:
+            fail(f"{name}: its signal {signal} is also a group of its own")
+        for offset in offsets:
+            if not isinstance(offset, int) or not 0 <= offset < width:
+                fail(f"{name}: bit {offset} is outside {signal}, which has {width} bits")
+            if offset in owner[signal]:
+                fail(f"{name}: bit {offset} of {signal} also belongs to {owner[signal][offset]}")
+            owner[signal][offset] = name
+        if len(offsets) != group["bits"]:
+            fail(f"{name}: it owns {len(offsets)} bits of {signal}, and has {group['bits']} flip-flops")
+
+
+def select(owners, widths, indices, groups):
+    """Bit positions of each split group in the dumped values of its signal.
+
+    The signal is either one vector of its full width or, for an unpacked
+    array, equal elements laid out as partial() describes. Positions count from
+    the left of the value, which holds the most significant bit.
+    """
+    masks = {}
+    for name, group in groups.items():
+        if "split" not in group:
+            continue
+        split = group["split"]
+        codes = [code for code, entries in owners.items() if ("group", name) in entries]
+        if not codes:
+            continue
+        if len(codes) == 1 and widths[codes[0]] == split["width"]:
+            lows = {codes[0]: 0}
+        elif len(codes) == 1 and codes[0] not in indices:
+            fail(f"{name}: {split['signal']} has {widths[codes[0]]} bits in the dump, {split['width']} in the groups")
+        else:
+            sizes = {widths[code] for code in codes}
+            if len(sizes) != 1 or len(codes) * next(iter(sizes)) != split["width"]:
+                fail(f"{name}: the dump of {split['signal']} does not split into equal elements that add up to {split['width']} bits")
+            count, size = len(codes), next(iter(sizes))
+            if sorted(indices.get(code, -1) for code in codes) != list(range(count)):
+                fail(f"{name}: the elements of {split['signal']} in the dump are not numbered 0 to {count - 1}")
+            lows = {code: (count - 1 - indices[code]) * size for code in codes}
+
+        # Keep the dumped values that hold bits of the group
+        selected = 0
+        for code, low in lows.items():
+            own = [offset - low for offset in split["offsets"] if low <= offset < low + widths[code]]
+            if own:
+                masks[code, name] = sorted(widths[code] - 1 - bit for bit in own)
+                selected += len(own)
+            else:
+                owners[code] = [entry for entry in owners[code] if entry != ("group", name)]
+        if selected != group["bits"]:
+            fail(f"{name}: {selected} of its bits found in the dump of {split['signal']}, {group['bits']} expected")
+    return masks
+
+
+def extend(value, width, name):
+    """Value of a vector widened to its declared width, as the VCD format left-fills it."""
+    if not value or len(value) > width:
+        fail(f"{name}: dumped value {value} does not fit its {width} bits")
+    fill = value[0] if value[0] in "xXzZ" else "0"
+    return (fill * (width - len(value)) + value).lower()
+
+
 def read_dump(path, record, window):
     """Count clock edges, register changes and enables high inside the window."""
     scope = record["scope"].split(".")
     groups = {group["name"]: group for group in record["groups"]}
+    signals = defaultdict(list)
+    for name, group in groups.items():
+        signals[group["split"]["signal"] if "split" in group else name].append(name)
     gates = {gate["enable"]: gate for gate in record["gates"]}
     clocks = record["clocks"]
     start_ps = None if window[0] is None else round(window[0] * 1000)
@@ -119,16 +196,19 @@ def read_dump(path, record, window):
                 owners[code].append(("gate", full))
             else:
                 base = full
-                while base not in groups and INDEX.search(base):
+                while base not in signals and INDEX.search(base):
                     base = INDEX.sub("", base)
-                if base in groups:
-                    owners[code].append(("group", base))
-            found.add(full if not owners[code] else owners[code][-1][1])
+                owners[code].extend(("group", name) for name in signals.get(base, []))
+            if owners[code]:
+                found.update(name for _, name in owners[code])
+            else:
+                found.add(full)
         elif words[0] == "$enddefinitions":
             break
     if scale is None:
         fail(f"{path}: no timescale, or not a value change dump")
     partial(owners, widths, indices, groups)
+    masks = select(owners, widths, indices, groups)
 
     # Refuse a dump that lacks a clock, a register or an enable
     used_clocks = sorted({group["clock"] for group in groups.values()} | {gate["clock"] for gate in gates.values()})
@@ -169,10 +249,26 @@ def read_dump(path, record, window):
                     high[gate] += 1
             touched, settled = set(), set()
             for code, old in before.items():
-                if code in group_codes and values[code] != old:
-                    touched.update(group_codes[code])
-                    if old is not None and not UNKNOWN.search(old):
-                        settled.update(group_codes[code])
+                if code not in group_codes or values[code] == old:
+                    continue
+                for name in group_codes[code]:
+                    mask = masks.get((code, name))
+                    if mask is None:
+                        touched.add(name)
+                        if old is not None and not UNKNOWN.search(old):
+                            settled.add(name)
+                        continue
+
+                    # Count a split group only when one of its own bits changes
+                    new = extend(values[code], widths[code], name)
+                    if old is None:
+                        touched.add(name)
+                        continue
+                    old_bits = extend(old, widths[code], name)
+                    if any(old_bits[bit] != new[bit] for bit in mask):
+                        touched.add(name)
+                        if not any(old_bits[bit] in "xz" for bit in mask):
+                            settled.add(name)
             for name in touched:
                 if clock_of[name] in rising:
                     changes[name] += 1
@@ -244,10 +340,14 @@ def main():
     arguments = parser.parse_args()
 
     record = json.load(open(arguments.groups))
+    check_split({group["name"]: group for group in record["groups"]})
     window = (arguments.from_ns, arguments.to_ns)
     if arguments.log:
         check_log(arguments.log, window)
     print(f"rank registers: reading {arguments.dump}")
+    split = [group["name"] for group in record["groups"] if "split" in group]
+    if split:
+        print(f"rank registers: {len(split)} groups split from their signals by clock gate")
     edges, changes, elsewhere, high, span = read_dump(arguments.dump, record, window)
     if arguments.edges is not None and edges["clk_core"] != arguments.edges:
         fail(f"the window holds {edges['clk_core']} rising edges of clk_core, not {arguments.edges}")
@@ -284,6 +384,9 @@ def main():
     ]
     if record["left_out"]:
         header.append(f"# Left out, as a separate level: {', '.join(record['left_out'])}")
+    split = sorted({group["split"]["signal"] for group in record["groups"] if "split" in group})
+    if split:
+        header.append(f"# Split by clock gate, each part counting only its own bits: {', '.join(split)}")
     moved = sorted(name for name, count in elsewhere.items() if count)
     if moved:
         header.append(f"# Changes from a known value away from their clock's rising edges, not counted: "

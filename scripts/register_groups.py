@@ -35,6 +35,24 @@ def elaborate(top, files, blackboxes, folder):
     return json.load(open(netlist))["modules"][top]
 
 
+def part_name(signal, width, offsets, drivers):
+    """Element name when the part is one whole element as the RTL indexes it, else its bit ranges."""
+    size = len(offsets)
+    indices = {driver.removeprefix(f"$driver${signal}") for driver in drivers}
+    if (len(indices) == 1 and re.fullmatch(r"(\[\d+\])+", index := next(iter(indices)))
+            and offsets[-1] - offsets[0] + 1 == size and offsets[0] % size == 0 and width % size == 0):
+        return signal + index
+
+    # Name the runs of consecutive bits, most significant first
+    runs = []
+    for offset in offsets:
+        if runs and runs[-1][1] == offset - 1:
+            runs[-1][1] = offset
+        else:
+            runs.append([offset, offset])
+    return signal + "[" + ",".join(f"{high}:{low}" if high != low else f"{low}" for low, high in reversed(runs)) + "]"
+
+
 def collect(module):
     names = defaultdict(list)
     for name, net in module["netnames"].items():
@@ -70,8 +88,8 @@ def collect(module):
                 return None, gates
         return ports[bit], gates
 
-    # Group the flip-flops by the register signal that they drive
-    groups = {}
+    # Group the flip-flops by the register signal that they drive, then by clock and gate
+    parts = defaultdict(dict)
     for name, cell in module["cells"].items():
         if not REGISTER_CELLS.match(cell["type"]):
             continue
@@ -80,23 +98,36 @@ def collect(module):
         if not signals:
             fail(f"flip-flop {name} drives no named signal")
         signal = signals[0]
+        signal_bits = module["netnames"][signal]["bits"]
+        if any(bit not in signal_bits for bit in bits):
+            fail(f"flip-flop {name} drives bits outside {signal}")
         clock, gates = trace(cell["connections"]["CLK"][0])
         if clock is None:
             fail(f"the clock of {signal} comes from no input port")
-        group = groups.setdefault(signal, {"name": signal, "bits": 0, "clock": clock, "gate": gates[0] if gates else ""})
-        if (group["clock"], group["gate"]) != (clock, gates[0] if gates else ""):
-            fail(f"{signal} is clocked from two places")
-        group["bits"] += len(bits)
-        group.setdefault("offsets", []).extend(module["netnames"][signal]["bits"].index(bit) for bit in bits)
+        part = parts[signal].setdefault((clock, gates[0] if gates else ""), {"offsets": [], "drivers": set()})
+        part["offsets"].extend(signal_bits.index(bit) for bit in bits)
+        part["drivers"].add(name)
 
-    # Mark the signals of which only some bits are registers, such as an array
-    # whose first element is a wire
-    for group in groups.values():
-        width = len(module["netnames"][group["name"]]["bits"])
-        offsets = sorted(group.pop("offsets"))
-        if len(offsets) != width:
-            group["width"] = width
-            group["offsets"] = offsets
+    # Split a signal whose bits sit behind different clocks or gates, and mark
+    # the signals of which only some bits are registers, such as an array whose
+    # first element is a wire
+    groups = {}
+    for signal, split in parts.items():
+        width = len(module["netnames"][signal]["bits"])
+        for (clock, gate), part in sorted(split.items()):
+            offsets = sorted(part["offsets"])
+            if len(set(offsets)) != len(offsets):
+                fail(f"{signal}: some of its bits are driven by two flip-flops")
+            group = {"name": signal, "bits": len(offsets), "clock": clock, "gate": gate}
+            if len(split) > 1:
+                group["name"] = part_name(signal, width, offsets, part["drivers"])
+                group["split"] = {"signal": signal, "width": width, "offsets": offsets}
+            elif len(offsets) != width:
+                group["width"] = width
+                group["offsets"] = offsets
+            if group["name"] in groups:
+                fail(f"{signal}: two of its parts are both named {group['name']}")
+            groups[group["name"]] = group
 
     # List the existing clock gates with the flops behind each
     gates = {}
@@ -113,7 +144,8 @@ def collect(module):
 def wrapper(scope, clocks, groups, gates):
     """A second top that dumps the registers, enables and clocks inside the window."""
     signals = [f"{scope}.{clock}" for clock in clocks]
-    signals += [f"{scope}.{group['name']}" for group in groups]
+    dumped = dict.fromkeys(group["split"]["signal"] if "split" in group else group["name"] for group in groups)
+    signals += [f"{scope}.{signal}" for signal in dumped]
     signals += [f"{scope}.{gate['enable']}" for gate in gates]
     listing = ",\n      ".join(signals)
     return f"""// Register activity dump
@@ -181,6 +213,12 @@ def main():
     flops = sum(group["bits"] for group in groups)
     print(f"register groups: {top}: {len(groups)} groups, {flops} flip-flops, {len(gates)} clock gates"
           + (f", left out: {', '.join(sorted(boxed))}" if boxed else ""))
+    split = defaultdict(list)
+    for group in groups:
+        if "split" in group:
+            split[group["split"]["signal"]].append(group["name"])
+    for signal, parts in split.items():
+        print(f"register groups: {signal} is clocked from {len(parts)} places, split into {', '.join(parts)}")
 
 
 if __name__ == "__main__":
