@@ -248,3 +248,14 @@ the window at which its value changes, and ``idle_bits`` is its width times
 one less that share. Each existing clock gate is listed with the share of
 edges at which its enable is high. The first line of each table names the
 commit that generated it.
+
+The tables were written again on release 2.0's RTL at 4c12b74, with the
+runs at 7.30 ns on ``tests/cases_137`` as before. A register whose elements
+sit behind gates of their own is ranked one element at a time
+(``offset_port[k]``, ``weight_port[k]`` and ``u_combiner.window_stat[k]``
+at the top). At the top no ungated group has more than 16 idle bits, and
+those are the register port's transfer registers on ``clk_reg``. In the
+partition the largest ungated groups are the SRAM read words
+``u_align_buffer.read_word0`` and ``read_word1`` (32 bits each, share 0.25),
+which release 2.0 registers at the SRAM pins; they are left ungated, since
+the RTL of release 2.0 is frozen.
