@@ -235,4 +235,9 @@ north-edge channel and the shift-mode case analysis.
 80   A delay cell as an SRAM's clock buffer came out 0.25 ns      minor     buffers only, chosen against the earliest read register at      ``make clock-report``
      later after routing than chosen, behind its earliest read              the tree (flow/lib/sram_clock.tcl)                              (R10)
      register
+81   At 6.25 ns the loops run's walks reach neither NCO limit,    serious   loops takes its own noise seeds at 6.25 ns, and bursts resets   sign-off ``mutants``,
+     and only channel 0 reads 1,000 samples back after a reset,             the core again with the offsets reversed (release 2.0's         ``bench``, ``gatesim``
+     so the top's draw caught 25 of 30 against 26                           stimulus; tests/cases_137 keeps release 1.3's)                  (M7, R11)
+82   The register ranking stopped on the top's port registers,    minor     a register is split into one group per gate, each counting      ``make ranking``
+     whose elements have clock gates of their own                           the changes of its own bits                                     (4c12b74)
 ===  ===========================================================  ========  ==============================================================  ==========================

@@ -9,7 +9,9 @@ north edge with the register port, and connect the ADCs on the west edge and
 the decoder on the east edge. The interface description lists every port and
 register, and this page gives what you need beyond it. Each figure names the
 sign-off run that made it, as the runs page lists them. Figures marked R10
-come from the release run of release 2.0, those marked R9 from release
+come from the first release run of release 2.0, whose layouts the release
+run R11 made again byte for byte, with the same figures and hand-off
+files. Those marked R9 come from release
 1.3's, R7 and R6 from release 1.2.1's, and older ones name the run of the
 release that made them. Each still holds where the later releases did not
 change the part it describes; release 2.0 lays both levels out anew, so the

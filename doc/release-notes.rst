@@ -10,7 +10,7 @@ order, so that it takes release 1.3's place in the chip and still runs at
 137 MHz. The function counted in core cycles is unchanged. ``make signoff``
 builds it from RTL at both levels, and builds release 1.3's layouts from
 commit 1e723f0 as the start of each level's frozen check. The release run
-is R10 (``runs/``).
+is R11 (``runs/``), which replaces R10.
 
 What changed
 ~~~~~~~~~~~~
@@ -39,18 +39,23 @@ What changed
   6.25 ns for sign-off and ``tests/cases_137`` at 7.30 ns, which differs
   from release 1.3's case files only in the two ``REVISION`` reads. Reset
   pulses last at least 200 ns at either period.
+* The 6.25 ns files carry release 2.0's stimulus: ``loops`` takes other
+  noise seeds for channels 2 and 3, so that their frequency words reach the
+  NCO's limits at 6.25 ns too, and ``bursts`` resets the core a second
+  time and restarts the channels with the offsets reversed.
 * The chains are stitched again and the spare plans written again from
   2.0's placement (the partition now has 33 groups).
 
 Figures and limitations
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-In R10 the partition gave SIGNOFF PASS under the release bars, with
-``lock``, ``frozen``, ``record`` and its setup and power goals judged.
-The top passed every check but the mutant bar: the system runs catch 25 of
-the 30 mutants drawn on release 2.0's RTL, against 26 (20 of 20 in control
-logic). That row stands in ``signoff/pending``, so the top is open and
-fails ``--release``. Every own check passed.
+In R11 both levels gave SIGNOFF PASS under the release bars, with
+``lock``, ``frozen``, ``record`` and the setup and power goals judged, and
+every own check passed. The system runs catch 27 of the 30 mutants drawn
+on release 2.0's RTL (bar 26) and 20 of 20 in control logic, with 98.1% of
+the lines and 96.7% of the branches. An earlier release run, R10, built
+the same layouts from the 160 MHz case files without release 2.0's
+stimulus; its top caught 25 of 30 and stayed open.
 
 At 6.25 ns, setup at the slow corner is +0.107 ns in the partition (goal
 +0.10 ns) and +0.418 ns at the top (goal +0.25 ns), hold +0.097 and
@@ -65,13 +70,14 @@ spare of each type (bound 200 um). The partition's mutant draw catches 26
 of 30 and 17 of 20; its two new control survivors change only the SRAM
 read enables, which ``make align-mutants`` catches.
 
-Limitations: the top's mutant bar as above; the partition's setup margin
+Limitations: the partition's setup margin
 of 0.007 ns over its goal; the register file's read path has +0.630 ns, so
 a metal-only change there must use the nearest spares; the top's SRAMs are
 not clocked early and the partition's write data is not registered at the
 SRAM pins; the 160 MHz case files differ from release 1.3's where port
-transfers cross into the core, and ``tests/cases_137`` carries the
-comparison; the items carried from release 1.3.
+transfers cross into the core and in release 2.0's stimulus of ``loops``
+and ``bursts``, and ``tests/cases_137`` carries the comparison; the items
+carried from release 1.3.
 
 Release 1.3
 -----------

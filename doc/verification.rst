@@ -230,7 +230,10 @@ Run             Cycles   Review      Purpose and checks
 ``bursts``      14,000   5, 6        Manual mode with invalid bursts on channels 1 and 2, seen
                                      through offsets 400 and 800. The core is then reset in traffic
                                      while channel 0 reads 1,000 samples back and restarted at the
-                                     same offsets. This is also the four-state run.
+                                     same offsets. In release 2.0's stimulus (16,000 cycles) a
+                                     second core reset at cycle 13,000 restarts the channels with
+                                     the offsets reversed, so channel 3 reads 1,000 samples back
+                                     from the restart. This is also the four-state run.
 ``loops``       16,000   none        Manual mode with the largest loop gains (``LOOP_KP`` and
                                      ``LOOP_KI`` 0xFFFF) on channels 1 to 3, whose samples do not
                                      match the decisions. Their integrators wander until the NCO
@@ -240,7 +243,12 @@ Run             Cycles   Review      Purpose and checks
                                      frequency word reaches the decoder words. Channel 3 reaches
                                      the positive limit at about cycle 6,500, stays there for most
                                      of the run and joins the mask at a quarter weight at cycle
-                                     13,000, after channel 2 has left its limit.
+                                     13,000, after channel 2 has left its limit. At 6.25 ns these
+                                     seeds reach neither limit, so release 2.0's stimulus gives
+                                     channels 2 and 3 other noise seeds there: channel 2 then sits
+                                     at the negative limit in 5,386 cycles between cycles 7,259
+                                     and 15,309, and channel 3 at the positive limit in 8,983
+                                     cycles from cycle 4,039.
 ``steps``       7,000    none        Manual mode from the reset loop gains, which are read first
                                      and never written. Channel 0 alone in the mask, 30 degrees off
                                      in carrier phase at 30 dB, has its loop closed at cycle 1,200
@@ -531,24 +539,46 @@ partition catches 26 of 30 and 17 of 20. Its two new control survivors
 (93, ``delay_offset <= next_write_index`` stuck at 1, and 106,
 ``next_read_index[9]`` stuck at 0 in bank 0's read enable) change only the
 SRAM read enables, which no port sees, and ``make align-mutants`` catches
-both against release 1.3's unit at every SRAM pin. The top catches 25 of
-30, under its bar of 26, and 20 of 20. Its survivors are the weight
-engine's ``operand_b`` (2) and ``power`` (27) without reset, which the
-reset unload catches (section Mutant survivors), the alignment buffer's
-fill flag set at index 895 (6), which shows only in the first 1,024 cycles
-after a reset with an offset above the write index, a bit of the NCO's
-negative frequency rail (22) and the weight engine's no-channel flag
-inverted (30). The bench holds its twelve runs, so no run can be added for
-them; the row stands open in ``signoff/pending``.
+both against release 1.3's unit at every SRAM pin. The top caught 25 of
+30 there, under its bar of 26, and 20 of 20. Two survivors were gaps in
+the 160 MHz case files, and release 2.0's stimulus answers both:
 
-============  ==========  ========  ====================  ======  ====================
-Level         Draw        Drawn     Caught, 1.2.1         Bar     Caught, 1.3
-============  ==========  ========  ====================  ======  ====================
-Partition     All         30        27 (3 equivalent)     26      26 (2 equivalent)
-Partition     Control     20        19                    14      19 (1 equivalent)
-Top           All         30        26 (4 equivalent)     26      26 (5 equivalent)
-Top           Control     20        19 (2 equivalent)     14      19 (4 equivalent)
-============  ==========  ========  ====================  ======  ====================
+* The alignment buffer's fill flag set at index 895 instead of 1,023
+  (6, in channel 3) shows only in the first 1,024 cycles after a reset,
+  with an offset above the write index. Only channel 0 read that far back
+  after a reset. The second core reset of ``bursts`` puts channel 3 at
+  offset 1,000, and the fault lets stale samples into the sum::
+
+    BENCH FAIL: word 7168 is 064d02f9, expected fe4afb7d (bursts, cycle 15885)
+
+* A bit of the NCO's negative frequency rail (22, in channel 2) acts only
+  while the frequency word sits at that limit. With release 1.3's seeds
+  ``loops`` reaches neither limit at 6.25 ns, although it catches this
+  fault at 7.30 ns. With the new seeds of channels 2 and 3 it fails::
+
+    BENCH FAIL: word 4096 is fe20032c, expected fe620120 (loops, cycle 8369)
+
+  In the model, a channel whose limit has bit 0, 1 or 2 inverted changes
+  810 to 1,256 of the run's output words, at either limit.
+
+With these files the top's draw (run M7 on the working tree, then the
+release run R11) catches 27 of 30 and 20 of 20, with 98.1% of the lines
+and 96.7% of the branches (97.8% and 96.3% in R10). The three survivors are
+the weight engine's ``operand_b`` (2) and ``power`` (27) without reset,
+which the reset unload catches, and the held value of ``no_channel``
+inverted (30). They are the mutants 2, 27 and 29 of release 1.3's draw
+and change no port in functional mode (section Mutant survivors). The
+loops run's old seeds remain in tests/cases_137, where they reach both
+limits at 7.30 ns.
+
+============  ==========  ========  ====================  ======  ====================  ====================
+Level         Draw        Drawn     Caught, 1.2.1         Bar     Caught, 1.3           Caught, 2.0 (R11)
+============  ==========  ========  ====================  ======  ====================  ====================
+Partition     All         30        27 (3 equivalent)     26      26 (2 equivalent)     26 (2 equivalent)
+Partition     Control     20        19                    14      19 (1 equivalent)     17 (1 equivalent)
+Top           All         30        26 (4 equivalent)     26      26 (5 equivalent)     27 (5 equivalent)
+Top           Control     20        19 (2 equivalent)     14      19 (4 equivalent)     20 (3 equivalent)
+============  ==========  ========  ====================  ======  ====================  ====================
 
 Sign-off names the first run that fails. In the partition's draw
 ``reset_test`` catches the five lost resets that the top's synchronizer
@@ -844,3 +874,7 @@ Run             Cycles     Verilator     Four-state
 ``reset_reg``   69,775     0.75 s        3.8 s
 ``reset_core``  13,100     0.09 s        0.8 s
 ==============  =========  ============  ==============
+
+The table gives release 1.3's runs. In release 2.0's stimulus ``bursts``
+has 16,000 cycles. R11's sign-off bench binary ran all twelve runs at
+6.25 ns one after another in 9.2 s, on a machine with no other work.

@@ -128,7 +128,46 @@ alignment buffer's fill flag at index 895, which shows only in the first
 1,024 cycles after a reset with an offset above the write index; survivor
 22 inverts a bit of the NCO's negative frequency rail; survivor 30 inverts
 the weight engine's no-channel flag. The bench has its twelve runs, so no
-run could be added; the row stands in ``signoff/pending``.
+run could be added, and in R10 the row stood in ``signoff/pending``.
+
+Two of these were gaps in the 6.25 ns case files. Each mutant was run
+alone in sign-off's mutant bench binary (R10's, with ``+signoff_mutant=N``)
+against case files written by the model into a scratch folder:
+
+* Mutant 22 (channel 2's negative rail, 0x8000_0002) fails ``loops`` on
+  ``tests/cases_137`` at 7.3 ns but passes it at 6.25 ns. Monitoring the
+  model showed why: at 6.25 ns the register writes land on other core
+  cycles, the walks change, and neither frequency word reaches a limit
+  (0 cycles at either, against 9,586 and 9,118 at 7.30 ns). Moving the
+  first writes by 0 to 60 cycles gave at most 4,194 cycles at the negative
+  limit, and at best 1,691 and 2,777 cycles where both limits were
+  reached. Noise seeds for channels 2 and 3
+  were then searched in the model (224 for channel 2, then 161 for
+  channel 3 with the best four), keeping pairs with over 5,000 cycles at
+  each limit, and each pair was judged by copies of the model's channel
+  with bit 0, 1 or 2 of either limit inverted. 0x0D00075 and 0x0D02137
+  change 810 to 1,256 output words for all six copies, and the mutant
+  fails at word 4,096.
+* Mutant 6 (channel 3's fill flag at index 895) needs an offset above the
+  write index in the first 1,024 cycles after a reset, and only channel 0
+  had one. A second core reset at cycle 13,000 of ``bursts``, restarting
+  with the offsets reversed (channel 3 at 1,000, written first), makes it
+  fail at word 7,168.
+* Mutant 30 was tried with a third update in ``weights`` with channel 3
+  out of the mask: it passed. The mutant inverts the held value of
+  ``no_channel`` in the SELECT cycles that skip an inactive channel, and
+  every path into FINISHED writes the flag outright, so the update never
+  sees it. That extension was not kept.
+
+The generator takes a stimulus set: ``2.0`` (default) adds both changes,
+and ``1.3`` is release 1.3's table, from which ``tests/cases_137`` and the
+partition's run files are still written (both unchanged). Only
+``bursts`` and ``loops`` changed in ``tests/cases``. The previously caught
+mutants of those runs (14, 18, 23, 26, 31 and 108) still fail them. M7 drew
+the top's mutants on these files: 27 of 30, 20 of 20, lines 98.1% and
+branches 96.7%. It reported only that the pending row no longer failed,
+and the row was removed. S27t ran the gate simulation on the new files
+(24 of 24 items), and ``make four-state`` passed the longer ``bursts``.
 
 Metal changes
 ~~~~~~~~~~~~~
@@ -158,6 +197,7 @@ S25, S25t  first full sign-off, ``--record``                +0.248 ns    19.62 m
 X5         repair without rebuilt cones or cloned gates     +0.107 ns    19.19 mW
 S26, S26t  ``--record`` on X5's flow                        +0.107 ns    19.19 mW     86.96 mW
 R10        release run                                      +0.107 ns    19.19 mW     86.96 mW
+R11        release run, release 2.0's stimulus              +0.107 ns    19.19 mW     86.96 mW
 =========  ===============================================  ===========  ===========  ==========
 
 R10 ran ``make signoff THREADS=8`` (61 minutes) and ``make handoff`` (34
@@ -167,6 +207,15 @@ every checksum list matched. Its final DEFs and GDSs equal those of S26
 and S26t byte for byte. The partition gave SIGNOFF PASS (31 passed), the
 top SIGNOFF FAIL with 32 passed and the mutant bar listed open, and every
 own check passed.
+
+R11 repeated the release run in a clean clone of 1549350 (58 minutes for
+``make signoff THREADS=8``, then ``make handoff`` with 34 files), with
+release 2.0's stimulus and an empty ``signoff/pending``. It built release
+1.3 and the releases before it with every checksum list matching, gave
+SIGNOFF PASS for the partition (31 passed) and for the top (33 passed,
+mutants 27 of 30 and 20 of 20), and every one of the 32 steps of ``make
+signoff`` passed. Its final DEFs and GDSs equal R10's byte for byte, and
+every figure of the record is R10's.
 
 The setup figures of P37 to P47 are OpenSTA's in ``func`` on the routed
 level (``make path-classes``), the others sign-off's. Lines from R10's
@@ -182,13 +231,17 @@ clock report and power table::
 Not done or open
 ----------------
 
-* The top's mutant bar (25 of 30 against 26) stands in ``signoff/pending``,
-  so the top is open in R10 and fails ``--release``. No new case stimulus
-  for its five survivors was written.
+* In R10 the top's mutant bar (25 of 30 against 26) stood in
+  ``signoff/pending``, so the top was open and failed ``--release``.
+  R11, with release 2.0's stimulus, closes it. The three survivors left
+  change no port in functional mode; sign-off's proof of them does not
+  finish.
 * The partition's setup is +0.107 ns at sign-off against its goal of
   +0.10 ns; OpenSTA on the flow's parasitics reads +0.082 ns on the same
   path.
-* The register ranking was not run again; its tables are release 1.3's.
+* The register ranking was not run again in R10. It was run on release
+  2.0's RTL afterwards (4c12b74), once the grouping script handled
+  registers whose elements have gates of their own.
 * The flow's own setup figure of the top reads -0.43 ns on a ``scan_en``
   path in the flow's mode, which no sign-off mode times.
 * P41's flat timing and budgets ran while a second make rebuilt the

@@ -120,6 +120,9 @@ P48     2026-12-25  247d58a  both         routed, GDS         +0.074  0      +0.
 S26     2026-12-25  3e30b06  mrc_channel  sign-off: PASS      +0.107  0      +0.097            0      289,390  2026-12-25-release-2.0.rst
 S26t    2026-12-25  3e30b06  mrc_top      sign-off: OPEN      +0.418  0      +0.075            0      437,105  2026-12-25-release-2.0.rst
 R10     2026-12-25  fa8b0cc  both         release: FAIL       +0.107  0      +0.097            0               2026-12-25-release-2.0.rst
+M7      2026-12-25  1549350  mrc_top      mutants only                                                         2026-12-25-release-2.0.rst
+S27t    2026-12-25  1549350  mrc_top      partial: PASS                                                        2026-12-25-release-2.0.rst
+R11     2026-12-25  1549350  both         release: PASS       +0.107  0      +0.097            0               2026-12-25-release-2.0.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -233,6 +236,13 @@ renewed ``signoff.csv`` (fa8b0cc). R10 is the release run of release 2.0
 at fa8b0cc: SIGNOFF PASS for the partition and SIGNOFF FAIL for the top,
 whose one failed check is the mutant bar listed open; its setup and hold
 are the partition's (the top's: +0.418 and +0.075 ns). The RTL of release 2.0 is frozen at a858bae.
+M7 drew the top's mutants on the working tree with release 2.0's stimulus
+of ``loops`` and ``bursts`` (committed as 1549350), and S27t ran the top's
+gate simulation with it on S26t's netlists (``--only
+lock,design,bench,gatesim``). R11 is the release run of release 2.0 at
+1549350: SIGNOFF PASS at both levels, with the same final DEFs and GDSs as
+R10; its setup and hold are the partition's (the top's: +0.418 and
++0.075 ns).
 
 Register activity
 -----------------

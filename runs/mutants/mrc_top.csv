@@ -5,7 +5,7 @@ number,draw,verdict,run,change
 3,all,caught,test=threshold,"rtl/mrc_correlator_lag.sv:80: u_correlator.g_lag[11].u_lag.metric[8] stuck at 1 in 'metric <= metric_in;', in the logic of u_correlator.g_lag[10].u_lag.metric (Yosys's $mux, pin B, bit 8 of 10)"
 4,all,equivalent,,"rtl/mrc_register_port.sv:113: u_register_port.request_level stuck at 1 in 'if (!core_ready) begin', in the logic of u_register_port.request_level"
 5,all,caught,test=weights,"rtl/mrc_register_file.sv:228: u_register_file.weight_writable inverted in 'weight_writable && access_address == 8'h14 + 8'(channel)', in the logic of u_register_file.g_channel[1].weight_i_write"
-6,all,survived,,"rtl/mrc_align_buffer.sv:82: bit 7 of a constant inverted in 'write_index == 10'd1023', in the logic of u_channel3.u_align_buffer.next_filled (Yosys's $eq, pin B, bit 7 of 10)"
+6,all,caught,test=bursts,"rtl/mrc_align_buffer.sv:82: bit 7 of a constant inverted in 'write_index == 10'd1023', in the logic of u_channel3.u_align_buffer.next_filled (Yosys's $eq, pin B, bit 7 of 10)"
 7,all,caught,test=offsets,"rtl/mrc_weight_multiply.sv:47: u_channel2.u_weight_multiply.weight_i[8] inverted (Yosys's $aldff, pin Q, bit 8 of 12)"
 8,all,caught,test=steps,"rtl/mrc_loop_filter.sv:111: bit 28 of the value after 'control_next = saturate(34'(MINIMUM) + 34'(proportional_step));' inverted, in the logic of u_channel1.u_loop_filter.control_next (Yosys's $mux, pin Y, bit 28 of 32)"
 9,all,caught,test=workload,"rtl/mrc_accumulators.sv:78: u_channel2.u_accumulators.sample_i[6] stuck at 0 in '-sample_i', in the logic of u_channel2.u_accumulators.error_i_raw (Yosys's $neg, pin A, bit 6 of 12)"
@@ -21,7 +21,7 @@ number,draw,verdict,run,change
 19,all,caught,test=offsets,"rtl/mrc_rotator.sv:30: u_channel2.u_rotator.sample_q[1] stuck at 0 (Yosys's $aldff, pin Q, bit 1 of 8)"
 20,all,caught,test=steps,rtl/mrc_reset_sync.sv:14: u_reset_core.stage1 stuck at 0
 21,all,caught,test=stalls,rtl/mrc_sync.sv:15: u_output_buffer.u_dec_alive_sync.stage2 stuck at 1
-22,all,survived,,"rtl/mrc_nco.sv:20: bit 1 of a constant inverted in 'frequency = 32'h8000_0000;', in the logic of u_channel2.u_nco.frequency (Yosys's $mux, pin B, bit 1 of 2)"
+22,all,caught,test=loops,"rtl/mrc_nco.sv:20: bit 1 of a constant inverted in 'frequency = 32'h8000_0000;', in the logic of u_channel2.u_nco.frequency (Yosys's $mux, pin B, bit 1 of 2)"
 23,all,caught,test=bursts,"rtl/mrc_input_register.sv:23: bit 12 of a constant inverted in 'sample <= {stored_i, adc_q};', in the logic of u_channel2.u_input_register.sample (Yosys's $mux, pin A, bit 12 of 16)"
 24,all,caught,test=offsets,rtl/mrc_sram_2p_256x32.sv:16: u_channel0.u_accumulators.u_block_gate.clk stuck at 1 at pin B_CLK of u_channel1.u_align_buffer.u_bank0.u_macro
 25,all,caught,test=weights,rtl/mrc_weight_engine.sv:79: u_weight_engine.launch inverted

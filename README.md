@@ -44,26 +44,28 @@ release 1.3's at every SRAM pin and output in every cycle of a random run
 of 1,000,000 cycles with resets and offset moves (`make
 align-equivalence`). The 6.25 ns case files differ from release 1.3's
 wherever a register or decoder port transfer lands on another core cycle
-at the faster clock (doc/verification.rst).
+at the faster clock, and carry release 2.0's stimulus in two runs
+(doc/verification.rst).
 
-Release 2.0 is signed off at the partition and open at the top. The
-release run R10 built commit fa8b0cc from a clean clone beside the working
-checkout, with an empty build folder. `make signoff` built release 1.3's
-layouts from commit 1e723f0 (which builds release 1.2.1 and the releases
-before it in turn) as the start of each level's frozen check, laid both
-levels out from RTL and ran `signoff --release` on both and the project's
-own checks. The partition gave SIGNOFF PASS with 31 checks passed, with
-`lock`, `frozen`, `record` and its setup and power goals judged and
-passed. The top passed every check but one, 32 in all with `lock`,
-`frozen`, `record`, `levels` and its goals: the system runs catch 25 of
-the 30 mutants drawn on release 2.0's RTL against a bar of 26, which
-stands in `signoff/pending` (Open points), so the top is open and gave
-SIGNOFF FAIL under `--release`, which allows nothing open. Every own check passed. `.ci/run` passed with an
-empty HOME from a clean clone of 898e5cb in 687 s, of fa8b0cc in 630 s
-and of da45da0, which records R10, in 513 s. Commits after fa8b0cc change only documents, records, excerpts,
-mutant tables and pictures, the leading comment of the alignment
-co-simulation's testbench and one comment of the case generator. `runs/README.rst` lists every run and `runs/excerpts/` holds the
-reports' lines; the tools of each step are in `tools/README.rst`.
+Release 2.0 is signed off at both levels. The release run R11 built
+commit 1549350 from a clean clone beside the working checkout, with an
+empty build folder. `make signoff` built release 1.3's layouts from commit
+1e723f0 (which builds release 1.2.1 and the releases before it in turn)
+as the start of each level's frozen check, laid both levels out from RTL
+and ran `signoff --release` on both and the project's own checks. Both
+levels gave SIGNOFF PASS, the partition with 31 checks passed and the top
+with 33, with `lock`, `frozen`, `record`, `levels` and the setup and power
+goals judged and passed, and every own check passed; `make handoff` wrote
+its 34 files. The system runs catch 27 of the 30 top mutants drawn on
+release 2.0's RTL (bar 26). The earlier release run R10 (fa8b0cc) made
+the same layouts, byte for byte, but its case files lacked release 2.0's
+stimulus of `loops` and `bursts`, so the top caught 25 of 30 and stayed
+open. `.ci/run` passed with an empty HOME from a clean clone of 6cf0e75
+in 525 s. Commits after 1549350 change only documents, records, excerpts,
+mutant and ranking tables, and the register ranking's scripts, which
+neither `make signoff` nor CI runs. `runs/README.rst` lists every run and
+`runs/excerpts/` holds the reports' lines; the tools of each step are in
+`tools/README.rst`.
 
 Release 1.3 (code ea4288c, final commit 1e723f0) is signed off at both
 levels by its release run R9, and is still built: `make signoff` builds it
@@ -72,7 +74,7 @@ from 80d96e1, which makes release 1.2, 1.1.1 and 1.0 in turn.
 
 | Target | Limit | Partition | Top | Release 1.3 (R9), 7.30 ns | Source |
 |---|---|---|---|---|---|
-| Sign-off, `--release` | SIGNOFF PASS | PASS, 31 passed | FAIL: mutants, listed open (32 passed) | PASS, PASS | R10 |
+| Sign-off, `--release` | SIGNOFF PASS | PASS, 31 passed | PASS, 33 passed | PASS, PASS | R11 |
 | `clk_core`, `func`, both levels | 6.25 ns (locked) | 6.25 ns | 6.25 ns | 7.30 ns | sign-off `sdc` |
 | Every `set_max_delay`, crossings and reset ports | at most 6.25 ns (locked) | | 6.25 ns | 7.30 ns | sign-off `sdc` |
 | Setup slack, slow corner, 5% OCV | partition +0.10 ns, top +0.25 ns (goals) | +0.107 ns | +0.418 ns | +0.300 ns, +0.993 ns | sign-off, extracted |
@@ -96,10 +98,10 @@ from 80d96e1, which makes release 1.2, 1.1.1 and 1.0 in turn.
 | Spare cells, with their ties; used | 1% to 3% | 396 (2.4%); none | 708 (2.6%) and 16 opposite revision ties; none | 384, 708 and 16 | spare lists |
 | Farthest logic cell from a spare of each type | 200 um (0.56 ns) | 168 um | 174 um | 167 um, 168 um | `make spare-distance` |
 | DRC and LVS | clean | clean | clean | clean | sign-off |
-| Testbench coverage, lines / branches | 90% | 100% / 100% (partition testbench) | 97.8% / 96.3% | 100% / 100%, 98.1% / 96.7% | sign-off |
-| Mutants caught, all / control | 85% / 70% | 86.7% / 85% (26 of 30, 17 of 20) | 83.3% / 100% (25 of 30, 20 of 20), open | 86.7% / 95%, 86.7% / 95% | sign-off |
+| Testbench coverage, lines / branches | 90% | 100% / 100% (partition testbench) | 98.1% / 96.7% | 100% / 100%, 98.1% / 96.7% | sign-off |
+| Mutants caught, all / control | 85% / 70% | 86.7% / 85% (26 of 30, 17 of 20) | 90% / 100% (27 of 30, 20 of 20) | 86.7% / 95%, 86.7% / 95% | sign-off |
 
-Clock report (R10, `make clock-report`, the same per-corner parasitics as
+Clock report (R11, `make clock-report`, the same per-corner parasitics as
 sign-off), against the requirements' limits of 5.1 ns, 0.7 ns and 8%:
 
 | Figure | Slow | Fast |
@@ -113,7 +115,7 @@ sign-off), against the requirements' limits of 5.1 ns, 0.7 ns and 8%:
 | Hold buffers, share of cell area, partition / top | 0.61% / 0.51% | |
 | Clock gates; gated share of flops, partition / top | 8, 64.0%; 51, 89.1% | |
 
-Power by group, from sign-off's power reports (`make power-table`, R10 at
+Power by group, from sign-off's power reports (`make power-table`, R11 at
 160 MHz against R9 at 137 MHz, both over the same cycles):
 
 | Group | Partition, 1.3 | Partition, 2.0 | Top's own, 1.3 | Top's own, 2.0 |
@@ -135,7 +137,8 @@ port-budgets`); the partition's SRAM inputs from registers at the pins and
 its SRAM clocks set early, shown in the clock report; the setup goals of
 +0.10 ns and +0.25 ns, the partition's power goal of 19.3 mW and the
 block's of 90 mW at 160 MHz; case files for both grades; the routed
-pictures with their wires. Release 1.3 closed the clock gates, the drawn
+pictures with their wires; the register ranking on 2.0's RTL
+(`runs/ranking/`). Release 1.3 closed the clock gates, the drawn
 trunk and the SRAM registers at their pins; release 1.2.1 the sticky fade
 flag; release 1.2 the `REVISION` register and the spare cells; release
 1.1.1 the partition's own testbench; release 1.1 the loop gains, the step
@@ -148,24 +151,25 @@ testbenches are locked and unchanged.
 
 Open points:
 
-- The top's mutant bar: the system runs catch 25 of the 30 mutants drawn
-  on release 2.0's RTL, against 26. Two are the weight engine's
-  `operand_b` and `power` without their reset, which `make
-  reset-unload-mutants` catches at gate level; one sets the alignment
-  buffer's fill flag at index 895 instead of 1,023, which shows only in
-  the first 1,024 cycles after a reset with an offset above the write
-  index; one inverts a bit of the NCO's negative frequency rail; one
-  inverts the weight engine's no-channel flag. The bench holds its twelve
-  runs, so none could be added; new case stimulus for them is not written.
-  The row stands in `signoff/pending`, and the top fails `--release`.
+- The top's three mutant survivors change no port in functional mode:
+  the weight engine's `operand_b` and `power` without their reset, which
+  `make reset-unload-mutants` catches at gate level, and the held value of
+  its `no_channel` flag inverted, which every pass of the engine
+  overwrites before the update reads it (doc/verification.rst). Sign-off's
+  proof does not finish on the whole top.
 - The partition's setup slack is +0.107 ns against its goal of +0.10 ns;
   OpenSTA on the flow's own parasitics reads +0.082 ns on the same path
   (`delay_offset` to the read enable register at the SRAM pins).
 - The 160 MHz case files differ from release 1.3's wherever a register or
-  decoder port transfer lands on another core cycle; `tests/cases_137`
-  carries the cycle-for-cycle comparison. At 6.25 ns no register write can
-  land 13,698 cycles after a read, so the fade-flag scenario's later clear
-  lands 13,696 cycles after it.
+  decoder port transfer lands on another core cycle, and in release 2.0's
+  stimulus: `loops` takes other noise seeds for channels 2 and 3 at
+  6.25 ns, where release 1.3's seeds drive neither frequency word to an
+  NCO limit, and `bursts` resets the core a second time and restarts the
+  channels with the offsets reversed. Without these the 6.25 ns files let
+  two mutants through (R10). `tests/cases_137` keeps release 1.3's
+  stimulus and carries the cycle-for-cycle comparison. At 6.25 ns no
+  register write can land 13,698 cycles after a read, so the fade-flag
+  scenario's later clear lands 13,696 cycles after it.
 - The top's two SRAMs are not clocked early: their reads are on `clk_dec`
   with more than 0.9 ns to spare. The partition's write data comes from the
   input and first staging registers, which also feed the short delays, and
@@ -177,7 +181,7 @@ Open points:
   and the SRAM input registers (run record).
 - The flow's own setup figure of the top reads -0.43 ns: a path from
   `scan_en` to `clk_dec` flops in the flow's mode, which no sign-off mode
-  times. The register ranking (`make ranking`) was not run again for 2.0.
+  times.
 - Carried from release 1.3: the top's own sinks hang from the tree
   builder's tree, not from taps of the H; the gate groups are kept in
   regions only during placement; the partition's mutant survivors in the
