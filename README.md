@@ -60,8 +60,8 @@ its 34 files. The system runs catch 27 of the 30 top mutants drawn on
 release 2.0's RTL (bar 26). The earlier release run R10 (fa8b0cc) made
 the same layouts, byte for byte, but its case files lacked release 2.0's
 stimulus of `loops` and `bursts`, so the top caught 25 of 30 and stayed
-open. `.ci/run` passed with an empty HOME from a clean clone of 6cf0e75
-in 525 s. Commits after 1549350 change only documents, records, excerpts,
+open. `.ci/run` passed with an empty HOME from clean clones of 6cf0e75
+(525 s) and of f9c3119, which records R11 (496 s). Commits after 1549350 change only documents, records, excerpts,
 mutant and ranking tables, and the register ranking's scripts, which
 neither `make signoff` nor CI runs. `runs/README.rst` lists every run and
 `runs/excerpts/` holds the reports' lines; the tools of each step are in
