@@ -211,3 +211,29 @@ Write of ``acq_enable`` 1 to 0                    The controller stops in the ne
 When ``acq_enable`` goes from 1 to 0, ``OFFSET_K``, ``MANUAL`` and the
 ``WEIGHT`` registers take the values that were on the ports, so the channels
 do not move.
+
+Deep-alignment derivative
+-------------------------
+
+The derivative (``mrc_top_deep`` with four ``mrc_channel_deep``) has the
+base's ports, pins by edge, clocks, budgets and register map, with these
+differences (the specification's section on the derivative gives the
+function):
+
+=================================  ===========================  ===========================
+Item                               Base                         Derivative
+=================================  ===========================  ===========================
+Partition port ``delay_offset``    in, 10 bits                  in, 11 bits
+``OFFSET_K`` (0x10 + K)            bits 9:0                     bits 10:0, bits 15:11 read 0
+``REVISION`` (0x0B)                0x2000                       0x3000
+Alignment range                    1,024 samples: 6.40 us at    2,048 samples: 12.80 us at
+                                   160 MHz, 7.47 us at 137 MHz  160 MHz, 14.95 us at 137 MHz
+Buffer output after a              from cycle m + 4             from cycle m + 5, with up to
+``delay_offset`` change in m                                    two invalid outputs (m + 5,
+                                                                m + 6)
+Sweep of one channel, 16 lags      20,544 cycles                41,024 cycles
+=================================  ===========================  ===========================
+
+A write of a value above 2,047 to ``OFFSET_K`` keeps bits 10:0. Two departures
+from the requirements are by design: the 512 x 32 banks with 2,048 samples
+(item 1) and the 11-bit offset (item 4).

@@ -812,6 +812,137 @@ network is the clock-tree buffers and inverters and the clock gates; the
 clock report (doc/verification.rst) sums their power from sign-off's power
 report. The figures are from run R10.
 
+Deep-alignment derivative
+-------------------------
+
+The repository holds two products built from one RTL and one flow: the base
+(``mrc_channel``, ``mrc_top``) and the deep-alignment derivative
+(``mrc_channel_deep``, placed four times as ``u_channel0`` to
+``u_channel3``, and ``mrc_top_deep``). The derivative holds 2,048 samples per
+channel: 12.80 us at 160 MHz and 14.95 us at 137 MHz, against the 7.5 us of
+differential path that the station's telescopes need. Everything in the
+sections above holds for the derivative except what this section states.
+
+Departures from the requirements
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative departs from the requirements by design in two places:
+
+* Item 1 gives each partition two 256 x 32 banks holding 1,024 samples. The
+  derivative has two RM_IHPSG13_2P_512x32_c2_bm_bist banks holding 2,048
+  samples, two a word.
+* Item 4 gives a 10-bit delay offset. The derivative's ``delay_offset`` ports
+  and ``OFFSET_K`` fields are 11 bits wide.
+
+Everything else, the carrier loop's 13 cycles and two cycles per symbol
+included, is as in the base.
+
+============================  ==========================  ==========================
+Item                          Base                        Derivative
+============================  ==========================  ==========================
+Samples, two per word         1,024                       2,048
+Alignment SRAMs per partition 2 x 2P 256 x 32             2 x 2P 512 x 32
+Bank select                   sample index bit 9          sample index bit 10
+``delay_offset``, ``OFFSET_K``  10 bits                   11 bits
+Read of a bank                every cycle                 at most every other cycle
+``REVISION``                  0x2000                      0x3000
+Sweep at 16 lags              20,544 cycles               41,024 cycles (256.4 us at
+                                                          160 MHz, 299.4 us at 137 MHz)
+============================  ==========================  ==========================
+
+Delay-alignment buffer of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sample index k (counted from the first sample after reset) is kept in word
+(k >> 1) mod 1,024 of the ring, the older sample in bits 31:16; bit 9 of the
+word number (bit 10 of k) selects the bank and bits 8:0 are the address.
+Port A writes one word every two cycles exactly as in the base. The 512 x 32
+macro's read takes 6.56 to 6.70 ns at the slow corner, about 6.9 ns with the
+late derate, so port B of a bank is clocked with ``B_MEN`` high at most every
+other cycle, and the read data is taken into the read-word register at the
+second edge after the read edge, never at the first. A read launched at edge
+E must not be overwritten by port A at edge E or E + 1, because the macro has
+no conflict handling: every read launches at least two edges before the edge
+that overwrites its word.
+
+Let x[n] be the stored sample in the input register at cycle n and off[n] the
+offset register at cycle n (``delay_offset`` of cycle n - 1). The sample due
+at the buffer output in cycle n + 3 is
+
+    r[n] = n - off[n - 1],    a[n + 3] = x[r[n]]   when served,
+
+so that, with the offset held, the delay from the input register to the
+buffer output is off + 3 cycles, as in the base; a change of
+``delay_offset`` in cycle m reaches the offset register at m + 1 and the
+output from m + 5 (the base: m + 4). The read is addressed one cycle ahead of
+the base's: the read for cycle n is launched at the edge that ends cycle
+n - 1, from registers loaded at the edge that ends cycle n - 2 with the
+index arithmetic of cycle n (the write index two ahead and ``delay_offset``,
+which the offset register takes in the next cycle).
+
+Whether the sample is served:
+
+* Offsets 0 to 3 come from the staging registers and are always served.
+* A sample older than the first sample after reset (the fill count below
+  ``off[n - 1]`` with the ring not yet full) is the invalid sample, as in the
+  base.
+* Otherwise the sample comes from the SRAM, with word w[n] = r[n] >> 1:
+
+  - r[n] even: the word is read for cycle n, unless the same bank was read
+    for cycle n - 1; the sample is then *blocked*.
+  - r[n] odd: the sample is served when the sample of cycle n - 1 was served
+    from the same word (w[n - 1] = w[n]); no read is made. Otherwise it is
+    *missed*.
+
+A blocked or missed sample gives the invalid output at cycle n + 3: I = Q = 0
+and valid 0. With the offset held, every even sample is read and every odd
+one reuses its word, so every sample is served and each bank is read every
+other cycle at most. A change of offset by d moves r by 1 - d: an odd new r
+that starts a word is missed and the next sample is read; an even new r right
+after an even one (d odd, the same bank) is blocked and the next odd sample
+missed. So a change costs at most two invalid outputs, in cycles m + 5 and
+m + 6, and from m + 7 on every sample is served. The correlator's 64 settle
+cycles after each offset change cover them.
+
+At offset 2,047 the word read at the edge ending cycle n - 1 is overwritten
+at the earliest at the edge ending cycle n + 2: three edges after the read.
+Samples too young for the SRAM (offsets up to 3) come from staging, so the
+word read was written at least two edges before its read.
+
+Acquisition of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The acquisition is the base's with the range 0 to 2,047:
+
+* a sweep has M = ceil(2,048 / L) = 128 steps of 320 cycles with
+  o_m = min(2047, m L + L - 1), and its tail holds 2,047, so it lasts
+  320 M + 64 = 41,024 cycles;
+* pass 0 holds channel 0 at 1,024, pass 1 at 2,047 and pass 2 at 0, which
+  together cover every arrangement whose spread is at most 2,047;
+* REBASE keeps a channel while the spread stays within 2,047, TRACK accepts a
+  found offset with the spread within 2,047, and a move to raised puts the
+  earliest running channel at 2,047 (o_k + (2047 - max)).
+
+Registers and ports of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``OFFSET_K`` holds bits 10:0 (bits 15:11 read 0), each partition's
+``delay_offset`` port is 11 bits wide, and ``REVISION`` reads 0x3000. The
+register map, the other ports, the clocks (``clk_core`` 6.25 ns at 160 MHz,
+also run at 137 MHz), the modes and the corners are the base's.
+
+Workload and windows of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sweep over 2,048 offsets takes 41,024 cycles against the base's 20,544,
+so the derivative reaches TRACK near cycle 126,400 of the base's workload,
+and the base's window would lie inside channel 3's first sweep with no
+symbol written. The derivative's workload runs about 151,000 cycles so that
+its last 16,384 cycles are all in TRACK: they are its throughput window and
+the top's power window. The partition's power run replays the matching
+channel over the whole run. Power is compared with release 2.0.1's window
+for window, not cycle by cycle.
+
 Verification and sign-off
 -------------------------
 
