@@ -112,9 +112,31 @@ FLOORPLAN_INPUTS_mrc_top = build/mrc_channel/mrc_channel.lef
 build/mrc_channel/mrc_channel.lef: build/mrc_channel/3_place.odb
 build/mrc_top/floorplan.key: build/mrc_channel/mrc_channel.lef
 
-.PHONY: check-floorplan
+.PHONY: check-floorplan check-floorplan-fault
 check-floorplan:
 	python3 scripts/check_floorplan.py build/mrc_channel build/mrc_top
+
+# The check must refuse the top placed with the east column and the spine's
+# SRAM stack one site further east, which is release 2.0's arrangement with
+# its centre channel of 25.44 um
+FLOORPLAN_FAULT = build/faults/floorplan
+floorplan_fault_moved = u_channel1|u_channel3
+floorplan_fault_sram = RM_IHPSG13_2P_256x32_c2_bm_bist
+
+check-floorplan-fault:
+	@rm -rf $(FLOORPLAN_FAULT) && mkdir -p $(FLOORPLAN_FAULT)/mrc_top/reports
+	@cp build/mrc_top/reports/floorplan.txt $(FLOORPLAN_FAULT)/mrc_top/reports/
+	@awk '$$1 == "-" && ($$2 ~ /^($(floorplan_fault_moved))$$/ || $$3 == "$(floorplan_fault_sram)") && /\+ FIXED \(/ \
+	    { $$(NF - 4) += 480; $$0 = "    " $$0 } { print }' build/mrc_top/3_place.def > $(FLOORPLAN_FAULT)/mrc_top/3_place.def
+	@test "$$(diff build/mrc_top/3_place.def $(FLOORPLAN_FAULT)/mrc_top/3_place.def | grep -c '^>')" = 4 \
+	    || { echo "floorplan fault: the copy does not move exactly the two east partitions and the two SRAMs"; exit 1; }
+	@echo "floorplan fault: the top's placement with u_channel1, u_channel3 and the SRAM stack moved 0.48 um east"
+	@if python3 scripts/check_floorplan.py $(FLOORPLAN_FAULT)/mrc_top > $(FLOORPLAN_FAULT)/check.log; then \
+	    cat $(FLOORPLAN_FAULT)/check.log; echo "floorplan fault: the wider channel passed"; exit 1; fi
+	@grep -E "^FAIL partitions: the centre channel is 25\.44 um|centre channel 25\.44" $(FLOORPLAN_FAULT)/check.log
+	@test "$$(grep -c '^FAIL' $(FLOORPLAN_FAULT)/check.log)" = 1 \
+	    || { cat $(FLOORPLAN_FAULT)/check.log; echo "floorplan fault: another rule failed too"; exit 1; }
+	@echo "floorplan fault: refused"
 
 # Spare plans: a group of spares on a 160 um grid where logic lies, more
 # where logic lies farther, and in the densest bins up to 2.5% of the logic

@@ -381,13 +381,20 @@ def check_top(check, design, masters, settings):
             problems.append(f"{name} is {min(edge, flank):.2f} um from the die edge")
     west = [b for name, b in boxes.items() if b[0] - x0 < (x1 - x0) / 2]
     east = [b for name, b in boxes.items() if b[0] - x0 >= (x1 - x0) / 2]
-    if west and east and min(b[0] for b in east) - max(b[2] for b in west) < float(settings["centre_channel"]) - TOLERANCE:
-        problems.append("the centre channel is narrower than set")
+    channel = min(b[0] for b in east) - max(b[2] for b in west) if west and east else None
+    if channel is None:
+        problems.append("the partitions do not stand in two columns")
+    elif channel > float(settings["centre_channel"]) + TOLERANCE:
+        problems.append(f"the centre channel is {channel:.2f} um, over {settings['centre_channel']} um")
+    elif channel < TOLERANCE:
+        problems.append(f"the partition columns overlap by {-channel:.2f} um")
     spine = (min(b[0] for b in boxes.values()), max(b[3] for b in boxes.values() if b[1] < (y0 + y1) / 2),
              max(b[2] for b in boxes.values()), min(b[1] for b in boxes.values() if b[1] >= (y0 + y1) / 2))
     check.judge("partitions", problems)
     print(f"     die {x1 - x0:.2f} x {y1 - y0:.2f} um, partition {partition[0]:.2f} x {partition[1]:.2f} um, "
           f"spine {spine[2] - spine[0]:.2f} x {spine[3] - spine[1]:.2f} um")
+    if channel is not None:
+        print(f"     centre channel {channel:.2f} um (at most {settings['centre_channel']} um)")
 
     srams = [name for name, item in design["components"].items() if item[0] == settings["sram_master"]]
     width, height = masters[settings["sram_master"]]["size"]

@@ -14,27 +14,33 @@ set partition [[ord::get_db] findMaster $partition_master]
 set partition_width [to_um [$partition getWidth]]
 set partition_height [to_um [$partition getHeight]]
 
-# Keep release 1.2.1's die. The spine is what the partitions and the
-# keep-outs leave, and must hold the stacked SRAMs with rows of cells
-# above and below them.
+# Keep release 1.2.1's die. The spine runs between the partitions' outer
+# edges and between their rows, and must hold the stacked SRAMs with rows
+# of cells above and below them.
 lassign [read_outline_table $outline_table] die pins
 lassign $die - - die_width die_height
 set keepout_x [snap_up $edge_keepout $site_width]
 set keepout_y [snap_up $edge_keepout $row_height]
-set spine_width [expr {$die_width - 2 * $keepout_x}]
+# The centre channel is the widest on the site grid within the plan's most,
+# the east column stands one partition and the channel east of the west
+# margin, and the east margin is what is left.
+set channel [snap_down $centre_channel $site_width]
+set east_margin [expr {$die_width - $keepout_x - 2 * $partition_width - $channel}]
+set spine_width [expr {2 * $partition_width + $channel}]
 set spine_height [expr {$die_height - 2 * $keepout_y - 2 * $partition_height}]
-set channel [expr {$spine_width - 2 * $partition_width}]
 set sram [[ord::get_db] findMaster $sram_master]
 set sram_width [to_um [$sram getWidth]]
 set sram_height [to_um [$sram getHeight]]
 set stack_height [expr {2 * $sram_height + $sram_channel}]
-if {$channel < $centre_channel || $spine_height < $stack_height + 2 * $sram_rows} {
-    error [format "outline: the die leaves a spine of %.2f x %.2f um and a channel of %.2f um" $spine_width $spine_height $channel]
+if {$east_margin < $keepout_x - 1e-6 || $spine_height < $stack_height + 2 * $sram_rows} {
+    error [format "outline: the die leaves an east margin of %.2f um and a spine of %.2f x %.2f um" \
+        $east_margin $spine_width $spine_height]
 }
 lassign [instance_areas] cell_area macro_areas
 set start [expr {($cell_area + [dict get $macro_areas $sram_master]) / ($spine_width * $spine_height)}]
 stage_log [format "partition %.2f x %.2f um, spine %.2f x %.2f um at %.3f, die %.2f x %.2f um" \
     $partition_width $partition_height $spine_width $spine_height $start $die_width $die_height]
+stage_log [format "centre channel %.2f um, margins %.2f um west and %.2f um east" $channel $keepout_x $east_margin]
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $keepout_x $keepout_y [expr {$die_width - $keepout_x}] [expr {$die_height - $keepout_y}]]
@@ -61,7 +67,8 @@ create_blockage -region [list $channel_west $spine_north $channel_east [expr {$d
 # buffer's registers. The middle of the spine stays free for the logic that
 # the four partitions share.
 set srams [instances_of $sram_master]
-set sram_x [snap_grid [expr {$die_width - $keepout_x - $sram_east_margin - $sram_width}]]
+set spine_east [expr {$keepout_x + $spine_width}]
+set sram_x [snap_grid [expr {$spine_east - $sram_east_margin - $sram_width}]]
 set spine_middle [expr {$spine_south + $spine_height / 2}]
 set upper_y [snap_grid [expr {$spine_middle + $sram_channel / 2}]]
 set lower_y [snap_grid [expr {$spine_middle - $sram_channel / 2 - $sram_height}]]
@@ -99,7 +106,7 @@ hold_revision_cells $revision_cells $revision_bits
 
 set out [open $build/reports/floorplan.txt w]
 puts $out [format "partition_um %.2f %.2f" $partition_width $partition_height]
-puts $out [format "spine_um %.2f %.2f %.2f %.2f" $keepout_x $spine_south [expr {$die_width - $keepout_x}] $spine_north]
+puts $out [format "spine_um %.2f %.2f %.2f %.2f" $keepout_x $spine_south $spine_east $spine_north]
 puts $out [format "channel_um %.2f %.2f" $channel_west $channel_east]
 puts $out [format "cell_area_um2 %.1f" $cell_area]
 close $out

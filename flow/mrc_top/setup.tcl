@@ -10,6 +10,7 @@ set partitions {
     u_channel3 south east MX
 }
 set edge_keepout 20.0
+# The plan's widest channel between the partition columns
 set centre_channel 25.0
 set partition_halo 2.0
 
