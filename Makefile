@@ -288,7 +288,13 @@ align-mutants: $(ALIGN_REFERENCE)
 CI_STEPS = channel-design function-channel bench-channel-fault function mutant-equivalence four-state bench-137 bench-137-fault \
            align-equivalence \
            align-equivalence-fault align-mutants place-mrc_channel check-flow-faults \
-           equivalence-mrc_channel early-channel place-mrc_top early-top check-floorplan
+           equivalence-mrc_channel base-netlist early-channel place-mrc_top early-top check-floorplan check-floorplan-fault
+
+# The base partition's synthesized netlist equals release 2.0's, the first
+# line of the release checksums that CI builds
+.PHONY: base-netlist
+base-netlist: build/mrc_channel/synth.v
+	cd build && grep -x '[0-9a-f]*  mrc_channel/synth.v' $(CURDIR)/flow/release-2.0.md5 | md5sum -c -
 
 # Mutant 32 of the partition's overall draw changes no output, but sign-off's
 # proof of it stops at its frame limit: this exhaustive check stands in, and

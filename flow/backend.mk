@@ -107,8 +107,8 @@ SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/$(SRAM).v
 SCAN_CHAINS = build/mrc_top/$(SCAN_TABLE) $(PARTITION)/$(SCAN_TABLE)
-SIGNOFF_STEPS = signoff-mrc_channel signoff-mrc_top flat-timing clock-report port-budgets path-classes power-table ir-sum \
-                scan-shift reset-unload exception-report spare-distance check-outline \
+SIGNOFF_STEPS = base-unchanged signoff-mrc_channel signoff-mrc_top flat-timing clock-report port-budgets path-classes power-table ir-sum \
+                scan-shift reset-unload exception-report spare-distance check-outline check-floorplan \
                 handoff check-views check-faults-backend
 
 .PHONY: signoff $(SIGNOFF_STEPS) layouts path-classes port-budgets port-budgets-fault scan-shift-fault scan-shift-gate-fault clock-report-fault clock-power-fault sram-offset-fault \
@@ -243,9 +243,30 @@ scan-shift-gate-fault: layouts
 	@grep "chain .* BROKEN" $(BACKEND)/scan/gate_fault/scan_shift.log
 	@echo "scan shift: the closed gates are found"
 
+# Release 2.0's partition (synthesized netlist, final DEF and GDS, abstract
+# and timing views) and the top's synthesized netlist, which later releases
+# keep byte for byte: the checksums of release run R11's build
+BASE_RELEASE_SUMS = flow/release-2.0.md5
+.PHONY: base-unchanged base-unchanged-fault
+base-unchanged: layouts
+	cd build && md5sum -c $(CURDIR)/$(BASE_RELEASE_SUMS)
+
+# A list with one digit of the partition's GDS checksum changed must fail
+base-unchanged-fault:
+	@mkdir -p $(FAULTS_BACKEND)
+	@awk '$$2 == "mrc_channel/final.gds" { $$1 = substr($$1, 1, 31) (substr($$1, 32, 1) == "0" ? "1" : "0"); $$0 = $$1 "  " $$2 } \
+	    { print }' $(BASE_RELEASE_SUMS) > $(FAULTS_BACKEND)/release.md5
+	@test "$$(diff $(BASE_RELEASE_SUMS) $(FAULTS_BACKEND)/release.md5 | grep -c '^>')" = 1 \
+	    || { echo "base unchanged: the copy does not change one checksum"; exit 1; }
+	@echo "base unchanged: the list with the partition GDS's checksum changed"
+	@if (cd build && md5sum -c $(CURDIR)/$(FAULTS_BACKEND)/release.md5) > $(FAULTS_BACKEND)/release.log 2>&1; then \
+	    echo "base unchanged: the changed checksum passed"; exit 1; fi
+	@grep -x "mrc_channel/final.gds: FAILED" $(FAULTS_BACKEND)/release.log
+	@echo "base unchanged: refused"
+
 # Each of the project's own checks must refuse a bad input
 FAULTS_BACKEND = $(BACKEND)/faults
-check-faults-backend: scan-shift-fault scan-shift-gate-fault clock-report-fault clock-power-fault sram-offset-fault port-budgets-fault \
+check-faults-backend: base-unchanged-fault check-floorplan-fault scan-shift-fault scan-shift-gate-fault clock-report-fault clock-power-fault sram-offset-fault port-budgets-fault \
     power-table-fault \
     ir-sum-fault flat-timing-fault exception-report-fault \
     check-views-fault reset-unload-fault spare-distance-fault scan-spares-fault scan-used-fault \
