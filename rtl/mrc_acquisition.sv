@@ -1,37 +1,39 @@
 // Acquisition controller
 
-module mrc_acquisition (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             acq_enable,
-  input  logic             acq_start,
-  input  logic [15:0]      settle,
-  input  logic             parity,
-  input  logic [23:0]      reference_sample,
-  input  logic             reference_valid,
-  input  logic [3:0][9:0]  offset,
-  output logic [3:0]       offset_load,
-  output logic [3:0][9:0]  offset_value,
-  output logic [3:0]       loop_enable,
-  output logic [3:0]       mask,
-  output logic             symbol_phase,
-  output logic             suppress,
-  output logic             track,
-  output logic [2:0]       state_code,
-  output logic [3:0]       found,
-  output logic             sweep_start,
-  output logic             sweep_cancel,
-  output logic [1:0]       sweep_channel,
-  input  logic             sweep_active,
-  input  logic [9:0]       sweep_offset,
-  input  logic             sweep_done,
-  input  logic             sweep_found,
-  input  logic [9:0]       sweep_best,
-  input  logic             engine_update,
-  input  logic             engine_no_channel,
-  input  logic [3:0]       above_floor,
-  input  logic [3:0][31:0] power
+module mrc_acquisition #(
+  parameter int OFFSET_BITS = 10
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        acq_enable,
+  input  logic                        acq_start,
+  input  logic [15:0]                 settle,
+  input  logic                        parity,
+  input  logic [23:0]                 reference_sample,
+  input  logic                        reference_valid,
+  input  logic [3:0][OFFSET_BITS-1:0] offset,
+  output logic [3:0]                  offset_load,
+  output logic [3:0][OFFSET_BITS-1:0] offset_value,
+  output logic [3:0]                  loop_enable,
+  output logic [3:0]                  mask,
+  output logic                        symbol_phase,
+  output logic                        suppress,
+  output logic                        track,
+  output logic [2:0]                  state_code,
+  output logic [3:0]                  found,
+  output logic                        sweep_start,
+  output logic                        sweep_cancel,
+  output logic [1:0]                  sweep_channel,
+  input  logic                        sweep_active,
+  input  logic [OFFSET_BITS-1:0]      sweep_offset,
+  input  logic                        sweep_done,
+  input  logic                        sweep_found,
+  input  logic [OFFSET_BITS-1:0]      sweep_best,
+  input  logic                        engine_update,
+  input  logic                        engine_no_channel,
+  input  logic [3:0]                  above_floor,
+  input  logic [3:0][31:0]            power
 );
 
   typedef enum logic [2:0] {
@@ -45,52 +47,55 @@ module mrc_acquisition (
     MOVE   = 3'd7
   } state_t;
 
-  state_t             state;
-  logic [1:0]         pass;
-  logic signed [10:0] relative [1:3];
-  logic [19:0]        counter;
-  logic [19:0]        wait_load;
-  logic               wait_over;
-  logic [22:0]        parity_sum [2];
-  logic [1:0]         lead;
-  logic [1:0]         current;
-  logic               joining;
-  logic               round_found;
-  logic               raised;
-  logic [9:0]         extreme;
-  logic signed [10:0] rebase_min;
-  logic signed [10:0] rebase_max;
-  logic [3:0]         missing;
-  logic [3:0]         found_now;
-  logic [2:0]         next_in_pass;
-  logic [2:0]         first_in_pass;
-  logic [2:0]         next_missing;
-  logic [2:0]         first_missing;
-  logic [2:0]         next_close;
-  logic [9:0]         pass_offset;
-  logic [1:0]         test_channel;
-  logic signed [10:0] test_relative;
-  logic signed [10:0] test_min;
-  logic signed [10:0] test_max;
-  logic signed [11:0] test_above_min;
-  logic signed [11:0] test_below_max;
-  logic               test_keep;
-  logic [3:0][9:0]    extreme_key;
-  logic [1:0][9:0]    pair_key;
-  logic [9:0]         largest_key;
-  logic [11:0]        folded_i;
-  logic [11:0]        folded_q;
-  logic [3:0]         candidates;
-  logic [1:0][31:0]   pair_power;
-  logic [1:0][1:0]    pair_index;
-  logic [1:0]         pair_valid;
-  logic [1:0]         strongest;
-  logic [1:0][31:0]   pair_power_next;
-  logic [1:0][1:0]    pair_index_next;
-  logic [1:0]         pair_valid_next;
-  logic               pair_clk;
-  logic               busy;
-  logic               state_clk;
+  localparam logic [OFFSET_BITS-1:0] OFFSET_MAX    = '1;
+  localparam logic [OFFSET_BITS-1:0] OFFSET_MIDDLE = OFFSET_BITS'(1 << (OFFSET_BITS - 1));
+
+  state_t                        state;
+  logic [1:0]                    pass;
+  logic signed [OFFSET_BITS:0]   relative [1:3];
+  logic [19:0]                   counter;
+  logic [19:0]                   wait_load;
+  logic                          wait_over;
+  logic [22:0]                   parity_sum [2];
+  logic [1:0]                    lead;
+  logic [1:0]                    current;
+  logic                          joining;
+  logic                          round_found;
+  logic                          raised;
+  logic [OFFSET_BITS-1:0]        extreme;
+  logic signed [OFFSET_BITS:0]   rebase_min;
+  logic signed [OFFSET_BITS:0]   rebase_max;
+  logic [3:0]                    missing;
+  logic [3:0]                    found_now;
+  logic [2:0]                    next_in_pass;
+  logic [2:0]                    first_in_pass;
+  logic [2:0]                    next_missing;
+  logic [2:0]                    first_missing;
+  logic [2:0]                    next_close;
+  logic [OFFSET_BITS-1:0]        pass_offset;
+  logic [1:0]                    test_channel;
+  logic signed [OFFSET_BITS:0]   test_relative;
+  logic signed [OFFSET_BITS:0]   test_min;
+  logic signed [OFFSET_BITS:0]   test_max;
+  logic signed [OFFSET_BITS+1:0] test_above_min;
+  logic signed [OFFSET_BITS+1:0] test_below_max;
+  logic                          test_keep;
+  logic [3:0][OFFSET_BITS-1:0]   extreme_key;
+  logic [1:0][OFFSET_BITS-1:0]   pair_key;
+  logic [OFFSET_BITS-1:0]        largest_key;
+  logic [11:0]                   folded_i;
+  logic [11:0]                   folded_q;
+  logic [3:0]                    candidates;
+  logic [1:0][31:0]              pair_power;
+  logic [1:0][1:0]               pair_index;
+  logic [1:0]                    pair_valid;
+  logic [1:0]                    strongest;
+  logic [1:0][31:0]              pair_power_next;
+  logic [1:0][1:0]               pair_index_next;
+  logic [1:0]                    pair_valid_next;
+  logic                          pair_clk;
+  logic                          busy;
+  logic                          state_clk;
 
   // Lowest channel of a set, with a valid flag in bit 2
   function automatic logic [2:0] lowest(input logic [3:0] set);
@@ -122,9 +127,9 @@ module mrc_acquisition (
 
   always_comb begin
     case (pass)
-      2'd0:    pass_offset = 10'd512;
-      2'd1:    pass_offset = 10'd1023;
-      default: pass_offset = 10'd0;
+      2'd0:    pass_offset = OFFSET_MIDDLE;
+      2'd1:    pass_offset = OFFSET_MAX;
+      default: pass_offset = '0;
     endcase
   end
 
@@ -143,19 +148,20 @@ module mrc_acquisition (
     endcase
   end
 
-  // The kept spread is within 1023 already, so the new one is when r lies
-  // within 1023 of both ends
+  // The kept spread is within the offset range already, so the new one is
+  // when r lies within that range of both ends
   assign test_min       = (test_relative < rebase_min) ? test_relative : rebase_min;
   assign test_max       = (test_relative > rebase_max) ? test_relative : rebase_max;
-  assign test_above_min = 12'(test_relative) - 12'(rebase_min);
-  assign test_below_max = 12'(rebase_max) - 12'(test_relative);
-  assign test_keep      = found[test_channel] && (test_above_min <= 12'sd1023) && (test_below_max <= 12'sd1023);
+  assign test_above_min = (OFFSET_BITS+2)'(test_relative) - (OFFSET_BITS+2)'(rebase_min);
+  assign test_below_max = (OFFSET_BITS+2)'(rebase_max) - (OFFSET_BITS+2)'(test_relative);
+  assign test_keep      = found[test_channel] && (test_above_min <= $signed({2'b00, OFFSET_MAX}))
+                       && (test_below_max <= $signed({2'b00, OFFSET_MAX}));
 
   // Find the kept channels' largest offset, or their smallest as the
   // largest complement, in a two-level tree
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      extreme_key[k] = found[k] ? (raised ? ~offset[k] : offset[k]) : 10'd0;
+      extreme_key[k] = found[k] ? (raised ? ~offset[k] : offset[k]) : '0;
     end
     for (int p = 0; p < 2; p++) begin
       pair_key[p] = (extreme_key[2 * p + 1] > extreme_key[2 * p]) ? extreme_key[2 * p + 1] : extreme_key[2 * p];
@@ -169,15 +175,15 @@ module mrc_acquisition (
     offset_value = offset;
     if ((state == REBASE) && (counter[1:0] == 2'd3)) begin
       offset_load     = 4'b1111;
-      offset_value[0] = 10'(-rebase_min);
+      offset_value[0] = OFFSET_BITS'(-rebase_min);
       for (int k = 1; k < 4; k++) begin
-        offset_value[k] = found[k] ? 10'(relative[k] - rebase_min) : 10'd0;
+        offset_value[k] = found[k] ? OFFSET_BITS'(relative[k] - rebase_min) : '0;
       end
     end
     for (int k = 0; k < 4; k++) begin
       if ((state == MOVE) && (counter[4:0] == 5'd1) && found[k]) begin
         offset_load[k]  = 1'b1;
-        offset_value[k] = raised ? offset[k] - extreme : offset[k] + (10'd1023 - extreme);
+        offset_value[k] = raised ? offset[k] - extreme : offset[k] + (OFFSET_MAX - extreme);
       end
       if (sweep_active && (sweep_channel == 2'(k)) && ((state == SEARCH) || (state == TRACK))) begin
         offset_load[k]  = 1'b1;

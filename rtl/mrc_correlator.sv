@@ -1,47 +1,49 @@
 // Sign correlator bank
 
 module mrc_correlator #(
-  parameter int LAGS = 24
+  parameter int LAGS = 24,
+  parameter int OFFSET_BITS = 10
 ) (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic             scan_en,
-  input  logic             start,
-  input  logic             cancel,
-  input  logic [1:0]       channel,
-  input  logic [3:0][23:0] sample,
-  input  logic [3:0]       sample_valid,
-  input  logic [15:0]      threshold,
-  output logic             active,
-  output logic [9:0]       sweep_offset,
-  output logic             done,
-  output logic             found,
-  output logic [9:0]       best_offset
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+  input  logic                   start,
+  input  logic                   cancel,
+  input  logic [1:0]             channel,
+  input  logic [3:0][23:0]       sample,
+  input  logic [3:0]             sample_valid,
+  input  logic [15:0]            threshold,
+  output logic                   active,
+  output logic [OFFSET_BITS-1:0] sweep_offset,
+  output logic                   done,
+  output logic                   found,
+  output logic [OFFSET_BITS-1:0] best_offset
 );
 
-  localparam logic [10:0] FIRST_OFFSET = 11'(LAGS - 1);
-  localparam logic [10:0] OFFSET_STEP  = 11'(LAGS);
-  localparam logic [8:0]  SCAN_END     = 9'(LAGS);
+  localparam logic [OFFSET_BITS-1:0] OFFSET_MAX   = '1;
+  localparam logic [OFFSET_BITS:0]   FIRST_OFFSET = (OFFSET_BITS+1)'(LAGS - 1);
+  localparam logic [OFFSET_BITS:0]   OFFSET_STEP  = (OFFSET_BITS+1)'(LAGS);
+  localparam logic [8:0]             SCAN_END     = 9'(LAGS);
 
-  logic              bank_clk;
-  logic              control_clk;
-  logic [1:0]        channel_select;
-  logic [8:0]        step_cycle;
-  logic              tail;
-  logic              have_previous;
-  logic              first_compare;
-  logic [10:0]       unsaturated_offset;
-  logic [9:0]        scan_offset;
-  logic [9:0]        best_metric;
-  logic              scanning;
-  logic              step_end;
-  logic              restart;
-  logic              fold;
-  logic              first_fold;
-  logic              shift;
-  logic [2:0]        channel_signs;
-  logic [2:0]        reference_line [LAGS];
-  logic [9:0]        metric [LAGS + 1];
+  logic                   bank_clk;
+  logic                   control_clk;
+  logic [1:0]             channel_select;
+  logic [8:0]             step_cycle;
+  logic                   tail;
+  logic                   have_previous;
+  logic                   first_compare;
+  logic [OFFSET_BITS:0]   unsaturated_offset;
+  logic [OFFSET_BITS-1:0] scan_offset;
+  logic [9:0]             best_metric;
+  logic                   scanning;
+  logic                   step_end;
+  logic                   restart;
+  logic                   fold;
+  logic                   first_fold;
+  logic                   shift;
+  logic [2:0]             channel_signs;
+  logic [2:0]             reference_line [LAGS];
+  logic [9:0]             metric [LAGS + 1];
 
   // Open the gate during reset too, so that the bank takes its reset values
   // even where the reset starts low and gives no edge
@@ -63,7 +65,7 @@ module mrc_correlator #(
   // Sequence the steps of a sweep
   assign step_end     = (step_cycle == 9'd319);
   assign done         = active && tail && (step_cycle == 9'd63);
-  assign sweep_offset = unsaturated_offset[10] ? 10'd1023 : unsaturated_offset[9:0];
+  assign sweep_offset = unsaturated_offset[OFFSET_BITS] ? OFFSET_MAX : unsaturated_offset[OFFSET_BITS-1:0];
   assign scanning     = active && have_previous && (step_cycle >= 9'd1) && (step_cycle <= SCAN_END);
 
   always_ff @(posedge control_clk or negedge rst_n) begin
@@ -92,14 +94,14 @@ module mrc_correlator #(
       if (step_end) begin
         have_previous <= 1'b1;
         scan_offset   <= sweep_offset;
-        if (unsaturated_offset >= 11'd1023) begin
+        if (unsaturated_offset >= {1'b0, OFFSET_MAX}) begin
           tail <= 1'b1;
         end else begin
           unsaturated_offset <= unsaturated_offset + OFFSET_STEP;
         end
       end
       if (scanning) begin
-        scan_offset <= scan_offset - 10'd1;
+        scan_offset <= scan_offset - 1'b1;
       end
     end
   end
@@ -162,6 +164,6 @@ module mrc_correlator #(
   end
 
   // Check that a sweep ends in its tail at the last offset
-  ends_saturated: assert property (@(posedge clk) done |-> (tail && (sweep_offset == 10'd1023)));
+  ends_saturated: assert property (@(posedge clk) done |-> (tail && (sweep_offset == OFFSET_MAX)));
 
 endmodule

@@ -2,53 +2,54 @@
 
 module mrc_register_file #(
   parameter int LAGS = 24,
+  parameter int OFFSET_BITS = 10,
   parameter logic [7:0] REVISION_BASE  = 8'h20,
   parameter logic [7:0] REVISION_METAL = 8'h00
 ) (
-  input  logic        clk_core,
-  input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic                   clk_core,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
-  input  logic        access_valid,
-  input  logic        access_write,
-  input  logic [7:0]  access_address,
-  input  logic [15:0] access_wdata,
-  output logic [15:0] access_rdata,
+  input  logic                   access_valid,
+  input  logic                   access_write,
+  input  logic [7:0]             access_address,
+  input  logic [15:0]            access_wdata,
+  output logic [15:0]            access_rdata,
 
-  output logic        acq_enable,
-  output logic        acq_start,
-  output logic        weight_auto,
-  output logic [3:0]  manual_mask,
-  output logic [3:0]  manual_loop_enable,
-  output logic        manual_phase,
-  output logic [15:0] loop_kp,
-  output logic [15:0] loop_ki,
-  output logic [15:0] settle,
-  output logic [15:0] power_floor,
-  output logic [15:0] corr_threshold,
-  output logic [9:0]  reg_offset0,
-  output logic [9:0]  reg_offset1,
-  output logic [9:0]  reg_offset2,
-  output logic [9:0]  reg_offset3,
-  output logic [23:0] reg_weight0,
-  output logic [23:0] reg_weight1,
-  output logic [23:0] reg_weight2,
-  output logic [23:0] reg_weight3,
-  output logic        drop_clear,
+  output logic                   acq_enable,
+  output logic                   acq_start,
+  output logic                   weight_auto,
+  output logic [3:0]             manual_mask,
+  output logic [3:0]             manual_loop_enable,
+  output logic                   manual_phase,
+  output logic [15:0]            loop_kp,
+  output logic [15:0]            loop_ki,
+  output logic [15:0]            settle,
+  output logic [15:0]            power_floor,
+  output logic [15:0]            corr_threshold,
+  output logic [OFFSET_BITS-1:0] reg_offset0,
+  output logic [OFFSET_BITS-1:0] reg_offset1,
+  output logic [OFFSET_BITS-1:0] reg_offset2,
+  output logic [OFFSET_BITS-1:0] reg_offset3,
+  output logic [23:0]            reg_weight0,
+  output logic [23:0]            reg_weight1,
+  output logic [23:0]            reg_weight2,
+  output logic [23:0]            reg_weight3,
+  output logic                   drop_clear,
 
-  input  logic [15:0] status,
-  input  logic [9:0]  live_offset0,
-  input  logic [9:0]  live_offset1,
-  input  logic [9:0]  live_offset2,
-  input  logic [9:0]  live_offset3,
-  input  logic [23:0] live_weight0,
-  input  logic [23:0] live_weight1,
-  input  logic [23:0] live_weight2,
-  input  logic [23:0] live_weight3,
-  input  logic [3:0]  live_mask,
-  input  logic [3:0]  live_loop_enable,
-  input  logic        live_phase,
-  input  logic        drop_pulse
+  input  logic [15:0]            status,
+  input  logic [OFFSET_BITS-1:0] live_offset0,
+  input  logic [OFFSET_BITS-1:0] live_offset1,
+  input  logic [OFFSET_BITS-1:0] live_offset2,
+  input  logic [OFFSET_BITS-1:0] live_offset3,
+  input  logic [23:0]            live_weight0,
+  input  logic [23:0]            live_weight1,
+  input  logic [23:0]            live_weight2,
+  input  logic [23:0]            live_weight3,
+  input  logic [3:0]             live_mask,
+  input  logic [3:0]             live_loop_enable,
+  input  logic                   live_phase,
+  input  logic                   drop_pulse
 );
 
   localparam logic [7:0] ADDRESS_ID             = 8'h00;
@@ -66,15 +67,15 @@ module mrc_register_file #(
 
   localparam logic [15:0] IDENTIFIER = 16'h4B4D;
 
-  logic        write_strobe;
-  logic        acq_stop;
-  logic [15:0] drop_count;
-  logic [9:0]  offset         [4];
-  logic [11:0] weight_i       [4];
-  logic [11:0] weight_q       [4];
-  logic [9:0]  live_offset    [4];
-  logic [23:0] live_weight    [4];
-  logic [15:0] read_value;
+  logic                   write_strobe;
+  logic                   acq_stop;
+  logic [15:0]            drop_count;
+  logic [OFFSET_BITS-1:0] offset         [4];
+  logic [11:0]            weight_i       [4];
+  logic [11:0]            weight_q       [4];
+  logic [OFFSET_BITS-1:0] live_offset    [4];
+  logic [23:0]            live_weight    [4];
+  logic [15:0]            read_value;
 
   assign live_offset[0] = live_offset0;
   assign live_offset[1] = live_offset1;
@@ -217,12 +218,12 @@ module mrc_register_file #(
   assign weight_writable = write_strobe && !acq_enable && !weight_auto;
 
   for (genvar channel = 0; channel < 4; channel++) begin : g_channel
-    logic        offset_write;
-    logic        weight_i_write;
-    logic        weight_q_write;
-    logic [9:0]  offset_value;
-    logic [11:0] weight_i_value;
-    logic [11:0] weight_q_value;
+    logic                   offset_write;
+    logic                   weight_i_write;
+    logic                   weight_q_write;
+    logic [OFFSET_BITS-1:0] offset_value;
+    logic [11:0]            weight_i_value;
+    logic [11:0]            weight_q_value;
 
     assign offset_write   = offset_writable && access_address == 8'h10 + 8'(channel);
     assign weight_i_write = weight_writable && access_address == 8'h14 + 8'(channel);
@@ -251,11 +252,11 @@ module mrc_register_file #(
 
     always_ff @(posedge offset_clock[channel] or negedge rst_n) begin
       if (!rst_n) begin
-        offset_value <= 10'd0;
+        offset_value <= '0;
       end else if (acq_stop) begin
         offset_value <= live_offset[channel];
       end else begin
-        offset_value <= access_wdata[9:0];
+        offset_value <= access_wdata[OFFSET_BITS-1:0];
       end
     end
 
@@ -338,10 +339,10 @@ module mrc_register_file #(
       ADDRESS_DROP_COUNT:     read_value = drop_count;
       ADDRESS_LAGS:           read_value = 16'(LAGS);
       ADDRESS_REVISION:       read_value = revision;
-      8'h10:                  read_value = {6'd0, live_offset[0]};
-      8'h11:                  read_value = {6'd0, live_offset[1]};
-      8'h12:                  read_value = {6'd0, live_offset[2]};
-      8'h13:                  read_value = {6'd0, live_offset[3]};
+      8'h10:                  read_value = 16'(live_offset[0]);
+      8'h11:                  read_value = 16'(live_offset[1]);
+      8'h12:                  read_value = 16'(live_offset[2]);
+      8'h13:                  read_value = 16'(live_offset[3]);
       8'h14:                  read_value = {4'd0, live_weight[0][23:12]};
       8'h15:                  read_value = {4'd0, live_weight[1][23:12]};
       8'h16:                  read_value = {4'd0, live_weight[2][23:12]};
