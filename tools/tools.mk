@@ -32,3 +32,14 @@ align_cosim = poppy sim --timescale 1ns/1ps --top mrc_align_tb --seed 1 --thread
 
 # Simulator for the scan shift through the routed netlists
 SIM_CMD = poppy sim -nospecify --threads 2
+
+# $(call align_deep_sim,UNIT,FOLDER,PLUSARGS): the deep delay-alignment
+# buffer in UNIT against its read rule under one random stimulus, with the
+# kit's cell and 512 x 32 SRAM models
+ALIGN_DEEP_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+ALIGN_DEEP_BENCH = rtl/mrc_clock_gate.sv rtl/mrc_sram_2p_512x32.sv
+align_deep_sim = poppy sim --timescale 1ns/1ps --top mrc_align_deep_tb --seed 1 --threads 1 --cache $(2)/cache \
+    +define+FUNCTIONAL $(ALIGN_DEEP_MODELS) $(ALIGN_DEEP_BENCH) $(1) tests/align_deep/mrc_align_deep_tb.sv $(3)
