@@ -316,3 +316,5 @@ ci:
 	done; \
 	cat $(CI)/summary.txt; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; echo "ci: all steps passed"
+
+-include tests/align_deep/align_deep.mk
