@@ -45,6 +45,7 @@ module mrc_align_buffer_deep (
 
   logic        read_made0;
   logic        read_made1;
+  logic        reused1;
   logic        served1;
   logic        from_staging1;
   logic [1:0]  select1;
@@ -154,6 +155,10 @@ module mrc_align_buffer_deep (
   // or grew by one. This keeps the word compare off the subtraction.
   assign same_word = (delay_offset == offset) || (delay_offset == offset + 11'd1);
 
+  // Whether the sample before came from a bank, kept as three registers so
+  // that the OR stays off the offset port's path
+  assign served1 = read_made0 || read_made1 || reused1;
+
   // Read an even index unless its bank was read in the cycle before, and
   // take an odd index from the word that the cycle before has served
   assign next_read0 = next_from_memory && next_even && !next_read_index[10] && !read_made0;
@@ -202,7 +207,7 @@ module mrc_align_buffer_deep (
     if (!rst_n) begin
       read_made0 <= 1'b0;
       read_made1 <= 1'b0;
-      served1 <= 1'b0;
+      reused1 <= 1'b0;
       from_staging1 <= 1'b1;
       select1 <= '0;
       bank1 <= 1'b0;
@@ -229,7 +234,7 @@ module mrc_align_buffer_deep (
     end else begin
       read_made0 <= next_read0;
       read_made1 <= next_read1;
-      served1 <= next_read0 || next_read1 || next_reuse;
+      reused1 <= next_reuse;
       from_staging1 <= next_from_staging;
       select1 <= delay_offset[1:0];
       bank1 <= next_read_index[10];
