@@ -43,3 +43,8 @@ ALIGN_DEEP_MODELS = $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_id
 ALIGN_DEEP_BENCH = rtl/mrc_clock_gate.sv rtl/mrc_sram_2p_512x32.sv
 align_deep_sim = poppy sim --timescale 1ns/1ps --top mrc_align_deep_tb --seed 1 --threads 1 --cache $(2)/cache \
     +define+FUNCTIONAL $(ALIGN_DEEP_MODELS) $(ALIGN_DEEP_BENCH) $(1) tests/align_deep/mrc_align_deep_tb.sv $(3)
+
+# $(call deep_smoke_sim,FOLDER,FILES): the derivative's levels and their
+# smoke bench in FILES, with the kit's cell and SRAM models
+deep_smoke_sim = poppy sim --timescale 1ns/1ps --top mrc_deep_smoke_tb --seed 1 --threads 2 --cache $(1)/cache \
+    +define+FUNCTIONAL $(KIT_MODELS) $(SRAM_DIR)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(2)
