@@ -1,4 +1,4 @@
-# Deep delay-alignment buffer
+# Deep delay-alignment buffer and the derivative's smoke run
 
 # The unit against the read rule of the derivative, every output in every
 # cycle of a random run with resets and offset moves, and mutated copies
@@ -37,3 +37,39 @@ align-deep-mutants:
 	    echo "align-deep-mutants: $(mutant) passed"; exit 1; fi && \
 	    grep -m1 "mismatch at" $(ALIGN_DEEP)/mutant_$(mutant)/run.log && grep -x "ALIGN DEEP FAIL" $(ALIGN_DEEP)/mutant_$(mutant)/run.log;)
 	@echo "align-deep-mutants: every mutant is caught"
+
+# Both derivative levels for 6,000 core cycles: no unknown output after
+# reset, no assertion, the derivative's REVISION, an 11-bit OFFSET_K on its
+# port, and the first sweep steps. A copy that expects REVISION 0x2000 must
+# fail.
+DEEP_SMOKE = $(CI)/deep-smoke
+DEEP_SMOKE_BENCH = tests/align_deep/mrc_deep_smoke_tb.sv
+DEEP_SMOKE_RTL = rtl/mrc_clock_gate.sv rtl/mrc_sync.sv rtl/mrc_reset_sync.sv rtl/mrc_sram_2p_256x32.sv \
+    rtl/mrc_sram_2p_512x32.sv rtl/mrc_input_register.sv rtl/mrc_align_buffer_deep.sv rtl/mrc_nco.sv \
+    rtl/mrc_sincos_table.sv rtl/mrc_rotator.sv rtl/mrc_phase_detector.sv rtl/mrc_loop_filter.sv \
+    rtl/mrc_weight_multiply.sv rtl/mrc_window_sum.sv rtl/mrc_accumulators.sv rtl/mrc_channel_deep.sv \
+    rtl/mrc_register_port.sv rtl/mrc_revision.sv rtl/mrc_register_file.sv rtl/mrc_output_buffer.sv \
+    rtl/mrc_combiner.sv rtl/mrc_correlator_lag.sv rtl/mrc_correlator.sv rtl/mrc_multiplier.sv \
+    rtl/mrc_divider.sv rtl/mrc_weight_engine.sv rtl/mrc_acquisition.sv rtl/mrc_top_deep.sv
+deep_smoke_fault = s/expect_read(8'h0B, 16'h3000,/expect_read(8'h0B, 16'h2000,/
+
+CI_STEPS += deep-smoke deep-smoke-fault
+
+.PHONY: deep-smoke deep-smoke-fault
+deep-smoke:
+	@mkdir -p $(DEEP_SMOKE)/check
+	@$(call deep_smoke_sim,$(DEEP_SMOKE)/check,$(DEEP_SMOKE_RTL) $(DEEP_SMOKE_BENCH)) > $(DEEP_SMOKE)/check/run.log 2>&1 \
+	    || { tail -12 $(DEEP_SMOKE)/check/run.log; echo "deep-smoke: failed"; exit 1; }
+	@grep '^deep-smoke' $(DEEP_SMOKE)/check/run.log
+	@grep -qx "DEEP SMOKE PASS" $(DEEP_SMOKE)/check/run.log || { echo "deep-smoke: failed"; exit 1; }
+	@echo "deep-smoke: DEEP SMOKE PASS"
+
+deep-smoke-fault:
+	@mkdir -p $(DEEP_SMOKE)/fault
+	@sed "$(deep_smoke_fault)" $(DEEP_SMOKE_BENCH) > $(DEEP_SMOKE)/fault/mrc_deep_smoke_tb.sv
+	@! cmp -s $(DEEP_SMOKE_BENCH) $(DEEP_SMOKE)/fault/mrc_deep_smoke_tb.sv || { echo "deep-smoke-fault: the copy is unchanged"; exit 1; }
+	@echo "deep-smoke-fault: a copy that expects REVISION 0x2000"
+	@if $(call deep_smoke_sim,$(DEEP_SMOKE)/fault,$(DEEP_SMOKE_RTL) $(DEEP_SMOKE)/fault/mrc_deep_smoke_tb.sv) \
+	    > $(DEEP_SMOKE)/fault/run.log 2>&1; then echo "deep-smoke-fault: the wrong REVISION passed"; exit 1; fi
+	@grep -F "REVISION reads 3000, expected 2000" $(DEEP_SMOKE)/fault/run.log && grep -x "DEEP SMOKE FAIL" $(DEEP_SMOKE)/fault/run.log
+	@echo "deep-smoke-fault: the wrong REVISION is caught"
