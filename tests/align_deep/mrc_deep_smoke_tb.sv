@@ -173,11 +173,31 @@ module mrc_deep_smoke_tb;
     end
   endtask
 
-  // Drive random ADC samples after each core edge, and the lone partition's
-  // offset through the values at the edges of its range
+  // Half a period after each core edge, check that no output is unknown
+  // once the resets are released, then drive random ADC samples and the
+  // lone partition's offset through the values at the edges of its range
   always @(posedge clk_core) begin
     core_cycle++;
     #(CORE_PERIOD / 2.0);
+    if (checking) begin
+      checked++;
+      if ($isunknown({scan_out, dec_valid, reg_ack})) begin
+        fail("a top output is unknown");
+      end
+      if (dec_valid === 1'b1 && $isunknown(dec_data)) begin
+        fail("dec_data is unknown while dec_valid");
+      end
+      if (reg_ack === 1'b1 && $isunknown(reg_rdata)) begin
+        fail("reg_rdata is unknown while reg_ack");
+      end
+      if ($isunknown({channel_scan_out, wsample, wsample_valid, stat})) begin
+        fail("a partition output is unknown");
+      end
+      if (wsample_valid === 1'b1) begin
+        channel_valid++;
+      end
+    end
+
     for (int k = 0; k < 4; k++) begin
       adc_i[k] = 8'($urandom);
       adc_q[k] = 8'($urandom);
@@ -199,28 +219,6 @@ module mrc_deep_smoke_tb;
       endcase
     end
     channel_loop_enable = (core_cycle > 3000);
-  end
-
-  // No output may be unknown once the resets are released
-  always @(negedge clk_core) begin
-    if (checking) begin
-      checked++;
-      if ($isunknown({scan_out, dec_valid, reg_ack})) begin
-        fail("a top output is unknown");
-      end
-      if (dec_valid === 1'b1 && $isunknown(dec_data)) begin
-        fail("dec_data is unknown while dec_valid");
-      end
-      if (reg_ack === 1'b1 && $isunknown(reg_rdata)) begin
-        fail("reg_rdata is unknown while reg_ack");
-      end
-      if ($isunknown({channel_scan_out, wsample, wsample_valid, stat})) begin
-        fail("a partition output is unknown");
-      end
-      if (wsample_valid === 1'b1) begin
-        channel_valid++;
-      end
-    end
   end
 
   initial begin
@@ -267,9 +265,10 @@ module mrc_deep_smoke_tb;
     if (failures == 0 && channel_valid > 0) begin
       $display("DEEP SMOKE PASS");
       $finish;
+    end else begin
+      $display("DEEP SMOKE FAIL");
+      $fatal(1, "deep-smoke: failed");
     end
-    $display("DEEP SMOKE FAIL");
-    $fatal(1, "deep-smoke: failed");
   end
 
 endmodule
