@@ -320,6 +320,12 @@ module mrc_align_buffer_deep (
   bank1_read_kept: assert property (@(posedge clk)
     read_enable1 |=> !(write_enable1 && (write_address == $past(read_address))));
 
+  // A word is read at least two edges after it was written
+  bank0_written_before: assert property (@(posedge clk)
+    read_enable0 |-> !($past(write_enable0) && ($past(write_address) == read_address)));
+  bank1_written_before: assert property (@(posedge clk)
+    read_enable1 |-> !($past(write_enable1) && ($past(write_address) == read_address)));
+
   // Each bank is read at most every other cycle
   bank0_read_spaced: assert property (@(posedge clk) read_enable0 |=> !read_enable0);
   bank1_read_spaced: assert property (@(posedge clk) read_enable1 |=> !read_enable1);

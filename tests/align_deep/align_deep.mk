@@ -9,10 +9,11 @@ ALIGN_DEEP_UNIT = rtl/mrc_align_buffer_deep.sv
 ALIGN_DEEP_CYCLES = 1000000
 ALIGN_DEEP_SEED = 1
 
-ALIGN_DEEP_MUTANTS = same_word early_load no_block
+ALIGN_DEEP_MUTANTS = same_word early_load no_block young_read
 align_deep_mutant_same_word = s/assign same_word = (delay_offset == offset) || (delay_offset == offset + 11'd1);/assign same_word = (delay_offset == offset);/
 align_deep_mutant_early_load = s/load_word0 <= read_pending0;/load_word0 <= read_made0;/
 align_deep_mutant_no_block = s/ \&\& !read_made0;/;/
+align_deep_mutant_young_read = s/assign next_from_staging = (delay_offset\[10:2\] == 9'd0);/assign next_from_staging = (delay_offset <= 11'd2);/
 
 CI_STEPS += align-deep align-deep-mutants
 
