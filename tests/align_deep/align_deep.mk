@@ -54,9 +54,16 @@ DEEP_SMOKE_RTL = rtl/mrc_clock_gate.sv rtl/mrc_sync.sv rtl/mrc_reset_sync.sv rtl
     rtl/mrc_divider.sv rtl/mrc_weight_engine.sv rtl/mrc_acquisition.sv rtl/mrc_top_deep.sv
 deep_smoke_fault = s/expect_read(8'h0B, 16'h3000,/expect_read(8'h0B, 16'h2000,/
 
-CI_STEPS += deep-smoke deep-smoke-fault
+CI_STEPS += deep-smoke deep-smoke-fault deep-acquisition deep-acquisition-fault
 
-.PHONY: deep-smoke deep-smoke-fault
+# The same bench through a whole search, with channel 1 taking channel 0's
+# samples 1,500 cycles late: pass 1 must find it and REBASE must set
+# channel 0 to 1,500 and channel 1 to 0. A unit that picks the read word by
+# index bit 9 must fail.
+DEEP_ACQUISITION_ARGS = +cycles=340000 +lag=1500
+deep_acquisition_fault = s/      bank1 <= next_read_index\[10\];/      bank1 <= next_read_index[9];/
+
+.PHONY: deep-smoke deep-smoke-fault deep-acquisition deep-acquisition-fault
 deep-smoke:
 	@mkdir -p $(DEEP_SMOKE)/check
 	@$(call deep_smoke_sim,$(DEEP_SMOKE)/check,$(DEEP_SMOKE_RTL) $(DEEP_SMOKE_BENCH)) > $(DEEP_SMOKE)/check/run.log 2>&1 \
@@ -74,3 +81,23 @@ deep-smoke-fault:
 	    > $(DEEP_SMOKE)/fault/run.log 2>&1; then echo "deep-smoke-fault: the wrong REVISION passed"; exit 1; fi
 	@grep -F "REVISION reads 3000, expected 2000" $(DEEP_SMOKE)/fault/run.log && grep -x "DEEP SMOKE FAIL" $(DEEP_SMOKE)/fault/run.log
 	@echo "deep-smoke-fault: the wrong REVISION is caught"
+
+deep-acquisition:
+	@mkdir -p $(DEEP_SMOKE)/acquisition
+	@$(call deep_smoke_sim,$(DEEP_SMOKE)/acquisition,$(DEEP_SMOKE_RTL) $(DEEP_SMOKE_BENCH)) $(DEEP_ACQUISITION_ARGS) \
+	    > $(DEEP_SMOKE)/acquisition/run.log 2>&1 || { tail -12 $(DEEP_SMOKE)/acquisition/run.log; echo "deep-acquisition: failed"; exit 1; }
+	@grep -E '^deep-smoke: (cycle|[0-9]+ checked)' $(DEEP_SMOKE)/acquisition/run.log
+	@grep -qx "DEEP SMOKE PASS" $(DEEP_SMOKE)/acquisition/run.log || { echo "deep-acquisition: failed"; exit 1; }
+	@echo "deep-acquisition: DEEP SMOKE PASS"
+
+deep-acquisition-fault:
+	@mkdir -p $(DEEP_SMOKE)/acquisition-fault
+	@sed "$(deep_acquisition_fault)" rtl/mrc_align_buffer_deep.sv > $(DEEP_SMOKE)/acquisition-fault/mrc_align_buffer_deep.sv
+	@! cmp -s rtl/mrc_align_buffer_deep.sv $(DEEP_SMOKE)/acquisition-fault/mrc_align_buffer_deep.sv \
+	    || { echo "deep-acquisition-fault: the copy is unchanged"; exit 1; }
+	@echo "deep-acquisition-fault: a unit that picks the read word by index bit 9"
+	@if $(call deep_smoke_sim,$(DEEP_SMOKE)/acquisition-fault,$(subst rtl/mrc_align_buffer_deep.sv,$(DEEP_SMOKE)/acquisition-fault/mrc_align_buffer_deep.sv,$(DEEP_SMOKE_RTL)) \
+	    $(DEEP_SMOKE_BENCH)) $(DEEP_ACQUISITION_ARGS) > $(DEEP_SMOKE)/acquisition-fault/run.log 2>&1; then \
+	    echo "deep-acquisition-fault: the wrong read word passed"; exit 1; fi
+	@grep -F "is not rebased to offsets 1500 and 0" $(DEEP_SMOKE)/acquisition-fault/run.log && grep -x "DEEP SMOKE FAIL" $(DEEP_SMOKE)/acquisition-fault/run.log
+	@echo "deep-acquisition-fault: the wrong read word is caught"

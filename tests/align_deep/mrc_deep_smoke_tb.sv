@@ -43,11 +43,17 @@ module mrc_deep_smoke_tb;
   logic [31:0] stat;
 
   int unsigned cycles = 6000;
+  int unsigned lag = 0;
+  logic [16:0] reference_history [4096];
+  bit          rebased = 1'b0;
   int unsigned core_cycle = 0;
   int unsigned failures = 0;
   int unsigned checked = 0;
   int unsigned channel_valid = 0;
   bit          checking = 1'b0;
+  int unsigned sweeps_started = 0;
+  int unsigned sweeps_done = 0;
+  int          pass_started = -1;
   logic [15:0] read_value;
 
   mrc_top_deep u_top (
@@ -203,6 +209,12 @@ module mrc_deep_smoke_tb;
       adc_q[k] = 8'($urandom);
       adc_valid[k] = ($urandom_range(9) != 0);
     end
+
+    // With a lag, channel 1 takes channel 0's samples that many cycles late
+    reference_history[core_cycle % 4096] = {adc_i[0], adc_q[0], adc_valid[0]};
+    if (lag > 0 && core_cycle > lag) begin
+      {adc_i[1], adc_q[1], adc_valid[1]} = reference_history[(core_cycle - lag) % 4096];
+    end
     channel_adc_i = 8'($urandom);
     channel_adc_q = 8'($urandom);
     channel_adc_valid = ($urandom_range(9) != 0);
@@ -221,9 +233,54 @@ module mrc_deep_smoke_tb;
     channel_loop_enable = (core_cycle > 3000);
   end
 
+  // Follow the sweeps, checking that channel 0 holds the pass offset from
+  // the cycle after each start in SEARCH and that each sweep ends at 2,047
+  always @(posedge clk_core) begin
+    logic [10:0] pass_offset;
+    if (pass_started >= 0) begin
+      case (pass_started)
+        0:       pass_offset = 11'd1024;
+        1:       pass_offset = 11'd2047;
+        default: pass_offset = 11'd0;
+      endcase
+      if (u_top.offset_port[0] !== pass_offset) begin
+        fail($sformatf("channel 0 is at %0d in pass %0d, expected %0d", u_top.offset_port[0], pass_started, pass_offset));
+      end
+      pass_started = -1;
+    end
+    if (checking && u_top.sweep_start === 1'b1) begin
+      sweeps_started++;
+      if (u_top.u_acquisition.state == 3'd1) begin
+        pass_started = int'(u_top.u_acquisition.pass);
+      end
+      $display("deep-smoke: cycle %0d: sweep of channel %0d starts, state %0d, pass %0d", core_cycle,
+               u_top.sweep_channel, u_top.u_acquisition.state, u_top.u_acquisition.pass);
+    end
+    if (checking && u_top.sweep_done === 1'b1) begin
+      sweeps_done++;
+      $display("deep-smoke: cycle %0d: sweep of channel %0d ends at offset %0d, found %0d, best offset %0d", core_cycle,
+               u_top.sweep_channel, u_top.sweep_offset, u_top.sweep_found, u_top.sweep_best);
+      if (u_top.sweep_offset !== 11'd2047) begin
+        fail("the sweep does not end at offset 2,047");
+      end
+    end
+
+    // Check that a channel 1 lagging by the given samples is found and
+    // rebased to offset 0, with channel 0 at the lag
+    if (checking && !rebased && u_top.u_acquisition.state == 3'd3) begin
+      rebased = 1'b1;
+      $display("deep-smoke: cycle %0d: rebased with found channels %b, offsets %0d %0d %0d %0d", core_cycle,
+               u_top.acq_found, u_top.offset_port[0], u_top.offset_port[1], u_top.offset_port[2], u_top.offset_port[3]);
+      if (lag > 0 && (u_top.acq_found[1:0] !== 2'b11 || u_top.offset_port[0] !== 11'(lag) || u_top.offset_port[1] !== 11'd0)) begin
+        fail($sformatf("channel 1 lagging by %0d is not rebased to offsets %0d and 0", lag, lag));
+      end
+    end
+  end
+
   initial begin
     void'($value$plusargs("cycles=%d", cycles));
-    $display("deep-smoke: mrc_top_deep and mrc_channel_deep for %0d core cycles", cycles);
+    void'($value$plusargs("lag=%d", lag));
+    $display("deep-smoke: mrc_top_deep and mrc_channel_deep for %0d core cycles, channel 1 lagging by %0d", cycles, lag);
 
     // Assert every reset before the first edge, for five clk_reg cycles
     #1;
@@ -261,7 +318,11 @@ module mrc_deep_smoke_tb;
     while (core_cycle < cycles) begin
       @(posedge clk_core);
     end
-    $display("deep-smoke: %0d checked cycles, %0d valid partition outputs, %0d failures", checked, channel_valid, failures);
+    $display("deep-smoke: %0d checked cycles, %0d valid partition outputs, %0d sweeps started and %0d ended, %0d failures",
+             checked, channel_valid, sweeps_started, sweeps_done, failures);
+    if (lag > 0 && !rebased) begin
+      fail("the acquisition did not reach PHASE");
+    end
     if (failures == 0 && channel_valid > 0) begin
       $display("DEEP SMOKE PASS");
       $finish;
