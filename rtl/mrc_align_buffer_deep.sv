@@ -155,7 +155,7 @@ module mrc_align_buffer_deep (
   // or grew by one. This keeps the word compare off the subtraction.
   assign same_word = (delay_offset == offset) || (delay_offset == offset + 11'd1);
 
-  // Whether the sample before came from a bank, kept as three registers so
+  // Flag the sample before as served from a bank, from three registers so
   // that the OR stays off the offset port's path
   assign served1 = read_made0 || read_made1 || reused1;
 
