@@ -826,6 +826,99 @@ What the unload does not cover
 * A mutant is modelled by tying the reset pins in the netlist, not by
   synthesizing the mutant RTL.
 
+Deep-alignment derivative
+-------------------------
+
+Delay-alignment buffer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's buffer serves, blocks or misses each sample by the rule of
+the specification (Delay-alignment buffer of the derivative), which the
+base's unit does not follow, so it has a bench of its own
+(tests/align_deep/mrc_align_deep_tb.sv). The bench drives random samples, a
+tenth of them invalid, offset moves and asynchronous resets at random times
+through ``mrc_align_buffer_deep`` with the kit's 512 x 32 SRAM model. It
+keeps its own record of the samples and offset port values since the last
+reset, applies the rule to every sample and compares the unit's output with
+the result in every cycle, in reset too. The unit's assertions run in the
+same simulation, and a failed assertion fails the run.
+
+Four moves in ten go to an offset of the list 0 to 4, 1,023 to 1,025,
+2,046 and 2,047, about a third step by 1 to 6 either way from the offset in
+use, and the rest go anywhere. One move in eight starts a burst of two to
+five moves in consecutive cycles. The bench also checks that a lone change
+in cycle m, with the port held for six cycles before it and for five from
+it, costs no output but those of cycles m + 5 and m + 6. The run fails when the stimulus leaves
+any of these unreached: a class of sample (staging, before the first
+sample, read, reused, blocked, missed), an offset of the list held, a full
+ring, a reset with a read in flight, a move by an odd and an even amount,
+or a lone change.
+
+``make align-deep`` runs 1,000,000 cycles in about 5 s::
+
+    align-deep: 1000000 cycles, 309 resets (122 shorter than a cycle, 194 with a read in flight), 205 rings filled
+    align-deep: 115871 offset moves (59060 by an odd amount, 56811 by an even one)
+    align-deep: slots from staging 192801, before the first sample 205466, read 289256, reused 248895, blocked 11320, missed 51802
+    align-deep: 8589 lone offset changes checked, 5419 cost no output, 2455 one, 715 two or more
+    align-deep: 165026 reads of bank 0 and 124328 of bank 1, 654646 valid outputs, 999999 checks, 0 mismatches, 0 changes over two invalid outputs
+    ALIGN DEEP PASS
+
+``make align-deep-mutants`` runs the same stimulus on four changed copies
+of the unit, and each must fail:
+
+================  ==================================================  ==========================================
+Mutant            Change                                              Caught by
+================  ==================================================  ==========================================
+``same_word``     an odd index reuses its word only with the offset   mismatch at cycle 6,780 (a reused sample)
+                  held
+``early_load``    bank 0's read word is loaded at the first edge      ``bank0_word_late``, mismatch at cycle 380
+                  after the read
+``no_block``      bank 0 is read in consecutive cycles                ``bank0_read_spaced``, mismatch at cycle
+                                                                      5,444
+``young_read``    offset 3 is read from the banks                     ``bank0_written_before`` and
+                                                                      ``bank1_written_before``, mismatch at
+                                                                      cycle 5,265
+================  ==================================================  ==========================================
+
+Note that the SRAM model returns its data at the clock edge and has no
+timing, so a read word taken one edge early gives the right value in
+simulation. The ``early_load`` mutant shows only in its assertion and where
+the next read of the bank replaces a word that a reused sample still
+needs. Only the constraints can show that the two-cycle read path meets its
+timing.
+
+Derivative levels
+~~~~~~~~~~~~~~~~~
+
+A smoke bench (tests/align_deep/mrc_deep_smoke_tb.sv) runs ``mrc_top_deep``
+with random samples on all four channels, and beside it a lone
+``mrc_channel_deep`` whose offset moves through the ends of its range. It
+fails on an unknown output once the resets are released, on a failed
+assertion, and on a wrong register value or offset. It reads ``ID`` and
+``REVISION``, writes 0xFFFF to ``OFFSET_1`` and expects 0x07FF back and
+2,047 on the port, starts an acquisition, and checks channel 0's pass
+offset after every sweep start in SEARCH and the last sweep offset of 2,047.
+
+============================  ========  ================================================================
+Target                        Cycles    Checks
+============================  ========  ================================================================
+``deep-smoke``                6,000     the register reads and writes, and the first two sweep steps of
+                                        channel 1 (offsets 15 and 31)
+``deep-acquisition``          340,000   a whole search with channel 1 fed channel 0's samples 1,500
+                                        cycles late: pass 1 finds it at offset 547, and REBASE sets
+                                        channel 0 to 1,500 and channel 1 to 0
+``deep-smoke-fault``          6,000     a copy of the bench that expects ``REVISION`` 0x2000 must fail
+``deep-acquisition-fault``    340,000   a unit that picks its read word by index bit 9 must fail
+============================  ========  ================================================================
+
+Each sweep of the derivative lasts 41,024 cycles, as the specification
+gives. The acquisition run takes about 11 s::
+
+    deep-smoke: cycle 164510: sweep of channel 1 ends at offset 2047, found 1, best offset 547
+    deep-smoke: cycle 328615: rebased with found channels 0011, offsets 1500 0 0 0
+
+These runs do not compare the levels' outputs with the reference model.
+
 Running the testbench
 ---------------------
 
