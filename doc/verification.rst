@@ -880,6 +880,23 @@ Mutant            Change                                              Caught by
                                                                       cycle 5,265
 ================  ==================================================  ==========================================
 
+``make align-deep-formal`` proves the bank pin assertions (ports apart,
+the word kept for the edge after a read, no read of a word written at the
+edge before, reads every other cycle at most, and the late load) for every
+input sequence, by induction in about 2 s. The open checker takes no
+concurrent assertions, so the proof reads a copy of the unit whose
+assertions are replaced by the immediate ones of
+tests/align_deep/formal/properties.svh. That file also states the
+invariants that the induction needs: the read index two cycles ahead of the
+write index, the write pins as the write index gives them, and each read's
+address as the offset register gives it, with that offset at 4 or more.
+The clock gate is a plain clock there, since it stops only loads of a value
+already held, and the SRAM's read data are left free.
+``make align-deep-formal-fault`` requires the ``no_block`` unit to fail
+the proof::
+
+    summary:   failed assertion mrc_align_buffer_deep.bank0_read_spaced at mrc_align_buffer_deep.sv:331.7-331.48 step 6
+
 Note that the SRAM model returns its data at the clock edge and has no
 timing, so a read word taken one edge early gives the right value in
 simulation. The ``early_load`` mutant shows only in its assertion and where

@@ -15,7 +15,7 @@ align_deep_mutant_early_load = s/load_word0 <= read_pending0;/load_word0 <= read
 align_deep_mutant_no_block = s/ \&\& !read_made0;/;/
 align_deep_mutant_young_read = s/assign next_from_staging = (delay_offset\[10:2\] == 9'd0);/assign next_from_staging = (delay_offset <= 11'd2);/
 
-CI_STEPS += align-deep align-deep-mutants
+CI_STEPS += align-deep align-deep-mutants align-deep-formal align-deep-formal-fault
 
 .PHONY: align-deep align-deep-mutants
 align-deep:
@@ -101,3 +101,42 @@ deep-acquisition-fault:
 	    echo "deep-acquisition-fault: the wrong read word passed"; exit 1; fi
 	@grep -F "is not rebased to offsets 1500 and 0" $(DEEP_SMOKE)/acquisition-fault/run.log && grep -x "DEEP SMOKE FAIL" $(DEEP_SMOKE)/acquisition-fault/run.log
 	@echo "deep-acquisition-fault: the wrong read word is caught"
+
+# The bank pin properties proved by induction for every input sequence. The
+# open checker takes no concurrent assertions, so the proof reads a copy of
+# the unit whose assertions are replaced by the immediate ones of
+# formal/properties.svh, with the invariants the induction needs. A unit
+# that reads a bank in consecutive cycles must fail the proof.
+ALIGN_DEEP_FORMAL = $(CI)/align-deep-formal
+ALIGN_DEEP_FORMAL_FILES = tests/align_deep/formal/align_deep.sby tests/align_deep/formal/mrc_clock_gate.sv \
+    tests/align_deep/formal/mrc_sram_2p_512x32.sv
+align_deep_formal_fault = s/ \&\& !read_made0;/;/
+
+# $(call align_deep_formal,UNIT,FOLDER): the proof of UNIT in FOLDER
+define align_deep_formal
+	@rm -rf $(2) && mkdir -p $(2)
+	@cp $(ALIGN_DEEP_FORMAL_FILES) $(2)/
+	@sed '/^  \/\/ Ports never meet on one word$$/,$$d' $(1) | cat - tests/align_deep/formal/properties.svh > $(2)/mrc_align_buffer_deep.sv
+	@! grep -q "assert property" $(2)/mrc_align_buffer_deep.sv && grep -q "bank0_read_kept: assert" $(2)/mrc_align_buffer_deep.sv \
+	    || { echo "align-deep-formal: the unit's assertions were not replaced"; exit 1; }
+endef
+
+.PHONY: align-deep-formal align-deep-formal-fault
+align-deep-formal:
+	$(call align_deep_formal,$(ALIGN_DEEP_UNIT),$(ALIGN_DEEP_FORMAL)/check)
+	@echo "align-deep-formal: proving the bank pin properties"
+	@cd $(ALIGN_DEEP_FORMAL)/check && sby -f align_deep.sby prove > prove.log 2>&1 \
+	    || { grep -E "failed assertion|DONE" $(ALIGN_DEEP_FORMAL)/check/prove.log; echo "align-deep-formal: failed"; exit 1; }
+	@grep -E "successful proof|DONE" $(ALIGN_DEEP_FORMAL)/check/prove.log
+
+align-deep-formal-fault:
+	@mkdir -p $(ALIGN_DEEP_FORMAL)/fault-unit
+	@sed "$(align_deep_formal_fault)" $(ALIGN_DEEP_UNIT) > $(ALIGN_DEEP_FORMAL)/fault-unit/mrc_align_buffer_deep.sv
+	@! cmp -s $(ALIGN_DEEP_UNIT) $(ALIGN_DEEP_FORMAL)/fault-unit/mrc_align_buffer_deep.sv \
+	    || { echo "align-deep-formal-fault: the copy is unchanged"; exit 1; }
+	$(call align_deep_formal,$(ALIGN_DEEP_FORMAL)/fault-unit/mrc_align_buffer_deep.sv,$(ALIGN_DEEP_FORMAL)/fault)
+	@echo "align-deep-formal-fault: a unit that reads bank 0 in consecutive cycles"
+	@if cd $(ALIGN_DEEP_FORMAL)/fault && sby -f align_deep.sby prove > prove.log 2>&1; then \
+	    echo "align-deep-formal-fault: the proof passed"; exit 1; fi
+	@grep -F "failed assertion mrc_align_buffer_deep.bank0_read_spaced" $(ALIGN_DEEP_FORMAL)/fault/prove.log | head -1
+	@echo "align-deep-formal-fault: the consecutive reads are caught"
