@@ -1,6 +1,7 @@
 # Acquisition controller model
 
 from .correlator import Correlator
+from .product import BASE
 
 IDLE = 0
 SEARCH = 1
@@ -11,7 +12,6 @@ TRACK = 5
 FADE = 6
 MOVE = 7
 
-SEARCH_PASSES = (512, 1023, 0)
 PHASE_CYCLES = 2113
 PHASE_SETTLE = 64
 MOVE_CYCLES = 32
@@ -38,9 +38,11 @@ class Acquisition:
     runs as a generator that yields once per cycle.
     """
 
-    def __init__(self, lags):
+    def __init__(self, lags, product=BASE):
         self.lags = lags
-        self.correlator = Correlator(lags)
+        self.search_passes = product.search_passes
+        self.last_offset = product.last_offset
+        self.correlator = Correlator(lags, product)
         self.reset()
 
     def reset(self):
@@ -54,7 +56,7 @@ class Acquisition:
         self.relative = [0, 0, 0, 0]
         self.sweep_start = 0
         self.sweep_channel = 0
-        self.pass_offset = SEARCH_PASSES[0]
+        self.pass_offset = self.search_passes[0]
         self.loads = {}
         self.process = None
         self.inputs = None
@@ -144,14 +146,14 @@ class Acquisition:
 
         # Search passes, REBASE right after the last sweep
         finished = False
-        for pass_index, pass_offset in enumerate(SEARCH_PASSES):
+        for pass_index, pass_offset in enumerate(self.search_passes):
             channels = self.missing()
             for position, channel in enumerate(channels):
                 found, best = yield from self.sweep(channel, pass_offset)
                 if found:
                     self.found |= 1 << channel
                     self.relative[channel] = best - pass_offset
-                last = pass_index == len(SEARCH_PASSES) - 1 and position == len(channels) - 1
+                last = pass_index == len(self.search_passes) - 1 and position == len(channels) - 1
                 if self.found == 0xF or last:
                     finished = True
                     break
@@ -166,7 +168,7 @@ class Acquisition:
         for channel in (1, 2, 3):
             if self.found >> channel & 1:
                 value = self.relative[channel]
-                if max(high, value) - min(low, value) <= 1023:
+                if max(high, value) - min(low, value) <= self.last_offset:
                     low = min(low, value)
                     high = max(high, value)
                 else:
@@ -260,7 +262,7 @@ class Acquisition:
         # Shift every kept channel in one cycle
         offsets = self.inputs.offsets
         for k in kept:
-            self.loads[k] = offsets[k] - extreme if self.raised else offsets[k] + 1023 - extreme
+            self.loads[k] = offsets[k] - extreme if self.raised else offsets[k] + self.last_offset - extreme
         self.raised ^= 1
         for _ in range(MOVE_CYCLES - 2):
             yield

@@ -1,6 +1,7 @@
 # Channel partition model
 
 from .fixed import COSINE, SINE, MASK32
+from .product import BASE
 
 INVALID = (0, 0, 0)
 
@@ -39,20 +40,27 @@ def _wrap32(value):
 
 
 class Channel:
-    """One mrc_channel, clocked once per clk_core cycle.
+    """One mrc_channel or mrc_channel_deep, clocked once per clk_core cycle.
 
     Every attribute is the content of a register during the current cycle.
     """
 
-    def __init__(self):
+    def __init__(self, product=BASE):
+        self.product = product
+        self.deep = product.deep
+        self.blocked = 0
+        self.missed = 0
         self.reset()
 
     def reset(self):
         self.cycle = 0
 
         # Input register and alignment buffer
-        self.history = [INVALID] * 1024
+        self.history = [INVALID] * self.product.depth
         self.offset = 0
+        self.offset_previous = 0
+        self.bank_read = None
+        self.word_served = None
         self.read_stage1 = INVALID
         self.read_stage2 = INVALID
         self.aligned = INVALID
@@ -101,16 +109,20 @@ class Channel:
         cycle = self.cycle
 
         # Read the alignment buffer before the new sample is written
-        index = cycle - self.offset
-        read = self.history[index & 1023] if index >= 1 else INVALID
+        if self.deep:
+            read = self.read_deep(cycle)
+        else:
+            index = cycle - self.offset
+            read = self.history[index & 1023] if index >= 1 else INVALID
 
         # Store the new input sample
+        ring = self.product.depth - 1
         if adc_valid:
             if adc_i == -128:
                 adc_i = -127
-            self.history[(cycle + 1) & 1023] = (adc_i, adc_q, 1)
+            self.history[(cycle + 1) & ring] = (adc_i, adc_q, 1)
         else:
-            self.history[(cycle + 1) & 1023] = INVALID
+            self.history[(cycle + 1) & ring] = INVALID
 
         # Rotate
         products = self.products
@@ -204,6 +216,7 @@ class Channel:
         self.rotated_line[(cycle + 1) & 7] = rotated
 
         # Register the ports
+        self.offset_previous = self.offset
         self.offset = delay_offset
         self.weight_i = _signed12(weight >> 12)
         self.weight_q = _signed12(weight)
@@ -214,6 +227,39 @@ class Channel:
         self.loop_ki = loop_ki
         self.loop_enable = loop_enable
         self.cycle = cycle + 1
+
+    def read_deep(self, cycle):
+        """Sample of the derivative's buffer for cycle n, at the output in n + 3.
+
+        The sample is r = n - off[n - 1]. An even r is read from its word
+        unless its bank was read for cycle n - 1 (blocked), and an odd r only
+        reuses the word that served cycle n - 1 (else missed).
+        """
+        offset = self.offset_previous
+        index = cycle - offset
+        bank_read = None
+        word_served = None
+        if offset <= 3:
+            read = self.history[index & 2047] if index >= 1 else INVALID
+        elif index < 0:
+            read = INVALID
+        elif index & 1 == 0:
+            if self.bank_read == (index >> 10) & 1:
+                read = INVALID
+                self.blocked += 1
+            else:
+                read = self.history[index & 2047]
+                bank_read = (index >> 10) & 1
+                word_served = index >> 1
+        elif self.word_served == index >> 1:
+            read = self.history[index & 2047]
+            word_served = index >> 1
+        else:
+            read = INVALID
+            self.missed += 1
+        self.bank_read = bank_read
+        self.word_served = word_served
+        return read
 
 
 def _signed12(value):

@@ -2,6 +2,8 @@
 
 import numpy as np
 
+from .product import BASE
+
 STEP_CYCLES = 320
 SETTLE_CYCLES = 64
 SEGMENT_CYCLES = 64
@@ -36,8 +38,9 @@ def step_metrics(channel_samples, reference_samples, lags):
 class Correlator:
     """The lag bank and its sweep sequencer, one clk_core edge per clock()."""
 
-    def __init__(self, lags):
+    def __init__(self, lags, product=BASE):
         self.lags = lags
+        self.last_offset = product.last_offset
         self.first_reference = SETTLE_CYCLES - (lags - 1)
         self.reset()
 
@@ -54,7 +57,7 @@ class Correlator:
         self.reference_samples = []
 
     def sweep_offset(self):
-        return min(1023, self.step_offset)
+        return min(self.last_offset, self.step_offset)
 
     def done(self):
         return self.active and self.tail and self.step_cycle == TAIL_CYCLES - 1
@@ -96,7 +99,7 @@ class Correlator:
                     self.first_compare = False
             self.channel_samples = []
             self.reference_samples = []
-            if self.step_offset >= 1023:
+            if self.step_offset >= self.last_offset:
                 self.tail = 1
             else:
                 self.step_offset += self.lags

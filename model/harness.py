@@ -5,6 +5,7 @@ import time
 
 from .generator import DecoderReady, generate
 from .output_buffer import OutputBuffer
+from .product import BASE
 from .register_port import RegisterPort
 from .top import Core
 
@@ -43,12 +44,12 @@ def event_time(cycle, period):
 
 
 class Design:
-    """mrc_top with its three reset synchronizers."""
+    """mrc_top or mrc_top_deep with its three reset synchronizers."""
 
-    def __init__(self, lags):
+    def __init__(self, lags, product=BASE):
         self.port = RegisterPort()
         self.buffer = OutputBuffer()
-        self.core = Core(lags, self.port, self.buffer)
+        self.core = Core(lags, self.port, self.buffer, product)
         self.pins = {"core": 0, "dec": 0, "reg": 0}
         self.stages = {"core": [0, 0], "dec": [0, 0], "reg": [0, 0]}
 
@@ -135,13 +136,13 @@ class Host:
         return self.position == len(self.queue) and self.state in (HOST_IDLE, HOST_WAIT_LOW)
 
 
-def run(case, lags=24, progress=True, monitor=None, period_ps=PERIOD_137_PS):
+def run(case, lags=24, progress=True, monitor=None, period_ps=PERIOD_137_PS, product=BASE):
     """Simulate one case and return the decoder words and the register reads."""
     cycles = case["cycles"]
     period = core_period(period_ps)
     rise = period // 2
     streams = generate(case, cycles)
-    design = Design(lags)
+    design = Design(lags, product)
     host = Host(case["events"], period)
     ready = DecoderReady(case["ready_mode"], case["ready_seed"])
     dec_ready = 1 if case["ready_mode"] == 0 else 0
@@ -204,7 +205,9 @@ def run(case, lags=24, progress=True, monitor=None, period_ps=PERIOD_137_PS):
     if not host.done():
         raise RuntimeError(f"{case['name']}: register transfers still open at the end of the run")
     return {"words": words, "reads": host.reads, "seconds": elapsed,
-            "drop_count": core.register_file.drop_count}
+            "drop_count": core.register_file.drop_count,
+            "blocked": [channel.blocked for channel in core.channels],
+            "missed": [channel.missed for channel in core.channels]}
 
 
 def streams_at(streams, cycle):

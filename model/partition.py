@@ -3,6 +3,8 @@
 from . import harness, top
 from .channel import Channel
 from .generator import generate
+from .harness import PERIOD_137_PS
+from .product import BASE
 
 # Slot flags of the partition testbench
 TEST_MODE = 4
@@ -18,9 +20,9 @@ WIND_GAIN = 0xFFFF
 class RecordingChannel(Channel):
     """A Channel that keeps its port inputs and outputs of every clock call."""
 
-    def __init__(self):
+    def __init__(self, product=BASE):
         self.calls = []
-        super().__init__()
+        super().__init__(product)
 
     def clock(self, *inputs):
         self.calls.append((inputs, outputs(self)))
@@ -49,7 +51,7 @@ def outputs(channel):
     return wsample, channel.wsample_valid, channel.stat & 0xFFFFFFFF
 
 
-def record(case, lags, progress=False):
+def record(case, lags, progress=False, period_ps=PERIOD_137_PS, product=BASE):
     """Slots of all four channels over a system-bench run, from bench cycle 0.
 
     A slot whose closing edge does not clock the channel is a reset slot, so
@@ -81,7 +83,8 @@ def record(case, lags, progress=False):
     original = top.Channel
     top.Channel = RecordingChannel
     try:
-        harness.run(case, lags=lags, progress=progress, monitor=monitor)
+        harness.run(case, lags=lags, progress=progress, monitor=monitor, period_ps=period_ps,
+                    product=product)
     finally:
         top.Channel = original
     return slots
@@ -109,7 +112,7 @@ def wind_inputs(channel, inputs, direction):
             WIND_GAIN, WIND_GAIN, 1)
 
 
-def replay(slots, check_until=0, winds=None, integrators=None):
+def replay(slots, check_until=0, winds=None, integrators=None, product=BASE, counts=None):
     """Expected outputs of every slot from a fresh Channel.
 
     The edge at the start of slot t takes the inputs of slot t - 1 when rst_n
@@ -117,9 +120,10 @@ def replay(slots, check_until=0, winds=None, integrators=None):
     Before slot check_until the outputs must equal those of the source. The
     inputs of a slot in winds are replaced by wind_inputs with its direction,
     and integrators, when given, collects the integrator of every slot.
+    counts, when given, takes the blocked and missed samples of the replay.
     """
     winds = winds or {}
-    channel = Channel()
+    channel = Channel(product)
     expected = []
     previous = None
     for index, slot in enumerate(slots):
@@ -136,4 +140,6 @@ def replay(slots, check_until=0, winds=None, integrators=None):
         if index < check_until and values != slot.source:
             raise RuntimeError(f"slot {index}: replay gives {values}, the source {slot.source}")
         previous = slot
+    if counts is not None:
+        counts.update(blocked=channel.blocked, missed=channel.missed)
     return expected

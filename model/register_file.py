@@ -1,12 +1,8 @@
 # Register file model
 
-IDENTIFIER = 0x4B4D
+from .product import BASE
 
-# REVISION: base-layer revision in bits 15:8, metal revision in bits 7:0
-# (release 2.0). Read-only; each bit is a tie cell of its own in the layout.
-REVISION_BASE = 0x20
-REVISION_METAL = 0x00
-REVISION = REVISION_BASE << 8 | REVISION_METAL
+IDENTIFIER = 0x4B4D
 
 ADDRESS_ID = 0x00
 ADDRESS_CONTROL = 0x01
@@ -41,8 +37,10 @@ CONFIG_RESET = {
 class RegisterFile:
     """mrc_register_file on clk_core."""
 
-    def __init__(self, lags):
+    def __init__(self, lags, product=BASE):
         self.lags = lags
+        self.revision = product.revision
+        self.offset_mask = product.offset_mask
         self.reset()
 
     def reset(self):
@@ -99,7 +97,7 @@ class RegisterFile:
         if address == ADDRESS_LAGS:
             return self.lags
         if address == ADDRESS_REVISION:
-            return REVISION
+            return self.revision
         if ADDRESS_OFFSET <= address < ADDRESS_OFFSET + 4:
             return live.offset[address - ADDRESS_OFFSET]
         if ADDRESS_WEIGHT_I <= address < ADDRESS_WEIGHT_I + 4:
@@ -153,7 +151,7 @@ class RegisterFile:
             self.manual_loop_enable = (wdata >> 4) & 0xF
             self.manual_phase = (wdata >> 8) & 1
         elif ADDRESS_OFFSET <= address < ADDRESS_OFFSET + 4 and not acq_enable:
-            self.offset[address - ADDRESS_OFFSET] = wdata & 0x3FF
+            self.offset[address - ADDRESS_OFFSET] = wdata & self.offset_mask
         elif not acq_enable and not self.weight_auto:
             if ADDRESS_WEIGHT_I <= address < ADDRESS_WEIGHT_I + 4:
                 self.weight_i[address - ADDRESS_WEIGHT_I] = wdata & 0xFFF

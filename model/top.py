@@ -2,6 +2,7 @@
 
 from .acquisition import Acquisition, Inputs, MOVE, TRACK
 from .channel import Channel
+from .product import BASE
 from .register_file import RegisterFile
 from .weight_engine import UNITY, WeightEngine
 
@@ -20,14 +21,14 @@ def _signed32(value):
 class Core:
     """Everything on clk_core: the four partitions and the top's core logic."""
 
-    def __init__(self, lags, register_port, output_buffer):
+    def __init__(self, lags, register_port, output_buffer, product=BASE):
         self.lags = lags
         self.register_port = register_port
         self.output_buffer = output_buffer
-        self.channels = [Channel() for _ in range(4)]
-        self.register_file = RegisterFile(lags)
+        self.channels = [Channel(product) for _ in range(4)]
+        self.register_file = RegisterFile(lags, product)
         self.engine = WeightEngine()
-        self.acquisition = Acquisition(lags)
+        self.acquisition = Acquisition(lags, product)
         self.reset()
 
     def reset(self):
