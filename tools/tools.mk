@@ -32,3 +32,10 @@ align_cosim = poppy sim --timescale 1ns/1ps --top mrc_align_tb --seed 1 --thread
 
 # Simulator for the scan shift through the routed netlists
 SIM_CMD = poppy sim -nospecify --threads 2
+
+# $(call bench_run,BENCH,FILES,FOLDER,PLUSARGS): one run of a testbench in
+# the four-state simulator, from X, with the kit's cell models and both
+# two-port SRAM models
+DEEP_KIT_MODELS = $(KIT_MODELS) $(SRAM_DIR)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+bench_run = poppy sim --timescale 1ns/1ps --top $(1) --seed 1 --threads 2 --cache $(3)/cache \
+    +define+FUNCTIONAL $(DEEP_KIT_MODELS) $(2) $(4)
