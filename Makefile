@@ -6,6 +6,7 @@ include flow/flow.mk
 -include flow/backend.mk
 include flow/exceptions.mk
 include flow/pin_map.mk
+-include tests/deep.mk
 
 CI = build/ci
 
@@ -19,6 +20,8 @@ cases:
 	python3 tests/cases/generate.py --period 6.25
 	python3 tests/cases/generate.py --period 7.3 --stimulus 1.3 --output tests/cases_137
 	python3 tests/channel/generate.py
+	python3 tests/cases/generate.py --product deep
+	python3 tests/channel/generate.py --product deep
 
 bench:
 	signoff run signoff/mrc_top.toml --only lock,design,bench
