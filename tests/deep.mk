@@ -17,7 +17,7 @@ $(DEEP_LEVELS:%=bench-%): bench-%:
 	@mkdir -p $(DEEP)
 	@printf 'include = ["signoff/%s.limits.toml"]\ndesign = "designs/%s.json"\n' $* $* > $(DEEP)/$*.toml
 	@for macro in $(DEEP_MACROS_$*); do printf '\n[[macro]]\nname = "%s"\n' $$macro >> $(DEEP)/$*.toml; done
-	signoff run $(DEEP)/$*.toml --only bench --out $(DEEP)/bench-$* > $(DEEP)/bench-$*.log 2>&1 || true
+	signoff run $(DEEP)/$*.toml -j $(THREADS) --only bench --out $(DEEP)/bench-$* > $(DEEP)/bench-$*.log 2>&1 || true
 	@grep -E '^(PASS|FAIL|ERROR) |^ +(fail|error) |^figures|^SIGNOFF' $(DEEP)/bench-$*.log || true
 	@grep -q '^PASS  bench' $(DEEP)/bench-$*.log || { echo "bench-deep: $*: the bench check did not pass"; exit 1; }
 	@echo "bench-deep: $*: every run ends in BENCH PASS"
