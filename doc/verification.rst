@@ -878,3 +878,207 @@ Run             Cycles     Verilator     Four-state
 The table gives release 1.3's runs. In release 2.0's stimulus ``bursts``
 has 16,000 cycles. R11's sign-off bench binary ran all twelve runs at
 6.25 ns one after another in 9.2 s, on a machine with no other work.
+
+Deep-alignment derivative
+-------------------------
+
+The derivative (``mrc_top_deep`` with four ``mrc_channel_deep``) has two
+testbenches of its own beside the locked ones: ``tb/mrc_top_deep_tb.sv``
+(module ``mrc_top_deep_tb``) and ``tb/mrc_channel_deep_tb.sv`` (module
+``mrc_channel_deep_tb``). They follow every definition above, the file
+formats included, and differ from the base's benches only in their design,
+their default folders (``tests/cases_deep`` and ``tests/channel_deep``),
+their default period of 6.25 ns and the partition's 11-bit
+``delay_offset``. The partition bench takes runs of up to 524,288 cycles
+and 65,536 changes, and fails a change file whose ``delay_offset`` is wider
+than 11 bits. Both are the benches of ``designs/mrc_top_deep.json`` and
+``designs/mrc_channel_deep.json``. The derivative has case files at
+6.25 ns only.
+
+Case files
+~~~~~~~~~~
+
+The model builds the derivative from the same classes as the base, with the
+product's depth, offset width and ``REVISION`` (model/README.rst). Both
+generators take ``--product deep``, which reads the derivative's own table
+and writes into its own folder::
+
+    python3 tests/cases/generate.py --product deep
+    python3 tests/channel/generate.py --product deep
+
+``make cases`` runs both after the base's three sets, in about six minutes
+for all five. The system table, ``tests/cases_deep/cases.py``, takes the
+base's helpers and its ``weights``, ``loops`` and ``steps`` as they are.
+The partition table, ``tests/channel_deep/cases.py``, records its sources
+from that table at 6.25 ns. For every run the system generator prints the
+blocked and missed samples of each channel, and the partition generator
+those of the replayed channel, so that you can see which runs reach the
+buffer's half-rate rules.
+
+System runs
+~~~~~~~~~~~
+
+The acquisition runs are timed for 16 lags, with which a sweep over 2,048
+offsets lasts 41,024 cycles. With the standard start a search that finds
+every channel in pass 0 reaches TRACK at cycle 126,383, and the first
+engine update in tracking is update 9 (load at cycle 136,646).
+
+==============  =======  ================  ==============================================================
+Run             Cycles   Blocked / missed  Purpose and checks
+==============  =======  ================  ==============================================================
+``workload``    151,000  1 / 129           The base's four channels and events moved past the longer
+                                           search: automatic acquisition, TRACK from cycle 126,383,
+                                           reads in tracking, the weights of updates 9 and 10 (the
+                                           first whose window holds tracking alone) and
+                                           ``DROP_COUNT`` 0. The throughput and power window.
+``carrier``     302,346  0 / 257           The base's carrier run with the 1 ms fade from cycle
+                                           140,000: FADE from update 11 (cycle 164,046), CLOSE again at
+                                           update 20 (cycle 287,346), the weights of update 21 read.
+``search``      338,000  2 / 517           Channel 1 is 1,096 samples later and channel 2 822 earlier
+                                           than channel 0, so pass 1 finds channel 1 and the kept
+                                           spread is 1,918. Channel 3 is faded until cycle 291,000,
+                                           so the first round of tracking sweeps finds nothing and
+                                           the channels move to raised (1,225, 129, 2,047). The second
+                                           round finds channel 3 at 825, and the stop in tracking
+                                           must carry every setting over.
+``threshold``   84,000   0 / 128           Peaks at lag 8 in pass 0, channel 1 at offset 503 (found at
+                                           threshold 256) and channel 2 at 1,527 (not found at 257).
+                                           STATUS reads 0x6031, 0x6031 and, after the stop, 0x6030.
+``weights``     28,046   0 / 0             The base's run.
+``offsets``     33,000   8 / 17            Offsets 2,047, 2,046, 2 and 1 aligned to the delays, then
+                                           nine more sets in traffic: one lower, across the staging
+                                           boundary (3 and 4 both ways), between the ends 0 and 2,047
+                                           and the ring's halves, steps of +1, -1 and even amounts on
+                                           both parities. 2,047 is held over several turns of the
+                                           ring, and a write of 0xF9FF to ``OFFSET_0`` reads back 511.
+``bursts``      20,000   0 / 1             Bursts on channels 1 and 2 seen through offsets 800 and
+                                           1,600, then two core resets in traffic while a channel reads
+                                           2,000 samples back, the second with the offsets reversed.
+``loops``       16,000   0 / 0             The base's run with release 2.0's seeds.
+``steps``       7,000    0 / 0             The base's run.
+``stalls``      16,000   0 / 0             The base's run with the channels at offsets 2,047, 1,500,
+                                           1,024 and 700, so that the lone ``rst_dec_n`` and
+                                           ``rst_core_n`` fall while the buffers read their SRAMs. Each
+                                           is followed by a read in the first cycle after it.
+                                           ``REVISION`` reads 0x3000 before and after a write.
+``reset_reg``   69,776   0 / 1             The base's run with the channels at offsets 1,800, 2,047,
+                                           1,024 and 5, so that every ``rst_reg_n`` pulse and the
+                                           last lone ``rst_core_n`` fall while the buffers read.
+``reset_core``  17,084   0 / 9             The base's 24 core resets, each followed by a read-back,
+                                           the restart and one channel set to an offset from 4 to 211
+                                           that it reads before the next reset. Then all three resets
+                                           together with every channel at 1,024 to 2,047, released at
+                                           once and, 2,400 cycles later, in turn.
+==============  =======  ================  ==============================================================
+
+The blocked and missed counts are summed over the four channels. A sweep
+step moves the offset by 16, so a sweep gives 128 missed samples or none,
+depending on the parity of the read index at its steps.
+
+Partition runs
+~~~~~~~~~~~~~~
+
+==================  ===================  ========  ================  ===============================================
+Run                 Source, channel      Cycles    Blocked / missed  Purpose
+==================  ===================  ========  ================  ===============================================
+``workload``        ``workload``, 1      150,971   0 / 0             sweeps over 2,048 offsets, engine weights and
+                                                                     stat windows; the partition's power activity
+``carrier``         ``carrier``, 2       290,000   0 / 0             carrier, fade with the loop held, relock
+``search``          ``search``, 0        126,000   0 / 0             offset 1,024 set before the ring is full, then
+                                                                     2,047 in pass 1
+``offsets``         ``offsets``, 3       32,971    1 / 4             staging, the staging boundary and offsets
+                                                                     1,024 to 1,501 moved in traffic
+``bursts``          ``bursts``, 1        19,971    0 / 0             bursts at 800 and 1,600, two core resets with
+                                                                     stale words in the SRAMs
+``loops_low``       ``loops``, 2         93,900    0 / 0             the base's wind phases on release 2.0's seeds
+``loops_high``      ``loops``, 3         15,971    0 / 0             the positive limit
+``steps``           ``steps``, 1         6,971     0 / 0             frequency step from the reset gains
+``weights``         ``weights``, 1       28,017    0 / 0             the base's run
+``reset_async``     ``offsets``, 0       9,500     0 / 0             ``rst_n`` inside cycles 3,000 and 6,200 at
+                                                                     offsets 2,047 and 2,046, so the first 2,047
+                                                                     reads after each must give the invalid sample
+``reset_test``      ``steps``, 0         6,971     0 / 0             the base's run
+``reset_held``      ``reset_core``, 1    17,055    0 / 3             the source's core resets with SRAM reads under
+                                                                     way, and one of its own over 12 edges
+==================  ===================  ========  ================  ===============================================
+
+The files take 10.4 MB, against the generator's limit of 12 MB for the
+derivative. ``carrier`` is cut at cycle 290,000, after the relock, and
+``reset_async`` at 9,500. On release 2.0's seeds the wind phases of
+``loops_low`` hold the integrator about 4,900 cycles at the lower rail and
+5,200 at the upper, and the last phase crosses the NCO's range at cycles
+93,365 to 93,509, before the run ends.
+
+The throughput and power window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The system bench measures ``cycles_per_symbol`` over the last 16,384 cycles
+of ``workload``, as for the base, and prints the window for sign-off's
+power check:
+
+    FIGURE cycles_per_symbol 2.0000
+    FIGURE window_from_ns 841353
+    FIGURE window_to_ns 943753
+
+The generator confirms the window from the model: it records the
+acquisition state and the output-buffer writes of every cycle and fails
+unless the last 16,384 cycles (134,616 to 150,999) are all in TRACK (state
+5) with symbols written. For the derivative's workload it prints::
+
+    [1/12] workload: last 16384 cycles in states ['5'], 8192 symbols written: all in TRACK
+
+A copy of the table with the workload cut to 140,000 cycles fails the
+check with the states 3, 4 and 5 in its window.
+
+Running the benches
+~~~~~~~~~~~~~~~~~~~
+
+==================================  ===============================================================
+Command                             What it does
+==================================  ===============================================================
+``make bench-deep``                 sign-off's bench check (Verilator) of both levels, with the
+                                    locked limits and the design files
+``make bench-deep-four-state``      every run of both benches in the four-state simulator from X,
+                                    with the kit's cell and SRAM models
+``make bench-deep-fault``           ``offsets`` on a copy whose first ``OFFSET_0`` read expects
+                                    0x3ff (2,047 cut to 10 bits); must give BENCH FAIL
+``make bench-channel-deep-fault``   the partition's ``offsets`` with bit 0 of one expected
+                                    ``wsample`` flipped at offset 1,501; must give BENCH FAIL
+==================================  ===============================================================
+
+``bench-deep`` writes the two sign-off configurations into ``build/deep/``,
+since the levels' own configurations are not in the tree yet, and the fault
+targets run the binaries that it builds. To run one case, give the
+binary ``+test=NAME`` and ``+period_ns=6.25``.
+
+On the derivative's RTL every run of both benches ends in BENCH PASS, in
+Verilator and in the four-state simulator. The system runs take 12.7 s in
+Verilator and the partition runs 2.2 s, one after another. The fault
+targets end with::
+
+    BENCH FAIL: read 0 of 10 returned 07ff, expected 03ff (offsets, cycle 2642)
+    cycle 14999 (14995 after reset): wsample is d1c0cd, expected d1c0cc
+    BENCH FAIL: 1 check failed (offsets, cycle 32971)
+
+Copies of the buffer with one rule broken each fail the partition bench:
+an odd sample that reuses any word fails ``offsets`` at cycle 17,167, a
+bank read in two cycles in a row fails ``offsets`` at cycle 29,167 (and,
+with assertions on, the buffer's own ``bank1_read_spaced``), and a fill
+flag set at index 1,023 fails ``bursts``, ``reset_async`` and
+``reset_held``.
+
+What the runs do not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every case runs at 6.25 ns. The derivative has no 137 MHz files.
+* The partition's ``workload`` replays channel 1, whose sweep steps never
+  give a missed sample, because the power run must match the base's
+  channel. Channel 2's sweeps give them in the system runs.
+* A move from offset 3 to 4 on an odd read index is missed because the
+  cycle before came from staging, although both cycles read the same
+  sample. No run makes that move. Moves from staging to the SRAM by larger
+  amounts, which are missed in the same way, occur in ``reset_core``,
+  ``bursts``, ``reset_reg`` and ``offsets``.
+* The blocked and missed counts are the model's. The benches compare the
+  outputs, not the SRAM pins, so a read that the RTL makes and throws away
+  is not seen.
