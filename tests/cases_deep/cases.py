@@ -9,7 +9,6 @@ _spec = importlib.util.spec_from_file_location("base_cases", BASE_TABLE)
 base = importlib.util.module_from_spec(_spec)
 _spec.loader.exec_module(base)
 
-CYCLE0 = base.CYCLE0
 LOAD_DELAY = base.LOAD_DELAY
 PERIOD_160_PS = base.PERIOD_160_PS
 CONTROL = base.CONTROL
@@ -37,8 +36,6 @@ spacing = base.spacing
 start = base.start
 update = base.update
 write = base.write
-
-LAST_OFFSET = 2047
 
 # The workload's throughput and power window: its last 16,384 cycles must
 # all be in TRACK, which the generator confirms from the model
