@@ -826,61 +826,118 @@ What the unload does not cover
 * A mutant is modelled by tying the reset pins in the netlist, not by
   synthesizing the mutant RTL.
 
-Running the testbench
----------------------
-
-Generate the files with ``make cases``, which writes tests/cases/ for 6.25 ns
-and tests/cases_137/ for the 137 MHz grade, and run the testbench from the
-project root with ``+test=NAME``. It reads
-``tests/cases/NAME.par`` and ``NAME.exp`` (``+cases=DIR`` reads another
-folder) and takes the ``clk_core`` period from ``+period_ns``, 7.3 by
-default. It instantiates ``mrc_top`` once as ``dut`` with its default
-parameters and uses no DPI and no file output. The simulator commands for
-one run and for the four-state run are in tools/.
-
-``make bench-137`` runs the twelve runs at 7.3 ns from tests/cases_137/ in
-the binary that ``make function`` builds, and ``make bench-137-fault``
-checks that a copy expecting release 1.3's ``REVISION`` fails.
-
-Run times
----------
-
-All twelve runs take about 4.5 s in Verilator on a quiet machine after a
-build of about 10 s, and 5.8 s when four run side by side (a bench
-sign-off of 2026-12-24). They take about 19 s in the
-four-state simulator. Each run uses one core. The model writes the case
-files in about 32 s. The ``steps`` row was measured on a loaded machine, on
-which ``workload`` took 0.93 s. The ``threshold`` row was measured in one
-pass over all runs on a quiet machine, in which ``workload`` took 0.85 s.
-These figures are from before ``reset_reg`` grew from 16,800 to 69,775
-cycles. Its row was measured in one pass over all runs, one after another,
-on a loaded machine on which ``workload`` took 1.10 s in Verilator and
-4.2 s in the four-state simulator; all twelve runs took 8.1 s in Verilator
-there, and the model wrote the case files in 74 s.
-
-==============  =========  ============  ==============
-Run             Cycles     Verilator     Four-state
-==============  =========  ============  ==============
-``workload``    98,000     0.5 s         2.7 s
-``carrier``     233,846    1.3 s         4.9 s
-``search``      171,000    1.5 s         4.1 s
-``threshold``   42,000     0.32 s        1.2 s
-``weights``     28,046     0.16 s        1.2 s
-``offsets``     9,500      0.08 s        0.5 s
-``bursts``      14,000     0.13 s        0.7 s
-``loops``       16,000     0.10 s        0.7 s
-``steps``       7,000      0.07 s        0.7 s
-``stalls``      16,000     0.13 s        0.7 s
-``reset_reg``   69,775     0.75 s        3.8 s
-``reset_core``  13,100     0.09 s        0.8 s
-==============  =========  ============  ==============
-
-The table gives release 1.3's runs. In release 2.0's stimulus ``bursts``
-has 16,000 cycles. R11's sign-off bench binary ran all twelve runs at
-6.25 ns one after another in 9.2 s, on a machine with no other work.
-
 Deep-alignment derivative
 -------------------------
+
+Delay-alignment buffer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's buffer serves, blocks or misses each sample by the rule of
+the specification (Delay-alignment buffer of the derivative), which the
+base's unit does not follow, so it has a bench of its own
+(tests/align_deep/mrc_align_deep_tb.sv). The bench drives random samples, a
+tenth of them invalid, offset moves and asynchronous resets at random times
+through ``mrc_align_buffer_deep`` with the kit's 512 x 32 SRAM model. It
+keeps its own record of the samples and offset port values since the last
+reset, applies the rule to every sample and compares the unit's output with
+the result in every cycle, in reset too. The unit's assertions run in the
+same simulation, and a failed assertion fails the run.
+
+Four moves in ten go to an offset of the list 0 to 4, 1,023 to 1,025,
+2,046 and 2,047, about a third step by 1 to 6 either way from the offset in
+use, and the rest go anywhere. One move in eight starts a burst of two to
+five moves in consecutive cycles. The bench also checks that a lone change
+in cycle m, with the port held for six cycles before it and for five from
+it, costs no output but those of cycles m + 5 and m + 6. The run fails when the stimulus leaves
+any of these unreached: a class of sample (staging, before the first
+sample, read, reused, blocked, missed), an offset of the list held, a full
+ring, a reset with a read in flight, a move by an odd and an even amount,
+or a lone change.
+
+``make align-deep`` runs 1,000,000 cycles in about 5 s::
+
+    align-deep: 1000000 cycles, 309 resets (122 shorter than a cycle, 194 with a read in flight), 205 rings filled
+    align-deep: 115871 offset moves (59060 by an odd amount, 56811 by an even one)
+    align-deep: slots from staging 192801, before the first sample 205466, read 289256, reused 248895, blocked 11320, missed 51802
+    align-deep: 8589 lone offset changes checked, 5419 cost no output, 2455 one, 715 two or more
+    align-deep: 165026 reads of bank 0 and 124328 of bank 1, 654646 valid outputs, 999999 checks, 0 mismatches, 0 changes over two invalid outputs
+    ALIGN DEEP PASS
+
+``make align-deep-mutants`` runs the same stimulus on four changed copies
+of the unit, and each must fail:
+
+================  ==================================================  ==========================================
+Mutant            Change                                              Caught by
+================  ==================================================  ==========================================
+``same_word``     an odd index reuses its word only with the offset   mismatch at cycle 6,780 (a reused sample)
+                  held
+``early_load``    bank 0's read word is loaded at the first edge      ``bank0_word_late``, mismatch at cycle 380
+                  after the read
+``no_block``      bank 0 is read in consecutive cycles                ``bank0_read_spaced``, mismatch at cycle
+                                                                      5,444
+``young_read``    offset 3 is read from the banks                     ``bank0_written_before`` and
+                                                                      ``bank1_written_before``, mismatch at
+                                                                      cycle 5,265
+================  ==================================================  ==========================================
+
+``make align-deep-formal`` proves the bank pin assertions (ports apart,
+the word kept for the edge after a read, no read of a word written at the
+edge before, reads every other cycle at most, and the late load) for every
+input sequence, by induction in about 2 s. The open checker takes no
+concurrent assertions, so the proof reads a copy of the unit whose
+assertions are replaced by the immediate ones of
+tests/align_deep/formal/properties.svh. That file also states the
+invariants that the induction needs: the read index two cycles ahead of the
+write index, the write pins as the write index gives them, and each read's
+address as the offset register gives it, with that offset at 4 or more.
+The clock gate is a plain clock there, since it stops only loads of a value
+already held, and the SRAM's read data are left free.
+``make align-deep-formal-fault`` requires the ``no_block`` unit to fail
+the proof::
+
+    summary:   failed assertion mrc_align_buffer_deep.bank0_read_spaced at mrc_align_buffer_deep.sv:331.7-331.48 step 6
+
+Note that the SRAM model returns its data at the clock edge and has no
+timing, so a read word taken one edge early gives the right value in
+simulation. The ``early_load`` mutant shows only in its assertion and where
+the next read of the bank replaces a word that a reused sample still
+needs. Only the constraints can show that the two-cycle read path meets its
+timing.
+
+Derivative levels
+~~~~~~~~~~~~~~~~~
+
+A smoke bench (tests/align_deep/mrc_deep_smoke_tb.sv) runs ``mrc_top_deep``
+with random samples on all four channels, and beside it a lone
+``mrc_channel_deep`` whose offset moves through the ends of its range. It
+fails on an unknown output once the resets are released, on a failed
+assertion, and on a wrong register value or offset. It reads ``ID`` and
+``REVISION``, writes 0xFFFF to ``OFFSET_1`` and expects 0x07FF back and
+2,047 on the port, starts an acquisition, and checks channel 0's pass
+offset after every sweep start in SEARCH and the last sweep offset of 2,047.
+
+============================  ========  ================================================================
+Target                        Cycles    Checks
+============================  ========  ================================================================
+``deep-smoke``                6,000     the register reads and writes, and the first two sweep steps of
+                                        channel 1 (offsets 15 and 31)
+``deep-acquisition``          340,000   a whole search with channel 1 fed channel 0's samples 1,500
+                                        cycles late: pass 1 finds it at offset 547, and REBASE sets
+                                        channel 0 to 1,500 and channel 1 to 0
+``deep-smoke-fault``          6,000     a copy of the bench that expects ``REVISION`` 0x2000 must fail
+``deep-acquisition-fault``    340,000   a unit that picks its read word by index bit 9 must fail
+============================  ========  ================================================================
+
+Each sweep of the derivative lasts 41,024 cycles, as the specification
+gives. The acquisition run takes about 11 s::
+
+    deep-smoke: cycle 164510: sweep of channel 1 ends at offset 2047, found 1, best offset 547
+    deep-smoke: cycle 328615: rebased with found channels 0011, offsets 1500 0 0 0
+
+These runs do not compare the levels' outputs with the reference model.
+
+Testbenches against the model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative (``mrc_top_deep`` with four ``mrc_channel_deep``) has two
 testbenches of its own beside the locked ones: ``tb/mrc_top_deep_tb.sv``
@@ -1082,3 +1139,56 @@ What the runs do not cover
 * The blocked and missed counts are the model's. The benches compare the
   outputs, not the SRAM pins, so a read that the RTL makes and throws away
   is not seen.
+
+Running the testbench
+---------------------
+
+Generate the files with ``make cases``, which writes tests/cases/ for 6.25 ns
+and tests/cases_137/ for the 137 MHz grade, and run the testbench from the
+project root with ``+test=NAME``. It reads
+``tests/cases/NAME.par`` and ``NAME.exp`` (``+cases=DIR`` reads another
+folder) and takes the ``clk_core`` period from ``+period_ns``, 7.3 by
+default. It instantiates ``mrc_top`` once as ``dut`` with its default
+parameters and uses no DPI and no file output. The simulator commands for
+one run and for the four-state run are in tools/.
+
+``make bench-137`` runs the twelve runs at 7.3 ns from tests/cases_137/ in
+the binary that ``make function`` builds, and ``make bench-137-fault``
+checks that a copy expecting release 1.3's ``REVISION`` fails.
+
+Run times
+---------
+
+All twelve runs take about 4.5 s in Verilator on a quiet machine after a
+build of about 10 s, and 5.8 s when four run side by side (a bench
+sign-off of 2026-12-24). They take about 19 s in the
+four-state simulator. Each run uses one core. The model writes the case
+files in about 32 s. The ``steps`` row was measured on a loaded machine, on
+which ``workload`` took 0.93 s. The ``threshold`` row was measured in one
+pass over all runs on a quiet machine, in which ``workload`` took 0.85 s.
+These figures are from before ``reset_reg`` grew from 16,800 to 69,775
+cycles. Its row was measured in one pass over all runs, one after another,
+on a loaded machine on which ``workload`` took 1.10 s in Verilator and
+4.2 s in the four-state simulator; all twelve runs took 8.1 s in Verilator
+there, and the model wrote the case files in 74 s.
+
+==============  =========  ============  ==============
+Run             Cycles     Verilator     Four-state
+==============  =========  ============  ==============
+``workload``    98,000     0.5 s         2.7 s
+``carrier``     233,846    1.3 s         4.9 s
+``search``      171,000    1.5 s         4.1 s
+``threshold``   42,000     0.32 s        1.2 s
+``weights``     28,046     0.16 s        1.2 s
+``offsets``     9,500      0.08 s        0.5 s
+``bursts``      14,000     0.13 s        0.7 s
+``loops``       16,000     0.10 s        0.7 s
+``steps``       7,000      0.07 s        0.7 s
+``stalls``      16,000     0.13 s        0.7 s
+``reset_reg``   69,775     0.75 s        3.8 s
+``reset_core``  13,100     0.09 s        0.8 s
+==============  =========  ============  ==============
+
+The table gives release 1.3's runs. In release 2.0's stimulus ``bursts``
+has 16,000 cycles. R11's sign-off bench binary ran all twelve runs at
+6.25 ns one after another in 9.2 s, on a machine with no other work.

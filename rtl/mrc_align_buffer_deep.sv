@@ -45,6 +45,7 @@ module mrc_align_buffer_deep (
 
   logic        read_made0;
   logic        read_made1;
+  logic        reused1;
   logic        served1;
   logic        from_staging1;
   logic [1:0]  select1;
@@ -154,6 +155,10 @@ module mrc_align_buffer_deep (
   // or grew by one. This keeps the word compare off the subtraction.
   assign same_word = (delay_offset == offset) || (delay_offset == offset + 11'd1);
 
+  // Flag the sample before as served from a bank, from three registers so
+  // that the OR stays off the offset port's path
+  assign served1 = read_made0 || read_made1 || reused1;
+
   // Read an even index unless its bank was read in the cycle before, and
   // take an odd index from the word that the cycle before has served
   assign next_read0 = next_from_memory && next_even && !next_read_index[10] && !read_made0;
@@ -202,7 +207,7 @@ module mrc_align_buffer_deep (
     if (!rst_n) begin
       read_made0 <= 1'b0;
       read_made1 <= 1'b0;
-      served1 <= 1'b0;
+      reused1 <= 1'b0;
       from_staging1 <= 1'b1;
       select1 <= '0;
       bank1 <= 1'b0;
@@ -229,7 +234,7 @@ module mrc_align_buffer_deep (
     end else begin
       read_made0 <= next_read0;
       read_made1 <= next_read1;
-      served1 <= next_read0 || next_read1 || next_reuse;
+      reused1 <= next_reuse;
       from_staging1 <= next_from_staging;
       select1 <= delay_offset[1:0];
       bank1 <= next_read_index[10];
@@ -314,6 +319,12 @@ module mrc_align_buffer_deep (
     read_enable0 |=> !(write_enable0 && (write_address == $past(read_address))));
   bank1_read_kept: assert property (@(posedge clk)
     read_enable1 |=> !(write_enable1 && (write_address == $past(read_address))));
+
+  // A word is read at least two edges after it was written
+  bank0_written_before: assert property (@(posedge clk)
+    read_enable0 |-> !($past(write_enable0) && ($past(write_address) == read_address)));
+  bank1_written_before: assert property (@(posedge clk)
+    read_enable1 |-> !($past(write_enable1) && ($past(write_address) == read_address)));
 
   // Each bank is read at most every other cycle
   bank0_read_spaced: assert property (@(posedge clk) read_enable0 |=> !read_enable0);
