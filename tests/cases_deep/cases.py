@@ -174,6 +174,8 @@ OFFSET_SETS = [
     (23000, (1536, 1536, 1024, 1025)),
     (26000, (1537, 1535, 1025, 1024)),
     (29000, (1538, 1536, 1024, 1025)),
+    (32000, (1539, 1537, 1025, 1026)),
+    (35000, (1540, 1538, 1026, 1027)),
 ]
 
 
@@ -189,7 +191,7 @@ def offsets():
     events += [write(3000, MANUAL, manual(0xF, 0xF))]
 
     # A write above 2,047 keeps bits 10:0
-    events += [write(31500, OFFSET[0], 0xF9FF), read(31700, OFFSET[0])]
+    events += [write(37500, OFFSET[0], 0xF9FF), read(37700, OFFSET[0])]
     return case("offsets",
                 "Manual mode with offsets 2,047, 2,046, 2 and 1, aligned to "
                 "the channel delays, then all four one lower. Then sets in "
@@ -199,7 +201,7 @@ def offsets():
                 "that blocked and missed samples occur on both parities. "
                 "Offsets of 2,047 are held across the ring's wrap, and a "
                 "write above 2,047 keeps bits 10:0.",
-                33000, channels, events, shape=0, symbol_seed=0x13579BDF)
+                39000, channels, events, shape=0, symbol_seed=0x13579BDF)
 
 
 # Invalid bursts and resets at offsets near the end of the ring
