@@ -1002,8 +1002,8 @@ Run             Cycles   Blocked / missed  Purpose and checks
                                            threshold 256) and channel 2 at 1,527 (not found at 257).
                                            STATUS reads 0x6031, 0x6031 and, after the stop, 0x6030.
 ``weights``     28,046   0 / 0             The base's run.
-``offsets``     33,000   8 / 17            Offsets 2,047, 2,046, 2 and 1 aligned to the delays, then
-                                           nine more sets in traffic: one lower, across the staging
+``offsets``     39,000   13 / 23           Offsets 2,047, 2,046, 2 and 1 aligned to the delays, then
+                                           eleven more sets in traffic: one lower, across the staging
                                            boundary (3 and 4 both ways), between the ends 0 and 2,047
                                            and the ring's halves, steps of +1, -1 and even amounts on
                                            both parities. 2,047 is held over several turns of the
@@ -1043,8 +1043,9 @@ Run                 Source, channel      Cycles    Blocked / missed  Purpose
 ``carrier``         ``carrier``, 2       290,000   0 / 0             carrier, fade with the loop held, relock
 ``search``          ``search``, 0        126,000   0 / 0             offset 1,024 set before the ring is full, then
                                                                      2,047 in pass 1
-``offsets``         ``offsets``, 3       32,971    1 / 4             staging, the staging boundary and offsets
-                                                                     1,024 to 1,501 moved in traffic
+``offsets``         ``offsets``, 3       38,971    2 / 5             staging, the staging boundary and offsets
+                                                                     1,024 to 1,501 moved in traffic, steps of
+                                                                     +1 that repeat a reused sample
 ``bursts``          ``bursts``, 1        19,971    0 / 0             bursts at 800 and 1,600, two core resets with
                                                                      stale words in the SRAMs
 ``loops_low``       ``loops``, 2         93,900    0 / 0             the base's wind phases on release 2.0's seeds
@@ -1059,7 +1060,7 @@ Run                 Source, channel      Cycles    Blocked / missed  Purpose
                                                                      way, and one of its own over 12 edges
 ==================  ===================  ========  ================  ===============================================
 
-The files take 10.4 MB, against the generator's limit of 12 MB for the
+The files take 10.5 MB, against the generator's limit of 12 MB for the
 derivative. ``carrier`` is cut at cycle 290,000, after the relock, and
 ``reset_async`` at 9,500. On release 2.0's seeds the wind phases of
 ``loops_low`` hold the integrator about 4,900 cycles at the lower rail and
@@ -1115,7 +1116,7 @@ targets end with::
 
     BENCH FAIL: read 0 of 10 returned 07ff, expected 03ff (offsets, cycle 2642)
     cycle 14999 (14995 after reset): wsample is d1c0cd, expected d1c0cc
-    BENCH FAIL: 1 check failed (offsets, cycle 32971)
+    BENCH FAIL: 1 check failed (offsets, cycle 38971)
 
 Copies of the buffer with one rule broken each fail the partition bench:
 an odd sample that reuses any word fails ``offsets`` at cycle 17,167, a
