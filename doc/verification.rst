@@ -956,7 +956,7 @@ Case files
 ~~~~~~~~~~
 
 The model builds the derivative from the same classes as the base, with the
-product's depth, offset width and ``REVISION`` (model/README.rst). Both
+product's depth, offset width and ``REVISION`` (Reference model, Structure). Both
 generators take ``--product deep``, which reads the derivative's own table
 and writes into its own folder::
 
@@ -1110,9 +1110,10 @@ targets run the binaries that it builds. To run one case, give the
 binary ``+test=NAME`` and ``+period_ns=6.25``.
 
 On the derivative's RTL every run of both benches ends in BENCH PASS, in
-Verilator and in the four-state simulator. The system runs take 12.7 s in
-Verilator and the partition runs 2.2 s, one after another. The fault
-targets end with::
+Verilator and in the four-state simulator. Summed over the runs of
+sign-off's bench check on a shared machine, the system runs take 13 to
+15 s in Verilator and the partition runs 2 to 3 s. The fault targets end
+with::
 
     BENCH FAIL: read 0 of 10 returned 07ff, expected 03ff (offsets, cycle 2642)
     cycle 14999 (14995 after reset): wsample is d1c0cd, expected d1c0cc
