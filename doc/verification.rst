@@ -1126,6 +1126,36 @@ with assertions on, the buffer's own ``bank1_read_spaced``), and a fill
 flag set at index 1,023 fails ``bursts``, ``reset_async`` and
 ``reset_held``.
 
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's coverage and mutant checks were run on both levels with the
+configurations that ``bench-deep`` writes (``--only coverage,mutants``).
+Both levels reach the coverage bars. The partition bench leaves no line or
+branch of ``mrc_channel_deep`` unreached. Among the 17 points that the
+system bench leaves are the move back to the based position and the loop
+filter's rails, which the partition bench reaches.
+
+============  ==========  =====  ===============  ====================================================
+Level         Draw        Bar    Caught           Survivors
+============  ==========  =====  ===============  ====================================================
+Partition     All         26     28 of 30         the loop filter's ``error != 0`` enable term stuck
+                                                  at 1, ``u_accumulators.valid1`` without reset
+Partition     Control     14     17 of 20         the buffer's ``from_staging4`` and ``load_word1``
+                                                  without reset, ``line_valid[0]`` stuck at 1
+Top           All         26     26 of 30         the engine's ``operand_b`` and ``power`` without
+                                                  reset, ``no_channel`` inverted, channel 0's
+                                                  ``from_staging2`` without reset
+Top           Control     14     20 of 20
+============  ==========  =====  ===============  ====================================================
+
+The buffer's survivors change no output. A stale ``from_staging2`` or
+``from_staging4`` picks between two sources that both give the invalid
+sample in the first cycles after a reset, and a word that a stale
+``load_word1`` takes is replaced before any served sample uses it. Before the
+offsets run had its steps of +1 on an odd read index, the partition's draw
+let through the word compare of a +1 step stuck at 0 (mutant 99).
+
 What the runs do not cover
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
