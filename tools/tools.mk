@@ -48,3 +48,10 @@ align_deep_sim = poppy sim --timescale 1ns/1ps --top mrc_align_deep_tb --seed 1 
 # smoke bench in FILES, with the kit's cell and SRAM models
 deep_smoke_sim = poppy sim --timescale 1ns/1ps --top mrc_deep_smoke_tb --seed 1 --threads 2 --cache $(1)/cache \
     +define+FUNCTIONAL $(KIT_MODELS) $(SRAM_DIR)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(2)
+
+# $(call bench_run,BENCH,FILES,FOLDER,PLUSARGS): one run of a testbench in
+# the four-state simulator, from X, with the kit's cell models and both
+# two-port SRAM models
+DEEP_KIT_MODELS = $(KIT_MODELS) $(SRAM_DIR)/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+bench_run = poppy sim --timescale 1ns/1ps --top $(1) --seed 1 --threads 2 --cache $(3)/cache \
+    +define+FUNCTIONAL $(DEEP_KIT_MODELS) $(2) $(4)
