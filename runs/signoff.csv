@@ -24,16 +24,16 @@ mrc_top,bench_steps_phase_settling_symbols,217.5
 mrc_top,bench_steps_phase_step_deg,29.95
 mrc_top,bench_window_from_ns,510103
 mrc_top,bench_window_to_ns,612503
-mrc_top,cell_area_um2,427975
+mrc_top,cell_area_um2,431443
 mrc_top,core_area_um2,4.49144e+06
 mrc_top,die_area_um2,4.68014e+06
 mrc_top,excepted_endpoints,13281
 mrc_top,exceptions,7
-mrc_top,hold_slack_ns,0.082117
+mrc_top,hold_slack_ns,0.08322
 mrc_top,max_delays_ns,6.25
 mrc_top,period_ns,6.25
-mrc_top,power_mw,86.9215
-mrc_top,setup_slack_ns,0.356364
+mrc_top,power_mw,87.1672
+mrc_top,setup_slack_ns,0.430548
 mrc_top,synth_cells,20998
 mrc_top,timed_endpoints,22398
-mrc_top,wire_length_um,1.68196e+06
+mrc_top,wire_length_um,1.68505e+06
