@@ -5,9 +5,10 @@ SYNTH_CMD = gatesyn tools/synth.tcl
 # $(call pnr,SCRIPT,LOG)
 pnr = laypnr -no_init -no_splash -threads $(THREADS) -log $(2) -exit $(1)
 
-# $(call equivalence,LEVEL,NETLIST,FOLDER,CLOCKS,HELD,REMOVED)
+# $(call equivalence,LEVEL,NETLIST,FOLDER,CLOCKS,HELD,REMOVED[,RTL,LIBS]): the
+# level's own sources and Liberty where given, else the base's
 equivalence = python3 tools/equivalence.py --top $(1) --netlist $(2) --out $(3) --clocks "$(4)" \
-    --hold "$(5)" --remove "$(6)" --rtl "$(RTL_FILES)" --libs "$(SLOW_LIBS)" --threads $(THREADS)
+    --hold "$(5)" --remove "$(6)" --rtl "$(or $(strip $(7)),$(RTL_FILES))" --libs "$(or $(strip $(8)),$(SLOW_LIBS))" --threads $(THREADS)
 
 # $(call four_state,RUN,FOLDER): one testbench run in the four-state simulator,
 # from X, with the kit's cell and SRAM models
