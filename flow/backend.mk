@@ -72,7 +72,7 @@ build/$(1)/final.gds: build/$(1)/gds.key
 	@grep '^gds:' build/$(1)/logs/gds.log
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call backend_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call backend_rules,$(level))))
 
 # Partition abstract and timing views, one session per corner
 .PHONY: views-mrc_channel
@@ -98,7 +98,7 @@ build/mrc_top/floorplan.key: $(PARTITION)/mrc_channel.lef
 build/mrc_top/cts.key: $(PARTITION_VIEWS)
 
 # Sign-off of both levels and the project's own checks across them
-BACKEND = build/backend
+BACKEND = build/backend$(if $(filter deep,$(PRODUCT)),/deep)
 FLAT = $(BACKEND)/flat
 FLAT_MODES = func shift
 FLAT_CORNERS = slow fast
@@ -107,13 +107,15 @@ SIM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
              $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SRAM_DIR)/verilog/$(SRAM).v
 SCAN_CHAINS = build/mrc_top/$(SCAN_TABLE) $(PARTITION)/$(SCAN_TABLE)
-SIGNOFF_STEPS = base-unchanged signoff-mrc_channel signoff-mrc_top flat-timing clock-report port-budgets path-classes power-table ir-sum \
+SIGNOFF_STEPS_base = base-unchanged signoff-mrc_channel signoff-mrc_top flat-timing clock-report port-budgets path-classes power-table ir-sum \
                 scan-shift reset-unload exception-report spare-distance check-outline check-floorplan \
                 handoff check-views check-faults-backend
+SIGNOFF_STEPS = $(SIGNOFF_STEPS_$(or $(PRODUCT),base))
 
 .PHONY: signoff $(SIGNOFF_STEPS) layouts path-classes port-budgets port-budgets-fault scan-shift-fault scan-shift-gate-fault clock-report-fault clock-power-fault sram-offset-fault \
         ir-sum-fault flat-timing-fault
-layouts: gds-mrc_channel views-mrc_channel gds-mrc_top build/mrc_top/reports/power_sources.toml
+LAYOUTS_base = gds-mrc_channel views-mrc_channel gds-mrc_top build/mrc_top/reports/power_sources.toml
+layouts: $(LAYOUTS_$(or $(PRODUCT),base))
 
 # The top's supply feed points for sign-off, from its routed grid. Sign-off
 # compares them with the committed copy, which `make power-sources` renews.
@@ -124,7 +126,16 @@ build/mrc_top/reports/power_sources.toml: build/mrc_top/final.def scripts/power_
 power-sources: build/mrc_top/reports/power_sources.toml
 	cp $< signoff/mrc_top.power.toml
 
-# Every step runs even when one before it fails
+# Every step runs even when one before it fails. Without PRODUCT both
+# products are signed off, the base first.
+ifeq ($(PRODUCT),)
+signoff:
+	@failed=""; for product in $(PRODUCTS); do \
+	    echo "signoff: product $$product"; \
+	    $(MAKE) --no-print-directory signoff PRODUCT=$$product || failed="$$failed $$product"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed products:$$failed"; exit 1; fi; echo "signoff: both products passed"
+else
 signoff: layouts
 	@mkdir -p $(BACKEND) && rm -f $(BACKEND)/signoff_summary.txt
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
@@ -134,6 +145,7 @@ signoff: layouts
 	done; \
 	cat $(BACKEND)/signoff_summary.txt; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: all steps passed"
+endif
 
 # The top's run reads the partition's verdict, so the partition goes first.
 # Both run under the release bars, where nothing may be open.
@@ -345,3 +357,6 @@ include flow/handoff.mk
 -include flow/reset_unload.mk
 include flow/frozen.mk
 build/mrc_top/gds.key: $(PARTITION)/final.gds
+
+# The deep-alignment derivative's views, sign-off and own checks
+include flow/deep.mk

@@ -4,7 +4,17 @@ include tools/tools.mk
 
 THREADS ?= 4
 
-LEVELS = mrc_channel mrc_top
+# Products: the base and the deep-alignment derivative, each a partition
+# and a top. PRODUCT chooses the levels that the product-wide targets take
+# (base when unset); the stages of all four levels are always defined.
+PRODUCT_LEVELS_base = mrc_channel mrc_top
+PRODUCT_LEVELS_deep = mrc_channel_deep mrc_top_deep
+PRODUCTS = base deep
+ifneq ($(filter-out $(PRODUCTS),$(or $(PRODUCT),base)),)
+$(error PRODUCT must be one of $(PRODUCTS), not '$(PRODUCT)')
+endif
+LEVELS = $(PRODUCT_LEVELS_$(or $(PRODUCT),base))
+ALL_LEVELS = $(foreach product,$(PRODUCTS),$(PRODUCT_LEVELS_$(product)))
 
 # Kit views
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -16,6 +26,13 @@ SRAM_LEF = $(SRAM_DIR)/lef/$(SRAM).lef
 SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 
+# Per-level SRAM, where a level holds another macro than SRAM
+SRAM_mrc_channel_deep = RM_IHPSG13_2P_512x32_c2_bm_bist
+level_sram = $(or $(SRAM_$(1)),$(SRAM))
+level_sram_lef = $(if $(SRAM_$(1)),$(SRAM_DIR)/lef/$(SRAM_$(1)).lef,$(SRAM_LEF))
+level_slow_libs = $(if $(SRAM_$(1)),$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(SRAM_DIR)/lib/$(SRAM_$(1))_slow_1p08V_125C.lib,$(SLOW_LIBS))
+
 # Cells that neither synthesis nor repair may use. Registers map to the one
 # flop that the scan swap knows, and the clock gate comes only from its
 # wrapper. Latches and hold cells have no place in the core.
@@ -26,18 +43,28 @@ DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold \
 RTL_FILES ?= $(or $(shell test -f design.json && python3 -c \
     'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 
+# The derivative's sources: its design description's list, else every file in rtl/
+DESIGN_mrc_top_deep ?= designs/mrc_top_deep.json
+RTL_FILES_DEEP ?= $(or $(shell test -f $(DESIGN_mrc_top_deep) && python3 -c \
+    'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_mrc_top_deep)),$(sort $(wildcard rtl/*.sv)))
+level_rtl = $(if $(filter %_deep,$(1)),$(RTL_FILES_DEEP),$(RTL_FILES))
+
 SYNTH_BLACKBOXES_mrc_channel =
 SYNTH_BLACKBOXES_mrc_top = mrc_channel
+SYNTH_BLACKBOXES_mrc_channel_deep =
+SYNTH_BLACKBOXES_mrc_top_deep = mrc_channel_deep
 
 FLOW_LIB = flow/lib/common.tcl flow/lib/scan.tcl flow/lib/checks.tcl flow/lib/spares.tcl
 
 # Both levels place their SRAM registers and clock-gate groups
 PLACE_INPUTS_mrc_channel = flow/lib/register_groups.tcl flow/lib/clock_tree.tcl
 PLACE_INPUTS_mrc_top = flow/lib/register_groups.tcl flow/lib/clock_tree.tcl
+PLACE_INPUTS_mrc_channel_deep = $(PLACE_INPUTS_mrc_channel)
+PLACE_INPUTS_mrc_top_deep = $(PLACE_INPUTS_mrc_top)
 
 flow_env = FLOW_LEVEL=$(1) FLOW_BUILD=build/$(1) MRC_MODE=flow \
-           TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(SRAM_LEF)" \
-           SLOW_LIBS="$(SLOW_LIBS)" PLATFORM_DIR="$(PLATFORM_DIR)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
+           TECH_LEF="$(TECH_LEF)" CELL_LEF="$(CELL_LEF)" SRAM_LEF="$(call level_sram_lef,$(1))" \
+           SLOW_LIBS="$(call level_slow_libs,$(1))" PLATFORM_DIR="$(PLATFORM_DIR)" DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
 # Synthesis maps clk_core against the 137 MHz period, so that the area stays
 # in the floorplan's band of 52% starting utilization; the layout's repair
@@ -47,9 +74,9 @@ SYNTH_PERIOD = 7.30
 # $(call run_synth,LEVEL,FOLDER,PARAMETERS)
 define run_synth
 	@mkdir -p $(2)/logs
-	set -o pipefail; SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=constraints/$(1).sdc \
-	    SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" SYNTH_PARAMETERS="$(3)" SYNTH_LIBS="$(SLOW_LIBS)" \
-	    SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" SYNTH_THREADS=$(THREADS) \
+	set -o pipefail; SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_RTL="$(call level_rtl,$(1))" SYNTH_SDC=constraints/$(1).sdc \
+	    SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$(1))" SYNTH_PARAMETERS="$(3)" SYNTH_LIBS="$(call level_slow_libs,$(1))" \
+	    SYNTH_LEFS="$(TECH_LEF) $(CELL_LEF) $(call level_sram_lef,$(1))" SYNTH_THREADS=$(THREADS) \
 	    DONT_USE_CELLS="$(DONT_USE_CELLS)" MRC_MODE=func MRC_SYNTH_PERIOD=$(SYNTH_PERIOD) \
 	    $(SYNTH_CMD) 2>&1 | tee $(2)/logs/synth.log
 endef
@@ -76,7 +103,8 @@ pdn-$(1): build/$(1)/2_pdn.odb
 place-$(1): build/$(1)/3_place.odb
 
 build/$(1)/synth.key: FORCE
-	$$(call content_key,$$@,$$(RTL_FILES) constraints/$(1).sdc tools/synth.tcl $$(SLOW_LIBS) $$(TECH_LEF) $$(CELL_LEF) $$(SRAM_LEF),\
+	$$(call content_key,$$@,$$(call level_rtl,$(1)) constraints/$(1).sdc tools/synth.tcl $$(call level_slow_libs,$(1)) \
+	    $$(TECH_LEF) $$(CELL_LEF) $$(call level_sram_lef,$(1)),\
 	    $$(SYNTH_BLACKBOXES_$(1)) $$(DONT_USE_CELLS) $$(SYNTH_PERIOD))
 
 build/$(1)/synth.v: build/$(1)/synth.key
@@ -104,7 +132,7 @@ build/$(1)/3_place.odb: build/$(1)/place.key
 	$$(call flow_env,$(1)) $$(call pnr,flow/$(1)/place.tcl,build/$(1)/logs/3_place.log)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call level_rules,$(level))))
 
 # The top places the partition from its abstract, which the placement
 # stage writes and the routed partition then replaces
@@ -114,7 +142,7 @@ build/mrc_top/floorplan.key: build/mrc_channel/mrc_channel.lef
 
 .PHONY: check-floorplan check-floorplan-fault
 check-floorplan:
-	python3 scripts/check_floorplan.py build/mrc_channel build/mrc_top
+	python3 scripts/check_floorplan.py $(LEVELS:%=build/%)
 
 # The check must refuse the top placed with the east column and the spine's
 # SRAM stack one site further east, which is release 2.0's arrangement with

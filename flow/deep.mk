@@ -1,0 +1,127 @@
+# Deep-alignment derivative
+
+DEEP_PARTITION = build/mrc_channel_deep
+DEEP_SRAM = $(SRAM_mrc_channel_deep)
+
+# Corner views of each derivative level
+LIBS_slow_mrc_channel_deep = $(call level_slow_libs,mrc_channel_deep)
+LIBS_fast_mrc_channel_deep = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(SRAM_DIR)/lib/$(DEEP_SRAM)_fast_1p32V_m55C.lib
+LIBS_typ_mrc_channel_deep = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(SRAM_DIR)/lib/$(DEEP_SRAM)_typ_1p20V_25C.lib
+LIBS_slow_mrc_top_deep = $(SLOW_LIBS) $(DEEP_PARTITION)/mrc_channel_deep_slow.lib
+LIBS_fast_mrc_top_deep = $(FAST_LIBS) $(DEEP_PARTITION)/mrc_channel_deep_fast.lib
+DEEP_PARTITION_VIEWS = $(foreach corner,slow typ fast,$(DEEP_PARTITION)/mrc_channel_deep_$(corner).lib)
+
+BACKEND_INPUTS_mrc_channel_deep = $(PLACE_INPUTS_mrc_channel_deep)
+BACKEND_INPUTS_mrc_top_deep = $(DEEP_PARTITION)/mrc_channel_deep_slow.lib $(DEEP_PARTITION)/mrc_channel_deep_fast.lib \
+    $(DEEP_PARTITION)/mrc_channel_deep.lef $(DEEP_PARTITION)/reports/clock_latency_slow.txt flow/lib/clock_trunk.tcl \
+    $(PLACE_INPUTS_mrc_top_deep)
+
+GDS_LEFS_mrc_channel_deep = $(TECH_LEF) $(CELL_LEF) $(call level_sram_lef,mrc_channel_deep)
+GDS_LEFS_mrc_top_deep = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(DEEP_PARTITION)/mrc_channel_deep.lef
+GDS_VIEWS_mrc_channel_deep = $(CELL_GDS) $(SRAM_DIR)/gds/$(DEEP_SRAM).gds
+GDS_VIEWS_mrc_top_deep = $(DEEP_PARTITION)/final.gds $(CELL_GDS) $(SRAM_GDS)
+build/mrc_top_deep/gds.key: $(DEEP_PARTITION)/final.gds
+
+# The top is placed from the partition's abstract. DEEP_ABSTRACT=placed
+# takes the one that the placement stage writes, so that the top can be
+# placed before the partition is routed; otherwise the routed abstract is
+# copied over it.
+DEEP_ABSTRACT ?= routed
+FLOORPLAN_INPUTS_mrc_top_deep = $(DEEP_PARTITION)/mrc_channel_deep.lef
+build/mrc_top_deep/floorplan.key: $(DEEP_PARTITION)/mrc_channel_deep.lef
+ifeq ($(DEEP_ABSTRACT),placed)
+$(DEEP_PARTITION)/mrc_channel_deep.lef: $(DEEP_PARTITION)/3_place.odb ;
+else
+$(DEEP_PARTITION)/mrc_channel_deep.lef: $(DEEP_PARTITION)/6_final.odb FORCE
+	@cmp -s $(DEEP_PARTITION)/6_final.lef $@ || { cp $(DEEP_PARTITION)/6_final.lef $@; echo "flow: $@ is the routed abstract"; }
+endif
+
+# Partition timing views, one session per corner
+.PHONY: views-mrc_channel_deep
+views-mrc_channel_deep: $(DEEP_PARTITION_VIEWS) $(DEEP_PARTITION)/mrc_channel_deep.lef
+
+$(DEEP_PARTITION)/views.key: $(DEEP_PARTITION)/6_final.odb FORCE
+	$(call content_key,$@,$(DEEP_PARTITION)/6_final.odb $(foreach corner,slow typ fast,$(DEEP_PARTITION)/final_$(corner).spef) \
+	    $(BACKEND_LIB) flow/lib/backend_views.tcl constraints/mrc_channel_deep.sdc \
+	    $(foreach corner,slow typ fast,$(LIBS_$(corner)_mrc_channel_deep)))
+
+$(DEEP_PARTITION)/reports/clock_latency_slow.txt: $(DEEP_PARTITION)/mrc_channel_deep_slow.lib
+
+$(DEEP_PARTITION)/mrc_channel_deep_%.lib: $(DEEP_PARTITION)/views.key
+	$(call flow_env,mrc_channel_deep) MRC_MODE=func VIEW_CORNER=$* VIEW_LIBS="$(LIBS_$*_mrc_channel_deep)" \
+	    $(call pnr,flow/lib/backend_views.tcl,$(DEEP_PARTITION)/logs/views_$*.log)
+
+build/mrc_top_deep/cts.key: $(DEEP_PARTITION_VIEWS)
+
+LAYOUTS_deep = gds-mrc_channel_deep views-mrc_channel_deep gds-mrc_top_deep
+SIGNOFF_STEPS_deep = signoff-mrc_channel_deep signoff-mrc_top_deep check-floorplan
+
+.PHONY: signoff-mrc_channel_deep signoff-mrc_top_deep
+signoff-mrc_channel_deep: $(LAYOUTS_deep)
+	signoff run signoff/mrc_channel_deep.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/mrc_channel_deep
+
+signoff-mrc_top_deep: $(LAYOUTS_deep)
+	signoff run signoff/mrc_top_deep.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out build/signoff/mrc_top_deep
+
+# Placed derivative partition against the RTL, with scan shifting held off
+DEEP_EQUIVALENCE = $(CI)/equivalence-mrc_channel_deep
+.PHONY: equivalence-mrc_channel_deep
+equivalence-mrc_channel_deep: $(DEEP_PARTITION)/3_place.odb
+	$(call equivalence,mrc_channel_deep,$(DEEP_PARTITION)/3_place.v,$(DEEP_EQUIVALENCE),clk_core,scan_en=0,scan_out,\
+	    $(RTL_FILES_DEEP),$(LIBS_slow_mrc_channel_deep))
+
+# Constraints of the placed derivative levels
+.PHONY: early-channel-deep early-top-deep
+early-channel-deep: $(DEEP_PARTITION)/3_place.odb
+	signoff run signoff/mrc_channel_deep.toml --early $(DEEP_PARTITION)/3_place.def --out $(CI)/early-channel-deep
+
+early-top-deep: build/mrc_top_deep/3_place.odb
+	signoff run signoff/mrc_top_deep.toml --early build/mrc_top_deep/3_place.def --out $(CI)/early-top-deep
+
+# Both products' floorplans; CI places the derivative's top from the
+# partition's placed abstract
+.PHONY: check-floorplan-deep
+check-floorplan-deep:
+	$(MAKE) --no-print-directory check-floorplan PRODUCT=deep DEEP_ABSTRACT=placed
+
+# Faulty copies of the derivative partition that its placement stage and
+# the equivalence check must refuse, as the base's
+DEEP_FAULTS = $(CI)/faults-deep
+DEEP_FLOW_FAULTS = unmatched unconstrained macro supply
+
+.PHONY: check-flow-faults-deep $(DEEP_FLOW_FAULTS:%=fault-deep-%) fault-deep-netlist
+check-flow-faults-deep: $(DEEP_FLOW_FAULTS:%=fault-deep-%) fault-deep-netlist
+
+$(DEEP_FLOW_FAULTS:%=fault-deep-%): fault-deep-%: $(DEEP_PARTITION)/2_pdn.odb
+	@rm -rf $(DEEP_FAULTS)/$* && mkdir -p $(DEEP_FAULTS)/$*
+	@cp $(DEEP_PARTITION)/2_pdn.odb $(DEEP_FAULTS)/$*/
+	@$(or $(fault_sdc_$*),cat) constraints/mrc_channel_deep.sdc > $(DEEP_FAULTS)/$*/mrc_channel_deep.sdc
+	@! $(if $(fault_sdc_$*),cmp -s constraints/mrc_channel_deep.sdc $(DEEP_FAULTS)/$*/mrc_channel_deep.sdc,false) \
+	    || { echo "faults: the $* copy of the constraints is unchanged"; exit 1; }
+	@$(if $(filter macro supply,$*),FAULT=$* FAULT_DB=$(DEEP_FAULTS)/$*/2_pdn.odb \
+	    $(call pnr,scripts/flow_faults.tcl,$(DEEP_FAULTS)/$*/fault.log) > /dev/null && grep '^fault:' $(DEEP_FAULTS)/$*/fault.log)
+	@echo "faults: placing the derivative partition with the $* fault"
+	@if $(call flow_env,mrc_channel_deep) FLOW_BUILD=$(DEEP_FAULTS)/$* FLOW_SDC=$(DEEP_FAULTS)/$*/mrc_channel_deep.sdc \
+	    $(call pnr,flow/mrc_channel_deep/place.tcl,$(DEEP_FAULTS)/$*/place.log) > /dev/null 2>&1; then \
+	    echo "faults: the placement stage passed with the $* fault"; exit 1; fi
+	@grep -F "$(fault_message_$*)" $(DEEP_FAULTS)/$*/place.log
+	@echo "faults: $* stops the derivative's placement stage"
+
+fault-deep-netlist: $(DEEP_PARTITION)/3_place.odb
+	@mkdir -p $(DEEP_FAULTS)/netlist
+	@sed '0,/sg13g2_and2_1 /s//sg13g2_or2_1 /' $(DEEP_PARTITION)/3_place.v > $(DEEP_FAULTS)/netlist/3_place.v
+	@! cmp -s $(DEEP_PARTITION)/3_place.v $(DEEP_FAULTS)/netlist/3_place.v || { echo "faults: the netlist copy is unchanged"; exit 1; }
+	@echo "faults: proving a derivative netlist with an AND turned into an OR"
+	@if $(call equivalence,mrc_channel_deep,$(DEEP_FAULTS)/netlist/3_place.v,$(DEEP_FAULTS)/netlist/check,clk_core,scan_en=0,scan_out,\
+	    $(RTL_FILES_DEEP),$(LIBS_slow_mrc_channel_deep)) > $(DEEP_FAULTS)/netlist/check.log 2>&1; then \
+	    echo "faults: the equivalence check passed a changed netlist"; exit 1; fi
+	@grep -F "not proven (exit 1)" $(DEEP_FAULTS)/netlist/check.log
+	@echo "faults: the changed netlist is refused"
+
+# Spare plans of the derivative's levels (make spare-plans PRODUCT=deep)
+SPARE_COVER_mrc_channel_deep = logic
+SPARE_COVER_mrc_top_deep = rows
+SPARE_LEFS_mrc_channel_deep = $(CELL_LEF) $(call level_sram_lef,mrc_channel_deep)
+SPARE_LEFS_mrc_top_deep = $(CELL_LEF) $(SRAM_LEF) $(DEEP_PARTITION)/mrc_channel_deep.lef
