@@ -80,11 +80,10 @@ early-channel-deep: $(DEEP_PARTITION)/3_place.odb
 early-top-deep: build/mrc_top_deep/3_place.odb
 	signoff run signoff/mrc_top_deep.toml --early build/mrc_top_deep/3_place.def --out $(CI)/early-top-deep
 
-# Both products' floorplans; CI places the derivative's top from the
-# partition's placed abstract
+# The derivative's floorplans, beside the base's check-floorplan
 .PHONY: check-floorplan-deep
-check-floorplan-deep:
-	$(MAKE) --no-print-directory check-floorplan PRODUCT=deep DEEP_ABSTRACT=placed
+check-floorplan-deep: $(DEEP_PARTITION)/3_place.odb build/mrc_top_deep/3_place.odb
+	python3 scripts/check_floorplan.py $(PRODUCT_LEVELS_deep:%=build/%)
 
 # Faulty copies of the derivative partition that its placement stage and
 # the equivalence check must refuse, as the base's
@@ -125,3 +124,22 @@ SPARE_COVER_mrc_channel_deep = logic
 SPARE_COVER_mrc_top_deep = rows
 SPARE_LEFS_mrc_channel_deep = $(CELL_LEF) $(call level_sram_lef,mrc_channel_deep)
 SPARE_LEFS_mrc_top_deep = $(CELL_LEF) $(SRAM_LEF) $(DEEP_PARTITION)/mrc_channel_deep.lef
+
+# The check must refuse the derivative's top with its east column and SRAM
+# stack one site further east, a centre channel of 25.44 um
+DEEP_FLOORPLAN_FAULT = build/faults/floorplan-deep
+.PHONY: check-floorplan-deep-fault
+check-floorplan-deep-fault: build/mrc_top_deep/3_place.odb
+	@rm -rf $(DEEP_FLOORPLAN_FAULT) && mkdir -p $(DEEP_FLOORPLAN_FAULT)/mrc_top_deep/reports
+	@cp build/mrc_top_deep/reports/floorplan.txt $(DEEP_FLOORPLAN_FAULT)/mrc_top_deep/reports/
+	@awk '$$1 == "-" && ($$2 ~ /^($(floorplan_fault_moved))$$/ || $$3 == "$(floorplan_fault_sram)") && /\+ FIXED \(/ \
+	    { $$(NF - 4) += 480; $$0 = "    " $$0 } { print }' build/mrc_top_deep/3_place.def > $(DEEP_FLOORPLAN_FAULT)/mrc_top_deep/3_place.def
+	@test "$$(diff build/mrc_top_deep/3_place.def $(DEEP_FLOORPLAN_FAULT)/mrc_top_deep/3_place.def | grep -c '^>')" = 4 \
+	    || { echo "floorplan fault: the copy does not move exactly the two east partitions and the two SRAMs"; exit 1; }
+	@echo "floorplan fault: the derivative top's placement with u_channel1, u_channel3 and the SRAM stack moved 0.48 um east"
+	@if python3 scripts/check_floorplan.py $(DEEP_FLOORPLAN_FAULT)/mrc_top_deep > $(DEEP_FLOORPLAN_FAULT)/check.log; then \
+	    cat $(DEEP_FLOORPLAN_FAULT)/check.log; echo "floorplan fault: the wider channel passed"; exit 1; fi
+	@grep -E "^FAIL partitions: .*the centre channel is 25\.44 um" $(DEEP_FLOORPLAN_FAULT)/check.log
+	@test "$$(grep -c '^FAIL' $(DEEP_FLOORPLAN_FAULT)/check.log)" = 1 \
+	    || { cat $(DEEP_FLOORPLAN_FAULT)/check.log; echo "floorplan fault: another rule failed too"; exit 1; }
+	@echo "floorplan fault: refused"

@@ -112,7 +112,7 @@ build/$(1)/synth.v: build/$(1)/synth.key
 
 build/$(1)/floorplan.key: build/$(1)/synth.v FORCE
 	$$(call content_key,$$@,build/$(1)/synth.v $$(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
-	    flow/$(1)/outline.tsv constraints/$(1).sdc $$(FLOORPLAN_INPUTS_$(1)),$$(DONT_USE_CELLS))
+	    $$(wildcard flow/$(1)/outline.tsv) constraints/$(1).sdc $$(FLOORPLAN_INPUTS_$(1)),$$(DONT_USE_CELLS))
 
 build/$(1)/1_floorplan.odb: build/$(1)/floorplan.key
 	@mkdir -p build/$(1)/logs

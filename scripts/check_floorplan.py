@@ -11,7 +11,7 @@ from pathlib import Path
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/ihp-sg13g2"
 SRAM_DIR = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram"
 KIT_LEFS = [PLATFORM / "lef/sg13g2_tech.lef", PLATFORM / "lef/sg13g2_stdcell.lef",
-            SRAM_DIR / "lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"]
+            SRAM_DIR / "lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef", SRAM_DIR / "lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"]
 SCAN_FLOP = "sg13g2_sdfrbpq_1"
 PLAIN_FLOP = re.compile(r"sg13g2_dfrbpq?_\d$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
@@ -453,9 +453,10 @@ def check_level(check, build, def_file):
     def_file = def_file or build / "3_place.def"
     print(f"{level}: {def_file}")
     design = read_def(def_file)
-    if level == "mrc_top":
+    # Tops of both products, mrc_top and mrc_top_deep, stand on the same rules
+    if level.startswith("mrc_top"):
         check_top(check, design, masters, settings)
-        sdc = Path("constraints/mrc_top.sdc").read_text()
+        sdc = Path(f"constraints/{level}.sdc").read_text()
         listed = tcl_words(re.search(r"set scan_chain_clocks \{([^}]*)\}", sdc)[1])
         expected = {str(16 + index): clock for index, clock in enumerate(listed)}
     else:
