@@ -55,8 +55,8 @@ $(DEEP_PARTITION)/mrc_channel_deep_%.lib: $(DEEP_PARTITION)/views.key
 
 build/mrc_top_deep/cts.key: $(DEEP_PARTITION_VIEWS)
 
-LAYOUTS_deep = gds-mrc_channel_deep views-mrc_channel_deep gds-mrc_top_deep
-SIGNOFF_STEPS_deep = signoff-mrc_channel_deep signoff-mrc_top_deep check-floorplan
+SIGNOFF_STEPS_deep = signoff-mrc_channel_deep signoff-mrc_top_deep flat-timing-deep port-budgets-deep check-floorplan \
+                     check-floorplan-deep-fault port-budgets-deep-fault
 
 .PHONY: signoff-mrc_channel_deep signoff-mrc_top_deep
 signoff-mrc_channel_deep: $(LAYOUTS_deep)
@@ -125,6 +125,38 @@ SPARE_COVER_mrc_top_deep = rows
 SPARE_LEFS_mrc_channel_deep = $(CELL_LEF) $(call level_sram_lef,mrc_channel_deep)
 SPARE_LEFS_mrc_top_deep = $(CELL_LEF) $(SRAM_LEF) $(DEEP_PARTITION)/mrc_channel_deep.lef
 
+# Flat timing of the derivative: both final netlists, the partition linked
+# four times with the SPEF of its corner, func and shift, slow and fast
+DEEP_FLAT = $(BACKEND)/flat
+DEEP_FLAT_LIBS_slow = $(SLOW_LIBS) $(SRAM_DIR)/lib/$(DEEP_SRAM)_slow_1p08V_125C.lib
+DEEP_FLAT_LIBS_fast = $(FAST_LIBS) $(SRAM_DIR)/lib/$(DEEP_SRAM)_fast_1p32V_m55C.lib
+.PHONY: flat-timing-deep port-budgets-deep
+flat-timing-deep: $(LAYOUTS_deep)
+	@mkdir -p $(DEEP_FLAT)
+	@for run in $(FLAT_RUNS); do mode=$${run%_*}; corner=$${run#*_}; \
+	    libs="$(DEEP_FLAT_LIBS_slow)"; [ $$corner = fast ] && libs="$(DEEP_FLAT_LIBS_fast)"; \
+	    echo "flat timing: $$mode at the $$corner corner"; \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(DEEP_FLAT)/$$run FLAT_LIBS="$$libs" \
+	    FLAT_PARTITION=mrc_channel_deep FLAT_TOP=mrc_top_deep \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(DEEP_FLAT)/$$run.log 2>&1 \
+	    || { tail -5 $(DEEP_FLAT)/$$run.log; exit 1; }; done
+	@cat $(FLAT_RUNS:%=$(DEEP_FLAT)/%.summary)
+	@awk '$$4 < 0 || $$7 < 0 { bad = 1; print "flat timing: " $$1 " " $$2 " misses" } END { exit bad }' \
+	    $(FLAT_RUNS:%=$(DEEP_FLAT)/%.summary)
+	@echo "flat timing: every mode and corner meets"
+
+# Time outside each partition port in flat timing, at each corner, from
+# which the partition's budgets are derived
+port-budgets-deep: $(LAYOUTS_deep)
+	@mkdir -p $(BACKEND)
+	@for corner in slow fast; do libs="$(DEEP_FLAT_LIBS_slow)"; [ $$corner = fast ] && libs="$(DEEP_FLAT_LIBS_fast)"; \
+	    BUDGET_CORNER=$$corner BUDGET_LIBS="$$libs" BUDGET_OUT=$(BACKEND)/port_budgets_$$corner.tsv \
+	    BUDGET_PARTITION=mrc_channel_deep BUDGET_TOP=mrc_top_deep \
+	    sta -no_init -no_splash -exit scripts/port_budgets.tcl > $(BACKEND)/port_budgets_$$corner.log 2>&1 \
+	    || { tail -5 $(BACKEND)/port_budgets_$$corner.log; exit 1; }; done
+	python3 scripts/port_budgets.py --budgets flow/mrc_channel_deep/port_budgets.tsv \
+	    $(BACKEND)/port_budgets_slow.tsv $(BACKEND)/port_budgets_fast.tsv
+
 # The check must refuse the derivative's top with its east column and SRAM
 # stack one site further east, a centre channel of 25.44 um
 DEEP_FLOORPLAN_FAULT = build/faults/floorplan-deep
@@ -143,3 +175,17 @@ check-floorplan-deep-fault: build/mrc_top_deep/3_place.odb
 	@test "$$(grep -c '^FAIL' $(DEEP_FLOORPLAN_FAULT)/check.log)" = 1 \
 	    || { cat $(DEEP_FLOORPLAN_FAULT)/check.log; echo "floorplan fault: another rule failed too"; exit 1; }
 	@echo "floorplan fault: refused"
+
+# A budget table with stat's budget 0.4 ns under the measured time outside
+# must fail the derivative's port budgets
+.PHONY: port-budgets-deep-fault
+port-budgets-deep-fault:
+	@mkdir -p $(BACKEND)/faults/budgets
+	@test -s $(BACKEND)/port_budgets_slow.tsv || { echo "port budgets: run make port-budgets-deep first"; exit 1; }
+	@late=$$(awk -F '\t' '$$2 ~ /^stat\[/ && $$5 > worst { worst = $$5 } END { printf "%.1f", worst - 0.35 }' $(BACKEND)/port_budgets_slow.tsv); \
+	    awk -F '\t' -v OFS='\t' -v late=$$late '$$1 == "stat" { $$2 = late; done = 1 } { print } END { exit !done }' \
+	    flow/mrc_channel_deep/port_budgets.tsv > $(BACKEND)/faults/budgets/port_budgets.tsv \
+	    || { echo "port budgets: no stat budget in the table"; exit 1; }; echo "port budgets: stat's budget at $$late ns"
+	@if python3 scripts/port_budgets.py --budgets $(BACKEND)/faults/budgets/port_budgets.tsv $(BACKEND)/port_budgets_slow.tsv \
+	    $(BACKEND)/port_budgets_fast.tsv > $(BACKEND)/faults/budgets/check.log; then echo "port budgets: the short budget passed"; exit 1; fi
+	@grep "stat takes" $(BACKEND)/faults/budgets/check.log

@@ -5,6 +5,9 @@ set mode $::env(FLAT_MODE)
 set out $::env(FLAT_OUT)
 set partition build/mrc_channel
 set top build/mrc_top
+# Another product's levels where the caller names them
+if {[info exists ::env(FLAT_PARTITION)]} { set partition build/$::env(FLAT_PARTITION) }
+if {[info exists ::env(FLAT_TOP)]} { set top build/$::env(FLAT_TOP) }
 set partitions {u_channel0 u_channel1 u_channel2 u_channel3}
 file mkdir [file dirname $out]
 puts "flat: $mode mode at the $corner corner"
@@ -13,7 +16,7 @@ puts "flat: $mode mode at the $corner corner"
 foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
 read_verilog $partition/final.v
 read_verilog $top/final.v
-link_design mrc_top
+link_design [file tail $top]
 read_spef $top/final_$corner.spef
 foreach instance $partitions {
     read_spef -path $instance $partition/final_$corner.spef
@@ -23,10 +26,22 @@ puts "flat: linked mrc_top with [llength $partitions] partitions"
 # Read the top's constraints with the tree built
 set ::env(MRC_MODE) $mode
 set ::clock_tree_built 1
-set sdc constraints/mrc_top.sdc
+set sdc constraints/[file tail $top].sdc
 if {[info exists ::env(FLAT_SDC)]} { set sdc $::env(FLAT_SDC) }
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# The derivative partition's SRAM reads take two cycles, as its own
+# constraints say; the top's constraints can't name its inner pins
+if {[file tail $partition] eq "mrc_channel_deep"} {
+    foreach instance $partitions {
+        set bank_clocks [get_pins $instance/u_align_buffer.u_bank*.u_macro/B_CLK]
+        set read_words [get_cells [list $instance/u_align_buffer.read_word0* $instance/u_align_buffer.read_word1*]]
+        set_multicycle_path -setup 2 -from $bank_clocks -to $read_words
+        set_multicycle_path -hold 1 -from $bank_clocks -to $read_words
+    }
+    puts "flat: two-cycle SRAM reads in [llength $partitions] partitions"
+}
 
 # Report the worst paths, then one summary line for the caller
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded > $out.txt

@@ -10,6 +10,7 @@ puts "path classes: $level, $stage netlist in $build, slow corner, func"
 # Read the slow cells, the netlist and its parasitics
 foreach lib $::env(CLASS_LIBS) { read_liberty $lib }
 if {$level eq "mrc_top"} { read_liberty $build/mrc_channel/mrc_channel_slow.lib }
+if {$level eq "mrc_top_deep"} { read_liberty $build/mrc_channel_deep/mrc_channel_deep_slow.lib }
 read_verilog $build/$level/$stage.v
 link_design $level
 if {[file exists $build/$level/${stage}_slow.spef]} {
@@ -62,6 +63,10 @@ set classes(mrc_top) {
     {output buffer}            {.}                        {u_output_buffer}
     {other}                    {.}                        {.}
 }
+
+# The derivative's levels share the base's classes
+set classes(mrc_channel_deep) $classes(mrc_channel)
+set classes(mrc_top_deep) $classes(mrc_top)
 
 # Collect the worst path of each endpoint below the threshold
 set threshold 2.0

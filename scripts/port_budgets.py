@@ -36,14 +36,30 @@ def read(path):
     return groups
 
 
+def read_budgets(path):
+    # One line a port: name, budget and earliest outside, in ns
+    budgets, earliest = {}, {}
+    for line in open(path):
+        if line.startswith("#") or line.startswith("port\t") or not line.strip():
+            continue
+        port, budget, floor = line.split("\t")
+        budgets[port], earliest[port] = float(budget), float(floor)
+    if not budgets:
+        sys.exit(f"port budgets: {path} lists no budget")
+    return budgets, earliest
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("slow", help="measured outside times at the slow corner")
     parser.add_argument("fast", help="measured outside times at the fast corner")
+    parser.add_argument("--budgets", help="a table of budgets in place of the base partition's")
     args = parser.parse_args()
     slow = read(args.slow)
     fast = read(args.fast)
-    budgets = dict(BUDGETS)
+    budgets, earliest = dict(BUDGETS), EARLIEST
+    if args.budgets:
+        budgets, earliest = read_budgets(args.budgets)
 
     failures = []
     print(f"{'port':16} {'dir':6} {'budget':>7} {'slow max':>9} {'margin':>7} {'fast min':>9} {'floor':>6}")
@@ -62,7 +78,7 @@ def main():
         late = max(slow[port]["late"])
         early = min(fast[port]["early"])
         margin = budgets[port] - late
-        floor = EARLIEST.get(port, 0.0)
+        floor = earliest.get(port, 0.0)
         verdict = "" if margin >= 0 and early >= floor else "  FAIL"
         if verdict:
             failures.append(f"{port} takes {late:.3f} ns outside against {budgets[port]} ns, earliest {early:.3f} ns "

@@ -4,6 +4,9 @@ set corner $::env(BUDGET_CORNER)
 set out $::env(BUDGET_OUT)
 set partition build/mrc_channel
 set top build/mrc_top
+# Another product's levels where the caller names them
+if {[info exists ::env(BUDGET_PARTITION)]} { set partition build/$::env(BUDGET_PARTITION) }
+if {[info exists ::env(BUDGET_TOP)]} { set top build/$::env(BUDGET_TOP) }
 set partitions {u_channel0 u_channel1 u_channel2 u_channel3}
 puts "port budgets: func mode at the $corner corner"
 
@@ -11,14 +14,14 @@ puts "port budgets: func mode at the $corner corner"
 foreach lib $::env(BUDGET_LIBS) { read_liberty $lib }
 read_verilog $partition/final.v
 read_verilog $top/final.v
-link_design mrc_top
+link_design [file tail $top]
 read_spef $top/final_$corner.spef
 foreach instance $partitions {
     read_spef -path $instance $partition/final_$corner.spef
 }
 set ::env(MRC_MODE) func
 set ::clock_tree_built 1
-read_sdc constraints/mrc_top.sdc
+read_sdc constraints/[file tail $top].sdc
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 set uncertainty 0.22
