@@ -50,19 +50,18 @@ set_load 0.015 [all_outputs]
 
 # Boundary budgets, measured from the mean clock arrival at the registers.
 # Each is the time that the top's registers, wires and buffers and the skew
-# between the two trees take outside the port, measured in flat timing of
-# the laid-out levels, with 0.3 ns added for a new top layout; stat is
-# measured on release 2.0's top, whose statistics gates sit farther from the
-# pins than the trial's. The ADC inputs carry the top's 3.3 ns port budget.
-# The ADC and scan inputs run from top ports straight to the pins, and reach
-# them about when the registers' clock does, so they may come 0.1 ns early. At the tester's clock the scan ports
-# take half the period, and the functional ports keep their budgets.
+# between the two trees take outside the port, in flat timing of the
+# derivative's trial layout, with 0.3 ns added for a new top layout and the
+# largest of each group taken. The ADC and scan inputs run from top ports
+# straight to the pins and may come 0.1 ns early. At the tester's clock the
+# scan ports take half the period, and the functional ports keep their
+# budgets.
 set outside [at_mean_arrival clk_core]
-set scan_budget [expr {$mode eq "shift" ? $core_period / 2.0 : 4.40}]
+set scan_budget [expr {$mode eq "shift" ? $core_period / 2.0 : 4.50}]
 set budgets {
-    {4.40 -0.10} {adc_i[*] adc_q[*] adc_valid}
-    {3.40 0.00} {rst_n}
-    {3.10 0.00} {weight[*] decision[*] decision_valid delay_offset[*] stat_sel[*] loop_kp[*] loop_ki[*] loop_enable}
+    {4.70 -0.10} {adc_i[*] adc_q[*] adc_valid}
+    {3.20 0.00} {rst_n}
+    {2.70 0.00} {weight[*] decision[*] decision_valid delay_offset[*] stat_sel[*] loop_kp[*] loop_ki[*] loop_enable}
 }
 dict for {budget ports} $budgets {
     lassign $budget latest earliest
@@ -70,7 +69,7 @@ dict for {budget ports} $budgets {
     set_input_delay {*}$outside -min $earliest [get_ports $ports]
 }
 set budgets {
-    4.70 {stat[*]}
+    4.00 {stat[*]}
     1.90 {wsample[*] wsample_valid}
 }
 dict for {budget ports} $budgets {

@@ -29,13 +29,13 @@ name = "shift"
 sdc = ["constraints/mrc_channel_deep.sdc"]
 vars = { MRC_MODE = "shift" }
 
-# Partition boundary budgets, the base partition's to start with: the held
-# configuration and weight inputs and the wsample outputs take the least
-# outside, and the entries after them raise the others
+# Partition boundary budgets, derived from the derivative's flat timing:
+# the held configuration and weight inputs and the wsample outputs take the
+# least outside, and the entries after them raise the others
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 3.1]
+input_ns = [0.0, 2.7]
 output_ns = [0.0, 1.9]
 driver = "sg13g2_buf_4"
 load_ff = 15
@@ -44,7 +44,7 @@ load_ff = 15
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.1]
+input_ns = [0.0, 2.7]
 output_ns = [0.0, 1.9]
 driver = "sg13g2_buf_4"
 load_ff = 15
@@ -52,23 +52,23 @@ load_ff = 15
 [[timing.port]]
 name = "adc_*"
 modes = ["func", "shift"]
-input_ns = [-0.1, 4.4]
+input_ns = [-0.1, 4.7]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func", "shift"]
-input_ns = [0.0, 3.4]
+input_ns = [0.0, 3.2]
 
 [[timing.port]]
 name = "stat*"
 modes = ["func", "shift"]
-output_ns = [0.0, 4.7]
+output_ns = [0.0, 4.0]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.1, 4.4]
-output_ns = [0.0, 4.4]
+input_ns = [-0.1, 4.5]
+output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name = "scan_*"
