@@ -96,7 +96,7 @@ def main():
     sizes = read_lef_sizes(arguments.lef)
     die, rows, components = read_def(arguments.def_path, sizes)
     blocks = [(x - 10, y - 10, x + w + 10, y + h + 10) for _, master, x, y, w, h in components
-              if master.startswith("RM_IHPSG13") or master == "mrc_channel"]
+              if master.startswith("RM_IHPSG13") or master.startswith("mrc_channel")]
     logic = [(x + w / 2, y + h / 2, w * h) for name, master, x, y, w, h in components
              if not NOT_LOGIC.search(master) and not SPARE.match(name)]
     row_low = min(row[1] for row in rows)
