@@ -288,7 +288,9 @@ align-mutants: $(ALIGN_REFERENCE)
 CI_STEPS = channel-design function-channel bench-channel-fault function mutant-equivalence four-state bench-137 bench-137-fault \
            align-equivalence \
            align-equivalence-fault align-mutants place-mrc_channel check-flow-faults \
-           equivalence-mrc_channel base-netlist early-channel place-mrc_top early-top check-floorplan check-floorplan-fault
+           equivalence-mrc_channel base-netlist early-channel place-mrc_top early-top check-floorplan check-floorplan-fault \
+           place-mrc_channel_deep check-flow-faults-deep equivalence-mrc_channel_deep early-channel-deep early-top-deep \
+           check-floorplan-deep check-floorplan-deep-fault
 
 # The base partition's synthesized netlist equals release 2.0's, the first
 # line of the release checksums that CI builds
