@@ -225,7 +225,8 @@ sign-off command `signoff`, which judges every level. Only its verdict
 | `make four-state` | one testbench run in the four-state simulator, from X |
 | `make images-routed`, `make images-spares`, `make image-clock-trunk` | layout pictures of both routed levels in `doc/images/`, with all spare cells highlighted, or with the top's drawn clock trunk |
 | `make frozen-start` | release 1.3's layouts from commit 1e723f0 in `build/release-1.3/`, checked against `flow/release-1.3.md5` (that build makes release 1.2.1 and the earlier ones in turn) |
-| `make signoff` | every level from a clean checkout to GDS, `signoff --release` at both levels and the project's own checks |
+| `make signoff` | every level of both products from a clean checkout to GDS, `signoff --release` at each level and the project's own checks, the base first |
+| `PRODUCT=deep` | after any product-wide target (`layouts`, `signoff`, `check-floorplan`), the deep-alignment derivative's levels `mrc_channel_deep` and `mrc_top_deep` in place of the base's (flow/README.rst) |
 | `make check-outline` | both floorplans against release 1.3's final DEFs: outline, pin shapes and pin order |
 | `make reset-unload` | the test-mode reset-state unload through every scan chain of both levels (`reset-unload-mutants` for the reset survivors) |
 | `make spare-distance`, `make spare-plans` | the distance from every logic cell to the nearest free spare of each type, and new spare plans from the placed levels |
