@@ -57,7 +57,8 @@ set_load 0.015 [all_outputs]
 # scan ports take half the period, and the functional ports keep their
 # budgets.
 set outside [at_mean_arrival clk_core]
-set scan_budget [expr {$mode eq "shift" ? $core_period / 2.0 : 4.50}]
+set scan_in_budget [expr {$mode eq "shift" ? $core_period / 2.0 : 4.20}]
+set scan_out_budget [expr {$mode eq "shift" ? $core_period / 2.0 : 4.50}]
 set budgets {
     {4.70 -0.10} {adc_i[*] adc_q[*] adc_valid}
     {3.20 0.00} {rst_n}
@@ -79,9 +80,9 @@ dict for {budget ports} $budgets {
 
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -max $scan_in_budget $scan_inputs
 set_input_delay {*}$outside -min -0.10 $scan_inputs
-set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -max $scan_out_budget $scan_outputs
 set_output_delay {*}$outside -min 0.00 $scan_outputs
 
 # In the flow's mode scan_en is free at the mission clock, which no sign-off

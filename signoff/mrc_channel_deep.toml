@@ -67,7 +67,7 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.1, 4.5]
+input_ns = [-0.1, 4.2]
 output_ns = [0.0, 4.5]
 
 [[timing.port]]
