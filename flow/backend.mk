@@ -115,7 +115,7 @@ SIGNOFF_STEPS = $(SIGNOFF_STEPS_$(or $(PRODUCT),base))
 .PHONY: signoff $(SIGNOFF_STEPS) layouts path-classes port-budgets port-budgets-fault scan-shift-fault scan-shift-gate-fault clock-report-fault clock-power-fault sram-offset-fault \
         ir-sum-fault flat-timing-fault
 LAYOUTS_base = gds-mrc_channel views-mrc_channel gds-mrc_top build/mrc_top/reports/power_sources.toml
-LAYOUTS_deep = gds-mrc_channel_deep views-mrc_channel_deep gds-mrc_top_deep
+LAYOUTS_deep = gds-mrc_channel_deep views-mrc_channel_deep gds-mrc_top_deep build/mrc_top_deep/reports/power_sources.toml
 layouts: $(LAYOUTS_$(or $(PRODUCT),base))
 
 # The top's supply feed points for sign-off, from its routed grid. Sign-off

@@ -55,6 +55,15 @@ $(DEEP_PARTITION)/mrc_channel_deep_%.lib: $(DEEP_PARTITION)/views.key
 
 build/mrc_top_deep/cts.key: $(DEEP_PARTITION_VIEWS)
 
+# The derivative top's supply feed points for sign-off, from its routed
+# grid; make power-sources-deep renews the committed copy
+build/mrc_top_deep/reports/power_sources.toml: build/mrc_top_deep/final.def scripts/power_sources.py
+	python3 scripts/power_sources.py --def build/mrc_top_deep/final.def --out $@
+
+.PHONY: power-sources-deep
+power-sources-deep: build/mrc_top_deep/reports/power_sources.toml
+	cp $< signoff/mrc_top_deep.power.toml
+
 SIGNOFF_STEPS_deep = signoff-mrc_channel_deep signoff-mrc_top_deep flat-timing-deep port-budgets-deep check-floorplan \
                      check-floorplan-deep-fault port-budgets-deep-fault
 

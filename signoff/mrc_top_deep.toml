@@ -1,4 +1,4 @@
-include = ["signoff/mrc_top_deep.limits.toml"]
+include = ["signoff/mrc_top_deep.limits.toml", "signoff/mrc_top_deep.power.toml"]
 design = "designs/mrc_top_deep.json"
 patience = 3
 
@@ -6,6 +6,12 @@ patience = 3
 synth = "build/mrc_top_deep/synth.v"
 def = "build/mrc_top_deep/final.def"
 gds = "build/mrc_top_deep/final.gds"
+
+# The supply feed points are generated from the routed top, and must be the
+# ones of this layout
+[[rebuilt]]
+committed = "signoff/mrc_top_deep.power.toml"
+built = "build/mrc_top_deep/reports/power_sources.toml"
 
 # Power at 160 MHz over the workload's last 16,384 cycles, four partitions
 # included: the base block's goal
