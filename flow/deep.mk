@@ -38,7 +38,7 @@ $(DEEP_PARTITION)/mrc_channel_deep.lef: $(DEEP_PARTITION)/6_final.odb FORCE
 	@cmp -s $(DEEP_PARTITION)/6_final.lef $@ || { cp $(DEEP_PARTITION)/6_final.lef $@; echo "flow: $@ is the routed abstract"; }
 endif
 
-# Partition timing views, one session per corner
+# Partition timing views, one run per corner
 .PHONY: views-mrc_channel_deep
 views-mrc_channel_deep: $(DEEP_PARTITION_VIEWS) $(DEEP_PARTITION)/mrc_channel_deep.lef
 
