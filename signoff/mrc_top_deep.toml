@@ -33,6 +33,10 @@ to_ns = "window_to_ns"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The partition's alignment SRAM, which its RTL instantiates
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
 [[macro]]
 name = "mrc_channel_deep"
 lef = "build/mrc_channel_deep/mrc_channel_deep.lef"
