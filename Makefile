@@ -287,13 +287,21 @@ align-mutants: $(ALIGN_REFERENCE)
 	    grep -m1 "mismatch at" $(ALIGN)/mutant_$(mutant)/run.log && grep -x "ALIGN FAIL" $(ALIGN)/mutant_$(mutant)/run.log;)
 	@echo "align-mutants: every mutant is caught"
 
-# Every step runs even when one before it fails, and the summary gives each one's time
-CI_STEPS = channel-design function-channel bench-channel-fault function mutant-equivalence four-state bench-137 bench-137-fault \
-           align-equivalence \
-           align-equivalence-fault align-mutants place-mrc_channel check-flow-faults \
-           equivalence-mrc_channel base-netlist early-channel place-mrc_top early-top check-floorplan check-floorplan-fault \
-           place-mrc_channel_deep check-flow-faults-deep equivalence-mrc_channel_deep early-channel-deep early-top-deep \
-           check-floorplan-deep check-floorplan-deep-fault
+# CI runs four lanes side by side, each a list of steps that share no build
+# folder. A lane runs every step even when one before it fails, a step's
+# output goes to its own log, and the summary gives each one's time.
+CI_LANES = base-function base-flow deep-function deep-flow
+CI_STEPS_base-function = channel-design function-channel bench-channel-fault function mutant-equivalence four-state \
+                         bench-137 bench-137-fault
+CI_STEPS_base-flow = align-equivalence align-equivalence-fault align-mutants place-mrc_channel check-flow-faults \
+                     equivalence-mrc_channel base-netlist early-channel place-mrc_top early-top check-floorplan \
+                     check-floorplan-fault
+CI_STEPS_deep-function = function-channel-deep function-deep bench-deep-fault bench-channel-deep-fault \
+                         align-deep align-deep-mutants align-deep-formal align-deep-formal-fault \
+                         deep-smoke deep-smoke-fault deep-acquisition deep-acquisition-fault
+CI_STEPS_deep-flow = place-mrc_channel_deep check-flow-faults-deep equivalence-mrc_channel_deep early-channel-deep \
+                     early-top-deep check-floorplan-deep check-floorplan-deep-fault
+CI_STEPS = $(foreach lane,$(CI_LANES),$(CI_STEPS_$(lane)))
 
 # The base partition's synthesized netlist equals release 2.0's, the first
 # line of the release checksums that CI builds
@@ -312,14 +320,24 @@ mutant-equivalence:
 	    echo "saturation: bit 11 stuck passed"; exit 1; fi
 	@grep FAIL $(CI)/saturation_fault.log
 
+# $(call ci_lane,LANE): the lane's steps in turn, in the background
+ci_lane = ( for step in $(CI_STEPS_$(1)); do \
+    start=$$(date +%s); echo "ci: $(1): $$step"; \
+    if $(MAKE) --no-print-directory $$step > $(CI)/logs/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
+    printf 'ci: %-28s %-6s %4d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(CI)/summary_$(1).txt; \
+    done ) &
+
 ci:
-	@mkdir -p $(CI) && rm -f $(CI)/summary.txt
-	@failed=""; for step in $(CI_STEPS); do \
-	    start=$$(date +%s); echo "ci: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
-	    printf 'ci: %-24s %-6s %4d s\n' $$step $$result $$(( $$(date +%s) - start )) | tee -a $(CI)/summary.txt; \
-	done; \
-	cat $(CI)/summary.txt; \
+	@mkdir -p $(CI)/logs && rm -f $(CI)/summary*.txt $(CI)/logs/*.log
+	@start=$$(date +%s); $(foreach lane,$(CI_LANES),$(call ci_lane,$(lane))) wait; \
+	cat $(foreach lane,$(CI_LANES),$(CI)/summary_$(lane).txt) > $(CI)/summary.txt; \
+	failed=$$(awk '$$3 == "FAILED" { printf " %s", $$2 }' $(CI)/summary.txt); \
+	for step in $$failed; do echo "ci: the end of $$step's log"; tail -40 $(CI)/logs/$$step.log; done; \
+	echo "ci: summary"; cat $(CI)/summary.txt; \
+	total=$$(wc -l < $(CI)/summary.txt); bad=$$(echo $$failed | wc -w); \
+	test "$$total" = $(words $(CI_STEPS)) || { echo "ci: $$total of $(words $(CI_STEPS)) steps reported"; exit 1; }; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
+	echo "ci: $$(( total - bad )) passed, $$bad failed"; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; echo "ci: all steps passed"
 
 -include tests/align_deep/align_deep.mk

@@ -64,8 +64,8 @@ build/mrc_top_deep/reports/power_sources.toml: build/mrc_top_deep/final.def scri
 power-sources-deep: build/mrc_top_deep/reports/power_sources.toml
 	cp $< signoff/mrc_top_deep.power.toml
 
-SIGNOFF_STEPS_deep = signoff-mrc_channel_deep signoff-mrc_top_deep flat-timing-deep port-budgets-deep check-floorplan \
-                     check-floorplan-deep-fault port-budgets-deep-fault
+SIGNOFF_STEPS_deep = signoff-mrc_channel_deep signoff-mrc_top_deep flat-timing-deep clock-report-deep ir-sum-deep \
+                     port-budgets-deep check-floorplan check-floorplan-deep-fault port-budgets-deep-fault
 
 .PHONY: signoff-mrc_channel_deep signoff-mrc_top_deep
 signoff-mrc_channel_deep: $(LAYOUTS_deep)
@@ -145,14 +145,29 @@ flat-timing-deep: $(LAYOUTS_deep)
 	@for run in $(FLAT_RUNS); do mode=$${run%_*}; corner=$${run#*_}; \
 	    libs="$(DEEP_FLAT_LIBS_slow)"; [ $$corner = fast ] && libs="$(DEEP_FLAT_LIBS_fast)"; \
 	    echo "flat timing: $$mode at the $$corner corner"; \
+	    clocks=""; [ $$mode = func ] && clocks=$(DEEP_FLAT)/clocks_$$corner.tsv; \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(DEEP_FLAT)/$$run FLAT_LIBS="$$libs" \
-	    FLAT_PARTITION=mrc_channel_deep FLAT_TOP=mrc_top_deep \
+	    FLAT_PARTITION=mrc_channel_deep FLAT_TOP=mrc_top_deep $${clocks:+FLAT_CLOCKS=$$clocks} \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(DEEP_FLAT)/$$run.log 2>&1 \
 	    || { tail -5 $(DEEP_FLAT)/$$run.log; exit 1; }; done
 	@cat $(FLAT_RUNS:%=$(DEEP_FLAT)/%.summary)
 	@awk '$$4 < 0 || $$7 < 0 { bad = 1; print "flat timing: " $$1 " " $$2 " misses" } END { exit bad }' \
 	    $(FLAT_RUNS:%=$(DEEP_FLAT)/%.summary)
 	@echo "flat timing: every mode and corner meets"
+
+# Clock report and IR sum of the derivative, as the base's
+.PHONY: clock-report-deep ir-sum-deep
+clock-report-deep: flat-timing-deep
+	python3 scripts/clock_report.py $(foreach corner,$(FLAT_CORNERS),--arrivals $(corner)=$(DEEP_FLAT)/clocks_$(corner).tsv) \
+	    $(foreach level,$(PRODUCT_LEVELS_deep),--summary $(level)=build/$(level)/reports/6_final.summary.txt) \
+	    $(foreach level,$(PRODUCT_LEVELS_deep),--netlist build/$(level)/final.v) \
+	    $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF) $(SRAM_DIR)/lef/$(DEEP_SRAM).lef) \
+	    $(foreach level,$(PRODUCT_LEVELS_deep),--power $(level)=build/signoff/$(level)/power/instances.tsv) \
+	    --clock-power-limit mrc_top_deep=$(CLOCK_POWER_LIMIT_MW) --out $(BACKEND)/clock_report.txt
+
+ir-sum-deep:
+	python3 scripts/ir_sum.py --limit 3.0 $(foreach level,$(PRODUCT_LEVELS_deep),--run $(level)=build/signoff/$(level)) \
+	    --out $(BACKEND)/ir_sum.txt
 
 # Time outside each partition port in flat timing, at each corner, from
 # which the partition's budgets are derived

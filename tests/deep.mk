@@ -4,23 +4,31 @@ DEEP = build/deep
 DEEP_LEVELS = mrc_channel_deep mrc_top_deep
 DEEP_MACROS_mrc_channel_deep = RM_IHPSG13_2P_512x32_c2_bm_bist
 DEEP_MACROS_mrc_top_deep = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
-DEEP_BINARY = $(DEEP)/bench-$(1)/bench/obj/bench
+DEEP_FUNCTION_mrc_channel_deep = function-channel-deep
+DEEP_FUNCTION_mrc_top_deep = function-deep
+DEEP_BINARY = $(CI)/$(DEEP_FUNCTION_$(1))/bench/obj/bench
 
 .PHONY: bench-deep bench-deep-four-state bench-deep-fault bench-channel-deep-fault $(DEEP_LEVELS:%=bench-%)
 
-# Sign-off's bench check of each level. The configurations are written here
-# because the levels' own ones are not in the tree yet; they take the locked
-# limits and the design files as they stand.
+# Sign-off's bench check of each level
 bench-deep: $(DEEP_LEVELS:%=bench-%)
 
 $(DEEP_LEVELS:%=bench-%): bench-%:
 	@mkdir -p $(DEEP)
-	@printf 'include = ["signoff/%s.limits.toml"]\ndesign = "designs/%s.json"\n' $* $* > $(DEEP)/$*.toml
-	@for macro in $(DEEP_MACROS_$*); do printf '\n[[macro]]\nname = "%s"\n' $$macro >> $(DEEP)/$*.toml; done
-	signoff run $(DEEP)/$*.toml -j $(THREADS) --only bench --out $(DEEP)/bench-$* > $(DEEP)/bench-$*.log 2>&1 || true
+	signoff run signoff/$*.toml -j $(THREADS) --only bench --out $(DEEP)/bench-$* > $(DEEP)/bench-$*.log 2>&1 || true
 	@grep -E '^(PASS|FAIL|ERROR) |^ +(fail|error) |^figures|^SIGNOFF' $(DEEP)/bench-$*.log || true
 	@grep -q '^PASS  bench' $(DEEP)/bench-$*.log || { echo "bench-deep: $*: the bench check did not pass"; exit 1; }
 	@echo "bench-deep: $*: every run ends in BENCH PASS"
+
+# Design, bench, coverage and mutant checks of each derivative level, as
+# CI runs them for the base
+.PHONY: function-deep function-channel-deep
+function-channel-deep:
+	signoff run signoff/mrc_channel_deep.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/function-channel-deep
+
+function-deep:
+	signoff run signoff/mrc_top_deep.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI)/function-deep
+
 
 # Every run of both benches in the four-state simulator, from X
 bench-deep-four-state:
@@ -40,13 +48,13 @@ bench-deep-four-state:
 
 # The system bench must fail on a copy of offsets.exp whose first read of
 # OFFSET_0 expects 0x3ff, bit 10 of 2,047 cleared as a 10-bit field would
-# give it. It runs the binary that bench-mrc_top_deep built.
+# give it. It runs the binary that function-deep built.
 DEEP_FAULT = $(DEEP)/bench-fault
 DEEP_FAULT_READ = 000007ff
 DEEP_FAULT_VALUE = 000003ff
 
 bench-deep-fault:
-	@test -x $(call DEEP_BINARY,mrc_top_deep) || { echo "bench-deep-fault: no testbench binary, run make bench-mrc_top_deep"; exit 1; }
+	@test -x $(call DEEP_BINARY,mrc_top_deep) || { echo "bench-deep-fault: no testbench binary, run make function-deep"; exit 1; }
 	@rm -rf $(DEEP_FAULT) && mkdir -p $(DEEP_FAULT)/cases && cp tests/cases_deep/*.par tests/cases_deep/*.exp $(DEEP_FAULT)/cases/
 	@python3 -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); n = lines.index(sys.argv[2]); \
 	    lines[n] = sys.argv[3]; open(sys.argv[4], "w").write("\n".join(lines))' \
@@ -62,12 +70,12 @@ bench-deep-fault:
 
 # The partition bench must fail on a copy of offsets.cycles with bit 0 of one
 # expected wsample flipped, at channel 3's offset 1,501. It runs the binary
-# that bench-mrc_channel_deep built.
+# that function-channel-deep built.
 DEEP_CHANNEL_FAULT = $(DEEP)/bench-channel-fault
 DEEP_CHANNEL_FAULT_LINE = 15001
 
 bench-channel-deep-fault:
-	@test -x $(call DEEP_BINARY,mrc_channel_deep) || { echo "bench-channel-deep-fault: no testbench binary, run make bench-mrc_channel_deep"; exit 1; }
+	@test -x $(call DEEP_BINARY,mrc_channel_deep) || { echo "bench-channel-deep-fault: no testbench binary, run make function-channel-deep"; exit 1; }
 	@rm -rf $(DEEP_CHANNEL_FAULT) && mkdir -p $(DEEP_CHANNEL_FAULT) && cp tests/channel_deep/*.cycles tests/channel_deep/*.changes $(DEEP_CHANNEL_FAULT)/
 	@echo "bench-channel-deep-fault: offsets with bit 0 of the expected wsample flipped on line $(DEEP_CHANNEL_FAULT_LINE)"
 	@python3 -c 'import sys; lines = open(sys.argv[1]).read().split("\n"); n = int(sys.argv[2]) - 1; \

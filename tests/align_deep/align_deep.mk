@@ -15,7 +15,6 @@ align_deep_mutant_early_load = s/load_word0 <= read_pending0;/load_word0 <= read
 align_deep_mutant_no_block = s/ \&\& !read_made0;/;/
 align_deep_mutant_young_read = s/assign next_from_staging = (delay_offset\[10:2\] == 9'd0);/assign next_from_staging = (delay_offset <= 11'd2);/
 
-CI_STEPS += align-deep align-deep-mutants align-deep-formal align-deep-formal-fault
 
 .PHONY: align-deep align-deep-mutants
 align-deep:
@@ -54,7 +53,6 @@ DEEP_SMOKE_RTL = rtl/mrc_clock_gate.sv rtl/mrc_sync.sv rtl/mrc_reset_sync.sv rtl
     rtl/mrc_divider.sv rtl/mrc_weight_engine.sv rtl/mrc_acquisition.sv rtl/mrc_top_deep.sv
 deep_smoke_fault = s/expect_read(8'h0B, 16'h3000,/expect_read(8'h0B, 16'h2000,/
 
-CI_STEPS += deep-smoke deep-smoke-fault deep-acquisition deep-acquisition-fault
 
 # The same bench through a whole search, with channel 1 taking channel 0's
 # samples 1,500 cycles late: pass 1 must find it and REBASE must set
