@@ -1,6 +1,75 @@
 Kebnekaise-MRC release notes
 ============================
 
+Release 2.0.1
+-------------
+
+Release 2.0.1 is release 2.0 with the top's centre channel within the
+requirements' 25 um. The function, the RTL, both synthesized netlists and
+the whole partition are release 2.0's, and ``REVISION`` still reads
+0x2000. The release run is R12 (``runs/``).
+
+What changed
+~~~~~~~~~~~~
+
+* The requirements allow plain channels of at most 25 um between the
+  partitions. Releases 1.0 to 2.0 had a centre channel of 25.44 um: the
+  die (2,601.12 um wide) less two partitions (1,267.68 um each) and two
+  20.16 um margins, because the floorplan script and its check took 25 um
+  as the least channel. The east column now stands one site further west,
+  at 1,312.80 um: the channel is 24.96 um (52 sites of 0.48 um) and the
+  east margin 20.64 um. The output buffer's SRAM stack moved with the
+  spine's east end, and the channel blockages with the channel.
+* The die, the pin shapes and the pin order are release 2.0's. The top was
+  laid out again from its unchanged netlist: placement, the drawn trunk and
+  H, the clock tree, routing, the ECO rounds, new scan chains (20 in all,
+  balanced) and the spares of the unchanged plans, which keep every logic
+  cell within reach.
+* ``make check-floorplan`` fails on a channel over 25 um and prints the
+  channel; ``make check-floorplan-fault`` shows it failing on a copy of the
+  placed top with release 2.0's 25.44 um.
+* ``make signoff`` compares the partition's synthesized netlist, final DEF
+  and GDS, abstract and timing views, and the top's synthesized netlist,
+  with release 2.0's checksums (``flow/release-2.0.md5``), and CI compares
+  the partition's synthesized netlist.
+
+Figures and limitations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run R13 built commit b3f6349 from a clean clone with an
+empty build folder. ``make signoff`` built release 1.3's layouts as the
+frozen start, found the partition's views and both synthesized netlists
+equal to release 2.0's checksums, and gave SIGNOFF PASS for the partition
+(31 passed) and the top (33 passed) under the release bars, with
+``lock``, ``frozen``, ``record`` and the goals judged; every one of its own
+steps passed, and ``make handoff`` wrote its 34 files. The first release
+run, R12, failed ``make port-budgets`` by 0.004 ns on one ADC input of an
+east partition; the top's routed ECO now holds those wires to the
+partition's budget (run record).
+
+============================================  ================  ================
+Figure                                        Release 2.0.1     Release 2.0
+                                              (R13)             (R11)
+============================================  ================  ================
+Centre channel                                24.96 um          25.44 um
+Setup slack, top, slow corner (goal +0.25)    +0.431 ns         +0.418 ns
+Hold slack, top                               +0.083 ns         +0.075 ns
+Setup and hold slack, partition               +0.107, +0.097    the same
+Flat timing, setup and hold                   +0.190, +0.095    +0.190, +0.101
+Block power at 160 MHz (goal 90.0 mW)         87.17 mW          86.96 mW
+Top's own clock network (limit 3.5 mW)        2.53 mW           2.52 mW
+Latest insertion and skew, ``clk_core``       2.231, 0.281 ns   2.320, 0.332 ns
+Insertion to the partition clock pins, slow   0.975 to 1.001    1.067 to 1.090
+Partition port budgets, least margin          0.080 ns          0.16 ns
+Top's cell area                               431,443 um2       437,105 um2
+Farthest logic cell from a spare, top         188 um            174 um
+Static IR drop, summed VDD / VSS              0.180 / 0.228 %   0.192 / 0.229 %
+Mutants caught, top and partition             27/30, 26/30      27/30, 26/30
+============================================  ================  ================
+
+Limitations: those of release 2.0, and the top's ADC inputs are held to
+the partition's budget only by the routed ECO, not by placement.
+
 Release 2.0
 -----------
 

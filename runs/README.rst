@@ -123,6 +123,12 @@ R10     2026-12-25  fa8b0cc  both         release: FAIL       +0.107  0      +0.
 M7      2026-12-25  1549350  mrc_top      mutants only                                                         2026-12-25-release-2.0.rst
 S27t    2026-12-25  1549350  mrc_top      partial: PASS                                                        2026-12-25-release-2.0.rst
 R11     2026-12-25  1549350  both         release: PASS       +0.107  0      +0.097            0               2026-12-25-release-2.0.rst
+P49     2026-12-25  abc00f0  mrc_top      routed, GDS         -0.260  -28.7  +0.084  0         0      427,975  2026-12-26-release-2.0.1.rst
+S28t    2026-12-25  c4455ea  mrc_top      sign-off: PASS      +0.356  0      +0.082            0      427,975  2026-12-26-release-2.0.1.rst
+R12     2026-12-25  90a9416  both         release: FAIL       +0.107  0      +0.097            0               2026-12-26-release-2.0.1.rst
+P50     2026-12-26  a2af3af  mrc_top      routed, GDS         -0.308  -29.4  +0.085  0         0      431,443  2026-12-26-release-2.0.1.rst
+S29t    2026-12-26  a2af3af  mrc_top      sign-off: PASS      +0.431  0      +0.083            0      431,443  2026-12-26-release-2.0.1.rst
+R13     2026-12-26  b3f6349  both         release: PASS       +0.107  0      +0.097            0               2026-12-26-release-2.0.1.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -243,6 +249,14 @@ lock,design,bench,gatesim``). R11 is the release run of release 2.0 at
 1549350: SIGNOFF PASS at both levels, with the same final DEFs and GDSs as
 R10; its setup and hold are the partition's (the top's: +0.418 and
 +0.075 ns).
+P49 to R13 made release 2.0.1: the top laid out again with a 24.96 um
+centre channel from its unchanged netlist, S28t and S29t the sign-off runs
+with ``--record`` that renewed the top's record. R12 is the first release
+run (SIGNOFF PASS at both levels, ``make port-budgets`` failed by
+0.004 ns), P50 the top with the ECO's ADC bound, and R13 the release run
+of release 2.0.1 at b3f6349, which passed every step. The setup and hold
+of R12 and R13 are the partition's (the top's in R13: +0.431 and
++0.083 ns); P49 and P50 give the flow's own ``flow``-mode figures.
 
 Register activity
 -----------------
