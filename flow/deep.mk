@@ -146,7 +146,7 @@ flat-timing-deep: $(LAYOUTS_deep)
 	    libs="$(DEEP_FLAT_LIBS_slow)"; [ $$corner = fast ] && libs="$(DEEP_FLAT_LIBS_fast)"; \
 	    echo "flat timing: $$mode at the $$corner corner"; \
 	    clocks=""; [ $$mode = func ] && clocks=$(DEEP_FLAT)/clocks_$$corner.tsv; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(DEEP_FLAT)/$$run FLAT_LIBS="$$libs" \
+	    env FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(DEEP_FLAT)/$$run FLAT_LIBS="$$libs" \
 	    FLAT_PARTITION=mrc_channel_deep FLAT_TOP=mrc_top_deep $${clocks:+FLAT_CLOCKS=$$clocks} \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(DEEP_FLAT)/$$run.log 2>&1 \
 	    || { tail -5 $(DEEP_FLAT)/$$run.log; exit 1; }; done

@@ -191,6 +191,10 @@ IMAGE_WIDTH_mrc_channel = 720
 IMAGE_WIDTH_mrc_top = 1000
 IMAGE_LEFS_mrc_channel =
 IMAGE_LEFS_mrc_top = build/mrc_channel/mrc_channel.lef
+IMAGE_WIDTH_mrc_channel_deep = 720
+IMAGE_WIDTH_mrc_top_deep = 1000
+IMAGE_LEFS_mrc_channel_deep = $(SRAM_DIR)/lef/$(SRAM_mrc_channel_deep).lef
+IMAGE_LEFS_mrc_top_deep = build/mrc_channel_deep/mrc_channel_deep.lef
 .PHONY: images
 images: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png)
 
