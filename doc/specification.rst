@@ -853,7 +853,7 @@ Sweep at 16 lags              20,544 cycles               41,024 cycles (256.4 u
 Delay-alignment buffer of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sample index k (counted from the first sample after reset) is kept in word
+Sample index k is kept in word
 (k >> 1) mod 1,024 of the ring, the older sample in bits 31:16; bit 9 of the
 word number (bit 10 of k) selects the bank and bits 8:0 are the address.
 Port A writes one word every two cycles exactly as in the base. The 512 x 32
@@ -865,9 +865,11 @@ E must not be overwritten by port A at edge E or E + 1, because the macro has
 no conflict handling: every read launches at least two edges before the edge
 that overwrites its word.
 
-Let x[n] be the stored sample in the input register at cycle n and off[n] the
-offset register at cycle n (``delay_offset`` of cycle n - 1). The sample due
-at the buffer output in cycle n + 3 is
+Let x[n] be the stored sample in the input register at cycle n, counted
+from the cycle after reset (x[0] is the invalid sample that the input
+register holds then, and has index 0), and off[n] the offset register at
+cycle n (``delay_offset`` of cycle n - 1, and 0, its reset value, for
+n = 0). The sample due at the buffer output in cycle n + 3 is
 
     r[n] = n - off[n - 1],    a[n + 3] = x[r[n]]   when served,
 
@@ -891,17 +893,20 @@ Whether the sample is served:
   - r[n] even: the word is read for cycle n, unless the same bank was read
     for cycle n - 1; the sample is then *blocked*.
   - r[n] odd: the sample is served when the sample of cycle n - 1 was served
-    from the same word (w[n - 1] = w[n]); no read is made. Otherwise it is
-    *missed*.
+    from the SRAM, read or reused, from the same word (w[n - 1] = w[n]); no
+    read is made. Otherwise, also after a sample from staging or an invalid
+    one, it is *missed*.
 
 A blocked or missed sample gives the invalid output at cycle n + 3: I = Q = 0
 and valid 0. With the offset held, every even sample is read and every odd
 one reuses its word, so every sample is served and each bank is read every
 other cycle at most. A change of offset by d moves r by 1 - d: an odd new r
-that starts a word is missed and the next sample is read; an even new r right
-after an even one (d odd, the same bank) is blocked and the next odd sample
-missed. So a change costs at most two invalid outputs, in cycles m + 5 and
-m + 6, and from m + 7 on every sample is served. The correlator's 64 settle
+whose word was not served in the cycle before is missed and the next sample
+is read; an even new r right after an even one (d odd, the same bank) is
+blocked and the next odd sample missed. So a lone change costs at most two
+invalid outputs, in cycles m + 5 and m + 6, and from m + 7 on every sample
+is served. Changes in consecutive cycles can cost more; the acquisition,
+the moves and register writes change an offset alone. The correlator's 64 settle
 cycles after each offset change cover them.
 
 At offset 2,047 the word read at the edge ending cycle n - 1 is overwritten
