@@ -837,18 +837,17 @@ The derivative departs from the requirements by design in two places:
 Everything else, the carrier loop's 13 cycles and two cycles per symbol
 included, is as in the base.
 
-============================  ==========================  ==========================
-Item                          Base                        Derivative
-============================  ==========================  ==========================
-Samples, two per word         1,024                       2,048
-Alignment SRAMs per partition 2 x 2P 256 x 32             2 x 2P 512 x 32
-Bank select                   sample index bit 9          sample index bit 10
-``delay_offset``, ``OFFSET_K``  10 bits                   11 bits
-Read of a bank                every cycle                 at most every other cycle
-``REVISION``                  0x2000                      0x3000
-Sweep at 16 lags              20,544 cycles               41,024 cycles (256.4 us at
-                                                          160 MHz, 299.4 us at 137 MHz)
-============================  ==========================  ==========================
+==============================  ==================  ========================================================
+Item                            Base                Derivative
+==============================  ==================  ========================================================
+Samples, two per word           1,024               2,048
+Alignment SRAMs per partition   2 x 2P 256 x 32     2 x 2P 512 x 32
+Bank select                     sample index bit 9  sample index bit 10
+``delay_offset``, ``OFFSET_K``  10 bits             11 bits
+Read of a bank                  every cycle         at most every other cycle
+``REVISION``                    0x2000              0x3000
+Sweep at 16 lags                20,544 cycles       41,024 cycles (256.4 us at 160 MHz, 299.4 us at 137 MHz)
+==============================  ==================  ========================================================
 
 Delay-alignment buffer of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
