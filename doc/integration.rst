@@ -368,14 +368,14 @@ orientation N, and ``u_channel2`` and ``u_channel3`` the south half in FS. The
 spine runs between them from 669.06 to 1,130.22 um above the south edge, with
 the output buffer's two SRAMs stacked at its east end.
 
-=============  =============================  ===========
-Instance       Lower-left corner (um)         Orientation
-=============  =============================  ===========
-``u_channel0`` (20.16, 1,130.22)              N
-``u_channel1`` (1,312.80, 1,130.22)           N
-``u_channel2`` (20.16, 22.68)                 FS
-``u_channel3`` (1,312.80, 22.68)              FS
-=============  =============================  ===========
+==============  =============================  ===========
+Instance        Lower-left corner (um)         Orientation
+==============  =============================  ===========
+``u_channel0``  (20.16, 1,130.22)              N
+``u_channel1``  (1,312.80, 1,130.22)           N
+``u_channel2``  (20.16, 22.68)                 FS
+``u_channel3``  (1,312.80, 22.68)              FS
+==============  =============================  ===========
 
 Release 2.0.1 moved the east partitions (``u_channel1``, ``u_channel3``) and
 the output buffer's SRAMs 0.48 um west of release 2.0's places (1,313.28 um),
