@@ -158,7 +158,7 @@ flat-timing-deep: $(LAYOUTS_deep)
 # Clock report and IR sum of the derivative, as the base's
 .PHONY: clock-report-deep ir-sum-deep
 clock-report-deep: flat-timing-deep
-	python3 scripts/clock_report.py $(foreach corner,$(FLAT_CORNERS),--arrivals $(corner)=$(DEEP_FLAT)/clocks_$(corner).tsv) \
+	MRC_PARTITION=mrc_channel_deep python3 scripts/clock_report.py $(foreach corner,$(FLAT_CORNERS),--arrivals $(corner)=$(DEEP_FLAT)/clocks_$(corner).tsv) \
 	    $(foreach level,$(PRODUCT_LEVELS_deep),--summary $(level)=build/$(level)/reports/6_final.summary.txt) \
 	    $(foreach level,$(PRODUCT_LEVELS_deep),--netlist build/$(level)/final.v) \
 	    $(addprefix --lef ,$(CELL_LEF) $(SRAM_LEF) $(SRAM_DIR)/lef/$(DEEP_SRAM).lef) \

@@ -13,7 +13,8 @@ PLAIN_FLOPS = {"sg13g2_dfrbpq_1"}
 BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd[123])_\d+$")
 INVERTER = re.compile(r"sg13g2_inv_\d+$")
 CLOCK_GATES = {"sg13g2_slgcp_1", "sg13g2_lgcp_1"}
-PARTITION = "mrc_channel"
+# The partition module, which the derivative's checks name in MRC_PARTITION
+PARTITION = os.environ.get("MRC_PARTITION", "mrc_channel")
 SYNCHRONIZER_STAGE = re.compile(r"(^|[./])stage1(\[\d+\])?\$")
 
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+)|(\S)")
