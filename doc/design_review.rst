@@ -21,7 +21,10 @@ are the findings R26 to R30 of a review of the release 1.3 plan, and cases
 after the release run R8; case 66 and case 68 replace case 64's fix, and
 the release run R9 covers them. Cases 70 to 75 are the findings R31 to R36
 of a review of the release 2.0 plan, and cases 76 to 80 were found while
-release 2.0 was made; the release run R10 covers them.
+release 2.0 was made; the release run R10 covers them. Case 83 is the finding R40 of a review of the release
+2.0.1 and 3.0 plans; the release run R13 covers it. Cases 84 to 88 are the
+findings R37, R38, R39, R41 and R42 of that review, which the derivative's
+first full pass D1 and its checks cover.
 
 Checked and found sound: the 13-register carrier loop and the phase
 detector's six-cycle pairing, the accumulator range (20,480 against 32,768),
@@ -240,4 +243,25 @@ north-edge channel and the shift-mode case analysis.
      so the top's draw caught 25 of 30 against 26                           stimulus; tests/cases_137 keeps release 1.3's)                  (M7, R11)
 82   The register ranking stopped on the top's port registers,    minor     a register is split into one group per gate, each counting      ``make ranking``
      whose elements have clock gates of their own                           the changes of its own bits                                     (4c12b74)
+83   The top's centre channel is 25.44 um, over the               serious   the east column one site further west (24.96 um) in the same    ``make check-floorplan``
+     requirements' 25 um: the floorplan script and its check                die and pins; the check fails on a channel over 25 um           and its fault (R13)
+     took 25 um as the least channel
+84   The base could not sign off from main either way: layouts    serious   the base's configurations stay as released, frozen at 1.3's     ``make base-unchanged``,
+     equal to 2.0's would be their own frozen start, which                  DEFs; main's base netlists, DEFs, GDSs and abstract must        CI's ``base-netlist``
+     sign-off refuses, and different ones would be a new base               equal the release's byte for byte (flow/release-2.0.md5), and   (R13, D1)
+                                                                            a difference is fixed in the shared RTL's parameters
+85   At 2,048 offsets a sweep takes 41,024 cycles, so the base's  serious   the derivative's workload runs 151,000 cycles and its last      the generator's window
+     power and throughput window would fall in channel 3's first            16,384 are all in TRACK; power is compared window for window    check, the derivative
+     sweep with no symbol written                                                                                                           bench's ``FIGURE`` line,
+                                                                                                                                            sign-off ``power`` (D1)
+86   Two cycles added to the alignment path would let port A      serious   the read is launched one cycle ahead, so every read precedes    ``make align-deep``,
+     overwrite a word at the edge after its read began, while               its overwrite by three edges and the delay stays off + 3; an    ``align-deep-formal``,
+     the read takes up to 6.9 ns                                            assertion checks that port A never writes the word read at E    the derivative benches'
+                                                                            at E or E + 1                                                   ``offsets`` and resets
+87   The plan's derivative top die and spine: the output          minor     the SRAMs stay stacked at the east end of the 461 um spine,     ``make
+     buffer's SRAMs side by side would end under the H                      and the die follows from the partitions (2,935.68 x 1,965.60    check-floorplan-deep``
+                                                                            um at the derivative's own cell area)                           (D1)
+88   The derivative's departures from the requirements (two       minor     the specification and the README state both                     specification, section
+     512 x 32 banks with 2,048 samples, an 11-bit offset) were                                                                              Deep-alignment
+     not stated                                                                                                                             derivative; README
 ===  ===========================================================  ========  ==============================================================  ==========================

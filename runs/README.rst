@@ -129,6 +129,10 @@ R12     2026-12-25  90a9416  both         release: FAIL       +0.107  0      +0.
 P50     2026-12-26  a2af3af  mrc_top      routed, GDS         -0.308  -29.4  +0.085  0         0      431,443  2026-12-26-release-2.0.1.rst
 S29t    2026-12-26  a2af3af  mrc_top      sign-off: PASS      +0.431  0      +0.083            0      431,443  2026-12-26-release-2.0.1.rst
 R13     2026-12-26  b3f6349  both         release: PASS       +0.107  0      +0.097            0               2026-12-26-release-2.0.1.rst
+DP1     2026-12-26  4b895b2  deep         routed, GDS         +0.022  0      +0.084  0         0      295,671  2026-12-26-deep-pass-1.rst
+DS1     2026-12-26  423a8e0  deep part    sign-off: OPEN      +0.034  0      +0.074            0      295,671  2026-12-26-deep-pass-1.rst
+DS1t    2026-12-26  423a8e0  deep top     sign-off: FAIL      +0.400  0      +0.089            0      445,007  2026-12-26-deep-pass-1.rst
+DS2t    2026-12-26  0a7c870  deep top     partial: PASS                                                        2026-12-26-deep-pass-1.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -257,6 +261,11 @@ run (SIGNOFF PASS at both levels, ``make port-budgets`` failed by
 of release 2.0.1 at b3f6349, which passed every step. The setup and hold
 of R12 and R13 are the partition's (the top's in R13: +0.431 and
 +0.083 ns); P49 and P50 give the flow's own ``flow``-mode figures.
+DP1 laid out the deep-alignment derivative's two levels (``deep``; its row gives the
+partition's flow figures; the top's flow figure is -0.346 ns in the
+``flow`` mode, on ``scan_en``), DS1 and DS1t are its first sign-off runs,
+with ``--record``, and DS2t the top's gate simulation after the fix of
+its assertions (``--only gatesim``).
 
 Register activity
 -----------------
