@@ -965,7 +965,7 @@ and writes into its own folder::
 
 ``make cases`` runs both after the base's three sets, in about six minutes
 for all five. The system table, ``tests/cases_deep/cases.py``, takes the
-base's helpers and its ``weights``, ``loops`` and ``steps`` as they are.
+base's functions and its ``weights``, ``loops`` and ``steps`` as they are.
 The partition table, ``tests/channel_deep/cases.py``, records its sources
 from that table at 6.25 ns. For every run the system generator prints the
 blocked and missed samples of each channel, and the partition generator

@@ -3,7 +3,7 @@
 import importlib.util
 import os
 
-# Take the base's table and helpers under a name of their own
+# Take the base's table and functions under a name of their own
 BASE_TABLE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "cases", "cases.py")
 _spec = importlib.util.spec_from_file_location("base_cases", BASE_TABLE)
 base = importlib.util.module_from_spec(_spec)

@@ -14,7 +14,7 @@ def _load(name, path):
 
 
 # The derivative's system table supplies the sources, the base's partition
-# table the event helpers
+# table the event functions
 system_cases = _load("deep_system_cases", os.path.join(HERE, "..", "cases_deep", "cases.py"))
 base_runs = _load("base_channel_cases", os.path.join(HERE, "..", "channel", "cases.py"))
 
