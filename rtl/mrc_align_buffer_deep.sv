@@ -308,45 +308,38 @@ module mrc_align_buffer_deep (
     end
   end
 
-  // Check only after the first reset. A two-state simulation starts every
-  // register at a random value, which the checks below would read before
-  // the reset arrives.
-`ifdef VERILATOR
-  bit checks_on = 1'b0;
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
-`else
-  wire checks_on = 1'b1;
-`endif
+  // The checks below look forward from a clock edge and are disabled in
+  // reset, so that a two-state simulation's random start values, which the
+  // first edge still sees, cannot trip them before the reset arrives.
 
   // Ports never meet on one word
-  bank0_ports_apart: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
-    !(write_enable0 && read_enable0 && (write_address == read_address)));
-  bank1_ports_apart: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
-    !(write_enable1 && read_enable1 && (write_address == read_address)));
+  bank0_ports_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !(write_enable0 && read_enable0 && (write_address == read_address)));
+  bank1_ports_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    rst_n |=> !(write_enable1 && read_enable1 && (write_address == read_address)));
 
   // A word read at one edge is not written at the next
-  bank0_read_kept: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
+  bank0_read_kept: assert property (@(posedge clk) disable iff (!rst_n)
     read_enable0 |=> !(write_enable0 && (write_address == $past(read_address))));
-  bank1_read_kept: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
+  bank1_read_kept: assert property (@(posedge clk) disable iff (!rst_n)
     read_enable1 |=> !(write_enable1 && (write_address == $past(read_address))));
 
   // A word is read at least two edges after it was written
-  bank0_written_before: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
-    read_enable0 |-> !($past(write_enable0) && ($past(write_address) == read_address)));
-  bank1_written_before: assert property (@(posedge clk) disable iff (!checks_on || !rst_n)
-    read_enable1 |-> !($past(write_enable1) && ($past(write_address) == read_address)));
+  bank0_written_before: assert property (@(posedge clk) disable iff (!rst_n)
+    write_enable0 |=> !(read_enable0 && (read_address == $past(write_address))));
+  bank1_written_before: assert property (@(posedge clk) disable iff (!rst_n)
+    write_enable1 |=> !(read_enable1 && (read_address == $past(write_address))));
 
   // Each bank is read at most every other cycle
-  bank0_read_spaced: assert property (@(posedge clk) disable iff (!checks_on || !rst_n) read_enable0 |=> !read_enable0);
-  bank1_read_spaced: assert property (@(posedge clk) disable iff (!checks_on || !rst_n) read_enable1 |=> !read_enable1);
+  bank0_read_spaced: assert property (@(posedge clk) disable iff (!rst_n)
+    read_enable0 |=> !read_enable0);
+  bank1_read_spaced: assert property (@(posedge clk) disable iff (!rst_n)
+    read_enable1 |=> !read_enable1);
 
   // Read data is taken only at the second edge after its read
-  bank0_word_late: assert property (@(posedge clk) disable iff (!checks_on || !rst_n) load_word0 |-> $past(read_enable0, 2));
-  bank1_word_late: assert property (@(posedge clk) disable iff (!checks_on || !rst_n) load_word1 |-> $past(read_enable1, 2));
+  bank0_word_late: assert property (@(posedge clk) disable iff (!rst_n)
+    !read_enable0 |-> ##2 !load_word0);
+  bank1_word_late: assert property (@(posedge clk) disable iff (!rst_n)
+    !read_enable1 |-> ##2 !load_word1);
 
 endmodule

@@ -39,6 +39,21 @@ EXCERPTS = [
 ]
 
 
+# The derivative's excerpts
+EXCERPTS_DEEP = [
+    ("signoff-mrc_channel_deep", "signoff-mrc_channel_deep", "signoff run signoff/mrc_channel_deep.toml: verdict lines",
+     r"^(PASS|FAIL|N/A|OPEN) |^SIGNOFF |^\s+note: (activity|survivor)|^\s+(fail|error|open) ", 60),
+    ("signoff-mrc_top_deep", "signoff-mrc_top_deep", "signoff run signoff/mrc_top_deep.toml: verdict lines",
+     r"^(PASS|FAIL|N/A|OPEN) |^SIGNOFF |^\s+note: (activity|survivor)|^\s+(fail|error|open) ", 60),
+    ("flat_timing", "flat-timing-deep", "make flat-timing-deep: mode, corner, setup WNS and TNS, hold WNS and TNS in ns",
+     r"^(func|shift) |^flat timing: every", 10),
+    ("clock_report", "clock-report-deep", "make clock-report-deep", r"^(clock report|pass|fail|info|FAIL|PASS)", 160),
+    ("ir_sum", "ir-sum-deep", "make ir-sum-deep", r"^(ir sum|pass|fail|PASS|FAIL)", 10),
+    ("port_budgets", "port-budgets-deep", "make port-budgets-deep", r".", 40),
+    ("floorplan", "check-floorplan", "make check-floorplan PRODUCT=deep", r"^(PASS|FAIL|\s+\w|\w+: |\d+ passed)", 40),
+]
+
+
 def sections(log):
     """Split make signoff's log into each step's lines."""
     found, step = {}, None
@@ -58,10 +73,17 @@ def main():
     parser.add_argument("--log", type=Path, required=True, help="the release run's make signoff log")
     parser.add_argument("--run", required=True, help="the run and its commit, as the headers give them")
     parser.add_argument("--out", type=Path, default=Path("runs/excerpts"))
+    parser.add_argument("--product", choices=("base", "deep"), default="base")
+    parser.add_argument("--step-log", action="append", default=[], metavar="STEP=LOG",
+                        help="a step's whole log from a run of its own, in place of its section")
     arguments = parser.parse_args()
     steps = sections(arguments.log.read_text(errors="replace"))
+    for entry in arguments.step_log:
+        step, _, path = entry.partition("=")
+        steps[step] = Path(path).read_text(errors="replace").splitlines()
+    arguments.out.mkdir(parents=True, exist_ok=True)
     failed = False
-    for name, step_names, title, keep, most in EXCERPTS:
+    for name, step_names, title, keep, most in EXCERPTS if arguments.product == "base" else EXCERPTS_DEEP:
         step_names = (step_names,) if isinstance(step_names, str) else step_names
         missing = [step for step in step_names if step not in steps]
         if missing:
