@@ -308,9 +308,10 @@ module mrc_align_buffer_deep (
     end
   end
 
-  // The checks below look forward from a clock edge and are disabled in
-  // reset, so that a two-state simulation's random start values, which the
-  // first edge still sees, cannot trip them before the reset arrives.
+  // The checks below start at a clock edge and end at a later one, and are
+  // disabled in reset, so that a two-state simulation's random start values,
+  // which the first edge still sees, cannot trip them before the reset
+  // arrives.
 
   // Ports never meet on one word
   bank0_ports_apart: assert property (@(posedge clk) disable iff (!rst_n)
@@ -338,8 +339,8 @@ module mrc_align_buffer_deep (
 
   // Read data is taken only at the second edge after its read
   bank0_word_late: assert property (@(posedge clk) disable iff (!rst_n)
-    !read_enable0 |-> ##2 !load_word0);
+    rst_n |=> (!load_word0 || $past(read_enable0, 2)));
   bank1_word_late: assert property (@(posedge clk) disable iff (!rst_n)
-    !read_enable1 |-> ##2 !load_word1);
+    rst_n |=> (!load_word1 || $past(read_enable1, 2)));
 
 endmodule
