@@ -92,16 +92,44 @@ start states::
 At the first clock edge the partitions' reset had not yet arrived from the
 top's reset synchronizer, which also starts at a random value, so the
 assertion read a random ``load_word1`` against an empty history. The
-partition's own gate simulation drives ``rst_n`` directly and passed. The
-fix disables the buffer's assertions in reset and, in two-state
-simulation, until the first reset has been seen (0a7c870); the
-synthesized netlists of both derivative levels are unchanged byte for
-byte, so the layouts stand. DS2t ran the top's gate simulation again
-(``--only gatesim``): 24 of 24 runs passed. The unit bench (1,000,000
-cycles), the proof of the bank properties and the smoke run pass.
+partition's own gate simulation drives ``rst_n`` directly and passed.
+
+A first fix held the buffer's assertions off, in two-state simulation
+only, until the first reset had been seen (0a7c870). DS2t ran the top's
+gate simulation again (``--only gatesim``): 24 of 24 runs passed. The full
+run DS3t then failed sign-off's design check, which refuses code that one
+tool reads and another does not::
+
+    FAIL  design       13 of 14 items passed, 2 s
+            fail rtl/tool_switches: 1 places where one tool reads other code than another,
+            assertions aside: rtl/mrc_align_buffer_deep.sv:314 `ifdef VERILATOR
+
+and its ``levels`` check, because the partition's report predated the RTL
+change. The second fix (6705885) removes the switch and writes every check
+forward from a clock edge, disabled in reset: the ports-apart check starts
+from an edge out of reset, the written-before check from the write, and
+the read-word check states that no read means no load two edges later. An
+attempt that starts at the first edge is then always cut by the reset.
+The simulator of sign-off's bench refused the read-word check in that
+form (a two-cycle delay before a negated consequent), so neither level's
+bench built in CI. The third form (46062a0) starts at an edge out of
+reset and requires at the next edge that the read-word register loads
+only where its bank was read two edges before. The synthesized netlists of
+both derivative levels are unchanged byte for byte, so the layouts stand.
+The unit bench, its mutants, the proof and the smoke run pass, and the
+unit bench's mutant that loads a read word one edge early now trips
+``bank0_word_late``::
+
+    ERROR: .../mutant_early_load/mrc_align_buffer_deep.sv:341: [ProcAssertFail] concurrent assertion failed
+           Time: 2346875  Scope: mrc_align_deep_tb.u_dut.bank0_word_late
+
+DS4 and DS4t signed both levels off again on the same layouts: SIGNOFF OPEN
+for the partition (29 passed; open: its setup goal) and SIGNOFF OPEN for
+the top (31 passed; open: ``levels``, the partition's open goal), with
+the same figures as DS1 and the record judged at both levels.
 
 With this the first full pass is clean of function faults, and the
-derivative's RTL is frozen at 0a7c870.
+derivative's RTL is frozen at 46062a0.
 
 Not done in this pass
 ---------------------

@@ -133,6 +133,9 @@ DP1     2026-12-26  4b895b2  deep         routed, GDS         +0.022  0      +0.
 DS1     2026-12-26  423a8e0  deep part    sign-off: OPEN      +0.034  0      +0.074            0      295,671  2026-12-26-deep-pass-1.rst
 DS1t    2026-12-26  423a8e0  deep top     sign-off: FAIL      +0.400  0      +0.089            0      445,007  2026-12-26-deep-pass-1.rst
 DS2t    2026-12-26  0a7c870  deep top     partial: PASS                                                        2026-12-26-deep-pass-1.rst
+DS3t    2026-12-26  0a7c870  deep top     sign-off: FAIL      +0.400  0      +0.089            0      445,007  2026-12-26-deep-pass-1.rst
+DS4     2026-12-26  46062a0  deep part    sign-off: OPEN      +0.034  0      +0.074            0      295,671  2026-12-26-deep-pass-1.rst
+DS4t    2026-12-26  46062a0  deep top     sign-off: OPEN      +0.400  0      +0.089            0      445,007  2026-12-26-deep-pass-1.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -264,8 +267,9 @@ of R12 and R13 are the partition's (the top's in R13: +0.431 and
 DP1 laid out the deep-alignment derivative's two levels (``deep``; its row gives the
 partition's flow figures; the top's flow figure is -0.346 ns in the
 ``flow`` mode, on ``scan_en``), DS1 and DS1t are its first sign-off runs,
-with ``--record``, and DS2t the top's gate simulation after the fix of
-its assertions (``--only gatesim``).
+with ``--record``, DS2t the top's gate simulation after the first fix of
+its assertions (``--only gatesim``), DS3t the top's full run on that fix,
+and DS4 and DS4t both levels on the RTL frozen at 46062a0.
 
 Register activity
 -----------------
