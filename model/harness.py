@@ -61,6 +61,7 @@ class Design:
         if domain == "core":
             self.core.reset()
             self.port.reset_core()
+            self.port.clear_ready()
             self.buffer.reset_core()
         elif domain == "dec":
             self.buffer.reset_dec()

@@ -12,16 +12,16 @@ class RegisterPort:
     """mrc_register_port: the host side on clk_reg and the access side on clk_core."""
 
     def __init__(self):
-        self.reset_reg()
-        self.reset_core()
-
-    # Host side
-    def reset_reg(self):
-        self.state = IDLE
-        self.request_level = 0
         self.request_write = 0
         self.request_address = 0
         self.request_wdata = 0
+        self.reset_reg()
+        self.reset_core()
+
+    # Host side; the access fields have no reset
+    def reset_reg(self):
+        self.state = IDLE
+        self.request_level = 0
         self.reg_ack = 0
         self.reg_rdata = 0
         self.ready_stages = [0, 0]
@@ -68,6 +68,10 @@ class RegisterPort:
         # Synchronizers from the core
         self.ready_stages = [core_alive, self.ready_stages[0]]
         self.acknowledge_stages = [acknowledge_level, self.acknowledge_stages[0]]
+
+    def clear_ready(self):
+        """The core reset port clears the ready flag's synchronizer at once."""
+        self.ready_stages = [0, 0]
 
     # Core side
     def reset_core(self):

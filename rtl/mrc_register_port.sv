@@ -5,6 +5,7 @@ module mrc_register_port (
   input  logic        rst_reg_n,
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        core_reset_n,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -39,6 +40,7 @@ module mrc_register_port (
   logic        acknowledge_seen;
   logic        request_seen;
   logic        acknowledge_level;
+  logic        ready_reset_n;
 
   // Flag the core out of reset
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -50,9 +52,14 @@ module mrc_register_port (
   end
 
   // Cross the core flag and the acknowledge into clk_reg
+  // The core reset port clears the ready flag as soon as it asserts, so no
+  // request is taken and no acknowledge rises once the core is in reset. The
+  // release still reaches the flag only through core_alive.
+  assign ready_reset_n = rst_reg_n & core_reset_n;
+
   mrc_sync #(.WIDTH(1)) u_core_ready_sync (
     .clk   (clk_reg),
-    .rst_n (rst_reg_n),
+    .rst_n (ready_reset_n),
     .d     (core_alive),
     .q     (core_ready)
   );
@@ -66,27 +73,23 @@ module mrc_register_port (
 
   // Run the host handshake
   // The read data is taken as soon as the acknowledge is seen, but reg_ack
-  // rises two cycles later and only if the core is still out of reset. A core
-  // reset clears the data at once and reaches core_ready two cycles late, so
-  // the wait keeps cleared data from being acknowledged.
+  // rises two cycles later and only if the core is still out of reset, so
+  // data cleared by a core reset is never acknowledged. core_ready can fall
+  // at any instant, so the state register may take a mix of two next states
+  // at that edge. Every mix leads to ABORT or IDLE with the request level and
+  // reg_ack low by the next edge.
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
-      state           <= IDLE;
-      request_level   <= 1'b0;
-      request_write   <= 1'b0;
-      request_address <= 8'd0;
-      request_wdata   <= 16'd0;
-      reg_ack         <= 1'b0;
-      reg_rdata       <= 16'd0;
+      state         <= IDLE;
+      request_level <= 1'b0;
+      reg_ack       <= 1'b0;
+      reg_rdata     <= 16'd0;
     end else begin
       case (state)
         IDLE: begin
+          request_level <= reg_req && core_ready && !acknowledge_seen;
           if (reg_req && core_ready && !acknowledge_seen) begin
-            request_level   <= 1'b1;
-            request_write   <= reg_write;
-            request_address <= reg_addr;
-            request_wdata   <= reg_wdata;
-            state           <= REQUEST;
+            state <= REQUEST;
           end
         end
 
@@ -132,11 +135,25 @@ module mrc_register_port (
         end
 
         default: begin
+          request_level <= 1'b0;
+          reg_ack       <= 1'b0;
           if (!reg_req) begin
             state <= IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // Hold the access fields
+  // They have no reset, so a port reset never changes them while the core
+  // may be sampling them. They load only when IDLE takes a request, and the
+  // core reads them only in the strobe that the synchronized request starts.
+  always_ff @(posedge clk_reg) begin
+    if ((state == IDLE) && reg_req && core_ready && !acknowledge_seen) begin
+      request_write   <= reg_write;
+      request_address <= reg_addr;
+      request_wdata   <= reg_wdata;
     end
   end
 
@@ -149,9 +166,6 @@ module mrc_register_port (
   );
 
   // Strobe the access and hold the acknowledge
-  // The fields are held in clk_reg registers from the request until the
-  // acknowledge is seen low again. Their reset value is a read of ID, so a
-  // port reset during the strobe turns the access into a harmless read.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       access_valid      <= 1'b0;

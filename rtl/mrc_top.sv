@@ -437,6 +437,7 @@ module mrc_top #(
     .rst_reg_n      (rst_reg_sync_n),
     .clk_core       (clk_core),
     .rst_core_n     (rst_n),
+    .core_reset_n   (rst_core_n),
     .reg_req        (reg_req),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),

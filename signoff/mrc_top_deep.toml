@@ -94,9 +94,9 @@ reason = "scan flops are swapped in and chained after the floorplan"
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_reset_core.stage1", "u_reset_core.stage2"]
+to = ["u_reset_core.stage1", "u_reset_core.stage2", "u_register_port.u_core_ready_sync.stage1", "u_register_port.u_core_ready_sync.stage2"]
 modes = ["func"]
-reason = "core reset port into its synchronizer"
+reason = "core reset port into its synchronizer, and into the register port's core-ready synchronizer, which it clears at once so that no request is taken while the core is in reset"
 
 [[crossing]]
 scheme = "reset"
@@ -128,7 +128,7 @@ reason = "Gray-coded buffer pointers and the register port's four-phase request 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_port.request_address", "u_register_port.request_wdata", "u_register_port.request_write"]
-reason = "held in clk_reg registers from before the request level rises until the acknowledge level is seen, and read by the core only in the access strobe that the synchronized request level starts"
+reason = "held in clk_reg registers without reset, loaded only when the port takes a request, before the request level rises, and read by the core only in the access strobe that the synchronized request level starts; a port reset clears the request level but leaves them unchanged"
 
 [[crossing]]
 scheme = "qualified"
