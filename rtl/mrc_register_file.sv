@@ -153,7 +153,7 @@ module mrc_register_file #(
     ADDRESS_LOOP_KP, ADDRESS_LOOP_KI, ADDRESS_SETTLE, ADDRESS_POWER_FLOOR, ADDRESS_CORR_THRESHOLD
   };
   localparam logic [15:0] CONFIG_RESET [5] = '{
-    16'h4000, 16'h01D1, 16'h0080, 16'h0400, 16'h0064
+    16'h4000, 16'h01D1, 16'h0080, 16'h0400, 16'h0089
   };
 
   for (genvar index = 0; index < 5; index++) begin : g_config
