@@ -16,6 +16,9 @@ PHASE_CYCLES = 2113
 PHASE_SETTLE = 64
 MOVE_CYCLES = 32
 
+# Engine weights load from the third update decided in TRACK on
+TRACK_UPDATES_BEFORE_LOAD = 2
+
 # The leading channel is ranked in two register stages, so the decision in cycle n
 # uses the candidates and powers of cycle n - 2.
 RANK_DELAY = 2
@@ -64,6 +67,14 @@ class Acquisition:
         self.sweep_done = False
         self.sweep_found = False
         self.sweep_best = 0
+        self.track_updates = 0
+        self.suppress_count = 0
+
+    def weights_ready(self):
+        return self.state == TRACK and self.track_updates == TRACK_UPDATES_BEFORE_LOAD
+
+    def suppress(self):
+        return self.state == MOVE or self.suppress_count != 0
 
     def clock(self, inputs):
         self.inputs = inputs
@@ -91,6 +102,15 @@ class Acquisition:
         cancel = not inputs.acq_enable or fading
         correlator.clock(self.sweep_start, cancel, self.sweep_channel, inputs.samples)
         self.sweep_start = 0
+
+        # Count the updates in TRACK and the suppressed cycles after a move
+        if (inputs.acq_enable and not inputs.acq_start and state == TRACK and inputs.engine_update
+                and self.track_updates != TRACK_UPDATES_BEFORE_LOAD):
+            self.track_updates += 1
+        if self.suppress_count:
+            self.suppress_count -= 1
+        if inputs.acq_start or not inputs.acq_enable:
+            self.suppress_count = 0
 
         # Step the sequence
         if inputs.acq_start:
@@ -135,6 +155,9 @@ class Acquisition:
 
     def missing(self):
         return [k for k in (1, 2, 3) if not self.found >> k & 1]
+
+    def missing_above_floor(self):
+        return any(self.inputs.above_floor >> k & 1 for k in self.missing())
 
     # Whole acquisition from acq_start
     def acquire(self):
@@ -214,6 +237,7 @@ class Acquisition:
         if joining is not None:
             self.mask |= 1 << joining
         self.state = TRACK
+        self.track_updates = 0
         yield from self.track()
 
     # Sweep the missing channels in rounds, and move after a fruitless round
@@ -233,7 +257,8 @@ class Acquisition:
             later = [k for k in self.missing() if k > channel]
             if later:
                 channel = later[0]
-            elif self.missing() and (round_found or found):
+            elif self.missing() and (round_found or found or not self.missing_above_floor()):
+                # No move while no missing channel is above the power floor
                 round_found = False
                 channel = self.missing()[0]
             elif self.missing():
@@ -263,6 +288,12 @@ class Acquisition:
         offsets = self.inputs.offsets
         for k in kept:
             self.loads[k] = offsets[k] - extreme if self.raised else offsets[k] + self.last_offset - extreme
+
+        # Towards raised the delay grows by the shift, so writes stay
+        # suppressed until the symbols already written have passed again
+        shift = self.last_offset - extreme
+        if not self.raised and shift > 2:
+            self.suppress_count = shift - 2
         self.raised ^= 1
         for _ in range(MOVE_CYCLES - 2):
             yield

@@ -1,6 +1,6 @@
 # Top-level model
 
-from .acquisition import Acquisition, Inputs, MOVE, TRACK
+from .acquisition import Acquisition, Inputs, TRACK
 from .channel import Channel
 from .product import BASE
 from .register_file import RegisterFile
@@ -76,7 +76,7 @@ class Core:
     def write_strobe(self):
         """write_valid and write_data toward the output buffer in this cycle."""
         strobe = (self.cycle & 1) == self.phase()
-        suppress = self.register_file.acq_enable and self.acquisition.state == MOVE
+        suppress = self.register_file.acq_enable and self.acquisition.suppress()
         valid = strobe and self.sum_valid and not suppress
         data = ((self.sum_i & 0xFFFF) << 16) | (self.sum_q & 0xFFFF)
         return valid, data
@@ -118,6 +118,7 @@ class Core:
 
         # Acquisition controller
         acquisition_state = acquisition.state
+        weights_ready = acquisition.weights_ready()
         acquisition_loops = acquisition.loops
         inputs = Inputs()
         inputs.cycle = cycle
@@ -135,7 +136,7 @@ class Core:
 
         # Next values of the partition ports
         track = acquisition_state == TRACK
-        engine_load = decide and not no_channel and (track if acq_enable else registers.weight_auto)
+        engine_load = decide and not no_channel and (weights_ready if acq_enable else registers.weight_auto)
         if acq_enable:
             offsets = list(self.offset_port)
             for k, offset in acquisition.loads.items():

@@ -20,6 +20,7 @@ module mrc_acquisition #(
   output logic                        symbol_phase,
   output logic                        suppress,
   output logic                        track,
+  output logic                        weights_ready,
   output logic [2:0]                  state_code,
   output logic [3:0]                  found,
   output logic                        sweep_start,
@@ -95,6 +96,9 @@ module mrc_acquisition #(
   logic [1:0]                    pair_valid_next;
   logic                          pair_clk;
   logic                          busy;
+  logic [1:0]                    track_updates;
+  logic [OFFSET_BITS-1:0]        suppress_count;
+  logic [OFFSET_BITS-1:0]        raise_shift;
   logic                          state_clk;
 
   // Lowest channel of a set, with a valid flag in bit 2
@@ -114,7 +118,17 @@ module mrc_acquisition #(
 
   assign state_code = state;
   assign track      = (state == TRACK);
-  assign suppress   = (state == MOVE);
+
+  // Load engine weights from the third update in TRACK on
+  // The ten-block window that an update reads can reach 22,531 cycles back
+  // from its start, so the first two updates decided in TRACK may still see
+  // sums from before the loops closed and the mask filled.
+  assign weights_ready = (state == TRACK) && (track_updates == 2'd2);
+
+  // Suppress writes through a move, and after a move towards raised until
+  // the symbols already written have passed again
+  assign suppress = (state == MOVE) || (suppress_count != '0);
+  assign raise_shift = OFFSET_MAX - extreme;
 
   // Pick the next sweep
   assign found_now     = found | ({3'b000, sweep_found} << sweep_channel);
@@ -267,7 +281,8 @@ module mrc_acquisition #(
 
   mrc_clock_gate u_state_gate (
     .clk         (clk),
-    .enable      (busy || acq_start || sweep_start || (!acq_enable && (state != IDLE)) || !rst_n),
+    .enable      (busy || acq_start || sweep_start || (!acq_enable && (state != IDLE)) || (suppress_count != '0)
+                  || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (state_clk)
   );
@@ -294,8 +309,14 @@ module mrc_acquisition #(
       rebase_max    <= '0;
       sweep_start   <= 1'b0;
       sweep_channel <= '0;
+      track_updates <= '0;
+      suppress_count <= '0;
     end else begin
       sweep_start <= 1'b0;
+
+      if (suppress_count != '0) begin
+        suppress_count <= suppress_count - 1'b1;
+      end
 
       if (acq_start) begin
         // Start a new acquisition with the first sweep of pass 0
@@ -308,10 +329,12 @@ module mrc_acquisition #(
         raised        <= 1'b0;
         sweep_start   <= 1'b1;
         sweep_channel <= 2'd1;
+        suppress_count <= '0;
       end else if (!acq_enable) begin
-        state       <= IDLE;
-        mask        <= '0;
-        loop_enable <= '0;
+        state          <= IDLE;
+        mask           <= '0;
+        loop_enable    <= '0;
+        suppress_count <= '0;
       end else begin
         case (state)
           SEARCH: begin
@@ -383,9 +406,10 @@ module mrc_acquisition #(
                 joining                      <= 1'b1;
                 counter                      <= wait_load;
               end else begin
-                state       <= TRACK;
-                joining     <= 1'b0;
-                round_found <= 1'b0;
+                state         <= TRACK;
+                joining       <= 1'b0;
+                round_found   <= 1'b0;
+                track_updates <= '0;
                 if (first_missing[2]) begin
                   sweep_start   <= 1'b1;
                   sweep_channel <= first_missing[1:0];
@@ -395,6 +419,9 @@ module mrc_acquisition #(
           end
 
           TRACK: begin
+            if (engine_update && (track_updates != 2'd2)) begin
+              track_updates <= track_updates + 2'd1;
+            end
             if (engine_update && engine_no_channel) begin
               state       <= FADE;
               loop_enable <= '0;
@@ -411,7 +438,10 @@ module mrc_acquisition #(
               end else if (next_missing[2]) begin
                 sweep_start   <= 1'b1;
                 sweep_channel <= next_missing[1:0];
-              end else if (round_found) begin
+              end else if (round_found || ((missing & above_floor) == 4'b0000)) begin
+                // Sweep again without a move while no missing channel is
+                // above the power floor, since a move skips or suppresses
+                // symbols and cannot find a channel without signal
                 round_found   <= 1'b0;
                 sweep_start   <= 1'b1;
                 sweep_channel <= first_missing[1:0];
@@ -446,6 +476,9 @@ module mrc_acquisition #(
             end
             if (counter[4:0] == 5'd1) begin
               raised <= !raised;
+              if (!raised && (raise_shift > OFFSET_BITS'(2))) begin
+                suppress_count <= raise_shift - OFFSET_BITS'(2);
+              end
             end
             if (counter[4:0] == 5'd31) begin
               state       <= CLOSE;

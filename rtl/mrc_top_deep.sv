@@ -120,6 +120,7 @@ module mrc_top_deep #(
   logic             acq_phase;
   logic             acq_suppress;
   logic             acq_track;
+  logic             acq_weights_ready;
   logic [2:0]       acq_state;
   logic [3:0]       acq_found;
   logic             engine_load;
@@ -334,6 +335,7 @@ module mrc_top_deep #(
     .symbol_phase      (acq_phase),
     .suppress          (acq_suppress),
     .track             (acq_track),
+    .weights_ready     (acq_weights_ready),
     .state_code        (acq_state),
     .found             (acq_found),
     .sweep_start       (sweep_start),
@@ -351,7 +353,7 @@ module mrc_top_deep #(
   );
 
   // Choose the values for the partition ports
-  assign engine_load = engine_update && !engine_no_channel && (acq_enable ? acq_track : weight_auto);
+  assign engine_load = engine_update && !engine_no_channel && (acq_enable ? acq_weights_ready : weight_auto);
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
