@@ -57,7 +57,7 @@ BENCH_137_CASES = tests/cases_137
 BENCH_137_PERIOD = 7.3
 BENCH_137_RUNS = $(shell python3 -c 'import json; plusargs = json.load(open("design.json"))["bench"]["plusargs"]; \
     print(" ".join(arg[len("+test="):] for arg in plusargs if arg.startswith("+test=")))')
-BENCH_137_REVISION = 2000
+BENCH_137_REVISION = 2100
 BENCH_137_FAULT_REVISION = 1300
 
 # $(call bench_137_runs,CASES,FOLDER): one log per run and the verdicts in FOLDER/verdicts.txt

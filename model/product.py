@@ -37,7 +37,7 @@ class Product:
 
 
 # REVISION holds the base-layer revision in bits 15:8 and the metal revision
-# in bits 7:0: release 2.0 of the base, and the derivative's first base layer
-BASE = Product("base", 1024, 0x20, 0x00)
+# in bits 7:0: release 2.1 of the base, and the derivative's first base layer
+BASE = Product("base", 1024, 0x21, 0x00)
 DEEP = Product("deep", 2048, 0x30, 0x00)
 PRODUCTS = {product.name: product for product in (BASE, DEEP)}

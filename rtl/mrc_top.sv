@@ -2,7 +2,7 @@
 
 module mrc_top #(
   parameter int CORRELATOR_LAGS = 16,
-  parameter logic [7:0] REVISION_BASE  = 8'h20,
+  parameter logic [7:0] REVISION_BASE  = 8'h21,
   parameter logic [7:0] REVISION_METAL = 8'h00
 ) (
   input  logic        clk_core,
