@@ -257,8 +257,8 @@ scan-shift-gate-fault: layouts
 	@echo "scan shift: the closed gates are found"
 
 # Release 2.0's partition (synthesized netlist, final DEF and GDS, abstract
-# and timing views) and the top's synthesized netlist, which later releases
-# keep byte for byte: the checksums of release run R11's build
+# and timing views), which later releases keep byte for byte: the checksums
+# of release run R11's build
 BASE_RELEASE_SUMS = flow/release-2.0.md5
 .PHONY: base-unchanged base-unchanged-fault
 base-unchanged: layouts
