@@ -117,6 +117,8 @@ class Acquisition:
             self.process = self.acquire()
         elif not inputs.acq_enable:
             self.state = IDLE
+            self.mask = 0
+            self.loops = 0
             self.process = None
         elif fading:
             self.process = self.fade()
