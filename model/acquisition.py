@@ -292,10 +292,10 @@ class Acquisition:
             self.loads[k] = offsets[k] - extreme if self.raised else offsets[k] + self.last_offset - extreme
 
         # Towards raised the delay grows by the shift, so writes stay
-        # suppressed until the symbols already written have passed again
+        # suppressed through V0 + shift
         shift = self.last_offset - extreme
-        if not self.raised and shift > 2:
-            self.suppress_count = shift - 2
+        if not self.raised and shift > 1:
+            self.suppress_count = shift - 1
         self.raised ^= 1
         for _ in range(MOVE_CYCLES - 2):
             yield

@@ -125,8 +125,10 @@ module mrc_acquisition #(
   // sums from before the loops closed and the mask filled.
   assign weights_ready = (state == TRACK) && (track_updates == 2'd2);
 
-  // Suppress writes through a move, and after a move towards raised until
-  // the symbols already written have passed again
+  // Suppress writes through a move, and after a move towards raised through
+  // cycle V0 + shift, so that the first sample written after it lies at
+  // least two samples after the last one before it, whatever the parity of
+  // the shift
   assign suppress = (state == MOVE) || (suppress_count != '0);
   assign raise_shift = OFFSET_MAX - extreme;
 
@@ -476,8 +478,8 @@ module mrc_acquisition #(
             end
             if (counter[4:0] == 5'd1) begin
               raised <= !raised;
-              if (!raised && (raise_shift > OFFSET_BITS'(2))) begin
-                suppress_count <= raise_shift - OFFSET_BITS'(2);
+              if (!raised && (raise_shift > OFFSET_BITS'(1))) begin
+                suppress_count <= raise_shift - OFFSET_BITS'(1);
               end
             end
             if (counter[4:0] == 5'd31) begin
