@@ -142,3 +142,12 @@ scheme = "other"
 from = ["rst_core_n", "rst_dec_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "in test mode the synchronizers pass their reset ports straight through, so the tester drives every reset directly while the clocks are stopped"
+
+# Acquisition outcomes at the ports: the threshold's reset value, the first
+# weights in tracking, and the decoder stream across moves
+[[extra_bench]]
+top = "mrc_acquisition_deep_tb"
+files = ["tb/mrc_acquisition_deep_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=threshold", "+test=first_weights", "+test=dark", "+test=far"]
