@@ -70,6 +70,33 @@ Python module). ``make handoff`` itself refuses a written SDC that names a
 path on this machine. ``make check-views-fault`` shows each check refusing a
 bad copy.
 
+Changes in release 2.1
+----------------------
+
+Release 2.1 repairs the function of the register port and of the
+acquisition. The partition and all its views are release 2.0's byte for
+byte. The top is laid out again from its new netlist in release 2.0's die,
+with the same pin shapes, pin order and supply straps, which sign-off's
+``frozen`` check compares, so you take the top's views from the new
+hand-off. ``REVISION`` reads 0x2100.
+
+* A request that your host raises or holds while the core is in reset now
+  waits and completes once after the reset, and a retry raised as soon as
+  ``reg_ack`` is low after a cut completes once. ``reg_ack`` never rises
+  for a transfer that a reset has cut (interface description, Register
+  port). A host that waits for both resets before it retries sees no
+  change.
+* ``CORR_THRESHOLD`` resets to 0x0089 (137). Software that wrote its own
+  value is not affected.
+* In tracking the engine's weights are loaded from the third engine update
+  decided in TRACK on, so they stay unity for up to 41,100 cycles (257 us
+  at 160 MHz, 300 us at 137 MHz) after TRACK is entered, and again after
+  every move and fade. ``SETTLE`` needs no minimum.
+* A move towards raised repeats no symbol at the decoder port. A move is
+  made only while a missing channel is above the power floor, so a dark
+  aperture no longer costs the decoder a framing slip every round of
+  sweeps. A move towards based still skips about (min + 32) / 2 symbols.
+
 Changes in release 2.0
 ----------------------
 
@@ -613,10 +640,9 @@ Timing exceptions
 
 The top's constraints hold four path exceptions and three case analyses in
 the ``func`` and ``shift`` modes, and the partition's hold one case analysis.
-The table gives the endpoints that each one covers in the routed netlists of
-the release run R1 (commit 04b7d5b) at the slow corner. The ``flow`` mode,
-which only the layout flow reads, sets ``test_mode`` to 0 as ``func`` does
-and leaves ``scan_en`` free.
+The table gives the endpoints that each one covers in the routed netlists.
+The ``flow`` mode, which only the layout flow reads, sets ``test_mode`` to 0
+as ``func`` does and leaves ``scan_en`` free.
 
 .. list-table::
    :header-rows: 1
@@ -626,37 +652,36 @@ and leaves ``scan_en`` free.
      - Mode
      - Endpoints covered
      - Reason
-   * - ``set_max_delay 7.30 -ignore_clock_latency`` from each clock to each
+   * - ``set_max_delay 6.25 -ignore_clock_latency`` from each clock to each
        other clock
      - ``func``, ``flow``
-     - 320 in ``func``. From ``clk_core`` to ``clk_dec``, the first stages of
-       the output buffer's write Gray pointer and ``core_alive``
-       synchronizers (11). From ``clk_dec`` to ``clk_core``, those of the read
-       Gray pointer and ``dec_alive`` (11). From ``clk_core`` to ``clk_reg``,
-       the ``core_ready`` and acknowledge synchronizers (2) and the read data
-       register ``reg_rdata`` (16). From ``clk_reg`` to ``clk_core``, the
-       request synchronizer (1) and the registers (260) and clock-gate
-       enables (19) of the register file that take the held request fields.
-       ``flow`` adds 162 scan enables of ``clk_dec`` and ``clk_reg`` flops,
-       because ``scan_en`` is timed from ``clk_core`` there.
+     - From ``clk_core`` to ``clk_dec``, the first stages of the output
+       buffer's write Gray pointer and ``core_alive`` synchronizers. From
+       ``clk_dec`` to ``clk_core``, those of the read Gray pointer and
+       ``dec_alive``. From ``clk_core`` to ``clk_reg``, the ``core_ready`` and
+       acknowledge synchronizers and the read data register ``reg_rdata``.
+       From ``clk_reg`` to ``clk_core``, the request synchronizer and the
+       registers and clock-gate enables of the register file that take the
+       held request fields. ``flow`` adds the scan enables of ``clk_dec`` and
+       ``clk_reg`` flops, because ``scan_en`` is timed from ``clk_core``
+       there.
      - The clocks are asynchronous. Each crossing passes a synchronizer or is
        held steady by the register port's handshake, so only its wire delay
        is bounded.
    * - ``set_false_path -hold`` from each clock to each other clock
      - all three
-     - The same 320 in ``func`` and 482 in ``flow``. In ``shift`` 6,272, which
-       are the 320 crossing endpoints and 5,952 scan enables that ``scan_en``
-       reaches as timed from the edges of the other two clocks.
+     - The endpoints of the bound in ``func`` and ``flow``. In ``shift`` the
+       crossing endpoints and the scan enables that ``scan_en`` reaches as
+       timed from the edges of the other two clocks.
      - Unrelated clocks have no hold relation, and in ``shift`` the tester
        captures one domain at a time.
-   * - ``set_max_delay 7.30 -ignore_clock_latency`` from ``rst_core_n``,
+   * - ``set_max_delay 6.25 -ignore_clock_latency`` from ``rst_core_n``,
        ``rst_dec_n`` and ``rst_reg_n``
      - all three
-     - 9 in ``func`` and ``flow``, which are the reset pins of the six
-       synchronizer flops and the bypass inputs of the three test-mode
-       multiplexers. 3,012 in ``shift``, which are the reset pins of all 2,969
-       flops, the enables of the 35 clock gates, the ``rst_n`` pins of the
-       four partitions and four antenna diodes on their nets.
+     - In ``func`` and ``flow``, the reset pins of the six synchronizer flops
+       and the bypass inputs of the three test-mode multiplexers. In
+       ``shift``, the reset pins of every flop of the top, the enables of its
+       clock gates and the ``rst_n`` pins of the four partitions.
      - The resets are asynchronous, so they get a bound in place of a clocked
        budget.
    * - ``set_false_path -hold`` from the three reset ports
@@ -665,34 +690,32 @@ and leaves ``scan_en`` free.
      - Reset assertion needs no hold check.
    * - ``set_case_analysis 0`` on ``test_mode``
      - ``func``, ``flow``
-     - Holds the reset bypass off, so the 3,002 endpoints that ``test_mode``
-       would reach (2,963 flop reset pins, 35 clock-gate enables and the four
-       partition resets) are timed from the synchronizers instead.
+     - Holds the reset bypass off, so the flop reset pins, clock-gate enables
+       and partition resets that ``test_mode`` would reach are timed from the
+       synchronizers instead.
      - The synchronizers drive the reset tree in mission mode.
    * - ``set_case_analysis 0`` on ``scan_en``
      - ``func``
-     - Leaves the 2,976 scan enables of the top's flops and clock gates
-       untimed.
+     - Leaves the scan enables of the top's flops and clock gates untimed.
      - Scan is off in mission mode.
    * - ``set_case_analysis 1`` on ``test_mode``
      - ``shift``
-     - Turns the bypass on, so the reset ports reach the 3,012 endpoints of
-       their bound, and the 5,934 recovery and removal checks from the
-       synchronizers are not timed.
+     - Turns the bypass on, so the reset ports reach the endpoints of their
+       bound, and the recovery and removal checks from the synchronizers are
+       not timed.
      - Scan controls every reset.
    * - ``set_case_analysis 0`` on ``scan_en`` of ``mrc_channel``
      - ``func``
-     - Leaves the 2,243 scan enables of the partition's flops and clock gates
+     - Leaves the scan enables of the partition's flops and clock gates
        untimed.
      - Scan is off in mission mode.
 
 The output buffer's SRAMs are timed on the clock of each port and need no
 exception. Sign-off reports 7 exceptions for the top, which are the seven
 lines of the SDC that ``func`` and ``shift`` read, and 1 for the partition.
-Its figure of 12,954 excepted endpoints is the sum of the counts above over
-``func`` (658) and ``shift`` (12,296). An endpoint counts once for each
-exception and mode that covers it, and the hold cut of the resets is counted
-with the endpoints of their bound.
+Its count of excepted endpoints takes an endpoint once for each exception and
+mode that covers it, and counts the hold cut of the resets with the
+endpoints of their bound.
 
 No register-to-register path inside one clock is excepted in ``func``. You
 can check this with ``make exception-report``, which runs
@@ -704,18 +727,18 @@ from registers of the same clock (setup, hold, recovery, removal and output
 checks). It then applies the exceptions and times the same checks again. It
 fails if a check is lost, changes its slack or comes under a delay bound, or
 if an exception matches a path from a register of the capturing clock. In
-R1 the top's report for ``func`` ends with these lines::
+R13 the top's report for ``func`` ends with this line::
 
-      18514 checks, 0 changed by the exceptions, 0 paths under an exception
+    exceptions: PASS mrc_top func: 4 path exceptions in 14 calls over 651 endpoints, 18936 same-clock register checks, 0 excepted, 0 changed
 
-    PASS mrc_top func: 4 path exceptions in 14 calls over 649 endpoints, 18514 same-clock register checks, 0 excepted, 0 changed
-
-These checks include the recovery and removal checks of the 2,963 reset pins
+These checks include the recovery and removal checks of the reset pins
 behind the synchronizers, so the reset tree is timed against the period.
-Freeing either case analysis of ``func`` adds no same-clock check, and the
-partition gives 9,108 checks with none changed. ``make
-exception-report-fault`` adds a false path between two ``clk_core``
-registers of the output buffer, and the report then fails.
+The report counts an endpoint once for each call that covers it, and finds
+9,528 in ``shift`` and 975 in ``flow``. Freeing either case analysis of
+``func`` adds no same-clock check, and the partition gives 9,206 checks
+with none changed. ``make exception-report-fault`` adds a false path
+between two ``clk_core`` registers of the output buffer, and the report
+then fails.
 
 Power
 -----

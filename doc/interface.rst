@@ -119,15 +119,21 @@ A transfer is four-phase on ``clk_reg``:
 3. You lower ``reg_req``.
 4. The block lowers ``reg_ack``. You may then start the next transfer.
 
-A transfer takes about seven ``clk_reg`` cycles, and the next request is
-taken about two cycles after ``reg_ack`` falls. A request raised while the
-block is in reset, or in the first cycles after a reset ends, waits until the
-block is ready and then completes normally. A reset of either side during a
-transfer ends it: ``reg_ack`` stays low, or falls within three ``clk_reg``
-cycles, and if it is high in that time ``reg_rdata`` is the value read before
-the reset. You must then lower ``reg_req`` and start again. An interrupted
-write is performed once or not at all, and no transfer is repeated or made up
-after a lone reset of either side.
+Once the block is ready, ``reg_ack`` rises within 8 ``clk_reg`` cycles of
+``reg_req`` rising and falls within 3 cycles of ``reg_req`` falling. A
+request raised or held while the block is in reset, or in the first cycles
+after a reset ends, waits until the block is ready and then completes once.
+
+A reset of either side during a transfer ends it, and ``reg_ack`` never
+rises for that transfer once the reset is asserted. If ``reg_ack`` is
+already high, it falls at once with ``rst_reg_n``, or at the next
+``clk_reg`` edge after ``rst_core_n`` falls, and while it is high
+``reg_rdata`` is the value read before the reset. You must then lower
+``reg_req`` for at least one ``clk_reg`` cycle and start again. You may
+raise the new request as soon as ``reg_ack`` is low, also while the block is
+still in reset, and it then waits as above. An interrupted write is performed once or not at
+all, and no transfer is repeated or made up after a lone reset of either
+side.
 
 Registers
 ---------
@@ -148,10 +154,10 @@ Address  Name                  Acc    Reset      Content
 0x05     ``LOOP_KI``           RW     0x01D1     integral gain to every channel, UQ0.16
 0x06     ``SETTLE``            RW     0x0080     loop settle time in units of 16 cycles
 0x07     ``POWER_FLOOR``       RW     0x0400     power floor in units of 4,096 window codes
-0x08     ``CORR_THRESHOLD``    RW     0x0064     correlator detection threshold
+0x08     ``CORR_THRESHOLD``    RW     0x0089     correlator detection threshold
 0x09     ``DROP_COUNT``        RW     0x0000     symbols dropped, saturating at 0xFFFF; a write clears it
 0x0A     ``LAGS``              R      L          correlator lag count
-0x0B     ``REVISION``          R      0x2000     bits 15:8 base-layer revision, 7:0 metal revision (release 2.0)
+0x0B     ``REVISION``          R      0x2100     bits 15:8 base-layer revision, 7:0 metal revision (release 2.1)
 0x10+K   ``OFFSET_K``          RW     0x0000     bits 9:0 delay offset of channel K
 0x14+K   ``WEIGHT_I_K``        RW     0x0400     bits 11:0 weight I of channel K
 0x18+K   ``WEIGHT_Q_K``        RW     0x0000     bits 11:0 weight Q of channel K
@@ -161,7 +167,13 @@ State codes in ``STATUS``: 0 idle, 1 search, 2 rebase, 3 phase, 4 close,
 5 track, 6 fade, 7 move.
 
 The registers ``OFFSET_K``, ``WEIGHT_I_K`` and ``WEIGHT_Q_K`` read back the
-values on the partition ports, whoever drives them.
+values on the partition ports, whoever drives them, so a read of a
+``WEIGHT`` register while ``weight_auto`` is 1 shows the port value and not
+the register's own content. With ``acq_enable`` and ``weight_auto`` both 0
+the weight ports take that content, also when ``weight_auto`` goes from 1
+to 0. It is the last value written, the port value taken when
+``acq_enable`` last went from 1 to 0, or unity after reset, whichever came
+last.
 
 Bit 14 of ``STATUS`` (``fade_seen``) is a sticky copy of bit 13. It is set
 in the cycle after any cycle in which bit 13 is 1, and it holds until you
@@ -225,7 +237,7 @@ Item                               Base                         Derivative
 =================================  ===========================  ===========================
 Partition port ``delay_offset``    in, 10 bits                  in, 11 bits
 ``OFFSET_K`` (0x10 + K)            bits 9:0                     bits 10:0, bits 15:11 read 0
-``REVISION`` (0x0B)                0x2000                       0x3000
+``REVISION`` (0x0B)                0x2100                       0x3000
 Alignment range                    1,024 samples: 6.40 us at    2,048 samples: 12.80 us at
                                    160 MHz, 7.47 us at 137 MHz  160 MHz, 14.95 us at 137 MHz
 Buffer output after a              from cycle m + 4             from cycle m + 5, with up to

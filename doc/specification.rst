@@ -120,7 +120,9 @@ port (``rst_core_n``, ``rst_dec_n``, ``rst_reg_n``) that is asserted
 asynchronously and released through a two-stage reset synchronizer in its own
 domain. The partitions receive the top's synchronized core reset on ``rst_n``,
 so all five core-domain blocks leave reset in the same cycle. Every flip-flop
-has an asynchronous reset.
+has an asynchronous reset, except the register port's 25 access-field flops
+(write flag, address and write data), which load only when the port takes a
+request (section Register port).
 
 Each reset must be held low for at least 200 ns (five ``clk_reg`` cycles). That
 is long enough for the slowest clock to see it through its synchronizer and
@@ -387,33 +389,44 @@ symbol), each alone in the combine mask at unity weight. Both channels have
 an amplitude of 72 codes, which gives the rotated sample magnitude of 0.8
 that the gains assume, and a signal-to-noise ratio of 30 dB. The testbench
 takes the phase error of each soft symbol from the nearest QPSK point,
-averages it over 32 symbols and counts the settling time from the cycle of
-the write that closes the loop. The table gives the loop response from the
+averages it over the 32 symbols centred on each symbol (the 16 before it,
+the symbol and the 15 after it) and counts the settling time from the cycle
+of the write that closes the loop. An average over the 32 symbols up to each
+symbol gives settling times about 15 symbols longer, and the linear model's
+figures are not averaged. The table gives the loop response from the
 reset gains and the bounds that ``steps`` enforces.
 
-==================================================  ============  ===========  ============
-Figure                                              Linear model  ``steps``    Bound
-==================================================  ============  ===========  ============
-Phase step, overshoot                               26.1%         25.6%        32%
-Phase step, settling within 5% of the step          204 symbols   220 symbols  260 symbols
-Frequency step, peak error per mrad/symbol of step  25.7 mrad     26.2 mrad    30 mrad
-Frequency step, settling within 5% of the peak      183 symbols   283 symbols  360 symbols
-==================================================  ============  ===========  ============
+==================================================  ============  =============  ============
+Figure                                              Linear model  ``steps``      Bound
+==================================================  ============  =============  ============
+Phase step, overshoot                               26.1%         25.7%          32%
+Phase step, settling within 5% of the step          204 symbols   217.5 symbols  260 symbols
+Frequency step, peak error per mrad/symbol of step  25.7 mrad     26.2 mrad      30 mrad
+Frequency step, settling within 5% of the peak      183 symbols   283.5 symbols  360 symbols
+==================================================  ============  =============  ============
 
 The soft symbol of a sample leaves the decoder port about 19 cycles (10
 symbols) after the sample, and this delay is part of the testbench's
 settling times. The detector's output follows the sine of the phase error,
 so its gain is about 5% lower at the start of the phase step. Without noise
 the run gives 25.4%, 216 symbols, 25.6 mrad and 196 symbols.
-The noise moves the figures from one seed to the next. Over twelve other
-pairs of seeds the overshoot ranged from 24.6% to 27.2%, the phase settling
-time from 208 to 226 symbols and the peak from 25.1 to 26.0 mrad. The
-response to the frequency step undershoots by 4.7% of its peak, just inside
-the band, so the noise decides whether it settles before that lobe (about
-195 symbols) or after it (up to 318 symbols over those seeds). The bounds
-leave 4.8 points, 34 symbols, 4 mrad and 42 symbols above the worst of these
-seeds. A gain pair with either gain halved or doubled exceeds at least one
-of them.
+The noise moves the figures from one seed to the next. Over 100 other pairs
+of noise seeds on channels 0 and 1, which ``model/steps_spread.py`` runs in
+the reference model, the overshoot ranged from 24.2% to 27.6%, the phase
+settling time from 205 to 230 symbols and the peak from 24.9 to 26.3 mrad
+per mrad/symbol of step. The response to the frequency step undershoots by
+4.7% of its peak, just inside the band, so the noise decides whether it
+settles before that lobe (about 190 symbols) or after it (up to 322 symbols
+in 98 of the draws). The bound of 360 symbols is met by the run's own seeds
+(283.5 symbols) but not by every draw. In 2 of the 100 a noise excursion of
+the average (17.5 and 19.0 mrad, against bands of 17.5 and 17.6 mrad)
+crossed the band again long after the response had settled, at 1,448
+symbols and in the last symbol of the run, where the centred average
+narrows to 16 symbols. With the average over the 32 symbols up to each
+symbol, 1 of the 100 exceeded the bound (1,463 symbols). The peak, the
+overshoot and the phase settling stayed within their bounds in every draw.
+A gain pair with either gain halved or doubled exceeds at least one of the
+bounds.
 
 Carrier loop latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -469,10 +482,10 @@ its decision d:
 
 so that each is in Q16.16. The sums use the moving-window structure of the
 reference thesis (section 3.2.2, formula 3-2). A block is 2,048 cycles:
-block b holds the symbols whose decision register is loaded in cycles
-2048 b to 2048 b + 2047. At the end of each block its sums enter a ten-deep
-history, and each window sum becomes the sum of the last ten blocks, formed
-as the old window plus the new block minus the block that leaves:
+block b holds the symbols of the cycles n from 2048 b to 2048 b + 2047, n as
+above. At the end of each block its sums enter a ten-deep history, and each
+window sum becomes the sum of the last ten blocks, formed as the old window
+plus the new block minus the block that leaves:
 
     W_b = W_(b-1) + B_b - B_(b-10),   with B = 0 before block 0
 
@@ -533,6 +546,24 @@ The sweep keeps the largest metric and its offset; lags are compared from 0
 upward and steps in order, and only a strictly larger metric replaces the one
 kept. The channel is found when the largest metric is at least the threshold
 register ``CORR_THRESHOLD``. Its relative offset is then r_k = o - o_0.
+
+``CORR_THRESHOLD`` resets to 0x0089 (137). At a lag that holds no alignment
+each term is 1, j, -1 or -j with equal chance, and the metric is the sum over
+the four segments of the larger magnitude of two independent random walks
+(I + Q and I - Q), whose distribution is known exactly. At an even distance
+between the two channels the two samples of a symbol give equal terms, which
+raises the metric's mean to 50.9 and its deviation to 13.6. With every
+lag-step of a sweep bounded by that tail, a sweep without alignment reaches
+137 with a chance of at most 4.8e-5 in the base (1,024 lag-steps) and 9.6e-5
+in the derivative (2,048), so the nine sweeps of a search find a wrong
+channel with a chance below 1e-3. At 100 about 42% of the base's sweeps
+would. The aligned lag gives 256 at high SNR, and with the rectangular shape
+and random carrier phases a sweep finds the channel in at least 99% of cases
+down to 3 dB per channel (3 A^2 / noise^2), the lowest signal-to-noise ratio
+for which the acquisition is specified, or 7 dB with the shaped waveform.
+``model/threshold_design.py`` computes these figures, checks the tail
+against a Monte Carlo of the metric, and rates another value with
+``--threshold``.
 
 Weight engine
 ~~~~~~~~~~~~~
@@ -602,7 +633,8 @@ PHASE      After 64 cycles, for 2,048 cycles, sums abs(I) + abs(Q) of channel 0'
 CLOSE      Closes the leading channel's loop and puts it in the mask, waits
            ``SETTLE`` x 16 cycles, then for each other kept channel in order closes
            its loop, waits the settle time, and adds it to the mask.
-TRACK      Loads the engine's weights. Searches again for each channel not found.
+TRACK      Loads the engine's weights from the third update on, whose window was
+           gathered in TRACK. Searches again for each channel not found.
 FADE       Entered from TRACK when the engine finds no channel above the power
            floor: all loops held, unity weights, mask empty. At the first update
            that finds a kept channel above the floor the controller returns to
@@ -615,17 +647,26 @@ open and the NCOs keep their frequency.
 In TRACK the correlator sweeps each missing channel in turn with the others
 in place. A channel found at offset o (spread within 1,023) gets that offset,
 then its loop is closed, and after the settle time it joins the mask. When a
-round of sweeps finds nothing, the running channels move between two
-positions: raised, with the earliest running channel at offset 1,023, and
-based, with the latest at offset 0. A move holds every loop, changes every
-running offset by the same amount in one cycle, suppresses output-buffer
-writes for 32 cycles while the pipeline refills, and repeats CLOSE with the
-strongest channel as the leading channel. Meanwhile the decoder port keeps streaming
-what the buffer holds, and symbols resume after the 32 cycles.
+round of sweeps finds nothing and a missing channel is above the power
+floor, the running channels move between two positions: raised, with the
+earliest running channel at offset 1,023, and based, with the latest at
+offset 0. While no missing channel is above the floor the rounds repeat
+without moving. A move holds every loop, changes every running offset by the
+same amount in one cycle, suppresses output-buffer writes for 32 cycles while
+the pipeline refills, and repeats CLOSE with the strongest channel as the
+leading channel. Meanwhile the decoder port keeps streaming what the buffer
+holds. A move towards raised delays the combined stream, and writes stay
+suppressed until it has passed the last symbol written, so no symbol
+reaches the decoder port twice. A move towards based advances the stream, and
+the symbols in between are lost (section Acquisition timing gives the
+counts).
 
 With ``acq_enable`` at 0 the registers ``OFFSET_k``, ``MANUAL`` (mask, loop
 enables, symbol phase) and, with ``CONTROL.weight_auto`` at 0, ``WEIGHT_k``
-drive the channels directly. With ``weight_auto`` at 1 the engine loads the
+drive the channels directly. When ``weight_auto`` goes from 1 to 0 the
+weights return to the ``WEIGHT`` registers' own content (the last value
+written, the weights taken when ``acq_enable`` last went from 1 to 0, or
+unity after reset). With ``weight_auto`` at 1 the engine loads the
 weights in either mode; during acquisition outside TRACK the weights are
 unity.
 
@@ -634,7 +675,7 @@ Acquisition timing
 
 The controller moves on fixed cycles, so that the reference model can follow it exactly.
 
-All cycle numbers below are register contents ("at cycle n" as in the specification). A is the cycle in which the register file's acq_start pulse is high. The state register holds SEARCH from cycle A + 1. Whenever acq_enable is 0 in a cycle n, the state is IDLE at n + 1 and any sweep is abandoned. At acq_start the controller clears its mask and loop enables, sets found (STATUS bits 7:4) to 0001 and sets the position to based. Offsets of channels that the controller is not moving keep their values. The controller's symbol phase is 0 from reset and changes only at the end of PHASE.
+All cycle numbers below are register contents ("at cycle n" as in the specification). A is the cycle in which the register file's acq_start pulse is high, with CONTROL already holding 1 and the state still IDLE. The state register holds SEARCH from cycle A + 1. The channels take the controller's mask, loop enables and symbol phase in every cycle in which CONTROL.acq_enable is 1, cycle A included, and the controller's mask and loop enables are 0 while it is idle. Whenever acq_enable is 0 in a cycle n, the state is IDLE at n + 1 and any sweep is abandoned. At acq_start the controller clears its mask and loop enables, sets found (STATUS bits 7:4) to 0001 and sets the position to based. Offsets of channels that the controller is not moving keep their values. The controller's symbol phase is 0 from reset and changes only at the end of PHASE.
 
 Offsets. The controller writes the delay_offset port registers directly, so a load decided in cycle n is on the port at n + 1. The loop_enable port register follows the controller's loop register one cycle later, and the combine mask and symbol phase reach the combiner in the cycle they are held (mask[n] of the specification is the controller's mask register at n).
 
@@ -648,11 +689,13 @@ PHASE starts at P0 and lasts 2,113 cycles. In cycles P0 + 64 .. P0 + 2111 a vali
 
 CLOSE. With T = 16 x SETTLE, or 1 when SETTLE is 0 (SETTLE read in the cycle before each wait starts), and C0 the first CLOSE cycle: the leading channel's loop and mask bits are set from C0. The other kept channels a, b, ... (index order, leading channel skipped) get their loop bit from C0 + T, C0 + 2T, ... and their mask bit one wait later, from C0 + 2T, C0 + 3T, ... TRACK starts in the cycle in which the last channel joins the mask (C0 + T when the leading channel is the only kept channel). The first CLOSE has channel 0 as its leading channel. A CLOSE after MOVE or FADE takes as leading channel the candidate with the largest P (lowest index on a tie), using the engine's P registers as held two cycles before C0.
 
-TRACK. Engine weights are loaded only at engine updates (port registers from c + 1,024, decided in c + 1,023) in a cycle c + 1,023 whose state is TRACK, whatever weight_auto is; the weights stay unity from entry until the first such load. If that update has G = 0, nothing is loaded and FADE starts at c + 1,024, abandoning any sweep. If channels are missing at entry, a round of sweeps starts in the first TRACK cycle, taking the missing channels in index order. Channel 0's port is not touched. A sweep that finds channel k at offset o loads o into its port in D (on the port from D + 1) and sets its loop and found bits from D + 1; the channel joins the mask at D + 1 + T, and the next sweep starts in that same cycle. After a fruitless sweep the next one starts in D + 1, and the channel keeps the port value the sweep left (1023). A round ends after the sweep of the highest missing channel. If it found something and channels are still missing, the next round starts as above; if it found nothing, MOVE starts in D + 1. With no channel missing, TRACK runs no sweeps.
+TRACK. Engine weights are loaded only at engine updates (port registers from c + 1,024, decided in c + 1,023) in a cycle c + 1,023 whose state is TRACK, whatever weight_auto is, and only from the third update decided in TRACK since its entry on; the weights stay unity from entry until the first such load. The window that an update reads can begin up to 22,531 cycles before c, so the first two updates may still hold sums of cycles before TRACK, when the mask was not full and the loops not closed, and the third begins after the entry whatever SETTLE is. Every update decided in TRACK is tested for G = 0: if an update has G = 0, nothing is loaded and FADE starts at c + 1,024, abandoning any sweep. If channels are missing at entry, a round of sweeps starts in the first TRACK cycle, taking the missing channels in index order. Channel 0's port is not touched. A sweep that finds channel k at offset o loads o into its port in D (on the port from D + 1) and sets its loop and found bits from D + 1; the channel joins the mask at D + 1 + T, and the next sweep starts in that same cycle. After a fruitless sweep the next one starts in D + 1, and the channel keeps the port value the sweep left (1023). A round ends after the sweep of the highest missing channel. If it found something and channels are still missing, the next round starts as above. If it found nothing, MOVE starts in D + 1 when at least one missing channel has P >= 4,096 x POWER_FLOOR at the last engine update (the engine's flags as held in D); otherwise the next round starts in D + 1 without a move, since no sweep can find a channel without signal. With no channel missing, TRACK runs no sweeps.
 
-MOVE starts at V0 and lasts 32 cycles (state code 7). From V0 the loops and the mask are 0 and output-buffer writes are suppressed for cycles V0 .. V0 + 31. In cycle V0 the controller registers the largest (towards raised) or smallest (towards based) offset of the kept channels, and in V0 + 1 it loads every kept channel's port with o_k + (1023 - max) or o_k - min, on the ports from V0 + 2. The position toggles (the first move after REBASE goes to raised). CLOSE starts at V0 + 32 with the kept channels as candidates for the leading channel.
+MOVE starts at V0 and lasts 32 cycles (state code 7). From V0 the loops and the mask are 0 and output-buffer writes are suppressed for cycles V0 .. V0 + 31, and after a move towards raised by a shift s = 1023 - max of 2 or more also through cycle V0 + s. In cycle V0 the controller registers the largest (towards raised) or smallest (towards based) offset of the kept channels, and in V0 + 1 it loads every kept channel's port with o_k + (1023 - max) or o_k - min, on the ports from V0 + 2. The position toggles (the first move after REBASE goes to raised). CLOSE starts at V0 + 32 with the kept channels as candidates for the leading channel.
 
-FADE starts with the loops and the mask at 0 and unity weights. In an engine update cycle c + 1,023 in FADE in which at least one kept channel has P >= 4,096 x POWER_FLOOR, CLOSE starts at c + 1,024 with those channels as candidates for the leading channel; otherwise FADE goes on.
+The decoder port across a move. A move towards raised delays the combined stream by s samples, and the writes suppressed through V0 + s put the first sample written after the move at least two samples after the last one before it, so no symbol reaches the decoder port twice; with s of 31 or more at most one symbol is lost, and with a smaller s the symbols of the remaining 32 - s suppressed cycles are. A move towards based advances the stream by min samples, so the symbols of those samples and of the 32 suppressed cycles, about (min + 32) / 2, never reach the decoder port. Until the other kept channels rejoin the mask in CLOSE the symbols come from the leading channel alone.
+
+FADE starts with the loops and the mask at 0 and unity weights. In an engine update cycle c + 1,023 in FADE in which at least one kept channel has P >= 4,096 x POWER_FLOOR, with POWER_FLOOR of cycle c + 3 as the engine takes it, CLOSE starts at c + 1,024 with those channels as candidates for the leading channel; otherwise FADE goes on.
 
 STATUS bit 13 (fade) is set by an engine update with G = 0 and cleared by one with G > 0, in either mode, from c + 1,024. STATUS bits 7:4 (found channels) are 0 until the first acquisition, 0001 from acq_start, gain a bit as a sweep finds a channel, become the kept set at the end of REBASE, and hold while ``acq_enable`` is 0. In TRACK the engine's weights are loaded whatever ``weight_auto`` is, because acquisition owns the weights.
 
@@ -667,12 +710,19 @@ handshake: the port raises a request level to the core, the core performs
 the access in one cycle and raises an acknowledge level, and the port then
 raises ``reg_ack`` with ``reg_rdata``. ``reg_req`` is taken only while a
 synchronized core-ready flag is high, so no transfer is accepted while the
-core or the port is in reset. Either reset clears both sides of the
-handshake.
+core or the port is in reset. The ``rst_core_n`` port clears the flag's
+synchronizer at once, so that the port takes no request, aborts a transfer
+in progress and never raises ``reg_ack`` once the core reset is asserted. The
+flag rises again only after the core's own running flag has crossed the
+synchronizer. Either reset clears both sides of the handshake. The access
+fields that the port hands to the core (write flag, address and write data)
+have no reset: they load only when the port takes a request and hold until
+the next one, so a port reset never changes them while the core may sample
+them.
 
 The register map is in the interface description. ``REVISION`` (address
 0x0B, read-only) gives the release: bits 15:8 the base-layer revision, 0x20
-in release 2.0, and bits 7:0 the metal revision, 0x00, so it reads 0x2000.
+in release 2.1, and bits 7:0 the metal revision, 0x00, so it reads 0x2100.
 Each of its 16 bits comes from a tie cell of its own, with the opposite tie
 cell placed beside it, so that a change of metal and via alone can flip a
 bit (release 1.2.1 flipped bit 0 of 0x1200 so); the value is
@@ -698,8 +748,9 @@ symbol and read on ``clk_dec``. Its pointers cross in Gray code through
 two-stage synchronizers. The read side prefetches into a registered
 ``dec_valid``/``dec_ready`` output that streams one word per ``clk_dec`` cycle,
 which is needed because 68.5 Msymbol/s into 100 MHz uses more than two thirds
-of the read cycles. A symbol that finds the buffer full is dropped and
-counted in ``DROP_COUNT``.
+of the read cycles. The buffer holds 514 words before it drops: 512 in the
+SRAMs and two in the read side's output registers. A symbol that finds the
+buffer full is dropped and counted in ``DROP_COUNT``.
 
 Each side's reset is synchronized into the other, so either reset empties the
 whole buffer. ``dec_valid`` stays low, and symbols are dropped and counted,
@@ -713,13 +764,15 @@ Reset alone        Effect
 =================  ==========================================================================
 ``rst_core_n``     Resets both levels' core logic, the register file to its defaults and the
                    buffer's write side. The read side sees it through a synchronizer, drops
-                   ``dec_valid`` and empties. The register port sees it, clears its handshake,
-                   drops ``reg_ack`` and takes no request until the core is ready again.
+                   ``dec_valid`` and empties. The register port sees it at once, clears its
+                   handshake, drops ``reg_ack`` and takes no request until the core is ready
+                   again.
 ``rst_dec_n``      Resets the buffer's read side. The write side sees it, empties the buffer and
                    drops (and counts) symbols until the read side is out of reset.
 ``rst_reg_n``      Resets the register port. The core side of the handshake sees it and clears
-                   its acknowledge. A write already performed stays performed. The register
-                   contents are kept.
+                   its acknowledge. The access fields hold, so a write in progress is
+                   performed once with its own address and data or not at all, and one
+                   already performed stays performed. The register contents are kept.
 =================  ==========================================================================
 
 Clock gates
@@ -845,7 +898,7 @@ Alignment SRAMs per partition   2 x 2P 256 x 32     2 x 2P 512 x 32
 Bank select                     sample index bit 9  sample index bit 10
 ``delay_offset``, ``OFFSET_K``  10 bits             11 bits
 Read of a bank                  every cycle         at most every other cycle
-``REVISION``                    0x2000              0x3000
+``REVISION``                    0x2100              0x3000
 Sweep at 16 lags                20,544 cycles       41,024 cycles (256.4 us at 160 MHz, 299.4 us at 137 MHz)
 ==============================  ==================  ========================================================
 

@@ -175,7 +175,7 @@ then has 64 steps and lasts 20,545 cycles from one start to the next. With
 the standard start and ``CONTROL`` written at cycle 100, SEARCH begins at
 about cycle 160, so a search that finds every channel in pass 0 reaches
 TRACK at about cycle 65,000, and the first weight load in tracking is that of
-update 4 (cycle 68,146). Update k starts at bench cycle 12,322 + 13,700 k
+update 6 (cycle 95,546), the third update decided in TRACK. Update k starts at bench cycle 12,322 + 13,700 k
 and loads its weights 1,024 cycles later. You must move the read times and
 fades when the lag count changes.
 
@@ -186,17 +186,19 @@ Run             Cycles   Review      Purpose and checks
                                      phases, small carrier offsets and noise. Automatic acquisition
                                      with engine weights, then tracking with ``dec_ready`` high.
                                      Channel 0's symbol centres fall on even cycles. Reads STATUS
-                                     and the offsets in tracking, the weights of the first update in
-                                     tracking (update 4) and of update 6, the first whose window
-                                     holds tracking alone, and expects ``DROP_COUNT`` 0. Prints the
+                                     and the offsets in tracking, the weights after the first update
+                                     in tracking (update 4), which leaves them unity, and of update 6,
+                                     the first whose window holds tracking alone and the first that
+                                     loads them, and expects ``DROP_COUNT`` 0. Prints the
                                      throughput and gives the activity for power.
 ``carrier``     233,846  4, 15-17    A common 500 kHz carrier offset with up to 3 kHz between
                                      channels, channel 0's centres on odd cycles and loop gains of
-                                     its own (``LOOP_KP`` 0x0800, ``LOOP_KI`` 0x0200). After the first
-                                     weight load in tracking all four channels fade for 137,000
+                                     its own (``LOOP_KP`` 0x0800, ``LOOP_KI`` 0x0200). In tracking,
+                                     before any weight load, all four channels fade for 137,000
                                      cycles (1 ms) from cycle 70,000. The block enters FADE at
                                      update 6 and relocks at update 15. STATUS is read in tracking,
-                                     in the fade and after the relock, with the weights of update 16.
+                                     in the fade and after the relock, with the weights after update
+                                     16, which stay unity as the first update after the relock.
 ``search``      171,000  3, 19       Channel 1 is 548 samples later and channel 2 411 samples
                                      earlier than channel 0, so the search needs its second pass.
                                      Channel 3 is faded until cycle 146,000, through all three
