@@ -43,7 +43,7 @@ class RegisterPort:
         elif state in (REQUEST, CHECK_FIRST, CHECK_SECOND):
             if not core_ready:
                 self.request_level = 0
-                self.state = ABORT
+                self.state = ABORT if reg_req else IDLE
             elif state == REQUEST:
                 if acknowledge_seen:
                     self.reg_rdata = access_rdata
@@ -57,7 +57,7 @@ class RegisterPort:
             if not core_ready:
                 self.request_level = 0
                 self.reg_ack = 0
-                self.state = ABORT
+                self.state = ABORT if reg_req else IDLE
             elif not reg_req:
                 self.request_level = 0
                 self.reg_ack = 0

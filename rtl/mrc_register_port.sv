@@ -77,7 +77,9 @@ module mrc_register_port (
   // data cleared by a core reset is never acknowledged. core_ready can fall
   // at any instant, so the state register may take a mix of two next states
   // at that edge. Every mix leads to ABORT or IDLE with the request level and
-  // reg_ack low by the next edge.
+  // reg_ack low by the next edge. A cut goes straight to IDLE when reg_req is
+  // already low, because a host that lowered it for one cycle on seeing the
+  // reset may raise its retry before ABORT could see the low.
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       state         <= IDLE;
@@ -88,6 +90,7 @@ module mrc_register_port (
       case (state)
         IDLE: begin
           request_level <= reg_req && core_ready && !acknowledge_seen;
+          reg_ack       <= 1'b0;
           if (reg_req && core_ready && !acknowledge_seen) begin
             state <= REQUEST;
           end
@@ -96,7 +99,8 @@ module mrc_register_port (
         REQUEST: begin
           if (!core_ready) begin
             request_level <= 1'b0;
-            state         <= ABORT;
+            reg_ack       <= 1'b0;
+            state         <= reg_req ? ABORT : IDLE;
           end else if (acknowledge_seen) begin
             reg_rdata <= access_rdata;
             state     <= CHECK_FIRST;
@@ -106,7 +110,8 @@ module mrc_register_port (
         CHECK_FIRST: begin
           if (!core_ready) begin
             request_level <= 1'b0;
-            state         <= ABORT;
+            reg_ack       <= 1'b0;
+            state         <= reg_req ? ABORT : IDLE;
           end else begin
             state <= CHECK_SECOND;
           end
@@ -115,7 +120,8 @@ module mrc_register_port (
         CHECK_SECOND: begin
           if (!core_ready) begin
             request_level <= 1'b0;
-            state         <= ABORT;
+            reg_ack       <= 1'b0;
+            state         <= reg_req ? ABORT : IDLE;
           end else begin
             reg_ack <= 1'b1;
             state   <= ACKNOWLEDGE;
@@ -126,7 +132,7 @@ module mrc_register_port (
           if (!core_ready) begin
             request_level <= 1'b0;
             reg_ack       <= 1'b0;
-            state         <= ABORT;
+            state         <= reg_req ? ABORT : IDLE;
           end else if (!reg_req) begin
             request_level <= 1'b0;
             reg_ack       <= 1'b0;
