@@ -1,6 +1,48 @@
 Kebnekaise-MRC release notes
 ============================
 
+Release 2.1
+-----------
+
+Release 2.1 repairs five faults of the function at the register port and
+in the acquisition, which the base shares with the deep-alignment
+derivative. The partition and all its views are release 2.0's byte for
+byte. The top is synthesized and laid out again in release 2.0's die, pins
+and supply straps, and ``REVISION`` reads 0x2100.
+
+What changed
+~~~~~~~~~~~~
+
+* Register port after a core reset. The core-ready flag fell two to three
+  ``clk_reg`` edges after ``rst_core_n``, so a request held through a core
+  reset hung, a retry raised at once after a cut was never acknowledged or
+  took the cut transfer's acknowledge, and a read could be acknowledged
+  with cleared data. The ``rst_core_n`` port now clears the flag at once,
+  and a cut returns to IDLE at once when the host has already lowered
+  ``reg_req``.
+* Register port reset during an access. The access fields had an
+  asynchronous reset and feed the register file's decode and clock-gate
+  enables, so a port reset in the access strobe could write a part-cleared
+  address and data. They now have no reset and hold whenever the core can
+  sample them, which the top's crossing waiver states.
+* ``CORR_THRESHOLD`` resets to 0x0089 (137), derived from the metric's
+  distribution (specification, Sign correlator): at 100 about 42% of sweeps
+  without alignment found a channel, and pass 0 could keep a channel at a
+  wrong delay.
+* The first weights in tracking. TRACK loaded the first update decided in
+  it, whose window could hold only cycles before the loops closed, and
+  with data of non-zero mean the sum cancelled. Weights now load from the
+  third update decided in TRACK, whatever ``SETTLE`` is.
+* Moves. A move towards raised repeated hundreds of symbols at the decoder
+  port, and moves were made after every fruitless round also while the
+  missing aperture had no signal. Writes now stay suppressed through the
+  repeated span, and a move is made only while a missing channel is above
+  the power floor.
+* Tests: an acquisition bench and a register-port reset bench for each
+  top, beside the locked benches, and a unit bench of the port
+  (verification page). The reference model follows every change, and the
+  case files were written again.
+
 Release 2.0.1
 -------------
 

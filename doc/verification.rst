@@ -402,6 +402,52 @@ Its words and reads match the model, and the run ends with these lines::
 Neither response settles, so both settling times are the lengths of their
 windows. The copy is not kept in the project.
 
+Register-port and acquisition benches
+-------------------------------------
+
+Two more benches of each top check outcomes that the locked testbench's
+host and stimulus cannot reach. They run beside it as extra benches of the
+sign-off configurations, so sign-off's coverage and mutants run them, and
+each checks its outcome directly from its own stimulus, without the
+model's files. The derivative's benches are the same bodies on
+``mrc_top_deep``.
+
+=====================  ===============  ==================================================================
+Bench and run          Cycles (base,    Checks
+                       derivative)
+=====================  ===============  ==================================================================
+port reset ``hold``    short            A write raised at or after a core reset and held through it, the
+                                        reset's fall swept over the quarter points of ``clk_reg``: it
+                                        completes once after the release.
+port reset ``retry``   short            A write cut by a core reset at every quarter point, lowered for
+                                        one cycle and raised again at once: the retry completes once,
+                                        and ``reg_ack`` never rises in the reset or for the cut transfer.
+port reset ``read``    short            The same for a read: no acknowledged read returns cleared data.
+port reset             short            ``rst_reg_n`` at every quarter point of a write: no other
+``port_reset``                          register changes.
+acquisition            123,871,         Channels 1 to 3 later than channel 0 by 600, 700 and 800 samples
+``threshold``          246,732          (twice that in the derivative), ``CORR_THRESHOLD`` at reset:
+                                        every channel is found and rebased to its true delay.
+acquisition            112,223,         Four aligned channels, data with a mean (-1 - j 44% of the time),
+``first_weights``      180,684          ``SETTLE`` = 40: the first weights in tracking combine the
+                                        channels, and the decisions after the load are right.
+acquisition ``dark``   159,295,         Channel 3 without valid samples: over two rounds of sweeps no
+                       302,661          symbol is repeated or lost at the decoder port.
+acquisition ``far``    165,861,         Channel 3 out of reach, so the running channels move: no symbol
+                       309,228          reaches the decoder port twice.
+=====================  ===============  ==================================================================
+
+The acquisition bench maps every decoded word back to its place in the sent
+stream through the last 32 decisions, and each run first checks that
+mapping on streams with a duplicated word, ten skipped symbols, a jump back
+and a wrong decision. ``make register-port`` runs a unit bench of the port
+between the top's two reset synchronizers, with both resets swept in 1 ns
+steps at five ``clk_core`` phases (10,816 cases). It also checks that the
+access fields hold from before the core can see a request until it has
+dropped its acknowledge, which the top's ports cannot show in a zero-delay
+simulation. On the RTL of release 2.0.1 (commit f5246bb) every run above fails except
+``port_reset``, and the unit bench fails 5,019 cases.
+
 Partition testbench
 -------------------
 
