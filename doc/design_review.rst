@@ -24,7 +24,10 @@ of a review of the release 2.0 plan, and cases 76 to 80 were found while
 release 2.0 was made; the release run R10 covers them. Case 83 is the finding R40 of a review of the release
 2.0.1 and 3.0 plans; the release run R13 covers it. Cases 84 to 88 are the
 findings R37, R38, R39, R41 and R42 of that review, which the derivative's
-first full pass D1 and its checks cover.
+first full pass D1 and its checks cover. Cases 89 to 93 are faults of the
+function found at the top's ports and in the RTL after release 2.0.1, and
+cases 94 to 96 were found while release 2.1 was made; the release run R14
+covers them for both products.
 
 Checked and found sound: the 13-register carrier loop and the phase
 detector's six-cycle pairing, the accumulator range (20,480 against 32,768),
@@ -264,4 +267,27 @@ north-edge channel and the shift-mode case analysis.
 88   The derivative's departures from the requirements (two       minor     the specification and the README state both                     specification, section
      512 x 32 banks with 2,048 samples, an 11-bit offset) were                                                                              Deep-alignment
      not stated                                                                                                                             derivative; README
+89   A request held through a core reset hangs, a retry at once   serious   ``rst_core_n`` clears the port's ready flag at once; IDLE and   port reset ``hold``,
+     after a cut is never acknowledged or takes the cut                     the cut branches drive the request level and ``reg_ack``        ``retry``, ``read``;
+     transfer's ``reg_ack``: the ready flag fell 2 to 3                     themselves                                                      ``make register-port``
+     ``clk_reg`` edges after the reset
+90   A port reset in the access strobe part-clears the held       serious   the access fields have no reset and load only when the port     sign-off ``crossings``
+     address and data, which the register file decodes directly:            takes a request; the crossing waiver says so                    with a true reason; ``make
+     a register that the host never addressed is written                                                                                    register-port``
+91   ``CORR_THRESHOLD`` at 100 finds a lag without alignment in   serious   reset value 137, derived from the metric's exact null tail      acquisition ``threshold``
+     42% of sweeps, so pass 0 keeps channels at wrong delays                (model/threshold_design.py)
+92   With a short CLOSE the first weights in TRACK come from a    serious   weights load from the third update decided in TRACK, whose      acquisition
+     window of SEARCH and PHASE cycles, and with data of                    window begins after the entry                                   ``first_weights``
+     non-zero mean the sum cancels
+93   A move towards raised repeats up to 1,023 samples at the     serious   writes suppressed through V0 + shift; no move while no missing  acquisition ``dark``,
+     decoder port, and moves repeat every fruitless round while             channel is above the power floor                                ``far``
+     the missing aperture is dark
+94   The first repair of case 89 deadlocks when the reset falls   serious   a cut goes straight to IDLE when ``reg_req`` is already low     port reset ``retry``,
+     in the high half of ``clk_reg``: ABORT waits for a low that                                                                            ``read``
+     the host made before ABORT was reached
+95   The first repair of case 93 suppressed writes through V0 +   minor     one cycle more, so that the first sample written lies two       acquisition ``far``
+     shift - 1, so an odd shift wrote one symbol twice                      samples on, whatever the parity
+96   The model kept the stopped acquisition's mask in the         minor     the model clears the mask and loop enables while idle, as the   a stop-and-restart case at
+     ``acq_start`` cycle, one symbol more than the RTL after a              RTL does                                                        four restart cycles
+     restart
 ===  ===========================================================  ========  ==============================================================  ==========================
