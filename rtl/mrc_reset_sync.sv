@@ -22,7 +22,14 @@ module mrc_reset_sync (
   end
 
   // In test mode the reset port drives the domain directly, so scan
-  // controls every reset.
-  assign rst_sync_n = test_mode ? rst_async_n : stage2;
+  // controls every reset. The bypass is a kit multiplexer so that synthesis
+  // cannot merge it into the logic that the reset feeds, where the port would
+  // reach clock-gate enables past the synchronizer.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_async_n),
+    .S  (test_mode),
+    .X  (rst_sync_n)
+  );
 
 endmodule

@@ -6,8 +6,8 @@
 REGISTER_PORT ?= $(or $(CI),build/ci)/register-port
 REGISTER_PORT_RTL ?= rtl
 REGISTER_PORT_BENCH = tests/register_port/mrc_register_port_tb.sv
-REGISTER_PORT_FILES = $(REGISTER_PORT_RTL)/mrc_sync.sv $(REGISTER_PORT_RTL)/mrc_reset_sync.sv \
-    $(REGISTER_PORT_RTL)/mrc_register_port.sv $(REGISTER_PORT_BENCH)
+REGISTER_PORT_FILES = tests/register_port/kit_cells.sv $(REGISTER_PORT_RTL)/mrc_sync.sv \
+    $(REGISTER_PORT_RTL)/mrc_reset_sync.sv $(REGISTER_PORT_RTL)/mrc_register_port.sv $(REGISTER_PORT_BENCH)
 REGISTER_PORT_THREADS = 2
 
 .PHONY: register-port
