@@ -150,7 +150,7 @@ top = "mrc_acquisition_deep_tb"
 files = ["tb/mrc_acquisition_deep_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=threshold", "+test=first_weights", "+test=dark", "+test=far"]
+plusargs = ["+test=threshold", "+test=first_weights", "+test=dark", "+test=far", "+test=fade"]
 
 # Register transfers that meet a reset: a request held through a core reset,
 # a retry raised at once after a cut, a read cut by a core reset and a port
@@ -160,4 +160,4 @@ top = "mrc_port_reset_deep_tb"
 files = ["tb/mrc_port_reset_deep_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=hold", "+test=retry", "+test=read", "+test=port_reset"]
+plusargs = ["+test=hold", "+test=retry", "+test=read", "+test=port_reset", "+test=test_mode"]

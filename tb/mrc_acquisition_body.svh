@@ -31,6 +31,7 @@
   localparam int SEARCH = 1;
   localparam int REBASE = 2;
   localparam int TRACK = 5;
+  localparam int FADE = 6;
 
   // Decoder stream tracker
   typedef struct {
@@ -91,6 +92,8 @@
   int          delay [4] = '{0, 0, 0, 0};
   bit          dark [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
   bit          biased = 1'b0;
+  int          fade_from = -1;
+  int          fade_to = -1;
   logic [31:0] symbol_seed = 32'h0000_0018;
   logic [31:0] noise_state [4] = '{32'h1B87_3593, 32'h7FEB_352D, 32'h68E3_1DA4, 32'h0B5C_F0A1};
   logic [1:0]  symbols [];
@@ -371,6 +374,11 @@
         delay = FAR_DELAY;
         run_limit = 10 * RANGE * 20 + 80_000;
       end
+      "fade": begin
+        delay = '{0, 100, 200, 0};
+        dark[3] = 1'b1;
+        run_limit = 10 * RANGE * 20 + 12 * ENGINE_PERIOD + 40_000;
+      end
       default: begin
         fail({"unknown test ", test_name});
       end
@@ -399,6 +407,7 @@
     case (test_name)
       "threshold":     run_threshold();
       "first_weights": run_first_weights();
+      "fade":          run_fade();
       default:         run_missing();
     endcase
     $display("run end at cycle %0d: %0d decoder words", cycle, stream.words);
@@ -451,9 +460,16 @@
       noise_state[k] = xorshift(noise_state[k]);
       sample_q = clamp_8(sample_q + noise_of(noise_state[k]));
 
-      adc_i[k] = dark[k] ? 8'h00 : sample_i[7:0];
-      adc_q[k] = dark[k] ? 8'h00 : sample_q[7:0];
-      adc_valid[k] = !dark[k];
+      // Channels 0 to 2 lose their light between fade_from and fade_to
+      if (dark[k] || (k < 3 && t >= fade_from && t < fade_to)) begin
+        adc_i[k] = 8'h00;
+        adc_q[k] = 8'h00;
+        adc_valid[k] = 1'b0;
+      end else begin
+        adc_i[k] = sample_i[7:0];
+        adc_q[k] = sample_q[7:0];
+        adc_valid[k] = 1'b1;
+      end
     end
   endtask
 
@@ -704,6 +720,64 @@
                                                words_from - 64));
     check(errors * 1000 <= checked, $sformatf("%0d of %0d symbols after the load wrong, at most 1 in 1,000",
                                              errors, checked));
+  endtask
+
+  // Fade: with channel 3 dark, channels 0 to 2 fade in tracking for three
+  // engine periods and come back. The block must pass through FADE, close
+  // again and then stay in TRACK with the fade flag clear over the next two
+  // engine updates, streaming symbols.
+  task automatic run_fade();
+    logic [15:0] status = 16'h0000;
+    int state = IDLE;
+    int back_at;
+    int words_at;
+    int words;
+
+    read_pace();
+    write_register(CONTROL, 16'h0003);
+
+    waiting_for = "TRACK";
+    cycle_limit = cycle + 6 * sweep_cycles + 40_000;
+    while (state != TRACK) begin
+      read_status(status, state);
+    end
+    fade_from = cycle + 2_000;
+    fade_to = fade_from + 3 * ENGINE_PERIOD;
+    $display("cycle %0d: TRACK; channels 0 to 2 dark from cycle %0d to %0d", cycle, fade_from, fade_to);
+
+    waiting_for = "FADE";
+    cycle_limit = fade_to;
+    while (state != FADE) begin
+      read_status(status, state);
+    end
+    check(status[13], "the fade flag is set in FADE");
+
+    waiting_for = "TRACK after the fade";
+    cycle_limit = fade_to + 3 * ENGINE_PERIOD + 4 * settle_cycles + 4_000;
+    while (cycle < fade_to || state != TRACK) begin
+      read_status(status, state);
+    end
+    back_at = cycle;
+    words_at = stream.words;
+    $display("cycle %0d: TRACK again, %0d cycles after the light came back", cycle, cycle - fade_to);
+
+    // Two engine updates in TRACK, with the mask of channels 0 to 2 and
+    // channel 3 outside it
+    waiting_for = "two engine updates in TRACK";
+    cycle_limit = back_at + 2 * ENGINE_PERIOD + 4_000;
+    while (cycle < back_at + 2 * ENGINE_PERIOD + 2_000) begin
+      read_status(status, state);
+      if (state != TRACK) begin
+        check(1'b0, $sformatf("state %s at cycle %0d, TRACK expected after the fade", state_name(state), cycle));
+        break;
+      end
+    end
+    words = stream.words - words_at;
+    $display("cycle %0d: %0d decoder words since TRACK came back", cycle, words);
+    check(state == TRACK, "state TRACK two engine updates after the fade");
+    check(!status[13], "the fade flag is clear two engine updates after the fade");
+    check(words >= (cycle - back_at) / 2 - 64, $sformatf("%0d words over %0d cycles, one per symbol expected",
+                                                       words, cycle - back_at));
   endtask
 
   // Dark and far: channel 3 stays missing while TRACK sweeps it, and the

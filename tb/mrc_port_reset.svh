@@ -350,6 +350,70 @@
     end
   endtask
 
+  // A read held through a core reset, in mission mode and in test mode, with
+  // the reset's release swept over a whole clk_reg cycle in 1 ns steps. In
+  // test mode the reset port drives the core directly, so the core leaves
+  // reset two clk_core edges earlier than through its synchronizer: the read
+  // must never be acknowledged later than in mission mode, and earlier at
+  // some phase of the release. Every pulse starts 0.3 ns past a whole ns, off
+  // the edges of all three clocks.
+  task automatic run_test_mode();
+    real latency [2][40];
+    int earlier = 0;
+    int later = 0;
+    for (int mode = 0; mode < 2; mode++) begin
+      test_mode = mode[0];
+      for (int step = 0; step < 40; step++) begin
+        real released;
+        logic [15:0] value;
+        bit cut;
+        bit done;
+        repeat (4) @(negedge clk_reg);
+        while ($realtime - ALIGNED * $floor($realtime / ALIGNED) != 0.0) begin
+          @(negedge clk_reg);
+        end
+        case_name = $sformatf("test_mode %0d, release %0d.3 ns into the cycle", mode, step);
+        case_outcome = "";
+        case_errors = 0;
+        stuck = 1'b0;
+        case_index++;
+        released = $realtime + step + 0.3 + RESET_LENGTH;
+        start_pulse(1'b1, step + 0.3);
+        @(negedge clk_reg);
+        transfer(1'b0, LOOP_KP, 16'h0000, HOLD, 16'h0000, value, cut, done);
+        latency[mode][step] = $realtime - released;
+        case_outcome = done ? $sformatf("acknowledged %0.1f ns after the release", latency[mode][step])
+                            : "not acknowledged";
+        if (done && value != reset_value(LOOP_KP)) begin
+          error($sformatf("LOOP_KP reads %04h after the reset, expected %04h", value, reset_value(LOOP_KP)));
+        end
+        wait_pulse();
+        reset_shadow();
+        end_case();
+      end
+    end
+    test_mode = 1'b0;
+
+    for (int step = 0; step < 40; step++) begin
+      // Compare with 1 ns of margin, since the times are taken at different
+      // absolute times and differ by whole clk_reg cycles
+      if (latency[1][step] > latency[0][step] + 1.0) begin
+        $display("test_mode: release %0d.3 ns: test mode acknowledged %0.1f ns after mission mode", step,
+                 latency[1][step] - latency[0][step]);
+        later++;
+        cases_failed++;
+      end else if (latency[1][step] < latency[0][step] - 1.0) begin
+        earlier++;
+      end
+    end
+    $display("test_mode: test mode acknowledged earlier at %0d and later at %0d of 40 release phases", earlier,
+             later);
+    if (earlier == 0) begin
+      $display("test_mode: test mode never acknowledged earlier, so the core did not leave reset with the port");
+      cases_failed++;
+    end
+  endtask
+
   // A write held through a core reset that began 1 to 8 cycles before it
   task automatic run_hold();
     for (int delay = 0; delay < 8; delay++) begin
@@ -500,8 +564,8 @@
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", period_ns));
     if (test_name != "hold" && test_name != "retry" && test_name != "read"
-        && test_name != "port_reset") begin
-      $display("BENCH FAIL: +test=%s is not one of hold, retry, read and port_reset", test_name);
+        && test_name != "port_reset" && test_name != "test_mode") begin
+      $display("BENCH FAIL: +test=%s is not one of hold, retry, read, port_reset and test_mode", test_name);
       $finish;
     end
 
@@ -535,6 +599,8 @@
       run_retry();
     end else if (test_name == "read") begin
       run_read();
+    end else if (test_name == "test_mode") begin
+      run_test_mode();
     end else begin
       run_port_reset();
     end
