@@ -425,6 +425,10 @@ port reset ``retry``   short            A write cut by a core reset at every qua
 port reset ``read``    short            The same for a read: no acknowledged read returns cleared data.
 port reset             short            ``rst_reg_n`` at every quarter point of a write: no other
 ``port_reset``                          register changes.
+port reset             short            A read held through a core reset released at 40 phases of
+``test_mode``                           ``clk_reg``, in mission mode and with ``test_mode`` at 1: the
+                                        read is never acknowledged later in test mode, and earlier at
+                                        some phase, since the port then releases the core directly.
 acquisition            123,871,         Channels 1 to 3 later than channel 0 by 600, 700 and 800 samples
 ``threshold``          246,732          (twice that in the derivative), ``CORR_THRESHOLD`` at reset:
                                         every channel is found and rebased to its true delay.
@@ -434,7 +438,11 @@ acquisition            112,223,         Four aligned channels, data with a mean 
 acquisition ``dark``   159,295,         Channel 3 without valid samples: over two rounds of sweeps no
                        302,661          symbol is repeated or lost at the decoder port.
 acquisition ``far``    165,861,         Channel 3 out of reach, so the running channels move: no symbol
-                       309,228          reaches the decoder port twice.
+                       309,228          reaches the decoder port twice, and symbols flow again from 1,100
+                                        to 1,900 cycles after each move is seen.
+acquisition ``fade``   199,673,         Channel 3 dark, and channels 0 to 2 dark in tracking for three
+                       about 300,000    engine periods: the block passes through FADE, closes again and
+                                        stays in TRACK with the fade flag clear over two engine updates.
 =====================  ===============  ==================================================================
 
 The acquisition bench maps every decoded word back to its place in the sent
@@ -445,8 +453,11 @@ between the top's two reset synchronizers, with both resets swept in 1 ns
 steps at five ``clk_core`` phases (10,816 cases). It also checks that the
 access fields hold from before the core can see a request until it has
 dropped its acknowledge, which the top's ports cannot show in a zero-delay
-simulation. On the RTL of release 2.0.1 (commit f5246bb) every run above fails except
-``port_reset``, and the unit bench fails 5,019 cases.
+simulation. On the RTL of release 2.0.1 (commit f5246bb) the runs ``hold``, ``retry``, ``read``,
+``threshold``, ``first_weights``, ``dark`` and ``far`` fail, and the unit bench fails 5,019 cases.
+``port_reset`` passes there, as a zero-delay simulation cannot show its fault, and ``test_mode`` and
+``fade`` test behaviour that release 2.0.1 already had; they were added for the mutant draw of the
+derivative's top (section Mutant survivors).
 
 Partition testbench
 -------------------

@@ -109,6 +109,11 @@
   tracker_t    stream;
   int          arm_at = -1;
 
+  // Words in a window after a move, which must see the stream resume
+  int          resume_from = -1;
+  int          resume_to = -1;
+  int          resume_words = 0;
+
   function automatic logic [31:0] xorshift(logic [31:0] x);
     x = x ^ (x << 13);
     x = x ^ (x >> 17);
@@ -483,6 +488,9 @@
           fail($sformatf("dec_data %h has unknown bits", dec_data));
         end
         track(stream, {dec_data[31], dec_data[15]}, $sformatf("cycle %0d", cycle));
+        if (cycle >= resume_from && cycle < resume_to) begin
+          resume_words++;
+        end
       end
     end
   end
@@ -780,6 +788,27 @@
                                                        words, cycle - back_at));
   endtask
 
+  // The symbols of a move resume by V0 + 1,024 at the latest, and the move
+  // is seen within one polling round (under 300 cycles) after V0. The
+  // window from 1,100 to 1,900 cycles after it is seen must hold symbols,
+  // which it would not if the leading channel stayed out of the mask until
+  // the next channel joins one settle time later.
+  task automatic open_resume();
+    resume_words = 0;
+    resume_from = cycle + 1_100;
+    resume_to = cycle + 1_900;
+  endtask
+
+  task automatic check_resume();
+    if (resume_to < 0) begin
+      return;
+    end
+    check(resume_words >= 100, $sformatf("%0d words from cycle %0d to %0d after a move, at least 100 expected",
+                                         resume_words, resume_from, resume_to));
+    resume_from = -1;
+    resume_to = -1;
+  endtask
+
   // Dark and far: channel 3 stays missing while TRACK sweeps it, and the
   // running channels' stream must not repeat, nor, while it is dark, skip
   task automatic run_missing();
@@ -842,10 +871,19 @@
         moves++;
         last_event = cycle;
         $display("cycle %0d: running channels moved, OFFSET_0 %0d to %0d", cycle, first_offset, value);
+        check_resume();
+        open_resume();
+      end
+      if (resume_to >= 0 && cycle >= resume_to) begin
+        check_resume();
       end
       first_offset = int'(value);
     end
 
+    while (resume_to >= 0 && cycle < resume_to) begin
+      read_status(status, state);
+    end
+    check_resume();
     words = stream.armed_words;
     repeats = stream.repeats - start.repeats;
     repeated = stream.repeated_words - start.repeated_words;
