@@ -16,6 +16,11 @@ files. Those marked R9 come from release
 release that made them. Each still holds where the later releases did not
 change the part it describes; release 2.0 lays both levels out anew, so the
 figures of timing, power, IR drop, the clock tree and scan are R10's.
+Release 2.1 lays the top out again (release run R16) and keeps the
+partition. The partition's figures on this page therefore hold for it, while
+the top's are release 2.0's wherever they are marked R10; the top's figures
+of release 2.1 are in the release notes and the README, and its hand-off
+views come from R16.
 
 The block is a 160 MHz grade: it is closed with ``clk_core`` at 6.25 ns
 and runs at any period from there to 7.30 ns (137 MHz), with the same
@@ -509,11 +514,11 @@ report's, over every flop and SRAM clock pin.
 
 =============  ============================  ====================  ====================
 Clock          Mean arrival at the sinks,    Latest insertion,     Skew, slow / fast
-               slow / fast (R10)             slow / fast
+               slow / fast (R16)             slow / fast
 =============  ============================  ====================  ====================
-``clk_core``   2.129 / 0.877 ns              2.320 / 0.957 ns      0.332 / 0.142 ns
-``clk_dec``    1.156 / 0.485 ns              1.226 / 0.519 ns      0.192 / 0.089 ns
-``clk_reg``    0.521 / 0.208 ns              0.556 / 0.224 ns      0.042 / 0.019 ns
+``clk_core``   1.973 / 0.822 ns              2.152 / 0.896 ns      0.272 / 0.114 ns
+``clk_dec``    1.190 / 0.484 ns              1.263 / 0.519 ns      0.199 / 0.096 ns
+``clk_reg``    0.561 / 0.231 ns              0.593 / 0.245 ns      0.007 / 0.004 ns
 =============  ============================  ====================  ====================
 
 The latest insertion and the skew of each clock are in the clock report of
@@ -756,14 +761,14 @@ also holds the acquisition. At 137 MHz the block draws about 137/160 of
 these figures.
 
 =========================  =====================  =====================
-Figure                     ``mrc_channel`` (R10)  ``mrc_top`` (R10)
+Figure                     ``mrc_channel`` (R16)  ``mrc_top`` (R16)
 =========================  =====================  =====================
-Total                      19.19 mW               86.96 mW
-Internal                   14.19 mW               7.08 mW
-Switching                  4.99 mW                3.12 mW
+Total                      19.19 mW               87.30 mW
+Internal                   14.19 mW               7.22 mW
+Switching                  4.99 mW                3.33 mW
 Leakage                    0.004 mW               0.006 mW
-Clock network              2.83 mW                2.52 mW
-Macros                     3.19 mW                78.66 mW
+Clock network              2.83 mW                2.58 mW
+Macros                     3.19 mW                78.67 mW
 =========================  =====================  =====================
 
 Internal, switching and leakage power are those of the level's own cells and

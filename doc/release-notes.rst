@@ -42,6 +42,43 @@ What changed
   top, beside the locked benches, and a unit bench of the port
   (verification page). The reference model follows every change, and the
   case files were written again.
+* The reset synchronizers' test-mode bypass is a kit multiplexer, so that
+  synthesis cannot merge it into the logic behind the reset, where a reset
+  port reached clock-gate enables past its synchronizer.
+
+Figures and limitations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run R16 built commit 2b1f002 from a clean clone with an empty
+build folder. ``make signoff`` found the partition's views equal to release
+2.0's checksums and gave SIGNOFF PASS for the partition (31 passed) and the
+top (33 passed) under the release bars, with ``lock``, ``frozen``,
+``record`` and the goals judged; every one of its own steps passed, and
+``make handoff`` wrote the hand-off views. The same run signed off the
+derivative's levels under the ordinary bars (README).
+
+============================================  ================  ================
+Figure                                        Release 2.1       Release 2.0.1
+                                              (R16)             (R13)
+============================================  ================  ================
+Setup slack, top, slow corner (goal +0.25)    +0.546 ns         +0.431 ns
+Hold slack, top                               +0.083 ns         +0.083 ns
+Setup and hold slack, partition               +0.107, +0.097    the same
+Flat timing, setup and hold                   +0.190, +0.100    +0.190, +0.095
+Block power at 160 MHz (goal 90.0 mW)         87.30 mW          87.17 mW
+Top's own clock network (limit 3.5 mW)        2.58 mW           2.53 mW
+Clock insertion and skew, slow                2.152, 0.272 ns   2.231, 0.281 ns
+Static IR drop, VDD / VSS, both levels        0.215% / 0.284%   0.180% / 0.228%
+Top cells, synthesized                        21,218            20,998
+Top spare distance (limit 200 um)             174 um            188 um
+Port budgets, least margin                    0.123 ns          0.080 ns
+Top mutants, all / control                    26 of 30, 19/20   27 of 30, 20/20
+============================================  ================  ================
+
+The weights stay unity for up to 41,100 cycles after TRACK is entered, and
+after every move and fade, before the first engine weights load. A move by
+an odd number of samples still puts the slicer on the other sample of each
+symbol, as in earlier releases.
 
 Release 2.0.1
 -------------

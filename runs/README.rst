@@ -136,6 +136,20 @@ DS2t    2026-12-26  0a7c870  deep top     partial: PASS                         
 DS3t    2026-12-26  0a7c870  deep top     sign-off: FAIL      +0.400  0      +0.089            0      445,007  2026-12-26-deep-pass-1.rst
 DS4     2026-12-26  46062a0  deep part    sign-off: OPEN      +0.034  0      +0.074            0      295,671  2026-12-26-deep-pass-1.rst
 DS4t    2026-12-26  46062a0  deep top     sign-off: OPEN      +0.400  0      +0.089            0      445,007  2026-12-26-deep-pass-1.rst
+P51     2026-12-26  58669bf  mrc_top      routed, GDS         -0.299  -29.9  +0.098  0         0      441,518  2026-12-26-release-2.1.rst
+S30t    2026-12-26  58669bf  mrc_top      sign-off: FAIL      +0.700  0      +0.093            0      441,518  2026-12-26-release-2.1.rst
+DP2     2026-12-26  96030d6  deep top     routed, GDS         -0.262  -26.8  +0.103  0         0      446,484  2026-12-26-release-2.1.rst
+DS5     2026-12-26  96030d6  deep part    sign-off: OPEN      +0.034  0      +0.074            0      295,671  2026-12-26-release-2.1.rst
+DS5t    2026-12-26  96030d6  deep top     sign-off: FAIL      +0.447  0      +0.106            0      446,484  2026-12-26-release-2.1.rst
+P52     2026-12-26  62d7e89  mrc_top      routed, GDS         -0.336  -28.8  +0.096  0         0      446,163  2026-12-26-release-2.1.rst
+DP3     2026-12-26  62d7e89  deep top     routed, GDS         -0.427  -45.0  +0.083  0         0      448,101  2026-12-26-release-2.1.rst
+P53     2026-12-26  dcd92fa  mrc_top      routed, GDS         -0.224  -17.7  +0.100  0         0      439,987  2026-12-26-release-2.1.rst
+S31t    2026-12-26  dcd92fa  mrc_top      partial: PASS       +0.546  0      +0.083            0      439,987  2026-12-26-release-2.1.rst
+DP4     2026-12-26  dcd92fa  deep top     routed, GDS         -0.365  -36.4  +0.100  0         0      439,058  2026-12-26-release-2.1.rst
+DS6t    2026-12-26  dcd92fa  deep top     partial: PASS       +0.328  0      +0.094            0      439,058  2026-12-26-release-2.1.rst
+R14     2026-12-26  1742ff5  both         stopped                                                                  2026-12-26-release-2.1.rst
+R15     2026-12-26  cc0087a  both         stopped                                                                  2026-12-26-release-2.1.rst
+R16     2026-12-26  2b1f002  both         release: PASS       +0.107  0      +0.097            0               2026-12-26-release-2.1.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -270,6 +284,17 @@ partition's flow figures; the top's flow figure is -0.346 ns in the
 with ``--record``, DS2t the top's gate simulation after the first fix of
 its assertions (``--only gatesim``), DS3t the top's full run on that fix,
 and DS4 and DS4t both levels on the RTL frozen at 46062a0.
+
+P51 to R16 are release 2.1's function repairs, which change only the tops'
+RTL. P51 and DP2 laid out both tops on the first repairs, and S30t and DS5t
+signed them off while the RTL moved on, so their ``rtl`` check failed; DS5t
+also failed ``crossings``. P52 and DP3 were the record runs' layouts, whose
+sign-off was stopped when ``crossings`` failed at both tops (the merged reset
+bypass). P53 and DP4 laid out dcd92fa, and S31t and DS6t renewed both tops'
+record with the timing, power, placement, routing, size, exception,
+crossing and bench checks. The release runs R14 and R15 were stopped for
+test changes, and R16 is the release run. The partition rows of R16 are
+the base partition's.
 
 Register activity
 -----------------

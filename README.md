@@ -10,8 +10,8 @@ buffer. It is closed with the core clock at 6.25 ns (160 MHz) and behaves
 the same in every core cycle at any period up to 7.30 ns (137 MHz). It is
 built as two levels: the channel partition `mrc_channel`, hardened once and
 placed four times, and the top `mrc_top` with the shared logic in a central
-spine, 93,791 placed cells of their own, 2,308 spare cells and 10 SRAMs
-(release run R13).
+spine: 94,383 placed logic cells (4 x 16,826 in the partitions and 27,079
+in the top), 2,308 spare cells and 10 SRAMs (release run R16).
 
 The repository holds two products from one RTL and one flow: the base
 (`mrc_channel`, `mrc_top`), whose alignment buffer holds 1,024 samples
@@ -29,55 +29,64 @@ The derivative's routed levels are in
 
 ## Base: targets
 
-The base is release 2.0.1 (doc/release-notes.rst): release 2.0 with the
-top's centre channel within the requirements' 25 um. The figures are from
-the release run R13, which built commit b3f6349 from a clean clone with an
-empty build folder: `make signoff` gave SIGNOFF PASS at both levels under
-`--release` and passed every one of its own checks, and `make handoff`
-wrote the hand-off views. The partition is release 2.0's, byte for byte.
-Later commits add the derivative and change none of the base's stages:
-its layouts at the final commit are R13's, and CI compares its partition
-netlist with release 2.0's checksum.
+The base is release 2.1 (doc/release-notes.rst), which repairs five faults
+of the function at the register port and in the acquisition and reads
+`REVISION` 0x2100. The figures are from the release run R16, which built
+commit 2b1f002 from a clean clone with an empty build folder: `make
+signoff` gave SIGNOFF PASS at both levels under `--release` and passed every
+one of its own checks, and `make handoff` wrote the hand-off views. The
+partition is release 2.0's, byte for byte; the top was synthesized and laid
+out again in release 2.0's die, pins and supply straps. Later commits change
+only documents and run records. No ECO script or metal-change patch is left
+over: the repair is a new layout of the top, whose routed ECO stage is part
+of every layout.
 
 | Target | Limit | Partition | Top | Source |
 |---|---|---|---|---|
 | Sign-off, `--release` | SIGNOFF PASS | PASS, 31 passed | PASS, 33 passed | sign-off |
 | `clk_core`, every `set_max_delay` | 6.25 ns (locked) | 6.25 ns | 6.25 ns | sign-off `sdc` |
-| Setup slack, slow corner, 5% OCV | +0.10 ns / +0.25 ns (goals) | +0.107 ns | +0.431 ns | sign-off |
+| Setup slack, slow corner, 5% OCV | +0.10 ns / +0.25 ns (goals) | +0.107 ns | +0.546 ns | sign-off |
 | Hold slack, slow and fast corners | >= 0 | +0.097 ns | +0.083 ns | sign-off |
-| Flat timing, `func` and `shift`, slow and fast | >= 0 | setup +0.190 ns, hold +0.095 ns | | `make flat-timing` |
-| Partition port budgets | each port within budget and minimum | pass, least margin 0.080 ns | | `make port-budgets` |
-| Block power at 160 MHz, four partitions included | at most 90.0 mW (goal) | | 87.17 mW | sign-off `power`, last 16,384 cycles |
+| Flat timing, `func` and `shift`, slow and fast | >= 0 | setup +0.190 ns, hold +0.100 ns | | `make flat-timing` |
+| Partition port budgets | each port within budget and minimum | pass, least margin 0.123 ns | | `make port-budgets` |
+| Block power at 160 MHz, four partitions included | at most 90.0 mW (goal) | | 87.30 mW | sign-off `power`, last 16,384 cycles |
 | Partition power at 160 MHz | at most 19.3 mW (goal) | 19.19 mW | | sign-off `power` |
-| Top's own clock network | at most 3.5 mW | | 2.53 mW | `make clock-report` |
-| Clock insertion, every flop and SRAM of both levels, slow | at most 5.1 ns | | 2.231 ns | `make clock-report` |
-| Clock skew over all `clk_core` sinks of both levels, slow | at most 0.7 ns | | 0.281 ns | `make clock-report` |
-| Hold buffers, share of cell area | under 8% | 0.61% | 0.57% | `make clock-report` |
-| Static IR drop per rail, summed over both levels | 3% | | 0.180% (VDD), 0.228% (VSS) | `make ir-sum` |
+| Top's own clock network | at most 3.5 mW | | 2.58 mW | `make clock-report` |
+| Clock insertion, every flop and SRAM of both levels, slow | at most 5.1 ns | | 2.152 ns | `make clock-report` |
+| Clock skew over all `clk_core` sinks of both levels, slow | at most 0.7 ns | | 0.272 ns | `make clock-report` |
+| Hold buffers, share of cell area | under 8% | 0.61% | 0.56% | `make clock-report` |
+| Static IR drop per rail, summed over both levels | 3% | | 0.215% (VDD), 0.284% (VSS) | `make ir-sum` |
 | Centre channel between the partition columns | at most 25 um | | 24.96 um | `make check-floorplan` |
 | Starting utilization of the partition | 52% within 0.5% | 52.5% | | `make check-floorplan` |
 | Carrier loop latency | at most 14 cycles | 13 cycles | | model, RTL assertions |
 | Throughput | 2.0 cycles per symbol | | 2.000 | testbench workload |
-| Cells, synthesized | 34,000 / 26,000 | 13,239 | 20,998 | sign-off |
-| Spare cells; farthest logic cell from a spare of each type | 1% to 3%; 200 um | 396 (2.4%); 168 um | 708 (2.6%); 188 um | `make spare-distance` |
+| Cells, synthesized | 34,000 / 26,000 | 13,239 | 21,218 | sign-off |
+| Spare cells; farthest logic cell from a spare of each type | 1% to 3%; 200 um | 396 (2.4%); 168 um | 708 (2.6%); 174 um | `make spare-distance` |
 | DRC and LVS | clean | clean | clean | sign-off |
-| Testbench coverage, lines / branches | 90% | 100% / 100% | 98.1% / 96.7% | sign-off |
-| Mutants caught, all / control | 85% / 70% | 26 of 30, 17 of 20 | 27 of 30, 20 of 20 | sign-off |
+| Testbench coverage, lines / branches | 90% | 100% / 100% | 96.3% / 94.1% | sign-off |
+| Mutants caught, all / control | 85% / 70% | 26 of 30, 17 of 20 | 26 of 30, 19 of 20 | sign-off |
 | Outline, pin shapes, pin order | release 1.3's | kept | kept | sign-off `frozen` |
+| Repaired function (register port after resets, threshold, first weights, moves) | each case's expected outcome | | every run passes at 2b1f002; `hold`, `retry`, `read`, `threshold`, `first_weights`, `dark` and `far` fail on the RTL of f5246bb | port-reset and acquisition benches in CI's coverage and mutant runs, `make register-port` |
 
 ## Base: open points
 
 - The partition's setup slack is +0.107 ns against its goal of +0.10 ns
   (`delay_offset` to the read enable register at the SRAM pins).
-- The top's three mutant survivors change no port in functional mode; two
-  are registers without reset, which `make reset-unload-mutants` catches
-  (doc/verification.rst).
+- The top's draws leave five survivors (R16). Two are registers without
+  reset, which `make reset-unload-mutants` catches; one changes `no_channel`
+  only between its reads; the reset bypass's select stuck at 0 and the mask
+  load at the end of a move are caught by the extra benches, which sign-off
+  counts only outside a release (doc/verification.rst).
+- A move by an odd number of samples puts the slicer on the other sample of
+  each symbol, since PHASE is not repeated after a move; with the shaped
+  waveform that sample lies between symbols. The repairs leave this as it
+  was.
 - The 160 MHz case files differ from release 1.3's where port transfers land
   on other core cycles, and in release 2.0's stimulus of `loops` and
   `bursts`; `tests/cases_137` carries the cycle-for-cycle comparison.
 - The top's SRAMs are not clocked early, and the partition's SRAM write data
   is not registered at the pins.
-- The flow's own setup figure of the top reads about -0.3 ns, a `scan_en`
+- The flow's own setup figure of the top reads about -0.2 ns, a `scan_en`
   path that no sign-off mode times.
 - The top's wires into the partitions' ADC inputs are held to the
   partition's 4.4 ns budget by the routed ECO alone, not by placement.
@@ -88,32 +97,36 @@ netlist with release 2.0's checksum.
 
 ## Derivative: status
 
-The derivative has been through its first full pass at both levels
-(runs DP1 to DS4t): routing, GDS, sign-off in both
-modes, flat timing, the clock report, the IR sum and coverage. Its RTL is
-frozen at 46062a0, after the first full pass was clean of function faults.
-It is not signed off and has no release.
+The derivative shares the repaired register port, reset synchronizers,
+register file and acquisition with the base, so its top was laid out again;
+its partition did not change. Its RTL freeze of 46062a0 was opened only for
+these repairs, and the repaired RTL is frozen at 2b1f002. The release run
+R16 signed off both of its levels under the ordinary bars (`make signoff`
+takes `--release` only for the base), with the one listed miss below. It is
+not signed off and has no release.
 
 | Target | Limit | `mrc_channel_deep` | `mrc_top_deep` |
 |---|---|---|---|
-| Sign-off (DS4, DS4t, commit 46062a0) | SIGNOFF PASS | OPEN, 29 passed: setup goal | OPEN, 31 passed: `levels` (the partition's goal) |
-| Setup slack, slow corner | +0.10 ns / +0.25 ns (goals) | +0.034 ns (missed) | +0.400 ns |
-| Hold slack | >= 0 | +0.074 ns | +0.089 ns |
-| Power at 160 MHz | 19.3 mW / 90.0 mW (goals) | 18.20 mW | 83.33 mW |
-| Flat timing, `func` and `shift`, slow and fast | >= 0 | setup +0.051 ns, hold +0.101 ns | |
-| Clock insertion and skew, `clk_core`, both levels, slow | 5.1 ns, 0.7 ns | | 2.174 ns, 0.203 ns |
-| Top's own clock network | at most 3.5 mW | | 2.61 mW |
-| Static IR drop, summed VDD / VSS | 3% | | 0.163% / 0.193% |
+| Sign-off (R16, commit 2b1f002) | SIGNOFF PASS | OPEN, 29 passed: setup goal | OPEN, 31 passed: `levels` (the partition's goal) |
+| Setup slack, slow corner | +0.10 ns / +0.25 ns (goals) | +0.034 ns (missed) | +0.328 ns |
+| Hold slack | >= 0 | +0.074 ns | +0.094 ns |
+| Power at 160 MHz | 19.3 mW / 90.0 mW (goals) | 18.20 mW | 83.44 mW |
+| Flat timing, `func` and `shift`, slow and fast | >= 0 | setup +0.051 ns, hold +0.100 ns | |
+| Clock insertion and skew, `clk_core`, both levels, slow | 5.1 ns, 0.7 ns | | 2.133 ns, 0.252 ns |
+| Top's own clock network | at most 3.5 mW | | 2.56 mW |
+| Static IR drop, summed VDD / VSS | 3% | | 0.169% / 0.192% |
 | Die | | 1,435.20 x 729.54 um (1,047,036 um2) | 2,935.68 x 1,965.60 um (5,770,373 um2) |
 | Starting utilization; centre channel | 52% within 0.5%; at most 25 um | 52.0% | 24.96 um |
-| Coverage, lines / branches | 90% | 100% / 100% | 98.2% / 96.7% |
+| Coverage, lines / branches | 90% | 100% / 100% | 98.5% / 97.4% |
 | Mutants caught, all / control | 85% / 70% | 28 of 30, 17 of 20 | 26 of 30, 20 of 20 |
 | Throughput | 2.0 cycles per symbol | | 2.00 |
 
 Open for the derivative: the partition's setup goal; its scan-shift,
 reset-unload, spare-distance, exception-report and hand-off steps, and the
 top's spare plan (79 groups, over the base's 59); the outline as die-area
-goals; its release run (runs/2026-12-26-deep-pass-1.rst).
+goals; its release run. The top's mutant draw meets its bar only with the
+extra benches (25 of 30 by the design's own bench alone), which a release
+does not count (runs/2026-12-26-release-2.1.rst).
 
 ## Using it
 
@@ -124,7 +137,7 @@ sign-off command `signoff`, which judges every level. Only its verdict
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in four lanes side by side: testbench, coverage and mutant checks at all four levels with their bad-input checks, the 137 MHz runs, both alignment buffers' checks, both partitions' flows through placement with their failure checks, equivalence, early constraint checks of every level, the base netlist's checksum and the floorplan checks with their faults |
+| `make ci` | the test command, in four lanes side by side: testbench, coverage and mutant checks at all four levels with their bad-input checks, the register port's unit bench, the 137 MHz runs, both alignment buffers' checks, both partitions' flows through placement with their failure checks, equivalence, early constraint checks of every level, the base netlist's checksum and the floorplan checks with their faults |
 | `make cases` | the reference model writes every testbench's case files |
 | `make layouts` | both levels from RTL to GDS, with the partition's timing views |
 | `make signoff` | both products from RTL, sign-off at every level, and the project's own checks |
