@@ -136,7 +136,8 @@ alone under ``--release``; the derivative's count the extra benches as
 well, and by its own bench alone its top caught 25 of 30 (83.3%), under the
 bar of 85% that a release would apply. The survivors of both tops' draws
 are two registers without reset in the weight engine (``make
-reset-unload-mutants`` catches them on the base), the deep buffer's
+reset-unload-mutants``, run afterwards on R16's base layouts, caught all 32
+flops of ``operand_b`` and all 128 of ``power``), the deep buffer's
 ``from_staging2`` without reset, and a condition of ``no_channel`` whose
 changes are overwritten before the flag is read; the base's own bench also
 leaves the bypass select and the mask load at the end of a move, which the

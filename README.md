@@ -73,7 +73,7 @@ of every layout.
 - The partition's setup slack is +0.107 ns against its goal of +0.10 ns
   (`delay_offset` to the read enable register at the SRAM pins).
 - The top's draws leave five survivors (R16). Two are registers without
-  reset, which `make reset-unload-mutants` catches; one changes `no_channel`
+  reset, which `make reset-unload-mutants` caught on R16's layouts; one changes `no_channel`
   only between its reads; the reset bypass's select stuck at 0 and the mask
   load at the end of a move are caught by the extra benches, which sign-off
   counts only outside a release (doc/verification.rst).
