@@ -847,14 +847,14 @@ copy at the partition's own figure, so the top's own power is the top's
 figure less four times the partition's. Release 1.3 was measured over the
 same cycles at 7.30 ns.
 
-==============================================  ================  ================  ================
-Figure                                          Target, 160 MHz   Release 2.0       Release 1.3,
-                                                                                    137 MHz
-==============================================  ================  ================  ================
-Block power, top with the four partitions       at most 90.0 mW   86.96 mW          72.85 mW
-Partition power                                 at most 19.3 mW   19.19 mW          16.05 mW
-Top's own clock network                         at most 3.5 mW    2.52 mW           2.22 mW
-==============================================  ================  ================  ================
+==============================================  ================  ================  ================  ================
+Figure                                          Target, 160 MHz   Release 2.1       Release 2.0       Release 1.3,
+                                                                  (R16)                               137 MHz
+==============================================  ================  ================  ================  ================
+Block power, top with the four partitions       at most 90.0 mW   87.30 mW          86.96 mW          72.85 mW
+Partition power                                 at most 19.3 mW   19.19 mW          19.19 mW          16.05 mW
+Top's own clock network                         at most 3.5 mW    2.58 mW           2.52 mW           2.22 mW
+==============================================  ================  ================  ================  ================
 
 Release 1.3's figures scaled by 160/137 are 85.1, 18.7 and 2.6 mW. The
 partition draws 0.45 mW more than that: the buffers and larger cells that
