@@ -267,7 +267,7 @@ north-edge channel and the shift-mode case analysis.
 88   The derivative's departures from the requirements (two       minor     the specification and the README state both                     specification, section
      512 x 32 banks with 2,048 samples, an 11-bit offset) were                                                                              Deep-alignment
      not stated                                                                                                                             derivative; README
-89   A request held through a core reset hangs, a retry at once   serious   ``rst_core_n`` clears the port's ready flag at once; IDLE and   port reset ``hold``,
+89   A request raised in a core reset hangs, a retry at once      serious   ``rst_core_n`` clears the port's ready flag at once; IDLE and   port reset ``hold``,
      after a cut is never acknowledged or takes the cut                     the cut branches drive the request level and ``reg_ack``        ``retry``, ``read``;
      transfer's ``reg_ack``: the ready flag fell 2 to 3                     themselves                                                      ``make register-port``
      ``clk_reg`` edges after the reset

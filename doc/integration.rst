@@ -85,8 +85,9 @@ with the same pin shapes, pin order and supply straps, which sign-off's
 ``frozen`` check compares, so you take the top's views from the new
 hand-off. ``REVISION`` reads 0x2100.
 
-* A request that your host raises or holds while the core is in reset now
-  waits and completes once after the reset, and a retry raised as soon as
+* A request that your host raises while the core is in reset now waits and
+  completes once after the reset (one raised before the reset is a transfer
+  that the reset ends), and a retry raised as soon as
   ``reg_ack`` is low after a cut completes once. ``reg_ack`` never rises
   for a transfer that a reset has cut (interface description, Register
   port). A host that waits for both resets before it retries sees no

@@ -121,8 +121,9 @@ A transfer is four-phase on ``clk_reg``:
 
 Once the block is ready, ``reg_ack`` rises within 8 ``clk_reg`` cycles of
 ``reg_req`` rising and falls within 3 cycles of ``reg_req`` falling. A
-request raised or held while the block is in reset, or in the first cycles
-after a reset ends, waits until the block is ready and then completes once.
+request raised while the block is in reset, or in the first cycles after a
+reset ends, waits until the block is ready and then completes once. A
+request raised before a reset is a transfer that the reset ends.
 
 A reset of either side during a transfer ends it, and ``reg_ack`` never
 rises for that transfer once the reset is asserted. If ``reg_ack`` is

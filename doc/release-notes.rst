@@ -14,8 +14,8 @@ What changed
 ~~~~~~~~~~~~
 
 * Register port after a core reset. The core-ready flag fell two to three
-  ``clk_reg`` edges after ``rst_core_n``, so a request held through a core
-  reset hung, a retry raised at once after a cut was never acknowledged or
+  ``clk_reg`` edges after ``rst_core_n``, so a request raised in a core
+  reset could be taken and then hung, a retry raised at once after a cut was never acknowledged or
   took the cut transfer's acknowledge, and a read could be acknowledged
   with cleared data. The ``rst_core_n`` port now clears the flag at once,
   and a cut returns to IDLE at once when the host has already lowered

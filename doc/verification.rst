@@ -425,7 +425,7 @@ port reset ``retry``   short            A write cut by a core reset at every qua
 port reset ``read``    short            The same for a read: no acknowledged read returns cleared data.
 port reset             short            ``rst_reg_n`` at every quarter point of a write: no other
 ``port_reset``                          register changes.
-port reset             short            A read held through a core reset released at 40 phases of
+port reset             short            A read raised in a core reset released at 40 phases of
 ``test_mode``                           ``clk_reg``, in mission mode and with ``test_mode`` at 1: the
                                         read is never acknowledged later in test mode, and earlier at
                                         some phase, since the port then releases the core directly.

@@ -350,7 +350,7 @@
     end
   endtask
 
-  // A read held through a core reset, in mission mode and in test mode, with
+  // A read raised in a core reset, in mission mode and in test mode, with
   // the reset's release swept over a whole clk_reg cycle in 1 ns steps. In
   // test mode the reset port drives the core directly, so the core leaves
   // reset two clk_core edges earlier than through its synchronizer: the read
