@@ -721,7 +721,7 @@ the next one, so a port reset never changes them while the core may sample
 them.
 
 The register map is in the interface description. ``REVISION`` (address
-0x0B, read-only) gives the release: bits 15:8 the base-layer revision, 0x20
+0x0B, read-only) gives the release: bits 15:8 the base-layer revision, 0x21
 in release 2.1, and bits 7:0 the metal revision, 0x00, so it reads 0x2100.
 Each of its 16 bits comes from a tie cell of its own, with the opposite tie
 cell placed beside it, so that a change of metal and via alone can flip a
