@@ -652,8 +652,9 @@ floor, the running channels move between two positions: raised, with the
 earliest running channel at offset 1,023, and based, with the latest at
 offset 0. While no missing channel is above the floor the rounds repeat
 without moving. A move holds every loop, changes every running offset by the
-same amount in one cycle, suppresses output-buffer writes for 32 cycles while
-the pipeline refills, and repeats CLOSE with the strongest channel as the
+same amount in one cycle, toggles the symbol phase when that amount is odd,
+so that the slicer keeps the sample of each symbol that PHASE chose,
+suppresses output-buffer writes for 32 cycles while the pipeline refills, and repeats CLOSE with the strongest channel as the
 leading channel. Meanwhile the decoder port keeps streaming what the buffer
 holds. A move towards raised delays the combined stream, and writes stay
 suppressed until it has passed the last symbol written, so no symbol
@@ -675,7 +676,7 @@ Acquisition timing
 
 The controller moves on fixed cycles, so that the reference model can follow it exactly.
 
-All cycle numbers below are register contents ("at cycle n" as in the specification). A is the cycle in which the register file's acq_start pulse is high, with CONTROL already holding 1 and the state still IDLE. The state register holds SEARCH from cycle A + 1. The channels take the controller's mask, loop enables and symbol phase in every cycle in which CONTROL.acq_enable is 1, cycle A included, and the controller's mask and loop enables are 0 while it is idle. Whenever acq_enable is 0 in a cycle n, the state is IDLE at n + 1 and any sweep is abandoned. At acq_start the controller clears its mask and loop enables, sets found (STATUS bits 7:4) to 0001 and sets the position to based. Offsets of channels that the controller is not moving keep their values. The controller's symbol phase is 0 from reset and changes only at the end of PHASE.
+All cycle numbers below are register contents ("at cycle n" as in the specification). A is the cycle in which the register file's acq_start pulse is high, with CONTROL already holding 1 and the state still IDLE. The state register holds SEARCH from cycle A + 1. The channels take the controller's mask, loop enables and symbol phase in every cycle in which CONTROL.acq_enable is 1, cycle A included, and the controller's mask and loop enables are 0 while it is idle. Whenever acq_enable is 0 in a cycle n, the state is IDLE at n + 1 and any sweep is abandoned. At acq_start the controller clears its mask and loop enables, sets found (STATUS bits 7:4) to 0001 and sets the position to based. Offsets of channels that the controller is not moving keep their values. The controller's symbol phase is 0 from reset and changes only at the end of PHASE and in a move by an odd number of samples.
 
 Offsets. The controller writes the delay_offset port registers directly, so a load decided in cycle n is on the port at n + 1. The loop_enable port register follows the controller's loop register one cycle later, and the combine mask and symbol phase reach the combiner in the cycle they are held (mask[n] of the specification is the controller's mask register at n).
 
@@ -691,9 +692,9 @@ CLOSE. With T = 16 x SETTLE, or 1 when SETTLE is 0 (SETTLE read in the cycle bef
 
 TRACK. Engine weights are loaded only at engine updates (port registers from c + 1,024, decided in c + 1,023) in a cycle c + 1,023 whose state is TRACK, whatever weight_auto is, and only from the third update decided in TRACK since its entry on; the weights stay unity from entry until the first such load. The window that an update reads can begin up to 22,531 cycles before c, so the first two updates may still hold sums of cycles before TRACK, when the mask was not full and the loops not closed, and the third begins after the entry whatever SETTLE is. Every update decided in TRACK is tested for G = 0: if an update has G = 0, nothing is loaded and FADE starts at c + 1,024, abandoning any sweep. If channels are missing at entry, a round of sweeps starts in the first TRACK cycle, taking the missing channels in index order. Channel 0's port is not touched. A sweep that finds channel k at offset o loads o into its port in D (on the port from D + 1) and sets its loop and found bits from D + 1; the channel joins the mask at D + 1 + T, and the next sweep starts in that same cycle. After a fruitless sweep the next one starts in D + 1, and the channel keeps the port value the sweep left (1023). A round ends after the sweep of the highest missing channel. If it found something and channels are still missing, the next round starts as above. If it found nothing, MOVE starts in D + 1 when at least one missing channel has P >= 4,096 x POWER_FLOOR at the last engine update (the engine's flags as held in D); otherwise the next round starts in D + 1 without a move, since no sweep can find a channel without signal. With no channel missing, TRACK runs no sweeps.
 
-MOVE starts at V0 and lasts 32 cycles (state code 7). From V0 the loops and the mask are 0 and output-buffer writes are suppressed for cycles V0 .. V0 + 31, and after a move towards raised by a shift s = 1023 - max of 2 or more also through cycle V0 + s. In cycle V0 the controller registers the largest (towards raised) or smallest (towards based) offset of the kept channels, and in V0 + 1 it loads every kept channel's port with o_k + (1023 - max) or o_k - min, on the ports from V0 + 2. The position toggles (the first move after REBASE goes to raised). CLOSE starts at V0 + 32 with the kept channels as candidates for the leading channel.
+MOVE starts at V0 and lasts 32 cycles (state code 7). From V0 the loops and the mask are 0 and output-buffer writes are suppressed for cycles V0 .. V0 + 31, and after a move towards raised by a shift s = 1023 - max of 2 or more also through cycle V0 + s. In cycle V0 the controller registers the largest (towards raised) or smallest (towards based) offset of the kept channels, and in V0 + 1 it loads every kept channel's port with o_k + (1023 - max) or o_k - min, on the ports from V0 + 2. When that shift (1023 - max or min) is odd, the symbol phase toggles in V0 + 1 (on the combiner from V0 + 2): every symbol's samples then reach the combined sum one cycle parity later, and the slicer stays on the sample of each symbol that PHASE chose. The position toggles (the first move after REBASE goes to raised). CLOSE starts at V0 + 32 with the kept channels as candidates for the leading channel.
 
-The decoder port across a move. A move towards raised delays the combined stream by s samples, and the writes suppressed through V0 + s put the first sample written after the move at least two samples after the last one before it, so no symbol reaches the decoder port twice; with s of 31 or more at most one symbol is lost, and with a smaller s the symbols of the remaining 32 - s suppressed cycles are. A move towards based advances the stream by min samples, so the symbols of those samples and of the 32 suppressed cycles, about (min + 32) / 2, never reach the decoder port. Until the other kept channels rejoin the mask in CLOSE the symbols come from the leading channel alone.
+The decoder port across a move. Whatever the parity of the shift, the symbols written after a move are sliced on the same sample of each symbol as before it. A move towards raised delays the combined stream by s samples, and the writes suppressed through V0 + s put the first sample written after the move at least two samples after the last one before it, so no symbol reaches the decoder port twice; with s of 31 or more at most one symbol is lost, and with a smaller s the symbols of the remaining 32 - s suppressed cycles are. A move towards based advances the stream by min samples, so the symbols of those samples and of the 32 suppressed cycles, about (min + 32) / 2, never reach the decoder port. Until the other kept channels rejoin the mask in CLOSE the symbols come from the leading channel alone.
 
 FADE starts with the loops and the mask at 0 and unity weights. In an engine update cycle c + 1,023 in FADE in which at least one kept channel has P >= 4,096 x POWER_FLOOR, with POWER_FLOOR of cycle c + 3 as the engine takes it, CLOSE starts at c + 1,024 with those channels as candidates for the leading channel; otherwise FADE goes on.
 

@@ -296,6 +296,12 @@ class Acquisition:
         shift = self.last_offset - extreme
         if not self.raised and shift > 1:
             self.suppress_count = shift - 1
+
+        # An odd shift carries every symbol's samples to the other cycle
+        # parity, so the symbol phase toggles with it
+        moved = extreme if self.raised else shift
+        if moved & 1:
+            self.phase ^= 1
         self.raised ^= 1
         for _ in range(MOVE_CYCLES - 2):
             yield

@@ -99,6 +99,7 @@ module mrc_acquisition #(
   logic [1:0]                    track_updates;
   logic [OFFSET_BITS-1:0]        suppress_count;
   logic [OFFSET_BITS-1:0]        raise_shift;
+  logic                          shift_odd;
   logic                          state_clk;
 
   // Lowest channel of a set, with a valid flag in bit 2
@@ -131,6 +132,12 @@ module mrc_acquisition #(
   // the shift
   assign suppress = (state == MOVE) || (suppress_count != '0);
   assign raise_shift = OFFSET_MAX - extreme;
+
+  // A move shifts every kept channel by OFFSET_MAX - extreme towards raised
+  // (the complement of extreme, odd when extreme is even) or by extreme
+  // towards based. An odd shift carries every symbol's samples to the other
+  // cycle parity, so the symbol phase toggles with it.
+  assign shift_odd = (extreme[0] == raised);
 
   // Pick the next sweep
   assign found_now     = found | ({3'b000, sweep_found} << sweep_channel);
@@ -478,6 +485,9 @@ module mrc_acquisition #(
             end
             if (counter[4:0] == 5'd1) begin
               raised <= !raised;
+              if (shift_odd) begin
+                symbol_phase <= !symbol_phase;
+              end
               if (!raised && (raise_shift > OFFSET_BITS'(1))) begin
                 suppress_count <= raise_shift - OFFSET_BITS'(1);
               end
