@@ -402,10 +402,10 @@ Its words and reads match the model, and the run ends with these lines::
 Neither response settles, so both settling times are the lengths of their
 windows. The copy is not kept in the project.
 
-Register-port and acquisition benches
--------------------------------------
+Register-port, acquisition and symbol-phase benches
+---------------------------------------------------
 
-Two more benches of each top check outcomes that the locked testbench's
+Three more benches of each top check outcomes that the locked testbench's
 host and stimulus cannot reach. They run beside it as extra benches of the
 sign-off configurations, so sign-off's coverage and mutants run them, and
 each checks its outcome directly from its own stimulus, without the
@@ -443,6 +443,16 @@ acquisition ``far``    165,861,         Channel 3 out of reach, so the running c
 acquisition ``fade``   199,673,         Channel 3 dark, and channels 0 to 2 dark in tracking for three
                        about 300,000    engine periods: the block passes through FADE, closes again and
                                         stays in TRACK with the fade flag clear over two engine updates.
+symbol phase ``odd``   172,831,         Shaped symbols, channels 1 and 2 later by 100 and 200 samples
+                       316,255          (twice that in the derivative), channel 3 noise alone: two moves
+                                        by an odd shift. Every word is right before the first move, and
+                                        4,000 words in TRACK after each are at least 99.9% right, with no
+                                        word twice and the symbol phase toggled.
+symbol phase ``even``  172,831,         The same with channel 2 at 201 samples (401), so the shifts are
+                       316,255          even and the symbol phase is unchanged.
+symbol phase ``join``  168,857,         Channel 3 dark until tracking, then at 600 samples (1,200), which
+                       312,165          only the raised position reaches: one odd move, then it joins,
+                                        and 4,000 words after it are at least 99.9% right.
 =====================  ===============  ==================================================================
 
 The acquisition bench maps every decoded word back to its place in the sent
@@ -458,6 +468,23 @@ simulation. On the RTL of release 2.0.1 (commit f5246bb) the runs ``hold``, ``re
 ``port_reset`` passes there, as a zero-delay simulation cannot show its fault, and ``test_mode`` and
 ``fade`` test behaviour that release 2.0.1 already had; they were added for the mutant draw of the
 derivative's top (section Mutant survivors).
+
+The symbol-phase bench drives every channel with amplitude 72 and noise of
+-4 to 3 codes, carriers at phase 0 and no offset, so that no noise sample
+flips a symbol sample and a wrong word can only come from the transition
+sample. Each window is judged by the fraction of right decisions at the
+best alignment into the sent stream (searched 64 symbols either side of an
+estimate from the arrival time and ``OFFSET_0``) and by the 32-decision
+mapping. Each run also checks the parity and direction of every move's
+``OFFSET_0`` shift and ``STATUS`` bit 12 across it. On the RTL of commit
+fb505e6 (release 2.1) ``odd`` and ``join`` fail in both products: 56.8% and
+56.3% right after the first odd move (base), 56.1% and 57.5% (derivative),
+with the phase bit unchanged; ``even`` passes there, which shows that the
+failure is the shift's parity. After a second odd move the old RTL is right
+again, since two odd shifts cancel. The bench does not check the shift's
+value (823, 822, 1,647, 1,646 are printed), and the ``join`` run never ends
+a round while channel 3 is dark, which the acquisition bench's ``dark`` run
+checks.
 
 Partition testbench
 -------------------

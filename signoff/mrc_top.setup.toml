@@ -118,7 +118,7 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=threshold", "+test=first_weights", "+test=dark", "+test=far", "+test=fade"]
 
-# Register transfers that meet a reset: a request held through a core reset,
+# Register transfers that meet a reset: a request raised in a core reset,
 # a retry raised at once after a cut, a read cut by a core reset and a port
 # reset in a write, each swept over every quarter clk_reg cycle
 [[extra_bench]]
@@ -127,3 +127,13 @@ files = ["tb/mrc_port_reset_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=hold", "+test=retry", "+test=read", "+test=port_reset", "+test=test_mode"]
+
+# Symbol phase across moves, with the shaped waveform: odd and even shifts
+# with channel 3 on noise alone, and channel 3 joining in the raised
+# position after an odd move
+[[extra_bench]]
+top = "mrc_move_phase_tb"
+files = ["tb/mrc_move_phase_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=odd", "+test=even", "+test=join"]

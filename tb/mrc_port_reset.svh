@@ -414,7 +414,7 @@
     end
   endtask
 
-  // A write held through a core reset that began 1 to 8 cycles before it
+  // A write raised in a core reset that began 1 to 8 cycles before it
   task automatic run_hold();
     for (int delay = 0; delay < 8; delay++) begin
       for (int quarter = 0; quarter < 4; quarter++) begin
