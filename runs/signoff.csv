@@ -8,7 +8,7 @@ mrc_channel,excepted_endpoints,0
 mrc_channel,exceptions,1
 mrc_channel,hold_slack_ns,0.096512
 mrc_channel,period_ns,6.25
-mrc_channel,power_mw,19.1874
+mrc_channel,power_mw,19.0949
 mrc_channel,setup_slack_ns,0.106914
 mrc_channel,synth_cells,13239
 mrc_channel,timed_endpoints,16184
@@ -23,7 +23,7 @@ mrc_channel_deep,exceptions,3
 mrc_channel_deep,hold_slack_ns,0.073754
 mrc_channel_deep,multicycles,3
 mrc_channel_deep,period_ns,6.25
-mrc_channel_deep,power_mw,18.1975
+mrc_channel_deep,power_mw,18.1693
 mrc_channel_deep,setup_slack_ns,0.033726
 mrc_channel_deep,synth_cells,13421
 mrc_channel_deep,timed_endpoints,16423
@@ -39,19 +39,19 @@ mrc_top,bench_steps_phase_settling_symbols,217.5
 mrc_top,bench_steps_phase_step_deg,29.95
 mrc_top,bench_window_from_ns,510103
 mrc_top,bench_window_to_ns,612503
-mrc_top,cell_area_um2,439987
+mrc_top,cell_area_um2,438898
 mrc_top,core_area_um2,4.49144e+06
 mrc_top,die_area_um2,4.68014e+06
 mrc_top,excepted_endpoints,13283
 mrc_top,exceptions,7
-mrc_top,hold_slack_ns,0.082567
+mrc_top,hold_slack_ns,0.097319
 mrc_top,max_delays_ns,6.25
 mrc_top,period_ns,6.25
-mrc_top,power_mw,87.3038
-mrc_top,setup_slack_ns,0.545947
-mrc_top,synth_cells,21218
+mrc_top,power_mw,87.2146
+mrc_top,setup_slack_ns,0.730457
+mrc_top,synth_cells,21158
 mrc_top,timed_endpoints,22432
-mrc_top,wire_length_um,1.68996e+06
+mrc_top,wire_length_um,1.64607e+06
 mrc_top_deep,bench_cycles,151000
 mrc_top_deep,bench_cycles_per_symbol,2
 mrc_top_deep,bench_steps_frequency_peak_mrad,360.8
@@ -63,16 +63,16 @@ mrc_top_deep,bench_steps_phase_settling_symbols,217.5
 mrc_top_deep,bench_steps_phase_step_deg,29.95
 mrc_top_deep,bench_window_from_ns,841353
 mrc_top_deep,bench_window_to_ns,943753
-mrc_top_deep,cell_area_um2,439058
+mrc_top_deep,cell_area_um2,445662
 mrc_top_deep,core_area_um2,5.55979e+06
 mrc_top_deep,die_area_um2,5.77037e+06
 mrc_top_deep,excepted_endpoints,13367
 mrc_top_deep,exceptions,7
-mrc_top_deep,hold_slack_ns,0.094122
+mrc_top_deep,hold_slack_ns,0.087228
 mrc_top_deep,max_delays_ns,6.25
 mrc_top_deep,period_ns,6.25
-mrc_top_deep,power_mw,83.4417
-mrc_top_deep,setup_slack_ns,0.328426
-mrc_top_deep,synth_cells,21304
+mrc_top_deep,power_mw,83.7859
+mrc_top_deep,setup_slack_ns,0.374756
+mrc_top_deep,synth_cells,21389
 mrc_top_deep,timed_endpoints,22566
-mrc_top_deep,wire_length_um,1.6882e+06
+mrc_top_deep,wire_length_um,1.69936e+06
