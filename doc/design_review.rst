@@ -26,8 +26,10 @@ release 2.0 was made; the release run R10 covers them. Case 83 is the finding R4
 findings R37, R38, R39, R41 and R42 of that review, which the derivative's
 first full pass D1 and its checks cover. Cases 89 to 93 are faults of the
 function found at the top's ports and in the RTL after release 2.0.1, and
-cases 94 to 96 were found while release 2.1 was made; the release run R14
-covers them for both products.
+cases 94 to 96 were found while release 2.1 was made; the release run R16
+covers them for both products. Case 97 is a fault of the function found at
+the top's ports after release 2.1; the release run R17 covers it for both
+products.
 
 Checked and found sound: the 13-register carrier loop and the phase
 detector's six-cycle pairing, the accumulator range (20,480 against 32,768),
@@ -290,4 +292,9 @@ north-edge channel and the shift-mode case analysis.
 96   The model kept the stopped acquisition's mask in the         minor     the model clears the mask and loop enables while idle, as the   a stop-and-restart case at
      ``acq_start`` cycle, one symbol more than the RTL after a              RTL does                                                        four restart cycles
      restart
+97   A move by an odd number of samples carries every symbol's    serious   the symbol phase toggles in V0 + 1 when the shift is odd; the   symbol phase ``odd``,
+     samples to the other cycle parity, while the symbol phase              model does the same                                             ``even``, ``join``
+     kept PHASE's value: with the shaped waveform about 42% of
+     the symbols after the move are wrong, for good when a
+     missing aperture is then found in the raised position
 ===  ===========================================================  ========  ==============================================================  ==========================

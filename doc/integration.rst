@@ -16,11 +16,11 @@ files. Those marked R9 come from release
 release that made them. Each still holds where the later releases did not
 change the part it describes; release 2.0 lays both levels out anew, so the
 figures of timing, power, IR drop, the clock tree and scan are R10's.
-Release 2.1 lays the top out again (release run R16) and keeps the
-partition. The partition's figures on this page therefore hold for it, while
-the top's are release 2.0's wherever they are marked R10; the top's figures
-of release 2.1 are in the release notes and the README, and its hand-off
-views come from R16.
+Releases 2.1 and 2.1.1 lay the top out again (release runs R16 and R17)
+and keep the partition. The partition's figures on this page therefore hold
+for it, while the top's are release 2.0's wherever they are marked R10; the
+top's figures of release 2.1.1 are in the release notes and the README, and
+its hand-off views come from R17.
 
 The block is a 160 MHz grade: it is closed with ``clk_core`` at 6.25 ns
 and runs at any period from there to 7.30 ns (137 MHz), with the same
@@ -74,6 +74,23 @@ the GDS's top cell and bounding box with the LEF (this needs KLayout's
 Python module). ``make handoff`` itself refuses a written SDC that names a
 path on this machine. ``make check-views-fault`` shows each check refusing a
 bad copy.
+
+Changes in release 2.1.1
+------------------------
+
+Release 2.1.1 keeps the slicer on the right sample of each symbol across a
+move. The partition and all its views are release 2.0's byte for byte. The
+top is laid out again from its new netlist in release 2.0's die, with the
+same pin shapes, pin order and supply straps, so you take the top's views
+from the new hand-off. ``REVISION`` still reads 0x2100, so software cannot
+tell release 2.1.1 from 2.1 by it.
+
+* After a move by an odd number of samples the symbol phase toggles, so the
+  decoder port keeps receiving the symbols, not the samples between them
+  (specification, Acquisition timing). ``STATUS`` bit 12 can therefore
+  change in tracking, at a move; software that takes it as fixed once PHASE
+  has ended must read it again after a move. With the rectangular waveform
+  nothing changes at the decoder port.
 
 Changes in release 2.1
 ----------------------
@@ -515,11 +532,11 @@ report's, over every flop and SRAM clock pin.
 
 =============  ============================  ====================  ====================
 Clock          Mean arrival at the sinks,    Latest insertion,     Skew, slow / fast
-               slow / fast (R16)             slow / fast
+               slow / fast (R17)             slow / fast
 =============  ============================  ====================  ====================
-``clk_core``   1.973 / 0.822 ns              2.152 / 0.896 ns      0.272 / 0.114 ns
-``clk_dec``    1.190 / 0.484 ns              1.263 / 0.519 ns      0.199 / 0.096 ns
-``clk_reg``    0.561 / 0.231 ns              0.593 / 0.245 ns      0.007 / 0.004 ns
+``clk_core``   2.130 / 0.876 ns              2.327 / 0.959 ns      0.272 / 0.129 ns
+``clk_dec``    1.256 / 0.513 ns              1.344 / 0.553 ns      0.236 / 0.104 ns
+``clk_reg``    0.474 / 0.191 ns              0.499 / 0.202 ns      0.002 / 0.002 ns
 =============  ============================  ====================  ====================
 
 The latest insertion and the skew of each clock are in the clock report of
@@ -762,14 +779,14 @@ also holds the acquisition. At 137 MHz the block draws about 137/160 of
 these figures.
 
 =========================  =====================  =====================
-Figure                     ``mrc_channel`` (R16)  ``mrc_top`` (R16)
+Figure                     ``mrc_channel`` (R17)  ``mrc_top`` (R17)
 =========================  =====================  =====================
-Total                      19.19 mW               87.30 mW
-Internal                   14.19 mW               7.22 mW
-Switching                  4.99 mW                3.33 mW
+Total                      19.10 mW               86.85 mW
+Internal                   14.15 mW               7.26 mW
+Switching                  4.95 mW                3.20 mW
 Leakage                    0.004 mW               0.006 mW
-Clock network              2.83 mW                2.58 mW
-Macros                     3.19 mW                78.67 mW
+Clock network              2.83 mW                2.55 mW
+Macros                     3.19 mW                78.30 mW
 =========================  =====================  =====================
 
 Internal, switching and leakage power are those of the level's own cells and

@@ -1,6 +1,69 @@
 Kebnekaise-MRC release notes
 ============================
 
+Release 2.1.1
+-------------
+
+Release 2.1.1 repairs one fault of the function in the acquisition, which
+the base shares with the deep-alignment derivative. The partition and all
+its views are release 2.0's byte for byte. The top is synthesized and laid
+out again in release 2.0's die, pins and supply straps. ``REVISION`` still
+reads 0x2100, so software cannot tell release 2.1.1 from 2.1 by it.
+
+What changed
+~~~~~~~~~~~~
+
+* Moves by an odd number of samples. A move adds one shift to every kept
+  channel's offset. When the shift was odd, every symbol's samples reached
+  the combiner one cycle parity later while the symbol phase kept the
+  value that PHASE had chosen, so the slicer took the sample between two
+  symbols: with the shaped waveform about 42% of the symbols after such a
+  move were wrong, every other round while an aperture above the power
+  floor stayed unfound, and for good once a missing aperture was found in
+  the raised position. The symbol phase now toggles with an odd shift
+  (specification, Acquisition timing), and ``STATUS`` bit 12 shows it.
+* Tests: a symbol-phase bench for each top with the shaped waveform, moves
+  by odd and even shifts and an aperture that joins after an odd move
+  (verification page). The reference model follows the change. No top
+  case file changed; the partitions' run files recorded from system runs
+  did, and with them the partition's power figure.
+
+Figures and limitations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run R17 built commit b6c2f89 from a clean clone with an empty
+build folder. ``make signoff`` found the partition's views equal to release
+2.0's checksums and gave SIGNOFF PASS for the partition (31 passed) and the
+top (33 passed) under the release bars, with ``lock``, ``frozen``,
+``record`` and the goals judged; every one of its own steps passed, and
+``make handoff`` wrote the hand-off views. The same run signed off the
+derivative's levels under the ordinary bars (README).
+
+============================================  ================  ================
+Figure                                        Release 2.1.1     Release 2.1
+                                              (R17)             (R16)
+============================================  ================  ================
+Setup slack, top, slow corner (goal +0.25)    +0.730 ns         +0.546 ns
+Hold slack, top                               +0.097 ns         +0.083 ns
+Setup and hold slack, partition               +0.107, +0.097    the same
+Flat timing, setup and hold                   +0.190, +0.099    +0.190, +0.100
+Block power at 160 MHz (goal 90.0 mW)         86.85 mW          87.30 mW
+Partition power (goal 19.3 mW)                19.10 mW          19.19 mW
+Top's own clock network (limit 3.5 mW)        2.55 mW           2.58 mW
+Clock insertion and skew, slow                2.327, 0.272 ns   2.152, 0.272 ns
+Static IR drop, VDD / VSS, both levels        0.182% / 0.228%   0.215% / 0.284%
+Top cells, synthesized                        21,158            21,218
+Top spare distance (limit 200 um)             161 um            174 um
+Port budgets, least margin                    0.217 ns          0.123 ns
+Top mutants, all / control                    26 of 30, 18/20   26 of 30, 19/20
+============================================  ================  ================
+
+The partition's power is lower only because its workload run file changed;
+its layout is release 2.0's. The top's mutant draw changed with the RTL's
+lines: its new control survivor writes an engine Q weight at an update
+with G = 0, which loads nothing, and the next update with G > 0 writes it
+again before its load, so by reasoning it changes no port.
+
 Release 2.1
 -----------
 
@@ -78,7 +141,7 @@ Top mutants, all / control                    26 of 30, 19/20   27 of 30, 20/20
 The weights stay unity for up to 41,100 cycles after TRACK is entered, and
 after every move and fade, before the first engine weights load. A move by
 an odd number of samples still puts the slicer on the other sample of each
-symbol, as in earlier releases.
+symbol, as in earlier releases; release 2.1.1 repairs it.
 
 Release 2.0.1
 -------------

@@ -484,7 +484,11 @@ failure is the shift's parity. After a second odd move the old RTL is right
 again, since two odd shifts cancel. The bench does not check the shift's
 value (823, 822, 1,647, 1,646 are printed), and the ``join`` run never ends
 a round while channel 3 is dark, which the acquisition bench's ``dark`` run
-checks.
+checks. Its weaknesses: the mapping's error count stays 0 where no word
+has mapped, and its repeat check is blind there, so the fraction and the
+unmapped count carry the verdict; the 20-cycle latency that centres the
+alignment search was measured, not derived; and the exact check before the
+first move relies on the noise staying within 4 codes.
 
 Partition testbench
 -------------------
@@ -886,6 +890,15 @@ resets are caught in the same way. ``u_accumulators.error_i1``,
 and ``u_combiner.decision_valid`` were tried by setting
 ``UNLOAD_MUTANTS_mrc_channel`` and ``UNLOAD_MUTANTS_mrc_top`` on the command
 line.
+
+The top's draw of release 2.1.1 (R17) differs from release 2.1's where the
+RTL's lines moved. Its control survivor 113 holds ``gain != 32'd0`` at 1 in
+the write of the engine's Q weights, so in an update whose G is 0 channel
+0's Q weight is written to 0 in the one SELECT cycle before FINISHED. Such
+an update loads nothing (specification, Weight engine), and the next update
+with G > 0 writes every channel's weights again before its load, so by
+reasoning it changes no port. No bench catches it, and sign-off's
+equivalence proof does not settle it.
 
 Fault check
 ~~~~~~~~~~~

@@ -150,6 +150,11 @@ DS6t    2026-12-26  dcd92fa  deep top     partial: PASS       +0.328  0      +0.
 R14     2026-12-26  1742ff5  both         stopped                                                                  2026-12-26-release-2.1.rst
 R15     2026-12-26  cc0087a  both         stopped                                                                  2026-12-26-release-2.1.rst
 R16     2026-12-26  2b1f002  both         release: PASS       +0.107  0      +0.097            0               2026-12-26-release-2.1.rst
+P54     2026-12-26  31b65e2  mrc_top      routed, GDS         -0.325  -34.6  +0.099  0         0      438,898  2026-12-26-release-2.1.1.rst
+DP5     2026-12-26  31b65e2  deep top     routed, GDS         -0.312  -40.7  +0.105  0         0      445,662  2026-12-26-release-2.1.1.rst
+S32t    2026-12-26  31b65e2  mrc_top      partial: PASS       +0.730  0      +0.097            0      438,898  2026-12-26-release-2.1.1.rst
+DS7t    2026-12-26  31b65e2  deep top     partial: PASS       +0.375  0      +0.087            0      445,662  2026-12-26-release-2.1.1.rst
+R17     2026-12-26  b6c2f89  both         release: PASS       +0.107  0      +0.097            0               2026-12-26-release-2.1.1.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -295,6 +300,12 @@ record with the timing, power, placement, routing, size, exception,
 crossing and bench checks. The release runs R14 and R15 were stopped for
 test changes, and R16 is the release run. The partition rows of R16 are
 the base partition's.
+
+P54 to R17 are release 2.1.1's symbol-phase repair, which changes only the
+tops' RTL. P54 and DP5 laid out both tops on 31b65e2, and S32t and DS7t
+renewed both tops' record with the same checks as S31t and DS6t, and the
+partitions' power figures on their new workload run files. R17 is the
+release run; its partition row is the base partition's.
 
 Register activity
 -----------------
