@@ -218,12 +218,14 @@ Write of 1 to ``acq_enable`` while it is 1        Changes nothing; the acquisiti
 Write of 1 to ``STATUS`` bit 14 in a cycle in     The flag stays set: the set wins over the clear.
 which bit 13 is 1
 Write of ``acq_enable`` 1 to 0                    The controller stops in the next cycle; offsets, loop enables, mask,
-                                                        phase and weights keep their values and become the registers'.
+                                                  phase and weights keep their values and become the registers': the
+                                                  values that the channels and the combiner take in the cycle after
+                                                  the write.
 ================================================  ===================================================================
 
 When ``acq_enable`` goes from 1 to 0, ``OFFSET_K``, ``MANUAL`` and the
-``WEIGHT`` registers take the values that were on the ports, so the channels
-do not move.
+``WEIGHT`` registers take those values, so neither the channels nor the
+combiner move.
 
 Deep-alignment derivative
 -------------------------

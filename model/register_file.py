@@ -50,6 +50,7 @@ class RegisterFile:
         self.manual_mask = 0
         self.manual_loop_enable = 0
         self.manual_phase = 0
+        self.stop_capture = 0
         self.config = dict(CONFIG_RESET)
         self.drop_count = 0
         self.offset = [0, 0, 0, 0]
@@ -116,10 +117,17 @@ class RegisterFile:
         stop = write and address == ADDRESS_CONTROL and acq_enable and not wdata & 1
         if access_valid:
             self.access_rdata = self.read_value(address, status, live)
-        if stop:
+        # A stop takes what the channels and the combiner take in the cycle
+        # after the write: the next port values in the write cycle, and the
+        # combiner's mask and phase in the cycle after it (stop_capture),
+        # when the top still shows the controller's own values.
+        capture = self.stop_capture
+        self.stop_capture = int(bool(stop))
+        if capture:
             self.manual_mask = live.mask
-            self.manual_loop_enable = live.loop_enable
             self.manual_phase = live.phase
+        if stop:
+            self.manual_loop_enable = live.loop_enable
             self.offset = list(live.offset)
             self.weight_i = [(weight >> 12) & 0xFFF for weight in live.weight]
             self.weight_q = [weight & 0xFFF for weight in live.weight]

@@ -59,12 +59,14 @@ class Core:
 
     # Combinational values of the current cycle
     def mask(self):
-        if self.register_file.acq_enable:
+        registers = self.register_file
+        if registers.acq_enable or registers.stop_capture:
             return self.acquisition.mask
         return self.register_file.manual_mask
 
     def phase(self):
-        if self.register_file.acq_enable:
+        registers = self.register_file
+        if registers.acq_enable or registers.stop_capture:
             return self.acquisition.phase
         return self.register_file.manual_phase
 

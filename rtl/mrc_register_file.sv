@@ -22,6 +22,7 @@ module mrc_register_file #(
   output logic [3:0]             manual_mask,
   output logic [3:0]             manual_loop_enable,
   output logic                   manual_phase,
+  output logic                   stop_capture,
   output logic [15:0]            loop_kp,
   output logic [15:0]            loop_ki,
   output logic [15:0]            settle,
@@ -116,11 +117,27 @@ module mrc_register_file #(
   end
 
   // Load MANUAL by write or on acquisition stop
+  // A stop takes the values that the channels and the combiner take in
+  // the cycle after the write. The loop enables are the partitions' next
+  // port values in the write cycle. The mask and the symbol phase feed the
+  // combiner from the controller's own registers, so they are taken one
+  // cycle later (stop_capture), when those registers hold the values that
+  // the controller gave them at the write; the top keeps the combiner on
+  // the controller's registers through that cycle.
+  logic manual_write;
   logic manual_load;
   logic manual_clock;
 
-  assign manual_load = acq_stop
-                    || (write_strobe && access_address == ADDRESS_MANUAL && !acq_enable);
+  assign manual_write = write_strobe && access_address == ADDRESS_MANUAL && !acq_enable;
+  assign manual_load  = acq_stop || stop_capture || manual_write;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      stop_capture <= 1'b0;
+    end else begin
+      stop_capture <= acq_stop;
+    end
+  end
 
   mrc_clock_gate u_manual_gate (
     .clk         (clk_core),
@@ -135,13 +152,14 @@ module mrc_register_file #(
       manual_loop_enable <= 4'd0;
       manual_phase       <= 1'b0;
     end else if (acq_stop) begin
-      manual_mask        <= live_mask;
       manual_loop_enable <= live_loop_enable;
-      manual_phase       <= live_phase;
-    end else begin
+    end else if (manual_write) begin
       manual_mask        <= access_wdata[3:0];
       manual_loop_enable <= access_wdata[7:4];
       manual_phase       <= access_wdata[8];
+    end else if (stop_capture) begin
+      manual_mask        <= live_mask;
+      manual_phase       <= live_phase;
     end
   end
 

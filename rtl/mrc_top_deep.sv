@@ -88,6 +88,7 @@ module mrc_top_deep #(
   logic [3:0]       manual_mask;
   logic [3:0]       manual_loop_enable;
   logic             manual_phase;
+  logic             stop_capture;
   logic [15:0]      loop_kp;
   logic [15:0]      loop_ki;
   logic [15:0]      settle;
@@ -255,8 +256,10 @@ module mrc_top_deep #(
   );
 
   // Combiner, slicer and buffer write
-  assign mask         = acq_enable ? acq_mask : manual_mask;
-  assign symbol_phase = acq_enable ? acq_phase : manual_phase;
+  // The combiner stays on the controller's mask and phase through the
+  // cycle after a stop, while the register file takes them
+  assign mask         = (acq_enable || stop_capture) ? acq_mask : manual_mask;
+  assign symbol_phase = (acq_enable || stop_capture) ? acq_phase : manual_phase;
 
   mrc_combiner u_combiner (
     .clk            (clk_core),
@@ -481,6 +484,7 @@ module mrc_top_deep #(
     .manual_mask        (manual_mask),
     .manual_loop_enable (manual_loop_enable),
     .manual_phase       (manual_phase),
+    .stop_capture       (stop_capture),
     .loop_kp            (loop_kp),
     .loop_ki            (loop_ki),
     .settle             (settle),
