@@ -137,3 +137,16 @@ files = ["tb/mrc_move_phase_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=odd", "+test=even", "+test=join"]
+
+# An acquisition stop performed in the cycle of an odd move's offset load
+# and phase toggle (V0 + 1), found by restarting the odd case for each
+# trial and bisecting the stop time in steps under one clk_core period;
+# every stop must leave offsets and symbol phase that belong together, and
+# the symbols must be right once MANUAL is written back. A block of its
+# own, since its trials take longer than the other runs together.
+[[extra_bench]]
+top = "mrc_move_phase_tb"
+files = ["tb/mrc_move_phase_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=stop"]

@@ -8,6 +8,16 @@
   localparam int     WORD_RUN = 32;
   localparam int     LIGHT_AFTER = 2_000;
 
+  // Stop trials
+  // A trial writes CONTROL only once every ring holds samples of its own,
+  // so that no trial reads what the trial before it left in the buffers.
+  localparam int     STOP_START = RANGE + 512;
+  localparam int     SPARSE_EDGES = 256;
+  localparam int     POLL_EDGES = 24;
+  localparam int     IDLE_EDGES = 8;
+  localparam int     TRIAL_LIMIT = 16;
+  localparam longint REG_PERIOD = 2 * REG_HALF;
+
   // Judged windows
   // LATENCY is about the cycles from a sample at the ADC port to its word
   // at the decoder port, less channel 0's offset. It only centres the
@@ -29,14 +39,17 @@
   // Register addresses
   localparam logic [7:0] CONTROL = 8'h01;
   localparam logic [7:0] STATUS = 8'h02;
+  localparam logic [7:0] MANUAL = 8'h03;
   localparam logic [7:0] SETTLE = 8'h06;
   localparam logic [7:0] LAGS = 8'h0A;
   localparam logic [7:0] OFFSET = 8'h10;
 
   // Acquisition states
   localparam int IDLE = 0;
+  localparam int CLOSE = 4;
   localparam int TRACK = 5;
   localparam int FADE = 6;
+  localparam int MOVE = 7;
 
   // Decoder stream tracker
   typedef struct {
@@ -98,7 +111,8 @@
   bit          noise_only = 1'b0;
   int          light_at = -1;
   logic [31:0] symbol_seed = 32'h0000_0018;
-  logic [31:0] noise_state [4] = '{32'h1B87_3593, 32'h7FEB_352D, 32'h68E3_1DA4, 32'h0B5C_F0A1};
+  localparam logic [31:0] NOISE_START [4] = '{32'h1B87_3593, 32'h7FEB_352D, 32'h68E3_1DA4, 32'h0B5C_F0A1};
+  logic [31:0] noise_state [4] = NOISE_START;
   logic [1:0]  symbols [];
   int          index_of [longint];
   int          collisions = 0;
@@ -122,6 +136,31 @@
   logic [1:0]  window_words [$];
   tracker_t    window_start;
   tracker_t    window_finish;
+  logic [31:0] stream_sum = '0;
+  real         last_percent = 0.0;
+
+  // Stop trials: clocks that restart with every trial, one stretched
+  // clk_reg low phase, and the polls of the first trial
+  bit          clocks_on = 1'b0;
+  int          clocks_live = 0;
+  int          reg_edges = 0;
+  int          request_edge = -1;
+  int          stretch_edge = -1;
+  longint      stretch_ps = 0;
+  int          trial = -1;
+  longint      total_cycles = 0;
+  int          track_edge = -1;
+  int          move_edge = -1;
+  int          record_edge [$];
+  int          record_cycle [$];
+  logic [15:0] record_status [$];
+  int          record_words [$];
+  logic [31:0] record_sum [$];
+  longint      trial_stop_ps [$];
+  bit          trial_shifted [$];
+  logic [15:0] trial_manual [$];
+  real         trial_percent [$];
+  int          trial_cycles [$];
 
   function automatic logic [31:0] xorshift(logic [31:0] x);
     x = x ^ (x << 13);
@@ -390,6 +429,10 @@
       "join": begin
         delay = JOIN_DELAY;
       end
+      "stop": begin
+        delay = ODD_DELAY;
+        noise_only = 1'b1;
+      end
       default: begin
         fail({"unknown test ", test_name});
       end
@@ -403,6 +446,15 @@
              symbol_seed, core_period);
     prepare(run_limit / 2 + 4);
     check_mapping();
+    if (test_name == "stop") begin
+      run_stop();
+    end else begin
+      run_cases();
+    end
+  end
+
+  // Odd, even and join: one pass from reset
+  task automatic run_cases();
     running = 1'b1;
 
     fork
@@ -433,7 +485,7 @@
       fail($sformatf("%0d checks failed, first: %s", failures, first_failure));
     end
     finish_run(1'b0, "");
-  end
+  endtask
 
   // Count core cycles
   always @(posedge clk_core) begin
@@ -509,6 +561,7 @@
       window_start = stream;
     end
     track(stream, decision, $sformatf("cycle %0d", cycle));
+    stream_sum = stream_sum * 32'd1_000_003 + 32'(decision);
     if (!window_open) begin
       return;
     end
@@ -574,6 +627,7 @@
       end
     end
     percent = 100.0 * real'(best_right) / real'(words);
+    last_percent = percent;
     unmapped = window_finish.unmapped - window_start.unmapped;
     errors = (window_finish.errors + window_finish.pending) - (window_start.errors + window_start.pending);
     errors = errors < 0 ? 0 : errors;
@@ -602,6 +656,7 @@
     int waited = 0;
 
     @(negedge clk_reg);
+    request_edge = reg_edges;
     reg_write = write;
     reg_addr = address;
     reg_wdata = write ? wdata : 16'h0000;
@@ -813,4 +868,412 @@
     $display("cycle %0d: channel 3 joined at OFFSET_3 %0d, aligned at %0d", cycle, value,
              offset_zero - (delay[3] - delay[0]));
     fill_window("after_join");
+  endtask
+
+  // Stop: a write of CONTROL = 0 performed in V0 + 1 of the first move
+  // The ports do not show the core cycle in which a write is performed, so
+  // each stop time is a trial of its own. A trial restarts the odd case from
+  // reset with the same clocks, stimulus and register traffic, checked poll
+  // by poll against the first trial, and differs only in when the stop is
+  // raised. The request crosses into clk_core through a synchronizer, so the
+  // write is performed a fixed number of clk_core edges after the first one
+  // that sees it: the cycle never falls when the request comes later, and
+  // rises by at most one when it comes less than one period later. A stop
+  // performed in V0 or earlier leaves the old offsets and one in V0 + 1 or
+  // later the shifted ones. When two stops less than a period apart leave
+  // old and shifted offsets, the later was therefore performed in V0 + 1
+  // and the earlier in V0. Stretching the clk_reg low phase after the
+  // request moves the stop in whole nanoseconds, and bisection narrows the
+  // bracket that the first trial's polls give.
+  task automatic core_clock();
+    clocks_live++;
+    while (clocks_on) begin
+      #(core_period / 2) clk_core = ~clk_core;
+    end
+    clocks_live--;
+  endtask
+
+  task automatic dec_clock();
+    clocks_live++;
+    while (clocks_on) begin
+      #(DEC_HALF) clk_dec = ~clk_dec;
+    end
+    clocks_live--;
+  endtask
+
+  // Count each falling edge before it happens, so that every process woken
+  // by the edge already sees its number
+  task automatic reg_clock();
+    clocks_live++;
+    while (clocks_on) begin
+      #(REG_HALF) clk_reg = 1'b1;
+      #(REG_HALF);
+      reg_edges++;
+      clk_reg = 1'b0;
+      if (reg_edges == stretch_edge && stretch_ps > 0) begin
+        #(stretch_ps);
+      end
+    end
+    clocks_live--;
+  endtask
+
+  // Fail and hold the calling process, since the simulator would otherwise
+  // let it run on and print after the verdict
+  task automatic halt(string reason);
+    fail(reason);
+    wait (!finished);
+  endtask
+
+  // Restart the case from reset with the clocks in their first phase
+  task automatic begin_trial();
+    rst_core_n = 1'b0;
+    rst_dec_n = 1'b0;
+    rst_reg_n = 1'b0;
+    running = 1'b0;
+    clocks_on = 1'b0;
+    wait (clocks_live == 0);
+    clk_core = 1'b0;
+    clk_dec = 1'b0;
+    clk_reg = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    for (int k = 0; k < 4; k++) begin
+      adc_i[k] = '0;
+      adc_q[k] = '0;
+      adc_valid[k] = 1'b0;
+    end
+    #(REG_PERIOD);
+
+    trial++;
+    cycle = -1;
+    reg_edges = 0;
+    request_edge = -1;
+    stretch_edge = -1;
+    stretch_ps = 0;
+    noise_state = NOISE_START;
+    stream = new_tracker();
+    stream.armed = 1'b1;
+    stream_sum = '0;
+    window_open = 1'b0;
+    status = 16'h0000;
+    state = IDLE;
+    offset_zero = -1;
+    waiting_for = "the start";
+    cycle_limit = 20_000;
+
+    running = 1'b1;
+    clocks_on = 1'b1;
+    fork
+      core_clock();
+      dec_clock();
+      reg_clock();
+    join_none
+  endtask
+
+  // Keep the first trial's polls, and hold every later trial to them
+  task automatic record_poll(int number, logic [15:0] value);
+    if (trial == 0) begin
+      record_edge.push_back(request_edge);
+      record_cycle.push_back(cycle);
+      record_status.push_back(value);
+      record_words.push_back(stream.words);
+      record_sum.push_back(stream_sum);
+      return;
+    end
+    if (number >= record_edge.size()) begin
+      halt($sformatf("trial %0d: poll %0d at clk_reg edge %0d, after the first trial's last poll", trial, number,
+                     request_edge));
+    end else if (request_edge != record_edge[number] || cycle != record_cycle[number]
+                 || value != record_status[number] || stream.words != record_words[number]
+                 || stream_sum != record_sum[number]) begin
+      halt($sformatf("trial %0d departs from the first at poll %0d: edge %0d, cycle %0d, STATUS %04h, %0d words, sum %08h; first trial edge %0d, cycle %0d, STATUS %04h, %0d words, sum %08h",
+                     trial, number, request_edge, cycle, value, stream.words, stream_sum, record_edge[number],
+                     record_cycle[number], record_status[number], record_words[number], record_sum[number]));
+    end
+  endtask
+
+  // One trial of the odd case. A stop time below 0 polls until the move is
+  // seen and raises the stop soon after. Any other puts the clk_reg rising
+  // edge that takes the stop request at stop_ps plus half a clk_reg period
+  // after the trial's start.
+  task automatic run_trial(longint stop_ps, output bit shifted);
+    logic [15:0] value;
+    logic [15:0] manual;
+    int          polls = 0;
+    int          stop_edge = -1;
+    bit          tracking = 1'b0;
+    bit          phase = 1'b0;
+    int          offsets [4];
+    int          old_offsets [3];
+    int          new_offsets [3];
+    int          highest = 0;
+    bit          old_seen;
+    bit          new_seen;
+    int          held_cycle;
+    string       kind;
+    string       label;
+
+    begin_trial();
+    if (trial >= TRIAL_LIMIT) begin
+      halt($sformatf("%0d trials, at most %0d expected", trial + 1, TRIAL_LIMIT));
+    end
+    if (stop_ps >= 0) begin
+      stop_edge = int'(stop_ps / REG_PERIOD);
+      stretch_edge = stop_edge;
+      stretch_ps = stop_ps % REG_PERIOD;
+      $display("trial %0d: stop at %0d ns, raised at clk_reg edge %0d with the low phase after it %0d ns longer",
+               trial, stop_ps / 1_000, stop_edge, stretch_ps / 1_000);
+    end else begin
+      $display("trial %0d: polls up to the first move", trial);
+    end
+
+    wait (cycle >= STOP_START);
+    read_pace();
+    write_register(CONTROL, 16'h0003);
+
+    // Poll STATUS now and then up to TRACK, then back to back
+    waiting_for = "TRACK";
+    cycle_limit = cycle + 6 * sweep_cycles + 40_000;
+    forever begin
+      if (stop_edge >= 0 && reg_edges + POLL_EDGES > stop_edge) begin
+        break;
+      end
+      read_register(STATUS, value);
+      record_poll(polls, value);
+      polls++;
+      state = int'(value[2:0]);
+      if (value[12:0] != status[12:0]) begin
+        $display("cycle %0d: %s, found %b, mask %b, symbol phase %b", cycle, state_name(state), value[7:4],
+                 value[11:8], value[12]);
+      end
+      status = value;
+      if (state == TRACK) begin
+        if (!tracking) begin
+          phase = value[12];
+          waiting_for = "the move";
+          cycle_limit = cycle + 2 * sweep_cycles + 4 * settle_cycles + 20_000;
+        end
+        tracking = 1'b1;
+        track_edge = request_edge;
+      end else if (tracking) begin
+        break;
+      end else if (state == IDLE || state == FADE || state == MOVE) begin
+        halt($sformatf("state %s before TRACK", state_name(state)));
+      end
+      if (!tracking) begin
+        while (reg_edges % SPARSE_EDGES != 0) begin
+          @(negedge clk_reg);
+        end
+      end
+    end
+
+    // The first trial stops after the move and sets the bracket
+    if (stop_ps < 0) begin
+      if (state != MOVE && state != CLOSE) begin
+        halt($sformatf("state %s after TRACK, MOVE or CLOSE expected", state_name(state)));
+      end
+      move_edge = request_edge;
+      stop_edge = reg_edges + IDLE_EDGES;
+      stop_ps = longint'(stop_edge) * REG_PERIOD;
+      $display("cycle %0d: %s read at clk_reg edge %0d, TRACK at edge %0d; stop at %0d ns", cycle,
+               state_name(state), move_edge, track_edge, stop_ps / 1_000);
+    end
+    check(status[7:4] == 4'b0111, $sformatf("trial %0d: found %b at the last poll, 0111 expected", trial,
+                                           status[7:4]));
+
+    // Raise the stop into an idle port
+    if (reg_edges + IDLE_EDGES > stop_edge) begin
+      halt($sformatf("trial %0d: the last poll ended at clk_reg edge %0d, within %0d edges of the stop at %0d",
+                     trial, reg_edges, IDLE_EDGES, stop_edge));
+    end
+    while (reg_edges < stop_edge - 1) begin
+      @(negedge clk_reg);
+    end
+    waiting_for = "the stop";
+    cycle_limit = cycle + 2_000;
+    write_register(CONTROL, 16'h0000);
+    if (request_edge != stop_edge) begin
+      halt($sformatf("trial %0d: stop raised at clk_reg edge %0d, %0d intended", trial, request_edge, stop_edge));
+    end
+
+    // Read what the stop left
+    for (int k = 0; k < 4; k++) begin
+      read_register(OFFSET + 8'(k), value);
+      offsets[k] = int'(value);
+    end
+    read_register(MANUAL, manual);
+    read_register(STATUS, value);
+    check(value[2:0] == 3'(IDLE), $sformatf("trial %0d: state %s after the stop, IDLE expected", trial,
+                                             state_name(int'(value[2:0]))));
+
+    // Rebased offsets put the latest channel at 0, and the move raises the
+    // earliest to RANGE - 1
+    for (int k = 0; k < 3; k++) begin
+      highest = delay[k] > highest ? delay[k] : highest;
+    end
+    old_seen = 1'b1;
+    new_seen = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      old_offsets[k] = highest - delay[k];
+      new_offsets[k] = old_offsets[k] + RANGE - 1 - highest;
+      old_seen &= offsets[k] == old_offsets[k];
+      new_seen &= offsets[k] == new_offsets[k];
+    end
+    if (!old_seen && !new_seen) begin
+      halt($sformatf("trial %0d: OFFSET_0..2 %0d %0d %0d, neither the old %0d %0d %0d nor the shifted %0d %0d %0d",
+                     trial, offsets[0], offsets[1], offsets[2], old_offsets[0], old_offsets[1], old_offsets[2],
+                     new_offsets[0], new_offsets[1], new_offsets[2]));
+    end
+    shifted = new_seen;
+    kind = shifted ? "shifted" : "old";
+    $display("trial %0d: OFFSET_0..3 %0d %0d %0d %0d (%s), MANUAL %03h: symbol phase %b, loop enables %b, mask %b",
+             trial, offsets[0], offsets[1], offsets[2], offsets[3], kind, manual[8:0], manual[8], manual[7:4],
+             manual[3:0]);
+
+    // Old offsets go with the phase that PHASE chose, shifted ones with the
+    // toggled phase
+    check(manual[8] == (shifted ? !phase : phase),
+          $sformatf("trial %0d: %s offsets with symbol phase %b, %b expected (PHASE chose %b)", trial, kind,
+                    manual[8], shifted ? !phase : phase, phase));
+
+    // Run the channels from the registers and judge the symbols. The stop
+    // also ends the move's write suppression, so the words just after it
+    // repeat symbols of the delayed stream, which the tracker reports.
+    last_percent = -1.0;
+    if (shifted) begin
+      write_register(MANUAL, {7'd0, manual[8], 8'h77});
+      held_cycle = cycle;
+      wait (cycle >= held_cycle + 64);
+      label = $sformatf("stop_trial_%0d", trial);
+      open_window(WINDOW_SYMBOLS);
+      waiting_for = $sformatf("%0d words %s", WINDOW_SYMBOLS, label);
+      cycle_limit = cycle + 2 * WINDOW_SYMBOLS + 4_000;
+      wait (!window_open);
+      judge_window(label, offsets[0], 1'b0);
+    end
+
+    $display("trial %0d: %0d cycles, %0d polls", trial, cycle, polls);
+    total_cycles += cycle;
+    trial_stop_ps.push_back(stop_ps);
+    trial_shifted.push_back(shifted);
+    trial_manual.push_back(manual);
+    trial_percent.push_back(last_percent);
+    trial_cycles.push_back(cycle);
+  endtask
+
+  task automatic run_stop();
+    longint      step_ps;
+    longint      after_ps;
+    longint      lower_ps;
+    longint      upper_ps;
+    longint      old_ps;
+    longint      new_ps;
+    longint      middle_ps;
+    int          old_trial;
+    int          new_trial;
+    int          after_trial;
+    bit          shifted;
+    logic [15:0] manual;
+    string       kind;
+    string       right;
+
+    // Step in whole nanoseconds below one clk_core period, and the next
+    // whole nanosecond at or above it. A whole nanosecond never falls on a
+    // clk_core rising edge at 6.25 or 7.3 ns.
+    step_ps = ((core_period + 999) / 1_000 - 1) * 1_000;
+    after_ps = step_ps + 1_000;
+    if (step_ps < 1_000 || step_ps >= core_period) begin
+      halt($sformatf("no whole-nanosecond step below the clk_core period of %0d ps", core_period));
+    end
+
+    fork
+      begin
+        #(longint'(TRIAL_LIMIT) * (run_limit + 1_000) * core_period);
+        fail("watchdog: the trials did not end");
+      end
+    join_none
+
+    // Bracket from the first trial's polls. Each poll there is raised while
+    // the port still lowers the acknowledge of the one before, which delays
+    // it by one clk_reg cycle, so a poll raised at edge n stands for a stop
+    // raised at edge n + 1 into an idle port. The last poll that reads TRACK
+    // was performed before V0, and the first one after TRACK in V0 or later,
+    // so a stop one period after that one is performed in V0 + 1 or later.
+    // Both ends are run as trials before the bisection.
+    run_trial(-1, shifted);
+    check(shifted, "trial 0: the stop after the move leaves the shifted offsets");
+    lower_ps = longint'(track_edge + 1) * REG_PERIOD;
+    upper_ps = longint'(move_edge + 1) * REG_PERIOD + after_ps;
+    $display("bracket: %0d to %0d ns, steps of %0d ns", lower_ps / 1_000, upper_ps / 1_000, step_ps / 1_000);
+
+    run_trial(lower_ps, shifted);
+    if (shifted) begin
+      halt($sformatf("trial %0d: the bracket's lower end leaves the shifted offsets", trial));
+    end
+    $display("check passed: trial %0d: the bracket's lower end leaves the old offsets", trial);
+    old_ps = lower_ps;
+    old_trial = trial;
+    run_trial(upper_ps, shifted);
+    if (!shifted) begin
+      halt($sformatf("trial %0d: the bracket's upper end leaves the old offsets", trial));
+    end
+    $display("check passed: trial %0d: the bracket's upper end leaves the shifted offsets", trial);
+    new_ps = upper_ps;
+    new_trial = trial;
+
+    // Halve the bracket until its ends are less than one period apart
+    while (new_ps - old_ps > step_ps) begin
+      middle_ps = (old_ps + new_ps) / 2_000 * 1_000;
+      run_trial(middle_ps, shifted);
+      if (shifted) begin
+        new_ps = middle_ps;
+        new_trial = trial;
+      end else begin
+        old_ps = middle_ps;
+        old_trial = trial;
+      end
+      $display("bracket: %0d to %0d ns", old_ps / 1_000, new_ps / 1_000);
+    end
+    $display("trial %0d stopped in V0 with the old offsets, trial %0d %0d ns later in V0 + 1 with the shifted ones",
+             old_trial, new_trial, (new_ps - old_ps) / 1_000);
+
+    // MOVE opens the loops in V0 and a stop keeps the loop enables that the
+    // channels take next, so only a stop from V0 on reads them 0
+    manual = trial_manual[old_trial];
+    check(manual[7:4] == 4'b0000,
+          $sformatf("trial %0d: loop enables %b after a stop in V0, 0000 expected", old_trial, manual[7:4]));
+
+    // A stop in V0 + 2 or V0 + 3, unless a trial already stopped there
+    after_trial = -1;
+    for (int number = 0; number <= trial; number++) begin
+      if (trial_stop_ps[number] == new_ps + after_ps) begin
+        after_trial = number;
+      end
+    end
+    if (after_trial < 0) begin
+      run_trial(new_ps + after_ps, shifted);
+      after_trial = trial;
+    end
+    check(trial_shifted[after_trial],
+          $sformatf("trial %0d: a stop %0d ns after V0 + 1 leaves the shifted offsets", after_trial,
+                    after_ps / 1_000));
+
+    $display("trial  stop (ns)  offsets  MANUAL  right (%%)  cycles");
+    for (int number = 0; number <= trial; number++) begin
+      manual = trial_manual[number];
+      kind = trial_shifted[number] ? "shifted" : "old    ";
+      right = trial_percent[number] < 0.0 ? "-" : $sformatf("%0.3f", trial_percent[number]);
+      $display("%5d  %9d  %s  %03h     %9s  %0d", number, trial_stop_ps[number] / 1_000, kind, manual[8:0], right,
+               trial_cycles[number]);
+    end
+    $display("FIGURE stop_trials %0d", trial + 1);
+    $display("FIGURE stop_v0_plus_1_ns %0d", new_ps / 1_000);
+    $display("FIGURE right_after_stop_pct %0.3f", trial_percent[new_trial]);
+    $display("FIGURE cycles %0d", total_cycles);
+    if (failures != 0) begin
+      fail($sformatf("%0d checks failed, first: %s", failures, first_failure));
+    end
+    finish_run(1'b0, "");
   endtask
