@@ -453,6 +453,13 @@ symbol phase ``even``  172,831,         The same with channel 2 at 201 samples (
 symbol phase ``join``  168,857,         Channel 3 dark until tracking, then at 600 samples (1,200), which
                        312,165          only the raised position reaches: one odd move, then it joins,
                                         and 4,000 words after it are at least 99.9% right.
+symbol phase ``stop``  1,384,649,       The ``odd`` case restarted from reset about ten times, each trial
+                       2,623,655        with a write of ``CONTROL`` = 0 raised at another time, bisected in
+                       (all trials)     whole nanoseconds to the first stop that leaves the shifted
+                                        offsets, which is performed in V0 + 1. Every stop must leave the
+                                        old offsets with the old symbol phase or the shifted offsets with
+                                        the toggled one, and 4,000 words after ``MANUAL`` is written back
+                                        with its own phase are at least 99.9% right.
 =====================  ===============  ==================================================================
 
 The acquisition bench maps every decoded word back to its place in the sent
@@ -489,6 +496,47 @@ has mapped, and its repeat check is blind there, so the fraction and the
 unmapped count carry the verdict; the 20-cycle latency that centres the
 alignment search was measured, not derived; and the exact check before the
 first move relies on the noise staying within 4 codes.
+
+The ``stop`` run restarts the ``odd`` case from reset for each trial, with
+the same clocks, stimulus and register traffic, and holds every poll of
+each trial (``clk_reg`` edge, core cycle, ``STATUS``, decoder word count and
+checksum) against the first trial's. It moves its stop by stretching one
+low phase of ``clk_reg`` by whole nanoseconds. The first trial polls
+``STATUS`` through TRACK until it reads MOVE or CLOSE, which brackets the
+stop; both ends of the bracket are run and must read the old and the
+shifted offsets, and the bracket is halved until its ends are less than
+one ``clk_core`` period apart. A request crosses into ``clk_core`` through a
+synchronizer, so the cycle in which the core performs the write never falls
+as the request comes later and rises by at most one for a step shorter
+than a period: the later end is performed in V0 + 1. The earlier end must
+read the loop enables 0000, which only a stop from V0 on leaves, so it is
+V0. Every trial checks its pair against ``STATUS`` bit 12 read before the
+move; every trial that leaves the shifted offsets writes ``MANUAL`` with
+the read bit 8, loop enables 0x7 and mask 0x7 and judges 4,000 words; and
+one trial a period after V0 + 1 must also leave the shifted offsets. On the
+RTL of commit 645753d (release 2.1.1) the trial in V0 + 1 reads
+``OFFSET_0`` to ``OFFSET_2`` as 1023, 923 and 823 (2047, 1847 and 1647 in
+the derivative) with ``MANUAL`` bit 8 at the phase from before the move, and
+56.6% of the words are right after the write-back (55.7% in the derivative),
+at 6.25 ns and at 7.30 ns alike; on the mended RTL every trial passes with
+100%. The run takes about 13 s (base) and 24 s (derivative) and stands in
+an extra-bench block of its own. Its weaknesses: that the performed cycle
+rises by at most one per step is a property of the port's structure, not
+seen at the ports; on the mended RTL V0 + 1 and V0 + 2 look alike at the
+ports, so only the old RTL's wrong pair shows that the trial was V0 + 1;
+the comparison with the first trial sees only what the ports show; that no
+whole-nanosecond edge falls on a ``clk_core`` edge is shown for 6.25 and
+7.30 ns only; words are judged only after stops that leave the shifted
+offsets, with one symbol seed; and the run starts acquisition later than
+``odd`` does, so that every buffer holds the trial's own samples.
+
+A stop in the cycle before V0 now leaves the mask 0000 with the loop
+enables 0111, since MOVE clears the controller's mask in V0, which is the
+cycle after that write; release 2.1.1 left 0111 and 0111. A stop during
+MOVE ends the write suppression after a move towards raised, so up to
+about 350 symbols can reach the decoder port a second time; the ``stop``
+run prints this and does not check it, and the specification does not say
+what the decoder port shows after a stop.
 
 Partition testbench
 -------------------
