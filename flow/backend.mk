@@ -19,7 +19,8 @@ LIBS_slow_mrc_top = $(SLOW_LIBS) $(PARTITION)/mrc_channel_slow.lib
 LIBS_fast_mrc_top = $(FAST_LIBS) $(PARTITION)/mrc_channel_fast.lib
 BACKEND_INPUTS_mrc_channel = $(PLACE_INPUTS_mrc_channel) flow/lib/sram_clock.tcl
 BACKEND_INPUTS_mrc_top = $(PARTITION)/mrc_channel_slow.lib $(PARTITION)/mrc_channel_fast.lib $(PARTITION)/mrc_channel.lef \
-    $(PARTITION)/reports/clock_latency_slow.txt flow/lib/clock_trunk.tcl $(PLACE_INPUTS_mrc_top)
+    $(PARTITION)/reports/clock_latency_slow.txt flow/lib/clock_trunk.tcl $(PLACE_INPUTS_mrc_top) \
+    flow/lib/partition_budgets.tcl flow/mrc_channel/port_budgets.tsv
 
 PNR_HOOKS = tools/hooks
 BACKEND_LIB = flow/lib/common.tcl flow/lib/backend_common.tcl $(wildcard $(PNR_HOOKS)/*.tcl)

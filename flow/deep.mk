@@ -16,7 +16,7 @@ DEEP_PARTITION_VIEWS = $(foreach corner,slow typ fast,$(DEEP_PARTITION)/mrc_chan
 BACKEND_INPUTS_mrc_channel_deep = $(PLACE_INPUTS_mrc_channel_deep)
 BACKEND_INPUTS_mrc_top_deep = $(DEEP_PARTITION)/mrc_channel_deep_slow.lib $(DEEP_PARTITION)/mrc_channel_deep_fast.lib \
     $(DEEP_PARTITION)/mrc_channel_deep.lef $(DEEP_PARTITION)/reports/clock_latency_slow.txt flow/lib/clock_trunk.tcl \
-    $(PLACE_INPUTS_mrc_top_deep)
+    $(PLACE_INPUTS_mrc_top_deep) flow/lib/partition_budgets.tcl flow/mrc_channel_deep/port_budgets.tsv
 
 GDS_LEFS_mrc_channel_deep = $(TECH_LEF) $(CELL_LEF) $(call level_sram_lef,mrc_channel_deep)
 GDS_LEFS_mrc_top_deep = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(DEEP_PARTITION)/mrc_channel_deep.lef

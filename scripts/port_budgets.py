@@ -6,17 +6,8 @@ import csv
 import re
 import sys
 
-# Budgets of the partition's constraints in func mode, ns outside the port
-EARLIEST = {"adc_i": -0.1, "adc_q": -0.1, "adc_valid": -0.1, "scan_in": -0.1}
-BUDGETS = [
-    ("adc_i", 4.4), ("adc_q", 4.4), ("adc_valid", 4.4),
-    ("rst_n", 3.4),
-    ("weight", 3.1), ("decision", 3.1), ("decision_valid", 3.1), ("delay_offset", 3.1),
-    ("stat_sel", 3.1), ("loop_kp", 3.1), ("loop_ki", 3.1), ("loop_enable", 3.1),
-    ("stat", 4.7),
-    ("wsample", 1.9), ("wsample_valid", 1.9),
-    ("scan_in", 4.4), ("scan_out", 4.4),
-]
+# The base partition's budgets, which the top's routed ECO also reads
+BASE_BUDGETS = "flow/mrc_channel/port_budgets.tsv"
 UNTIMED = {"scan_en", "test_mode"}
 
 
@@ -53,13 +44,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("slow", help="measured outside times at the slow corner")
     parser.add_argument("fast", help="measured outside times at the fast corner")
-    parser.add_argument("--budgets", help="a table of budgets in place of the base partition's")
+    parser.add_argument("--budgets", default=BASE_BUDGETS, help="the partition's table of budgets")
     args = parser.parse_args()
     slow = read(args.slow)
     fast = read(args.fast)
-    budgets, earliest = dict(BUDGETS), EARLIEST
-    if args.budgets:
-        budgets, earliest = read_budgets(args.budgets)
+    budgets, earliest = read_budgets(args.budgets)
 
     failures = []
     print(f"{'port':16} {'dir':6} {'budget':>7} {'slow max':>9} {'margin':>7} {'fast min':>9} {'floor':>6}")

@@ -8,24 +8,19 @@ load_corners 5_2_route
 read_constraints_on_tree
 set_routing_layers -signal $signal_layers -clock Metal3-TopMetal1
 
-# Hold the wires into the partitions' ADC inputs to the partition's budget
-# of 4.4 ns outside its mean register clock. The partition's timing view
-# sees only its short inside path, which left one east partition's input
-# 0.004 ns over the budget. The bound is the budget plus the partition's
-# own clock latency and the uncertainty, so that the pin's setup time in
-# the view (0.10 ns) is left as margin.
-set adc_budget 4.4
-set latency [open build/mrc_channel/reports/clock_latency_slow.txt]
-set partition_latency [string trim [read $latency]]
-close $latency
-set adc_pins [get_pins -of_objects [get_cells u_channel*] -filter "direction == input && name =~ adc*"]
-set_max_delay [expr {$adc_budget + $partition_latency + 0.22}] -from [get_ports adc*] -to $adc_pins
-
 # Time the extracted wires
 extract_wires 5_2_route
+
+# Hold the wires into the partitions' inputs to the partition's budgets.
+# The ADC inputs were bounded first, when the partition's view left one east
+# partition's ADC input 0.004 ns over its budget; later layouts left loop_ki
+# (base) and scan_in (derivative) over theirs, so every input with a budget
+# is held to it.
+source flow/lib/partition_budgets.tcl
+set bounded_pins [bound_partition_inputs flow/mrc_channel/port_budgets.tsv \
+    build/mrc_channel/reports/clock_latency_slow.txt u_channel*]
 report_backend_stage 5_3_eco_before
-stage_log [format "eco: ADC inputs of the partitions, worst slack %.3f ns" \
-    [get_property [lindex [find_timing_paths -to $adc_pins -path_delay max -corner slow] 0] slack]]
+report_bounded_inputs $bounded_pins
 
 # Repair what is left and route the touched nets again
 set eco_hold_margin 0.03
@@ -48,6 +43,5 @@ if {$setup_wns < $setup_margin || $hold_wns < $eco_hold_margin} {
 }
 
 report_backend_stage 5_3_eco
-stage_log [format "eco: ADC inputs of the partitions, worst slack %.3f ns" \
-    [get_property [lindex [find_timing_paths -to $adc_pins -path_delay max -corner slow] 0] slack]]
+report_bounded_inputs $bounded_pins
 save_stage 5_3_eco

@@ -10,7 +10,17 @@ set_routing_layers -signal $signal_layers -clock Metal3-TopMetal1
 
 # Time the extracted wires
 extract_wires 5_2_route
+
+# Hold the wires into the partitions' inputs to the partition's budgets.
+# The ADC inputs were bounded first, when the partition's view left one east
+# partition's ADC input 0.004 ns over its budget; later layouts left loop_ki
+# (base) and scan_in (derivative) over theirs, so every input with a budget
+# is held to it.
+source flow/lib/partition_budgets.tcl
+set bounded_pins [bound_partition_inputs flow/mrc_channel_deep/port_budgets.tsv \
+    build/mrc_channel_deep/reports/clock_latency_slow.txt u_channel*]
 report_backend_stage 5_3_eco_before
+report_bounded_inputs $bounded_pins
 
 # Repair what is left and route the touched nets again
 set eco_hold_margin 0.03
@@ -33,4 +43,5 @@ if {$setup_wns < $setup_margin || $hold_wns < $eco_hold_margin} {
 }
 
 report_backend_stage 5_3_eco
+report_bounded_inputs $bounded_pins
 save_stage 5_3_eco
