@@ -39,19 +39,19 @@ mrc_top,bench_steps_phase_settling_symbols,217.5
 mrc_top,bench_steps_phase_step_deg,29.95
 mrc_top,bench_window_from_ns,510103
 mrc_top,bench_window_to_ns,612503
-mrc_top,cell_area_um2,440602
+mrc_top,cell_area_um2,440627
 mrc_top,core_area_um2,4.49144e+06
 mrc_top,die_area_um2,4.68014e+06
 mrc_top,excepted_endpoints,13290
 mrc_top,exceptions,7
-mrc_top,hold_slack_ns,0.085755
+mrc_top,hold_slack_ns,0.086167
 mrc_top,max_delays_ns,6.25
 mrc_top,period_ns,6.25
-mrc_top,power_mw,87.5181
-mrc_top,setup_slack_ns,0.606589
+mrc_top,power_mw,87.509
+mrc_top,setup_slack_ns,0.601221
 mrc_top,synth_cells,21236
 mrc_top,timed_endpoints,22439
-mrc_top,wire_length_um,1.72034e+06
+mrc_top,wire_length_um,1.72019e+06
 mrc_top_deep,bench_cycles,151000
 mrc_top_deep,bench_cycles_per_symbol,2
 mrc_top_deep,bench_steps_frequency_peak_mrad,360.8
@@ -63,16 +63,16 @@ mrc_top_deep,bench_steps_phase_settling_symbols,217.5
 mrc_top_deep,bench_steps_phase_step_deg,29.95
 mrc_top_deep,bench_window_from_ns,841353
 mrc_top_deep,bench_window_to_ns,943753
-mrc_top_deep,cell_area_um2,444751
+mrc_top_deep,cell_area_um2,447453
 mrc_top_deep,core_area_um2,5.55979e+06
 mrc_top_deep,die_area_um2,5.77037e+06
 mrc_top_deep,excepted_endpoints,13374
 mrc_top_deep,exceptions,7
-mrc_top_deep,hold_slack_ns,0.093705
+mrc_top_deep,hold_slack_ns,0.09375
 mrc_top_deep,max_delays_ns,6.25
 mrc_top_deep,period_ns,6.25
-mrc_top_deep,power_mw,83.7727
-mrc_top_deep,setup_slack_ns,0.362456
+mrc_top_deep,power_mw,83.8527
+mrc_top_deep,setup_slack_ns,0.375703
 mrc_top_deep,synth_cells,21426
 mrc_top_deep,timed_endpoints,22573
-mrc_top_deep,wire_length_um,1.68667e+06
+mrc_top_deep,wire_length_um,1.69049e+06
