@@ -29,7 +29,8 @@ function found at the top's ports and in the RTL after release 2.0.1, and
 cases 94 to 96 were found while release 2.1 was made; the release run R16
 covers them for both products. Case 97 is a fault of the function found at
 the top's ports after release 2.1; the release run R17 covers it for both
-products.
+products. Case 98 is a fault of the function found at the top's ports after
+release 2.1.1; the release run R19 covers it for both products.
 
 Checked and found sound: the 13-register carrier loop and the phase
 detector's six-cycle pairing, the accumulator range (20,480 against 32,768),
@@ -297,4 +298,8 @@ north-edge channel and the shift-mode case analysis.
      kept PHASE's value: with the shaped waveform about 42% of
      the symbols after the move are wrong, for good when a
      missing aperture is then found in the raised position
+98   A stop performed in the cycle of an odd move's offset load   serious   the register file takes the mask and phase one cycle later,     symbol phase ``stop``
+     keeps the shifted offsets with the old symbol phase: the               when the controller's registers hold what the combiner takes
+     registers took the mask and phase of the write cycle but               after the write; the top keeps the combiner on them through
+     the ports' next offsets, loop enables and weights                      that cycle; the model does the same
 ===  ===========================================================  ========  ==============================================================  ==========================

@@ -16,11 +16,11 @@ files. Those marked R9 come from release
 release that made them. Each still holds where the later releases did not
 change the part it describes; release 2.0 lays both levels out anew, so the
 figures of timing, power, IR drop, the clock tree and scan are R10's.
-Releases 2.1 and 2.1.1 lay the top out again (release runs R16 and R17)
-and keep the partition. The partition's figures on this page therefore hold
-for it, while the top's are release 2.0's wherever they are marked R10; the
-top's figures of release 2.1.1 are in the release notes and the README, and
-its hand-off views come from R17.
+Releases 2.1, 2.1.1 and 2.1.2 lay the top out again (release runs R16, R17
+and R19) and keep the partition. The partition's figures on this page
+therefore hold for it, while the top's are release 2.0's wherever they are
+marked R10; the top's figures of release 2.1.2 are in the release notes and
+the README, and its hand-off views come from R19.
 
 The block is a 160 MHz grade: it is closed with ``clk_core`` at 6.25 ns
 and runs at any period from there to 7.30 ns (137 MHz), with the same
@@ -74,6 +74,28 @@ the GDS's top cell and bounding box with the LEF (this needs KLayout's
 Python module). ``make handoff`` itself refuses a written SDC that names a
 path on this machine. ``make check-views-fault`` shows each check refusing a
 bad copy.
+
+Changes in release 2.1.2
+------------------------
+
+Release 2.1.2 makes an acquisition stop leave register values that the
+block had together. The partition and all its views are release 2.0's byte
+for byte. The top is laid out again from its new netlist in release 2.0's
+die, with the same pin shapes, pin order and supply straps, so you take the
+top's views from the new hand-off. ``REVISION`` still reads 0x2100, so
+software cannot tell release 2.1.2 from 2.1.1 or 2.1 by it.
+
+* When software writes ``CONTROL.acq_enable`` from 1 to 0, ``OFFSET_K``,
+  ``MANUAL`` and the ``WEIGHT`` registers take the values that the channels
+  and the combiner take in the cycle after the write (interface
+  description, exceptions table). Before, ``MANUAL``'s mask and symbol
+  phase came from the write cycle, so a stop in the cycle in which a move
+  by an odd shift loaded the offsets kept the old phase with the new
+  offsets. Software that stops the acquisition, reads ``MANUAL`` and
+  writes it back with its mask turned on gets the right symbols now
+  whatever the cycle of the stop. A stop in the cycle before a move leaves
+  the mask at 0000, since the move clears the mask in the cycle after that
+  write.
 
 Changes in release 2.1.1
 ------------------------
@@ -532,11 +554,11 @@ report's, over every flop and SRAM clock pin.
 
 =============  ============================  ====================  ====================
 Clock          Mean arrival at the sinks,    Latest insertion,     Skew, slow / fast
-               slow / fast (R17)             slow / fast
+               slow / fast (R19)             slow / fast
 =============  ============================  ====================  ====================
-``clk_core``   2.130 / 0.876 ns              2.327 / 0.959 ns      0.272 / 0.129 ns
-``clk_dec``    1.256 / 0.513 ns              1.344 / 0.553 ns      0.236 / 0.104 ns
-``clk_reg``    0.474 / 0.191 ns              0.499 / 0.202 ns      0.002 / 0.002 ns
+``clk_core``   2.049 / 0.845 ns              2.245 / 0.927 ns      0.291 / 0.120 ns
+``clk_dec``    1.331 / 0.552 ns              1.432 / 0.595 ns      0.235 / 0.098 ns
+``clk_reg``    0.501 / 0.203 ns              0.529 / 0.214 ns      0.007 / 0.003 ns
 =============  ============================  ====================  ====================
 
 The latest insertion and the skew of each clock are in the clock report of
@@ -779,11 +801,11 @@ also holds the acquisition. At 137 MHz the block draws about 137/160 of
 these figures.
 
 =========================  =====================  =====================
-Figure                     ``mrc_channel`` (R17)  ``mrc_top`` (R17)
+Figure                     ``mrc_channel`` (R19)  ``mrc_top`` (R19)
 =========================  =====================  =====================
-Total                      19.10 mW               86.85 mW
-Internal                   14.15 mW               7.26 mW
-Switching                  4.95 mW                3.20 mW
+Total                      19.10 mW               87.14 mW
+Internal                   14.15 mW               7.28 mW
+Switching                  4.95 mW                3.47 mW
 Leakage                    0.004 mW               0.006 mW
 Clock network              2.83 mW                2.55 mW
 Macros                     3.19 mW                78.30 mW

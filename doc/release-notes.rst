@@ -1,6 +1,84 @@
 Kebnekaise-MRC release notes
 ============================
 
+Release 2.1.2
+-------------
+
+Release 2.1.2 repairs one fault of the function at the hand-over from the
+acquisition controller to the registers, which the base shares with the
+deep-alignment derivative. The partition and all its views are release
+2.0's byte for byte. The top is synthesized and laid out again in release
+2.0's die, pins and supply straps. ``REVISION`` still reads 0x2100, so
+software cannot tell release 2.1.2 from 2.1.1 or 2.1 by it.
+
+What changed
+~~~~~~~~~~~~
+
+* Acquisition stop. When ``acq_enable`` went from 1 to 0, the registers
+  took the offsets, loop enables and weights that the channels take in the
+  cycle after the write, but the mask and the symbol phase that the
+  combiner held in the cycle of the write. Where the controller changes
+  the mask or the phase in that cycle, the registers kept values that the
+  block never had together. Since release 2.1.1 toggles the phase in the
+  cycle in which a move by an odd shift loads the offsets, a stop
+  performed in that cycle kept the shifted offsets with the old phase, and
+  once software wrote ``MANUAL`` back about 43% of the symbols were wrong.
+  The registers now take the mask and the phase that the combiner takes in
+  the cycle after the write, as they take the rest (interface description,
+  exceptions table).
+* Layout: the top's routed ECO holds every partition input to the
+  partition's port budget, where it held only the ADC inputs; the new
+  layout had left the wire into ``loop_ki`` 0.060 ns over its budget
+  (layout flow, Clock trees, routing and sign-off).
+* Tests: the symbol-phase bench has a run ``stop`` that gets a stop
+  performed in that cycle and checks the registers and the symbols after
+  the write-back (verification page). The reference model follows the
+  change; no case file changed.
+
+Figures and limitations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run R19 built commit 17ebb14 from a clean clone with an empty
+build folder. ``make signoff`` found the partition's views equal to release
+2.0's checksums and gave SIGNOFF PASS for the partition (31 passed) and the
+top (33 passed) under the release bars, with ``lock``, ``frozen``,
+``record`` and the goals judged; every one of its own steps passed, and
+``make handoff`` wrote the hand-off views. The same run signed off the
+derivative's levels under the ordinary bars (README). The release run R18,
+of the same RTL, had failed the project's port budget check, which the
+routed ECO's new bound answers.
+
+============================================  ================  ================
+Figure                                        Release 2.1.2     Release 2.1.1
+                                              (R19)             (R17)
+============================================  ================  ================
+Setup slack, top, slow corner (goal +0.25)    +0.601 ns         +0.730 ns
+Hold slack, top                               +0.086 ns         +0.097 ns
+Setup and hold slack, partition               +0.107, +0.097    the same
+Flat timing, setup and hold                   +0.190, +0.101    +0.190, +0.099
+Block power at 160 MHz (goal 90.0 mW)         87.14 mW          86.85 mW
+Partition power (goal 19.3 mW)                19.10 mW          19.10 mW
+Top's own clock network (limit 3.5 mW)        2.55 mW           2.55 mW
+Clock insertion and skew, slow                2.245, 0.291 ns   2.327, 0.272 ns
+Static IR drop, VDD / VSS, both levels        0.180% / 0.228%   0.182% / 0.228%
+Top cells, synthesized                        21,236            21,158
+Top spare distance (limit 200 um)             191 um            161 um
+Port budgets, least margin                    0.139 ns          0.217 ns
+Top mutants, all / control                    26 of 30, 19/20   26 of 30, 18/20
+============================================  ================  ================
+
+The top's mutant draw changed with the RTL's lines; its survivors are
+those of release 2.1 (README). The spare distance rose from 161 to 191 um,
+within its 200 um limit, with the same spare plan; its farthest logic
+cells are configuration registers of the register file and repair
+buffers.
+
+A stop in the cycle before a move now leaves the mask 0000 with the loop
+enables of the kept channels, since the move clears the controller's mask
+in the cycle after that write. A stop during a move towards raised ends the
+write suppression, so symbols can reach the decoder port a second time;
+this is as in earlier releases and not specified.
+
 Release 2.1.1
 -------------
 

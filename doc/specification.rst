@@ -849,10 +849,10 @@ figure less four times the partition's. Release 1.3 was measured over the
 same cycles at 7.30 ns.
 
 ==============================================  ================  ================  ================  ================
-Figure                                          Target, 160 MHz   Release 2.1.1     Release 2.0       Release 1.3,
-                                                                  (R17)                               137 MHz
+Figure                                          Target, 160 MHz   Release 2.1.2     Release 2.0       Release 1.3,
+                                                                  (R19)                               137 MHz
 ==============================================  ================  ================  ================  ================
-Block power, top with the four partitions       at most 90.0 mW   86.85 mW          86.96 mW          72.85 mW
+Block power, top with the four partitions       at most 90.0 mW   87.14 mW          86.96 mW          72.85 mW
 Partition power                                 at most 19.3 mW   19.10 mW          19.19 mW          16.05 mW
 Top's own clock network                         at most 3.5 mW    2.55 mW           2.52 mW           2.22 mW
 ==============================================  ================  ================  ================  ================
@@ -864,10 +864,10 @@ are clocked in every cycle. Its setup repair rebuilds no cones of logic
 and clones no gates, which took 0.43 mW off (runs S25 and X5). The clock
 network is the clock-tree buffers and inverters and the clock gates; the
 clock report (doc/verification.rst) sums their power from sign-off's power
-report. Release 2.0's figures are from run R10. Release 2.1.1's partition
+report. Release 2.0's figures are from run R10. Release 2.1.2's partition
 is release 2.0's layout; its figure is 0.09 mW lower because its workload
-run file changed, where the decisions that the top feeds it follow the
-symbol phase after a move.
+run file changed in release 2.1.1, where the decisions that the top feeds
+it follow the symbol phase after a move.
 
 Deep-alignment derivative
 -------------------------

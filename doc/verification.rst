@@ -939,14 +939,20 @@ and ``u_combiner.decision_valid`` were tried by setting
 ``UNLOAD_MUTANTS_mrc_channel`` and ``UNLOAD_MUTANTS_mrc_top`` on the command
 line.
 
-The top's draw of release 2.1.1 (R17) differs from release 2.1's where the
-RTL's lines moved. Its control survivor 113 holds ``gain != 32'd0`` at 1 in
+The top's draw of release 2.1.1 (R17) differed from release 2.1's where the
+RTL's lines moved. Its control survivor 113 held ``gain != 32'd0`` at 1 in
 the write of the engine's Q weights, so in an update whose G is 0 channel
 0's Q weight is written to 0 in the one SELECT cycle before FINISHED. Such
 an update loads nothing (specification, Weight engine), and the next update
 with G > 0 writes every channel's weights again before its load, so by
-reasoning it changes no port. No bench catches it, and sign-off's
-equivalence proof does not settle it.
+reasoning it changes no port. No bench caught it, and sign-off's
+equivalence proof did not settle it. The draw of release 2.1.2 (R19) moved
+again with the register file's lines and no longer draws it: it catches 26
+of 30 and 19 of 20, and its survivors are ``operand_b`` and ``power``
+(caught by ``make reset-unload-mutants`` on R19's layouts), ``no_channel``
+inverted where every path overwrites it before it is read, the reset
+bypass's select stuck at 0 (8) and the mask load at the end of a move (92),
+the last two caught by the extra benches outside a release.
 
 Fault check
 ~~~~~~~~~~~
