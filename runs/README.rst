@@ -155,6 +155,18 @@ DP5     2026-12-26  31b65e2  deep top     routed, GDS         -0.312  -40.7  +0.
 S32t    2026-12-26  31b65e2  mrc_top      partial: PASS       +0.730  0      +0.097            0      438,898  2026-12-26-release-2.1.1.rst
 DS7t    2026-12-26  31b65e2  deep top     partial: PASS       +0.375  0      +0.087            0      445,662  2026-12-26-release-2.1.1.rst
 R17     2026-12-26  b6c2f89  both         release: PASS       +0.107  0      +0.097            0               2026-12-26-release-2.1.1.rst
+P55     2026-12-26  dc0e7f6  mrc_top      routed, GDS         -0.385  -33.6  +0.108  0         0      440,602  2026-12-27-release-2.1.2.rst
+DP6     2026-12-26  dc0e7f6  deep top     routed, GDS         -0.244  -25.1  +0.101  0         0      444,751  2026-12-27-release-2.1.2.rst
+S33t    2026-12-26  dc0e7f6  mrc_top      partial: PASS       +0.607  0      +0.086            0      440,602  2026-12-27-release-2.1.2.rst
+DS8t    2026-12-26  dc0e7f6  deep top     partial: PASS       +0.362  0      +0.094            0      444,751  2026-12-27-release-2.1.2.rst
+R18     2026-12-26  5c79e18  both         release: FAIL       +0.107  0      +0.097            0               2026-12-27-release-2.1.2.rst
+P56     2026-12-27  (tree)   mrc_top      routed, GDS         -0.396  -35.3  +0.108  0         0      444,084  2026-12-27-release-2.1.2.rst
+DP7     2026-12-27  (tree)   deep top     routed, GDS         -0.252  -25.9  +0.101  0         0      444,909  2026-12-27-release-2.1.2.rst
+P57     2026-12-27  b2a7ae2  mrc_top      routed, GDS         -0.385  -33.6  +0.108  0         0      440,627  2026-12-27-release-2.1.2.rst
+DP8     2026-12-27  b2a7ae2  deep top     routed, GDS         -0.257  -24.3  +0.098  0         0      447,453  2026-12-27-release-2.1.2.rst
+S34t    2026-12-27  b2a7ae2  mrc_top      partial: PASS       +0.601  0      +0.086            0      440,627  2026-12-27-release-2.1.2.rst
+DS9t    2026-12-27  b2a7ae2  deep top     partial: PASS       +0.376  0      +0.094            0      447,453  2026-12-27-release-2.1.2.rst
+R19     2026-12-27  17ebb14  both         release: PASS       +0.107  0      +0.097            0               2026-12-27-release-2.1.2.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -306,6 +318,15 @@ tops' RTL. P54 and DP5 laid out both tops on 31b65e2, and S32t and DS7t
 renewed both tops' record with the same checks as S31t and DS6t, and the
 partitions' power figures on their new workload run files. R17 is the
 release run; its partition row is the base partition's.
+
+P55 to R19 are release 2.1.2's repair of the stop, which changes only the
+tops' RTL, and the routed ECO's bound on every partition input. P55 and DP6
+laid out both tops on dc0e7f6, and S33t and DS8t renewed their record. R18,
+the release run of 5c79e18, passed sign-off at both base levels but failed
+the port budget check at both products. P56 and DP7 tried a first bound on
+the working tree after 5c79e18 and were not kept; P57 and DP8 laid out the
+committed bound (b2a7ae2), S34t and DS9t renewed the record, and R19 is the
+release run. The partition rows of R18 and R19 are the base partition's.
 
 Register activity
 -----------------
