@@ -110,13 +110,14 @@ modes = ["shift"]
 reason = "in test mode the synchronizers pass their reset ports straight through, so the tester drives every reset directly while the clocks are stopped"
 
 # Acquisition outcomes at the ports: the threshold's reset value, the first
-# weights in tracking, and the decoder stream across moves
+# weights in tracking, the decoder stream across moves, and a found channel
+# that REBASE must drop because the spread exceeds the range
 [[extra_bench]]
 top = "mrc_acquisition_tb"
 files = ["tb/mrc_acquisition_tb.sv"]
 inc = ["tb"]
 timescale = "1ns/1ps"
-plusargs = ["+test=threshold", "+test=first_weights", "+test=dark", "+test=far", "+test=fade"]
+plusargs = ["+test=threshold", "+test=first_weights", "+test=dark", "+test=far", "+test=fade", "+test=spread"]
 
 # Register transfers that meet a reset: a request raised in a core reset,
 # a retry raised at once after a cut, a read cut by a core reset and a port

@@ -30,8 +30,10 @@
   localparam int IDLE = 0;
   localparam int SEARCH = 1;
   localparam int REBASE = 2;
+  localparam int CLOSE = 4;
   localparam int TRACK = 5;
   localparam int FADE = 6;
+  localparam int MOVE = 7;
 
   // Decoder stream tracker
   typedef struct {
@@ -384,6 +386,10 @@
         dark[3] = 1'b1;
         run_limit = 10 * RANGE * 20 + 12 * ENGINE_PERIOD + 40_000;
       end
+      "spread": begin
+        delay = SPREAD_DELAY;
+        run_limit = 8 * RANGE * 20 + 40_000;
+      end
       default: begin
         fail({"unknown test ", test_name});
       end
@@ -413,6 +419,7 @@
       "threshold":     run_threshold();
       "first_weights": run_first_weights();
       "fade":          run_fade();
+      "spread":        run_spread();
       default:         run_missing();
     endcase
     $display("run end at cycle %0d: %0d decoder words", cycle, stream.words);
@@ -903,4 +910,215 @@
       check(moves >= 2, $sformatf("%0d moves in the window, at least 2 expected", moves));
     end
     check(errors * 1000 <= words, $sformatf("%0d of %0d symbols wrong, at most 1 in 1,000", errors, words));
+  endtask
+
+  // Spread: every channel is found in SEARCH, but the found relative offsets
+  // spread over more than the range, so REBASE must drop one found channel.
+  // That channel stays lit, so TRACK sweeps it in vain and then moves towards
+  // raised, and the kept channels' stream must run on across the move.
+  task automatic run_spread();
+    logic [15:0] value;
+    logic [15:0] status = 16'h0000;
+    int          state = IDLE;
+    int          relative [4];
+    int          pass_of [4];
+    int          want [4];
+    int          moved [4];
+    int          offset [4];
+    logic [3:0]  first_pass = 4'b0001;
+    logic [3:0]  kept = 4'b0001;
+    logic [3:0]  pass_one_found = 4'b0000;
+    int          lowest = 0;
+    int          highest = 0;
+    int          low;
+    int          high;
+    int          last_pass = 0;
+    int          dropped = -1;
+    int          drops = 0;
+    int          pass = 0;
+    int          largest = 0;
+    int          shift;
+    int          allowed;
+    int          opened;
+    int          last_track;
+    bit          sweeping = 1'b0;
+    tracker_t    start;
+    tracker_t    prior;
+    int          words;
+    int          unmapped;
+    int          gaps;
+    int          repeats;
+    int          lost;
+    int          errors;
+
+    // Derive the pass that finds each channel
+    for (int k = 0; k < 4; k++) begin
+      relative[k] = delay[0] - delay[k];
+      if (relative[k] >= -(RANGE / 2) && relative[k] < RANGE / 2) begin
+        pass_of[k] = 0;
+      end else if (relative[k] < 0 && relative[k] >= -OFFSET_MAX) begin
+        pass_of[k] = 1;
+      end else if (relative[k] > 0 && relative[k] <= OFFSET_MAX) begin
+        pass_of[k] = 2;
+      end else begin
+        pass_of[k] = -1;
+      end
+    end
+
+    // Keep channels in order while the spread stays within the range
+    for (int k = 1; k < 4; k++) begin
+      low = relative[k] < lowest ? relative[k] : lowest;
+      high = relative[k] > highest ? relative[k] : highest;
+      first_pass[k] = pass_of[k] == 0;
+      last_pass = pass_of[k] > last_pass ? pass_of[k] : last_pass;
+      if (pass_of[k] >= 0 && high - low <= OFFSET_MAX) begin
+        kept[k] = 1'b1;
+        lowest = low;
+        highest = high;
+      end else if (pass_of[k] >= 0) begin
+        dropped = k;
+        drops++;
+      end
+    end
+    if (pass_of[1] < 0 || pass_of[2] < 0 || pass_of[3] < 0 || drops != 1) begin
+      fail($sformatf("delays %0d %0d %0d %0d drop %0d found channels, one expected with every channel found",
+                     delay[0], delay[1], delay[2], delay[3], drops));
+    end
+
+    // Derive the offsets after REBASE and after the first move
+    for (int k = 0; k < 4; k++) begin
+      want[k] = kept[k] ? relative[k] - lowest : 0;
+      largest = kept[k] && want[k] > largest ? want[k] : largest;
+    end
+    shift = OFFSET_MAX - largest;
+    for (int k = 0; k < 4; k++) begin
+      moved[k] = kept[k] ? want[k] + shift : OFFSET_MAX;
+    end
+    $display("relative offsets %0d %0d %0d, found in passes %0d %0d %0d; REBASE keeps %b with offsets %0d %0d %0d %0d",
+             relative[1], relative[2], relative[3], pass_of[1], pass_of[2], pass_of[3], kept, want[0], want[1],
+             want[2], want[3]);
+
+    read_pace();
+    write_register(CONTROL, 16'h0003);
+
+    // Read channel 0's offset ahead of STATUS, so that a value taken with
+    // the state in SEARCH is a pass offset and never REBASE's load
+    waiting_for = "end of REBASE";
+    cycle_limit = cycle + 9 * sweep_cycles + 10_000;
+    while (state == IDLE || state == SEARCH || state == REBASE) begin
+      read_register(OFFSET, value);
+      read_status(status, state);
+      if (state == SEARCH && pass == 0 && int'(value) == OFFSET_MAX) begin
+        pass = 1;
+        pass_one_found = status[7:4];
+        $display("cycle %0d: pass 1 under way, channel 0 at offset %0d, found %b", cycle, value, status[7:4]);
+      end else if (state == SEARCH && pass == 1 && value == 16'h0000) begin
+        pass = 2;
+        $display("cycle %0d: pass 2 under way, channel 0 at offset 0, found %b", cycle, status[7:4]);
+      end
+    end
+
+    // Found reads 1111 only within the four cycles of REBASE, shorter than a
+    // poll. SEARCH ends before pass 2 only with every channel found, so the
+    // pass that it ended in stands for that.
+    check(pass == last_pass, $sformatf("SEARCH ended in pass %0d, pass %0d expected with every channel found",
+                                       pass, last_pass));
+    if (last_pass > 0) begin
+      check(pass_one_found == first_pass, $sformatf("found %b as pass 1 began, %b expected from pass 0",
+                                                    pass_one_found, first_pass));
+    end
+
+    // Check the kept set and the offsets that REBASE loaded
+    for (int k = 0; k < 4; k++) begin
+      read_register(OFFSET + 8'(k), value);
+      offset[k] = int'(value);
+    end
+    $display("cycle %0d: %s, found %b, offsets %0d %0d %0d %0d", cycle, state_name(state), status[7:4],
+             offset[0], offset[1], offset[2], offset[3]);
+    check(status[7:4] == kept, $sformatf("found %b after REBASE, %b expected with channel %0d dropped",
+                                         status[7:4], kept, dropped));
+    for (int k = 0; k < 4; k++) begin
+      check(offset[k] == want[k], $sformatf("OFFSET_%0d is %0d after REBASE, %0d expected (%s)", k, offset[k],
+                                            want[k], kept[k] ? $sformatf("r %0d", relative[k]) : "dropped"));
+    end
+
+    // Stop when REBASE went wrong, since the rest follows from its kept set
+    if (failures != 0) begin
+      return;
+    end
+
+    // Wait for the kept channels to close
+    waiting_for = "TRACK";
+    cycle_limit = cycle + 2_113 + 4 * settle_cycles + 4_000;
+    while (state != TRACK) begin
+      read_status(status, state);
+    end
+    opened = cycle;
+    start = stream;
+    prior = stream;
+    stream.armed = 1'b1;
+    $display("cycle %0d: TRACK, stream judged from here", cycle);
+    check(status[11:8] == kept, $sformatf("mask %b in TRACK, %b expected", status[11:8], kept));
+
+    // Follow the dropped channel's sweep until the controller moves
+    waiting_for = $sformatf("a move after the sweep of channel %0d", dropped);
+    cycle_limit = cycle + sweep_cycles + 4_000;
+    while (state == TRACK) begin
+      last_track = cycle;
+      prior = stream;
+      read_register(OFFSET + 8'(dropped), value);
+      if (!sweeping && int'(value) != want[dropped]) begin
+        sweeping = 1'b1;
+        $display("cycle %0d: sweep of channel %0d under way at offset %0d", cycle, dropped, value);
+      end
+      read_status(status, state);
+    end
+    open_resume();
+    $display("cycle %0d: %s after the sweep of channel %0d", cycle, state_name(state), dropped);
+    check(state == MOVE || state == CLOSE, $sformatf("state %s after TRACK, MOVE or CLOSE expected",
+                                                     state_name(state)));
+    while (state == MOVE) begin
+      read_status(status, state);
+    end
+
+    // Check the first move, which goes towards raised
+    for (int k = 0; k < 4; k++) begin
+      read_register(OFFSET + 8'(k), value);
+      offset[k] = int'(value);
+      check(offset[k] == moved[k], $sformatf("OFFSET_%0d is %0d after the move, %0d expected (%s)", k,
+                                             offset[k], moved[k],
+                                             kept[k] ? $sformatf("raised by %0d", shift) : "left by its sweep"));
+    end
+
+    // Count the words after the move
+    waiting_for = "end of the window after the move";
+    cycle_limit = resume_to + 2_000;
+    while (cycle < resume_to) begin
+      read_status(status, state);
+    end
+    check_resume();
+
+    // Judge the stream before the move, then across it
+    words = prior.armed_words;
+    unmapped = prior.unmapped - start.unmapped;
+    gaps = prior.gaps - start.gaps;
+    repeats = stream.repeats - start.repeats;
+    lost = stream.lost_symbols - start.lost_symbols;
+    errors = stream.errors + stream.pending;
+    allowed = shift >= 31 ? 1 : (32 - shift) / 2 + 1;
+    $display("TRACK cycles %0d to %0d before the move: %0d words, %0d unmapped, %0d gaps", opened, last_track,
+             words, unmapped, gaps);
+    $display("window cycles %0d to %0d: %0d words, %0d repeats, %0d symbols lost, %0d wrong", opened, cycle,
+             stream.armed_words, repeats, lost, errors);
+    check(words >= (last_track - opened) / 2 - 64, $sformatf("%0d words before the move, at least %0d expected",
+                                                           words, (last_track - opened) / 2 - 64));
+    check(unmapped == 0, $sformatf("%0d words before the move not in the sent stream, none expected", unmapped));
+    check(gaps == 0, $sformatf("%0d gaps before the move, none expected", gaps));
+    check(repeats == 0, $sformatf("%0d repeats in the window, none expected", repeats));
+    check(lost <= allowed, $sformatf("%0d symbols lost across a raise by %0d, at most %0d expected", lost, shift,
+                                     allowed));
+    check(errors * 1000 <= stream.armed_words, $sformatf("%0d of %0d symbols wrong, at most 1 in 1,000", errors,
+                                                        stream.armed_words));
+    check(status[7:4] == kept, $sformatf("found %b at the end, %b expected, since no offset in range aligns channel %0d",
+                                         status[7:4], kept, dropped));
   endtask

@@ -8,6 +8,7 @@ module mrc_acquisition_deep_tb;
   localparam int    RANGE = 2048;
   localparam int    THRESHOLD_DELAY [4] = '{0, 1200, 1400, 1600};
   localparam int    FAR_DELAY [4] = '{0, 100, 200, 2400};
+  localparam int    SPREAD_DELAY [4] = '{1400, 600, 2800, 1400};
 
   `include "mrc_acquisition_body.svh"
 

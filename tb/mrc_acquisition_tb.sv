@@ -8,6 +8,7 @@ module mrc_acquisition_tb;
   localparam int    RANGE = 1024;
   localparam int    THRESHOLD_DELAY [4] = '{0, 600, 700, 800};
   localparam int    FAR_DELAY [4] = '{0, 100, 200, 1200};
+  localparam int    SPREAD_DELAY [4] = '{700, 300, 1400, 700};
 
   `include "mrc_acquisition_body.svh"
 
