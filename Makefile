@@ -8,6 +8,7 @@ include flow/exceptions.mk
 include flow/pin_map.mk
 -include tests/deep.mk
 include tests/register_port/register_port.mk
+include tests/acquisition/acquisition.mk
 
 CI = build/ci
 
@@ -293,7 +294,7 @@ align-mutants: $(ALIGN_REFERENCE)
 # output goes to its own log, and the summary gives each one's time.
 CI_LANES = base-function base-flow deep-function deep-flow
 CI_STEPS_base-function = channel-design function-channel bench-channel-fault function mutant-equivalence four-state \
-                         bench-137 bench-137-fault register-port
+                         bench-137 bench-137-fault register-port acquisition-mutants
 CI_STEPS_base-flow = align-equivalence align-equivalence-fault align-mutants place-mrc_channel check-flow-faults \
                      equivalence-mrc_channel base-netlist early-channel place-mrc_top early-top check-floorplan \
                      check-floorplan-fault
