@@ -443,6 +443,11 @@ acquisition ``far``    165,861,         Channel 3 out of reach, so the running c
 acquisition ``fade``   199,673,         Channel 3 dark, and channels 0 to 2 dark in tracking for three
                        about 300,000    engine periods: the block passes through FADE, closes again and
                                         stays in TRACK with the fade flag clear over two engine updates.
+acquisition            113,157,         Channels 1 to 3 at relative offsets +400, -700 and 0 (twice that
+``spread``             215,570          in the derivative): every channel is found, REBASE drops channel 2,
+                                        which would spread the kept offsets over 1,100 samples, and loads
+                                        0, 400, 0 and 0; the move after its fruitless sweep raises the kept
+                                        channels by 623, and the stream runs on across it.
 symbol phase ``odd``   172,831,         Shaped symbols, channels 1 and 2 later by 100 and 200 samples
                        316,255          (twice that in the derivative), channel 3 noise alone: two moves
                                         by an odd shift. Every word is right before the first move, and
@@ -475,6 +480,32 @@ simulation. On the RTL of release 2.0.1 (commit f5246bb) the runs ``hold``, ``re
 ``port_reset`` passes there, as a zero-delay simulation cannot show its fault, and ``test_mode`` and
 ``fade`` test behaviour that release 2.0.1 already had; they were added for the mutant draw of the
 derivative's top (section Mutant survivors).
+
+The ``spread`` run derives the pass that finds each channel, the kept set
+and every offset from its delays and the range. The found set reads 1111
+only for a few cycles of REBASE, far shorter than a ``STATUS`` poll, so
+the run reads ``OFFSET_0`` before each poll to follow the passes.
+It requires found 1011 as pass 1 begins and SEARCH to end in pass 1, which
+the specification allows only with every channel found. After REBASE it
+checks the found set and all four offsets, then the mask in TRACK, the
+offsets after the first move, the words in TRACK before the move (no
+unmapped word, no gap) and the words across it (no repeat, at most one
+symbol lost, at most 1 in 1,000 wrong). With REBASE keeping every found
+channel (``test_keep`` with ``||`` for its first ``&&``) it fails in both
+products, with the offsets 700, 76, 0 and 700 (1,400, 152, 0 and 1,400 in
+the derivative)::
+
+    BENCH FAIL: 4 checks failed, first: found 1111 after REBASE, 1011 expected with channel 2 dropped (spread, cycle 82745)
+
+Its weaknesses: it tries one arrangement, so a channel dropped for lying
+too early, or channel 1 or 3 dropped, is not tested; the found set after
+pass 0 equals the kept set, so that check alone cannot tell them apart;
+``OFFSET_2`` reads 0 with the fault too, since the wrongly kept channel 2 is
+then the latest; only a move towards raised is run; the derivative loses
+exactly the one symbol allowed with some symbol seeds; no engine weights
+are judged; and a channel found in one acquisition and not in the next,
+whose stale relative offset a faulty REBASE could take into the spread,
+is not tested.
 
 The symbol-phase bench drives every channel with amplitude 72 and noise of
 -4 to 3 codes, carriers at phase 0 and no offset, so that no noise sample
@@ -953,6 +984,16 @@ of 30 and 19 of 20, and its survivors are ``operand_b`` and ``power``
 inverted where every path overwrites it before it is read, the reset
 bypass's select stuck at 0 (8) and the mask load at the end of a move (92),
 the last two caught by the extra benches outside a release.
+
+``make acquisition-mutants`` holds mutants of the acquisition controller
+that the draws do not draw. Its one mutant makes REBASE keep every found
+channel (``test_keep`` with ``||`` for its first ``&&``). No run but
+``spread`` has a found channel that REBASE must drop, so the target runs
+``spread`` in both products in the four-state simulator, from X with the
+kit's models, on the controller as it is and on a copy with the mutant.
+The first must pass, and the second must fail at the check of the found
+set after REBASE. CI runs it. With the run set to ``threshold``, which
+keeps every channel, the target fails with ``mutant keep_found passed``.
 
 Fault check
 ~~~~~~~~~~~

@@ -70,6 +70,7 @@ holds every partition input to its port budget.
 | Mutants caught, all / control | 85% / 70% | 26 of 30, 17 of 20 | 26 of 30, 19 of 20 | sign-off |
 | Outline, pin shapes, pin order | release 1.3's | kept | kept | sign-off `frozen` |
 | Repaired function (register port after resets, threshold, first weights, moves, symbol phase, stop) | each case's expected outcome | | every run passes at 17ebb14; `hold`, `retry`, `read`, `threshold`, `first_weights`, `dark` and `far` fail on the RTL of f5246bb, the symbol-phase runs `odd` and `join` on that of fb505e6, `stop` on that of 645753d | port-reset, acquisition and symbol-phase benches in CI's and sign-off's coverage and mutant runs, `make register-port` |
+| A found channel that REBASE must drop (spread over the range) | the specification's kept set and offsets | | `spread` passes at df8a671 in both products and fails with REBASE keeping every found channel | acquisition bench in CI's and sign-off's coverage and mutant runs, `make acquisition-mutants` |
 
 ## Base: open points
 
@@ -88,6 +89,10 @@ holds every partition input to its port budget.
   symbols, so up to about 350 symbols can reach the decoder port a second
   time; the specification does not say what the decoder port shows after a
   stop, and no bench checks it (found by the `stop` run, doc/verification.rst).
+- The `spread` run tries one arrangement, with a late channel dropped and
+  one move towards raised. An early channel dropped, channel 1 or 3
+  dropped and a stale offset from an earlier acquisition are not tested
+  (doc/verification.rst).
 - The 160 MHz case files differ from release 1.3's where port transfers land
   on other core cycles, and in release 2.0's stimulus of `loops` and
   `bursts`; `tests/cases_137` carries the cycle-for-cycle comparison.
@@ -146,7 +151,7 @@ sign-off command `signoff`, which judges every level. Only its verdict
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, in four lanes side by side: testbench, coverage and mutant checks at all four levels with their bad-input checks, the register port's unit bench, the 137 MHz runs, both alignment buffers' checks, both partitions' flows through placement with their failure checks, equivalence, early constraint checks of every level, the base netlist's checksum and the floorplan checks with their faults |
+| `make ci` | the test command, in four lanes side by side: testbench, coverage and mutant checks at all four levels with their bad-input checks, the register port's unit bench, the acquisition controller's mutant check, the 137 MHz runs, both alignment buffers' checks, both partitions' flows through placement with their failure checks, equivalence, early constraint checks of every level, the base netlist's checksum and the floorplan checks with their faults |
 | `make cases` | the reference model writes every testbench's case files |
 | `make layouts` | both levels from RTL to GDS, with the partition's timing views |
 | `make signoff` | both products from RTL, sign-off at every level, and the project's own checks |
