@@ -30,7 +30,9 @@ cases 94 to 96 were found while release 2.1 was made; the release run R16
 covers them for both products. Case 97 is a fault of the function found at
 the top's ports after release 2.1; the release run R17 covers it for both
 products. Case 98 is a fault of the function found at the top's ports after
-release 2.1.1; the release run R19 covers it for both products.
+release 2.1.1; the release run R19 covers it for both products. Case 99 is a
+gap of the testbenches found after release 2.1.2; the release run R20
+covers it for both products.
 
 Checked and found sound: the 13-register carrier loop and the phase
 detector's six-cycle pairing, the accumulator range (20,480 against 32,768),
@@ -302,4 +304,7 @@ north-edge channel and the shift-mode case analysis.
      keeps the shifted offsets with the old symbol phase: the               when the controller's registers hold what the combiner takes
      registers took the mask and phase of the write cycle but               after the write; the top keeps the combiner on them through
      the ports' next offsets, loop enables and weights                      that cycle; the model does the same
+99   No run has a found channel that REBASE must drop, so a       minor     the acquisition bench puts the found offsets 1,100 samples      acquisition ``spread``,
+     REBASE that keeps every found channel, whatever the                    apart and checks the kept set and the offsets after REBASE;     ``make
+     spread, passes every bench of both products                            a CI step requires it to fail with that fault                   acquisition-mutants``
 ===  ===========================================================  ========  ==============================================================  ==========================

@@ -79,6 +79,19 @@ in the cycle after that write. A stop during a move towards raised ends the
 write suppression, so symbols can reach the decoder port a second time;
 this is as in earlier releases and not specified.
 
+Later tests
+~~~~~~~~~~~
+
+The acquisition bench has a run ``spread`` in which every channel is found
+but the found offsets spread over more than the range, so REBASE must drop
+one; ``make acquisition-mutants`` requires it to fail when REBASE keeps
+every found channel (verification page). The RTL and the layouts are
+unchanged. The release run R20 built commit df8a671, which adds them, from
+a clean clone with an empty build folder and gave SIGNOFF PASS at both
+base levels under the release bars. Every own step passed, and every
+figure of the sign-off reports and the own steps equals R19's in both
+products.
+
 Release 2.1.1
 -------------
 

@@ -167,6 +167,7 @@ DP8     2026-12-27  b2a7ae2  deep top     routed, GDS         -0.257  -24.3  +0.
 S34t    2026-12-27  b2a7ae2  mrc_top      partial: PASS       +0.601  0      +0.086            0      440,627  2026-12-27-release-2.1.2.rst
 DS9t    2026-12-27  b2a7ae2  deep top     partial: PASS       +0.376  0      +0.094            0      447,453  2026-12-27-release-2.1.2.rst
 R19     2026-12-27  17ebb14  both         release: PASS       +0.107  0      +0.097            0               2026-12-27-release-2.1.2.rst
+R20     2026-12-27  df8a671  both         release: PASS       +0.107  0      +0.097            0               2026-12-27-spread-run.rst
 ======  ==========  =======  ===========  ==================  ======  =====  ======  ========  =====  =======  ============================
 
 From P5 on, the flow's slack comes from per-corner wires, and the top's flow
@@ -327,6 +328,10 @@ the port budget check at both products. P56 and DP7 tried a first bound on
 the working tree after 5c79e18 and were not kept; P57 and DP8 laid out the
 committed bound (b2a7ae2), S34t and DS9t renewed the record, and R19 is the
 release run. The partition rows of R18 and R19 are the base partition's.
+
+R20 is the release run of the acquisition bench's ``spread`` run and
+``make acquisition-mutants``, with release 2.1.2's RTL and flow; its
+partition row is the base partition's.
 
 Register activity
 -----------------

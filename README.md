@@ -11,7 +11,7 @@ the same in every core cycle at any period up to 7.30 ns (137 MHz). It is
 built as two levels: the channel partition `mrc_channel`, hardened once and
 placed four times, and the top `mrc_top` with the shared logic in a central
 spine: 94,094 placed logic cells (4 x 16,826 in the partitions and 26,790
-in the top), 2,308 spare cells and 10 SRAMs (release run R19).
+in the top), 2,308 spare cells and 10 SRAMs (release run R20).
 
 The repository holds two products from one RTL and one flow: the base
 (`mrc_channel`, `mrc_top`), whose alignment buffer holds 1,024 samples
@@ -34,12 +34,14 @@ of the register port and the acquisition, the symbol phase kept on the
 right sample of each symbol across a move by an odd number of samples
 (2.1.1), and an acquisition stop that leaves offsets and symbol phase that
 belong together (2.1.2). `REVISION` reads 0x2100, as in release 2.1. The
-figures are from the release run R19, which built commit 17ebb14 from a
+figures are from the release run R20, which built commit df8a671 from a
 clean clone with an empty build folder: `make signoff` gave SIGNOFF PASS at
 both levels under `--release` and passed every one of its own checks, and
 `make handoff` wrote the hand-off views. The partition is release 2.0's,
 byte for byte; the top was synthesized and laid out again in release 2.0's
-die, pins and supply straps. Later commits change only documents and run
+die, pins and supply straps. The release run R19, of commit 17ebb14 with
+the same RTL and flow and without the acquisition bench's `spread` run,
+gave the same figures. Later commits change only documents and run
 records. No ECO script or metal-change patch is left over: the repair is a
 new layout of the top, whose routed ECO stage, part of every layout, now
 holds every partition input to its port budget.
@@ -69,14 +71,14 @@ holds every partition input to its port budget.
 | Testbench coverage, lines / branches | 90% | 100% / 100% | 96.2% / 93.6% | sign-off |
 | Mutants caught, all / control | 85% / 70% | 26 of 30, 17 of 20 | 26 of 30, 19 of 20 | sign-off |
 | Outline, pin shapes, pin order | release 1.3's | kept | kept | sign-off `frozen` |
-| Repaired function (register port after resets, threshold, first weights, moves, symbol phase, stop) | each case's expected outcome | | every run passes at 17ebb14; `hold`, `retry`, `read`, `threshold`, `first_weights`, `dark` and `far` fail on the RTL of f5246bb, the symbol-phase runs `odd` and `join` on that of fb505e6, `stop` on that of 645753d | port-reset, acquisition and symbol-phase benches in CI's and sign-off's coverage and mutant runs, `make register-port` |
+| Repaired function (register port after resets, threshold, first weights, moves, symbol phase, stop) | each case's expected outcome | | every run passes at df8a671; `hold`, `retry`, `read`, `threshold`, `first_weights`, `dark` and `far` fail on the RTL of f5246bb, the symbol-phase runs `odd` and `join` on that of fb505e6, `stop` on that of 645753d | port-reset, acquisition and symbol-phase benches in CI's and sign-off's coverage and mutant runs, `make register-port` |
 | A found channel that REBASE must drop (spread over the range) | the specification's kept set and offsets | | `spread` passes at df8a671 in both products and fails with REBASE keeping every found channel | acquisition bench in CI's and sign-off's coverage and mutant runs, `make acquisition-mutants` |
 
 ## Base: open points
 
 - The partition's setup slack is +0.107 ns against its goal of +0.10 ns
   (`delay_offset` to the read enable register at the SRAM pins).
-- The top's draw leaves five survivors (R19). Two are registers without
+- The top's draw leaves five survivors (R20, as in R19). Two are registers without
   reset, which `make reset-unload-mutants` caught on R19's layouts; one
   changes `no_channel` only between its reads; the reset bypass's select
   stuck at 0 and the mask load at the end of a move are caught by the extra
@@ -114,14 +116,14 @@ The derivative shares the repaired register port, reset synchronizers,
 register file and acquisition with the base, so its top was laid out again
 for releases 2.1, 2.1.1 and 2.1.2; its partition did not change. Its RTL
 freeze of 46062a0 was opened only for these repairs, and the repaired RTL
-is frozen at dc0e7f6. The release run R19 signed off both of its levels
+is frozen at dc0e7f6. The release run R20 signed off both of its levels
 under the ordinary bars (`make signoff` takes `--release` only for the
 base), with the one listed miss below. It is not signed off and has no
 release.
 
 | Target | Limit | `mrc_channel_deep` | `mrc_top_deep` |
 |---|---|---|---|
-| Sign-off (R19, commit 17ebb14) | SIGNOFF PASS | OPEN, 29 passed: setup goal | OPEN, 31 passed: `levels` (the partition's goal) |
+| Sign-off (R20, commit df8a671) | SIGNOFF PASS | OPEN, 29 passed: setup goal | OPEN, 31 passed: `levels` (the partition's goal) |
 | Setup slack, slow corner | +0.10 ns / +0.25 ns (goals) | +0.034 ns (missed) | +0.376 ns |
 | Hold slack | >= 0 | +0.074 ns | +0.094 ns |
 | Power at 160 MHz | 19.3 mW / 90.0 mW (goals) | 18.17 mW | 83.74 mW |
@@ -140,7 +142,7 @@ reset-unload, spare-distance, exception-report and hand-off steps, and the
 top's spare plan (79 groups, over the base's 59); the outline as die-area
 goals; its release run. The top's mutant draw meets its bar only with the
 extra benches (25 of 30 by the design's own bench alone), which a release
-does not count (runs/2026-12-26-release-2.1.rst, and again in R17 and R19).
+does not count (runs/2026-12-26-release-2.1.rst, and again in R17, R19 and R20).
 
 ## Using it
 
